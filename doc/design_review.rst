@@ -1,0 +1,201 @@
+..
+   ============================================================================
+   design_review.rst: review findings of the plan and their cover
+   ============================================================================
+
+=================================================
+Pequi-JD joint-detection engine: design review
+=================================================
+
+1 Review
+========
+
+The plan of the engine was reviewed before any design work, against the
+requirements and the plan alone. The review worked concrete cases through the plan
+by reading and arithmetic, ran nothing, and kept only faults that it could show
+with a failing case. A second review of the plan found five further cases. Every
+finding below held, the plan was changed as given, and the specification and the
+interface carry the fixes.
+
+Severity is high where a target could not be met, medium where a reachable case
+gives a wrong result or a missed timing check, and lesser where a margin or an
+estimate was wrong. A cover that names a later stage of the flow is planned and
+stays open until its run is recorded in ``runs/``. Bench runs are named by their
+plusarg.
+
+2 Findings
+==========
+
+The findings of the first review (DR) and of the second (SR) are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Fully loaded slot with an SNR threshold that cancels one code a stage (or
+       C = 1). The systems have 16, 15 and 14 codes, and the slot takes about
+       130,000 cycles (138,000 if no code passes) against 125,000.
+     - High
+     - No SNR threshold. Each stage cancels the C strongest codes, C a register
+       from 4 to 8, and an empty stage is skipped. The slowest slot is then 16
+       codes at C = 4.
+     - Bench runs workload (``FIGURE slot_cycles``, CYCLES), c8 and few. The
+       cycle model's sweep over C = 4 to 8 and 1 to 16 codes (117,360 at most,
+       an estimate).
+   * - DR-2
+     - Factor interleaved by row. Backward substitution reads a column, so all
+       four lanes hit one two-port bank. The 16-code off-diagonal products take
+       2,688 cycles, not 1,344, and one bank needs up to 528 words.
+     - Medium
+     - Element (p, q) of a block is held in bank (p + q) mod 4 (specification,
+       section 6.3). A row and a column each touch four banks, at most 100 words
+       a bank a block row.
+     - The pivot unit's bank-read assertion, active in every bench run. The
+       model's bank check (436, 416, 436 and 416 words, highest word 455).
+   * - DR-3
+     - One domain reset alone during a register access. With ``rst_n`` alone an
+       acknowledge already in the first ``reg_clk`` synchronizer stage passes,
+       and ``reg_ack`` rises 19 to 39 ns into the core reset. With ``reg_rst_n``
+       alone the held address and data are cleared 1 ns before the core samples
+       them, and a register that was never addressed is written.
+     - Medium
+     - The request and read-data holding registers have no reset and load only
+       at the request's rising edge and at the access. A synchronized copy of
+       the core reset blocks every acknowledge, and ``reg_rst_n`` lasts at least
+       4 ``reg_clk`` cycles. The handling of ``reg_ack`` was amended by SR-3.
+     - Bench runs reset_regport (each reset in every ``clk`` cycle of a read and
+       a write, clock phase varied), reset_core, reset_reg and reset_both. The
+       sign-off crossing check with the reset crossings listed (planned at
+       sign-off).
+   * - DR-4
+     - Two rows of five unrotated macros. The core is about 3,140 um wide, and
+       five macros 683.1 um wide with 60 um channels need 3,776 um (3,415 um
+       with none). Keeping 1.4:1 at that width drops utilization to 32%.
+     - High
+     - Every macro is turned by 90 degrees. A row takes 2,083 um and six
+       channels, the band is about 640 um tall, and each port-0 data edge faces
+       a channel of about 150 um. A pair of met5 straps lies over each turned
+       macro's met4 ring sides.
+     - The floorplan script on the first synthesized netlist, with the CI
+       floorplan check of orientation, channels and utilization (planned at the
+       floorplan stage). Global routing without channel overflow (planned at
+       the routing stage). The power-grid check with every macro supply reached
+       (planned at the power-grid stage).
+   * - DR-5
+     - The 180 SRAM address pins and 40 mask pins carry a 0.04 ns transition
+       limit. At the slow corner into about 8 fF a scan flop gives 0.144 ns, a
+       ``dfxtp_4`` 0.077 ns and a ``buf_16`` 0.047 ns, so every pin fails and
+       repair stops.
+     - Medium
+     - The mask pins are tied. Each address pin is driven by its own strong
+       inverter at the pin. The run-time SRAM view holds the address pins to
+       0.10 ns, and a pin that the layout cannot bring under that is listed with
+       its figure.
+     - The slow-corner transition of every SRAM address pin on the first
+       placement (planned at the placement stage). The sign-off electrical check
+       (planned at sign-off).
+   * - DR-6
+     - Reduced substitutions are bound by their recurrence of about six cycles an
+       unknown. At 12 and 8 codes a solve takes about 3,200 and 2,100 cycles, not
+       2,900 and 1,500.
+     - Lesser
+     - The substitution budget was raised to 20,000 cycles, and the factor's
+       storage form keeps the reciprocal multiply off the recurrence.
+     - The cycle model per phase (substitution 20,184, slightly over its budget,
+       with the total still under the limit). Bench run workload.
+   * - DR-7
+     - Response generation cannot overlap the lanes. The response SRAM holds one
+       antenna's 496 words of 512, and the matched filter reads every word until
+       its last symbol group.
+     - Lesser
+     - Removed from the list of tightenings. The double-buffered sample window
+       and five lanes remain as fallbacks.
+     - None beyond the cycle count of bench run workload
+   * - DR-8
+     - ``rst_n`` alone in mid-slot leaves the slot buffer's remaining samples,
+       which would be taken as the next slot's first antenna.
+     - Lesser
+     - While ``slot_busy`` is low outside reset, ``smp_ready`` is high and
+       samples are discarded. The replay starts once ``slot_busy`` is high. SR-2
+       completes the fix.
+     - Bench run reset_core (reset in mid-slot at the minimum length, the old
+       samples drain, and a full slot then matches the model)
+   * - DR-9
+     - A channel-estimate write or a strobe in the cycles while the reset
+       synchronizer releases is dropped without a trace.
+     - Lesser
+     - ``slot_busy`` is high while ``rst_n`` is asserted and while the core
+       leaves reset, from a flop set by the synchronized reset.
+     - Bench runs reset_core and reset_both (a strobe and a write in the first
+       cycles after the reset ends)
+   * - DR-10
+     - The port buffer, a 1.1 mm climb, the H-tree, one gate level and the leaves
+       come to 3.2 to 3.6 ns at the slow corner, against a limit of 3.5 ns.
+     - Lesser
+     - No path has two clock gates in series, and a first clock tree is built
+       early to measure the insertion delay.
+     - The insertion-delay and skew report at the slow corner on the first clock
+       tree, SRAM clock pins included (planned at the clock-tree stage)
+   * - DR-11
+     - Writing the diagonal's last update and reading it back adds four cycles
+       to a pivot loop of six or seven, against nine.
+     - Lesser
+     - The last update is forwarded to the pivot unit, and the read of the
+       column's first element overlaps the reciprocal square root.
+     - The pivot-loop assertion, active in every bench run, and its worst count
+       in the run records
+   * - SR-1
+     - A register write during a running slot could change the configuration
+       between phases, for example CODE_EN between the front end and the solve.
+       The plan left the outcome undefined.
+     - Medium
+     - A configuration write while ``slot_busy`` is high is acknowledged,
+       dropped and sets FLAGS.REG_BUSY. A write performed at the edge that
+       accepts the strobe is part of the slot.
+     - Bench runs regs (writes while busy) and busy
+   * - SR-2
+     - After a core reset, a strobe accepted while the aborted slot's samples
+       still flow would start the new slot on them.
+     - Medium
+     - A strobe is dropped with FLAGS.STROBE_DRAIN if a sample was discarded in
+       its cycle or the 16 before. The slot buffer must finish or abandon its
+       replay before the next strobe.
+     - Bench runs reset_core (drain, then a full slot) and busy (strobe inside
+       the window)
+   * - SR-3
+     - ``rst_n`` cleared ``reg_ack`` in mid-handshake, so a master still holding
+       ``reg_req`` saw the acknowledge end before it had lowered the request.
+     - Medium
+     - ``reg_ack`` is cleared only by ``reg_rst_n`` and by ``reg_req`` falling.
+       The core reset only blocks the step from REQ to ACK, and a pending request
+       is performed after the core leaves reset.
+     - Bench runs reset_regport and reset_core (access in the first cycle after
+       the reset). The register port's assertions that ``reg_ack`` holds while
+       ``reg_req`` is high and that ``reg_rdata`` is stable while ``reg_ack`` is
+       high, in every bench run.
+   * - SR-4
+     - The ``smp_ready`` output budget of 8.3 ns with 0.4 ns of uncertainty
+       leaves 4.1 ns from the ``clk`` pin to the output pin. The tree's 3.2 to
+       3.6 ns of insertion delay would leave 0.5 to 0.9 ns for about 1.1 ns of
+       clock-to-output, wire and pin buffer.
+     - High
+     - An early clock tap for the ``smp_ready`` register and the other port
+       registers on 8.3 ns budgets, with an insertion limit of about 2.8 ns
+       including derates, and the rest of the tree within 0.6 ns of it.
+     - The port-register insertion report (planned at the clock-tree stage).
+       Sign-off timing of the port budgets (planned at sign-off).
+   * - SR-5
+     - The plan's SRAM derate of 1.166 on the typical view did not represent the
+       slow corner, where the standard cells are about twice as slow as typical.
+     - Medium
+     - The SRAM derate is derived from the standard cells' ss-to-tt delay ratio
+       times OCV and aging (2.25 late at the slow corner, 0.60 early at the fast
+       corner) and is marked as an estimate (specification, section 8).
+     - The grade script's ratio report (``tclsh flow/grade.tcl``). The sign-off
+       constraint check and slow-corner timing (planned at sign-off).

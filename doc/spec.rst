@@ -1,0 +1,1015 @@
+..
+   ============================================================================
+   spec.rst: joint-detection engine specification
+   ============================================================================
+
+=================================================
+Pequi-JD joint-detection engine: specification
+=================================================
+
+1 Design
+========
+
+Pequi-JD is the uplink joint-detection engine of a TD-SCDMA base-station baseband
+chip. The chip carries six engines, one per carrier, in outdoor units qualified for
+15 years. An engine receives one carrier's chip samples for a slot, antenna by
+antenna, and returns the soft symbols of every active code after minimum
+mean-square-error block linear equalization with two stages of successive
+interference cancellation.
+
+The engine is one flat block, ``jd_engine``, built on the sky130 high-density cells
+(sky130_fd_sc_hd) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs at
+78.125 MHz and is closed under the long-life grade of section 8. It holds about
+36,000 cells. The ports, protocols and registers are specified in the interface.
+
+1.1 Slot sizes
+--------------
+
+The slot sizes are fixed by the air interface and are not parameters. They are
+listed in the following table.
+
+=====================================  ===========  ======
+Quantity                               Symbol       Value
+=====================================  ===========  ======
+Symbols per data field                 N            22
+Spreading factor                       Q            16
+Codes, at most                         K            16
+Users, at most                         U            8
+Antennas                               A            8
+Channel taps                           W            16
+Samples per antenna and data field     N Q + W - 1  367
+Combined response length               Q + W - 1    31
+System order                           N K          352
+=====================================  ===========  ======
+
+The one sizing parameter is ``LANES``, the number of complex multiply-accumulate
+lanes. It accepts 4 or 5 and is 4. It is set after the first synthesis to the value
+whose cell count comes nearest 36,000, provided that the slowest slot meets its
+cycle limit (section 4).
+
+1.2 Targets
+-----------
+
+The block is built to the targets below. They are held by the sign-off limits and
+are never relaxed. Each is derived or explained in the section named.
+
+=========================================  =============================================  =======
+Target                                     Value                                          Section
+=========================================  =============================================  =======
+Corner for setup                           ss, 1.60 V, 100 C, with OCV                    8
+Corner for hold                            ss and ff (ff, 1.95 V, -40 C)                  8
+Core clock ``clk``                         78.125 MHz (12.8 ns)                           7.1
+Register clock ``reg_clk``                 50 MHz (20 ns), asynchronous                   7.1
+Scan shift                                 20 MHz (50 ns) on both clocks                  7.3
+Setup uncertainty                          0.4 ns on ``clk``, 0.6 ns on ``reg_clk``       7.1
+Hold uncertainty                           50 ps                                          7.1
+End-of-life derate                         6% late on every cell, on top of 5% OCV        8
+Maximum transition                         0.8 ns data, 0.4 ns clock                      8
+Clock insertion delay and skew             3.5 ns and 0.6 ns at most                      9.5
+Clock nets above the leaf buffers          met4 or met5, double width and spacing         9.5
+Outline                                    about 1.4:1, 46% utilization at the floorplan  9.1
+Static IR drop                             2% per rail, 5 mW per SRAM                     9.6
+Slowest slot                               125,000 ``clk`` cycles                         4
+=========================================  =============================================  =======
+
+2 Function
+==========
+
+2.1 Processing of one slot
+--------------------------
+
+A slot starts when a strobe is accepted (interface, section 5). The channel
+estimates of all users must already be written, and the registers give each active
+code its 16 chips (each of +1, +j, -1, -j) and its user. One slot is processed in
+the following steps.
+
+1. For data field 1, for each antenna in turn, the response generator reads the 16
+   taps of each user from the channel-estimate SRAMs and writes the combined
+   response b of every active code (31 chips each) into the response SRAM. It uses
+   additions, subtractions and I/Q swaps only.
+2. The lanes add that antenna's share of the two correlation blocks into the
+   correlation SRAM. T0 is the Hermitian 16 x 16 block of one symbol with itself,
+   of which the upper triangle is stored. T1 is the 16 x 16 coupling of a symbol
+   with its successor (chips 16 to 30 of one against chips 0 to 14 of the next).
+3. The lanes run the matched filter over the antenna's 367 samples and add each
+   result Y(k, n) into the matched-filter SRAMs, the real part in one and the
+   imaginary part in the other.
+4. After the eighth antenna the pivot unit and the lanes factor the system
+   R = T + SIGMA2 I. Block rows 0 to 4 are computed, and block row 4 stands for
+   every later row (converged-row reuse). SIGMA2 is a register, and zero gives
+   the zero-forcing solution.
+5. Forward and backward substitution give the 352 soft symbols. The intermediate z'
+   and then d' are kept in the response SRAM, which is free once the matched filter
+   is done.
+6. The selector ranks the codes of the system by an SNR estimate computed from their
+   22 soft symbols and picks the strongest C. C is a register from 4 to 8 and there
+   is no SNR threshold, so every stage removes at least four codes (or all that
+   remain) and the slot length is bounded. The picked codes' soft symbols are final
+   and are sent. Their QPSK decisions, scaled by each code's amplitude estimate, are
+   cancelled from Y of the remaining codes through the correlation blocks.
+7. The reduced system of the remaining codes is factored and solved again, and step
+   6 is repeated once. After the third solve the remaining codes are sent. A stage
+   whose system is empty is skipped.
+8. Data field 2 repeats steps 1, 3 and 4 to 7 with the correlation blocks already
+   held.
+
+The engine is then idle and lowers ``slot_busy``. A slot with no active code
+(CODE_EN = 0) still consumes its samples, sends no symbol, and ends when the last
+sample is taken.
+
+2.2 Output order
+----------------
+
+For each data field, stage 0 solves the system of all active codes. Stage s (0 or
+1) then ranks the codes of its system, sends the C strongest in rank order (all of
+them if the system has C or fewer), and cancels them from the rest. Each code's 22
+symbols leave in symbol order 0 to 21. Stage 2 solves what is left and sends it in
+ascending code order. Every symbol of field 1 leaves before the first of field 2. A
+slot with K active codes therefore sends 44 K symbols.
+
+3 Arithmetic
+============
+
+The engine and the reference model in ``model/`` compute exactly the values below,
+bit for bit. Every value is a two's-complement integer, and a complex operation acts
+on I and Q separately unless it is a product. The order of terms inside a sum never
+matters, because every sum is exact before it is rounded. The loop order of the RTL
+is free as long as every stored value is the one defined here.
+
+3.1 Notation
+------------
+
+The following operators are used throughout.
+
+::
+
+   rnd(x, s)   = floor((x + 2^(s-1)) / 2^s)   for s >= 1
+   rnd(x, 0)   = x
+   sat_w(x)    = x clamped to [-2^(w-1), 2^(w-1) - 1]
+   conj(I, Q)  = (I, -Q)
+   (a + jb)(c + jd) = (ac - bd) + j(ad + bc), exact
+   |x|^2       = I^2 + Q^2
+
+3.2 Formats
+-----------
+
+The stored and transferred quantities have the widths below. Complex 16-bit words
+are packed as {I[15:0], Q[15:0]} with I in the upper half.
+
+=====================================  =====================================  ============================
+Quantity                               Format                                 Held in
+=====================================  =====================================  ============================
+Chip sample e                          12-bit I and Q                         sample window
+Channel estimate h                     16-bit I and Q                         ``u_che0``, ``u_che1``
+Combined response b                    16-bit I and Q                         ``u_resp``
+Correlation blocks T0, T1              16-bit I and Q                         ``u_corr``
+Matched-filter output Y                32-bit per component                   ``u_mf_i``, ``u_mf_q``
+Right-hand side y16                    16-bit I and Q                         formed from Y when read
+Factor elements O, D                   16-bit I and Q                         ``u_fact0`` to ``u_fact3``
+Reciprocal rho = m 2^-e                m 15 bits in [2^14, 2^15), e 15 to 30  diagonal word of D
+Solutions z', d'                       16-bit I and Q                         ``u_resp``
+Lane accumulator                       40-bit per component                   each lane, four of them
+Statistics S1, S2                      21 and 38 bits, unsigned               selector
+Amplitude a                            16-bit unsigned                        selector
+=====================================  =====================================  ============================
+
+The reciprocal is stored in the diagonal word as {m[15:0], 11'b0, e[4:0]}.
+
+3.3 Response generation
+-----------------------
+
+For antenna a and active code k with user u = USER[k], and m = 0 to 30:
+
+::
+
+   s(k, a, m) = sum over q = max(0, m-15) .. min(15, m) of chip(k, q) applied to h(u, a, m-q)
+   b(k, a, m) = sat16(rnd(s, 2))
+
+A chip applied to (I, Q) gives (I, Q) for +1, (-Q, I) for +j, (-I, -Q) for -1 and
+(Q, -I) for -j.
+
+3.4 Correlation blocks
+----------------------
+
+The blocks are built in data field 1 only, for active codes i and j by code index.
+
+::
+
+   t0(i, j) = sum over m = 0..30  of conj(b(i, a, m)) b(j, a, m)         for i <= j
+   t1(i, j) = sum over m = 16..30 of conj(b(i, a, m)) b(j, a, m - 16)    for all i, j
+
+   antenna 0:     T = sat16(rnd(t, S_T))
+   antennas 1-7:  T = sat16(T + sat16(rnd(t, S_T)))
+
+Elements of inactive codes are not written. Their content is undefined and unused.
+
+3.5 Matched filter
+------------------
+
+In each data field, for antenna a, active code k and n = 0 to 21, with e the
+antenna's 12-bit samples in chip order:
+
+::
+
+   y(k, n) = sum over m = 0..30 of conj(b(k, a, m)) e(a, 16 n + m)
+
+   antenna 0:     Y = sat32(rnd(y, S_Y))
+   antennas 1-7:  Y = sat32(Y + sat32(rnd(y, S_Y)))
+
+3.6 System of a stage
+---------------------
+
+The list L holds the codes of the stage's system in ascending code index, and
+K', the number of codes in L, is 1 to 16. Position p stands for code L[p]. The right-hand side and the
+blocks of R are the following.
+
+::
+
+   y16(n, p) = sat16(rnd(Y(L[p], n), S_Z))
+
+   R_d(p, q) = T0(L[p], L[q])          if L[p] <= L[q]
+             = conj(T0(L[q], L[p]))    otherwise
+   R_u(p, q) = T1(L[p], L[q])          symbol n, position p against symbol n+1, position q
+   R_l(p, q) = conj(T1(L[q], L[p]))    symbol n+1, position p against symbol n, position q
+
+SIGMA2 is added to the real part of the diagonal exactly once, in the pivot of
+section 3.9.
+
+3.7 Reciprocal square root
+--------------------------
+
+The pivot unit takes a signed 64-bit dacc and returns rho = m 2^-e.
+
+::
+
+   x0 = 1            if dacc < 1 (and FLAGS.PIVOT_CLIP is set)
+      = 2^32 - 1     if dacc >= 2^32
+      = dacc         otherwise
+   z2 = 2 floor(lzc32(x0) / 2)           lzc32 counts the leading zeros of the 32-bit x0
+   x  = x0 << z2                          32 bits, so x >= 2^30
+   i  = x[31:25]                          32 to 127
+   f  = x[24:15]                          10 bits
+   A[i] = min(32767, (isqrt(floor(2^37 / i)) + 1) >> 1)     for i = 32..128
+   B[i] = A[i] - A[i+1]
+   m  = A[i] - ((B[i] f + 512) >> 10)
+   e  = 30 - z2 / 2                       15 to 30
+
+3.8 Scaled store
+----------------
+
+The factor and both substitutions store through one operator, per component:
+
+::
+
+   scale(acc, m, e) = sat16(rnd(sat16(rnd(acc, 14)) m, e - 14))
+
+3.9 Factorization
+-----------------
+
+O_r is the off-diagonal block of block row r (r = 1 to 4) and D_r its diagonal
+block, lower triangle. The rows r = 0 to 4 are computed in order. For r >= 1 the
+off-diagonal block comes first, for q = 0 to K'-1 and p = 0 to K'-1:
+
+::
+
+   acc     = (R_l(p, q) << 14) - sum over k < q of O_r(p, k) conj(D_{r-1}(q, k))
+   O_r(p, q) = scale(acc, rho_{r-1}(q))
+
+The diagonal block follows, column by column. For q = 0 to K'-1 the pivot is
+
+::
+
+   dacc = ((Re R_d(q, q) + SIGMA2) << 14)
+          - sum over k < K' of |O_r(q, k)|^2     (r >= 1 only)
+          - sum over k < q  of |D_r(q, k)|^2
+   rho_r(q) = rsqrt(dacc), stored in D_r(q, q)
+
+and then, for p = q+1 to K'-1,
+
+::
+
+   acc = (R_d(p, q) << 14)
+         - sum over k < K' of O_r(p, k) conj(O_r(q, k))     (r >= 1 only)
+         - sum over k < q  of D_r(p, k) conj(D_r(q, k))
+   D_r(p, q) = scale(acc, rho_r(q))
+
+dacc is exact and only its real part is used. Block rows 5 and later use row 4's
+blocks (O_4, D_4, rho_4).
+
+3.10 Substitution
+-----------------
+
+Forward substitution runs n = 0 to 21 and p = 0 to K'-1, with r = min(n, 4):
+
+::
+
+   acc     = (y16(n, p) << 14)
+             - sum over q of O_r(p, q) z'(n-1, q)       (n >= 1 only)
+             - sum over q < p of D_r(p, q) z'(n, q)
+   z'(n, p) = scale(acc, rho_r(p))
+
+Backward substitution runs n = 21 down to 0 and p = K'-1 down to 0, with
+r = min(n, 4) and r1 = min(n+1, 4):
+
+::
+
+   acc     = (z'(n, p) << 14)
+             - sum over q of conj(O_r1(q, p)) d'(n+1, q)    (n <= 20 only)
+             - sum over q > p of conj(D_r(q, p)) d'(n, q)
+   d'(n, p) = scale(acc, rho_r(p))
+
+The soft symbols are d'(n, p), sent as ``sym_i`` = I, ``sym_q`` = Q and
+``sym_code`` = L[p].
+
+3.11 Ranking and decisions
+--------------------------
+
+In stages 0 and 1 the selector computes, for each position p, statistics over the
+22 symbols of d'(n, p) and a rank key:
+
+::
+
+   S1  = sum over n of (|I| + |Q|)                  21 bits
+   S2  = sum over n of (I^2 + Q^2)                  38 bits
+   Lg(x) = 256 t + (floor(x 256 / 2^t) - 256)   with t = floor(log2 x), for x > 0
+   Lg(0) = 0
+   key = 2 Lg(S1) - Lg(S2)                          signed
+
+The larger key ranks first, and of equal keys the lower code index ranks first. The
+first min(C, K') positions in rank order are picked. Each picked code gets an
+amplitude and a QPSK decision per symbol:
+
+::
+
+   a(p)    = (S1 1489 + 2^15) >> 16                 16-bit unsigned
+   v(n, p) = (I >= 0 ? a : -a,  Q >= 0 ? a : -a)    16-bit signed, from d'(n, p)
+
+3.12 Cancellation
+-----------------
+
+For each remaining code r of the next list (code i) and n = 0 to 21, with j the
+code of each picked position p and T0s(i, j) = T0(i, j) if i <= j, else
+conj(T0(j, i)):
+
+::
+
+   c = sum over picked p of [ T0s(i, j) v(n, p)
+                              + conj(T1(j, i)) v(n-1, p)     (n >= 1 only)
+                              + T1(i, j) v(n+1, p) ]         (n <= 20 only)
+   y16' = sat16(y16(n, r) - sat16(rnd(c, 14)))
+   Y(i, n) = y16' << S_Z                                     32 bits
+
+The shift back is exact because S_Z is at most 16, so the next stage reads
+y16 = y16'.
+
+4 Slot schedule and cycle budget
+================================
+
+The limit is 125,000 ``clk`` cycles from the accepted strobe to the last accepted
+symbol, for the slowest slot, with samples offered and symbols taken in every cycle.
+Three slots then take 4.8 ms, which fits three uplink slots in each 5 ms subframe.
+The slowest slot is the fully loaded one (16 codes, 8 users, 8 antennas, C = 4), in
+which the systems have 16, 12 and 8 codes. Because every stage removes at least C
+codes, a larger C or fewer codes only shortens the slot (the cycle model's sweep
+over C = 4 to 8 and 1 to 16 active codes has its maximum there).
+
+The table below gives the plan's estimate for that slot with four lanes, beside the
+estimate of the cycle model in ``model/`` (``jd_cycles.py``). Both are estimates.
+The testbench's workload run measures the slot and prints ``FIGURE slot_cycles``,
+and only that figure, as recorded in ``runs/``, counts against the limit.
+
+=========================================  =====  ============  ============  ===========
+Phase                                      Count  Plan, each    Plan, total   Cycle model
+=========================================  =====  ============  ============  ===========
+Response generation                        16     560           8,960         9,120
+Correlation blocks (field 1)               8      2,200         17,600        18,512
+Matched filter                             16     2,750         44,000        49,312
+Factorization (16, 12 and 8 codes)         6      1,100-6,500   20,800        16,552
+Substitution (16, 12 and 8 codes)          6      2,100-4,700   20,000        20,184
+Statistics, ranking and cancellation       4      900           3,600         3,324
+Symbol output and start                                         0             352
+Total                                                           114,960       117,360
+=========================================  =====  ============  ============  ===========
+
+The plan's factorization figure is 13,000 cycles for the two full factorizations
+and 7,800 for the four reduced ones. The plan leaves a margin of 8.0% and the cycle
+model 6.1%.
+
+The front-end counts follow from the lane schedule. The correlation blocks are
+formed as 4 x 4 outer products. For each chip m, four cycles read b(i_c, m) on port
+0 and b(j_c, m) on port 1, lane l holds conj(b(i_l, m)) and accumulator c takes
+b(j_c, m). T0 then needs 10 block pairs x 31 chips x 4 cycles (1,240) and T1
+16 x 15 x 4 (960), which is the plan's 2,200 an antenna. The matched filter works on
+4 symbols (lanes) by 4 codes (accumulators). For each chip m, cycle c broadcasts
+b(k_c, m) and lane l holds e(16 n_l + m). Four code groups by six symbol groups of
+31 x 4 cycles give 2,976 cycles an antenna, and the last group holds only two
+symbols. The plan's 2,750 assumes that this group takes eight codes at once, the
+second four read on the other port of the response SRAM. The cycle model's 3,082
+schedules the last group like the others and adds a gap between groups and the
+pipeline fill. The sample window is a ring
+of up to 128 samples that holds what these reads need.
+
+Substitution at 12 and 8 codes is bound by its recurrence (about six cycles an
+unknown), not by the lanes, and the factor's storage form keeps the reciprocal
+multiply off that recurrence. The response SRAM holds one antenna with 16 words to
+spare, so response generation cannot overlap the lanes. If the slowest slot exceeds
+118,000 cycles in the first RTL run, the sample window is double-buffered first, and
+five lanes are the fallback.
+
+5 Units
+=======
+
+The RTL holds the units below, one module per file. The cell counts are the plan's
+estimates at four lanes before scan.
+
+=====================================  =======================================  ==============================================================  =====
+Unit                                   Module                                   Function                                                        Cells
+=====================================  =======================================  ==============================================================  =====
+Top                                    ``jd_engine``                            Instances, wiring, SRAMs and clock gates                        0
+Sample intake                          ``jd_sample_in``                         Port registers, skid buffer, tag check, discard, sample window  2,500
+Channel-estimate port                  ``jd_che_port``                          Registered writes into the channel-estimate SRAMs               300
+Response generator                     ``jd_response_gen``                      Tap registers, signed adder tree, scaling and saturation        2,500
+MAC lane                               ``jd_lane`` (x LANES)                    Operand registers, two-stage 16 x 16 complex multiplier,
+                                                                                four 40-bit complex accumulators, rounding                      4,500
+Lane feed                              ``jd_lane_feed``                         Lanes and shared SRAM ports by owner, read-modify-write bypass  1,500
+Pivot unit                             ``jd_pivot``, ``jd_rsqrt``               Reciprocal square root, factorization, substitution control     2,500
+Selector                               ``jd_selector``                          Stage loop, statistics, ranking, decisions, cancellation        2,500
+Sequencer                              ``jd_sequencer``                         Slot schedule, front phases, cycle counter, owner select        2,500
+Register port                          ``jd_reg_port``, ``jd_registers``        Handshake on ``reg_clk``, register file on ``clk``              2,000
+Symbol output                          ``jd_symbol_out``                        Output register and skid buffer                                 400
+Wrappers                               ``jd_sram_512x32``, ``jd_clock_gate``,   SRAM macro, clock gate, synchronizer and reset synchronizer     1,500
+                                       ``jd_sync``, ``jd_reset_sync``
+Total                                                                                                                                           36,200
+=====================================  =======================================  ==============================================================  =====
+
+The lanes and the shared SRAM ports (``u_resp``, ``u_mf_i``, ``u_mf_q``, ``u_corr``)
+belong to one engine at a time: the front end (sequencer and response generator),
+the pivot unit or the selector. Each raises its own ownership signal while it drives
+them, the lane feed multiplexes on those signals, and an assertion checks that at
+most one is high. The factor banks belong to the pivot unit alone.
+
+A lane takes a command per cycle with two complex 16-bit operands, optional
+conjugation of either, subtraction, clearing and the choice of one of four
+accumulators. A read returns an accumulator rounded by a given shift and saturated
+to 16 or 32 bits per component, after a fixed latency. A read sees every command
+issued before it.
+
+The sequencer starts the back end with a pulse when a data field's eight antennas
+are done, and the selector answers with a pulse when the field's last symbol has
+been taken by the symbol output. That symbol may still wait in the output buffer.
+The slot ends, and ``slot_busy`` falls, only with the transfer of the slot's last
+symbol at the ``sym_*`` port (interface, section 5), and the cycle count runs to
+that transfer. The configuration registers feed every engine and are stable while
+``slot_busy`` is high.
+
+6 Memories
+==========
+
+6.1 SRAM wrapper
+----------------
+
+Every memory is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind ``jd_sram_512x32``.
+Port 0 reads and writes, and port 1 reads. The macro has only a typical Liberty view
+and gives read data after the falling clock edge, so every pin is driven from a
+register beside the macro and every read port is captured in a register beside it.
+
+A request presented in cycle c is registered beside the macro at the edge that ends
+cycle c. The macro latches it at the next edge, and the read data is captured at the
+edge after that, so ``p0_rdata`` or ``p1_rdata`` holds the word during cycle c+3 and
+until the next read on that port completes. A write requested in cycle c is in the
+array before a read requested in cycle c+1 samples it. A read and a write of the
+same address must never be requested in the same cycle on the two ports.
+
+The macro limits the transition on its address and mask pins to 0.04 ns, the end of
+its characterization table, which no register can drive. The wrapper therefore ties
+the mask pins to 4'b1111, keeps the address register inverted, and drives each
+address pin through its own ``sky130_fd_sc_hd__inv_8`` placed at the pin. The chip
+select and write enable are registered.
+
+6.2 Memory map
+--------------
+
+The ten instances hold the contents below. Complex words are {I, Q} with 16 bits
+each, except in ``u_mf_i`` and ``u_mf_q``, which hold one 32-bit component each.
+
+=====================  ===========================================  ==================================================  =========
+Instance               Contents                                     Word address                                        Words
+=====================  ===========================================  ==================================================  =========
+``u_che0``             h of users 0 to 3                            {user[1:0], antenna[2:0], tap[3:0]}                 512
+``u_che1``             h of users 4 to 7                            {user[1:0], antenna[2:0], tap[3:0]}                 512
+``u_resp``             b(k, m) of one antenna                       32 k + m, m = 0 to 30                               496
+``u_resp``, solve      z'(n, p), later d'(n, p)                     16 n + p                                            352
+``u_mf_i``             Re Y(k, n)                                   22 k + n                                            352
+``u_mf_q``             Im Y(k, n)                                   22 k + n                                            352
+``u_corr``             T0(i, j), i <= j                             16 i + j - i (i + 1) / 2                            136
+``u_corr``             T1(i, j)                                     136 + 16 i + j                                      256
+``u_fact0..3``         factor of block rows 0 to 4                  section 6.3                                         416 to 436
+=====================  ===========================================  ==================================================  =========
+
+During the solve ``u_resp`` holds z' and then d', because b is no longer needed. The
+d' of a stage stays until its symbols have been sent and its cancellation is done.
+
+6.3 Factor banks
+----------------
+
+Block row r (0 to 4) has the diagonal block D_r = G_{r,r}, lower triangle with the
+diagonal, and for r >= 1 the off-diagonal block O_r = G_{r,r-1}, full. Element
+(p, q) of either block is held in bank (p + q) mod 4. A row and a column of a block
+then each touch all four banks, so four lanes can read four banks both along a row
+(forward substitution, factor updates) and along a column (backward substitution,
+column scaling). The word within the bank is given by the following rules.
+
+::
+
+   O_r(p, q):  base_O(r) + 4 p + (q >> 2)          base_O(r) = 40 + 104 (r - 1),  r = 1..4
+   D_r(p, q):  base_D(r) + off(p) + (q >> 2)       q <= p,  base_D(0) = 0,  base_D(r) = base_O(r) + 64
+   off(p)    = (a + 1)(2 a + c)                     for p = 4 a + c
+
+The offsets off(p) run 0, 1, 2, 3, 4, 6, 8, 10, 12, 15, 18, 21, 24, 28, 32, 36 and
+end at 40. Each address is unique within its bank, because for a fixed p and bank
+only one q of each group of four falls there. The positions are those of the 16 x 16
+layout even when the system has fewer codes, and then only p, q < K' are used.
+
+The bases and the words that each bank uses for a 16-code system are given below.
+They were counted with the reference model's bank check (``jd_model.py banks``).
+
+=========  ========  ========  ===================================
+Block row  base_O    base_D    Words a bank (banks 0, 1, 2, 3)
+=========  ========  ========  ===================================
+0                    0         36, 32, 36, 32
+1          40        104       100, 96, 100, 96
+2          144       208       100, 96, 100, 96
+3          248       312       100, 96, 100, 96
+4          352       416       100, 96, 100, 96
+Total                          436, 416, 436, 416 (highest 455)
+=========  ========  ========  ===================================
+
+6.4 Accumulation hazards and contents
+-------------------------------------
+
+Accumulation into ``u_mf_i``, ``u_mf_q`` and ``u_corr`` is a read-modify-write with
+a read-after-write distance of up to three cycles. The sequencer orders the accesses
+so that no address is read within that distance of its write, and the lane feed
+bypasses the written value where the order cannot avoid it.
+
+SRAM contents are undefined after power-up and after ``rst_n``. Antenna 0 therefore
+writes rather than accumulates, and the channel estimates must be written again
+after a core reset. Between slots the channel estimates are kept, because a slot
+only reads them.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The two clocks below are asynchronous to each other. Every signal that crosses
+between them goes through a two-flop synchronizer (``jd_sync``) or is qualified by a
+synchronized handshake.
+
+===========  ============  =================  ============  =================  ================
+Clock        Port          Functional period  Shift period  Setup uncertainty  Hold uncertainty
+===========  ============  =================  ============  =================  ================
+``clk``      ``clk``       12.8 ns            50 ns         0.4 ns             0.05 ns
+``reg_clk``  ``reg_clk``   20 ns              50 ns         0.6 ns             0.05 ns
+===========  ============  =================  ============  =================  ================
+
+``reg_clk`` clocks only the register port's handshake (``jd_reg_port``). The
+register file itself runs on ``clk``.
+
+7.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both
+are active low, assert asynchronously and release through ``jd_reset_sync``, a pair
+of flops that release on the second rising edge of their clock. The core uses
+``rst_core_n`` (``rst_n`` on ``clk``) and the register port uses ``rst_reg_n``
+(``reg_rst_n`` on ``reg_clk``). The register port also carries a copy of the core
+reset, ``core_rst_sync`` (``rst_n`` on ``reg_clk``), which only keeps a request from
+being acknowledged while the core is in reset. In test mode each synchronizer passes
+its reset port straight through.
+
+The effect of each reset is summarized in the table below. The interface gives the
+value of every port during reset and what each port accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 14
+
+   * - Part
+     - ``rst_n`` alone
+     - ``reg_rst_n`` alone
+     - Both
+   * - Slot in progress
+     - Abandoned, no further symbol
+     - Continues
+     - Abandoned
+   * - Registers
+     - Reset to their reset values
+     - Unchanged
+     - Reset
+   * - SRAM contents
+     - Undefined
+     - Unchanged
+     - Undefined
+   * - ``slot_busy``
+     - High until the core has left reset
+     - Unchanged
+     - High
+   * - ``smp_ready``, ``sym_valid``
+     - Low
+     - Unchanged
+     - Low
+   * - Channel-estimate writes and strobes
+     - Dropped without a flag
+     - Unchanged
+     - Dropped
+   * - Register handshake
+     - A pending request waits and is performed after the core leaves reset.
+       ``reg_ack`` is never cleared by ``rst_n``.
+     - Returns to IDLE with ``reg_ack`` low. A request in flight may or may not
+       be performed.
+     - Both effects
+
+Either reset may be asserted at any time and for any length above its minimum.
+Both clocks must run during reset. The minimum lengths below are long enough for
+every clock, pipeline and handshake that the reset must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum low time
+     - Reason
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - Every ``clk`` flop with a reset clears at once, but the SRAM wrappers'
+       request registers have none. The first edge in reset loads a deselected
+       request from the engines, the macro takes it at the second, and the read
+       capture settles at the third. Four cycles leave one edge of margin.
+   * - ``rst_n``
+     - 3 ``reg_clk`` cycles
+     - The reset drops the core's acknowledge at once. That level must pass the
+       two-flop acknowledge synchronizer on ``reg_clk``, with one more edge for a
+       first stage that resolves late, before ``core_rst_sync`` starts to
+       release. In the functional mode this is the longer of the two (60 ns
+       against 51.2 ns).
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - The reset drops ``req_to_core`` at once. The drop must cross the two-flop
+       request synchronizer on ``clk``, with one edge of late resolution, and
+       the core's acknowledge then falls one edge later. That takes at most
+       4 ``clk`` cycles (51.2 ns) against 80 ns, so the acknowledge synchronizer
+       samples a low level when it is released.
+
+When both are asserted together, each must meet its own minimum. At power-up both
+are asserted together.
+
+The core leaves reset in a fixed number of edges. If ``rst_n`` rises clear of a
+``clk`` edge, ``rst_core_n`` releases at the second ``clk`` edge after the rise and
+``slot_busy`` falls at the third (both one edge later if the first synchronizer stage
+resolves late). ``slot_busy`` comes from a flop that ``rst_core_n`` sets
+asynchronously, so it is high while ``rst_n`` is asserted and while the core leaves
+reset. This keeps a channel-estimate write or a strobe in the first cycles after a
+reset from being lost without a trace, because the master sees ``slot_busy`` high.
+
+7.3 Modes and scan
+------------------
+
+The block has the two modes below, selected by static ports. They are the names
+used in the constraints and the sign-off limits.
+
+========  =============  ===========  ==========================================
+Mode      ``test_mode``  ``scan_en``  Clocks
+========  =============  ===========  ==========================================
+func      0              0            ``clk`` 12.8 ns, ``reg_clk`` 20 ns
+shift     1              1            both 50 ns
+========  =============  ===========  ==========================================
+
+Scan is full. Every flop except the stages of the synchronizers (``jd_sync`` and
+``jd_reset_sync``) is a scan flop. Chains 0 to 7 hold the ``clk`` flops and chain 8
+the ``reg_clk`` flops, so no chain crosses a clock domain. Scan input i and scan
+output i belong to chain i. The chains are stitched by location after a first
+global placement. ``scan_out`` is tied low in the RTL and is connected to the last
+flop of each chain in the layout. ``scan_en`` gets its own buffer tree.
+
+The units that idle for long phases have their own clock gate: the response
+generator, each lane, the pivot unit, the selector and the sample window. A gate is
+a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``jd_clock_gate`` with its test enable on
+``scan_en``, so every gated clock runs during shift. Synthesis may infer further
+gates on register banks with the same cell and test enable. No path has two clock
+gates in series.
+
+8 Long-life grade
+=================
+
+The grade tightens the installed kit at build time and never loosens it. A script
+in the flow (``flow/grade.tcl``) writes run-time copies of the kit's Liberty files,
+for the standard cells at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 and for the
+SRAM's typical view, with every ``max_transition`` capped at 0.8 ns. In the SRAM
+copy the 0.04 ns limit of the address pins is replaced by 0.10 ns and that of the
+tied mask pins is dropped (section 10.2). The constraints of every mode apply the
+rules below.
+
+============================================  ===========================================================
+Rule                                          Value
+============================================  ===========================================================
+Derate on cell delays, late                   1.113 (1.05 for OCV times 1.06 for end of life), every corner
+Derate on net delays, late                    1.05
+Derate on cell and net delays, early          0.95
+Derate on the SRAMs, slow corner              2.25 late, 0.90 early (estimate, below)
+Derate on the SRAMs, typical corner           1.166 late, 0.90 early
+Derate on the SRAMs, fast corner              1.166 late, 0.60 early (estimate, below)
+Maximum transition, data                      0.8 ns
+Maximum transition, clock                     0.4 ns
+Maximum transition, SRAM address pins         0.10 ns, in the run-time SRAM view
+============================================  ===========================================================
+
+The late derate also applies to the capture clock path of hold checks, which only
+adds pessimism.
+
+The SRAM macros have only a typical view, so their derate must carry the step from
+the typical to the slow or fast corner as well as OCV and aging. A flat 10% on the
+typical view does not represent the slow corner. The step is therefore taken from
+the kit's standard cells, which have all three corners. For each representative arc
+the grade script computes the delay of one stage in a chain of identical cells at
+fanout four, with the input transition iterated until it equals the stage's own
+output transition at that corner, as the timer would see it. The ratios it reports
+are listed below (run ``tclsh flow/grade.tcl``, report ``build/grade/sram_derate.rpt``).
+
+=====================  =====  =====
+Arc                    ss/tt  ff/tt
+=====================  =====  =====
+dfxtp_1 CLK to Q       1.989  0.636
+inv_1 A                1.713  0.677
+nand2_1 A              2.021  0.639
+nand2_1 B              2.014  0.648
+nor2_1 A               1.887  0.645
+nor2_1 B               1.890  0.645
+=====================  =====  =====
+
+The worst arc sets each bound. The slow-corner late derate is 2.021 x 1.05 x 1.06 =
+2.249, set as 2.25, and the fast-corner early derate is 0.636 x 0.95 = 0.604, set as
+0.60. The other entries take the 10% that a typical-only view needs at least (0.90
+early, and 1.10 x 1.06 = 1.166 late). The late derate also scales the macro's setup
+times. The early derate is not applied to its hold times, whose table values are
+negative, because a factor below 1 would make them easier.
+
+These derates rest on the assumption that the macro's periphery scales with voltage
+and temperature like the kit's logic cells. The bit cells' read current and the
+sense timing may scale differently, and no slow or fast view of the macro exists to
+check against. The derates and every SRAM timing figure that rests on them are
+therefore estimates.
+
+9 Floorplan, clock tree and power
+=================================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 1.4:1, wider than tall, sized so that the synthesized
+netlist with scan gives 46% utilization at the floorplan. Utilization is the
+standard-cell and macro area over the core area. The outline is derived below from
+the plan's estimate of the cell area, and is fixed at RTL freeze from the first
+synthesis with scan.
+
+=========================================  =================================================  ==================
+Quantity                                   Derivation                                         Value
+=========================================  =================================================  ==================
+Standard cells                             plan's estimate, about 36,000 cells with scan      0.40 mm2
+Macros                                     10 x 683.1 um x 416.54 um                          2.845 mm2
+Core area                                  (0.40 + 2.845) / 0.46                              7.05 mm2
+Core width                                 sqrt(7.05 x 1.4)                                   3,140 um
+Core height                                3,140 / 1.4                                        2,245 um
+=========================================  =================================================  ==================
+
+9.2 Macro placement
+-------------------
+
+The ten macros stand in two rows of five, along the north and south edges, with the
+logic in the band between them. Data flows from west to east.
+
+==========  ==============================================================
+Row         West to east
+==========  ==============================================================
+North       ``u_corr``, ``u_fact0``, ``u_fact1``, ``u_fact2``, ``u_fact3``
+South       ``u_che0``, ``u_che1``, ``u_resp``, ``u_mf_i``, ``u_mf_q``
+==========  ==============================================================
+
+Unrotated, five macros need 3,415 um, more than the core is wide, so every macro is
+turned by 90 degrees and stands 416.54 um wide and 683.1 um tall. Each is turned so
+that its port-0 address and clock edge faces the band. Its port-0 data edge then
+faces a side channel, its port-1 data edge the other side channel, and the edge with
+port 1's select and most of its address pins faces the core edge.
+
+Each macro keeps a channel of at least 60 um to its neighbours and to the core edge
+on every side that has pins, and the channel beside each port-0 data edge is about
+150 um wide and holds that port's read and write registers. A soft placement
+blockage covers the rest of each channel mouth. The sizes follow from the outline.
+
+=========================================  =================================================  ==================
+Quantity                                   Derivation                                         Value
+=========================================  =================================================  ==================
+Macros in a row                            5 x 416.54 um                                      2,083 um
+Left for six channels                      3,140 - 2,083                                      1,057 um
+Needed                                     5 x 150 um beside port-0 data edges + 60 um        810 um
+Band height                                2,245 - 2 x (683.1 + 60 + 60)                      640 um
+Band area                                  640 um x 3,140 um                                  2.0 mm2
+=========================================  =================================================  ==================
+
+The band holds about 0.45 mm2 of cells (the plan's estimate, with buffers), so it is
+filled to about 22%, and the channels take the SRAM registers. From west to east
+the band holds the sample intake and channel-estimate port at the west pins, the
+response generator, the lanes, the pivot unit under the factor SRAMs, the selector
+and the symbol output at the east pins. The register port and the sequencer sit in
+the middle of the band's north side. The floorplan script places macros, pins and
+blockages by query from these tables.
+
+9.3 Pins
+--------
+
+Every port is registered at the block boundary, in a register placed within 50 um
+of its pin. The pins are placed by edge as below.
+
+=======  ===================================================================  ====
+Edge     Ports                                                                Pins
+=======  ===================================================================  ====
+West     ``smp_*`` (29), ``che_*`` (43)                                       72
+East     ``sym_*``                                                            38
+North    ``slot_strobe``, ``slot_busy``, ``reg_*`` (75), ``reg_clk``,          79
+         ``reg_rst_n``
+South    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,          22
+         ``scan_out``
+=======  ===================================================================  ====
+
+The west pins lie along the band, 640 um for 72 pins. The north pins reach the
+register port through a channel of the north row, which at a 1.5 um pitch takes
+120 um of a channel of at least 150 um.
+
+A strobe is judged against a sample discarded in its own cycle, so ``slot_strobe``
+and ``smp_valid`` meet in one gate before the ``slot_busy`` flop, which is the one
+port register not fed straight from its pin. That flop is placed by the west sample
+pins, and ``slot_strobe`` and ``slot_busy`` take the north pins nearest the west
+edge, in the channel between the core edge and ``u_corr``.
+
+9.4 Power
+---------
+
+Power uses met1 rails, met4 straps running north to south and met5 straps running
+east to west. Turned by 90 degrees, each macro's met4 ring sides run east to west,
+parallel to the met5 straps, so a pair of met5 straps is laid over each macro's ring
+sides and joined to them by vias. The supply is fed only at the ends of the met5
+straps on the west and east edges, where the chip's grid meets the block. Tracks on
+met4 and met5 are reserved for the clock trunks before the straps are placed. The
+straps are derived in section 9.6.
+
+9.5 Clock tree
+--------------
+
+The clock enters at ``clk`` on the south edge, near the middle, climbs a channel of
+the south row into an H-tree over the band, and reaches the leaves through one level
+of clock gates. Every net above the leaf buffers is routed on met4 or met5 with a
+non-default rule of double width and double spacing. The SRAM clock pins are leaves
+of the same tree. The insertion delay is at most 3.5 ns and the skew at most 0.6 ns
+at the slow corner, SRAM pins included. The plan's estimate for the port buffer, a
+climb of about 1.1 mm, the H-tree, one gate level and the leaves is 3.2 to 3.6 ns,
+so the first clock tree is built early to measure it. ``reg_clk`` has a small tree
+of its own at the register port.
+
+The port registers on the 8.3 ns budgets (the ``smp_*`` input registers and the
+``smp_ready`` register) get an early tap of the tree with its own insertion limit of
+about 2.8 ns, derates included, and the rest of the tree is kept within 0.6 ns of it.
+Section 10.3 derives the figure. The clock-tree stage reports the insertion delay of
+every port register, and that report is the check.
+
+9.6 Power grid
+--------------
+
+.. include:: power_grid.rst
+
+10 Timing plan
+==============
+
+10.1 Stage budget
+-----------------
+
+A register-to-register path within ``clk`` has the budget below at the slow corner.
+The setup time and clock-to-output were read from the kit's ss_100C_1v60 tables for
+``sky130_fd_sc_hd__dfxtp_1``, and the unshared clock branch is assumed to be about
+1 ns below the last common buffer.
+
+============================================================  ==========
+Item                                                          ns
+============================================================  ==========
+Period                                                        12.8
+Setup uncertainty                                             -0.4
+Capture setup time                                            -0.26
+OCV on the unshared clock branch, 1 ns x (1.113 - 0.95)       -0.16
+Late-derated delay allowed                                    11.98
+Raw delay allowed (divided by 1.113)                          10.76
+Launch clock-to-output, raw                                   about 0.65
+Raw logic and wire delay left                                 about 10.1
+============================================================  ==========
+
+A full adder takes about 1.1 ns at that corner (``sky130_fd_sc_hd__fa_1``, 0.08 ns
+input transition, 4.4 fF), about 1.2 ns with its wire. A 16 x 16 multiplier
+therefore takes two stages and a 40-bit accumulation one. Paths that cross the band
+(about 1.5 mm) get a register stage of their own.
+
+10.2 SRAM paths
+---------------
+
+The macro is read in half a cycle. The capture register beside the macro has 6.4 ns
+from the falling edge, less the uncertainty and its setup time. The typical view
+gives 0.38 to 0.53 ns from the falling edge to the data, and the slow-corner derate
+of 2.25 makes that 0.86 to 1.19 ns, so about 4.5 ns remain (an estimate, not yet
+measured on a layout). Every address and control pin is driven from a register
+beside the macro and has a full cycle.
+
+The address pins keep the macro's 0.04 ns transition limit out of reach of any
+register, even through the strong inverter at each pin. The run-time SRAM view
+therefore holds them to 0.10 ns, and repair works towards that figure. A pin that
+the layout cannot bring under 0.10 ns at the slow corner is listed in the sign-off
+configuration with its measured transition and the reason.
+
+10.3 Port budgets
+-----------------
+
+Each port has an external delay against its clock, and the rest of the period, less
+the uncertainty, is left inside the block. The budgets below hold at the slow corner
+with the grade's derates. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and
+every output drives 10 fF.
+
+=================  =========  ===========  ==============  ===========  ==========================================
+Group              Direction  Clock        External delay  Left inside  Ports
+=================  =========  ===========  ==============  ===========  ==========================================
+Chip samples       in         ``clk``      8.3 ns          4.1 ns       ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_ant``
+Sample ready       out        ``clk``      8.3 ns          4.1 ns       ``smp_ready``
+Channel estimates  in         ``clk``      5.8 ns          6.6 ns       ``che_we``, ``che_addr``, ``che_data``
+Slot               in         ``clk``      5.8 ns          6.6 ns       ``slot_strobe``
+Slot               out        ``clk``      5.8 ns          6.6 ns       ``slot_busy``
+Symbols            in         ``clk``      5.1 ns          7.3 ns       ``sym_ready``
+Symbols            out        ``clk``      5.1 ns          7.3 ns       ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_code``
+Register port      in         ``reg_clk``  10 ns           9.4 ns       ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+Register port      out        ``reg_clk``  10 ns           9.4 ns       ``reg_ack``, ``reg_rdata``
+Shift mode         both       both         40% of 50 ns    29.6 ns      every port
+=================  =========  ===========  ==============  ===========  ==========================================
+
+The chip-sample ports are the tightest, because the slot buffer launches from its
+SRAM across the die. Counted from the clock edge at the ``clk`` pin, the 4.1 ns left
+for ``smp_ready`` hold the register's clock insertion delay, its clock-to-output
+(about 0.72 ns derated), the wire to the pin and the pin's buffer into 10 fF (about
+0.4 ns derated). With the full tree's 3.2 to 3.6 ns of insertion only 0.5 to 0.9 ns
+would remain for about 1.1 ns of path. The early tap of section 9.5 at about 2.8 ns
+leaves 1.3 ns. The input registers on the same tap lose nothing they need, because
+an input path has its 4.1 ns plus the capture register's insertion delay. The path
+from ``smp_valid`` through the strobe gate into the ``slot_busy`` flop shares that
+budget, and the slot ports' 6.6 ns cover the wire of about 0.8 mm between their
+north pins and that flop.
+
+The constraints count every port delay from the mean clock arrival at the block's
+registers, which is how the sign-off times the ports. Counted that way, the
+insertion delay cancels and the early tap shows as a gain. The sign-off also keeps
+the registers on port paths near that mean arrival, so the tap's lead on the rest of
+the tree must stay within its bound as well as within the 0.6 ns skew limit.
+
+10.4 Pivot loop
+---------------
+
+The pivot loop runs from a diagonal entry's last update to the next column's first
+scaled element, and is at most nine cycles when nothing else contends, SRAM read
+included. Writing the diagonal's last update and reading it back would add four
+cycles (the write and the three-cycle read) to a loop of six or seven, so the last
+update is forwarded to the pivot unit instead. The SRAM read of the column's first
+element is issued while the reciprocal square root is computed. An assertion in the
+pivot unit checks the bound in every bench run and keeps the worst count seen.
+
+10.5 Crossings and exceptions
+-----------------------------
+
+The crossings between ``clk`` and ``reg_clk`` are the request level into ``clk``,
+the acknowledge level into ``reg_clk``, the core reset into ``reg_clk``, and the held
+address, write enable, write data and read data, which are stable while the
+handshake qualifies them. Every crossing path has a maximum delay of one period of
+its destination clock, with clock latency ignored, and its hold check removed. The
+reset ports are asynchronous inputs with a bounded delay to their synchronizers.
+There is no blanket false path, and every exception in the constraints has its
+reason written beside it.
+
+11 Verification and sign-off
+============================
+
+The reference model in ``model/`` is bit-exact to section 3 and writes the test
+vectors in ``tests/cases/``. The self-checking testbench in ``tb/`` is written from
+this specification and the interface alone. It compares every soft symbol with the
+model's and checks the flags and the cycle register, and its workload run measures
+the slowest slot and gives the activity for power. The bench's runs, what each
+checks and what is not checked are listed in its README.
+
+The sign-off configuration ``signoff/jd_engine.toml`` includes the locked limits.
+There is no partition, so flat timing is the sign-off timing. Beside the sign-off
+command, the project's own scripts are to cover the scan shift through every chain,
+the four-state reset simulation, utilization, clock insertion delay and skew with
+the SRAM pins, the clock trunk report, and the grade's derates as read by the
+timer. Each result, and the run that made it, is recorded in ``runs/``.
