@@ -1,0 +1,321 @@
+// ============================================================================
+// jd_lane.sv: complex multiply-accumulate lane
+// ============================================================================
+
+module jd_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        op_valid,
+  input  logic [31:0] op_a,
+  input  logic [31:0] op_b,
+  input  logic        op_conj_a,
+  input  logic        op_conj_b,
+  input  logic        op_neg,
+  input  logic        op_clear,
+  input  logic [1:0]  op_acc,
+
+  input  logic        rd_valid,
+  input  logic [1:0]  rd_acc,
+  input  logic [4:0]  rd_shift,
+  input  logic        rd_wide,
+
+  output logic        rd_ready,
+  output logic [63:0] rd_data
+);
+
+  // ==========================================================================
+  // Operand registers
+  // ==========================================================================
+
+  logic               op_valid_0;
+  logic signed [15:0] a_i_0;
+  logic signed [15:0] a_q_0;
+  logic signed [15:0] b_i_0;
+  logic signed [15:0] b_q_0;
+  logic               conj_a_0;
+  logic               conj_b_0;
+  logic               neg_0;
+  logic               clear_0;
+  logic [1:0]         acc_0;
+  logic               rd_valid_0;
+  logic [1:0]         rd_acc_0;
+  logic [4:0]         rd_shift_0;
+  logic               rd_wide_0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_0 <= 1'b0;
+      rd_valid_0 <= 1'b0;
+    end else begin
+      op_valid_0 <= op_valid;
+      rd_valid_0 <= rd_valid;
+    end
+  end
+
+  // Pipeline data registers load in every cycle and only the valid bits
+  // qualify them, which saves an enable multiplexer on each bit.
+  always_ff @(posedge clk) begin
+    a_i_0      <= op_a[31:16];
+    a_q_0      <= op_a[15:0];
+    b_i_0      <= op_b[31:16];
+    b_q_0      <= op_b[15:0];
+    conj_a_0   <= op_conj_a;
+    conj_b_0   <= op_conj_b;
+    neg_0      <= op_neg;
+    clear_0    <= op_clear;
+    acc_0      <= op_acc;
+    rd_acc_0   <= rd_acc;
+    rd_shift_0 <= rd_shift;
+    rd_wide_0  <= rd_wide;
+  end
+
+  // ==========================================================================
+  // Partial products
+  // ==========================================================================
+
+  // Each 16 x 16 product is split on the second operand into a signed upper
+  // byte and an unsigned lower byte, so the multiplier spans two stages.
+  function automatic logic signed [23:0] upper_product(input logic signed [15:0] x,
+                                                       input logic [7:0]         y_upper);
+    logic signed [23:0] x_wide;
+    logic signed [23:0] y_wide;
+    x_wide = 24'(x);
+    y_wide = {{16{y_upper[7]}}, y_upper};
+    return x_wide * y_wide;
+  endfunction
+
+  function automatic logic signed [23:0] lower_product(input logic signed [15:0] x,
+                                                       input logic [7:0]         y_lower);
+    logic signed [23:0] x_wide;
+    logic signed [23:0] y_wide;
+    x_wide = 24'(x);
+    y_wide = {16'd0, y_lower};
+    return x_wide * y_wide;
+  endfunction
+
+  logic               op_valid_1;
+  logic signed [23:0] ii_upper_1;
+  logic signed [23:0] ii_lower_1;
+  logic signed [23:0] qq_upper_1;
+  logic signed [23:0] qq_lower_1;
+  logic signed [23:0] iq_upper_1;
+  logic signed [23:0] iq_lower_1;
+  logic signed [23:0] qi_upper_1;
+  logic signed [23:0] qi_lower_1;
+  logic               conj_a_1;
+  logic               conj_b_1;
+  logic               neg_1;
+  logic               clear_1;
+  logic [1:0]         acc_1;
+  logic               rd_valid_1;
+  logic [1:0]         rd_acc_1;
+  logic [4:0]         rd_shift_1;
+  logic               rd_wide_1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_1 <= 1'b0;
+      rd_valid_1 <= 1'b0;
+    end else begin
+      op_valid_1 <= op_valid_0;
+      rd_valid_1 <= rd_valid_0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ii_upper_1 <= upper_product(a_i_0, b_i_0[15:8]);
+    ii_lower_1 <= lower_product(a_i_0, b_i_0[7:0]);
+    qq_upper_1 <= upper_product(a_q_0, b_q_0[15:8]);
+    qq_lower_1 <= lower_product(a_q_0, b_q_0[7:0]);
+    iq_upper_1 <= upper_product(a_i_0, b_q_0[15:8]);
+    iq_lower_1 <= lower_product(a_i_0, b_q_0[7:0]);
+    qi_upper_1 <= upper_product(a_q_0, b_i_0[15:8]);
+    qi_lower_1 <= lower_product(a_q_0, b_i_0[7:0]);
+    conj_a_1   <= conj_a_0;
+    conj_b_1   <= conj_b_0;
+    neg_1      <= neg_0;
+    clear_1    <= clear_0;
+    acc_1      <= acc_0;
+    rd_acc_1   <= rd_acc_0;
+    rd_shift_1 <= rd_shift_0;
+    rd_wide_1  <= rd_wide_0;
+  end
+
+  // ==========================================================================
+  // Complex product
+  // ==========================================================================
+
+  // (a_i + j ka a_q)(b_i + j kb b_q), ka and kb -1 under conjugation:
+  // real a_i b_i - ka kb a_q b_q, imaginary kb a_i b_q + ka a_q b_i.
+  // A negated term is inverted here and its +1 enters as a carry.
+  function automatic logic signed [32:0] join_product(input logic signed [23:0] upper,
+                                                      input logic signed [23:0] lower);
+    return (33'(upper) <<< 8) + 33'(lower);
+  endfunction
+
+  logic               sub_qq;
+  logic signed [32:0] ii_term;
+  logic signed [32:0] qq_term;
+  logic signed [32:0] iq_term;
+  logic signed [32:0] qi_term;
+  logic signed [32:0] real_sum;
+  logic signed [32:0] imag_sum;
+
+  assign sub_qq  = ~(conj_a_1 ^ conj_b_1);
+  assign ii_term = join_product(ii_upper_1, ii_lower_1);
+  assign qq_term = join_product(qq_upper_1, qq_lower_1) ^ {33{sub_qq}};
+  assign iq_term = join_product(iq_upper_1, iq_lower_1) ^ {33{conj_b_1}};
+  assign qi_term = join_product(qi_upper_1, qi_lower_1) ^ {33{conj_a_1}};
+
+  assign real_sum = ii_term + qq_term + 33'(sub_qq);
+  assign imag_sum = iq_term + qi_term + 33'(conj_b_1) + 33'(conj_a_1);
+
+  logic               op_valid_2;
+  logic signed [32:0] real_2;
+  logic signed [32:0] imag_2;
+  logic               neg_2;
+  logic               clear_2;
+  logic [1:0]         acc_2;
+  logic               rd_valid_2;
+  logic [1:0]         rd_acc_2;
+  logic [4:0]         rd_shift_2;
+  logic               rd_wide_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_valid_2 <= 1'b0;
+      rd_valid_2 <= 1'b0;
+    end else begin
+      op_valid_2 <= op_valid_1;
+      rd_valid_2 <= rd_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    real_2     <= real_sum;
+    imag_2     <= imag_sum;
+    neg_2      <= neg_1;
+    clear_2    <= clear_1;
+    acc_2      <= acc_1;
+    rd_acc_2   <= rd_acc_1;
+    rd_shift_2 <= rd_shift_1;
+    rd_wide_2  <= rd_wide_1;
+  end
+
+  // ==========================================================================
+  // Accumulators
+  // ==========================================================================
+
+  logic signed [39:0] acc_i [4];
+  logic signed [39:0] acc_q [4];
+  logic signed [39:0] base_i;
+  logic signed [39:0] base_q;
+  logic signed [39:0] next_i;
+  logic signed [39:0] next_q;
+
+  assign base_i = clear_2 ? 40'sd0 : acc_i[acc_2];
+  assign base_q = clear_2 ? 40'sd0 : acc_q[acc_2];
+  logic signed [39:0] real_wide;
+  logic signed [39:0] imag_wide;
+
+  assign real_wide = 40'(real_2);
+  assign imag_wide = 40'(imag_2);
+  assign next_i    = base_i + (real_wide ^ {40{neg_2}}) + 40'(neg_2);
+  assign next_q    = base_q + (imag_wide ^ {40{neg_2}}) + 40'(neg_2);
+
+  always_ff @(posedge clk) begin
+    if (op_valid_2) begin
+      acc_i[acc_2] <= next_i;
+      acc_q[acc_2] <= next_q;
+    end
+  end
+
+  // ==========================================================================
+  // Read: round, shift, saturate
+  // ==========================================================================
+
+  // The read takes the accumulator before this cycle's update, so an op
+  // issued together with the read is not seen by it.
+  logic signed [40:0] half;
+  logic               rd_valid_3;
+  logic signed [40:0] round_i_3;
+  logic signed [40:0] round_q_3;
+  logic [4:0]         rd_shift_3;
+  logic               rd_wide_3;
+
+  assign half = (rd_shift_2 == 5'd0) ? 41'sd0 : (41'sd1 <<< (rd_shift_2 - 5'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid_3 <= 1'b0;
+    end else begin
+      rd_valid_3 <= rd_valid_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    round_i_3  <= 41'(acc_i[rd_acc_2]) + half;
+    round_q_3  <= 41'(acc_q[rd_acc_2]) + half;
+    rd_shift_3 <= rd_shift_2;
+    rd_wide_3  <= rd_wide_2;
+  end
+
+  logic               rd_valid_4;
+  logic signed [40:0] shift_i_4;
+  logic signed [40:0] shift_q_4;
+  logic               rd_wide_4;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_valid_4 <= 1'b0;
+    end else begin
+      rd_valid_4 <= rd_valid_3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shift_i_4 <= round_i_3 >>> rd_shift_3;
+    shift_q_4 <= round_q_3 >>> rd_shift_3;
+    rd_wide_4 <= rd_wide_3;
+  end
+
+  function automatic logic [31:0] saturate(input logic signed [40:0] value,
+                                           input logic               wide);
+    logic [31:0] result;
+    if (wide) begin
+      if (value > 41'sh0_7FFF_FFFF) begin
+        result = 32'h7FFF_FFFF;
+      end else if (value < -41'sh0_8000_0000) begin
+        result = 32'h8000_0000;
+      end else begin
+        result = value[31:0];
+      end
+    end else begin
+      if (value > 41'sd32767) begin
+        result = 32'h0000_7FFF;
+      end else if (value < -41'sd32768) begin
+        result = 32'hFFFF_8000;
+      end else begin
+        result = value[31:0];
+      end
+    end
+    return result;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_ready <= 1'b0;
+    end else begin
+      rd_ready <= rd_valid_4;
+    end
+  end
+
+  // rd_data holds its value until the next read completes.
+  always_ff @(posedge clk) begin
+    if (rd_valid_4) begin
+      rd_data <= {saturate(shift_i_4, rd_wide_4), saturate(shift_q_4, rd_wide_4)};
+    end
+  end
+
+endmodule
