@@ -314,21 +314,30 @@ module jd_lane_feed #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert ($onehot0({own_front, own_pivot, own_selector}))
-        else $error("lane feed: more than one owner");
-      assert (!(resp_p0_en && resp_p1_en && resp_p0_we && resp_p0_addr == resp_p1_addr))
-        else $error("lane feed: u_resp read and write of one address");
-      assert (!(mf_i_p0_en && mf_i_p1_en && mf_i_p0_we && mf_i_p0_addr == mf_i_p1_addr))
-        else $error("lane feed: u_mf_i read and write of one address");
-      assert (!(mf_q_p0_en && mf_q_p1_en && mf_q_p0_we && mf_q_p0_addr == mf_q_p1_addr))
-        else $error("lane feed: u_mf_q read and write of one address");
-      assert (!(corr_p0_en && corr_p1_en && corr_p0_we && corr_p0_addr == corr_p1_addr))
-        else $error("lane feed: u_corr read and write of one address");
-      assert (!(own_front && front_resp_p0_en && gen_resp_p0_en))
-        else $error("lane feed: response generator and front engine both on u_resp port 0");
-    end
-  end
+  // verilator lint_off SYNCASYNCNET
+  more_than_one_owner : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({own_front, own_pivot, own_selector}))
+    else $error("lane feed: more than one owner");
+
+  u_resp_read_and_write_of_one_address : assert property (@(posedge clk) disable iff (!rst_n)
+    !(resp_p0_en && resp_p1_en && resp_p0_we && resp_p0_addr == resp_p1_addr))
+    else $error("lane feed: u_resp read and write of one address");
+
+  u_mf_i_read_and_write_of_one_address : assert property (@(posedge clk) disable iff (!rst_n)
+    !(mf_i_p0_en && mf_i_p1_en && mf_i_p0_we && mf_i_p0_addr == mf_i_p1_addr))
+    else $error("lane feed: u_mf_i read and write of one address");
+
+  u_mf_q_read_and_write_of_one_address : assert property (@(posedge clk) disable iff (!rst_n)
+    !(mf_q_p0_en && mf_q_p1_en && mf_q_p0_we && mf_q_p0_addr == mf_q_p1_addr))
+    else $error("lane feed: u_mf_q read and write of one address");
+
+  u_corr_read_and_write_of_one_address : assert property (@(posedge clk) disable iff (!rst_n)
+    !(corr_p0_en && corr_p1_en && corr_p0_we && corr_p0_addr == corr_p1_addr))
+    else $error("lane feed: u_corr read and write of one address");
+
+  response_port_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+    !(own_front && front_resp_p0_en && gen_resp_p0_en))
+    else $error("lane feed: response generator and front engine both on u_resp port 0");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -309,15 +309,18 @@ module jd_sample_in #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && slot_busy) begin
-      assert (!(port_take && skid_count_q == 2'd2 && !write))
-        else $error("sample intake: skid buffer overflow");
-      assert (!(win_release && used_q == 4'd0))
-        else $error("sample intake: release of an empty window");
-      assert (!(win_read && write_seq_q == read_seq_q && {1'b0, win_index} >= {1'b0, write_index_q}))
-        else $error("sample intake: window read of a sample not yet written");
-    end
-  end
+  // verilator lint_off SYNCASYNCNET
+  skid_buffer_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_busy |-> (!(port_take && skid_count_q == 2'd2 && !write)))
+    else $error("sample intake: skid buffer overflow");
+
+  release_of_an_empty_window : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_busy |-> (!(win_release && used_q == 4'd0)))
+    else $error("sample intake: release of an empty window");
+
+  window_read_of_a_sample_not_yet_written : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_busy |-> (!(win_read && write_seq_q == read_seq_q && {1'b0, win_index} >= {1'b0, write_index_q})))
+    else $error("sample intake: window read of a sample not yet written");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -892,20 +892,26 @@ module jd_sequencer #(
   // Checks
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(win_read && ({1'b0, win_index} + 10'((item_2.block.kind == KIND_MF_PAIR) ? 16 : 48)
-                             >= {1'b0, win_head})))
-        else $error("sequencer: window read ahead of the samples");
-      assert (!(lane_op_valid && !own_q))
-        else $error("sequencer: lane op without ownership");
-      assert (!(slot_state_q == SLOT_BACK && (lane_op_valid || writeback_q)))
-        else $error("sequencer: front activity during the back end");
-      assert (!(item_3.op && item_3.last && item_3.cycle == 2'd0 && writeback_q))
-        else $error("sequencer: write-back of a block before the previous one ended");
-      assert (!(blocks_start && block_state_q != BLOCK_IDLE))
-        else $error("sequencer: block stream restarted while running");
-    end
-  end
+  // verilator lint_off SYNCASYNCNET
+  window_read_ahead_of_the_samples : assert property (@(posedge clk) disable iff (!rst_n)
+    !(win_read && ({1'b0, win_index} + 10'((item_2.block.kind == KIND_MF_PAIR) ? 16 : 48) >= {1'b0, win_head})))
+    else $error("sequencer: window read ahead of the samples");
+
+  lane_op_without_ownership : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_op_valid && !own_q))
+    else $error("sequencer: lane op without ownership");
+
+  front_activity_during_the_back_end : assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot_state_q == SLOT_BACK && (lane_op_valid || writeback_q)))
+    else $error("sequencer: front activity during the back end");
+
+  block_write_back_overlap : assert property (@(posedge clk) disable iff (!rst_n)
+    !(item_3.op && item_3.last && item_3.cycle == 2'd0 && writeback_q))
+    else $error("sequencer: write-back of a block before the previous one ended");
+
+  block_stream_restarted_while_running : assert property (@(posedge clk) disable iff (!rst_n)
+    !(blocks_start && block_state_q != BLOCK_IDLE))
+    else $error("sequencer: block stream restarted while running");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
