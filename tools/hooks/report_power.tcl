@@ -1,0 +1,6 @@
+# ============================================================================
+# report_power.tcl: layout tool settings of the power and drop report
+# ============================================================================
+
+# The run ends failed unless every supply shape is connected.
+check_run power_grid
