@@ -1,0 +1,269 @@
+# ============================================================================
+# Makefile: build, checks and hand-off of jd_engine
+# ============================================================================
+
+DESIGN  := jd_engine
+BUILD   := build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+THREADS := 8
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place drop picture equiv check-floorplan \
+        check-floorplan-fails check-grade bench early ci clean FORCE
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+
+# design.json lists the RTL in dependency order.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := constraints/jd_engine.sdc
+
+SYNTH_PARAMETERS :=
+
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+# Long-life graded copies of the kit's Liberty
+GRADE    := build/grade
+LIB_SLOW := $(GRADE)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYP  := $(GRADE)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(GRADE)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_LIB := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+GRADE_LIBS := $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SRAM_LIB)
+
+# Probe cells carry metal on every layer, and the low-power cells need
+# supplies that this block does not have.
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+                  sky130_fd_sc_hd__lpflow_*
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of an input changes, not its
+# date: each stamp holds the hashes of the stage's inputs and settings, and
+# is rewritten only when these differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Environment of the tool scripts
+# ----------------------------------------------------------------------------
+
+export FLOW_THREADS     = $(THREADS)
+export DESIGN_TOP       = $(DESIGN)
+export RESULTS          = $(BUILD)
+export REPORTS
+export LOGS
+export TECH_LEF
+export CELL_LEF
+export SRAM_LEF
+export LIB_SLOW
+export LIB_TYP
+export SRAM_LIB
+export SDC_FILES
+export LAYOUT_HOOKS
+export PLATFORM
+export DONT_USE_CELLS
+export SYNTH_FILES      = $(RTL_FILES)
+export SYNTH_LIBS       = $(LIB_SLOW) $(SRAM_LIB)
+export SYNTH_LEFS       = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+export SYNTH_SDC        = $(SDC_FILES)
+export SYNTH_PARAMETERS
+export SYNTH_NETLIST    = $(BUILD)/1_synth.v
+export SYNTH_STAGES     = $(BUILD)/synth_stages
+export SYNTH_REPORTS    = $(REPORTS)
+export SDC_HELPER_DIR   = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Graded Liberty
+# ----------------------------------------------------------------------------
+
+$(GRADE)/grade.stamp: flow/grade.tcl FORCE
+	$(call stamp,$(PDK_ROOT))
+
+$(GRADE_LIBS) &: $(GRADE)/grade.stamp
+	tclsh flow/grade.tcl $(GRADE)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl \
+                        $(LIB_SLOW) $(SRAM_LIB) FORCE
+	$(call stamp,$(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(THREADS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
+	$(synthesize)
+	@grep -h "^cells\|^area\|^worst" $(REPORTS)/synth_results.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan flops and power grid
+# ----------------------------------------------------------------------------
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/rc_max.tcl \
+               $(wildcard $(LAYOUT_HOOKS)/*.tcl) $(SDC_FILES) $(GRADE_LIBS)
+
+# One batch run of a flow script, its log kept by stage.
+define layout
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	$(call layout,floorplan,2_1_floorplan)
+
+$(BUILD)/2_2_scan.stamp: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.stamp
+	$(call layout,scan_swap,2_2_scan)
+
+$(BUILD)/2_floorplan.stamp: $(BUILD)/2_2_scan.odb flow/power.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(call layout,power,2_3_power)
+
+# ----------------------------------------------------------------------------
+# Placement and scan chains
+# ----------------------------------------------------------------------------
+
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb flow/global.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
+	$(call layout,global,3_1_global)
+
+$(BUILD)/3_2_stitch.stamp: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.stamp
+	$(call layout,scan_stitch,3_2_stitch)
+
+$(BUILD)/3_place.stamp: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/report_place.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.stamp
+	$(call layout,place,3_3_place)
+	$(call layout,report_place,3_4_report)
+	@cat $(REPORTS)/3_place_timing.txt
+	@head -n 2 $(REPORTS)/3_place_sram_slews.txt
+
+# ----------------------------------------------------------------------------
+# Power estimate and static drop
+# ----------------------------------------------------------------------------
+
+drop: $(REPORTS)/3_place_ir.txt
+
+$(REPORTS)/3_place_ir.txt: $(BUILD)/3_place.odb flow/report_power.tcl $(FLOW_COMMON)
+	$(call layout,report_power,3_5_power)
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# Holds the placed design to the floorplan and scan targets of the
+# specification.
+check-floorplan: $(BUILD)/3_place.odb
+	CHECK_DB=$(BUILD)/3_place.odb CHECK_REPORT=$(REPORTS)/check_floorplan.txt \
+	  $(RUN_LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || \
+	  { cat $(REPORTS)/check_floorplan.txt; tail -n 5 $(LOGS)/check_floorplan.log; exit 1; }
+	@cat $(REPORTS)/check_floorplan.txt
+
+# The same check on a copy spoiled on purpose (a macro turned the wrong
+# way, a pin on the wrong edge, a broken chain) must fail.
+check-floorplan-fails: $(BUILD)/3_place.odb
+	$(RUN_LAYOUT) flow/spoil_floorplan.tcl > $(LOGS)/spoil_floorplan.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/spoil_floorplan.log; exit 1; }
+	@if CHECK_DB=$(BUILD)/spoiled.odb CHECK_REPORT=$(REPORTS)/check_floorplan_spoiled.txt \
+	     $(RUN_LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_spoiled.log 2>&1; then \
+	  echo "check-floorplan passed a spoiled floorplan"; exit 1; \
+	fi
+	@grep "^FAIL" $(REPORTS)/check_floorplan_spoiled.txt
+	@for rule in macro_place pin_sides scan_chains; do \
+	  grep -q "^FAIL $$rule " $(REPORTS)/check_floorplan_spoiled.txt || \
+	    { echo "check-floorplan missed the fault behind $$rule"; exit 1; }; \
+	done
+	@echo "check-floorplan fails the spoiled floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Long-life grade in the constraints as read
+# ----------------------------------------------------------------------------
+
+check-grade: $(BUILD)/1_synth.v $(GRADE_LIBS)
+	NETLIST=$(BUILD)/1_synth.v sta -no_init -exit constraints/check_grade.tcl
+
+# ----------------------------------------------------------------------------
+# Picture of the placement
+# ----------------------------------------------------------------------------
+
+picture: runs/jd_engine_place.png
+
+runs/jd_engine_place.png: $(BUILD)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8
+
+early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, and the last line counts them. The steps after the
+# placement need it: once it has failed they fail unrun.
+CI_STEPS := bench check-grade place check-floorplan check-floorplan-fails equiv early
+
+ci:
+	@passed=0; failed=0; placed=yes; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if [ $$step != bench ] && [ $$step != check-grade ] && [ $$step != place ] && \
+	     [ $$placed = no ]; then \
+	    result="FAILED (not run: no placement)"; failed=$$((failed + 1)); \
+	  elif $(MAKE) --no-print-directory $$step; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	    if [ $$step = place ]; then placed=no; fi; \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+all: place drop picture
+
+clean:
+	rm -rf $(BUILD) $(GRADE)

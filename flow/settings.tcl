@@ -1,0 +1,78 @@
+# ============================================================================
+# settings.tcl: floorplan, grid, scan and placement settings
+# ============================================================================
+
+# Sizes in microns. The floorplan and power grid documents derive them.
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set core_utilization       0.46
+set core_aspect            1.4
+set core_margin            20.0
+
+# Macro rows, west to east
+set north_row              {u_corr u_fact0 u_fact1 u_fact2 u_fact3}
+set south_row              {u_che0 u_che1 u_resp u_mf_i u_mf_q}
+set sram_master            sky130_sram_2kbyte_1rw1r_32x512_8
+
+set channel_least          60.0
+set channel_data           150.0
+set register_strip         40.0
+set macro_halo             2.0
+
+# Cell that drives each SRAM address pin, and how much further from the pin
+# its address register stands
+set address_driver         sky130_fd_sc_hd__bufinv_16
+set register_step          12.0
+
+# Pins by edge. The north and south pins enter the band through the channel
+# that is named by the index of the macro east of it in the row.
+set west_ports             {smp_* che_*}
+set east_ports             {sym_*}
+set north_ports            {slot_* reg_*}
+set south_ports            {clk rst_n test_mode scan_en scan_in* scan_out*}
+set north_pin_channel      1
+set south_pin_channel      2
+set pin_layer_vertical     met2
+set pin_layer_horizontal   met3
+
+set tap_cell               sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance           14.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width             0.48
+set strap4_width           1.6
+set strap4_pitch           54.0
+set strap5_width           6.0
+set strap5_pitch           54.4
+set ring_strap_width       20.0
+
+# Power behind the grid's sizes: the specification's figure for each SRAM,
+# and the share of clock cycles in which a signal net of the logic toggles
+set sram_power_mw          5.0
+set switching_activity     0.2
+
+# Half widths of the lanes kept free of straps: clock trunks, and the macro
+# edges whose met4 pins are reached from the channels
+set trunk_clearance        8.0
+set strap_edge_clearance   10.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set core_chains            8
+set register_chain         8
+set scan_row_step          50.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.60
+set routing_layers         met1-met5

@@ -1,0 +1,50 @@
+..
+   ===========================================================================
+   README.rst: layout runs of jd_engine
+   ===========================================================================
+
+Runs
+====
+
+Each run below was made with ``make`` from the sources of its day, with the
+tools of ``tools/README.rst``. Timing is the placed timing of the functional
+mode at ss_100C_1v60, wires estimated at the max RC corner, clocks ideal
+(``reports/3_place_timing.txt``); the total negative slack is that of
+``clk``, since ``reg_clk`` had none. Overflow is the
+global placer's final density overflow. No run has been routed, so no run
+has a DRC count. The RTL changed between most runs; the cell count names
+the netlist.
+
+1 Runs table
+------------
+
+The table gives the runs in order; the records named in the last column
+tell what each decided.
+
+=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+Run      Cells   Stage      WNS clk/reg_clk  TNS clk   Hold      Overflow  DRC  Area (um2)  Record
+=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+place-1  59,437  placement  -0.004 / 6.748   -0.007    0.486     --        --   --          place_first.rst
+place-2  --      placement  -0.351 / 6.699   -2.186    0.226     --        --   --          place_first.rst
+place-3  --      placement  +0.085 / 6.032   0.000     0.505     --        --   --          sram_pins.rst
+place-4  --      placement  -0.484 / 6.021   -6.226    0.509     --        --   --          sram_pins.rst
+place-5  --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
+place-6  --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
+place-7  67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
+=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+
+A dash stands for a figure that the run did not keep, or for a DRC count of
+a run that was not routed. Hold is the worst hold slack of either clock.
+Runs ``place-5`` and ``place-6`` share one netlist.
+
+The grid runs ``grid-1`` to ``grid-5`` and the equivalence runs
+``equiv-1`` to ``equiv-3`` are recorded in ``grid.rst`` and
+``equivalence.rst``, the choice of four lanes in ``synthesis.rst``, and the
+flow's stops on spoiled inputs in ``flow_checks.rst``.
+
+2 Picture
+---------
+
+``jd_engine_place.png`` shows the placement of the latest run, as
+``make picture`` draws it from ``build/jd_engine/3_place.def`` (supply
+straps, taps and channel blockages left out).
