@@ -543,6 +543,11 @@ module jd_engine #(
 
   logic [LANES-1:0][63:0] lane_rd_data;
 
+  // Only lane 0 holds a diagonal, so only lane 0 has the raw read.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LANES-1:0][39:0] lane_rd_raw;
+  // verilator lint_on UNUSEDSIGNAL
+
   // The selector needs no field number, and the engines count the lane read
   // latency themselves.
   // verilator lint_off UNUSEDSIGNAL
@@ -709,6 +714,7 @@ module jd_engine #(
     .lane_rd_shift     (pivot_lane_rd_shift),
     .lane_rd_wide      (pivot_lane_rd_wide),
     .lane_rd_data      (lane_rd_data),
+    .lane_rd_raw       (lane_rd_raw[0]),
     .resp_p0_en        (pivot_resp_p0_en),
     .resp_p0_we        (pivot_resp_p0_we),
     .resp_p0_addr      (pivot_resp_p0_addr),
@@ -1069,7 +1075,9 @@ module jd_engine #(
   );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    jd_lane u_lane (
+    jd_lane #(
+      .RAW_READ (lane == 0)
+    ) u_lane (
       .clk       (lane_clk[lane]),
       .rst_n     (rst_core_n),
       .op_valid  (lane_op_valid),
@@ -1085,7 +1093,8 @@ module jd_engine #(
       .rd_shift  (lane_rd_shift),
       .rd_wide   (lane_rd_wide),
       .rd_ready  (lane_rd_ready[lane]),
-      .rd_data   (lane_rd_data[lane])
+      .rd_data   (lane_rd_data[lane]),
+      .rd_raw    (lane_rd_raw[lane])
     );
   end
 

@@ -2,7 +2,9 @@
 // jd_lane.sv: complex multiply-accumulate lane
 // ============================================================================
 
-module jd_lane (
+module jd_lane #(
+  parameter bit RAW_READ = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -21,7 +23,8 @@ module jd_lane (
   input  logic        rd_wide,
 
   output logic        rd_ready,
-  output logic [63:0] rd_data
+  output logic [63:0] rd_data,
+  output logic [39:0] rd_raw
 );
 
   // ==========================================================================
@@ -229,6 +232,31 @@ module jd_lane (
       acc_i[acc_2] <= next_i;
       acc_q[acc_2] <= next_q;
     end
+  end
+
+  // ==========================================================================
+  // Raw read of the real part
+  // ==========================================================================
+
+  // The pivot takes its diagonal from here, past the rounding stages. The
+  // value is sampled one stage ahead of the rounded read, so an op in the
+  // accumulate stage in the same cycle is forwarded, and the read still sees
+  // exactly the ops issued before it. The register loads in every cycle and
+  // is valid only in the third cycle after the read.
+  if (RAW_READ) begin : g_raw
+    logic signed [39:0] raw_3;
+
+    always_ff @(posedge clk) begin
+      if (op_valid_2 && acc_2 == rd_acc_1) begin
+        raw_3 <= next_i;
+      end else begin
+        raw_3 <= acc_i[rd_acc_1];
+      end
+    end
+
+    assign rd_raw = raw_3;
+  end else begin : g_no_raw
+    assign rd_raw = 40'd0;
   end
 
   // ==========================================================================

@@ -40,6 +40,7 @@ module jd_pivot #(
   output logic [4:0]             lane_rd_shift,
   output logic                   lane_rd_wide,
   input  logic [LANES-1:0][63:0] lane_rd_data,
+  input  logic [39:0]            lane_rd_raw,
 
   // Shared memories, through the lane feed
   output logic                   resp_p0_en,
@@ -663,39 +664,72 @@ module jd_pivot #(
   // Factorization: reads of the accumulators
   // ==========================================================================
 
-  job_t       rq_entry [4];
-  logic [2:0] rq_wait_q [4];
-  logic [1:0] rq_head_q;
-  logic [1:0] rq_tail_q;
+  // Queue 0 holds the jobs of the diagonal block, queue 1 those of the
+  // off-diagonal block. Queue 0 is read first because its diagonal jobs carry
+  // the pivot loop, and queue 1 holds back while a diagonal job waits, so a
+  // read of queue 1 in the cycle of the push can still delay it by one cycle.
+  // Jobs of one queue stay in order, which the counts of finished jobs need.
+  job_t       rq_entry  [2][4];
+  logic [2:0] rq_wait_q [2][4];
+  logic [1:0] rq_head_q [2];
+  logic [1:0] rq_tail_q [2];
+  logic [2:0] rq_size_q [2];
   logic       rq_push;
+  logic       rq_push_queue;
   logic       rq_pop;
+  logic       rq_pop_queue;
   job_t       rq_top;
+  logic [1:0] rq_ready;
+  logic       pivot_queued_q;
 
-  assign rq_full = (rq_count_q == 3'd4);
-  assign rq_push = fz_job_end;
-  assign rq_top  = rq_entry[rq_head_q];
+  assign rq_full        = (rq_count_q == 3'd4);
+  assign rq_push        = fz_job_end;
+  assign rq_push_queue = fz_job.off_diagonal;
 
   logic [2:0] rd_gap_q;
-  logic       rd_last_diagonal_q;
-  logic       gap_ok;
 
-  assign gap_ok = rd_last_diagonal_q ? (rd_gap_q >= 3'd6) : (rd_gap_q >= 3'd4);
-  assign rq_pop = fz_active && (rq_count_q != 3'd0) && (rq_wait_q[rq_head_q] == 3'd0) && gap_ok;
+  // The diagonal of a diagonal job is finished two cycles ahead of the other
+  // elements, so its read keeps six cycles from the read before.
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      rq_ready[q] = (rq_size_q[q] != 3'd0) && (rq_wait_q[q][rq_head_q[q]] == 3'd0) &&
+                    (rq_entry[q][rq_head_q[q]].diagonal ? (rd_gap_q >= 3'd6)
+                                                        : (rd_gap_q >= 3'd4));
+    end
+    rq_ready[1] = rq_ready[1] && !pivot_queued_q;
+  end
+
+  assign rq_pop_queue = !rq_ready[0];
+  assign rq_pop        = fz_active && (rq_ready != 2'b00);
+  assign rq_top        = rq_entry[rq_pop_queue][rq_head_q[rq_pop_queue]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rq_head_q  <= 2'd0;
-      rq_tail_q  <= 2'd0;
-      rq_count_q <= 3'd0;
-      acc_busy_q <= 4'd0;
-    end else begin
-      if (rq_push) begin
-        rq_tail_q <= rq_tail_q + 2'd1;
+      for (int q = 0; q < 2; q++) begin
+        rq_head_q[q] <= 2'd0;
+        rq_tail_q[q] <= 2'd0;
+        rq_size_q[q] <= 3'd0;
       end
-      if (rq_pop) begin
-        rq_head_q <= rq_head_q + 2'd1;
+      rq_count_q     <= 3'd0;
+      pivot_queued_q <= 1'b0;
+      acc_busy_q     <= 4'd0;
+    end else begin
+      for (int q = 0; q < 2; q++) begin
+        if (rq_push && rq_push_queue == 1'(q)) begin
+          rq_tail_q[q] <= rq_tail_q[q] + 2'd1;
+        end
+        if (rq_pop && rq_pop_queue == 1'(q)) begin
+          rq_head_q[q] <= rq_head_q[q] + 2'd1;
+        end
+        rq_size_q[q] <= rq_size_q[q] + 3'(rq_push && rq_push_queue == 1'(q))
+                                     - 3'(rq_pop && rq_pop_queue == 1'(q));
       end
       rq_count_q <= rq_count_q + 3'(rq_push) - 3'(rq_pop);
+      if (rq_push && fz_job.diagonal) begin
+        pivot_queued_q <= 1'b1;
+      end else if (rq_pop && rq_top.diagonal) begin
+        pivot_queued_q <= 1'b0;
+      end
       for (int a = 0; a < 4; a++) begin
         if (fz_select && fz_first && fz_acc == 2'(a)) begin
           acc_busy_q[a] <= 1'b1;
@@ -707,20 +741,20 @@ module jd_pivot #(
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (rq_push && rq_tail_q == 2'(e)) begin
-        rq_entry[e]  <= fz_job;
-        rq_wait_q[e] <= fz_job.zero ? 3'd0 : 3'd4;
-      end else if (rq_wait_q[e] != 3'd0) begin
-        rq_wait_q[e] <= rq_wait_q[e] - 3'd1;
+    for (int q = 0; q < 2; q++) begin
+      for (int e = 0; e < 4; e++) begin
+        if (rq_push && rq_push_queue == 1'(q) && rq_tail_q[q] == 2'(e)) begin
+          rq_entry[q][e]  <= fz_job;
+          rq_wait_q[q][e] <= fz_job.zero ? 3'd0 : 3'd4;
+        end else if (rq_wait_q[q][e] != 3'd0) begin
+          rq_wait_q[q][e] <= rq_wait_q[q][e] - 3'd1;
+        end
       end
     end
     if (state_q == LIST) begin
-      rd_gap_q           <= 3'd7;
-      rd_last_diagonal_q <= 1'b0;
+      rd_gap_q <= 3'd7;
     end else if (rq_pop) begin
-      rd_gap_q           <= 3'd1;
-      rd_last_diagonal_q <= rq_top.diagonal;
+      rd_gap_q <= 3'd1;
     end else if (rd_gap_q != 3'd7) begin
       rd_gap_q <= rd_gap_q + 3'd1;
     end
@@ -730,10 +764,18 @@ module jd_pivot #(
   // Factorization: finishing of each element
   // ==========================================================================
 
-  // Element l of a job is finished 7 + l cycles after its read is decided,
-  // and two more for the rows under a diagonal, which wait for the reciprocal.
-  // Reads are at least four cycles apart, so up to four jobs are finishing.
-  localparam int EL_SLOTS = 12;
+  // Element l of a job is finished 7 + l cycles after its read is decided.
+  // The diagonal itself is finished after 5, from the lane's raw read, so
+  // that the reciprocal is ready for row l = 1. Reads are at least four
+  // cycles apart, so up to four jobs are finishing.
+  localparam int EL_SLOTS = 10;
+
+  function automatic int element_slot(input logic diagonal, input int lane);
+    if (diagonal && lane == 0) begin
+      return jd_pkg::LANE_RAW_LATENCY + 1;
+    end
+    return jd_pkg::LANE_READ_LATENCY + lane;
+  endfunction
 
   job_t       fin_info [4];
   logic [1:0] fin_tag_q;
@@ -756,7 +798,7 @@ module jd_pivot #(
         fin_tag_q <= fin_tag_q + 2'd1;
         for (int l = 0; l < 4; l++) begin
           if (rq_top.lanes[l]) begin
-            el_valid_q[6 + l + ((rq_top.diagonal && l != 0) ? 2 : 0)] <= 1'b1;
+            el_valid_q[element_slot(rq_top.diagonal, l)] <= 1'b1;
           end
         end
       end
@@ -771,8 +813,8 @@ module jd_pivot #(
     if (rq_pop) begin
       fin_info[fin_tag_q] <= rq_top;
       for (int l = 0; l < 4; l++) begin
-        el_lane_q[6 + l + ((rq_top.diagonal && l != 0) ? 2 : 0)] <= 2'(l);
-        el_tag_q[6 + l + ((rq_top.diagonal && l != 0) ? 2 : 0)]  <= fin_tag_q;
+        el_lane_q[element_slot(rq_top.diagonal, l)] <= 2'(l);
+        el_tag_q[element_slot(rq_top.diagonal, l)]  <= fin_tag_q;
       end
     end
   end
@@ -806,6 +848,7 @@ module jd_pivot #(
   logic [3:0]         now_lanes;
   logic [1:0]         now_lane;
   logic [3:0]         now_row;
+  logic               now_zero;
   logic [63:0]        now_value;
   logic signed [16:0] system_i;
   logic signed [16:0] system_q_neg;
@@ -818,12 +861,24 @@ module jd_pivot #(
   assign now_lanes        = fin_info[el_tag_q[0]].lanes;
   assign now_lane         = el_lane_q[0];
   assign now_row          = 4'(fin_info[el_tag_q[0]].base + 5'(now_lane));
-  assign now_value        = fin_info[el_tag_q[0]].zero ? 64'd0 : lane_rd_data[now_lane];
+  assign now_zero         = fin_info[el_tag_q[0]].zero;
+  assign now_value        = now_zero ? 64'd0 : lane_rd_data[now_lane];
   assign system_i     = 17'($signed(corr_p0_rdata[31:16]));
   assign system_q_neg = -17'($signed(corr_p0_rdata[15:0]));
 
+  // Raw diagonal from lane 0, registered here because the lanes are spread
+  // over the band
+  logic signed [39:0]  raw_q;
+  logic signed [39:0]  raw_diagonal;
+
+  always_ff @(posedge clk) begin
+    raw_q <= lane_rd_raw;
+  end
+
+  assign raw_diagonal = now_zero ? 40'sd0 : raw_q;
+
   logic                dacc_valid_q;
-  logic signed [33:0]  dacc_q;
+  logic signed [40:0]  dacc_q;
   logic [3:0]          diag_column_q;
   logic [2:0]          diag_row_q;
   logic                diag_last_q;
@@ -860,11 +915,10 @@ module jd_pivot #(
   end
 
   // Scaler tag: bank, word, end of job, end of column, off-diagonal block,
-  // row parity, first below a diagonal
+  // row parity, first below a diagonal with terms
   always_ff @(posedge clk) begin
     if (el_now && el_diagonal) begin
-      dacc_q        <= 34'($signed(now_value[63:32]))
-                     + ((34'(system_i) + 34'(cfg_sigma2)) <<< 14);
+      dacc_q             <= 41'(raw_diagonal) + ((41'(system_i) + 41'(cfg_sigma2)) <<< 14);
       diag_column_q      <= now_column;
       diag_row_q         <= now_block_row;
       diag_last_q        <= (el_lanes_after == 4'd0);
@@ -880,7 +934,7 @@ module jd_pivot #(
                            now_last_of_column && (el_lanes_after == 4'd0),
                            now_off_diagonal,
                            now_block_row[0],
-                           now_diagonal && (now_lane == 2'd1)};
+                           now_diagonal && (now_lane == 2'd1) && !now_zero};
     end
     if (el_now && now_off_diagonal && now_lane == 2'd0) begin
       rho_job_mantissa_q <= resp_p1_rdata[31:16];
@@ -941,45 +995,6 @@ module jd_pivot #(
   end
 
   assign clip = fz_diag_write && rsqrt_clipped;
-
-  // ==========================================================================
-  // Pivot loop monitor
-  // ==========================================================================
-
-  // Cycles from the pivot value to the store of the first element below it
-  logic [3:0] loop_count_q;
-  logic       loop_running_q;
-  logic [3:0] loop_worst_q;
-  logic       loop_end;
-
-  assign loop_end = fz_element_write && scale_result_tag[0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loop_running_q <= 1'b0;
-      loop_count_q   <= 4'd0;
-      loop_worst_q   <= 4'd0;
-    end else begin
-      if (dacc_valid_q) begin
-        loop_running_q <= 1'b1;
-        loop_count_q   <= 4'd1;
-      end else if (loop_end) begin
-        loop_running_q <= 1'b0;
-        if (loop_count_q + 4'd1 > loop_worst_q) begin
-          loop_worst_q <= loop_count_q + 4'd1;
-        end
-      end else if (loop_running_q && loop_count_q != 4'd15) begin
-        loop_count_q <= loop_count_q + 4'd1;
-      end
-    end
-  end
-
-  assign loop_worst = loop_worst_q;
-
-  // verilator lint_off SYNCASYNCNET
-  pivot_loop_bound : assert property (@(posedge clk) disable iff (!rst_n)
-    loop_end |-> loop_running_q && loop_count_q + 4'd1 <= 4'd9);
-  // verilator lint_on SYNCASYNCNET
 
   // ==========================================================================
   // Substitution: chain order and coefficients
@@ -1206,6 +1221,7 @@ module jd_pivot #(
     logic [3:0][1:0] bank;
     logic [1:0]      b_bank;
     logic            clear;
+    logic            pivot;
   } op_entry_t;
 
   op_entry_t       op_new;
@@ -1342,6 +1358,7 @@ module jd_pivot #(
       op_new.acc   = fz_acc;
       op_new.mask  = fz_job.lanes;
       op_new.clear = fz_first;
+      op_new.pivot = da_go && da_end && fz_job.diagonal;
       for (int l = 0; l < 4; l++) begin
         op_new.bank[l] = fz_lane_bank[l];
         if (fz_job.lanes[l]) begin
@@ -2080,6 +2097,55 @@ module jd_pivot #(
   assign solution_data     = solution_data_q;
 
   // ==========================================================================
+  // Pivot loop monitor
+  // ==========================================================================
+
+  // Cycles from the last op of a diagonal in the lane's accumulate stage to
+  // the store of the first element below it. The first diagonal of row 0 has
+  // no terms, so its loop is not timed. The mark follows the last op from
+  // the cycle before the lane command to the accumulate stage.
+  localparam int MARK_STAGES = jd_pkg::LANE_ACCUMULATE + 1;
+
+  logic [MARK_STAGES-1:0] loop_mark_q;
+  logic [3:0]             loop_count_q;
+  logic                   loop_running_q;
+  logic [3:0]             loop_worst_q;
+  logic                   loop_start;
+  logic                   loop_end;
+
+  assign loop_start = loop_mark_q[MARK_STAGES-1];
+  assign loop_end   = fz_element_write && scale_result_tag[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_mark_q    <= '0;
+      loop_running_q <= 1'b0;
+      loop_count_q   <= 4'd0;
+      loop_worst_q   <= 4'd0;
+    end else begin
+      loop_mark_q <= {loop_mark_q[MARK_STAGES-2:0], op_ready.valid && op_ready.pivot};
+      if (loop_start) begin
+        loop_running_q <= 1'b1;
+        loop_count_q   <= 4'd1;
+      end else if (loop_end) begin
+        loop_running_q <= 1'b0;
+        if (loop_count_q > loop_worst_q) begin
+          loop_worst_q <= loop_count_q;
+        end
+      end else if (loop_running_q && loop_count_q != 4'd15) begin
+        loop_count_q <= loop_count_q + 4'd1;
+      end
+    end
+  end
+
+  assign loop_worst = loop_worst_q;
+
+  // verilator lint_off SYNCASYNCNET
+  pivot_loop_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    loop_end |-> loop_running_q && loop_count_q <= 4'd9);
+  // verilator lint_on SYNCASYNCNET
+
+  // ==========================================================================
   // Assertions
   // ==========================================================================
 
@@ -2111,6 +2177,19 @@ module jd_pivot #(
     end
   end
 
+  // A read never puts an element on a finishing slot still in use.
+  logic slot_taken;
+
+  always_comb begin
+    slot_taken = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (rq_pop && rq_top.lanes[l] && element_slot(rq_top.diagonal, l) + 1 < EL_SLOTS &&
+          el_valid_q[element_slot(rq_top.diagonal, l) + 1]) begin
+        slot_taken = 1'b1;
+      end
+    end
+  end
+
   // verilator lint_off SYNCASYNCNET
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
     bank_ports : assert property (@(posedge clk) disable iff (!rst_n)
@@ -2126,6 +2205,9 @@ module jd_pivot #(
 
   one_factor_write : assert property (@(posedge clk) disable iff (!rst_n)
     !(fz_diag_write && fz_element_write));
+
+  element_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+    !slot_taken);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

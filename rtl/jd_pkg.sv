@@ -22,6 +22,12 @@ package jd_pkg;
   // Lane read in cycle c, rd_ready and rd_data in cycle c + 6
   parameter int LANE_READ_LATENCY = 6;
 
+  // Lane read in cycle c, unrounded real part rd_raw in cycle c + 3
+  parameter int LANE_RAW_LATENCY  = 3;
+
+  // Lane op in cycle c, in the accumulate stage in cycle c + 3
+  parameter int LANE_ACCUMULATE   = 3;
+
   // Cycles the lane clock runs on after the last command
   parameter int LANE_DRAIN        = 8;
 
