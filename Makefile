@@ -220,12 +220,16 @@ check-grade: $(BUILD)/1_synth.v $(GRADE_LIBS)
 # Picture of the placement
 # ----------------------------------------------------------------------------
 
-picture: runs/jd_engine_place.png
+picture: runs/jd_engine_place.png runs/jd_engine_place_small.png
 
 runs/jd_engine_place.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/picture.log; exit 1; }
+
+# The README's copy, scaled down (ImageMagick, Debian package imagemagick).
+runs/jd_engine_place_small.png: runs/jd_engine_place.png
+	convert $< -resize 560x -strip $@
 
 # ----------------------------------------------------------------------------
 # Sign-off

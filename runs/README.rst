@@ -31,6 +31,7 @@ place-4  --      placement  -0.484 / 6.021   -6.226    0.509     --        --   
 place-5  --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
 place-6  --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
 place-7  67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
+place-8  69,125  placement  -0.129 / 6.171   -0.392    0.535     --        --   3,885,188   rtl_paths.rst
 =======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
