@@ -14,14 +14,16 @@ The plan of the engine was reviewed before any design work, against the
 requirements and the plan alone. The review worked concrete cases through the plan
 by reading and arithmetic, ran nothing, and kept only faults that it could show
 with a failing case. A second review of the plan found five further cases. Every
-finding below held, the plan was changed as given, and the specification and the
-interface carry the fixes.
+finding held except SR-4, which does not hold against the specification's
+definition of the port budgets. For the others the plan was changed as given, and
+the specification and the interface carry the fixes.
 
 Severity is high where a target could not be met, medium where a reachable case
 gives a wrong result or a missed timing check, and lesser where a margin or an
-estimate was wrong. A cover that names a later stage of the flow is planned and
-stays open until its run is recorded in ``runs/``. Bench runs are named by their
-plusarg.
+estimate was wrong. The layout has reached detailed placement (run place-8), so a
+cover at the clock-tree, routing or sign-off stage is planned, and stays open until
+its run is recorded in ``runs/``. Bench runs are named by their plusarg, and every
+bench run named below passes on the RTL as built.
 
 2 Findings
 ==========
@@ -30,7 +32,7 @@ The findings of the first review (DR) and of the second (SR) are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 28 8 28 30
 
    * - ID
      - Failing case
@@ -45,9 +47,12 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - No SNR threshold. Each stage cancels the C strongest codes, C a register
        from 4 to 8, and an empty stage is skipped. The slowest slot is then 16
        codes at C = 4.
-     - Bench runs workload (``FIGURE slot_cycles``, CYCLES), c8 and few. The
-       cycle model's sweep over C = 4 to 8 and 1 to 16 codes (117,360 at most,
-       an estimate).
+     - Bench run workload, whose ``FIGURE slot_cycles`` is 116,546, 6.8% under
+       the limit, with CYCLES checked. Bench runs c8 (103,880 cycles) and few
+       (50,816). The cycle model's sweep over C = 4 to 8 and 1 to 16 codes
+       (``python3 model/jd_cycles.py``), whose maximum is 117,360 at 16 codes
+       and C = 4. The sweep is an estimate, and its counts for few codes are
+       below the RTL's (specification, section 4.1).
    * - DR-2
      - Factor interleaved by row. Backward substitution reads a column, so all
        four lanes hit one two-port bank. The 16-code off-diagonal products take
@@ -56,8 +61,9 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - Element (p, q) of a block is held in bank (p + q) mod 4 (specification,
        section 6.3). A row and a column each touch four banks, at most 100 words
        a bank a block row.
-     - The pivot unit's bank-read assertion, active in every bench run. The
-       model's bank check (436, 416, 436 and 416 words, highest word 455).
+     - The pivot unit's assertion that no bank is asked for more than two reads
+       in a cycle, active in every bench run. The model's bank check (436, 416,
+       436 and 416 words, highest word 455).
    * - DR-3
      - One domain reset alone during a register access. With ``rst_n`` alone an
        acknowledge already in the first ``reg_clk`` synchronizer stage passes,
@@ -69,24 +75,28 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        at the request's rising edge and at the access. A synchronized copy of
        the core reset blocks every acknowledge, and ``reg_rst_n`` lasts at least
        4 ``reg_clk`` cycles. The handling of ``reg_ack`` was amended by SR-3.
-     - Bench runs reset_regport (each reset in every ``clk`` cycle of a read and
-       a write, clock phase varied), reset_core, reset_reg and reset_both. The
-       sign-off crossing check with the reset crossings listed (planned at
-       sign-off).
+     - Bench runs reset_regport (each reset in every ``clk`` cycle of a read, a
+       write and the closing handshake, at four clock phases), reset_core,
+       reset_reg and reset_both. The sign-off crossing check with the reset
+       crossings listed, which passes on the placed design (planned at sign-off
+       on the final netlist).
    * - DR-4
      - Two rows of five unrotated macros. The core is about 3,140 um wide, and
        five macros 683.1 um wide with 60 um channels need 3,776 um (3,415 um
        with none). Keeping 1.4:1 at that width drops utilization to 32%.
      - High
-     - Every macro is turned by 90 degrees. A row takes 2,083 um and six
-       channels, the band is about 640 um tall, and each port-0 data edge faces
-       a channel of about 150 um. A pair of met5 straps lies over each turned
-       macro's met4 ring sides.
-     - The floorplan script on the first synthesized netlist, with the CI
-       floorplan check of orientation, channels and utilization (planned at the
-       floorplan stage). Global routing without channel overflow (planned at
-       the routing stage). The power-grid check with every macro supply reached
-       (planned at the power-grid stage).
+     - Every macro is turned by 90 degrees (R90 north, MYR90 south), and each
+       port-0 data edge faces a channel of at least 150 um. A met5 strap lies
+       over each of a macro row's ring sides. As built in run place-8 the core is
+       3,358.92 um wide, the channels are 137.70 um at the west edge and
+       227.70 um elsewhere, and the band is 1,032.84 um tall.
+     - The floorplan script on the synthesized netlist and the CI floorplan
+       check of orientation, flush placement, port-0 edges, channels, pin sides
+       and utilization (46% at the floorplan), whose 16 rules pass in run
+       place-7 and which was seen to fail on a spoiled floorplan. The power-grid
+       step's check of both nets (run place-8) and the floorplan check's rule
+       that every macro supply is connected (run place-7). Global routing
+       without channel overflow (planned at the routing stage).
    * - DR-5
      - The 180 SRAM address pins and 40 mask pins carry a 0.04 ns transition
        limit. At the slow corner into about 8 fF a scan flop gives 0.144 ns, a
@@ -94,12 +104,15 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        repair stops.
      - Medium
      - The mask pins are tied. Each address pin is driven by its own strong
-       inverter at the pin. The run-time SRAM view holds the address pins to
-       0.10 ns, and a pin that the layout cannot bring under that is listed with
-       its figure.
-     - The slow-corner transition of every SRAM address pin on the first
-       placement (planned at the placement stage). The sign-off electrical check
-       (planned at sign-off).
+       driver beside the pin (a ``bufinv_16`` in the layout). The run-time SRAM
+       view holds the address pins to 0.10 ns, because the constraints cannot
+       set a pin limit, and a pin that the layout cannot bring under that is to
+       be listed with its figure.
+     - The slow-corner transition of every SRAM address pin on each placement.
+       In run place-8, 146 pins are at 0.064 to 0.099 ns and 34 port-1 pins on
+       the macros' outer edges at 0.100 to 0.109 ns, which stay open (run record
+       of the SRAM address pins). The sign-off electrical check (planned at
+       sign-off).
    * - DR-6
      - Reduced substitutions are bound by their recurrence of about six cycles an
        unknown. At 12 and 8 codes a solve takes about 3,200 and 2,100 cycles, not
@@ -107,15 +120,17 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - Lesser
      - The substitution budget was raised to 20,000 cycles, and the factor's
        storage form keeps the reciprocal multiply off the recurrence.
-     - The cycle model per phase (substitution 20,184, slightly over its budget,
-       with the total still under the limit). Bench run workload.
+     - Measured substitution of the slowest slot 19,092 cycles, six cycles an
+       unknown at 12 and 8 codes (specification, section 4.2). The cycle model
+       gives 20,184. Bench run workload.
    * - DR-7
      - Response generation cannot overlap the lanes. The response SRAM holds one
        antenna's 496 words of 512, and the matched filter reads every word until
        its last symbol group.
      - Lesser
-     - Removed from the list of tightenings. The double-buffered sample window
-       and five lanes remain as fallbacks.
+     - Removed from the list of tightenings. Response generation overlaps only
+       the write-back of the previous antenna's last block. Neither the
+       double-buffered sample window nor five lanes were needed.
      - None beyond the cycle count of bench run workload
    * - DR-8
      - ``rst_n`` alone in mid-slot leaves the slot buffer's remaining samples,
@@ -132,24 +147,33 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - Lesser
      - ``slot_busy`` is high while ``rst_n`` is asserted and while the core
        leaves reset, from a flop set by the synchronized reset.
-     - Bench runs reset_core and reset_both (a strobe and a write in the first
-       cycles after the reset ends)
+     - Bench runs reset_core and reset_both (a strobe and a write in each cycle
+       of leaving reset, with STROBE_BUSY and CHE_BUSY from cycle 3)
    * - DR-10
      - The port buffer, a 1.1 mm climb, the H-tree, one gate level and the leaves
        come to 3.2 to 3.6 ns at the slow corner, against a limit of 3.5 ns.
      - Lesser
      - No path has two clock gates in series, and a first clock tree is built
        early to measure the insertion delay.
-     - The insertion-delay and skew report at the slow corner on the first clock
-       tree, SRAM clock pins included (planned at the clock-tree stage)
+     - The RTL's eight clock gates each take the root clock. The insertion-delay
+       and skew report at the slow corner on the first clock tree, SRAM clock
+       pins included (planned at the clock-tree stage).
    * - DR-11
      - Writing the diagonal's last update and reading it back adds four cycles
        to a pivot loop of six or seven, against nine.
      - Lesser
-     - The last update is forwarded to the pivot unit, and the read of the
-       column's first element overlaps the reciprocal square root.
-     - The pivot-loop assertion, active in every bench run, and its worst count
-       in the run records
+     - The last update is forwarded to the pivot unit through lane 0's raw,
+       unrounded accumulator read, and the read of the column's first element
+       overlaps the reciprocal square root (specification, section 10.4). The
+       first RTL took the diagonal through the rounded lane read, which made the
+       loop ten cycles, and its assertion counted only from the pivot value, so
+       it did not see that.
+     - The pivot-loop assertion, from the last update's accumulate stage to the
+       first element's factor write, at most nine, active in every bench run.
+       Worst count nine in every run (eight when no other read is queued with
+       the diagonal). In bench run workload the loop ran 310 times at eight
+       cycles and 14 times at nine. A copy of the RTL with a loop of ten was
+       seen to trip the assertion.
    * - SR-1
      - A register write during a running slot could change the configuration
        between phases, for example CODE_EN between the front end and the solve.
@@ -158,7 +182,7 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - A configuration write while ``slot_busy`` is high is acknowledged,
        dropped and sets FLAGS.REG_BUSY. A write performed at the edge that
        accepts the strobe is part of the slot.
-     - Bench runs regs (writes while busy) and busy
+     - Bench runs regs (writes while busy dropped with REG_BUSY) and busy
    * - SR-2
      - After a core reset, a strobe accepted while the aborted slot's samples
        still flow would start the new slot on them.
@@ -166,8 +190,8 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - A strobe is dropped with FLAGS.STROBE_DRAIN if a sample was discarded in
        its cycle or the 16 before. The slot buffer must finish or abandon its
        replay before the next strobe.
-     - Bench runs reset_core (drain, then a full slot) and busy (strobe inside
-       the window)
+     - Bench runs reset_core (drain, then a full slot) and busy (strobes 0 and 16
+       cycles after a discard dropped, 17 cycles after accepted)
    * - SR-3
      - ``rst_n`` cleared ``reg_ack`` in mid-handshake, so a master still holding
        ``reg_req`` saw the acknowledge end before it had lowered the request.
@@ -184,12 +208,16 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        leaves 4.1 ns from the ``clk`` pin to the output pin. The tree's 3.2 to
        3.6 ns of insertion delay would leave 0.5 to 0.9 ns for about 1.1 ns of
        clock-to-output, wire and pin buffer.
-     - High
-     - An early clock tap for the ``smp_ready`` register and the other port
-       registers on 8.3 ns budgets, with an insertion limit of about 2.8 ns
-       including derates, and the rest of the tree within 0.6 ns of it.
-     - The port-register insertion report (planned at the clock-tree stage).
-       Sign-off timing of the port budgets (planned at sign-off).
+     - Does not hold
+     - None. The port budgets count from the mean clock arrival at the block's
+       registers (specification, section 10.3), as the constraints and the
+       sign-off time them, and the chip's clock tree balances the block's
+       insertion delay. The insertion delay therefore takes nothing from the
+       budget, only the port registers' skew from the mean does, and no early
+       clock tap is built.
+     - The port registers within the sign-off skew allowance of the mean clock
+       arrival (planned at the clock-tree stage). Sign-off timing of the port
+       budgets (planned at sign-off).
    * - SR-5
      - The plan's SRAM derate of 1.166 on the typical view did not represent the
        slow corner, where the standard cells are about twice as slow as typical.
@@ -197,5 +225,7 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - The SRAM derate is derived from the standard cells' ss-to-tt delay ratio
        times OCV and aging (2.25 late at the slow corner, 0.60 early at the fast
        corner) and is marked as an estimate (specification, section 8).
-     - The grade script's ratio report (``tclsh flow/grade.tcl``). The sign-off
-       constraint check and slow-corner timing (planned at sign-off).
+     - The grade script's ratio report (``tclsh flow/grade.tcl``). The grade
+       check of the constraints as the timer reads them, in CI, seen to fail on
+       a late cell derate of 1.10. The sign-off constraint check, which passes on
+       the placed design, and slow-corner timing (planned at sign-off).

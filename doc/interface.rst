@@ -70,7 +70,7 @@ Port              Dir  Width  Clock        Reset   Description
 ``test_mode``     in   1      static               1 in the shift mode, 0 in the functional mode
 ``scan_en``       in   1      static               Scan shift enable
 ``scan_in``       in   9      both                 Scan chain inputs, chain i on bit i
-``scan_out``      out  9      both         0       Scan chain outputs, tied low in the RTL
+``scan_out``      out  9      both                 Scan chain outputs, tied low in the RTL
 ================  ===  =====  ===========  ======  ==========================================================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. ``test_mode`` and ``scan_en``
@@ -133,10 +133,12 @@ discarded sample. A strobe held high for several cycles is judged in each of the
 so the second and later cycles of an accepted strobe set STROBE_BUSY.
 
 ``slot_busy`` stays high until the transfer of the slot's last symbol, in cycle c1,
-and is low from cycle c1+1. A slot with no active code (CODE_EN = 0) sends no symbol
-and ends shortly after its 5,872nd sample has been taken. The slot length c1 - c0
-of a slot accepted in cycle c0, which is the number of cycles in which ``slot_busy``
-is high for it, is written to CYCLES when the slot ends.
+and is low from cycle c1+1. It falls just after edge c1, at which that symbol is
+transferred. A slot with no active code (CODE_EN = 0) sends no symbol, and
+``slot_busy`` falls a few cycles after its 5,872nd sample has been taken, at the
+edge that ends cycle c1. The slot length c1 - c0 of a slot accepted in cycle c0,
+which is the number of cycles in which ``slot_busy`` is high for it, is written to
+CYCLES. A read performed in cycle c1+2 or later returns it.
 
 The slot buffer starts the replay once it sees ``slot_busy`` high. It must finish or
 abandon the replay before the next strobe, and must offer no sample in the 16 cycles
@@ -180,7 +182,8 @@ follows.
    value at the ``clk`` edge of the access. A write updates the register or is
    dropped (section 8.3).
 4. ``reg_ack`` rises. After a read, ``reg_rdata`` holds the value read and stays
-   stable while ``reg_ack`` is high. After a write, ``reg_rdata`` is not defined.
+   stable while ``reg_ack`` is high. After a write, ``reg_rdata`` holds the value of
+   the last read. It has no reset value and is unknown until the first read.
 5. The master lowers ``reg_req``. ``reg_ack`` falls at the first edge at which
    ``reg_req`` is low.
 
@@ -269,9 +272,13 @@ CHIPS[k]     [2q+1:2q]    chip q     Chip q of code k (q = 0 to 15). 0 is +1, 1 
 USER[k]      [2:0]        user       User whose channel estimates code k uses
 ===========  ===========  =========  ==================================================================
 
-STATUS.field and STATUS.stage are meaningful only while STATUS.busy is 1. Outside a
-slot they hold the values last reached (0 after ``rst_n``). CYCLES is 0 after
-``rst_n``, and a slot abandoned by ``rst_n`` never updates it.
+STATUS.field is 0 from the cycle after a strobe is accepted and becomes 1 when the
+first data field's last symbol has been sent (with CODE_EN = 0, when the first
+field's front end has finished). STATUS.stage becomes 0 when a field's back end
+starts and counts up as each later stage starts. It keeps its value through the
+front end of the next field, so it gives the stage only while the back end runs.
+Outside a slot both hold the values last reached (0 after ``rst_n``). CYCLES is 0
+after ``rst_n``, and a slot abandoned by ``rst_n`` never updates it.
 
 8.3 Access rules
 ----------------
@@ -451,8 +458,8 @@ outcomes are correct and the flag shows which one happened.
      - Remembered and served once the acknowledge synchronizer is low
    * - ``rst_n`` in a slot
      - The slot is abandoned and no further symbol is sent. After the reset the
-       slot buffer's remaining samples are discarded. The next strobe is accepted
-       16 cycles after the last of them.
+       slot buffer's remaining samples are discarded. A strobe is accepted from the
+       17th cycle after the last of them.
    * - ``reg_rst_n`` in a slot
      - The slot continues and is unaffected
    * - Write of C below 4 or above 8, or of S_Z above 16

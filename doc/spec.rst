@@ -19,8 +19,9 @@ interference cancellation.
 
 The engine is one flat block, ``jd_engine``, built on the sky130 high-density cells
 (sky130_fd_sc_hd) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs at
-78.125 MHz and is closed under the long-life grade of section 8. It holds about
-36,000 cells. The ports, protocols and registers are specified in the interface.
+78.125 MHz under the long-life grade of section 8. Synthesis of the RTL gives
+69,125 cells (run place-8), against the 36,200 that the plan estimated (section 5).
+The ports, protocols and registers are specified in the interface.
 
 1.1 Slot sizes
 --------------
@@ -43,9 +44,11 @@ System order                           N K          352
 =====================================  ===========  ======
 
 The one sizing parameter is ``LANES``, the number of complex multiply-accumulate
-lanes. It accepts 4 or 5 and is 4. It is set after the first synthesis to the value
-whose cell count comes nearest 36,000, provided that the slowest slot meets its
-cycle limit (section 4).
+lanes, and it is 4. Four is the value whose synthesis comes nearest 36,000 cells,
+and the slowest slot meets its cycle limit with it (section 4). The engines read
+the results of lanes 0 to 3 only, so with ``LANES`` at 5 the fifth lane drives
+nothing and synthesis removes it. Five working lanes would need new schedules in
+the sequencer, the pivot unit and the selector.
 
 1.2 Targets
 -----------
@@ -369,78 +372,157 @@ The limit is 125,000 ``clk`` cycles from the accepted strobe to the last accepte
 symbol, for the slowest slot, with samples offered and symbols taken in every cycle.
 Three slots then take 4.8 ms, which fits three uplink slots in each 5 ms subframe.
 The slowest slot is the fully loaded one (16 codes, 8 users, 8 antennas, C = 4), in
-which the systems have 16, 12 and 8 codes. Because every stage removes at least C
-codes, a larger C or fewer codes only shortens the slot (the cycle model's sweep
-over C = 4 to 8 and 1 to 16 active codes has its maximum there).
+which the systems have 16, 12 and 8 codes. Every count measured on the RTL grows
+with the number of active codes and code groups, and a larger C only shrinks the
+later systems, so fewer codes or a larger C only shorten the slot. The cycle
+model's sweep over C = 4 to 8 and 1 to 16 active codes also has its maximum there.
 
-The table below gives the plan's estimate for that slot with four lanes, beside the
-estimate of the cycle model in ``model/`` (``jd_cycles.py``). Both are estimates.
-The testbench's workload run measures the slot and prints ``FIGURE slot_cycles``,
-and only that figure, as recorded in ``runs/``, counts against the limit.
+4.1 Budget of the slowest slot
+------------------------------
 
-=========================================  =====  ============  ============  ===========
-Phase                                      Count  Plan, each    Plan, total   Cycle model
-=========================================  =====  ============  ============  ===========
-Response generation                        16     560           8,960         9,120
-Correlation blocks (field 1)               8      2,200         17,600        18,512
-Matched filter                             16     2,750         44,000        49,312
-Factorization (16, 12 and 8 codes)         6      1,100-6,500   20,800        16,552
-Substitution (16, 12 and 8 codes)          6      2,100-4,700   20,000        20,184
-Statistics, ranking and cancellation       4      900           3,600         3,324
-Symbol output and start                                         0             352
-Total                                                           114,960       117,360
-=========================================  =====  ============  ============  ===========
+The table below gives the slowest slot by phase, as the plan estimated it, as the
+cycle model in ``model/`` (``jd_cycles.py``) estimates it, and as measured on the
+RTL. The front-end phases were measured on a bench of the front end with the back
+end stubbed, and the back-end phases on a bench of the pivot unit and the selector
+with the lanes, the lane feed and SRAM models. Neither unit bench is kept in the
+repository. The bench run workload measures the whole slot and prints
+``FIGURE slot_cycles``, and only that figure counts against the limit.
 
-The plan's factorization figure is 13,000 cycles for the two full factorizations
-and 7,800 for the four reduced ones. The plan leaves a margin of 8.0% and the cycle
-model 6.1%.
+==============================================  =======  ===========  ========
+Phase                                           Plan     Cycle model  Measured
+==============================================  =======  ===========  ========
+Response generation, 16 antennas                8,960    9,120        8,080
+Correlation blocks, 8 antennas of field 1       17,600   18,512       18,848
+Matched filter, 16 antennas                     44,000   49,312       45,856
+Write-back drain at the end of each field       0        0            48
+Factorization, 16, 12 and 8 codes               20,800   16,552       19,556
+Substitution, 16, 12 and 8 codes                20,000   20,184       19,092
+Statistics, ranking, cancellation and symbols   3,600    3,676        4,956
+Slot and stage starts                           0        4            108
+Sum                                             114,960  117,360      116,544
+Bench run workload                                                    116,546
+==============================================  =======  ===========  ========
 
-The front-end counts follow from the lane schedule. The correlation blocks are
-formed as 4 x 4 outer products. For each chip m, four cycles read b(i_c, m) on port
-0 and b(j_c, m) on port 1, lane l holds conj(b(i_l, m)) and accumulator c takes
-b(j_c, m). T0 then needs 10 block pairs x 31 chips x 4 cycles (1,240) and T1
-16 x 15 x 4 (960), which is the plan's 2,200 an antenna. The matched filter works on
-4 symbols (lanes) by 4 codes (accumulators). For each chip m, cycle c broadcasts
-b(k_c, m) and lane l holds e(16 n_l + m). Four code groups by six symbol groups of
-31 x 4 cycles give 2,976 cycles an antenna, and the last group holds only two
-symbols. The plan's 2,750 assumes that this group takes eight codes at once, the
-second four read on the other port of the response SRAM. The cycle model's 3,082
-schedules the last group like the others and adds a gap between groups and the
-pipeline fill. The sample window is a ring
-of up to 128 samples that holds what these reads need.
+The bench run workload is 6.8% under the limit. The plan left 8.0% and the cycle
+model 6.1%. The plan's factorization figure is 13,000 cycles for the two full
+factorizations and 7,800 for the four reduced ones. The bench figure is two
+cycles above the sum of the measured phases. The cycle model does not use the
+measured counts yet. It is high on the matched filter, low on the factorization,
+and far low for slots with few active codes, because the RTL's front-end counts
+depend on the active code groups rather than on the codes. Bench run few (three
+active codes) takes 50,816 cycles against the model's 19,588, and bench run c8
+(C = 8) 103,880 against 105,596.
 
-Substitution at 12 and 8 codes is bound by its recurrence (about six cycles an
-unknown), not by the lanes, and the factor's storage form keeps the reciprocal
-multiply off that recurrence. The response SRAM holds one antenna with 16 words to
-spare, so response generation cannot overlap the lanes. If the slowest slot exceeds
-118,000 cycles in the first RTL run, the sample window is double-buffered first, and
-five lanes are the fallback.
+4.2 Measured counts
+-------------------
+
+The measured counts follow the rules below, with K the active codes, G the active
+code groups (codes 4g to 4g+3 with at least one active) and K' the codes of a
+stage's system.
+
+==============================================  ===================================  ===================
+Item                                            Cycles                               Slowest slot
+==============================================  ===================================  ===================
+Response generation, an antenna                 31 K + 9                             505
+Correlation blocks, an antenna of field 1       130 G (G + 1) / 2 + 66 G^2           2,356
+Matched filter, an antenna                      5 (130 G + 1) + 130 ceil(G / 2) + 1  2,866
+Write-back drain, end of a field                24                                   24
+Factorization, a stage                          measured for each K'                 5,885, 2,737, 1,156
+Substitution pass, forward or backward          132 K' + 7 for K' up to 12           2,119, 1,591, 1,063
+Stage start, list to pivot start                18                                   18
+Statistics and ranking, stages 0 and 1          22 K' + 8                            360, 272
+Symbols of the picks and cancellation, stage 0  measured                             976
+Symbols of the picks and cancellation, stage 1  measured                             688
+Symbols of stage 2                              22 K' + 6                            182
+==============================================  ===================================  ===================
+
+A correlation or matched-filter block takes a prologue of 6 cycles and 4 cycles for
+each chip step, 31 steps for T0 and the matched filter (130 cycles) and 15 for T1
+(66 cycles). The correlation blocks are 4 x 4 outer products. For each chip m, four
+cycles read b(i_c, m) on port 0 and b(j_c, m) on port 1, lane l holds
+conj(b(i_l, m)) and accumulator c takes b(j_c, m). The matched filter works on 4
+symbols (lanes) by 4 codes (accumulators). For each chip m, cycle c broadcasts
+b(k_c, m) and lane l holds e(16 n_l + m). Symbols 0 to 19 take five symbol groups
+for every code group. Symbols 20 and 21 take two code groups a block, lanes 0 and 1
+on one and lanes 2 and 3 on the other, whose responses are read on port 0 of the
+response SRAM. The plan's 2,750 cycles an antenna assumed the same pairing without
+the prologue. The sample window holds eight banks of 16 samples, and each antenna
+starts on a new bank.
+
+The back-end counts do not depend on the data, except that an unknown whose lane
+sum reaches the 32-bit rail takes about eight cycles more, which none of the test
+cases shows. Substitution at 12 codes and fewer is bound by its recurrence of six
+cycles an unknown, not by the lanes, and the factor's storage form keeps the
+reciprocal multiply off that recurrence. The response SRAM holds one antenna with
+16 words to spare, so response generation overlaps only the write-back of the
+previous antenna's last block.
+
+The plan named two fallbacks for a slot above 118,000 cycles: a double-buffered
+sample window, then five lanes. Bench runs of earlier RTL measured up to 119,661
+cycles. The RTL as built measures 116,546, and neither fallback is built.
 
 5 Units
 =======
 
-The RTL holds the units below, one module per file. The cell counts are the plan's
-estimates at four lanes before scan.
+5.1 Units and modules
+---------------------
 
-=====================================  =======================================  ==============================================================  =====
-Unit                                   Module                                   Function                                                        Cells
-=====================================  =======================================  ==============================================================  =====
-Top                                    ``jd_engine``                            Instances, wiring, SRAMs and clock gates                        0
-Sample intake                          ``jd_sample_in``                         Port registers, skid buffer, tag check, discard, sample window  2,500
-Channel-estimate port                  ``jd_che_port``                          Registered writes into the channel-estimate SRAMs               300
-Response generator                     ``jd_response_gen``                      Tap registers, signed adder tree, scaling and saturation        2,500
-MAC lane                               ``jd_lane`` (x LANES)                    Operand registers, two-stage 16 x 16 complex multiplier,
-                                                                                four 40-bit complex accumulators, rounding                      4,500
-Lane feed                              ``jd_lane_feed``                         Lanes and shared SRAM ports by owner, read-modify-write bypass  1,500
-Pivot unit                             ``jd_pivot``, ``jd_rsqrt``               Reciprocal square root, factorization, substitution control     2,500
-Selector                               ``jd_selector``                          Stage loop, statistics, ranking, decisions, cancellation        2,500
-Sequencer                              ``jd_sequencer``                         Slot schedule, front phases, cycle counter, owner select        2,500
-Register port                          ``jd_reg_port``, ``jd_registers``        Handshake on ``reg_clk``, register file on ``clk``              2,000
-Symbol output                          ``jd_symbol_out``                        Output register and skid buffer                                 400
-Wrappers                               ``jd_sram_512x32``, ``jd_clock_gate``,   SRAM macro, clock gate, synchronizer and reset synchronizer     1,500
-                                       ``jd_sync``, ``jd_reset_sync``
-Total                                                                                                                                           36,200
-=====================================  =======================================  ==============================================================  =====
+The RTL holds the units below, one module per file.
+
+=====================  =====================================================================  ===========================================================================================
+Unit                   Modules                                                                Function
+=====================  =====================================================================  ===========================================================================================
+Top                    ``jd_engine``                                                          Instances, wiring, SRAMs and clock gates
+Sample intake          ``jd_sample_in``, ``jd_sample_window``                                 Port registers, skid buffer, tag check, discard, sample window
+Channel-estimate port  ``jd_che_port``                                                        Registered writes into the channel-estimate SRAMs
+Response generator     ``jd_response_gen``                                                    Tap registers, signed adder tree, scaling and saturation
+MAC lane               ``jd_lane`` (x LANES)                                                  Operand registers, two-stage 16 x 16 complex multiplier, four 40-bit accumulators, rounding
+Lane feed              ``jd_lane_feed``                                                       Lanes and shared SRAM ports by owner, lane clock enables
+Pivot unit             ``jd_pivot``, ``jd_rsqrt``, ``jd_scale``                               Reciprocal square root, scaled store, factorization, substitution
+Selector               ``jd_selector``                                                        Stage loop, statistics, ranking, decisions, cancellation
+Sequencer              ``jd_sequencer``                                                       Slot schedule, front phases, cycle counter, owner select
+Register port          ``jd_reg_port``, ``jd_registers``                                      Handshake on ``reg_clk``, register file on ``clk``
+Symbol output          ``jd_symbol_out``                                                      Output register, skid buffer, end of each field
+Wrappers               ``jd_sram_512x32``, ``jd_clock_gate``, ``jd_sync``, ``jd_reset_sync``  SRAM macro, clock gate, synchronizer, reset synchronizer
+=====================  =====================================================================  ===========================================================================================
+
+5.2 Size
+--------
+
+The table below sets the plan's cell estimates, at four lanes before scan, beside
+what synthesis gives. The whole block synthesizes to 69,125 cells with 14,483
+registers (run place-8). A unit's cell count is that of a synthesis of the unit
+alone, at the slow corner with the graded library and the 12.8 ns clock, where one
+was made, and those were made before lane 0 gained its raw read (section 10.4). The
+other units were not synthesized alone. The register counts are those of the whole
+block's netlist of run place-8, by instance.
+
+=====================  ======  ====================  =========
+Unit                   Plan    Synthesized alone     Registers
+=====================  ======  ====================  =========
+Top                    0                             0
+Sample intake          2,500   9,686                 3,346
+Channel-estimate port  300                           44
+Response generator     2,500   4,922                 912
+MAC lanes, 4           18,000  23,756                3,740
+Lane feed              1,500   1,049                 4
+Pivot unit             2,500                         2,204
+Selector               2,500                         1,590
+Sequencer              2,500   2,827                 700
+Register port          2,000                         764
+Symbol output          400                           115
+Wrappers               1,500                         1,064
+Total                  36,200  69,125 (whole block)  14,483
+=====================  ======  ====================  =========
+
+Synthesized alone, a lane takes 5,939 cells against the plan's 4,500. The sample
+window holds 3,072 flops, each with its own enable multiplexer, because synthesis
+infers no clock gates beyond the eight that the RTL instantiates. The block uses
+96% of the sign-off ceiling of 72,000 cells, and the outline (section 9.1) was sized
+from the synthesized netlist, not from the plan's estimate.
+
+5.3 Engines and their hand-offs
+-------------------------------
 
 The lanes and the shared SRAM ports (``u_resp``, ``u_mf_i``, ``u_mf_q``, ``u_corr``)
 belong to one engine at a time: the front end (sequencer and response generator),
@@ -451,16 +533,22 @@ most one is high. The factor banks belong to the pivot unit alone.
 A lane takes a command per cycle with two complex 16-bit operands, optional
 conjugation of either, subtraction, clearing and the choice of one of four
 accumulators. A read returns an accumulator rounded by a given shift and saturated
-to 16 or 32 bits per component, after a fixed latency. A read sees every command
-issued before it.
+to 16 or 32 bits per component, 6 cycles after the read is issued, and holds it
+until the next read completes. A read sees every command issued in an earlier
+cycle, but not one issued in its own cycle. Lane 0 also gives the pivot unit the
+exact real part of the accumulator, 3 cycles after the read (section 10.4). Every
+accumulation starts with a clearing command, because the accumulators have no reset
+and keep their values while the lane's clock is gated.
 
 The sequencer starts the back end with a pulse when a data field's eight antennas
-are done, and the selector answers with a pulse when the field's last symbol has
-been taken by the symbol output. That symbol may still wait in the output buffer.
-The slot ends, and ``slot_busy`` falls, only with the transfer of the slot's last
-symbol at the ``sym_*`` port (interface, section 5), and the cycle count runs to
-that transfer. The configuration registers feed every engine and are stable while
-``slot_busy`` is high.
+are done. The selector reports the field's end in the cycle after the field's last
+symbol has entered the symbol output, whose queue holds up to three symbols. The
+symbol output holds that report back and passes it to the sequencer in the cycle
+in which the field's last symbol leaves at the ``sym_*`` port, combinationally from
+``sym_ready``. After the second field ``slot_busy`` falls at the edge that ends that
+cycle (interface, section 5), and the cycle count runs to that transfer. The
+configuration registers feed every engine and are stable while ``slot_busy`` is
+high.
 
 6 Memories
 ==========
@@ -483,8 +571,11 @@ same address must never be requested in the same cycle on the two ports.
 The macro limits the transition on its address and mask pins to 0.04 ns, the end of
 its characterization table, which no register can drive. The wrapper therefore ties
 the mask pins to 4'b1111, keeps the address register inverted, and drives each
-address pin through its own ``sky130_fd_sc_hd__inv_8`` placed at the pin. The chip
-select and write enable are registered.
+address pin through its own inverter, a ``sky130_fd_sc_hd__inv_8`` in the RTL. After
+global placement the layout moves each inverter beside its pin, swaps it for a
+``sky130_fd_sc_hd__bufinv_16``, places its address register 12 um behind it and
+gives the register the largest flop of its kind. The chip select and write enable
+are registered. The transitions that result are given in section 10.2.
 
 6.2 Memory map
 --------------
@@ -508,6 +599,25 @@ Instance               Contents                                     Word address
 
 During the solve ``u_resp`` holds z' and then d', because b is no longer needed. The
 d' of a stage stays until its symbols have been sent and its cancellation is done.
+The back end also keeps the two working sets below in spare words of ``u_resp``,
+above the 352 words of z' and d', which they never touch. No other engine uses
+these words meanwhile.
+
+=====================  ===========================================  ==================================================  ==========
+Instance               Contents                                     Word address                                        Span
+=====================  ===========================================  ==================================================  ==========
+``u_resp``, stages     signs of the picked codes' symbols           384 + 8 k + h, pick k = 0 to 7, h = 0 to 5          384 to 447
+``u_resp``, factor     rho of position q of the block row factored  480 + q, q = 0 to 15                                480 to 495
+=====================  ===========================================  ==================================================  ==========
+
+The selector writes the signs of the I and Q parts of each picked code's symbols
+while it sends them, and reads them back for the decisions of the cancellation. Word
+h of pick k holds symbols 4h-1 to 4h+4, which are all that the cancellation of
+symbol group h needs. The words are used from the sending of a stage's picks to the
+end of its cancellation, in stages 0 and 1. The pivot unit writes the reciprocal of
+each diagonal, in the diagonal word's form, when it is computed, and the next block
+row's off-diagonal block reads it. These words are used only while a stage is
+factored.
 
 6.3 Factor banks
 ----------------
@@ -548,9 +658,12 @@ Total                          436, 416, 436, 416 (highest 455)
 -------------------------------------
 
 Accumulation into ``u_mf_i``, ``u_mf_q`` and ``u_corr`` is a read-modify-write with
-a read-after-write distance of up to three cycles. The sequencer orders the accesses
-so that no address is read within that distance of its write, and the lane feed
-bypasses the written value where the order cannot avoid it.
+a read-after-write distance of up to three cycles. The sequencer fetches each old
+value so that it arrives with its lane result, and writes every element of a block
+once. The write-backs of two blocks never overlap (an assertion in the sequencer
+checks it), so no address is read within that distance of its write and no bypass is
+built. The cancellation updates each remaining code's words of ``u_mf_i`` and
+``u_mf_q`` once a stage.
 
 SRAM contents are undefined after power-up and after ``rst_n``. Antenna 0 therefore
 writes rather than accumulates, and the channel estimates must be written again
@@ -585,7 +698,7 @@ are active low, assert asynchronously and release through ``jd_reset_sync``, a p
 of flops that release on the second rising edge of their clock. The core uses
 ``rst_core_n`` (``rst_n`` on ``clk``) and the register port uses ``rst_reg_n``
 (``reg_rst_n`` on ``reg_clk``). The register port also carries a copy of the core
-reset, ``core_rst_sync`` (``rst_n`` on ``reg_clk``), which only keeps a request from
+reset, ``core_rst_reg_n`` (``rst_n`` on ``reg_clk``), which only keeps a request from
 being acknowledged while the core is in reset. In test mode each synchronizer passes
 its reset port straight through.
 
@@ -652,7 +765,7 @@ every clock, pipeline and handshake that the reset must clear.
      - 3 ``reg_clk`` cycles
      - The reset drops the core's acknowledge at once. That level must pass the
        two-flop acknowledge synchronizer on ``reg_clk``, with one more edge for a
-       first stage that resolves late, before ``core_rst_sync`` starts to
+       first stage that resolves late, before ``core_rst_reg_n`` starts to
        release. In the functional mode this is the longer of the two (60 ns
        against 51.2 ns).
    * - ``reg_rst_n``
@@ -692,14 +805,16 @@ Scan is full. Every flop except the stages of the synchronizers (``jd_sync`` and
 the ``reg_clk`` flops, so no chain crosses a clock domain. Scan input i and scan
 output i belong to chain i. The chains are stitched by location after a first
 global placement. ``scan_out`` is tied low in the RTL and is connected to the last
-flop of each chain in the layout. ``scan_en`` gets its own buffer tree.
+flop of each chain in the layout. ``scan_en`` gets its own buffer tree. In run
+place-8 the layout swapped 14,473 flops for scan flops and kept the 10 synchronizer
+stages plain. Chains 0 to 7 hold 1,799 or 1,800 flops each and chain 8 holds 79.
 
 The units that idle for long phases have their own clock gate: the response
 generator, each lane, the pivot unit, the selector and the sample window. A gate is
 a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``jd_clock_gate`` with its test enable on
-``scan_en``, so every gated clock runs during shift. Synthesis may infer further
-gates on register banks with the same cell and test enable. No path has two clock
-gates in series.
+``scan_en``, so every gated clock runs during shift. Each of the eight gates (one
+for each of the four lanes) takes the root clock, so no path has two clock gates in
+series. Synthesis infers no further gates.
 
 8 Long-life grade
 =================
@@ -770,19 +885,28 @@ therefore estimates.
 
 The outline is a rectangle of 1.4:1, wider than tall, sized so that the synthesized
 netlist with scan gives 46% utilization at the floorplan. Utilization is the
-standard-cell and macro area over the core area. The outline is derived below from
-the plan's estimate of the cell area, and is fixed at RTL freeze from the first
-synthesis with scan.
+standard-cell and macro area over the core area. The floorplan script takes the
+cell area from the synthesized netlist and adds what the swap to scan flops will
+cost. The table below derives the outline of run place-8 from the floorplan
+report.
 
 =========================================  =================================================  ==================
 Quantity                                   Derivation                                         Value
 =========================================  =================================================  ==================
-Standard cells                             plan's estimate, about 36,000 cells with scan      0.40 mm2
+Standard cells                             synthesized netlist, 69,125 cells                  0.771 mm2
+Scan flops, added area                     14,473 flops swapped                               0.091 mm2
 Macros                                     10 x 683.1 um x 416.54 um                          2.845 mm2
-Core area                                  (0.40 + 2.845) / 0.46                              7.05 mm2
-Core width                                 sqrt(7.05 x 1.4)                                   3,140 um
-Core height                                3,140 / 1.4                                        2,245 um
+Core area                                  (0.771 + 0.091 + 2.845) / 0.46                     8.06 mm2
+Core width                                 sqrt(8.06 x 1.4), on the site grid                 3,358.92 um
+Core height                                8.06 mm2 / 3,358.92 um, on the row grid            2,399.04 um
+Aspect and utilization                     3,358.92 / 2,399.04, at the floorplan              1.400, 46.0%
+Die                                        core and about 20 um on every side                 3,398.48 x 2,437.12 um
 =========================================  =================================================  ==================
+
+The plan's outline of 3,140 um by 2,245 um was an estimate from about 0.40 mm2 of
+cells, which was the plan's 36,000 cells. The synthesized cells with scan take
+0.862 mm2, so the core grew to 3,358.92 um by 2,399.04 um at the same aspect and
+utilization. The outline follows the netlist until RTL freeze and is fixed then.
 
 9.2 Macro placement
 -------------------
@@ -798,90 +922,101 @@ South       ``u_che0``, ``u_che1``, ``u_resp``, ``u_mf_i``, ``u_mf_q``
 ==========  ==============================================================
 
 Unrotated, five macros need 3,415 um, more than the core is wide, so every macro is
-turned by 90 degrees and stands 416.54 um wide and 683.1 um tall. Each is turned so
-that its port-0 address and clock edge faces the band. Its port-0 data edge then
-faces a side channel, its port-1 data edge the other side channel, and the edge with
-port 1's select and most of its address pins faces the core edge.
+turned by 90 degrees and stands 416.54 um wide and 683.1 um tall. The north row is
+placed R90 and the south row MYR90, its mirror image about the row's axis. Either
+way the port-0 address and clock edge faces the band and the port-0 data edge faces
+east. The port-1 data edge, with ``clk1``, faces west, and the edge with port 1's
+select and five of its address pins faces the core edge. Every macro stands flush
+with the core edge, so its outer edge has no channel of its own.
 
-Each macro keeps a channel of at least 60 um to its neighbours and to the core edge
-on every side that has pins, and the channel beside each port-0 data edge is about
-150 um wide and holds that port's read and write registers. A soft placement
-blockage covers the rest of each channel mouth. The sizes follow from the outline.
+Each port-0 data edge faces a channel of at least 150 um that holds that port's read
+and write registers, and the west edge keeps at least 60 um. The width that the row
+leaves over is shared equally among the six channels. A strip of 40 um beside each
+macro edge that carries data pins is kept for the SRAM registers, and a soft
+placement blockage covers the rest of each channel in the macro rows. The table
+below gives the sizes of run place-8.
 
 =========================================  =================================================  ==================
 Quantity                                   Derivation                                         Value
 =========================================  =================================================  ==================
-Macros in a row                            5 x 416.54 um                                      2,083 um
-Left for six channels                      3,140 - 2,083                                      1,057 um
-Needed                                     5 x 150 um beside port-0 data edges + 60 um        810 um
-Band height                                2,245 - 2 x (683.1 + 60 + 60)                      640 um
-Band area                                  640 um x 3,140 um                                  2.0 mm2
+Macros in a row                            5 x 416.54 um                                      2,082.70 um
+Left for six channels                      3,358.92 - 2,082.70                                1,276.22 um
+Least widths                               60 um west + 5 x 150 um                            810 um
+Shared among the channels                  (1,276.22 - 810) / 6                               77.70 um
+West channel                               60 + 77.70                                         137.70 um
+Channel beside each port-0 data edge       150 + 77.70                                        227.70 um
+Band height                                2,399.04 - 2 x 683.1                               1,032.84 um
+Band area                                  1,032.84 um x 3,358.92 um                          3.47 mm2
 =========================================  =================================================  ==================
 
-The band holds about 0.45 mm2 of cells (the plan's estimate, with buffers), so it is
-filled to about 22%, and the channels take the SRAM registers. From west to east
-the band holds the sample intake and channel-estimate port at the west pins, the
-response generator, the lanes, the pivot unit under the factor SRAMs, the selector
-and the symbol output at the east pins. The register port and the sequencer sit in
-the middle of the band's north side. The floorplan script places macros, pins and
-blockages by query from these tables.
+The band holds 0.862 mm2 of cells before buffers and taps, about 25% of its area.
+The floorplan script places macros, pins, taps and blockages by query from these
+tables, and the CI floorplan check holds the placed design to them (orientation,
+flush placement, the port-0 edges, channels, blockages, pin sides, chains and
+routing layers). The units themselves are left to the placer, which keeps the
+plan's west-to-east order only in part. In run place-8 the sample intake, the
+response generator and the register file lie in the band's western third (their
+registers' median 0.9 to 1.1 mm from the west edge), the register port in the north
+pins' channel, and the sequencer, the selector, the pivot unit, the lanes and the
+symbol output between 1.4 and 2.6 mm. The eastern 0.8 mm of the band holds little
+but buffers.
 
 9.3 Pins
 --------
 
-Every port is registered at the block boundary, in a register placed within 50 um
-of its pin. The pins are placed by edge as below.
+Every port is registered at the block boundary. The pins are placed by edge as
+below, the west and east pins on met3 and the north and south pins on met2.
 
-=======  ===================================================================  ====
-Edge     Ports                                                                Pins
-=======  ===================================================================  ====
-West     ``smp_*`` (29), ``che_*`` (43)                                       72
-East     ``sym_*``                                                            38
-North    ``slot_strobe``, ``slot_busy``, ``reg_*`` (75), ``reg_clk``,          79
+=======  ============================================================  ====  ==========================================
+Edge     Ports                                                         Pins  Span
+=======  ============================================================  ====  ==========================================
+West     ``smp_*`` (29), ``che_*`` (43)                                72    the band's height, less a row at each end
+East     ``sym_*``                                                     38    the band's height, less a row at each end
+North    ``slot_strobe``, ``slot_busy``, ``reg_*`` (75), ``reg_clk``,  79    channel between ``u_corr`` and ``u_fact0``
          ``reg_rst_n``
-South    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,          22
+South    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,  22    channel between ``u_che1`` and ``u_resp``
          ``scan_out``
-=======  ===================================================================  ====
+=======  ============================================================  ====  ==========================================
 
-The west pins lie along the band, 640 um for 72 pins. The north pins reach the
-register port through a channel of the north row, which at a 1.5 um pitch takes
-120 um of a channel of at least 150 um.
+Within its span the layout's pin placer chooses each pin's place. The north and
+south pins reach the band through the 227.70 um channel of their macro row.
 
-A strobe is judged against a sample discarded in its own cycle, so ``slot_strobe``
-and ``smp_valid`` meet in one gate before the ``slot_busy`` flop, which is the one
-port register not fed straight from its pin. That flop is placed by the west sample
-pins, and ``slot_strobe`` and ``slot_busy`` take the north pins nearest the west
-edge, in the channel between the core edge and ``u_corr``.
+The plan placed every port register within 50 um of its pin. The layout does not
+hold the port registers there. It leaves them to the placer, bounded by the port
+budgets of section 10.3. Three ports reach the ``slot_busy`` flop through logic, so it is the
+one port register not fed straight from its pin: ``slot_strobe``, ``smp_valid`` (a
+strobe is judged against a sample discarded in its own cycle) and ``sym_ready`` (the
+slot ends with the last symbol's transfer). In run place-8 that flop stands about
+0.9 mm from both the west sample pins and the north pins, and the symbol output's
+registers about 1.0 mm from the east pins. In run place-7, whose flop stood at
+about the same place, every port path met its budget at placement, with ideal
+clocks and wires estimated from the placement.
 
 9.4 Power
 ---------
 
 Power uses met1 rails, met4 straps running north to south and met5 straps running
 east to west. Turned by 90 degrees, each macro's met4 ring sides run east to west,
-parallel to the met5 straps, so a pair of met5 straps is laid over each macro's ring
-sides and joined to them by vias. The supply is fed only at the ends of the met5
-straps on the west and east edges, where the chip's grid meets the block. Tracks on
-met4 and met5 are reserved for the clock trunks before the straps are placed. The
+parallel to the met5 straps, so a met5 strap is laid over each of a macro row's two
+ring sides and joined to them by vias. The supply is fed only at the ends of the
+met5 straps on the west and east edges, where the chip's grid meets the block. Tracks
+on met4 and met5 are reserved for the clock trunks before the straps are placed. The
 straps are derived in section 9.6.
 
 9.5 Clock tree
 --------------
 
-The clock enters at ``clk`` on the south edge, near the middle, climbs a channel of
-the south row into an H-tree over the band, and reaches the leaves through one level
-of clock gates. Every net above the leaf buffers is routed on met4 or met5 with a
-non-default rule of double width and double spacing. The SRAM clock pins are leaves
-of the same tree. The insertion delay is at most 3.5 ns and the skew at most 0.6 ns
-at the slow corner, SRAM pins included. The plan's estimate for the port buffer, a
-climb of about 1.1 mm, the H-tree, one gate level and the leaves is 3.2 to 3.6 ns,
-so the first clock tree is built early to measure it. ``reg_clk`` has a small tree
-of its own at the register port.
-
-The port registers on the 8.3 ns budgets (the ``smp_*`` input registers and the
-``smp_ready`` register) get an early tap of the tree with its own insertion limit of
-about 2.8 ns, derates included, and the rest of the tree is kept within 0.6 ns of it.
-Section 10.3 derives the figure. The clock-tree stage reports the insertion delay of
-every port register, and that report is the check.
+The clock enters at ``clk`` on the south edge, in the channel between ``u_che1``
+and ``u_resp``, climbs that channel into an H-tree over the band, and reaches the
+leaves through one level of clock gates. Every net above the leaf buffers is routed
+on met4 or met5 with a non-default rule of double width and double spacing, in the
+corridors that the power grid leaves free (section 9.6.4). The SRAM clock pins are
+leaves of the same tree. The insertion delay is at most 3.5 ns and the skew at most
+0.6 ns at the slow corner, SRAM pins included. The plan's estimate for the port
+buffer, the climb, the H-tree, one gate level and the leaves is 3.2 to 3.6 ns, so
+the first clock tree is built early to measure it. ``reg_clk`` has a small tree of
+its own at the register port. The clock tree has not been built yet, and none of
+these figures has been measured.
 
 9.6 Power grid
 --------------
@@ -928,18 +1063,37 @@ measured on a layout). Every address and control pin is driven from a register
 beside the macro and has a full cycle.
 
 The address pins keep the macro's 0.04 ns transition limit out of reach of any
-register, even through the strong inverter at each pin. The run-time SRAM view
-therefore holds them to 0.10 ns, and repair works towards that figure. A pin that
-the layout cannot bring under 0.10 ns at the slow corner is listed in the sign-off
-configuration with its measured transition and the reason.
+register, even through the strong driver at each pin. The run-time SRAM view
+therefore holds ``addr0`` and ``addr1`` to 0.10 ns, and repair works towards that
+figure. The limit stands in the view because the timer's transition limit takes
+clocks, ports and the design, but no pin, so the constraints cannot set it. The
+sign-off reads the same view. A pin that the layout cannot bring under 0.10 ns at the
+slow corner is to be listed in the sign-off configuration with its measured
+transition and the reason.
+
+In run place-8, 146 of the 180 address pins are at 0.064 to 0.099 ns at the slow
+corner (placement, wires estimated at the max RC corner). The other 34 are at 0.100
+to 0.109 ns, and each is a port-1 pin (``addr1[2]`` to ``addr1[6]``) on a macro's
+outer edge. The macros stand flush with the core edge, so the nearest row lies in
+the channel beside the macro, and these pins' drivers stand 97 to 119 um from them.
+The figures after routing and extraction have not been made. The run record of the
+SRAM address pins gives the steps that led here, up to run place-7 (32 pins, worst
+0.107 ns).
 
 10.3 Port budgets
 -----------------
 
 Each port has an external delay against its clock, and the rest of the period, less
-the uncertainty, is left inside the block. The budgets below hold at the slow corner
-with the grade's derates. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and
-every output drives 10 fF.
+the uncertainty, is left inside the block. A budget counts from the mean arrival of
+its clock at the block's registers, at each corner. The constraints set every port
+delay that way (``at_mean_arrival``), and the sign-off times the ports the same way.
+The chip's clock tree balances the block's insertion delay against the registers
+outside it, so the insertion delay takes nothing from a port's budget. Only the
+port register's skew from the mean arrival does, and the port registers must stand
+within the sign-off clock check's allowance of that mean (for a block with macros,
+3% of the period or 500 ps). The budgets below hold at the slow corner with the
+grade's derates. Every input is driven by a ``sky130_fd_sc_hd__buf_2`` and every
+output drives 10 fF.
 
 =================  =========  ===========  ==============  ===========  ==========================================
 Group              Direction  Clock        External delay  Left inside  Ports
@@ -957,33 +1111,40 @@ Shift mode         both       both         40% of 50 ns    29.6 ns      every po
 =================  =========  ===========  ==============  ===========  ==========================================
 
 The chip-sample ports are the tightest, because the slot buffer launches from its
-SRAM across the die. Counted from the clock edge at the ``clk`` pin, the 4.1 ns left
-for ``smp_ready`` hold the register's clock insertion delay, its clock-to-output
-(about 0.72 ns derated), the wire to the pin and the pin's buffer into 10 fF (about
-0.4 ns derated). With the full tree's 3.2 to 3.6 ns of insertion only 0.5 to 0.9 ns
-would remain for about 1.1 ns of path. The early tap of section 9.5 at about 2.8 ns
-leaves 1.3 ns. The input registers on the same tap lose nothing they need, because
-an input path has its 4.1 ns plus the capture register's insertion delay. The path
-from ``smp_valid`` through the strobe gate into the ``slot_busy`` flop shares that
-budget, and the slot ports' 6.6 ns cover the wire of about 0.8 mm between their
-north pins and that flop.
-
-The constraints count every port delay from the mean clock arrival at the block's
-registers, which is how the sign-off times the ports. Counted that way, the
-insertion delay cancels and the early tap shows as a gain. The sign-off also keeps
-the registers on port paths near that mean arrival, so the tap's lead on the rest of
-the tree must stay within its bound as well as within the 0.6 ns skew limit.
+SRAM across the die. The 4.1 ns left for ``smp_ready`` hold the register's skew from
+the mean arrival, its clock-to-output (about 0.72 ns derated), the wire to the pin
+and the pin's buffer into 10 fF (about 0.4 ns derated). The sample inputs have the
+same 4.1 ns to their registers. The paths from ``smp_valid`` and ``slot_strobe``
+through the strobe gate into the ``slot_busy`` flop share the budgets of those
+ports, and the path from ``sym_ready`` through the end-of-field logic into the same
+flop has the 7.3 ns of the symbol ports.
 
 10.4 Pivot loop
 ---------------
 
-The pivot loop runs from a diagonal entry's last update to the next column's first
-scaled element, and is at most nine cycles when nothing else contends, SRAM read
-included. Writing the diagonal's last update and reading it back would add four
-cycles (the write and the three-cycle read) to a loop of six or seven, so the last
-update is forwarded to the pivot unit instead. The SRAM read of the column's first
-element is issued while the reciprocal square root is computed. An assertion in the
-pivot unit checks the bound in every bench run and keeps the worst count seen.
+The pivot loop starts in the cycle in which a diagonal entry's last
+multiply-accumulate is in the accumulate stage of lane 0, and ends in the cycle in
+which the next column's first scaled element, the first element below the diagonal,
+is written to its factor bank. It includes the SRAM reads of that element's terms.
+It is at most nine cycles. The first diagonal of block row 0 has no terms and is not
+timed.
+
+Writing the diagonal's last update and reading it back would add four cycles (the
+write and the three-cycle read), and the rounded lane read adds three more, so the
+loop takes neither. Lane 0 has a raw read of its accumulator's real part, exact and
+unrounded, 3 cycles after the read is issued, and an op in the accumulate stage in
+the read's cycle is passed through to it. The pivot unit registers that value once
+more, forms the 41-bit pivot exactly and starts the reciprocal square root. The read
+of the column's first element is issued while the reciprocal square root runs. The
+accumulator reads wait in two queues, the diagonal block's ahead of the
+off-diagonal block's, because the diagonal jobs carry the loop.
+
+The loop takes eight cycles when no other read is issued in the cycle in which the
+diagonal's job is queued, and nine when one is. An assertion in the pivot unit
+checks the bound of nine in every bench run and keeps the worst count seen. In the
+bench run workload the loop ran 310 times at eight cycles and 14 times at nine. A
+copy of the RTL that delayed the raw diagonal by two registers, a loop of ten, was
+seen to trip the assertion.
 
 10.5 Crossings and exceptions
 -----------------------------
@@ -1009,7 +1170,20 @@ checks and what is not checked are listed in its README.
 
 The sign-off configuration ``signoff/jd_engine.toml`` includes the locked limits.
 There is no partition, so flat timing is the sign-off timing. Beside the sign-off
-command, the project's own scripts are to cover the scan shift through every chain,
-the four-state reset simulation, utilization, clock insertion delay and skew with
-the SRAM pins, the clock trunk report, and the grade's derates as read by the
-timer. Each result, and the run that made it, is recorded in ``runs/``.
+command, the project's own scripts cover the checks below. The runs of the
+floorplan check and of the equivalence check are recorded in ``runs/``.
+
+=============================================  ==========================================================
+Check                                          State
+=============================================  ==========================================================
+Floorplan and scan against the targets         ``flow/check_floorplan.tcl``, in CI, seen to fail on a
+(utilization, outline, macros, channels,       spoiled floorplan
+pin sides, chains, routing layers)
+Grade's derates and transition limits as       ``constraints/check_grade.tcl``, in CI, seen to fail on
+read by the timer                              a late cell derate of 1.10
+Equivalence of the placed netlist to the RTL   in CI, seen to fail on a netlist with one gate changed
+Scan shift through every chain                 not written yet
+Four-state reset simulation of the outputs     not written yet
+Clock insertion delay and skew, SRAM pins      not written yet, waits for the clock tree
+Clock trunk report by layer and width          not written yet, waits for the clock tree
+=============================================  ==========================================================
