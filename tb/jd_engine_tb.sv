@@ -490,8 +490,8 @@ module jd_engine_tb;
     if (is_config(address)) shadow[address] = stored_value(address, data);
   endtask
 
-  // Every static register against the shadow; STATUS, FLAGS and CYCLES are
-  // checked by their callers.
+  // Every static register against the shadow. STATUS, FLAGS and CYCLES are
+  // checked by the callers.
   task automatic check_all_registers(input string what);
     for (int address = 0; address < 256; address++) begin
       if (8'(address) inside {ADDR_STATUS, ADDR_FLAGS, ADDR_CYCLES}) continue;
@@ -655,7 +655,7 @@ module jd_engine_tb;
     slot_strobe = level;
   endtask
 
-  // One strobe cycle; accepted tells whether slot_busy rose after it.
+  // One strobe cycle. accepted tells whether slot_busy rose after it.
   task automatic pulse_strobe(output bit accepted, output longint at_cycle);
     drive_strobe(1'b1);
     @(negedge clk);
@@ -706,8 +706,8 @@ module jd_engine_tb;
     end
   endtask
 
-  // Waits for the slot to end and checks its symbols and samples; returns the
-  // cycles from the accepted strobe to the last accepted symbol.
+  // Waits for the slot to end and checks its symbols and samples. slot_cycles
+  // counts from the accepted strobe to the last accepted symbol.
   task automatic finish_slot(output longint slot_cycles);
     bit ended;
     wait_slot_end(ended);
@@ -808,8 +808,8 @@ module jd_engine_tb;
     wait_clk(8);
   endtask
 
-  // Core reset at its minimum length, asserted just after a clk edge; returns
-  // when rst_n rises again.
+  // Core reset at its minimum length, asserted just after a clk edge. The task
+  // returns when rst_n rises again.
   task automatic core_reset_pulse();
     @(posedge clk);
     #(RESET_SKEW);
@@ -827,8 +827,8 @@ module jd_engine_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  // Both resets asserted together, each at its own minimum length; returns
-  // when the later one rises.
+  // Both resets asserted together, each at its own minimum length. The task
+  // returns when the later one rises.
   task automatic both_reset_pulse();
     @(posedge clk);
     #(RESET_SKEW);
@@ -867,7 +867,7 @@ module jd_engine_tb;
     load_channel();
   endtask
 
-  // STATUS in a slot's first data field; the stage is not checked there.
+  // STATUS in a slot's first data field, stage not checked
   task automatic check_status_early();
     logic [31:0] value;
     reg_read(ADDR_STATUS, value);
@@ -1016,7 +1016,7 @@ module jd_engine_tb;
   endtask
 
   // ==========================================================================
-  // Event helpers
+  // Event sequences
   // ==========================================================================
 
   task automatic short_request_write(input logic [7:0] address, input logic [31:0] data);
@@ -1109,7 +1109,7 @@ module jd_engine_tb;
 
     prepare_case("few");
 
-    // idle samples are discarded; a strobe in the window is dropped
+    // discarded idle samples and strobes in their window
     strobe_in_window(0, 1'b0);
     reg_expect(ADDR_FLAGS, FLAG_STROBE_DRAIN, "FLAGS after a strobe with a discarded sample");
     reg_write(ADDR_FLAGS, FLAG_ALL);
@@ -1179,7 +1179,7 @@ module jd_engine_tb;
   // ==========================================================================
 
   // Drives a strobe and a wrong channel-estimate write in every cycle from the
-  // release of rst_n while slot_busy stays high; all of them must be dropped.
+  // release of rst_n while slot_busy stays high. All of them must be dropped.
   task automatic strobe_while_leaving_reset(input logic [9:0] victim, output int cycles);
     cycles = 0;
     slot_strobe = 1'b1;
@@ -1210,10 +1210,10 @@ module jd_engine_tb;
     prepare_case("few");
     start_slot();
 
-    // reset in mid-traffic, with a register read in flight
-    wait (symbol_count >= expected_count / 4);
+    // Reset in mid-traffic, with a register read in flight: once symbols flow,
+    // or late in the samples if the engine sends nothing before taking them all.
+    wait (symbol_count >= expected_count / 4 || sample_next >= SLOT_SAMPLES - 1000);
     note($sformatf("core reset at symbol %0d, sample %0d", symbol_count, sample_next));
-    if (sample_next >= SLOT_SAMPLES) fail("bench: no samples left to drain at the reset");
     victim = used_che_address();
     fork
       begin
@@ -1316,7 +1316,7 @@ module jd_engine_tb;
         end
       end
       begin
-        wait (symbol_count >= expected_count / 3);
+        wait (symbol_count >= expected_count / 3 || sample_next >= SLOT_SAMPLES - 1500);
         @(posedge reg_req);
         repeat (3) @(posedge clk);
         stop_traffic = 1'b1;
@@ -1333,6 +1333,41 @@ module jd_engine_tb;
     finish_slot(slot_cycles);
     check_slot_registers(slot_cycles, expected_flags | FLAG_REG_BUSY);
     check_config_registers("after reg_rst_n in a slot");
+
+    // a request raised during reg_rst_n and held through it is served once
+    // the port has left reset
+    request_through_reset(ADDR_CHIPS + 8'h3, 32'h1357_9BDF);
+  endtask
+
+  task automatic request_through_reset(input logic [7:0] address, input logic [31:0] data);
+    int waited;
+    @(posedge clk);
+    #(RESET_SKEW);
+    reg_rst_n = 1'b0;
+    #(REG_PERIOD);
+    reg_addr  = address;
+    reg_we    = 1'b1;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    #(reg_reset_minimum() - REG_PERIOD);
+    reg_rst_n = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited <= REG_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (waited > REG_TIMEOUT) begin
+      fail("request held through reg_rst_n was not served");
+      reg_req = 1'b0;
+      return;
+    end
+    @(posedge reg_clk);
+    #(DRIVE_SKEW);
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+    scramble_register_bus();
+    shadow[address] = stored_value(address, data);
+    reg_expect(address, shadow[address], "write held through reg_rst_n");
   endtask
 
   // ==========================================================================
@@ -1346,7 +1381,7 @@ module jd_engine_tb;
 
     prepare_case("few");
     start_slot();
-    wait (symbol_count >= expected_count / 2);
+    wait (symbol_count >= expected_count / 2 || sample_next >= SLOT_SAMPLES - 500);
     note($sformatf("both resets at symbol %0d, sample %0d", symbol_count, sample_next));
     slot_open = 1'b0;
     both_reset_pulse();
@@ -1439,8 +1474,8 @@ module jd_engine_tb;
     join
 
     if (core_reset) begin
-      // the access completes; if it was not acknowledged before the reset it
-      // is performed after it, on the reset registers
+      // The access completes. If it was not acknowledged before the reset,
+      // it is performed after it, on the reset registers.
       if (!done) fail($sformatf("%s: handshake did not complete", where));
       shadow_reset();
       if (write && !acknowledged) shadow[SWEEP_TARGET] = new_value;
@@ -1451,7 +1486,7 @@ module jd_engine_tb;
       end
       reg_expect(SWEEP_TARGET, shadow[SWEEP_TARGET], where);
     end else begin
-      // first access right at the release; the write may or may not be done
+      // The write may or may not be done. The check reads at the release.
       if (done && write) shadow[SWEEP_TARGET] = new_value;
       if (done && !write && value !== old_value) begin
         fail($sformatf("%s: read returned %08h, expected %08h", where, value, old_value));

@@ -108,9 +108,11 @@ module jd_port_monitor (
     in_reset = !rst_n || core_edges <= RELEASE_EDGES;
 
     if (enable && in_reset) begin
-      if (slot_busy !== 1'b1) violation("slot_busy not high while the core is in reset or leaving it");
-      if (smp_ready !== 1'b0) violation("smp_ready not low while the core is in reset or leaving it");
-      if (sym_valid !== 1'b0) violation("sym_valid not low while the core is in reset or leaving it");
+      if (slot_busy !== 1'b1 || smp_ready !== 1'b0 || sym_valid !== 1'b0) begin
+        violation($sformatf("%s: slot_busy %b smp_ready %b sym_valid %b, expected 1 0 0",
+                            rst_n ? $sformatf("cycle %0d after rst_n rose", core_edges + 1) : "rst_n asserted",
+                            slot_busy, smp_ready, sym_valid));
+      end
       previous_valid  = 1'b0;
       hold_pending    = 1'b0;
       accept_expected = 1'b0;
@@ -196,8 +198,8 @@ module jd_port_monitor (
     if (enable && reg_rst_n) begin
       if ($isunknown(reg_ack)) violation("reg_ack unknown");
 
-      // reg_rdata is defined only after a read; the master still holds reg_we
-      // in the sample where reg_ack is first seen
+      // reg_rdata is defined only after a read. The master still holds reg_we
+      // in the sample where reg_ack is first seen.
       if (reg_ack === 1'b1 && !(reg_sample_valid && ack_previous)) begin
         read_acknowledged = reg_we === 1'b0;
         if (reg_req !== 1'b1 && !short_requests) violation("reg_ack rose without a pending request");
