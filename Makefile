@@ -153,7 +153,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb flow/global.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb flow/global.tcl flow/ports.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	$(call layout,global,3_1_global)
@@ -163,13 +163,15 @@ $(BUILD)/3_2_stitch.stamp: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl flow/sca
 $(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.stamp
 	$(call layout,scan_stitch,3_2_stitch)
 
-$(BUILD)/3_place.stamp: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/report_place.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/3_place.stamp: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/report_place.tcl flow/ports.tcl \
+                        $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.stamp
 	$(call layout,place,3_3_place)
 	$(call layout,report_place,3_4_report)
 	@cat $(REPORTS)/3_place_timing.txt
 	@head -n 2 $(REPORTS)/3_place_sram_slews.txt
+	@head -n 3 $(REPORTS)/3_place_ports.txt
 
 # ----------------------------------------------------------------------------
 # Power estimate and static drop
@@ -194,7 +196,8 @@ check-floorplan: $(BUILD)/3_place.odb
 	@cat $(REPORTS)/check_floorplan.txt
 
 # The same check on a copy spoiled on purpose (a macro turned the wrong
-# way, a pin on the wrong edge, a broken chain) must fail.
+# way, a macro flush with the core edge, a pin on the wrong edge, a broken
+# chain, a port register moved off its pin) must fail.
 check-floorplan-fails: $(BUILD)/3_place.odb
 	$(RUN_LAYOUT) flow/spoil_floorplan.tcl > $(LOGS)/spoil_floorplan.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/spoil_floorplan.log; exit 1; }
@@ -203,7 +206,7 @@ check-floorplan-fails: $(BUILD)/3_place.odb
 	  echo "check-floorplan passed a spoiled floorplan"; exit 1; \
 	fi
 	@grep "^FAIL" $(REPORTS)/check_floorplan_spoiled.txt
-	@for rule in macro_place pin_sides scan_chains; do \
+	@for rule in macro_place edge_channels pin_sides scan_chains port_registers; do \
 	  grep -q "^FAIL $$rule " $(REPORTS)/check_floorplan_spoiled.txt || \
 	    { echo "check-floorplan missed the fault behind $$rule"; exit 1; }; \
 	done

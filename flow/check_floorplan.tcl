@@ -7,6 +7,7 @@
 
 source flow/settings.tcl
 source flow/scan.tcl
+source flow/ports.tcl
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -106,27 +107,98 @@ foreach inst $macros {
 rule macro_count [expr {[llength $macros] == 10 && [dict size $row_of] == 10}] \
   "[llength $macros] macros, [dict size $row_of] of them in the plan's rows"
 
-# Place, flush edge and orientation by row
+# Place and orientation by row, all macros of a row level with each other
 set bad {}
+set row_ly {}
 foreach inst $macros {
   set wrapper [wrapper_of $inst]
   lassign [box_um [$inst getBBox]] lx ly ux uy
   set inside [expr {$lx >= $core_lx && $ux <= $core_ux && $ly >= $core_ly && $uy <= $core_uy}]
   set on_grid [expr {[[$inst getBBox] xMin] % 5 == 0 && [[$inst getBBox] yMin] % 5 == 0}]
   set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}]
-  if {[dict get $row_of $wrapper] eq "north"} {
-    set flush [expr {abs($uy - $core_uy) < 0.001}]
-    set orient_ok [expr {[$inst getOrient] eq "R90"}]
-  } else {
-    set flush [expr {abs($ly - $core_ly) < 0.001}]
-    set orient_ok [expr {[$inst getOrient] eq "MYR90"}]
+  set row [dict get $row_of $wrapper]
+  set orient_ok [expr {[$inst getOrient] eq ($row eq "north" ? "R90" : "MYR90")}]
+  if {![dict exists $row_ly $row]} {
+    dict set row_ly $row $ly
   }
-  if {!($inside && $on_grid && $fixed && $flush && $orient_ok)} {
-    lappend bad "$wrapper (inside $inside grid $on_grid fixed $fixed flush $flush orient [$inst getOrient])"
+  set level [expr {abs($ly - [dict get $row_ly $row]) < 0.001}]
+  if {!($inside && $on_grid && $fixed && $level && $orient_ok)} {
+    lappend bad "$wrapper (inside $inside grid $on_grid fixed $fixed level $level orient [$inst getOrient])"
   }
 }
 rule macro_place [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join $bad ", "] : "inside the core, on grid, fixed, flush with the core edge, R90 north and MYR90 south"}]
+  [expr {[llength $bad] ? [join $bad ", "] : "inside the core, on grid, fixed, level by row, R90 north and MYR90 south"}]
+
+# Each row stands off the core edge by a channel of rows with taps, where
+# the port-1 pins on the macros' outer edges find their drivers.
+set bad {}
+set north_uy $core_ly
+set south_ly $core_uy
+foreach inst $macros {
+  set wrapper [wrapper_of $inst]
+  lassign [box_um [$inst getBBox]] lx ly ux uy
+  if {[dict get $row_of $wrapper] eq "north"} {
+    set gap [expr {$core_uy - $uy}]
+    set north_uy [expr {max($north_uy, $uy)}]
+  } else {
+    set gap [expr {$ly - $core_ly}]
+    set south_ly [expr {min($south_ly, $ly)}]
+  }
+  if {$gap < $channel_least - 0.001} {
+    lappend bad [format "%s %.1f um from the core edge" $wrapper $gap]
+  }
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    dict lappend taps [[$inst getBBox] yMin] [microns [[$inst getBBox] xMin]]
+  }
+}
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set edge_rows 0
+foreach strip [list [list $core_ly $south_ly south] [list $north_uy $core_uy north]] {
+  lassign $strip strip_ly strip_uy side
+  set full 0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] lx ly ux uy
+    if {$ly < $strip_ly - 0.001 || $uy > $strip_uy + 0.001} {
+      continue
+    }
+    if {abs($lx - $core_lx) < 0.001 && abs($ux - $core_ux) < 0.001} {
+      incr full
+    }
+    if {$ux - $lx < $tap_distance} {
+      continue
+    }
+    set xs [expr {[dict exists $taps [[$row getBBox] yMin]] ? [dict get $taps [[$row getBBox] yMin]] : {}}]
+    set edges [list $lx]
+    foreach x [lsort -real $xs] {
+      if {$x >= $lx - 0.001 && $x < $ux} {
+        lappend edges $x
+      }
+    }
+    lappend edges $ux
+    set widest 0.0
+    for {set index 1} {$index < [llength $edges]} {incr index} {
+      set widest [expr {max($widest, [lindex $edges $index] - [lindex $edges [expr {$index - 1}]])}]
+    }
+    if {[llength $edges] < 3 || $widest > 2 * $tap_distance + $site_width} {
+      lappend bad [format "row %s without taps every %.0f um (%.1f um apart)" [$row getName] \
+        [expr {2 * $tap_distance}] $widest]
+    }
+  }
+  # Rows reach from the core edge to the row that the macros' halo cuts.
+  set needed [expr {int(floor(($strip_uy - $strip_ly - $macro_halo) / $row_height + 1e-9))}]
+  if {$full < $needed} {
+    lappend bad "$side channel with $full full rows, $needed wanted"
+  }
+  incr edge_rows $full
+}
+rule edge_channels [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : \
+    [format "both rows %.1f um or more from the core edge, %d full rows with taps between" $channel_least $edge_rows]}]
 
 # The port-0 address and clock pins face the band, the port-0 data pins
 # the east channel.
@@ -306,6 +378,45 @@ rule supply_pins [expr {[llength $bad] == 0 && $supply_pins > 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "$supply_pins pins, all met5 strap ends on the west and east edges"}]
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Every port's own register within port_reach of its pin, but for those
+# left to the placer. The inputs listed as entering logic first must still
+# have no register of their own.
+set bad {}
+set held 0
+set farthest 0.0
+foreach bterm [register_ports] {
+  set name [$bterm getName]
+  set registers [port_registers $bterm]
+  if {[llength $registers] == 0} {
+    if {$name ni $port_unregistered} {
+      lappend bad "$name has no register of its own"
+    }
+    continue
+  }
+  if {$name in $port_unregistered} {
+    lappend bad "$name is listed as unregistered but has a register"
+  }
+  if {$name in $port_unheld} {
+    continue
+  }
+  foreach inst $registers {
+    set distance [port_distance $bterm $inst]
+    incr held
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $port_reach} {
+      lappend bad [format "%s %.1f um from %s" [$inst getName] $distance $name]
+    }
+  }
+}
+rule port_registers [expr {[llength $bad] == 0 && $held > 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : \
+    [format "%d within %.0f um of their pins, farthest %.1f um; %s left to the placer, %s enter logic first" \
+      $held $port_reach $farthest [join $port_unheld ", "] [join $port_unregistered " and "]]}]
+
+# ----------------------------------------------------------------------------
 # Supplies of the macros
 # ----------------------------------------------------------------------------
 
@@ -324,11 +435,6 @@ rule macro_supplies [expr {[llength $bad] == 0}] \
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-
-proc is_repeater {inst} {
-  return [regexp {__(buf|inv|clkbuf|clkinv|bufinv|bufbuf|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_[0-9]+$} \
-            [[$inst getMaster] getName]]
-}
 
 # The loads of a net, seen through repeaters
 proc loads_through {net} {

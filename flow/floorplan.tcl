@@ -125,23 +125,30 @@ proc place_sram {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Each row stands off the core edge by whole rows of cells, so that the
+# port-1 select and address pins on the outer edge have their drivers beside
+# them.
+set edge_channel [expr {ceil($channel_least / $row_height - 1e-9) * $row_height}]
+set south_ly [expr {$core_ly + $edge_channel}]
+set north_ly [expr {$core_uy - $edge_channel - $macro_height}]
+
 set placed_macros {}
 foreach wrapper $north_row x $column_x {
   set inst [macro_of $wrapper]
-  place_sram $inst $x [expr {$core_uy - $macro_height}] R90
+  place_sram $inst $x $north_ly R90
   lappend placed_macros $inst
 }
 foreach wrapper $south_row x $column_x {
   set inst [macro_of $wrapper]
-  place_sram $inst $x $core_ly MYR90
+  place_sram $inst $x $south_ly MYR90
   lappend placed_macros $inst
 }
 if {[llength $placed_macros] != [llength $macros]} {
   error "[llength $macros] macros in the netlist, [llength $placed_macros] placed by the plan"
 }
 
-set band_ly [expr {$core_ly + $macro_height}]
-set band_uy [expr {$core_uy - $macro_height}]
+set band_ly [expr {$south_ly + $macro_height}]
+set band_uy $north_ly
 
 # Channel k lies west of column k; channel 5 is the one at the east edge.
 proc channel_span {channel} {
@@ -184,7 +191,15 @@ set_io_pin_constraint -pin_names $west_pins  -region left:$pin_band
 set_io_pin_constraint -pin_names $east_pins  -region right:$pin_band
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $north_west $north_east]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $south_west $south_east]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Left to itself the pin placer packs the north pins at one end of their
+# channel, too close together for their registers to stand within reach.
+# The least pitch that still fits the north pins in the channel spreads
+# them over it.
+set vertical_pitch [expr {double([[$tech findLayer $pin_layer_vertical] getPitch]) / $dbu}]
+set pin_tracks [expr {int(floor(($north_east - $north_west) / [llength $north_pins] / $vertical_pitch))}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+  -min_distance $pin_tracks -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -202,7 +217,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
 # A soft blockage covers the rest of the channel, so that band logic does
 # not fill it and crowd the routes out of its mouth. Buffers and the clock
 # tree may still be placed there.
-foreach row_ly [list $core_ly $band_uy] {
+foreach row_ly [list $south_ly $north_ly] {
   set row_uy [expr {$row_ly + $macro_height}]
   for {set channel 0} {$channel <= 5} {incr channel} {
     lassign [channel_span $channel] west east
@@ -227,6 +242,7 @@ puts $report [format "utilization   %12.4f" [expr {($cell_area + $scan_added + $
 puts $report [format "band          %9.2f to %8.2f um" $band_ly $band_uy]
 puts $report [format "channels      %9.2f um at the west edge, %.2f um beside each port-0 data edge" \
   $channel_west $channel_width]
+puts $report [format "edge channels %9.2f um between each macro row and the core edge" $edge_channel]
 foreach inst $placed_macros {
   set box [$inst getBBox]
   puts $report [format "%-24s %-6s %9.2f %9.2f" [$inst getName] [$inst getOrient] \

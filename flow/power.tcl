@@ -50,17 +50,21 @@ foreach inst [$block getInsts] {
 # north edges: ground outside (1.36 to 3.10 um from the edge) and power
 # inside (4.76 to 6.50 um). The macros of a row share these heights.
 set ring_sides {}
-set band_ly $core_ly
-set band_uy $core_uy
+set band_ly  $core_ly
+set band_uy  $core_uy
+set south_ly $core_uy
+set north_uy $core_ly
 foreach inst $macros {
   set box [$inst getBBox]
   set macro_ly [microns [$box yMin]]
   set macro_uy [microns [$box yMax]]
   lappend ring_sides [list $macro_ly 1] [list $macro_uy -1]
   if {$macro_ly > ($core_ly + $core_uy) / 2} {
-    set band_uy [expr {min($band_uy, $macro_ly)}]
+    set band_uy  [expr {min($band_uy, $macro_ly)}]
+    set north_uy [expr {max($north_uy, $macro_uy)}]
   } else {
-    set band_ly [expr {max($band_ly, $macro_uy)}]
+    set band_ly  [expr {max($band_ly, $macro_uy)}]
+    set south_ly [expr {min($south_ly, $macro_ly)}]
   }
 }
 set ring_sides [lsort -unique $ring_sides]
@@ -144,10 +148,24 @@ for {set y [expr {$band_ly + $strap5_pitch / 2}]} {$y < $band_uy - $strap5_pitch
   incr strap5_count
 }
 
+# A met5 pair over each channel between a macro row and the core edge,
+# where the met4 straps over the macro columns stop
+set edge_strips [list [list $core_ly $south_ly] [list $north_uy $core_uy]]
+foreach strip $edge_strips {
+  lassign $strip strip_ly strip_uy
+  set middle [expr {($strip_ly + $strip_uy) / 2}]
+  foreach net {VDD VSS} center [list [expr {$middle - $strap5_pitch / 4}] [expr {$middle + $strap5_pitch / 4}]] {
+    add_pdn_stripe -grid core_grid -layer met5 -width $strap5_width -nets $net \
+      -offset [expr {$center - $core_ly}] -pitch $core_width \
+      -number_of_straps 1 -extend_to_boundary -allow_out_of_core
+  }
+}
+
 # met5 straps over the macros' ring sides: power over the side that faces
-# the band, ground over the side at the core edge. Each strap starts at the
-# outer edge of the ring's ground strip and grows over the macro, so that it
-# covers both strips of its side; vias land only on the strip of its own net.
+# the band, ground over the side toward the core edge. Each strap starts at
+# the outer edge of the ring's ground strip and grows over the macro, so that
+# it covers both strips of its side; vias land only on the strip of its own
+# net.
 foreach side $ring_sides {
   lassign $side edge inward
   set band_side [expr {$edge > $band_ly - 1 && $edge < $band_uy + 1}]
@@ -217,6 +235,7 @@ check_power_grid -net VSS -floorplanning
 set report [open [report_file power_grid.txt] w]
 puts $report [format "met4 strap pairs   %4d of %.2f um at %.1f um" $strap4_count $strap4_width $strap4_pitch]
 puts $report [format "met5 band pairs    %4d of %.2f um at %.1f um" $strap5_count $strap5_width $strap5_pitch]
+puts $report [format "met5 edge pairs    %4d of %.2f um" [llength $edge_strips] $strap5_width]
 puts $report [format "met5 ring straps   %4d of %.2f um" [llength $ring_sides] $ring_strap_width]
 puts $report [format "supply pins        %4d, met5 strap ends on the west and east edges" $pins_made]
 puts $report "trunk rows (met5)    [join [lmap y $trunk_rows {format %.2f $y}]]"

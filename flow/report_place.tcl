@@ -1,8 +1,9 @@
 # ============================================================================
-# report_place.tcl: placed timing, SRAM pin slews and area
+# report_place.tcl: placed timing, pin slews, port registers, area
 # ============================================================================
 
 source flow/setup.tcl
+source flow/ports.tcl
 
 # The functional mode as sign-off reads it, at ss_100C_1v60 with wires
 # estimated at the max RC corner; clocks are still ideal.
@@ -106,6 +107,101 @@ foreach entry $slews {
   puts $pins [format "%-36s %7.3f %9.1f  %s" {*}$entry]
 }
 close $pins
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Distance from each pin to its port's own register, or for an input that
+# enters logic first, to the nearest and farthest register of that logic.
+# The slacks are the worst setup slack of the paths through the pin, and
+# into and out of the register.
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -path_delay max] {
+    set slack [expr {[$path slack] * 1e9}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc slack_text {value} {
+  if {$value eq ""} {
+    return --
+  }
+  return [format %.3f $value]
+}
+
+proc keep_worst {name value} {
+  upvar $name worst
+  if {$value ne "" && ($worst eq "" || $value < $worst)} {
+    set worst $value
+  }
+}
+
+set entries {}
+set worst_pin ""
+set worst_register ""
+set held 0
+set within 0
+set farthest 0.0
+set unheld {}
+set missing {}
+foreach bterm [register_ports] {
+  set name [$bterm getName]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set pin_slack [worst_slack [expr {$output ? "-to" : "-from"}] [get_ports $name]]
+  keep_worst worst_pin $pin_slack
+  set registers [port_registers $bterm]
+  if {[llength $registers] == 0} {
+    set cone [input_cone $bterm]
+    set distances [lsort -real [lmap inst $cone {port_distance $bterm $inst}]]
+    if {$name ni $port_unregistered} {
+      lappend missing $name
+    }
+    lappend entries [list $name [lindex $distances end] $pin_slack "" "" \
+      [format "none: %d registers behind logic, %.1f to %.1f um" [llength $cone] \
+        [lindex $distances 0] [lindex $distances end]]]
+    continue
+  }
+  foreach inst $registers {
+    set distance [port_distance $bterm $inst]
+    set cell [get_cells [$inst getName]]
+    set into [worst_slack -to $cell]
+    set out  [worst_slack -from $cell]
+    keep_worst worst_register $into
+    keep_worst worst_register $out
+    set note [$inst getName]
+    if {$name in $port_unheld} {
+      lappend unheld [format "%s %.1f um" $name $distance]
+      append note " (left to the placer)"
+    } else {
+      incr held
+      if {$distance <= $port_reach} {
+        incr within
+      }
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    lappend entries [list $name $distance $pin_slack $into $out $note]
+  }
+}
+
+set ports [open [report_file 3_place_ports.txt] w]
+puts $ports "Port registers, Manhattan distance from the pin to the register's centre"
+puts $ports [format "held %d, within %.0f um %d, farthest %.1f um; left to the placer %s; no register of its own %s" \
+  $held $port_reach $within $farthest [join $unheld {, }] [join [concat $port_unregistered $missing] {, }]]
+puts $ports [format "worst setup slack, functional mode: through the pins %s ns, through the port registers %s ns" \
+  [slack_text $worst_pin] [slack_text $worst_register]]
+puts $ports ""
+puts $ports [format "%-16s %8s %8s %8s %8s  %s" port um "pin ns" "into ns" "out ns" register]
+foreach entry [lsort -real -decreasing -index 1 $entries] {
+  lassign $entry name distance pin_slack into out note
+  puts $ports [format "%-16s %8.1f %8s %8s %8s  %s" $name $distance [slack_text $pin_slack] \
+    [slack_text $into] [slack_text $out] $note]
+}
+close $ports
 
 # ----------------------------------------------------------------------------
 # Area

@@ -42,13 +42,34 @@ set tap_cell               sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance           14.0
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Each port's own register stands within port_reach of its pin. Clocks and
+# resets feed trees and synchronizers, not a port register, and the scan
+# chains start and end where the stitch by location puts them.
+set port_reach             50.0
+set port_exempt            {clk reg_clk rst_n reg_rst_n test_mode scan_en scan_in* scan_out*}
+
+# Inputs that enter logic before any register, as the specification allows
+# (the strobe is judged in its own cycle, and the slot ends with the last
+# symbol's transfer). The flow reports their farthest register.
+set port_unregistered      {slot_strobe sym_ready}
+
+# Registers left to the placer. The slot_busy flop is fed through logic from
+# smp_valid (west), slot_strobe (north) and sym_ready (east). Held at its
+# north pin it drew the strobe logic away from the sample pins, and the
+# paths from smp_valid missed their budget.
+set port_unheld            {slot_busy}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 
 set rail_width             0.48
 set strap4_width           1.6
 set strap4_pitch           54.0
-set strap5_width           6.0
+set strap5_width           7.0
 set strap5_pitch           54.4
 set ring_strap_width       20.0
 

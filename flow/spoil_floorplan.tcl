@@ -1,11 +1,14 @@
 # ============================================================================
-# spoil_floorplan.tcl: placed design with three faults, for the check
+# spoil_floorplan.tcl: placed design with five faults, for the check
 # ============================================================================
 
-# A macro turned the other way, a pin on the wrong edge and a broken scan
-# chain: check_floorplan.tcl must fail this copy.
+# A macro turned the other way, a macro flush with the core edge, a pin on
+# the wrong edge, a broken scan chain and a port register far from its pin:
+# check_floorplan.tcl must fail this copy.
+source flow/ports.tcl
 read_db $::env(RESULTS)/3_place.odb
 set block [ord::get_db_block]
+set core  [$block getCoreArea]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match "u_fact1.*" [$inst getName]]} {
@@ -18,6 +21,19 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match "u_mf_q.*" [$inst getName]]} {
+    set x [[$inst getBBox] xMin]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [$core yMin]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set register [lindex [port_registers [$block findBTerm che_we]] 0]
+set box [$register getBBox]
+$register setLocation [expr {[$box xMin] + 200000}] [$box yMin]
 
 set die [$block getDieArea]
 foreach bpin [[$block findBTerm sym_valid] getBPins] {

@@ -21,22 +21,31 @@ the netlist.
 The table gives the runs in order; the records named in the last column
 tell what each decided.
 
-=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
-Run      Cells   Stage      WNS clk/reg_clk  TNS clk   Hold      Overflow  DRC  Area (um2)  Record
-=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
-place-1  59,437  placement  -0.004 / 6.748   -0.007    0.486     --        --   --          place_first.rst
-place-2  --      placement  -0.351 / 6.699   -2.186    0.226     --        --   --          place_first.rst
-place-3  --      placement  +0.085 / 6.032   0.000     0.505     --        --   --          sram_pins.rst
-place-4  --      placement  -0.484 / 6.021   -6.226    0.509     --        --   --          sram_pins.rst
-place-5  --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
-place-6  --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
-place-7  67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
-place-8  69,125  placement  -0.129 / 6.171   -0.392    0.535     --        --   3,885,188   rtl_paths.rst
-=======  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+Run        Cells   Stage      WNS clk/reg_clk  TNS clk   Hold      Overflow  DRC  Area (um2)  Record
+=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+place-1    59,437  placement  -0.004 / 6.748   -0.007    0.486     --        --   --          place_first.rst
+place-2    --      placement  -0.351 / 6.699   -2.186    0.226     --        --   --          place_first.rst
+place-3    --      placement  +0.085 / 6.032   0.000     0.505     --        --   --          sram_pins.rst
+place-4    --      placement  -0.484 / 6.021   -6.226    0.509     --        --   --          sram_pins.rst
+place-5    --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
+place-6    --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
+place-7    67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
+place-8    69,125  placement  -0.129 / 6.171   -0.392    0.535     --        --   3,885,188   rtl_paths.rst
+place-9    69,125  placement  -0.053 / 6.242   -0.126    0.175     0.0993    --   3,891,063   edge_channels.rst
+place-10   66,354  placement  -0.379 / 6.747   -1.916    0.175     0.1000    --   3,877,926   edge_channels.rst
+place-10b  66,354  placement  -0.085 / 6.848   -0.085    0.175     0.0987    --   3,873,379   edge_channels.rst
+place-11   66,690  placement  -0.126 / 6.833   -0.383    0.175     0.0985    --   3,883,497   edge_channels.rst
+place-12   66,886  placement  -0.204 / 6.851   -0.746    0.175     --        --   --          edge_channels.rst
+place-13   66,644  placement  +0.245 / 6.681   0.000     0.175     0.0984    --   3,883,134   edge_channels.rst
+=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
 a run that was not routed. Hold is the worst hold slack of either clock.
-Runs ``place-5`` and ``place-6`` share one netlist.
+Runs ``place-5`` and ``place-6`` share one netlist. Runs ``place-9`` and
+``place-10b`` ran the flow's scripts one by one, in the Makefile's
+environment, on the netlists of ``place-8`` and ``place-10``, because make
+would have synthesized the RTL of the day again.
 
 The grid runs ``grid-1`` to ``grid-5`` and the equivalence runs
 ``equiv-1`` to ``equiv-3`` are recorded in ``grid.rst`` and
