@@ -32,12 +32,12 @@ module jd_lane #(
   // ==========================================================================
 
   logic               op_valid_0;
-  logic signed [15:0] a_i_0;
-  logic signed [15:0] a_q_0;
+  logic signed [16:0] ii_a_0;
+  logic signed [16:0] qq_a_0;
+  logic signed [16:0] iq_a_0;
+  logic signed [16:0] qi_a_0;
   logic signed [15:0] b_i_0;
   logic signed [15:0] b_q_0;
-  logic               conj_a_0;
-  logic               conj_b_0;
   logic               neg_0;
   logic               clear_0;
   logic [1:0]         acc_0;
@@ -56,15 +56,31 @@ module jd_lane #(
     end
   end
 
+  // (a_i + j ka a_q)(b_i + j kb b_q), ka and kb -1 under conjugation:
+  // real a_i b_i - ka kb a_q b_q, imaginary kb a_i b_q + ka a_q b_i.
+  // Each product takes its multiplicand with the sign of its term, from a
+  // register of its own, so that the conjugation flags stay off the adders
+  // and no register carries the load of two multipliers.
+  function automatic logic signed [16:0] signed_operand(input logic [15:0] value,
+                                                        input logic        negate);
+    logic signed [16:0] wide;
+    wide = 17'($signed(value));
+    return negate ? -wide : wide;
+  endfunction
+
+  logic sub_qq;
+
+  assign sub_qq = (op_conj_a == op_conj_b);
+
   // Pipeline data registers load in every cycle and only the valid bits
   // qualify them, which saves an enable multiplexer on each bit.
   always_ff @(posedge clk) begin
-    a_i_0      <= op_a[31:16];
-    a_q_0      <= op_a[15:0];
+    ii_a_0     <= signed_operand(op_a[31:16], 1'b0);
+    qq_a_0     <= signed_operand(op_a[15:0], sub_qq);
+    iq_a_0     <= signed_operand(op_a[31:16], op_conj_b);
+    qi_a_0     <= signed_operand(op_a[15:0], op_conj_a);
     b_i_0      <= op_b[31:16];
     b_q_0      <= op_b[15:0];
-    conj_a_0   <= op_conj_a;
-    conj_b_0   <= op_conj_b;
     neg_0      <= op_neg;
     clear_0    <= op_clear;
     acc_0      <= op_acc;
@@ -77,9 +93,9 @@ module jd_lane #(
   // Partial products
   // ==========================================================================
 
-  // Each 16 x 16 product is split on the second operand into a signed upper
-  // byte and an unsigned lower byte, so the multiplier spans two stages.
-  function automatic logic signed [23:0] upper_product(input logic signed [15:0] x,
+  // Each product is split on its second operand into a signed upper byte
+  // and an unsigned lower byte, so the multiplier spans two stages.
+  function automatic logic signed [23:0] upper_product(input logic signed [16:0] x,
                                                        input logic [7:0]         y_upper);
     logic signed [23:0] x_wide;
     logic signed [23:0] y_wide;
@@ -88,7 +104,7 @@ module jd_lane #(
     return x_wide * y_wide;
   endfunction
 
-  function automatic logic signed [23:0] lower_product(input logic signed [15:0] x,
+  function automatic logic signed [23:0] lower_product(input logic signed [16:0] x,
                                                        input logic [7:0]         y_lower);
     logic signed [23:0] x_wide;
     logic signed [23:0] y_wide;
@@ -106,8 +122,6 @@ module jd_lane #(
   logic signed [23:0] iq_lower_1;
   logic signed [23:0] qi_upper_1;
   logic signed [23:0] qi_lower_1;
-  logic               conj_a_1;
-  logic               conj_b_1;
   logic               neg_1;
   logic               clear_1;
   logic [1:0]         acc_1;
@@ -127,16 +141,14 @@ module jd_lane #(
   end
 
   always_ff @(posedge clk) begin
-    ii_upper_1 <= upper_product(a_i_0, b_i_0[15:8]);
-    ii_lower_1 <= lower_product(a_i_0, b_i_0[7:0]);
-    qq_upper_1 <= upper_product(a_q_0, b_q_0[15:8]);
-    qq_lower_1 <= lower_product(a_q_0, b_q_0[7:0]);
-    iq_upper_1 <= upper_product(a_i_0, b_q_0[15:8]);
-    iq_lower_1 <= lower_product(a_i_0, b_q_0[7:0]);
-    qi_upper_1 <= upper_product(a_q_0, b_i_0[15:8]);
-    qi_lower_1 <= lower_product(a_q_0, b_i_0[7:0]);
-    conj_a_1   <= conj_a_0;
-    conj_b_1   <= conj_b_0;
+    ii_upper_1 <= upper_product(ii_a_0, b_i_0[15:8]);
+    ii_lower_1 <= lower_product(ii_a_0, b_i_0[7:0]);
+    qq_upper_1 <= upper_product(qq_a_0, b_q_0[15:8]);
+    qq_lower_1 <= lower_product(qq_a_0, b_q_0[7:0]);
+    iq_upper_1 <= upper_product(iq_a_0, b_q_0[15:8]);
+    iq_lower_1 <= lower_product(iq_a_0, b_q_0[7:0]);
+    qi_upper_1 <= upper_product(qi_a_0, b_i_0[15:8]);
+    qi_lower_1 <= lower_product(qi_a_0, b_i_0[7:0]);
     neg_1      <= neg_0;
     clear_1    <= clear_0;
     acc_1      <= acc_0;
@@ -149,30 +161,16 @@ module jd_lane #(
   // Complex product
   // ==========================================================================
 
-  // (a_i + j ka a_q)(b_i + j kb b_q), ka and kb -1 under conjugation:
-  // real a_i b_i - ka kb a_q b_q, imaginary kb a_i b_q + ka a_q b_i.
-  // A negated term is inverted here and its +1 enters as a carry.
   function automatic logic signed [32:0] join_product(input logic signed [23:0] upper,
                                                       input logic signed [23:0] lower);
     return (33'(upper) <<< 8) + 33'(lower);
   endfunction
 
-  logic               sub_qq;
-  logic signed [32:0] ii_term;
-  logic signed [32:0] qq_term;
-  logic signed [32:0] iq_term;
-  logic signed [32:0] qi_term;
   logic signed [32:0] real_sum;
   logic signed [32:0] imag_sum;
 
-  assign sub_qq  = ~(conj_a_1 ^ conj_b_1);
-  assign ii_term = join_product(ii_upper_1, ii_lower_1);
-  assign qq_term = join_product(qq_upper_1, qq_lower_1) ^ {33{sub_qq}};
-  assign iq_term = join_product(iq_upper_1, iq_lower_1) ^ {33{conj_b_1}};
-  assign qi_term = join_product(qi_upper_1, qi_lower_1) ^ {33{conj_a_1}};
-
-  assign real_sum = ii_term + qq_term + 33'(sub_qq);
-  assign imag_sum = iq_term + qi_term + 33'(conj_b_1) + 33'(conj_a_1);
+  assign real_sum = join_product(ii_upper_1, ii_lower_1) + join_product(qq_upper_1, qq_lower_1);
+  assign imag_sum = join_product(iq_upper_1, iq_lower_1) + join_product(qi_upper_1, qi_lower_1);
 
   logic               op_valid_2;
   logic signed [32:0] real_2;

@@ -162,6 +162,7 @@ module jd_pivot #(
   } state_t;
 
   state_t     state_q;
+  logic       solve_q;
   logic [3:0] code_of [16];
   logic [4:0] order_q;
   logic [4:0] list_scan_q;
@@ -169,15 +170,28 @@ module jd_pivot #(
   logic       factor_done;
   logic       solve_done;
 
+  // The substitution state is also kept in a flag of its own, because it
+  // steers the scaler's inputs and most of the substitution logic.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= IDLE;
+      solve_q <= 1'b0;
     end else begin
       case (state_q)
         IDLE:    if (start) state_q <= LIST;
         LIST:    if (list_scan_q == 5'd16) state_q <= FACTOR;
-        FACTOR:  if (factor_done) state_q <= SOLVE;
-        SOLVE:   if (solve_done) state_q <= FINISH;
+        FACTOR: begin
+          if (factor_done) begin
+            state_q <= SOLVE;
+            solve_q <= 1'b1;
+          end
+        end
+        SOLVE: begin
+          if (solve_done) begin
+            state_q <= FINISH;
+            solve_q <= 1'b0;
+          end
+        end
         default: state_q <= IDLE;
       endcase
     end
@@ -352,9 +366,10 @@ module jd_pivot #(
   logic       da_last_term;
   logic [3:0] da_lanes;
   logic [6:0] da_o_needed;
-  logic [6:0] da_d_needed;
+  logic       da_d_ready;
   logic [6:0] previous_jobs;
   logic [6:0] rows_jobs;
+  logic [7:0] done_since;
   logic       da_ready;
   logic [1:0] da_b_bank;
 
@@ -373,22 +388,25 @@ module jd_pivot #(
 
   // A term of part 0 needs column k of the off-diagonal block; a term of
   // part 1 needs column k, of which the last column only as far as the rows
-  // of this job.
+  // of this job. Part 1 counts the jobs done since the first job of the
+  // previous column and holds it against both bounds at once, which keeps a
+  // minimum and an adder off the path to the job choice.
   assign previous_jobs = column_first_q - previous_first_q;
   assign rows_jobs     = 7'(da_base_q - 5'(da_column_q)) / 7'd4 + 7'd2;
   assign da_o_needed   = (7'(da_term_q) + 7'd1) * 7'(groups_per_symbol);
+  assign done_since    = {1'b0, d_jobs_done_q} - {1'b0, previous_first_q};
 
   always_comb begin
     if (da_term_q + 5'd1 < 5'(da_column_q)) begin
-      da_d_needed = previous_first_q;
+      da_d_ready = !done_since[7];
     end else begin
-      da_d_needed = previous_first_q + ((rows_jobs < previous_jobs) ? rows_jobs : previous_jobs);
+      da_d_ready = ($signed(done_since) >= $signed({1'b0, rows_jobs})) ||
+                   ($signed(done_since) >= $signed({1'b0, previous_jobs}));
     end
   end
 
   assign da_b_bank = 2'(da_column_q) + 2'(da_term_q);
-  assign da_ready  = da_part_q ? (d_jobs_done_q >= da_d_needed)
-                               : (o_jobs_done_q[da_row_q[0]] >= da_o_needed);
+  assign da_ready  = da_part_q ? da_d_ready : (o_jobs_done_q[da_row_q[0]] >= da_o_needed);
 
   // --------------------------------------------------------------------------
   // Stream of the off-diagonal block
@@ -603,10 +621,6 @@ module jd_pivot #(
   job_t       fz_job;
   logic [1:0] fz_acc;
   logic       fz_first;
-  logic [3:0] fz_term;
-  logic       fz_operand_is_d;
-  logic       fz_b_is_d;
-  logic [2:0] fz_b_row;
   logic [1:0] op_b_bank;
 
   always_comb begin
@@ -621,11 +635,6 @@ module jd_pivot #(
       fz_job.lanes          = da_lanes;
       fz_first              = da_first_q;
       fz_acc                = da_first_q ? free_acc : da_acc_q;
-      fz_term               = 4'(da_term_q);
-      fz_operand_is_d       = da_part_q;
-      fz_b_is_d             = da_part_q;
-      fz_b_row              = da_row_q;
-      op_b_bank             = da_b_bank;
     end else begin
       fz_job.row            = ob_row_q;
       fz_job.off_diagonal   = 1'b1;
@@ -637,28 +646,61 @@ module jd_pivot #(
       fz_job.lanes          = ob_lanes;
       fz_first              = ob_first_q;
       fz_acc                = ob_first_q ? free_acc : ob_acc_q;
-      fz_term               = 4'(ob_term_q);
-      fz_operand_is_d       = 1'b0;
-      fz_b_is_d             = 1'b1;
-      fz_b_row              = ob_row_q - 3'd1;
-      op_b_bank             = ob_b_bank;
     end
     fz_job.acc = fz_acc;
   end
 
-  logic [3:0][1:0] fz_lane_bank;
-  logic [3:0][8:0] fz_lane_word;
-  logic [8:0]      fz_op_b_word;
+  // Reads of a term: op_a of each lane on port 1 of its bank, op_b on port 0
+  typedef struct packed {
+    logic [3:0][1:0] lane_bank;
+    logic [3:0]      a_en;
+    logic [3:0][8:0] a_word;
+    logic [1:0]      b_bank;
+    logic [8:0]      b_word;
+  } term_reads_t;
 
-  always_comb begin
+  function automatic term_reads_t term_reads(input logic       a_is_d,
+                                             input logic [2:0] a_row,
+                                             input logic [4:0] base,
+                                             input logic [3:0] lanes,
+                                             input logic [3:0] term,
+                                             input logic       b_is_d,
+                                             input logic [2:0] b_row,
+                                             input logic [3:0] column,
+                                             input logic [1:0] b_bank);
+    term_reads_t result;
+    result = '0;
     for (int l = 0; l < 4; l++) begin
       logic [3:0] row;
-      row             = 4'(fz_job.base + 5'(l));
-      fz_lane_bank[l] = 2'(row) + 2'(fz_term);
-      fz_lane_word[l] = factor_word(fz_operand_is_d, fz_job.row, row, fz_term[3:2]);
+      row                 = 4'(base + 5'(l));
+      result.lane_bank[l] = 2'(row) + 2'(term);
+      if (lanes[l]) begin
+        result.a_en[result.lane_bank[l]]   = 1'b1;
+        result.a_word[result.lane_bank[l]] = factor_word(a_is_d, a_row, row, term[3:2]);
+      end
     end
-    fz_op_b_word = factor_word(fz_b_is_d, fz_b_row, fz_job.column, fz_term[3:2]);
-  end
+    result.b_bank = b_bank;
+    result.b_word = factor_word(b_is_d, b_row, column, term[3:2]);
+    return result;
+  endfunction
+
+  // The reads of both streams are formed before the choice between them,
+  // which is known late in the cycle.
+  term_reads_t     da_reads;
+  term_reads_t     ob_reads;
+  term_reads_t     fz_reads;
+  logic [3:0][1:0] fz_lane_bank;
+  logic [8:0]      fz_op_b_word;
+
+  assign da_reads = term_reads(da_part_q, da_row_q, da_base_q, da_lanes, 4'(da_term_q),
+                               da_part_q, da_row_q, da_column_q, da_b_bank);
+  assign ob_reads = term_reads(1'b0, ob_row_q, ob_base_q, ob_lanes, 4'(ob_term_q),
+                               1'b1, ob_row_q - 3'd1, ob_column_q, ob_b_bank);
+  assign fz_reads = (da_go || da_end) ? da_reads : ob_reads;
+
+  assign fz_lane_bank = fz_reads.lane_bank;
+  assign fz_op_b_word = fz_reads.b_word;
+  assign op_b_bank    = fz_reads.b_bank;
 
   // ==========================================================================
   // Factorization: reads of the accumulators
@@ -1010,7 +1052,7 @@ module jd_pivot #(
     logic [3:0] index;
   } chain_t;
 
-  assign sb_active         = (state_q == SOLVE);
+  assign sb_active         = solve_q;
   assign groups_per_symbol = 3'((order + 5'd3) >> 2);
 
   function automatic chain_t advance(input chain_t from, input logic [1:0] step,
@@ -1089,6 +1131,7 @@ module jd_pivot #(
   chain_t     sl_at_q      [4];
   logic [2:0] sl_lanes_q   [4];
   logic [8:0] sl_source_q  [4];
+  logic [3:0] sl_ready_q;
   chain_t     sl_from_q    [4];
   logic [8:0] sl_end_q     [4];
   logic       sl_done_q    [4];
@@ -1130,7 +1173,9 @@ module jd_pivot #(
   logic       fp_run_q;
   logic [8:0] fp_lin_q;
   chain_t     fp_at_q;
+  chain_t     fp_ahead_q [3];
   logic       fp_final_q;
+  logic       fp_no_term_q;
   logic [8:0] produced_q;
   logic [2:0] prologue_q;
   slow_t      slow_q;
@@ -1141,6 +1186,7 @@ module jd_pivot #(
   logic       pass_end;
 
   logic [1:0] fp_slot;
+  logic [1:0] fp_slot_q;
   logic [1:0] fp_lane;
   logic [3:0] fp_position;
   logic [4:0] fp_symbol;
@@ -1148,11 +1194,11 @@ module jd_pivot #(
   logic [3:0] fp_next_position;
   logic       fp_next_exists;
 
-  assign fp_slot          = slot_of(fp_at_q, groups_per_symbol);
+  assign fp_slot          = fp_slot_q;
   assign fp_lane          = fp_at_q.index[1:0];
   assign fp_position      = position_of(sb_forward_q, fp_at_q.index, last_position);
   assign fp_symbol        = symbol_of(sb_forward_q, fp_at_q.symbol);
-  assign fp_next_at       = advance(fp_at_q, 2'd1, order);
+  assign fp_next_at       = fp_ahead_q[0];
   assign fp_next_position = position_of(sb_forward_q, fp_next_at.index, last_position);
   assign fp_next_exists   = (fp_lin_q + 9'd1 < chain_length_q);
 
@@ -1166,6 +1212,7 @@ module jd_pivot #(
   part_t       pt_state_q [2];
   logic [2:0]  pt_count_q [2];
   logic [63:0] pt_data_q  [2];
+  logic        pt_rail_q  [2];
   logic        pt_final_q [2];
 
   logic        fp_part_usable;
@@ -1239,8 +1286,8 @@ module jd_pivot #(
   logic [3:0] ug2_mask;
   logic [2:0] ug2_lanes;
 
-  assign ug1_at   = advance(fp_at_q, 2'd2, order);
-  assign ug2_at   = advance(fp_at_q, 2'd3, order);
+  assign ug1_at   = fp_ahead_q[1];
+  assign ug2_at   = fp_ahead_q[2];
   assign ug1_slot = slot_of(ug1_at, groups_per_symbol);
   assign ug2_slot = slot_of(ug2_at, groups_per_symbol);
 
@@ -1259,7 +1306,8 @@ module jd_pivot #(
                   (fp_lin_q + 9'd3 < chain_length_q) && (ug2_at.index[1:0] == 2'd0) &&
                   (ug2_at.symbol - fp_at_q.symbol <= 6'd1);
 
-  // Normal ops, oldest group first
+  // Normal ops, oldest group first. A group is ready when its next source
+  // has been produced (sl_ready_q, set from the values of the next cycle).
   logic [3:0] ns_eligible;
   logic       ns_blocked;
   logic       ns_go;
@@ -1270,7 +1318,7 @@ module jd_pivot #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      ns_eligible[s] = sl_valid_q[s] && !sl_done_q[s] && (sl_source_q[s] < produced_q);
+      ns_eligible[s] = sl_valid_q[s] && !sl_done_q[s] && sl_ready_q[s];
     end
     ns_go   = 1'b0;
     ns_slot = fp_slot;
@@ -1359,13 +1407,9 @@ module jd_pivot #(
       op_new.mask  = fz_job.lanes;
       op_new.clear = fz_first;
       op_new.pivot = da_go && da_end && fz_job.diagonal;
-      for (int l = 0; l < 4; l++) begin
-        op_new.bank[l] = fz_lane_bank[l];
-        if (fz_job.lanes[l]) begin
-          op_p1_en[fz_lane_bank[l]]   = 1'b1;
-          op_p1_addr[fz_lane_bank[l]] = fz_lane_word[l];
-        end
-      end
+      op_new.bank  = fz_lane_bank;
+      op_p1_en     = fz_reads.a_en;
+      op_p1_addr   = fz_reads.a_word;
     end else if (sb_active && sel_go) begin
       op_new.valid = 1'b1;
       op_new.kind  = sel_kind;
@@ -1665,8 +1709,11 @@ module jd_pivot #(
   // start in the cycle after F5, so an unknown takes six cycles.
 
   // The first factor is the coefficient, conjugated in backward substitution.
+  // The first unknown of a pass and a restarted one have no such term. That
+  // case is kept in a register, because its select fans out over the
+  // multiplier.
   assign product_valid = fp_start;
-  assign product_a     = (fp_lin_q == 9'd0 || fp_final_q) ? 32'd0 : term_q;
+  assign product_a     = fp_no_term_q ? 32'd0 : term_q;
   assign product_b     = scale_out_value;
 
   logic [63:0]        f2_part;
@@ -1677,8 +1724,10 @@ module jd_pivot #(
   // A lane sum read at a 32-bit rail may have been clipped, so the unknown is
   // abandoned: its last term goes to the lane as well, the full sum is read
   // again, and the unknown restarts with that sum and no fast-path term.
+  // The rail test is made as the sum arrives, since the abandon stops the
+  // urgent op that is chosen in the same cycle.
   assign f2_part     = pt_data_q[fp_index];
-  assign f2_rail     = (rail(f2_part[63:32]) || rail(f2_part[31:0])) && !pt_final_q[fp_index];
+  assign f2_rail     = pt_rail_q[fp_index] && !pt_final_q[fp_index];
   assign f2_sum_real = 34'($signed(f2_part[63:32])) - product_real;
   assign f2_sum_imag = 34'($signed(f2_part[31:0])) - product_imag;
   assign fp_abort    = sb_active && (fp_phase_q == 3'd2) && f2_rail;
@@ -1694,11 +1743,11 @@ module jd_pivot #(
     end
   end
 
+  // The value loads in every cycle and f3_valid_q qualifies it, which keeps
+  // an enable multiplexer off the end of the fast path's adder.
   always_ff @(posedge clk) begin
-    if (fp_phase_q == 3'd2) begin
-      f3_value_q <= {coarse(f2_sum_real, 17'($signed(init_q[31:16]))),
-                     coarse(f2_sum_imag, 17'($signed(init_q[15:0])))};
-    end
+    f3_value_q <= {coarse(f2_sum_real, 17'($signed(init_q[31:16]))),
+                   coarse(f2_sum_imag, 17'($signed(init_q[15:0])))};
   end
 
   assign fp_produce = sb_active && (fp_phase_q == 3'd5);
@@ -1738,6 +1787,7 @@ module jd_pivot #(
       fp_phase_q   <= 3'd0;
       fp_run_q     <= 1'b0;
       fp_final_q   <= 1'b0;
+      fp_no_term_q <= 1'b1;
       slow_q       <= SLOW_IDLE;
       slow_count_q <= 3'd0;
       prologue_q   <= 3'd0;
@@ -1746,6 +1796,7 @@ module jd_pivot #(
       fp_phase_q   <= 3'd0;
       fp_run_q     <= 1'b1;
       fp_final_q   <= 1'b0;
+      fp_no_term_q <= 1'b1;
       slow_q       <= SLOW_IDLE;
       prologue_q   <= 3'd6;
       sb_forward_q <= !(sb_active && sb_forward_q);
@@ -1754,14 +1805,17 @@ module jd_pivot #(
         prologue_q <= prologue_q - 3'd1;
       end
       if (fp_start) begin
-        fp_phase_q <= 3'd1;
-        fp_final_q <= 1'b0;
+        fp_phase_q   <= 3'd1;
+        fp_final_q   <= 1'b0;
+        fp_no_term_q <= (fp_lin_q == 9'd0);
       end else if (fp_abort) begin
-        fp_phase_q <= 3'd0;
-        fp_final_q <= 1'b1;
-        slow_q     <= SLOW_DRAIN;
+        fp_phase_q   <= 3'd0;
+        fp_final_q   <= 1'b1;
+        fp_no_term_q <= 1'b1;
+        slow_q       <= SLOW_DRAIN;
       end else if (fp_phase_q == 3'd5) begin
-        fp_phase_q <= 3'd0;
+        fp_phase_q   <= 3'd0;
+        fp_no_term_q <= fp_final_q;
       end else if (fp_phase_q != 3'd0) begin
         fp_phase_q <= fp_phase_q + 3'd1;
       end
@@ -1786,11 +1840,17 @@ module jd_pivot #(
     end
   end
 
-  // Chain positions of the fast path, the partial reads and the allocation
+  // Chain positions of the fast path, the partial reads and the allocation.
+  // The three unknowns after the fast path's own are kept in registers that
+  // move with it, to keep the chain wrap off the paths to the factor banks.
   always_ff @(posedge clk) begin
     if (pass_setup) begin
       fp_lin_q   <= 9'd0;
       fp_at_q    <= chain_t'(10'd0);
+      fp_slot_q  <= 2'd0;
+      for (int k = 0; k < 3; k++) begin
+        fp_ahead_q[k] <= advance(chain_t'(10'd0), 2'(k + 1), order);
+      end
       produced_q <= 9'd0;
       pr_lin_q   <= 9'd0;
       pr_at_q    <= chain_t'(10'd0);
@@ -1799,9 +1859,13 @@ module jd_pivot #(
       al_slot_q  <= 2'd0;
     end else if (sb_active) begin
       if (fp_produce) begin
-        fp_lin_q   <= fp_lin_q + 9'd1;
-        fp_at_q    <= fp_next_at;
-        produced_q <= produced_q + 9'd1;
+        fp_lin_q      <= fp_lin_q + 9'd1;
+        fp_at_q       <= fp_ahead_q[0];
+        fp_slot_q     <= slot_of(fp_ahead_q[0], groups_per_symbol);
+        fp_ahead_q[0] <= fp_ahead_q[1];
+        fp_ahead_q[1] <= fp_ahead_q[2];
+        fp_ahead_q[2] <= advance(fp_ahead_q[2], 2'd1, order);
+        produced_q    <= produced_q + 9'd1;
       end
       if (pr_go) begin
         pr_lin_q <= pr_lin_q + 9'd1;
@@ -1838,22 +1902,43 @@ module jd_pivot #(
     end
   end
 
+  // Group sources of the next cycle
+  logic [3:0] sl_issue;
+  logic [8:0] sl_source_next [4];
+  logic [8:0] produced_next;
+
+  assign produced_next = pass_setup                ? 9'd0 :
+                         (sb_active && fp_produce) ? produced_q + 9'd1 : produced_q;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      sl_issue[s] = ns_go && !fz_select && !slow_go && !ug1_go && !ug2_go && ns_slot == 2'(s);
+      if (allocate && al_slot_q == 2'(s)) begin
+        sl_source_next[s] = al_low;
+      end else if (sl_issue[s]) begin
+        sl_source_next[s] = sl_source_q[s] + 9'd1;
+      end else begin
+        sl_source_next[s] = sl_source_q[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
+      sl_source_q[s] <= sl_source_next[s];
+      sl_ready_q[s]  <= sl_source_next[s] < produced_next;
       if (allocate && al_slot_q == 2'(s)) begin
         sl_last_q[s]    <= al_first_q + 9'(al_lanes) - 9'd1;
         sl_at_q[s]      <= al_at_q;
         sl_lanes_q[s]   <= al_lanes;
-        sl_source_q[s]  <= al_low;
         sl_from_q[s]    <= al_from;
         sl_end_q[s]     <= al_first_q - 9'd4;
         sl_done_q[s]    <= !al_has_normal;
         sl_wait_q[s]    <= 3'd0;
         sl_cleared_q[s] <= 1'b0;
       end else begin
-        if (ns_go && !fz_select && !slow_go && !ug1_go && !ug2_go && ns_slot == 2'(s)) begin
-          sl_source_q[s] <= sl_source_q[s] + 9'd1;
-          sl_from_q[s]   <= advance(sl_from_q[s], 2'd1, order);
+        if (sl_issue[s]) begin
+          sl_from_q[s] <= advance(sl_from_q[s], 2'd1, order);
           if (sl_source_q[s] == sl_end_q[s]) begin
             sl_done_q[s] <= 1'b1;
             sl_wait_q[s] <= 3'd4;
@@ -1869,6 +1954,10 @@ module jd_pivot #(
   end
 
   // Partial sums
+  logic [63:0] rt_data;
+
+  assign rt_data = lane_rd_data[rt_lane_q[0]];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (pass_setup || !sb_active) begin
@@ -1885,11 +1974,13 @@ module jd_pivot #(
         pt_final_q[k] <= 1'b0;
         if (pr_empty_range) begin
           pt_data_q[k] <= 64'd0;
+          pt_rail_q[k] <= 1'b0;
         end
       end else begin
         if (rt_valid_q[0] && rt_index_q[0] == 1'(k)) begin
           pt_state_q[k] <= PART_READY;
-          pt_data_q[k]  <= lane_rd_data[rt_lane_q[0]];
+          pt_data_q[k]  <= rt_data;
+          pt_rail_q[k]  <= rail(rt_data[63:32]) || rail(rt_data[31:0]);
         end
         if (pt_count_q[k] != 3'd0) begin
           pt_count_q[k] <= pt_count_q[k] - 3'd1;
@@ -2208,6 +2299,28 @@ module jd_pivot #(
 
   element_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
     !slot_taken);
+
+  // Registers kept to shorten paths
+  solve_flag : assert property (@(posedge clk) disable iff (!rst_n)
+    solve_q == (state_q == SOLVE));
+
+  fast_path_no_term : assert property (@(posedge clk) disable iff (!rst_n)
+    sb_active |-> fp_no_term_q == (fp_lin_q == 9'd0 || fp_final_q));
+
+  fast_path_rail : assert property (@(posedge clk) disable iff (!rst_n)
+    (sb_active && fp_phase_q == 3'd2) |->
+      pt_rail_q[fp_index] == (rail(f2_part[63:32]) || rail(f2_part[31:0])));
+
+  fast_path_ahead : assert property (@(posedge clk) disable iff (!rst_n)
+    sb_active |-> fp_ahead_q[0] == advance(fp_at_q, 2'd1, order) &&
+                  fp_ahead_q[1] == advance(fp_at_q, 2'd2, order) &&
+                  fp_ahead_q[2] == advance(fp_at_q, 2'd3, order) &&
+                  fp_slot_q == slot_of(fp_at_q, groups_per_symbol));
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot_check
+    group_ready : assert property (@(posedge clk) disable iff (!rst_n)
+      (sb_active && sl_valid_q[s]) |-> sl_ready_q[s] == (sl_source_q[s] < produced_q));
+  end
   // verilator lint_on SYNCASYNCNET
 
 endmodule
