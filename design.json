@@ -36,7 +36,7 @@
     "files": ["tb/jd_port_monitor.sv", "tb/jd_engine_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 13,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

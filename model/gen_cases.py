@@ -72,6 +72,20 @@ CASES = {
         "silent_users": [2],
         "gain": 4.0,
     },
+    # User 2 is received 40 dB below the others, so its estimates round to
+    # almost nothing. With SIGMA2 = 0 its pivot clips while its coupling to
+    # the other codes stays, so the factor and z' reach their 16-bit rails
+    # and many lane sums of the substitution pass the 32-bit rail.
+    "rail": {
+        "seed": 16,
+        "codes": [0, 2, 4, 6, 8, 10, 12, 14],
+        "users": [0, 0, 0, 0, 2, 0, 1, 0, 0, 0, 3, 0, 0, 0, 0, 0],
+        "power_db": [0.0, -3.0, -40.0, -2.0, -2.0, -2.0, -2.0, -2.0],
+        "snr_db": 6.0,
+        "c": 4,
+        "s_y": 4,
+        "zero_forcing": True,
+    },
 }
 
 TAP_DECAY = 3.0

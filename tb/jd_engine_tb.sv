@@ -22,6 +22,12 @@ module jd_engine_tb;
   localparam real DRIVE_SKEW      = 1.0;
   localparam real RESET_SKEW      = 3.137;
 
+  // Slot lengths of the undisturbed runs as the specification gives them
+  // (section 4.1), from the accepted strobe to the last accepted symbol
+  localparam int  CYCLES_WORKLOAD = 116546;
+  localparam int  CYCLES_C8       = 103880;
+  localparam int  CYCLES_FEW      = 50816;
+
   localparam logic [7:0] ADDR_ID      = 8'h00;
   localparam logic [7:0] ADDR_CTRL    = 8'h01;
   localparam logic [7:0] ADDR_SIGMA2  = 8'h02;
@@ -602,11 +608,17 @@ module jd_engine_tb;
     end
   end
 
+  // With record_symbols set the symbols are kept as the expected ones of
+  // the slots that follow.
+  bit record_symbols = 1'b0;
+
   task automatic check_symbol();
     logic [35:0] seen;
     logic [35:0] expected;
     seen = {sym_code, sym_i, sym_q};
-    if (symbol_count >= expected_count) begin
+    if (record_symbols) begin
+      if (symbol_count < MAX_SYMBOLS) expected_symbols[symbol_count] = {1'b0, seen};
+    end else if (symbol_count >= expected_count) begin
       fail($sformatf("extra symbol %0d: code %0d i %0d q %0d", symbol_count,
                      sym_code, $signed(sym_i), $signed(sym_q)));
     end else begin
@@ -867,6 +879,45 @@ module jd_engine_tb;
     load_channel();
   endtask
 
+  // Moves the active codes of the case to the codes of targets, keeping
+  // their order, with their chips and users. The system of every stage keeps
+  // its order, so the symbols are the case's with the new code indices.
+  task automatic move_codes(input logic [15:0] targets);
+    logic [15:0] active;
+    logic [3:0]  code_map [16];
+    logic [31:0] chips    [16];
+    logic [31:0] users    [16];
+    int          next;
+
+    active = shadow[ADDR_CODE_EN][15:0];
+    if ($countones(active) != $countones(targets)) begin
+      fail($sformatf("bench: cannot move codes %04h to %04h", active, targets));
+      return;
+    end
+    for (int code = 0; code < 16; code++) begin
+      code_map[code] = 4'(code);
+      chips[code]    = shadow[ADDR_CHIPS + 8'(code)];
+      users[code]    = shadow[ADDR_USER + 8'(code)];
+    end
+    next = 0;
+    for (int code = 0; code < 16; code++) begin
+      if (!active[code]) continue;
+      while (!targets[next]) next++;
+      code_map[code] = 4'(next);
+      next++;
+    end
+
+    config_write(ADDR_CODE_EN, 32'(targets));
+    for (int code = 0; code < 16; code++) begin
+      if (!active[code]) continue;
+      config_write(ADDR_CHIPS + 8'(code_map[code]), chips[code]);
+      config_write(ADDR_USER + 8'(code_map[code]), users[code]);
+    end
+    for (int i = 0; i < expected_count; i++) begin
+      expected_symbols[i][35:32] = code_map[expected_symbols[i][35:32]];
+    end
+  endtask
+
   // STATUS in a slot's first data field, stage not checked
   task automatic check_status_early();
     logic [31:0] value;
@@ -887,6 +938,15 @@ module jd_engine_tb;
     end
   endtask
 
+  function automatic int stated_cycles(input string name);
+    case (name)
+      "workload": return CYCLES_WORKLOAD;
+      "c8":       return CYCLES_C8;
+      "few":      return CYCLES_FEW;
+      default:    return 0;
+    endcase
+  endfunction
+
   task automatic run_case(input string name, input int gap_pct, input int stall_pct, input bit figure);
     longint slot_cycles;
     prepare_case(name);
@@ -898,6 +958,13 @@ module jd_engine_tb;
     ready_stall_pct = 0;
     sample_gap_pct  = 0;
     check_slot_registers(slot_cycles, expected_flags);
+
+    // Stalls change the slot length only, so the stated length holds for the
+    // slot with samples offered and symbols taken in every cycle.
+    if (gap_pct == 0 && stall_pct == 0 && stated_cycles(name) > 0 && slot_cycles != stated_cycles(name)) begin
+      fail($sformatf("slot of case %s took %0d cycles, the specification gives %0d",
+                     name, slot_cycles, stated_cycles(name)));
+    end
     if (figure) begin
       $display("FIGURE slot_cycles %0d", slot_cycles);
       note($sformatf("model estimate %0d cycles, limit %0d", model_cycles, SLOT_LIMIT));
@@ -905,6 +972,20 @@ module jd_engine_tb;
         fail($sformatf("fully loaded slot took %0d cycles, limit %0d", slot_cycles, SLOT_LIMIT));
       end
     end
+  endtask
+
+  // The case again with its codes moved, here into code groups 2 and 3 with
+  // groups 0 and 1 empty
+  task automatic run_moved_case(input string name, input logic [15:0] targets);
+    longint slot_cycles;
+    load_case(name);
+    configure_case();
+    move_codes(targets);
+    note($sformatf("codes of case %s moved to %04h", name, targets));
+    reg_expect(ADDR_FLAGS, 32'h0, "FLAGS before the slot");
+    start_slot();
+    finish_slot(slot_cycles);
+    check_slot_registers(slot_cycles, expected_flags);
   endtask
 
   // ==========================================================================
@@ -1172,6 +1253,185 @@ module jd_engine_tb;
     reg_expect(ADDR_CYCLES, 32'(first_cycles), "CYCLES during the next slot");
     finish_slot(slot_cycles);
     check_slot_registers(slot_cycles, expected_flags | FLAG_STROBE_BUSY);
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+
+    // requests that meet the strobe in one cycle
+    clear_meets_event();
+    write_meets_strobe();
+  endtask
+
+  // ==========================================================================
+  // Requests that meet in one cycle
+  // ==========================================================================
+
+  localparam int  MEET_OFFSETS = 10;
+  localparam real MEET_PHASE   = 4.1;
+
+  // One register access with a strobe in a chosen clk cycle around it.
+  // reg_clk is aligned first, and the request rises at the next reg_clk edge,
+  // about two clk cycles later, so that accesses started at the same offset
+  // are performed at the same clk edge.
+  task automatic access_against_strobe(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                       input int offset, output logic [31:0] read_data, output longint at_cycle);
+    bit done;
+    align_reg_clk(MEET_PHASE);
+    fork
+      reg_access(write, address, data, 1'b0, read_data, done);
+      begin
+        repeat (offset) @(posedge clk);
+        #(DRIVE_SKEW);
+        slot_strobe = 1'b1;
+        @(negedge clk);
+        at_cycle = cycle;
+        @(posedge clk);
+        #(DRIVE_SKEW);
+        slot_strobe = 1'b0;
+      end
+    join
+    if (!done) fail($sformatf("access to %02h against a strobe did not complete", address));
+  endtask
+
+  // Waits for the slot of a strobe sent by access_against_strobe.
+  task automatic finish_swept_slot(input longint at_cycle, input string what, output longint slot_cycles);
+    bit ended;
+    if (slot_busy !== 1'b1) begin
+      fail($sformatf("%s: strobe with slot_busy low and no discarded sample was not accepted", what));
+      replay_armed = 1'b0;
+      slot_cycles  = 0;
+      return;
+    end
+    strobe_cycle = at_cycle;
+    slot_open    = 1'b1;
+    wait_slot_end(ended);
+    slot_cycles = (symbol_count > 0) ? last_symbol_cycle - strobe_cycle : busy_fall_cycle - 1 - strobe_cycle;
+    if (ended && slot_samples != SLOT_SAMPLES) fail($sformatf("%s: slot took %0d samples", what, slot_samples));
+    reg_expect(ADDR_CYCLES, 32'(slot_cycles), $sformatf("%s: CYCLES", what));
+  endtask
+
+  // A write of CODE_EN from no code to one code, swept against the strobe.
+  // The write is performed and used by the slot, or dropped with REG_BUSY
+  // and the slot sends nothing. Each offset is paired with a STATUS read at
+  // the same offset: the write is performed exactly when that read finds
+  // slot_busy low, which holds the write at the accepting edge to the slot.
+  task automatic write_meets_strobe();
+    localparam int ONE_CODE = 7;
+    logic [31:0] value;
+    logic [31:0] flags;
+    logic [31:0] code_en;
+    longint      at_cycle;
+    longint      slot_cycles;
+    bit          taken;
+    bit          recorded;
+    int          taken_count;
+    int          dropped_count;
+    string       where;
+
+    recorded      = 1'b0;
+    taken_count   = 0;
+    dropped_count = 0;
+    for (int offset = 1; offset <= MEET_OFFSETS; offset++) begin
+      where = $sformatf("CODE_EN write with the strobe at offset %0d", offset);
+
+      // the write against the strobe
+      config_write(ADDR_CODE_EN, 32'h0);
+      reg_write(ADDR_FLAGS, FLAG_ALL);
+      wait_drained();
+      arm_slot();
+      record_symbols = !recorded;
+      expected_count = recorded ? 44 : MAX_SYMBOLS;
+      access_against_strobe(1'b1, ADDR_CODE_EN, 32'h1 << ONE_CODE, offset, value, at_cycle);
+      finish_swept_slot(at_cycle, where, slot_cycles);
+      record_symbols = 1'b0;
+      reg_read(ADDR_FLAGS, flags);
+      reg_read(ADDR_CODE_EN, code_en);
+      taken = code_en == (32'h1 << ONE_CODE);
+      if (taken) begin
+        taken_count++;
+        if (symbol_count != 44 || (flags & FLAG_REG_BUSY) != 0) begin
+          fail($sformatf("%s: performed, but %0d symbols and FLAGS %02h", where, symbol_count, flags));
+        end
+        if (!recorded && symbol_count == 44) begin
+          for (int i = 0; i < 44; i++) begin
+            if (expected_symbols[i][35:32] != 4'(ONE_CODE)) begin
+              fail($sformatf("%s: symbol %0d has code %0d", where, i, expected_symbols[i][35:32]));
+            end
+          end
+          recorded = 1'b1;
+        end
+      end else if (code_en == 32'h0) begin
+        dropped_count++;
+        if (symbol_count != 0 || (flags & FLAG_REG_BUSY) == 0) begin
+          fail($sformatf("%s: dropped, but %0d symbols and FLAGS %02h", where, symbol_count, flags));
+        end
+      end else begin
+        fail($sformatf("%s: CODE_EN reads %08h", where, code_en));
+      end
+      shadow[ADDR_CODE_EN] = code_en;
+
+      // the STATUS read against the strobe, in a slot without codes
+      config_write(ADDR_CODE_EN, 32'h0);
+      reg_write(ADDR_FLAGS, FLAG_ALL);
+      wait_drained();
+      arm_slot();
+      expected_count = 0;
+      access_against_strobe(1'b0, ADDR_STATUS, 32'h0, offset, value, at_cycle);
+      finish_swept_slot(at_cycle, where, slot_cycles);
+      if (value[0] === taken) begin
+        fail($sformatf("%s: the write was %s, and a read at the same point found busy %b",
+                       where, taken ? string'("performed") : string'("dropped"), value[0]));
+      end
+    end
+    note($sformatf("CODE_EN write against the strobe: performed at %0d offsets, dropped at %0d",
+                   taken_count, dropped_count));
+    if (taken_count == 0 || dropped_count == 0) fail("bench: the write sweep did not reach both outcomes");
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+  endtask
+
+  // A FLAGS write of 1 to STROBE_BUSY swept against a strobe while busy, each
+  // offset paired with a FLAGS read at the same offset. A read misses an
+  // event of its own cycle and a clearing write loses to it, so exactly one
+  // of the two shows the event at every offset.
+  task automatic clear_meets_event();
+    logic [31:0] value;
+    logic [31:0] seen;
+    logic [31:0] kept;
+    longint      at_cycle;
+    int          seen_count;
+    string       where;
+
+    config_write(ADDR_CODE_EN, 32'h0);
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+    wait_drained();
+    arm_slot();
+    expected_count = 0;
+    start_slot();
+    seen_count = 0;
+    for (int offset = 1; offset <= MEET_OFFSETS; offset++) begin
+      where = $sformatf("FLAGS access with a strobe while busy at offset %0d", offset);
+      reg_write(ADDR_FLAGS, FLAG_ALL);
+      access_against_strobe(1'b0, ADDR_FLAGS, 32'h0, offset, seen, at_cycle);
+      reg_write(ADDR_FLAGS, FLAG_ALL);
+      access_against_strobe(1'b1, ADDR_FLAGS, FLAG_STROBE_BUSY, offset, value, at_cycle);
+      reg_read(ADDR_FLAGS, kept);
+      if (slot_busy !== 1'b1) fail($sformatf("bench: %s: the slot ended during the sweep", where));
+      if (((kept | seen) & ~FLAG_STROBE_BUSY) !== 32'h0) begin
+        fail($sformatf("%s: FLAGS reads %08h after the clearing write, %08h in the read", where, kept, seen));
+      end
+      if (seen[2] && kept[2]) begin
+        fail($sformatf("%s: the read saw the event and the clearing write at the same point kept it", where));
+      end else if (!seen[2] && !kept[2]) begin
+        fail($sformatf("%s: the read missed the event and the clearing write at the same point cleared it", where));
+      end
+      if (seen[2]) seen_count++;
+    end
+    note($sformatf("clearing write against STROBE_BUSY: event before the access at %0d of %0d offsets",
+                   seen_count, MEET_OFFSETS));
+    if (seen_count == 0 || seen_count == MEET_OFFSETS) fail("bench: the clear sweep did not reach both outcomes");
+    begin
+      bit ended;
+      wait_slot_end(ended);
+    end
+    reg_write(ADDR_FLAGS, FLAG_ALL);
   endtask
 
   // ==========================================================================
@@ -1563,10 +1823,23 @@ module jd_engine_tb;
         power_on_reset(1'b0);
         run_case("workload", 0, 0, 1'b1);
       end
-      "c8", "few", "zf", "clip": begin
+      "c8", "zf": begin
         watchdog_limit = 4.0e6;
         power_on_reset(1'b0);
         run_case(test_name, 0, 0, 1'b0);
+      end
+      "clip": begin
+        watchdog_limit = 4.0e6;
+        power_on_reset(1'b0);
+        run_case("clip", 0, 0, 1'b0);
+        reg_write(ADDR_FLAGS, FLAG_ALL);
+        run_case("rail", 0, 0, 1'b0);
+      end
+      "few": begin
+        watchdog_limit = 4.0e6;
+        power_on_reset(1'b0);
+        run_case("few", 0, 0, 1'b0);
+        run_moved_case("few", 16'h6100);
       end
       "stalls": begin
         string name;
