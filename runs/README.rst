@@ -38,6 +38,8 @@ place-10b  66,354  placement  -0.085 / 6.848   -0.085    0.175     0.0987    -- 
 place-11   66,690  placement  -0.126 / 6.833   -0.383    0.175     0.0985    --   3,883,497   edge_channels.rst
 place-12   66,886  placement  -0.204 / 6.851   -0.746    0.175     --        --   --          edge_channels.rst
 place-13   66,644  placement  +0.245 / 6.681   0.000     0.175     0.0984    --   3,883,134   edge_channels.rst
+place-14   67,352  placement  +0.070 / 6.193   0.000     0.175     0.0989    --   3,883,619   rtl_paths.rst
+place-15   --      placement  -0.317 / 5.963   -3.717    0.535     --        --   3,881,273   rtl_paths.rst
 =========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -45,7 +47,12 @@ a run that was not routed. Hold is the worst hold slack of either clock.
 Runs ``place-5`` and ``place-6`` share one netlist. Runs ``place-9`` and
 ``place-10b`` ran the flow's scripts one by one, in the Makefile's
 environment, on the netlists of ``place-8`` and ``place-10``, because make
-would have synthesized the RTL of the day again.
+would have synthesized the RTL of the day again. Runs ``place-10`` to
+``place-13`` placed intermediate copies of the pivot and lane RTL that were
+never committed; their figures belong to no commit. Run ``place-14`` is the
+RTL of commit 668eedc on the edge-channel floorplan (4 threads); the main
+build of the same commit at 8 threads gave the same figures, cell for cell.
+Run ``place-15`` placed the same RTL on the floorplan of ``place-8``.
 
 The grid runs ``grid-1`` to ``grid-5`` and the equivalence runs
 ``equiv-1`` to ``equiv-3`` are recorded in ``grid.rst`` and
