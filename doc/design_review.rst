@@ -20,7 +20,7 @@ the specification and the interface carry the fixes.
 
 Severity is high where a target could not be met, medium where a reachable case
 gives a wrong result or a missed timing check, and lesser where a margin or an
-estimate was wrong. The layout has reached detailed placement (run place-8), so a
+estimate was wrong. The layout has reached detailed placement (run place-14), so a
 cover at the clock-tree, routing or sign-off stage is planned, and stays open until
 its run is recorded in ``runs/``. Bench runs are named by their plusarg, and every
 bench run named below passes on the RTL as built.
@@ -86,17 +86,18 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        with none). Keeping 1.4:1 at that width drops utilization to 32%.
      - High
      - Every macro is turned by 90 degrees (R90 north, MYR90 south), and each
-       port-0 data edge faces a channel of at least 150 um. A met5 strap lies
-       over each of a macro row's ring sides. As built in run place-8 the core is
-       3,358.92 um wide, the channels are 137.70 um at the west edge and
-       227.70 um elsewhere, and the band is 1,032.84 um tall.
+       port-0 data edge faces a channel of at least 150 um. Each macro row stands
+       62.56 um off the core edge, with rows and taps in the edge channel. A met5
+       strap lies over each of a macro row's ring sides. As built in run place-14
+       the core is 3,355.70 um wide, the channels are 137.17 um at the west edge
+       and 227.17 um elsewhere, and the band is 905.00 um tall.
      - The floorplan script on the synthesized netlist and the CI floorplan
-       check of orientation, flush placement, port-0 edges, channels, pin sides
-       and utilization (46% at the floorplan), whose 16 rules pass in run
-       place-7 and which was seen to fail on a spoiled floorplan. The power-grid
-       step's check of both nets (run place-8) and the floorplan check's rule
-       that every macro supply is connected (run place-7). Global routing
-       without channel overflow (planned at the routing stage).
+       check of orientation, edge channels with their rows and taps, port-0
+       edges, channels, pin sides and utilization (46% at the floorplan), whose
+       18 rules pass on run place-14 and which was seen to fail on a spoiled floorplan. The
+       power-grid step's check of both nets (run place-14) and the floorplan
+       check's rule that every macro supply is connected (run place-14). Global
+       routing without channel overflow (planned at the routing stage).
    * - DR-5
      - The 180 SRAM address pins and 40 mask pins carry a 0.04 ns transition
        limit. At the slow corner into about 8 fF a scan flop gives 0.144 ns, a
@@ -104,15 +105,19 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        repair stops.
      - Medium
      - The mask pins are tied. Each address pin is driven by its own strong
-       driver beside the pin (a ``bufinv_16`` in the layout). The run-time SRAM
-       view holds the address pins to 0.10 ns, because the constraints cannot
-       set a pin limit, and a pin that the layout cannot bring under that is to
-       be listed with its figure.
+       driver beside the pin (a ``bufinv_16`` in the layout). The drivers of the
+       port-1 pins on a macro's outer edge stand in the edge channel between the
+       macro row and the core edge. The run-time SRAM view holds the address
+       pins to 0.10 ns, because the constraints cannot set a pin limit, and a
+       pin that the layout cannot bring under that is to be listed with its
+       figure.
      - The slow-corner transition of every SRAM address pin on each placement.
-       In run place-8, 146 pins are at 0.064 to 0.099 ns and 34 port-1 pins on
-       the macros' outer edges at 0.100 to 0.109 ns, which stay open (run record
-       of the SRAM address pins). The sign-off electrical check (planned at
-       sign-off).
+       In run place-14 all 180 pins are at 0.064 to 0.070 ns, and the
+       outer-edge drivers stand 5 to 12 um from their pins. In run place-8,
+       with the macros flush with the core edge, 34 outer-edge pins were at
+       0.100 to 0.109 ns (run records "SRAM address pins" and "Edge channels
+       and port registers"). The figures after routing and extraction, and the
+       sign-off electrical check (planned at sign-off).
    * - DR-6
      - Reduced substitutions are bound by their recurrence of about six cycles an
        unknown. At 12 and 8 codes a solve takes about 3,200 and 2,100 cycles, not
@@ -215,9 +220,11 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        insertion delay. The insertion delay therefore takes nothing from the
        budget, only the port registers' skew from the mean does, and no early
        clock tap is built.
-     - The port registers within the sign-off skew allowance of the mean clock
-       arrival (planned at the clock-tree stage). Sign-off timing of the port
-       budgets (planned at sign-off).
+     - The CI floorplan check's rule that every port register but the
+       ``slot_busy`` flop stands within 50 um of its pin (184 registers,
+       farthest 33.8 um, run place-14). The port registers within the sign-off
+       skew allowance of the mean clock arrival (planned at the clock-tree
+       stage). Sign-off timing of the port budgets (planned at sign-off).
    * - SR-5
      - The plan's SRAM derate of 1.166 on the typical view did not represent the
        slow corner, where the standard cells are about twice as slow as typical.

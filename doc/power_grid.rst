@@ -14,7 +14,7 @@ each rail may lose 36.0 mV.
 ~~~~~~~~~~~~~~~~~~~~
 
 No workload has run on a layout yet, so the logic's power is an estimate.
-It was taken from the placed netlist of run ``place-13`` at tt_025C_1v80, with
+It was taken from the placed netlist of run ``place-14`` at tt_025C_1v80, with
 wires estimated from the placement, every signal net toggling in a fifth of
 the clock cycles and every clock in each cycle. A fifth is about twice what
 the lanes' operands show in a fully loaded slot, which leaves room for
@@ -111,7 +111,7 @@ spare.
 The grid was analysed on the placed design of each run below, fed only at
 the met5 strap ends, with the power found as in section 9.6.1: runs
 ``grid-1`` to ``grid-4`` on one netlist with 104.6 mW of logic, ``grid-5``
-on a later one with 116.0 mW, and ``place-13``, on the floorplan with edge
+on a later one with 116.0 mW, and ``place-14``, on the floorplan with edge
 channels, with the 116.6 mW of the table above. The table gives the worst
 drop on each rail.
 
@@ -123,12 +123,12 @@ grid-2    4.0 um       10 um        2.01%     2.11%
 grid-3    4.0 um       20 um        1.79%     1.72%
 grid-4    6.0 um       20 um        1.66%     1.67%
 grid-5    6.0 um       20 um        1.75%     1.71%
-place-13  7.0 um       20 um        1.69%     1.58%
+place-14  7.0 um       20 um        1.70%     1.57%
 ========  ===========  ===========  ========  ========
 
-In run ``place-13`` the worst standard cell sees 16.5 mV (0.91%) on VDD and
-16.0 mV (0.89%) on VSS, within the estimate for the band straps alone. The
-macros see 30.5 mV (1.69%) and 28.4 mV (1.58%), because their current also
+In run ``place-14`` the worst standard cell sees 15.8 mV (0.88%) on VDD and
+15.2 mV (0.85%) on VSS, within the estimate for the band straps alone. The
+macros see 30.5 mV (1.70%) and 28.2 mV (1.57%), because their current also
 runs along the ring straps. The worst figures are at the middle SRAM of the
 north row (``u_fact1``). The analysis draws each macro's current at the
 macro's centre, so these figures also hold the drop along the macro's own

@@ -20,7 +20,7 @@ interference cancellation.
 The engine is one flat block, ``jd_engine``, built on the sky130 high-density cells
 (sky130_fd_sc_hd) with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. It runs at
 78.125 MHz under the long-life grade of section 8. Synthesis of the RTL gives
-69,125 cells (run place-8), against the 36,200 that the plan estimated (section 5).
+67,352 cells (run place-14), against the 36,200 that the plan estimated (section 5).
 The ports, protocols and registers are specified in the interface.
 
 1.1 Slot sizes
@@ -490,12 +490,13 @@ Wrappers               ``jd_sram_512x32``, ``jd_clock_gate``, ``jd_sync``, ``jd_
 --------
 
 The table below sets the plan's cell estimates, at four lanes before scan, beside
-what synthesis gives. The whole block synthesizes to 69,125 cells with 14,483
-registers (run place-8). A unit's cell count is that of a synthesis of the unit
+what synthesis gives. The whole block synthesizes to 67,352 cells with 14,651
+registers (run place-14). A unit's cell count is that of a synthesis of the unit
 alone, at the slow corner with the graded library and the 12.8 ns clock, where one
-was made, and those were made before lane 0 gained its raw read (section 10.4). The
-other units were not synthesized alone. The register counts are those of the whole
-block's netlist of run place-8, by instance.
+was made. Those were made before lane 0 gained its raw read (section 10.4) and
+before each lane product took its signed multiplicand from a register of its own,
+and the other units were not synthesized alone. The register counts are those of
+the whole block's netlist of run place-14, by instance.
 
 =====================  ======  ====================  =========
 Unit                   Plan    Synthesized alone     Registers
@@ -504,21 +505,21 @@ Top                    0                             0
 Sample intake          2,500   9,686                 3,346
 Channel-estimate port  300                           44
 Response generator     2,500   4,922                 912
-MAC lanes, 4           18,000  23,756                3,740
+MAC lanes, 4           18,000  23,756                3,868
 Lane feed              1,500   1,049                 4
-Pivot unit             2,500                         2,204
+Pivot unit             2,500                         2,244
 Selector               2,500                         1,590
 Sequencer              2,500   2,827                 700
 Register port          2,000                         764
 Symbol output          400                           115
 Wrappers               1,500                         1,064
-Total                  36,200  69,125 (whole block)  14,483
+Total                  36,200  67,352 (whole block)  14,651
 =====================  ======  ====================  =========
 
 Synthesized alone, a lane takes 5,939 cells against the plan's 4,500. The sample
 window holds 3,072 flops, each with its own enable multiplexer, because synthesis
 infers no clock gates beyond the eight that the RTL instantiates. The block uses
-96% of the sign-off ceiling of 72,000 cells, and the outline (section 9.1) was sized
+94% of the sign-off ceiling of 72,000 cells, and the outline (section 9.1) was sized
 from the synthesized netlist, not from the plan's estimate.
 
 5.3 Engines and their hand-offs
@@ -574,8 +575,10 @@ the mask pins to 4'b1111, keeps the address register inverted, and drives each
 address pin through its own inverter, a ``sky130_fd_sc_hd__inv_8`` in the RTL. After
 global placement the layout moves each inverter beside its pin, swaps it for a
 ``sky130_fd_sc_hd__bufinv_16``, places its address register 12 um behind it and
-gives the register the largest flop of its kind. The chip select and write enable
-are registered. The transitions that result are given in section 10.2.
+gives the register the largest flop of its kind. The drivers of the pins on the
+macro's outer edge stand in the edge channel between the macro row and the core edge
+(section 9.2). The chip select and write enable are registered. The transitions that
+result are given in section 10.2.
 
 6.2 Memory map
 --------------
@@ -803,11 +806,11 @@ shift     1              1            both 50 ns
 Scan is full. Every flop except the stages of the synchronizers (``jd_sync`` and
 ``jd_reset_sync``) is a scan flop. Chains 0 to 7 hold the ``clk`` flops and chain 8
 the ``reg_clk`` flops, so no chain crosses a clock domain. Scan input i and scan
-output i belong to chain i. The chains are stitched by location after a first
-global placement. ``scan_out`` is tied low in the RTL and is connected to the last
-flop of each chain in the layout. ``scan_en`` gets its own buffer tree. In run
-place-8 the layout swapped 14,473 flops for scan flops and kept the 10 synchronizer
-stages plain. Chains 0 to 7 hold 1,799 or 1,800 flops each and chain 8 holds 79.
+output i belong to chain i. The chains are stitched by location after a first global
+placement. ``scan_out`` is tied low in the RTL and is connected to the last flop of
+each chain in the layout. ``scan_en`` gets its own buffer tree. In run place-14 the
+layout swapped 14,641 flops for scan flops and kept the 10 synchronizer stages
+plain. Chains 0 to 7 hold 1,820 or 1,821 flops each and chain 8 holds 79.
 
 The units that idle for long phases have their own clock gate: the response
 generator, each lane, the pivot unit, the selector and the sample window. A gate is
@@ -887,25 +890,25 @@ The outline is a rectangle of 1.4:1, wider than tall, sized so that the synthesi
 netlist with scan gives 46% utilization at the floorplan. Utilization is the
 standard-cell and macro area over the core area. The floorplan script takes the
 cell area from the synthesized netlist and adds what the swap to scan flops will
-cost. The table below derives the outline of run place-8 from the floorplan
+cost. The table below derives the outline of run place-14 from the floorplan
 report.
 
 =========================================  =================================================  ==================
 Quantity                                   Derivation                                         Value
 =========================================  =================================================  ==================
-Standard cells                             synthesized netlist, 69,125 cells                  0.771 mm2
-Scan flops, added area                     14,473 flops swapped                               0.091 mm2
+Standard cells                             synthesized netlist, 67,352 cells                  0.763 mm2
+Scan flops, added area                     14,641 flops swapped                               0.092 mm2
 Macros                                     10 x 683.1 um x 416.54 um                          2.845 mm2
-Core area                                  (0.771 + 0.091 + 2.845) / 0.46                     8.06 mm2
-Core width                                 sqrt(8.06 x 1.4), on the site grid                 3,358.92 um
-Core height                                8.06 mm2 / 3,358.92 um, on the row grid            2,399.04 um
-Aspect and utilization                     3,358.92 / 2,399.04, at the floorplan              1.400, 46.0%
-Die                                        core and about 20 um on every side                 3,398.48 x 2,437.12 um
+Core area                                  (0.763 + 0.092 + 2.845) / 0.46                     8.04 mm2
+Core width                                 sqrt(8.04 x 1.4), on the site grid                 3,355.70 um
+Core height                                8.04 mm2 / 3,355.70 um, on the row grid            2,396.32 um
+Aspect and utilization                     3,355.70 / 2,396.32, at the floorplan              1.400, 46.0%
+Die                                        core and about 20 um on every side                 3,395.26 x 2,434.40 um
 =========================================  =================================================  ==================
 
 The plan's outline of 3,140 um by 2,245 um was an estimate from about 0.40 mm2 of
 cells, which was the plan's 36,000 cells. The synthesized cells with scan take
-0.862 mm2, so the core grew to 3,358.92 um by 2,399.04 um at the same aspect and
+0.855 mm2, so the core grew to 3,355.70 um by 2,396.32 um at the same aspect and
 utilization. The outline follows the netlist until RTL freeze and is fixed then.
 
 9.2 Macro placement
@@ -926,46 +929,71 @@ turned by 90 degrees and stands 416.54 um wide and 683.1 um tall. The north row 
 placed R90 and the south row MYR90, its mirror image about the row's axis. Either
 way the port-0 address and clock edge faces the band and the port-0 data edge faces
 east. The port-1 data edge, with ``clk1``, faces west, and the edge with port 1's
-select and five of its address pins faces the core edge. Every macro stands flush
-with the core edge, so its outer edge has no channel of its own.
+select and five of its address pins faces the core edge.
+
+Each macro row stands 62.56 um off the core edge, the least channel width of 60 um
+rounded up to whole rows (23 rows). The edge channel between holds 22 full-width
+rows with taps, because the macros' 2 um halo cuts the 23rd. The drivers of the
+port-1 pins on each macro's outer edge stand there beside their pins (section 6.1),
+and the north port registers stand in it below their pins (section 9.3). Up to run
+place-8 the macros stood flush with the core edge, and those drivers stood 80 to 119
+um from their pins in the channels beside the macro (section 10.2). The edge
+channels leave the outline unchanged and come out of the band's height, 125 um in
+all (run place-9 against run place-8, on one netlist).
 
 Each port-0 data edge faces a channel of at least 150 um that holds that port's read
 and write registers, and the west edge keeps at least 60 um. The width that the row
 leaves over is shared equally among the six channels. A strip of 40 um beside each
 macro edge that carries data pins is kept for the SRAM registers, and a soft
 placement blockage covers the rest of each channel in the macro rows. The table
-below gives the sizes of run place-8.
+below gives the sizes of run place-14.
 
 =========================================  =================================================  ==================
 Quantity                                   Derivation                                         Value
 =========================================  =================================================  ==================
 Macros in a row                            5 x 416.54 um                                      2,082.70 um
-Left for six channels                      3,358.92 - 2,082.70                                1,276.22 um
+Left for six channels                      3,355.70 - 2,082.70                                1,273.00 um
 Least widths                               60 um west + 5 x 150 um                            810 um
-Shared among the channels                  (1,276.22 - 810) / 6                               77.70 um
-West channel                               60 + 77.70                                         137.70 um
-Channel beside each port-0 data edge       150 + 77.70                                        227.70 um
-Band height                                2,399.04 - 2 x 683.1                               1,032.84 um
-Band area                                  1,032.84 um x 3,358.92 um                          3.47 mm2
+Shared among the channels                  (1,273.00 - 810) / 6                               77.17 um
+West channel                               60 + 77.17                                         137.17 um
+Channel beside each port-0 data edge       150 + 77.17                                        227.17 um
+Edge channel, each macro row               60 um up to whole rows, 23 x 2.72 um               62.56 um
+Band height                                2,396.32 - 2 x (683.1 + 62.56)                     905.00 um
+Band area                                  905.00 um x 3,355.70 um                            3.04 mm2
 =========================================  =================================================  ==================
 
-The band holds 0.862 mm2 of cells before buffers and taps, about 25% of its area.
-The floorplan script places macros, pins, taps and blockages by query from these
-tables, and the CI floorplan check holds the placed design to them (orientation,
-flush placement, the port-0 edges, channels, blockages, pin sides, chains and
-routing layers). The units themselves are left to the placer, which keeps the
-plan's west-to-east order only in part. In run place-8 the sample intake, the
-response generator and the register file lie in the band's western third (their
-registers' median 0.9 to 1.1 mm from the west edge), the register port in the north
-pins' channel, and the sequencer, the selector, the pivot unit, the lanes and the
-symbol output between 1.4 and 2.6 mm. The eastern 0.8 mm of the band holds little
-but buffers.
+The macros are placed on the site grid, so the west channel measures 137.08 um and
+the others 227.00 to 227.46 um. The band holds 0.855 mm2 of cells before buffers and
+taps, about 28% of its area. The floorplan script places macros, pins, taps and
+blockages by query from these tables, and the CI floorplan check holds the placed
+design to them (section 11).
+
+The units themselves are left to the placer, which keeps the plan's west-to-east
+order only in part. The table below gives, for run place-14, the median distance of
+each unit's registers from the core's west edge. The logic lies between 0.5 and 2.75
+mm, and the rest of the band holds little but buffers and the port registers at the
+west and east pins.
+
+=====================  ===============  ==========================================
+Unit                   Median           Note
+=====================  ===============  ==========================================
+Register file          0.64 mm          register port at the north pins, 0.67 mm
+Response generator     0.89 mm
+Sample intake          0.98 mm          port registers at the west pins
+Sequencer              1.56 mm
+MAC lanes              1.63 mm
+Pivot unit             2.10 mm
+Selector               2.37 mm
+Symbol output          2.66 mm          output registers at the east pins
+=====================  ===============  ==========================================
 
 9.3 Pins
 --------
 
-Every port is registered at the block boundary. The pins are placed by edge as
-below, the west and east pins on met3 and the north and south pins on met2.
+Every port except the clocks, the resets, the test ports, ``slot_strobe`` and
+``sym_ready`` has a register of its own at the block boundary. The pins are placed
+by edge as below, the west and east pins on met3 and the north and south pins on
+met2.
 
 =======  ============================================================  ====  ==========================================
 Edge     Ports                                                         Pins  Span
@@ -979,18 +1007,42 @@ South    ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,  22    cha
 =======  ============================================================  ====  ==========================================
 
 Within its span the layout's pin placer chooses each pin's place. The north and
-south pins reach the band through the 227.70 um channel of their macro row.
+south pins reach the band through the 227 um channel of their macro row. Left to
+itself the pin placer packs the 79 north pins at one end of their channel, too close
+together for their registers to stand within 50 um. Every pin is therefore held to
+a least pitch of six routing tracks (2.76 um on met2), the largest that still fits
+the north pins in their channel, which spreads them over it.
 
-The plan placed every port register within 50 um of its pin. The layout does not
-hold the port registers there. It leaves them to the placer, bounded by the port
-budgets of section 10.3. Three ports reach the ``slot_busy`` flop through logic, so it is the
-one port register not fed straight from its pin: ``slot_strobe``, ``smp_valid`` (a
-strobe is judged against a sample discarded in its own cycle) and ``sym_ready`` (the
-slot ends with the last symbol's transfer). In run place-8 that flop stands about
-0.9 mm from both the west sample pins and the north pins, and the symbol output's
-registers about 1.0 mm from the east pins. In run place-7, whose flop stood at
-about the same place, every port path met its budget at placement, with ideal
-clocks and wires estimated from the placement.
+Each port's own register but the ``slot_busy`` flop stands within 50 um of its pin,
+measured from the pin to the register's centre. The flow finds that register by
+query, as the register whose data input the port drives, or whose output drives the
+port, through repeaters only. Before global placement it seats the register on the
+free sites nearest the pin and holds it there, so that the placer draws the logic
+behind it towards the pin, and releases it to legalization afterwards.
+``slot_strobe`` and ``sym_ready`` enter logic before any register, because a strobe
+is judged in its own cycle and the slot ends with the last symbol's transfer
+(interface, section 5).
+
+The ``slot_busy`` flop is left to the placer. Three ports reach it through logic:
+``slot_strobe`` from the north, ``smp_valid`` from the west (a strobe is judged
+against a sample discarded in its own cycle) and ``sym_ready`` from the east. Held
+at its north pin in run place-10, the flop drew the sequencer's strobe logic north,
+and the paths from ``smp_valid`` into the sequencer missed their budget by 0.379 ns
+at placement. The same netlist with the flop left to the placer (run place-10b) met
+those paths with 0.214 ns. The run record "Edge channels and port registers" gives
+the paths.
+
+The port registers of run place-14 are summarized in the table below, from the
+placement with ideal clocks and wires estimated at the max RC corner.
+
+==============================================  ============================================
+Figure                                          Run place-14
+==============================================  ============================================
+Port registers held at their pins               184, all within 50 um, farthest 33.8 um
+``slot_busy`` flop from its pin                 1,184 um, 3.58 ns of slack through the pin
+Worst setup slack through a port pin            0.157 ns (``smp_valid`` into the sequencer)
+Worst setup slack through a port register       0.988 ns (the ``slot_busy`` flop)
+==============================================  ============================================
 
 9.4 Power
 ---------
@@ -998,21 +1050,23 @@ clocks and wires estimated from the placement.
 Power uses met1 rails, met4 straps running north to south and met5 straps running
 east to west. Turned by 90 degrees, each macro's met4 ring sides run east to west,
 parallel to the met5 straps, so a met5 strap is laid over each of a macro row's two
-ring sides and joined to them by vias. The supply is fed only at the ends of the
-met5 straps on the west and east edges, where the chip's grid meets the block. Tracks
-on met4 and met5 are reserved for the clock trunks before the straps are placed. The
-straps are derived in section 9.6.
+ring sides and joined to them by vias. A met5 pair also runs along the middle of
+each edge channel, where the met4 straps over the macro columns end. The supply is
+fed only at the ends of the met5 straps on the west and east edges, where the chip's
+grid meets the block. Tracks on met4 and met5 are reserved for the clock trunks
+before the straps are placed. The straps are derived in section 9.6.
 
 9.5 Clock tree
 --------------
 
-The clock enters at ``clk`` on the south edge, in the channel between ``u_che1``
-and ``u_resp``, climbs that channel into an H-tree over the band, and reaches the
-leaves through one level of clock gates. Every net above the leaf buffers is routed
-on met4 or met5 with a non-default rule of double width and double spacing, in the
-corridors that the power grid leaves free (section 9.6.4). The SRAM clock pins are
-leaves of the same tree. The insertion delay is at most 3.5 ns and the skew at most
-0.6 ns at the slow corner, SRAM pins included. The plan's estimate for the port
+The clock enters at ``clk`` on the south edge, in the channel between ``u_che1`` and
+``u_resp``, climbs that channel into an H-tree over the band, and reaches the leaves
+through one level of clock gates. Every net above the leaf buffers is routed on met4
+or met5 with a non-default rule of double width and double spacing, in the corridors
+that the power grid leaves free (section 9.6.4). The SRAM clock pins are leaves of
+the same tree, and so are the port-1 address registers in the edge channels and the
+port registers at the pins. The insertion delay is at most 3.5 ns and the skew at
+most 0.6 ns at the slow corner, SRAM pins included. The plan's estimate for the port
 buffer, the climb, the H-tree, one gate level and the leaves is 3.2 to 3.6 ns, so
 the first clock tree is built early to measure it. ``reg_clk`` has a small tree of
 its own at the register port. The clock tree has not been built yet, and none of
@@ -1071,14 +1125,15 @@ sign-off reads the same view. A pin that the layout cannot bring under 0.10 ns a
 slow corner is to be listed in the sign-off configuration with its measured
 transition and the reason.
 
-In run place-8, 146 of the 180 address pins are at 0.064 to 0.099 ns at the slow
-corner (placement, wires estimated at the max RC corner). The other 34 are at 0.100
-to 0.109 ns, and each is a port-1 pin (``addr1[2]`` to ``addr1[6]``) on a macro's
-outer edge. The macros stand flush with the core edge, so the nearest row lies in
-the channel beside the macro, and these pins' drivers stand 97 to 119 um from them.
-The figures after routing and extraction have not been made. The run record of the
-SRAM address pins gives the steps that led here, up to run place-7 (32 pins, worst
-0.107 ns).
+In run place-14 every one of the 180 address pins is at 0.064 to 0.070 ns at the
+slow corner (placement, wires estimated at the max RC corner). The drivers of the
+port-1 pins on the macros' outer edges (``addr1[2]`` to ``addr1[6]``) stand 5 to
+12 um from their pins in the edge channels of section 9.2. Up to run place-8 the
+macros stood flush with the core edge, the nearest row to these pins lay in the
+channel beside the macro, and their drivers stood 80 to 119 um away. In run place-8,
+34 of these pins were at 0.100 to 0.109 ns. The figures after routing and
+extraction have not been made. The run records "SRAM address pins" and "Edge
+channels and port registers" give the steps that led here.
 
 10.3 Port budgets
 -----------------
@@ -1116,8 +1171,9 @@ the mean arrival, its clock-to-output (about 0.72 ns derated), the wire to the p
 and the pin's buffer into 10 fF (about 0.4 ns derated). The sample inputs have the
 same 4.1 ns to their registers. The paths from ``smp_valid`` and ``slot_strobe``
 through the strobe gate into the ``slot_busy`` flop share the budgets of those
-ports, and the path from ``sym_ready`` through the end-of-field logic into the same
-flop has the 7.3 ns of the symbol ports.
+ports, as do the paths from ``smp_valid`` into the sequencer's antenna count. The
+path from ``sym_ready`` through the end-of-field logic into the same flop has the
+7.3 ns of the symbol ports.
 
 10.4 Pivot loop
 ---------------
@@ -1158,6 +1214,35 @@ reset ports are asynchronous inputs with a bounded delay to their synchronizers.
 There is no blanket false path, and every exception in the constraints has its
 reason written beside it.
 
+10.6 Placed timing
+------------------
+
+The placed design is timed in the functional mode at ss_100C_1v60 with the grade's
+derates, ideal clocks and wires estimated at the max RC corner. The table below
+gives run place-14.
+
+===========  =====  ===========  =================
+Clock        Check  Worst slack  Failing endpoints
+===========  =====  ===========  =================
+``clk``      setup  0.070 ns     0 of 38,160
+``clk``      hold   0.175 ns     0 of 38,160
+``reg_clk``  setup  6.193 ns     0 of 236
+``reg_clk``  hold   0.319 ns     0 of 236
+===========  =====  ===========  =================
+
+The worst ``clk`` paths lie in the response generator (``chip_q`` to
+``partial_re_q``, 0.070 ns) and in the lanes' multiplier stages (0.102 ns). The
+worst path of the pivot unit has 0.399 ns, and the worst path through a port 0.157
+ns (section 9.3). The margin of 0.3 ns sought ahead of the clock tree and routing is
+not reached. Both multiplier stages of the lanes sit at the margin that synthesis
+leaves by its own estimate (0.26 ns), and their placed slack moves by up to 0.5 ns
+from one synthesis draw to another. Synthesis of the same RTL with seeds 1 and 2
+(runs place-14s1 and place-14s2) gave -0.025 ns and -0.152 ns at placement, both in
+the lanes. A setup repair at placement, which the flow does not run, took those two
+netlists to +1.01 ns and +1.25 ns with the design area within 0.2%. The run record
+"Longest placed paths" gives the paths. The clock tree, routing and the fast corner
+have not been run.
+
 11 Verification and sign-off
 ============================
 
@@ -1176,9 +1261,16 @@ floorplan check and of the equivalence check are recorded in ``runs/``.
 =============================================  ==========================================================
 Check                                          State
 =============================================  ==========================================================
-Floorplan and scan against the targets         ``flow/check_floorplan.tcl``, in CI, seen to fail on a
-(utilization, outline, macros, channels,       spoiled floorplan
-pin sides, chains, routing layers)
+Floorplan and scan against the targets         ``flow/check_floorplan.tcl``, in CI, 18 rules passed on
+(settings, outline, utilization, macros,       run place-14. A spoiled copy of the placement fails 7 of
+edge channels with their rows and taps,
+port-0 edges, channels, blockages, halos,      them, among them ``edge_channels`` and ``port_registers``
+pin sides, supply pins, port registers,
+macro supplies, chains, scan enable,
+routing layers)
+Rows and taps of the edge channels             seen to fail once on a copy of run place-13 with one
+                                               channel row removed and the taps of another deleted,
+                                               not repeated in CI
 Grade's derates and transition limits as       ``constraints/check_grade.tcl``, in CI, seen to fail on
 read by the timer                              a late cell derate of 1.10
 Equivalence of the placed netlist to the RTL   in CI, seen to fail on a netlist with one gate changed
