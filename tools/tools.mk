@@ -88,3 +88,12 @@ equiv: $(BUILD)/equiv/in/netlist.v $(BUILD)/1_synth.v
 	cp $(SRAM_LIB) $(BUILD)/equiv/in/sram.lib
 	echo "$$equiv_job" > $(BUILD)/equiv/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+
+# ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+# Scan shift through every chain, and reset from all-x in the functional
+# mode, both in the four-state simulator with the kit's cell models.
+RUN_SCAN_SHIFT = tools/scan_shift.sh -j $(SIM_THREADS)
+RUN_RESET_SIM  = tools/reset_four_state.sh -j $(SIM_THREADS)
