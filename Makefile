@@ -7,13 +7,14 @@ BUILD   := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS    := $(BUILD)/logs
 THREADS := 8
+SIM_THREADS := 4
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place drop picture equiv check-floorplan \
+.PHONY: all synth floorplan place cts groute route gds clock-report check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -31,15 +32,16 @@ PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
-SRAM_LEF := $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Long-life graded copies of the kit's Liberty
+# Run-time copies of the kit's views, graded for long life
 GRADE    := build/grade
 LIB_SLOW := $(GRADE)/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_TYP  := $(GRADE)/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST := $(GRADE)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIB := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-GRADE_LIBS := $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SRAM_LIB)
+SRAM_LIB_FAST := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib
+SRAM_LEF := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GRADE_LIBS := $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
 
 # Probe cells carry metal on every layer, and the low-power cells need
 # supplies that this block does not have.
@@ -77,7 +79,9 @@ export CELL_LEF
 export SRAM_LEF
 export LIB_SLOW
 export LIB_TYP
+export LIB_FAST
 export SRAM_LIB
+export SRAM_LIB_FAST
 export SDC_FILES
 export LAYOUT_HOOKS
 export PLATFORM
@@ -109,7 +113,7 @@ $(GRADE_LIBS) &: $(GRADE)/grade.stamp
 synth: $(BUILD)/1_synth.v
 
 $(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl \
-                        $(LIB_SLOW) $(SRAM_LIB) FORCE
+                        $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call stamp,$(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(THREADS))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
@@ -121,7 +125,7 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 # Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/rc_max.tcl \
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/rc.tcl \
                $(wildcard $(LAYOUT_HOOKS)/*.tcl) $(SDC_FILES) $(GRADE_LIBS)
 
 # One batch run of a flow script, its log kept by stage.
@@ -174,6 +178,52 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place
 	@head -n 3 $(REPORTS)/3_place_ports.txt
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+cts: $(BUILD)/4_cts.odb
+
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(call layout,cts,4_1_cts)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+groute: $(BUILD)/5_1_groute.odb
+route: $(BUILD)/6_final.odb
+
+$(BUILD)/5_1_groute.stamp: $(BUILD)/4_cts.odb flow/groute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.stamp
+	$(call layout,groute,5_1_groute)
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.stamp
+	$(call layout,droute,5_2_droute)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE ?= /opt/eda/bin/python
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+gds: $(BUILD)/6_final.gds
+
+# The cells' and SRAM's layouts replace their abstracts (KLayout).
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(SRAM_LEF)
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM)/sky130hd.lyt \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(abspath $(SRAM_LEF)) \
+	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --output $@ > $(LOGS)/6_gds.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
+	@tail -n 1 $(LOGS)/6_gds.log
+
+# ----------------------------------------------------------------------------
 # Power estimate and static drop
 # ----------------------------------------------------------------------------
 
@@ -213,6 +263,21 @@ check-floorplan-fails: $(BUILD)/3_place.odb
 	@echo "check-floorplan fails the spoiled floorplan, as it must"
 
 # ----------------------------------------------------------------------------
+# Netlist simulation
+# ----------------------------------------------------------------------------
+
+# NETLIST picks the netlist, the routed one by default. The targets do not
+# depend on it, so that a simulation never starts a layout run; a missing
+# netlist fails the target.
+NETLIST ?= $(BUILD)/6_final.v
+
+scan-shift:
+	$(RUN_SCAN_SHIFT) -o build/scan_shift $(NETLIST)
+
+reset-sim:
+	$(RUN_RESET_SIM) -o build/reset_sim $(NETLIST)
+
+# ----------------------------------------------------------------------------
 # Long-life grade in the constraints as read
 # ----------------------------------------------------------------------------
 
@@ -223,7 +288,8 @@ check-grade: $(BUILD)/1_synth.v $(GRADE_LIBS)
 # Picture of the placement
 # ----------------------------------------------------------------------------
 
-picture: runs/jd_engine_place.png runs/jd_engine_place_small.png
+picture: runs/jd_engine_place.png runs/jd_engine_place_small.png runs/jd_engine_route.png \
+         runs/jd_engine_route_small.png
 
 runs/jd_engine_place.png: $(BUILD)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -234,15 +300,66 @@ runs/jd_engine_place.png: $(BUILD)/3_place.def flow/picture.tcl
 runs/jd_engine_place_small.png: runs/jd_engine_place.png
 	convert $< -resize 560x -strip $@
 
+runs/jd_engine_route.png: $(BUILD)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_route.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/picture_route.log; exit 1; }
+
+runs/jd_engine_route_small.png: runs/jd_engine_route.png
+	convert $< -resize 560x -strip $@
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew at the slow corner, SRAM clock pins included,
+# against the specification's 3.5 ns and 0.6 ns
+clock-report: $(BUILD)/6_final.odb
+	CLOCK_STAGE=6_final $(RUN_LAYOUT) flow/report_clock.tcl > $(LOGS)/6_clock.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/6_clock.log; exit 1; }
+	@cat $(REPORTS)/6_final_clock.txt
+	@tail -n 1 $(REPORTS)/6_final_clock.txt | grep -q "clock: PASS"
+
+# Every clock trunk net by layer and width
+check-trunks: $(BUILD)/6_final.def
+	python3 flow/report_trunks.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
+	  --out $(REPORTS)/6_final_trunks.txt > $(LOGS)/6_trunks.log 2>&1; \
+	  status=$$?; tail -n 12 $(REPORTS)/6_final_trunks.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off command on the routed GDS, both modes and every corner, then
+# the project's own scripts. Every step runs, and the last line counts the
+# steps that failed. Open items stand in signoff/pending.
+OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-trunks
+
+signoff: $(BUILD)/6_final.gds
+	@failed=0; \
+	start=$$(date +%s); \
+	if signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1; then result=done; \
+	else result=FAILED; failed=$$((failed + 1)); fi; \
+	tail -n 3 $(LOGS)/signoff.log; \
+	echo "signoff: sign-off command $$result in $$(( $$(date +%s) - start )) s"; \
+	for step in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(LOGS)/own_$$step.log 2>&1; then result=passed; \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "signoff: $$failed failed"; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -270,7 +387,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-all: place drop picture
+all: gds drop picture
 
 clean:
 	rm -rf $(BUILD) $(GRADE)

@@ -58,9 +58,10 @@ foreach inst [scan_candidates $block] {
   set scan_added [expr {$scan_added + $added}]
 }
 
-set core_area   [expr {($cell_area + $scan_added + $macro_area) / $core_utilization}]
-set core_width  [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# The outline is fixed since the RTL freeze. It gave the frozen netlist
+# with its scan flops and macros 46% of the core at 1.4:1.
+set core_width  [snap $core_width $site_width]
+set core_height [snap $core_height $row_height]
 
 # Margins on the track grid of the cells, so that pins of the rows stay on
 # the routing tracks

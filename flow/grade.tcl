@@ -15,6 +15,7 @@ set out_dir [expr {$argc > 0 ? [lindex $argv 0] : "build/grade"}]
 
 set cell_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+set sram_lef_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 set corners  {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set sram     sky130_sram_2kbyte_1rw1r_32x512_8
 
@@ -125,6 +126,44 @@ lassign [cap_transitions $lines $max_transition] lines capped seen
 set banner "/* Long-life graded copy of $name, written by flow/grade.tcl: max_transition capped at $max_transition ns, address pins at $sram_address_transition ns, mask pins at the library default. */"
 write_text $out_dir/$name "$banner\n[join $lines \n]"
 lappend report [format "%-45s %6d of %6d limits capped; %s" $name $capped $seen [join $replaced ", "]]
+
+# One session can't read a library twice, so the fast corner of the flow
+# reads the same view under a library name of its own.
+set fast_name ${sram}_TT_1p8V_25C_fast.lib
+set fast_lines {}
+foreach line $lines {
+    regsub {^(\s*library\s*\(\s*"?)(\w+?)("?\s*\))} $line {\1\2_fast\3} line
+    lappend fast_lines $line
+}
+write_text $out_dir/$fast_name "$banner\n[join $fast_lines \n]"
+
+# ----------------------------------------------------------------------------
+# SRAM abstract
+# ----------------------------------------------------------------------------
+
+# The kit's abstract gives no gate area on the SRAM's inputs, so the router
+# would see no antenna rule on nets into them. Each input pin gets 0.06 um2.
+set lef_name $sram.lef
+set pin ""
+set inputs 0
+set lines {}
+foreach line [split [read_text $sram_lef_dir/$lef_name] \n] {
+    regexp {^\s*PIN\s+(\S+)} $line -> pin
+    if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+        lappend lines $line "    ANTENNAGATEAREA 0.06 ;"
+        incr inputs
+        continue
+    }
+    if {[regexp {ANTENNA} $line]} {
+        fail "$lef_name: pin $pin already has antenna values"
+    }
+    lappend lines $line
+}
+if {$inputs == 0} {
+    fail "$lef_name: no input pin found"
+}
+write_text $out_dir/$lef_name "# Copy of the kit's $lef_name with ANTENNAGATEAREA on each input, written by flow/grade.tcl.\n[join $lines \n]"
+lappend report [format "%-45s %6d input pins with antenna gate area" $lef_name $inputs]
 
 # ----------------------------------------------------------------------------
 # Corner ratios for the SRAM derate

@@ -46,6 +46,10 @@ foreach {pin driver} [sram_address_drivers] {
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own at its pin, so that the
+# chip sees one known cell at the block's edge.
+buffer_ports -inputs -outputs
+
 layout_hook place
 estimate_parasitics -placement
 repair_design

@@ -8,6 +8,10 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Fixed at the RTL freeze: 46.0% of the core for the frozen netlist's
+# cells, scan flops and macros, at 1.4:1
+set core_width             3355.70
+set core_height            2396.32
 set core_utilization       0.46
 set core_aspect            1.4
 set core_margin            20.0
@@ -97,3 +101,33 @@ set scan_row_step          50.0
 
 set place_density          0.60
 set routing_layers         met1-met5
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Nets above the leaf buffers run on met4 and met5 under a rule of double
+# width and double spacing.
+set trunk_layers           met4-met5
+set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
+
+# The trees are built of inverters. Trees of clock buffers took nine levels
+# and 3.95 ns to the last register at the slow corner, over the 3.5 ns limit.
+set clock_tree_cells       {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+set clock_delay_cell       sky130_fd_sc_hd__clkbuf_2
+set hub_step               14.0
+set balance_tolerance      0.10
+
+# Margins that the repairs after the tree aim at
+set tree_setup_margin      0.10
+set tree_hold_margin       0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set routing_adjustments    {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
+set route_setup_margin     0.05
+set route_hold_margin      0.05
+set antenna_diode          sky130_fd_sc_hd__diode_2
+set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

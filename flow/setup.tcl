@@ -9,20 +9,45 @@ set_thread_count $::env(FLOW_THREADS)
 # Stage files
 # ----------------------------------------------------------------------------
 
+# Up to placement the flow times the slow corner alone. From the clock tree
+# on it also loads the fast corner, so that hold is repaired where it binds.
+set ::flow_corners {slow}
+
 proc read_libraries {} {
-  read_liberty $::env(LIB_SLOW)
-  read_liberty $::env(SRAM_LIB)
+  if {[llength $::flow_corners] == 1} {
+    read_liberty $::env(LIB_SLOW)
+    read_liberty $::env(SRAM_LIB)
+  } else {
+    define_corners {*}$::flow_corners
+    read_liberty -corner slow $::env(LIB_SLOW)
+    read_liberty -corner slow $::env(SRAM_LIB)
+    read_liberty -corner fast $::env(LIB_FAST)
+    read_liberty -corner fast $::env(SRAM_LIB_FAST)
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
 # The flow times the merged mode (functional, scan enable left free) so that
-# repairs see the shift paths too. Wires are estimated at the max RC corner.
+# repairs see the shift paths too. Wires are estimated at the max RC corner,
+# and at the min RC corner for the fast one.
 proc read_constraints {{mode merged}} {
   set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_ROLE) slow
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
-  source flow/rc_max.tcl
+  source flow/rc.tcl
+  if {[llength $::flow_corners] == 1} {
+    set_corner_rc 1.35 1.06
+    return
+  }
+  set_corner_rc 1.35 1.06 -corner slow
+  set_corner_rc 0.75 0.95 -corner fast
+
+  # The constraints derate the SRAMs by corner, and one session holds a
+  # single derate. The slow corner's late and the fast corner's early
+  # derate together bound both checks.
+  set_timing_derate -cell_delay -early 0.60 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 }
 
 proc open_stage {name} {
@@ -73,4 +98,51 @@ proc layout_hook {name} {
   if {[file exists $hook]} {
     source $hook
   }
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# Nets of a clock network from its port, through buffers, inverters and
+# clock gates, each with its kind: leaf where a register or SRAM clock pin
+# hangs on it, trunk where only tree cells and gates do.
+proc clock_network_nets {port} {
+  set block [ord::get_db_block]
+  set start [[$block findBTerm $port] getNet]
+  set queue [list $start]
+  set seen [dict create [$start getName] 1]
+  set nets {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set kind trunk
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set next ""
+      if {[$master isBlock]} {
+        set kind leaf
+      } elseif {[string match "*__sdlclkp_*" [$master getName]] || \
+                [string match "*__dlclkp_*" [$master getName]]} {
+        set next [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        set kind leaf
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set next [$output getNet]
+          }
+        }
+      }
+      if {$next ne "" && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+        dict set seen [$next getName] 1
+        lappend queue $next
+      }
+    }
+    lappend nets $net $kind
+  }
+  return $nets
 }

@@ -32,9 +32,12 @@ sdc  = ["constraints/jd_engine.sdc"]
 
 # The run-time view holds the address pins to 0.10 ns in place of the kit's
 # 0.04 ns, which no cell meets (flow/grade.tcl writes it).
+# The run-time abstract adds the gate area of each input pin, which the
+# kit's leaves out, so that the router sees the antenna rule on nets into it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lib  = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+lef  = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ---------------------------------------------------------------------------
 # Crossings
@@ -74,3 +77,50 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan flops and the nine chains are stitched after placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The chip's grid feeds the block only at the ends of the met5 straps on the
+# west and east edges (1 um inside the die), one point at each end of each
+# strap of the grid that flow/power.tcl lays on the fixed outline.
+[power]
+sources.VDD = [
+  ["met5", 1.0, 36.72], ["met5", 3394.26, 36.72],
+  ["met5", 1.0, 753.34], ["met5", 3394.26, 753.34],
+  ["met5", 1.0, 791.90], ["met5", 3394.26, 791.90],
+  ["met5", 1.0, 846.30], ["met5", 3394.26, 846.30],
+  ["met5", 1.0, 900.70], ["met5", 3394.26, 900.70],
+  ["met5", 1.0, 1009.50], ["met5", 3394.26, 1009.50],
+  ["met5", 1.0, 1063.90], ["met5", 3394.26, 1063.90],
+  ["met5", 1.0, 1118.30], ["met5", 3394.26, 1118.30],
+  ["met5", 1.0, 1172.70], ["met5", 3394.26, 1172.70],
+  ["met5", 1.0, 1281.50], ["met5", 3394.26, 1281.50],
+  ["met5", 1.0, 1335.90], ["met5", 3394.26, 1335.90],
+  ["met5", 1.0, 1390.30], ["met5", 3394.26, 1390.30],
+  ["met5", 1.0, 1499.10], ["met5", 3394.26, 1499.10],
+  ["met5", 1.0, 1553.50], ["met5", 3394.26, 1553.50],
+  ["met5", 1.0, 1607.90], ["met5", 3394.26, 1607.90],
+  ["met5", 1.0, 1681.06], ["met5", 3394.26, 1681.06],
+  ["met5", 1.0, 2370.48], ["met5", 3394.26, 2370.48],
+]
+sources.VSS = [
+  ["met5", 1.0, 63.92], ["met5", 3394.26, 63.92],
+  ["met5", 1.0, 92.96], ["met5", 3394.26, 92.96],
+  ["met5", 1.0, 819.10], ["met5", 3394.26, 819.10],
+  ["met5", 1.0, 873.50], ["met5", 3394.26, 873.50],
+  ["met5", 1.0, 927.90], ["met5", 3394.26, 927.90],
+  ["met5", 1.0, 1036.70], ["met5", 3394.26, 1036.70],
+  ["met5", 1.0, 1091.10], ["met5", 3394.26, 1091.10],
+  ["met5", 1.0, 1145.50], ["met5", 3394.26, 1145.50],
+  ["met5", 1.0, 1199.90], ["met5", 3394.26, 1199.90],
+  ["met5", 1.0, 1308.70], ["met5", 3394.26, 1308.70],
+  ["met5", 1.0, 1363.10], ["met5", 3394.26, 1363.10],
+  ["met5", 1.0, 1417.50], ["met5", 3394.26, 1417.50],
+  ["met5", 1.0, 1526.30], ["met5", 3394.26, 1526.30],
+  ["met5", 1.0, 1580.70], ["met5", 3394.26, 1580.70],
+  ["met5", 1.0, 1635.10], ["met5", 3394.26, 1635.10],
+  ["met5", 1.0, 2341.44], ["met5", 3394.26, 2341.44],
+  ["met5", 1.0, 2397.68], ["met5", 3394.26, 2397.68],
+]

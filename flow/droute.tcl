@@ -1,0 +1,41 @@
+# ============================================================================
+# droute.tcl: detailed route, fillers and the final database
+# ============================================================================
+
+source flow/setup.tcl
+set ::flow_corners {slow fast}
+set ::clock_tree_built 1
+open_stage 5_1_groute
+
+set_routing_layers -signal $routing_layers -clock $trunk_layers
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+layout_hook droute
+detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
+  -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# A step of the layout tool's own, where it has one (the hook names it)
+if {[info exists ::routed_repair] && $::routed_repair ne ""} {
+  {*}$::routed_repair
+}
+
+# ----------------------------------------------------------------------------
+# Fillers and final views
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Written before any extraction, which would drop the router's patches
+save_stage 5_route
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
+write_verilog $::env(RESULTS)/6_final.v
