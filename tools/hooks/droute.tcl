@@ -3,8 +3,10 @@
 # ============================================================================
 
 # Timing and limits are repaired on extracted wires after the route, with
-# rounds that route and extract again and undo what did not gain.
-set ::routed_repair [list repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.02 \
+# rounds that route and extract again and undo what did not gain. The hold
+# margin covers the sign-off's own extraction, which read 0.035 ns less hold
+# at the fast corner than the repair's on run route-8.
+set ::routed_repair [list repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.08 \
   -extract_args [list -ext_model_file $::env(PLATFORM)/rcx_patterns.rules]]
 
 # Violations left by the router are judged by the sign-off's routing check,
