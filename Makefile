@@ -348,7 +348,7 @@ OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report chec
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
 	start=$$(date +%s); \
-	if signoff run signoff/$(DESIGN).toml > $(LOGS)/signoff.log 2>&1; then result=done; \
+	if signoff run signoff/$(DESIGN).toml --record > $(LOGS)/signoff.log 2>&1; then result=done; \
 	else result=FAILED; failed=$$((failed + 1)); fi; \
 	tail -n 3 $(LOGS)/signoff.log; \
 	echo "signoff: sign-off command $$result in $$(( $$(date +%s) - start )) s"; \

@@ -97,7 +97,9 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        18 rules pass on run place-14 and which was seen to fail on a spoiled floorplan. The
        power-grid step's check of both nets (run place-14) and the floorplan
        check's rule that every macro supply is connected (run place-14). Global
-       routing without channel overflow (planned at the routing stage).
+       routing of run route-8 ends without overflow in any channel (79 gcell
+       edges above the adjusted capacity, all with free tracks), and the
+       detailed route with no violation.
    * - DR-5
      - The 180 SRAM address pins and 40 mask pins carry a 0.04 ns transition
        limit. At the slow corner into about 8 fF a scan flop gives 0.144 ns, a
@@ -160,9 +162,12 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - Lesser
      - No path has two clock gates in series, and a first clock tree is built
        early to measure the insertion delay.
-     - The RTL's eight clock gates each take the root clock. The insertion-delay
-       and skew report at the slow corner on the first clock tree, SRAM clock
-       pins included (planned at the clock-tree stage).
+     - The RTL's eight clock gates each take the root clock, and the flow
+       moves them to a hub at the band's middle, where the climb ends and each
+       gate starts a tree of its own. The insertion-delay and skew report at the
+       slow corner, SRAM clock pins included: 3.97 to 4.47 ns on the first tree
+       (run route-1, builder alone), 3.02 to 3.39 ns and 0.375 ns of skew on
+       the hub tree (run route-8, record "Clock tree").
    * - DR-11
      - Writing the diagonal's last update and reading it back adds four cycles
        to a pivot loop of six or seven, against nine.

@@ -888,10 +888,9 @@ therefore estimates.
 
 The outline is a rectangle of 1.4:1, wider than tall, sized so that the synthesized
 netlist with scan gives 46% utilization at the floorplan. Utilization is the
-standard-cell and macro area over the core area. The floorplan script takes the
-cell area from the synthesized netlist and adds what the swap to scan flops will
-cost. The table below derives the outline of run place-14 from the floorplan
-report.
+standard-cell and macro area over the core area, with the cell area taken from the
+synthesized netlist and the cost of the swap to scan flops added. The table below
+derives the outline of the frozen netlist (run place-14) from the floorplan report.
 
 =========================================  =================================================  ==================
 Quantity                                   Derivation                                         Value
@@ -909,7 +908,13 @@ Die                                        core and about 20 um on every side   
 The plan's outline of 3,140 um by 2,245 um was an estimate from about 0.40 mm2 of
 cells, which was the plan's 36,000 cells. The synthesized cells with scan take
 0.855 mm2, so the core grew to 3,355.70 um by 2,396.32 um at the same aspect and
-utilization. The outline follows the netlist until RTL freeze and is fixed then.
+utilization.
+
+The RTL is frozen as of commit 668eedc, whose netlist the table above derives. The
+outline is fixed from then on: the floorplan script takes the core of 3,355.70 um by
+2,396.32 um (8.041 mm2) from its settings rather than from the netlist, and the die
+is 3,395.26 um by 2,434.40 um (8.265 mm2). A later change of the RTL needs a reason
+from a report, a review or a failing test, and is recorded with it.
 
 9.2 Macro placement
 -------------------
@@ -1060,17 +1065,38 @@ before the straps are placed. The straps are derived in section 9.6.
 --------------
 
 The clock enters at ``clk`` on the south edge, in the channel between ``u_che1`` and
-``u_resp``, climbs that channel into an H-tree over the band, and reaches the leaves
-through one level of clock gates. Every net above the leaf buffers is routed on met4
-or met5 with a non-default rule of double width and double spacing, in the corridors
-that the power grid leaves free (section 9.6.4). The SRAM clock pins are leaves of
-the same tree, and so are the port-1 address registers in the edge channels and the
-port registers at the pins. The insertion delay is at most 3.5 ns and the skew at
-most 0.6 ns at the slow corner, SRAM pins included. The plan's estimate for the port
-buffer, the climb, the H-tree, one gate level and the leaves is 3.2 to 3.6 ns, so
-the first clock tree is built early to measure it. ``reg_clk`` has a small tree of
-its own at the register port. The clock tree has not been built yet, and none of
-these figures has been measured.
+``u_resp``. A clock buffer at the pin drives the climb up that channel, in the met4
+corridor of section 9.6.4, to a hub buffer at the middle of the band. Round the hub
+stand the eight clock gates and eight region buffers. The region buffers take the
+registers and SRAM clock pins that no gate drives, grouped by the quarters of the
+core's width and by the north and south halves of the die. Below each of these
+sixteen branches the layout tool builds a tree of inverters. The trees are built one
+by one, so the flow measures each branch's latency from the hub to its last clock
+pin and puts clock buffers in front of the faster branches until each is within
+0.10 ns of the slowest. No path passes two clock gates. ``reg_clk`` has a small
+tree of its own from its pin at the register port.
+
+Every net above the leaf buffers carries a non-default rule of double width and
+double spacing and is meant to run on met4 or met5. The insertion delay is at most
+3.5 ns and the skew at most 0.6 ns at the slow corner, SRAM pins included, measured
+by ``flow/report_clock.tcl`` on extracted wires from the ``clk`` pin, with the
+grade's derates left out since timing applies them to both paths. The table below
+gives the figures of run route-8 (``runs/clock_tree.rst``).
+
+========================================  ==============  ==================
+Quantity                                  Limit           route-8
+========================================  ==============  ==================
+Insertion delay, first to last clock pin  3.5 ns          3.02 to 3.39 ns
+Skew, SRAM clock pins included            0.6 ns          0.375 ns
+Skew of the 20 SRAM clock pins alone      --              0.249 ns
+``reg_clk`` insertion delay and skew      3.5 and 0.6 ns  0.77 and 0.005 ns
+Trunk wire on met4 and met5               every trunk     47.6% of 81 mm
+========================================  ==============  ==================
+
+The router puts the horizontal runs of the trunks on met3 despite their layers, so
+the trunk report fails (``signoff/pending``). Held to met4 and met5 in global
+routing, 98.7% of the trunk wire moved there, but the longer, wider wires took the
+insertion delay to 3.85 ns and the skew to 0.68 ns. The record gives the trials.
 
 9.6 Power grid
 --------------
@@ -1274,8 +1300,14 @@ Rows and taps of the edge channels             seen to fail once on a copy of ru
 Grade's derates and transition limits as       ``constraints/check_grade.tcl``, in CI, seen to fail on
 read by the timer                              a late cell derate of 1.10
 Equivalence of the placed netlist to the RTL   in CI, seen to fail on a netlist with one gate changed
-Scan shift through every chain                 not written yet
-Four-state reset simulation of the outputs     not written yet
-Clock insertion delay and skew, SRAM pins      not written yet, waits for the clock tree
-Clock trunk report by layer and width          not written yet, waits for the clock tree
+Scan shift through every chain                 ``tools/scan_shift.sh`` in ``make signoff``, passes on the
+                                               routed netlist of route-8; seen to fail on a broken chain
+Four-state reset simulation of the outputs     ``tools/reset_four_state.sh`` in ``make signoff``, passes on
+                                               the synthesized and routed netlists; seen to fail on a
+                                               ``slot_busy`` flop without its set
+Clock insertion delay and skew, SRAM pins      ``flow/report_clock.tcl`` in ``make signoff``, passes on
+                                               route-8 (section 9.5); failed on route-1 (4.47 ns)
+Clock trunk report by layer and width          ``flow/report_trunks.py`` in ``make signoff``, fails on
+                                               route-8 (47.6% of trunk wire on met4 and met5); seen to
+                                               fail on a trunk without its rule
 =============================================  ==========================================================

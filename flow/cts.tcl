@@ -6,8 +6,8 @@ source flow/setup.tcl
 set ::flow_corners {slow fast}
 open_stage 3_place
 
-# The tie cell beside some cells breaks the n-well rule npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and and2_0 beside some cells break the implant rule npc.2.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -80,7 +80,7 @@ foreach iterm [$clock_net getITerms] {
 set root  [new_cell $clock_root_cell clk_root $hub_x [expr {[$pin_box yMax] + round(20 * $dbu)}]]
 set hub   [new_cell $clock_root_cell clk_hub $hub_x $hub_y]
 set climb [odb::dbNet_create $block clk_climb]
-set spread [odb::dbNet_create $block clk_hub]
+set spread [odb::dbNet_create $block clk_spread]
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $climb
 [$hub findITerm A] connect $climb
@@ -107,7 +107,7 @@ foreach iterm $loads {
 set region_cells {}
 foreach region [lsort [dict keys $regions]] {
   set cell [new_cell $clock_root_cell clk_region_$region $hub_x $hub_y]
-  set net [odb::dbNet_create $block clk_region_$region]
+  set net [odb::dbNet_create $block clk_branch_$region]
   foreach iterm [dict get $regions $region] {
     $iterm disconnect
     $iterm connect $net
@@ -138,7 +138,7 @@ detailed_placement
 foreach cell [concat [list $root $hub] $branches] {
   set_dont_touch [$cell getName]
 }
-set_dont_touch {clk_climb clk_hub}
+set_dont_touch {clk_climb clk_spread}
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -160,7 +160,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $
 foreach cell [concat [list $root $hub] $branches] {
   unset_dont_touch [$cell getName]
 }
-unset_dont_touch {clk_climb clk_hub}
+unset_dont_touch {clk_climb clk_spread}
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -224,7 +224,7 @@ foreach cell $branches latency $latencies {
     set pin [get_pins [$cell getName]/[input_pin $cell]]
     set before [get_property $pin arrival_max_rise]
     insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name clk_delay -net_name clk_delay
+      -buffer_name clk_delay -net_name clk_delayed
     estimate_parasitics -placement
     set lack [expr {$lack - ([get_property $pin arrival_max_rise] - $before)}]
     incr delays

@@ -7,6 +7,9 @@ set ::flow_corners {slow fast}
 set ::clock_tree_built 1
 open_stage 5_1_groute
 
+# The tie cell and and2_0 beside some cells break the implant rule npc.2.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+
 set_routing_layers -signal $routing_layers -clock $trunk_layers
 
 # ----------------------------------------------------------------------------

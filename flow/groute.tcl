@@ -7,7 +7,7 @@ set ::flow_corners {slow fast}
 set ::clock_tree_built 1
 open_stage 4_cts
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 set_routing_layers -signal $routing_layers -clock $trunk_layers
 
 # ----------------------------------------------------------------------------

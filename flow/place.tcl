@@ -50,6 +50,9 @@ foreach {pin driver} [sram_address_drivers] {
 # chip sees one known cell at the block's edge.
 buffer_ports -inputs -outputs
 
+# The tie cell and and2_0 beside some cells break the implant rule npc.2.
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+
 layout_hook place
 estimate_parasitics -placement
 repair_design

@@ -100,6 +100,10 @@ set scan_row_step          50.0
 # ----------------------------------------------------------------------------
 
 set place_density          0.60
+
+# Cells kept a site apart from their neighbours at each legalization,
+# because beside some cells they break the implant rule npc.2
+set npc_padded_cells       {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set routing_layers         met1-met5
 
 # ----------------------------------------------------------------------------
@@ -128,6 +132,6 @@ set tree_hold_margin       0.10
 
 set routing_adjustments    {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
 set route_setup_margin     0.05
-set route_hold_margin      0.05
+set route_hold_margin      0.10
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,0 +1,113 @@
+..
+   ===========================================================================
+   clock_tree.rst: clock tree structure, insertion delay and trunk layers
+   ===========================================================================
+
+Clock tree (cts-1 to cts-4, route-1 to route-10)
+================================================
+
+The first trees were built by the layout tool's tree builder alone, over
+all 14,586 clock pins of ``clk`` (registers, clock gates and the 20 SRAM
+clock pins). Built of clock buffers (``cts-1``) it took nine levels and
+3.49 to 3.95 ns at the slow corner by the placement's estimate, over the
+specification's 3.5 ns. Each clock gate stood at the bottom of the builder's
+H-tree, and below each gate the builder made a second tree of up to four
+levels:
+
+.. code-block:: text
+
+   0.200    0.200 ^ clk (in)
+   0.473    0.674 ^ clkbuf_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   0.433    1.120 ^ clkbuf_1_0_0_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   0.440    1.564 ^ clkbuf_2_1__f_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   0.415    1.984 ^ clkbuf_leaf_1_clk/X (sky130_fd_sc_hd__clkbuf_16)
+   0.365    2.352 ^ u_gate_pivot.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+   0.349    2.701 ^ clkbuf_0__000643_/X (sky130_fd_sc_hd__clkbuf_16)
+   0.405    3.110 ^ clkbuf_2_2_0__000643_/X (sky130_fd_sc_hd__clkbuf_16)
+   0.343    3.457 ^ clkbuf_4_8__f__000643_/X (sky130_fd_sc_hd__clkbuf_16)
+   0.425    3.884 ^ clkbuf_leaf_29__000643_/X (sky130_fd_sc_hd__clkbuf_16)
+
+Copies of the gates (``cts-2``) and larger sink clusters changed little.
+Inverters in place of buffers (``cts-3`` with clock buffers allowed too,
+``cts-4`` with inverters alone) gave 3.08 to 3.54 ns and 3.31 to 3.54 ns,
+the latter with half the skew, so the trees are built of ``clkinv_16`` and
+``clkinv_8``. Routed and extracted (``route-1``), that tree took 3.97 to
+4.47 ns: the trunk nets came out 60 to 80% above their estimated
+capacitance, and inverters that drove them reached slews of 0.52 ns.
+
+The tree is now drawn by the flow down to the clock gates. A clock buffer
+at the ``clk`` pin drives the climb up the channel of the south pins, in
+the met4 corridor that the grid leaves free, to a hub buffer at the middle
+of the band. Round the hub stand the eight clock gates, moved there from
+their units, and eight region buffers that take the registers and SRAM pins
+without a gate, grouped by the quarters of the core's width and by the
+north and south halves of the die. The builder then makes one tree below
+each of these sixteen branches, and one for ``reg_clk`` from its pin. The
+trees are built one by one and not balanced against each other, so the
+flow measures each branch's latency from its input at the hub to its last
+clock pin and puts clock buffers in front of the faster ones until each is
+within 0.10 ns of the slowest. Run ``route-8`` added 15 of them to
+branches of 1.42 to 2.07 ns.
+
+Run ``route-3`` had one buffer for all ungated pins, whose tree spread over
+the whole die and ended 0.8 ns after the gated ones. Region buffers at the
+regions' centres (``route-4``) loaded the hub with several millimetres of
+wire. Without the hub, the pin's buffer driving the climb and the sixteen
+branches directly (``route-6``), repair buffered the climb and every branch
+started later.
+
+1 Trunk layers
+--------------
+
+Every clock net above the leaf buffers carries the rule ``clock_trunk``
+(double width and double spacing), and the routing layers of such nets
+are set to met4 and met5. The router put the horizontal runs of the trunks
+on met3 all the same: in ``route-8`` 47.6% of the 81 mm of trunk wire lies
+on met4 and met5 (``reports/6_final_trunks.txt``). On the global route of
+one placement, trunk guides on met5 came to 0 with the rule on met5, to
+1,283 with the rule on met4 alone, and to 1,279 with no rule. Any width or
+spacing of the rule on met5 kept the trunks off it; listing the rule's vias
+changed nothing, and freeing met5 of its adjustment brought 63 guides.
+
+Runs ``route-2``, ``route-7`` and ``route-9`` routed the trunks globally
+without the rule, held to met4 and met5, and gave the rule back for the
+detailed route. 98.2 to 99.1% of the trunk wire then lay on met4 and met5,
+but the trunks grew longer and their extracted capacitance rose from 0.22
+to 0.25 fF/um on met3 to 0.28 to 0.33 fF/um, so insertion delay and skew
+grew past their limits. Pricing met4 and met5 at twice their capacitance
+and half their resistance during the tree (``route-10``) made the builder's
+region trees up to 3.58 ns long and the routed insertion delay 4.85 ns. The flow of this record routes the trunks
+as the router places them, and the trunk check fails (open item
+``trunks`` in ``signoff/pending``).
+
+2 Figures
+---------
+
+The table gives the clock report (``reports/6_final_clock.txt``, slow
+corner, wires extracted at max RC, derates left out, from the ``clk`` pin),
+the trunk report and the setup and hold slack that the router's repair
+reported on extracted wires. The cts runs were not routed. The trial runs
+took the placement of the flow of their day, and their tree scripts were
+trials; ``route-8`` is the flow of commit 3b5a31b.
+
+========  =================================  ==============  =========  ===================  =================
+Run       Tree                               Insertion (ns)  Skew (ns)  Trunks on met4/met5  Setup / hold (ns)
+========  =================================  ==============  =========  ===================  =================
+cts-1     builder, clock buffers             3.49 - 3.95     0.458      --                   --
+cts-4     builder, inverters                 3.31 - 3.54     0.227      --                   --
+route-1   builder, inverters                 3.97 - 4.47     0.501      45.2%                +0.267 / +0.079
+route-2   route-1, trunks held to met4/met5  4.58 - 5.42     0.832      99.1%                +0.214 / +0.040
+route-3   hub, one ungated tree              2.44 - 4.08     1.637      49.9%                +0.109 / +0.051
+route-4   regions at their centres           3.61 - 6.12     2.509      50.3%                +0.343 / +0.083
+route-5   hub, regions at the hub, balanced  3.12 - 3.65     0.533      48.5%                +0.714 / +0.059
+route-6   route-5 without the hub buffer     3.45 - 3.96     0.516      49.3%                +0.702 / +0.053
+route-7   route-5, trunks held to met4/met5  3.26 - 4.11     0.847      98.2%                +0.627 / +0.090
+route-8   route-5 in the flow, reg_clk tree  3.02 - 3.39     0.375      47.6%                +0.891 / +0.096
+route-9   route-8, trunks held to met4/met5  3.17 - 3.85     0.676      98.7%                +0.818 / +0.039
+route-10  route-9, trunks priced at 2x       4.07 - 4.85     0.781      98.0%                +0.380 / +0.095
+========  =================================  ==============  =========  ===================  =================
+
+The limits are 3.5 ns and 0.6 ns. The clock report failed on ``route-1``
+(4.467 ns) and passes on ``route-8``. The trunk report failed on every
+routed run, on ``route-9`` for 51 of 258 nets whose wire at the pins ran on
+default width for more than 10 um.
