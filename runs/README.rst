@@ -7,13 +7,16 @@ Runs
 ====
 
 Each run below was made with ``make`` from the sources of its day, with the
-tools of ``tools/README.rst``. Timing is the placed timing of the functional
-mode at ss_100C_1v60, wires estimated at the max RC corner, clocks ideal
-(``reports/3_place_timing.txt``); the total negative slack is that of
-``clk``, since ``reg_clk`` had none. Overflow is the
-global placer's final density overflow. No run has been routed, so no run
-has a DRC count. The RTL changed between most runs; the cell count names
-the netlist.
+tools of ``tools/README.rst``. For the placement runs, timing is the placed
+timing of the functional mode at ss_100C_1v60, wires estimated at the max RC
+corner, clocks ideal (``reports/3_place_timing.txt``); the total negative
+slack is that of ``clk``, since ``reg_clk`` had none. For the routed runs,
+WNS and hold are the worst setup and hold slack of either clock that the
+router's repair reported on its own extraction at the end, at the slow and
+fast corners, and the DRC count is that of the router's checker. The
+sign-off runs give the sign-off command's figures, over both modes and all
+three corners, and the count of the kit's DRC deck. Overflow is the global placer's final density overflow. The
+RTL changed between most placement runs; the cell count names the netlist.
 
 1 Runs table
 ------------
@@ -40,6 +43,12 @@ place-12   66,886  placement  -0.204 / 6.851   -0.746    0.175     --        -- 
 place-13   66,644  placement  +0.245 / 6.681   0.000     0.175     0.0984    --   3,883,134   edge_channels.rst
 place-14   67,352  placement  +0.070 / 6.193   0.000     0.175     0.0989    --   3,883,619   rtl_paths.rst
 place-15   --      placement  -0.317 / 5.963   -3.717    0.535     --        --   3,881,273   rtl_paths.rst
+route-1    --      routing    +0.267            0.000     +0.079    --        0    --          clock_tree.rst
+route-5    --      routing    +0.714            0.000     +0.059    --        0    --          clock_tree.rst
+route-8    --      routing    +0.891            0.000     +0.096    --        0    --          clock_tree.rst
+route-9    --      routing    +0.818            0.000     +0.039    --        0    --          clock_tree.rst
+route-12   --      routing    +0.340            0.000     +0.101    --        0    --          clock_tree.rst
+signoff-1  67,342  sign-off   +0.749            0.000     -0.035    --        9    --          signoff.rst
 =========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

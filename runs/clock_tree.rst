@@ -3,7 +3,7 @@
    clock_tree.rst: clock tree structure, insertion delay and trunk layers
    ===========================================================================
 
-Clock tree (cts-1 to cts-4, route-1 to route-10)
+Clock tree (cts-1 to cts-4, route-1 to route-15)
 ================================================
 
 The first trees were built by the layout tool's tree builder alone, over
@@ -90,24 +90,41 @@ reported on extracted wires. The cts runs were not routed. The trial runs
 took the placement of the flow of their day, and their tree scripts were
 trials; ``route-8`` is the flow of commit 3b5a31b.
 
-========  =================================  ==============  =========  ===================  =================
-Run       Tree                               Insertion (ns)  Skew (ns)  Trunks on met4/met5  Setup / hold (ns)
-========  =================================  ==============  =========  ===================  =================
-cts-1     builder, clock buffers             3.49 - 3.95     0.458      --                   --
-cts-4     builder, inverters                 3.31 - 3.54     0.227      --                   --
-route-1   builder, inverters                 3.97 - 4.47     0.501      45.2%                +0.267 / +0.079
-route-2   route-1, trunks held to met4/met5  4.58 - 5.42     0.832      99.1%                +0.214 / +0.040
-route-3   hub, one ungated tree              2.44 - 4.08     1.637      49.9%                +0.109 / +0.051
-route-4   regions at their centres           3.61 - 6.12     2.509      50.3%                +0.343 / +0.083
-route-5   hub, regions at the hub, balanced  3.12 - 3.65     0.533      48.5%                +0.714 / +0.059
-route-6   route-5 without the hub buffer     3.45 - 3.96     0.516      49.3%                +0.702 / +0.053
-route-7   route-5, trunks held to met4/met5  3.26 - 4.11     0.847      98.2%                +0.627 / +0.090
-route-8   route-5 in the flow, reg_clk tree  3.02 - 3.39     0.375      47.6%                +0.891 / +0.096
-route-9   route-8, trunks held to met4/met5  3.17 - 3.85     0.676      98.7%                +0.818 / +0.039
-route-10  route-9, trunks priced at 2x       4.07 - 4.85     0.781      98.0%                +0.380 / +0.095
-========  =================================  ==============  =========  ===================  =================
+========  ===================================  ==============  =========  ===================  =================
+Run       Tree                                 Insertion (ns)  Skew (ns)  Trunks on met4/met5  Setup / hold (ns)
+========  ===================================  ==============  =========  ===================  =================
+cts-1     builder, clock buffers               3.49 - 3.95     0.458      --                   --
+cts-4     builder, inverters                   3.31 - 3.54     0.227      --                   --
+route-1   builder, inverters                   3.97 - 4.47     0.501      45.2%                +0.267 / +0.079
+route-2   route-1, trunks held to met4/met5    4.58 - 5.42     0.832      99.1%                +0.214 / +0.040
+route-3   hub, one ungated tree                2.44 - 4.08     1.637      49.9%                +0.109 / +0.051
+route-4   regions at their centres             3.61 - 6.12     2.509      50.3%                +0.343 / +0.083
+route-5   hub, regions at the hub, balanced    3.12 - 3.65     0.533      48.5%                +0.714 / +0.059
+route-6   route-5 without the hub buffer       3.45 - 3.96     0.516      49.3%                +0.702 / +0.053
+route-7   route-5, trunks held to met4/met5    3.26 - 4.11     0.847      98.2%                +0.627 / +0.090
+route-8   route-5 in the flow, reg_clk tree    3.02 - 3.39     0.375      47.6%                +0.891 / +0.096
+route-9   route-8, trunks held to met4/met5    3.17 - 3.85     0.676      98.7%                +0.818 / +0.039
+route-10  route-9, trunks priced at 2x         4.07 - 4.85     0.781      98.0%                +0.380 / +0.095
+route-11  route-8, clock pins held to 0.22 ns  3.28 - 3.79     0.517      --                   +0.645 / +0.101
+route-12  route-8, clock pins held to 0.26 ns  3.25 - 3.78     0.527      --                   +0.340 / +0.101
+route-13  route-8, clock pins held to 0.30 ns  3.29 - 3.75     0.469      --                   +0.678 / +0.105
+route-14  route-12, hub at the core's middle   3.59 - 4.04     0.450      --                   +0.639 / +0.101
+route-15  route-11, hub at the core's middle   3.70 - 4.32     0.612      --                   +0.464 / +0.100
+========  ===================================  ==============  =========  ===================  =================
 
-The limits are 3.5 ns and 0.6 ns. The clock report failed on ``route-1``
+The limits are 3.5 ns and 0.6 ns. Runs ``route-11`` to ``route-15`` were
+made after the first whole sign-off run (``signoff.rst``), which found
+1,116 clock pins of ``route-8`` above 150 ps at the typical corner (163 ps at
+worst). Each bounds the slew at the clock pins at the slow corner in the
+tree builder; their placements also keep and2_0 a site apart from its
+neighbours. At 0.22, 0.26 and 0.30 ns the worst typical-corner clock-pin
+slew, by the flow's own extraction at nominal RC, was 123, 128 and 147 ps,
+and each tree took about 0.4 ns longer than ``route-8``'s, mostly in the
+regions of the east quarter, whose SRAM pins lie farthest from the hub. A
+hub at the middle of the core (``route-14``, ``route-15``) lengthened the
+climb and the western regions' trees. The flow keeps 0.26 ns, which
+leaves the typical corner 22 ps inside its limit, and the insertion delay
+misses its limit (open item ``clock_insertion``). The clock report failed on ``route-1``
 (4.467 ns) and passes on ``route-8``. The trunk report failed on every
 routed run, on ``route-9`` for 51 of 258 nets whose wire at the pins ran on
 default width for more than 10 um.

@@ -1,0 +1,62 @@
+..
+   ===========================================================================
+   signoff.rst: whole sign-off runs of the routed layout
+   ===========================================================================
+
+Whole sign-off runs (signoff-1, signoff-2)
+==========================================
+
+Each run is ``make signoff`` in a fresh clone of the commit named, with
+8 threads: every stage from synthesis to GDS, then ``signoff run
+signoff/jd_engine.toml`` in both modes at the three corners, then the
+project's own scripts. The sign-off report lies in
+``build/signoff/jd_engine/report.json`` of the clone and is not kept; the
+lines below are copied from its log.
+
+1 signoff-1 (commit 3b5a31b, layout of run route-8)
+---------------------------------------------------
+
+The sign-off command took 4,334 s, 72 minutes of it in DRC. Its verdict was
+SIGNOFF FAIL. Lock, design, size, bench, coverage, mutants and goals
+passed, and so did every item of placement, macros, grid, antenna,
+routing, LVS, corners, electrical, sdc, constrained and exceptions; these
+failed only because their rows in ``signoff/pending`` had nothing left to
+cover. The misses were these.
+
+.. code-block:: text
+
+   OPEN  rtl          error run: yosys exited with 1: .../layout/final.v:287742: ERROR: Cannot
+                      add cell `\clk_hub' because a signal with the same name was already created
+   OPEN  parasitics   fail ss_100C_1v60: 9 of 88413 loaded nets have no or partial parasitics
+                      (unrouted or open?): clk_hub, clk_region_north_0, clk_region_north_1, ...
+   OPEN  slack        fail hold/func/ff_n40C_1v95: -0.035028 ns (at least 0),
+                      u_che1.p1_rdata_q[0]$_DFFE_PP_/Q to u_response_gen.upper_bank_d[3]$_DFF_P_/SCD;
+                      3 of 38315 endpoints miss
+   OPEN  clocks       fail slew/func/tt_025C_1v80: 163.31 ps (at most 150),
+                      u_pivot.rho_mantissa_q[14]$_DFFE_PP_/CLK; 1116 of 14651 pins over
+   OPEN  drc          fail rule/npc.2: 9 of 'npc.2 : min. npc spacing ...' at (1575.12, 1407.73)
+   OPEN  record       runs/signoff.csv has no row for jd_engine
+
+The flow named the nets of the hand-drawn clock top after their buffers
+(``clk_hub``, ``clk_region_*``). The layout tool's netlist allows that, but
+the netlist reader of the sign-off does not, so rtl, structure, crossings,
+equiv, the final netlist's gate simulation, power and ir could not run, and
+parasitics lost those nine nets. The nets are now named ``clk_spread`` and
+``clk_branch_*``; no other instance shares a net's name.
+
+The hold misses of 18 and 35 ps at the typical and fast corners lie on
+scan paths from the SRAM data registers, which the routed repair had left
+at 0.02 ns by its own extraction. Its hold margin is now 0.08 ns, and that
+of global routing 0.10 ns. The typical corner's clock-pin slew limit of
+150 ps is sign-off's own; the tree now holds its clock pins to 0.26 ns at
+the slow corner (``clock_tree.rst``). The nine npc.2 markers stand where
+an ``and2_0`` abuts an ``o21ai_0`` or ``o21ai_1``, the trap that the tie
+cell has too; ``and2_0`` now keeps a site of padding at every
+legalization. ``make signoff`` now records the figures
+(``runs/signoff.csv``).
+
+Setup passed in every mode and corner, by 0.749 ns at worst, and so did
+slew, capacitance, fanout and port buffers. LVS passed. Of the own scripts,
+grade, floorplan, scan shift, four-state reset and the clock report passed
+(3.02 to 3.39 ns, 0.375 ns of skew); the trunk report failed (47.6% of the
+trunk wire on met4 and met5).
