@@ -807,7 +807,7 @@ module jd_engine_tb;
     #(0.5);
     monitor_enable = 1'b1;
     if (minimum) begin
-      #(core_reset_minimum() - 1.0);
+      #(core_reset_minimum() - 0.5);
       rst_n = 1'b1;
       #(reg_reset_minimum() - core_reset_minimum());
       reg_rst_n = 1'b1;
