@@ -49,6 +49,7 @@ route-8    --      routing    +0.891            0.000     +0.096    --        0 
 route-9    --      routing    +0.818            0.000     +0.039    --        0    --          clock_tree.rst
 route-12   --      routing    +0.340            0.000     +0.101    --        0    --          clock_tree.rst
 signoff-1  67,342  sign-off   +0.749            0.000     -0.035    --        9    --          signoff.rst
+signoff-2  67,342  sign-off   +0.240            0.000     +0.089    --        0    --          signoff.rst
 =========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -60,3 +60,31 @@ slew, capacitance, fanout and port buffers. LVS passed. Of the own scripts,
 grade, floorplan, scan shift, four-state reset and the clock report passed
 (3.02 to 3.39 ns, 0.375 ns of skew); the trunk report failed (47.6% of the
 trunk wire on met4 and met5).
+
+2 signoff-2 (commit 5f87bdd)
+----------------------------
+
+The sign-off command took 4,844 s and gave SIGNOFF FAIL on one check; the
+other 28 passed, DRC (npc.2 gone) and LVS among them. The figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  rtl          fail registers: 367 of 14664 registers' next states differ from the RTL:
+                      u_pivot.corr_p0_en_q, u_pivot.dacc_q[0], u_pivot.dacc_q[10], ... and 362 more
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        45 of 45 items passed      setup_slack_ns=0.23952 hold_slack_ns=0.089218
+   PASS  clocks       16 of 16 items passed      clock_slew_ps=119.037 port_skew_ns=0.122
+   PASS  ir           2 of 2 items passed        ir_drop_pct=0.65 (11.7 mV)
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+
+The differing registers are 282 of ``u_pivot`` and 85 of ``u_selector``;
+outputs, clocks, resets and macro inputs all match. The equivalence check
+of the same netlist passes, so the difference is taken to come from logic
+that the layout tool's repair rebuilt on registers that stay equal or
+constant from reset, which a register-by-register check cannot see. That is
+not yet shown, and the check stands open (``signoff/pending``). Of the own
+scripts, grade, floorplan, scan shift and reset passed; the clock report
+failed on insertion (3.25 to 3.78 ns, skew 0.527 ns) and the trunk report
+on the trunks' layers.
