@@ -121,3 +121,12 @@ load_ff = 10
 [[goal]]
 figure = "bench_slot_cycles"       # strobe to last symbol, fully loaded slot
 max    = 125000
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at the RTL freeze
+# ---------------------------------------------------------------------------
+
+# 46% utilization of the frozen netlist at 1.4:1: die 3,395.26 x 2,434.40 um
+[[goal]]
+figure = "die_area_um2"
+max    = 8265500
