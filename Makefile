@@ -14,7 +14,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route gds clock-report check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
+.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -33,15 +33,20 @@ PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 
-# Run-time copies of the kit's views, graded for long life
+# Run-time copies of the kit's views, graded for long life. Synthesis and
+# layout read the SRAM through their own copies, which hold the address and
+# mask pins to 0.10 ns in place of the kit's 0.04 ns. Sign-off reads the
+# graded view with the kit's limits.
 GRADE    := build/grade
 LIB_SLOW := $(GRADE)/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_TYP  := $(GRADE)/sky130_fd_sc_hd__tt_025C_1v80.lib
 LIB_FAST := $(GRADE)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-SRAM_LIB := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-SRAM_LIB_FAST := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_fast.lib
+SRAM_LIB         := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_flow.lib
+SRAM_LIB_FAST    := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_flow_fast.lib
+SRAM_LIB_SIGNOFF := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LEF := $(GRADE)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
-GRADE_LIBS := $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LEF)
+GRADE_LIBS := $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(SRAM_LIB) $(SRAM_LIB_FAST) $(SRAM_LIB_SIGNOFF) \
+              $(SRAM_LEF)
 
 # Probe cells carry metal on every layer, and the low-power cells need
 # supplies that this block does not have.
@@ -82,6 +87,7 @@ export LIB_TYP
 export LIB_FAST
 export SRAM_LIB
 export SRAM_LIB_FAST
+export SRAM_LIB_SIGNOFF
 export SDC_FILES
 export LAYOUT_HOOKS
 export PLATFORM
@@ -330,6 +336,14 @@ clock-report: $(BUILD)/6_final.odb
 	@cat $(REPORTS)/6_final_clock.txt
 	@tail -n 1 $(REPORTS)/6_final_clock.txt | grep -q "clock: PASS"
 
+# Routed transitions at the slow corner on the SRAM pins that the kit limits
+# to 0.04 ns, against the 0.10 ns that the layout holds them to
+check-sram-pins: $(BUILD)/6_final.odb $(SRAM_LIB_SIGNOFF)
+	@mkdir -p $(LOGS) $(REPORTS)
+	SRAM_PINS_STAGE=6_final $(RUN_LAYOUT) flow/report_sram_pins.tcl > $(LOGS)/6_sram_pins.log 2>&1 || \
+	  { cat $(REPORTS)/6_final_sram_pins.txt; tail -n 5 $(LOGS)/6_sram_pins.log; exit 1; }
+	@cat $(REPORTS)/6_final_sram_pins.txt
+
 # Every clock trunk net by layer and width
 check-trunks: $(BUILD)/6_final.def
 	python3 flow/report_trunks.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
@@ -343,7 +357,7 @@ check-trunks: $(BUILD)/6_final.def
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-trunks
+OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \

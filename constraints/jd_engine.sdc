@@ -75,8 +75,9 @@ if {$constraint_mode eq "func"} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The SRAM address pins are held to 0.10 ns by the run-time SRAM view that
-# flow/grade.tcl writes, because set_max_transition takes no pins.
+# set_max_transition takes no pins. The SRAM address and mask pins are held
+# to 0.10 ns by the layout flow's own copy of the SRAM view (flow/grade.tcl),
+# and flow/report_sram_pins.tcl checks them on the routed layout.
 set_max_transition 0.8 [current_design]
 set_max_transition 0.4 -clock_path [all_clocks]
 

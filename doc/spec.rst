@@ -825,10 +825,10 @@ series. Synthesis infers no further gates.
 The grade tightens the installed kit at build time and never loosens it. A script
 in the flow (``flow/grade.tcl``) writes run-time copies of the kit's Liberty files,
 for the standard cells at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 and for the
-SRAM's typical view, with every ``max_transition`` capped at 0.8 ns. In the SRAM
-copy the 0.04 ns limit of the address pins is replaced by 0.10 ns and that of the
-tied mask pins is dropped (section 10.2). The constraints of every mode apply the
-rules below.
+SRAM's typical view, with every ``max_transition`` capped at 0.8 ns. The SRAM copy
+keeps the kit's 0.04 ns on the address and mask pins, and sign-off reads it. The
+layout flow reads a second copy, in which these pins are held to 0.10 ns (section
+10.2). The constraints of every mode apply the rules below.
 
 ============================================  ===========================================================
 Rule                                          Value
@@ -841,7 +841,7 @@ Derate on the SRAMs, typical corner           1.166 late, 0.90 early
 Derate on the SRAMs, fast corner              1.166 late, 0.60 early (estimate, below)
 Maximum transition, data                      0.8 ns
 Maximum transition, clock                     0.4 ns
-Maximum transition, SRAM address pins         0.10 ns, in the run-time SRAM view
+Maximum transition, SRAM address, mask pins   the kit's 0.04 ns, kept (not met, section 10.2)
 ============================================  ===========================================================
 
 The late derate also applies to the capture clock path of hold checks, which only
@@ -1142,23 +1142,43 @@ of 2.25 makes that 0.86 to 1.19 ns, so about 4.5 ns remain (an estimate, not yet
 measured on a layout). Every address and control pin is driven from a register
 beside the macro and has a full cycle.
 
-The address pins keep the macro's 0.04 ns transition limit out of reach of any
-register, even through the strong driver at each pin. The run-time SRAM view
-therefore holds ``addr0`` and ``addr1`` to 0.10 ns, and repair works towards that
-figure. The limit stands in the view because the timer's transition limit takes
-clocks, ports and the design, but no pin, so the constraints cannot set it. The
-sign-off reads the same view. A pin that the layout cannot bring under 0.10 ns at the
-slow corner is to be listed in the sign-off configuration with its measured
-transition and the reason.
+The kit limits the transition on the address and mask pins to 0.04 ns, the end of
+the macro's characterization table. The design does not meet that limit. No sky130
+HD cell drives an SRAM pin that fast at the slow corner with the grade: into about
+8 fF a ``buf_16`` gives 0.047 ns, and the ``bufinv_16`` beside each address pin gives
+0.064 ns or more once its wire is added. The design therefore holds the address pins
+to 0.10 ns at the slow corner, and ties the mask pins high.
 
-In run place-14 every one of the 180 address pins is at 0.064 to 0.070 ns at the
-slow corner (placement, wires estimated at the max RC corner). The drivers of the
-port-1 pins on the macros' outer edges (``addr1[2]`` to ``addr1[6]``) stand 5 to
-12 um from their pins in the edge channels of section 9.2. Up to run place-8 the
-macros stood flush with the core edge, the nearest row to these pins lay in the
-channel beside the macro, and their drivers stood 80 to 119 um away. In run place-8,
-34 of these pins were at 0.100 to 0.109 ns. The figures after routing and
-extraction have not been made. The run records "SRAM address pins" and "Edge
+The sign-off view keeps the kit's 0.04 ns (section 8). The sign-off configuration
+lists the 180 address pins and 40 mask pins as pins whose limit no cell meets, so
+the sign-off holds them to the constraints' limit of 0.8 ns in its place. The timer's
+transition limit takes clocks, ports and the design but no pin, so the constraints
+cannot carry the 0.10 ns. The layout flow reads its own copy of the SRAM view, with
+these pins at 0.10 ns, so that repair works towards that figure. The project's pin
+check (``flow/report_sram_pins.tcl``, ``make check-sram-pins``) holds every routed
+address and mask pin to 0.10 ns at the slow corner, with wires extracted at the max
+RC corner, and fails if a pin is over, unconnected or unrouted, or if no limited pin
+is found.
+
+The table below gives the transitions of the routed layout of run route-11, as the
+pin check and the sign-off timing run measured them. Every address pin misses the
+kit's limit at the slow and typical corners and meets 0.10 ns.
+
+=======================================  ===================  ===================
+Figure                                   Slow corner          Typical corner
+=======================================  ===================  ===================
+Address pins, pin check                  0.064 to 0.069 ns    not measured
+Address pins, sign-off timing run        0.064 to 0.068 ns    0.041 to 0.044 ns
+Address pins above 0.04 ns               180 of 180           180 of 180
+Address pins above 0.10 ns               0                    0
+Mask pins (tied high)                    0.001 ns             below 0.04 ns
+=======================================  ===================  ===================
+
+The worst pin is ``u_fact0.u_macro/addr0[2]``. At the fast corner no pin is above
+0.04 ns. In run place-14, before routing, the address pins were at 0.064 to 0.070 ns.
+Up to run place-8 the macros stood flush with the core edge, the drivers of the
+port-1 pins on the outer edges stood 80 to 119 um from their pins, and 34 of those
+pins were at 0.100 to 0.109 ns. The run records "SRAM address pins" and "Edge
 channels and port registers" give the steps that led here.
 
 10.3 Port budgets
@@ -1307,6 +1327,11 @@ Four-state reset simulation of the outputs     ``tools/reset_four_state.sh`` in 
                                                ``slot_busy`` flop without its set
 Clock insertion delay and skew, SRAM pins      ``flow/report_clock.tcl`` in ``make signoff``, passes on
                                                route-8 (section 9.5); failed on route-1 (4.47 ns)
+SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in ``make signoff``, passes
+                                               on the routed layout of route-11 (0.069 ns at worst);
+                                               seen to fail on a copy with one address driver cut to
+                                               ``inv_1`` (0.174 ns), on a limit of 0.01 ns and on a
+                                               view with no pin limit
 Clock trunk report by layer and width          ``flow/report_trunks.py`` in ``make signoff``, fails on
                                                route-8 (47.6% of trunk wire on met4 and met5); seen to
                                                fail on a trunk without its rule

@@ -5,7 +5,7 @@
 # Usage: tclsh flow/grade.tcl [OUTDIR]    (default build/grade, needs PDK_ROOT)
 
 set max_transition 0.8
-set sram_address_transition 0.10
+set sram_pin_transition 0.10
 
 if {![info exists env(PDK_ROOT)]} {
     puts stderr "grade: PDK_ROOT is not set"
@@ -89,53 +89,55 @@ foreach corner $corners {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM view
+# SRAM views
 # ----------------------------------------------------------------------------
 
 # The kit limits addr0, addr1 and wmask0 to 0.04 ns, the end of the macro's
-# table, which no cell meets. The address pins get the design's 0.10 ns in its
-# place, because the SDC cannot set a limit on pins; wmask0 is tied and loses it.
+# table, which no cell meets at the slow corner. The sign-off view keeps that
+# limit. Repair stops on it, so the flow reads its own copy with these pins
+# at the design's 0.10 ns instead, since set_max_transition takes no pins.
 set name ${sram}_TT_1p8V_25C.lib
 set bus ""
-set replaced {}
+set limited {}
 set lines {}
+set flow_lines {}
 foreach line [split [read_text $sram_dir/$name] \n] {
     regexp {^\s*(?:bus|pin)\s*\(\s*(\w+)\s*\)} $line -> bus
-    if {[regexp {^(\s*max_transition\s*:\s*)([-+0-9.eE]+)(\s*;.*)$} $line -> head value tail] && $value < 0.05} {
-        switch -- $bus {
-            addr0 -
-            addr1 {
-                set line "$head$sram_address_transition$tail"
-                lappend replaced "$bus $value -> $sram_address_transition"
-            }
-            wmask0 {
-                lappend replaced "$bus $value dropped"
-                continue
-            }
-            default {
-                fail "$name: unexpected limit $value on $bus"
-            }
-        }
-    }
     lappend lines $line
+    if {[regexp {^(\s*max_transition\s*:\s*)([-+0-9.eE]+)(\s*;.*)$} $line -> head value tail] && $value < 0.05} {
+        if {$bus ni {addr0 addr1 wmask0}} {
+            fail "$name: unexpected limit $value on $bus"
+        }
+        lappend limited "$bus $value"
+        set line "$head$sram_pin_transition$tail"
+    }
+    lappend flow_lines $line
 }
-if {[llength $replaced] != 3} {
-    fail "$name: expected the limits of addr0, addr1 and wmask0, found: $replaced"
+if {[lsort $limited] ne {{addr0 0.04} {addr1 0.04} {wmask0 0.04}}} {
+    fail "$name: expected 0.04 ns on addr0, addr1 and wmask0, found: $limited"
 }
+
 lassign [cap_transitions $lines $max_transition] lines capped seen
-set banner "/* Long-life graded copy of $name, written by flow/grade.tcl: max_transition capped at $max_transition ns, address pins at $sram_address_transition ns, mask pins at the library default. */"
+set banner "/* Long-life graded copy of $name, written by flow/grade.tcl: max_transition capped at $max_transition ns, the kit's pin limits kept. */"
 write_text $out_dir/$name "$banner\n[join $lines \n]"
-lappend report [format "%-45s %6d of %6d limits capped; %s" $name $capped $seen [join $replaced ", "]]
+lappend report [format "%-45s %6d of %6d limits capped; %s kept" $name $capped $seen [join $limited ", "]]
 
 # One session can't read a library twice, so the fast corner of the flow
-# reads the same view under a library name of its own.
-set fast_name ${sram}_TT_1p8V_25C_fast.lib
+# reads its copy under a library name of its own.
+lassign [cap_transitions $flow_lines $max_transition] flow_lines
+set banner "/* Layout flow's copy of $name, written by flow/grade.tcl: max_transition capped at $max_transition ns, addr0, addr1 and wmask0 at $sram_pin_transition ns. Sign-off reads $name. */"
+set flow_name ${sram}_TT_1p8V_25C_flow.lib
+write_text $out_dir/$flow_name "$banner\n[join $flow_lines \n]"
+set fast_name ${sram}_TT_1p8V_25C_flow_fast.lib
 set fast_lines {}
-foreach line $lines {
+foreach line $flow_lines {
     regsub {^(\s*library\s*\(\s*"?)(\w+?)("?\s*\))} $line {\1\2_fast\3} line
     lappend fast_lines $line
 }
 write_text $out_dir/$fast_name "$banner\n[join $fast_lines \n]"
+foreach copy [list $flow_name $fast_name] {
+    lappend report [format "%-45s addr0, addr1 and wmask0 at %s ns" $copy $sram_pin_transition]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM abstract

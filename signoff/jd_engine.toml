@@ -5,9 +5,11 @@
 include = "signoff/jd_engine.limits.toml"
 design  = "design.json"
 
-# A run of some checks on an earlier stage names it, e.g. -D layout=3_place.
+# A run of some checks on an earlier stage names it, e.g. -D layout=3_place,
+# and one on views graded elsewhere names their folder, e.g. -D grade=build/other.
 [vars]
 layout = "6_final"
+grade  = "build/grade"
 
 [files]
 synth = "build/jd_engine/1_synth.v"
@@ -30,14 +32,19 @@ sdc  = ["constraints/jd_engine.sdc"]
 # Macros
 # ---------------------------------------------------------------------------
 
-# The run-time view holds the address pins to 0.10 ns in place of the kit's
-# 0.04 ns, which no cell meets (flow/grade.tcl writes it).
-# The run-time abstract adds the gate area of each input pin, which the
-# kit's leaves out, so that the router sees the antenna rule on nets into it.
+# The run-time view is the kit's, graded for long life, with the kit's pin
+# limits kept (flow/grade.tcl writes it). The run-time abstract adds the gate
+# area of each input pin, which the kit's leaves out, so that the router sees
+# the antenna rule on nets into it.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lib  = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
-lef  = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = "$grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
+lef  = "$grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# SRAM pins under the kit's 0.04 ns
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the kit limits the SRAM address and mask pins to 0.04 ns, the end of the macro's table, which no sky130 HD cell meets at the slow corner. The design holds the address pins to 0.10 ns and ties the mask pins high, and flow/report_sram_pins.tcl (make check-sram-pins) checks both on the routed layout at the slow corner"
 
 # ---------------------------------------------------------------------------
 # Crossings
