@@ -819,11 +819,14 @@ module jd_pivot #(
     return jd_pkg::LANE_READ_LATENCY + lane;
   endfunction
 
-  job_t       fin_info [4];
-  logic [1:0] fin_tag_q;
-  logic       el_valid_q [EL_SLOTS];
-  logic [1:0] el_lane_q  [EL_SLOTS];
-  logic [1:0] el_tag_q   [EL_SLOTS];
+  // Flags under an asynchronous reset are packed vectors. An unpacked array
+  // of them reads back as one vector in reverse order, so the RTL check
+  // would pair each flag with the flop of the mirrored index.
+  job_t                fin_info [4];
+  logic [1:0]          fin_tag_q;
+  logic [EL_SLOTS-1:0] el_valid_q;
+  logic [1:0]          el_lane_q [EL_SLOTS];
+  logic [1:0]          el_tag_q  [EL_SLOTS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1126,7 +1129,7 @@ module jd_pivot #(
   // the start of the previous symbol to four unknowns before its first lane;
   // the later sources come as urgent ops when each unknown is produced.
 
-  logic       sl_valid_q   [4];
+  logic [3:0] sl_valid_q;
   logic [8:0] sl_last_q    [4];
   chain_t     sl_at_q      [4];
   logic [2:0] sl_lanes_q   [4];
@@ -1575,7 +1578,7 @@ module jd_pivot #(
   assign lane_rd_wide  = 1'b1;
 
   // Arrival of substitution reads, seven cycles after the decision
-  logic       rt_valid_q [7];
+  logic [6:0] rt_valid_q;
   logic       rt_index_q [7];
   logic [1:0] rt_lane_q  [7];
 

@@ -866,12 +866,13 @@ module jd_selector #(
   // Update of Y: lane l of a read is finished 7 + l cycles after it
   localparam int EL_SLOTS = 10;
 
-  logic       el_valid_q [EL_SLOTS];
-  logic [1:0] el_lane_q  [EL_SLOTS];
-  logic [1:0] el_tag_q   [EL_SLOTS];
-  logic [3:0] fin_code_q  [4];
-  logic [2:0] fin_group_q [4];
-  logic [1:0] fin_tag_q;
+  // Packed for the same reason as the pivot's flags
+  logic [EL_SLOTS-1:0] el_valid_q;
+  logic [1:0]          el_lane_q   [EL_SLOTS];
+  logic [1:0]          el_tag_q    [EL_SLOTS];
+  logic [3:0]          fin_code_q  [4];
+  logic [2:0]          fin_group_q [4];
+  logic [1:0]          fin_tag_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
