@@ -45,10 +45,11 @@ System order                           N K          352
 
 The one sizing parameter is ``LANES``, the number of complex multiply-accumulate
 lanes, and it is 4. Four is the value whose synthesis comes nearest 36,000 cells,
-and the slowest slot meets its cycle limit with it (section 4). The engines read
-the results of lanes 0 to 3 only, so with ``LANES`` at 5 the fifth lane drives
-nothing and synthesis removes it. Five working lanes would need new schedules in
-the sequencer, the pivot unit and the selector.
+and the slowest slot meets its cycle limit with it (section 4). The schedules of
+the sequencer, the pivot unit and the selector are written for four lanes and
+read the results of lanes 0 to 3 only. Five lanes would need new schedules and
+are not built: any value other than 4 stops elaboration of ``jd_engine`` with a
+message.
 
 1.2 Targets
 -----------

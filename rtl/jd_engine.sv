@@ -53,6 +53,13 @@ module jd_engine #(
   // The scan chains are stitched in the layout, which drives scan_out.
   assign scan_out = '0;
 
+  // The schedules of the sequencer, the pivot and the selector are written
+  // for four lanes. Any other count stops elaboration, since a fifth lane
+  // would be built and then removed as unread.
+  if (LANES != 4) begin : g_lanes_check
+    $fatal(1, "jd_engine: LANES = %0d, but the schedules are written for 4 lanes", LANES);
+  end
+
   // ==========================================================================
   // Resets
   // ==========================================================================
