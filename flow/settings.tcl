@@ -114,35 +114,13 @@ set routing_layers         met1-met5
 # width and double spacing.
 set trunk_layers           met4-met5
 set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
-set reg_clock_root_cell    sky130_fd_sc_hd__clkbuf_16
-set root_rise              30.0
 
-# Leaves hold up to these many clock pins: a clock buffer for ungated ones,
-# a copy of the clock gate for gated ones. Above them each entry of
-# tree_fanouts adds a level of cells (tree_cells), top first.
-set leaf_cells             {1 sky130_fd_sc_hd__clkbuf_2 5 sky130_fd_sc_hd__clkbuf_4 13 sky130_fd_sc_hd__clkbuf_8}
-set gate_cells             {1 sky130_fd_sc_hd__sdlclkp_2 6 sky130_fd_sc_hd__sdlclkp_4}
-set leaf_size_ungated      24
-set leaf_size_gated        16
-set leaf_span              400.0
-set rib_count              24
-set branch_fanout          9
-set spine_cell             sky130_fd_sc_hd__clkinv_16
-set rib_cell               sky130_fd_sc_hd__clkbuf_16
-set branch_cell            sky130_fd_sc_hd__clkinv_16
-set hub_step               5.0
-set size_families          {
-  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
-   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_1
-   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_2
-   sky130_fd_sc_hd__clkdlybuf4s50_1}
-  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
-  {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
-}
-set rib_slew               0.45
-set branch_slew            0.30
-set leaf_slew              0.26
-set aim_quantile           0.90
+# The trees are built of inverters. Trees of clock buffers took nine levels
+# and 3.95 ns to the last register at the slow corner, over the 3.5 ns limit.
+set clock_tree_cells       {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+set clock_delay_cell       sky130_fd_sc_hd__clkbuf_2
+set hub_step               14.0
+set balance_tolerance      0.10
 
 # Margins that the repairs after the tree aim at
 set tree_setup_margin      0.10
