@@ -155,7 +155,7 @@ foreach cell $branches {
 set ::clock_tree_options {}
 layout_hook cts
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_tree_cells \
-  -apply_ndr none {*}$::clock_tree_options
+  -sink_clustering_max_diameter $leaf_cluster_diameter -apply_ndr none {*}$::clock_tree_options
 
 foreach cell [concat [list $root $hub] $branches] {
   unset_dont_touch [$cell getName]

@@ -122,6 +122,12 @@ set clock_delay_cell       sky130_fd_sc_hd__clkbuf_2
 set hub_step               14.0
 set balance_tolerance      0.10
 
+# Leaf clusters span up to 300 um. With the builder's own span, the sparse
+# regions of the east quarter, whose clock pins lie between the band and the
+# die's edge, took eight levels and were the last branch (3.78 ns routed);
+# the wider span takes one level off them.
+set leaf_cluster_diameter  300
+
 # Margins that the repairs after the tree aim at
 set tree_setup_margin      0.10
 set tree_hold_margin       0.10
