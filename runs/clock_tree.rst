@@ -128,3 +128,114 @@ misses its limit (open item ``clock_insertion``). The clock report failed on ``r
 (4.467 ns) and passes on ``route-8``. The trunk report failed on every
 routed run, on ``route-9`` for 51 of 258 nets whose wire at the pins ran on
 default width for more than 10 um.
+
+3 Trees drawn by the flow (route-16 to route-22)
+------------------------------------------------
+
+Three further trees were drawn by the flow itself, down to the leaf
+buffers, so that every trunk net could be placed and routed on met4 and
+met5 at double width from the start. All seven runs took the placement of
+commit 6116fb0 and were routed with the trunks first. The clock gates were
+cloned at the leaves, so that each leaf cluster has its own gate, and the
+trunk nets were routed globally on met4 and met5 without the rule, which
+took the rule back for the detailed route.
+
+An H-tree from the hub (``route-16`` to ``route-18``, branching 2-2-4-8,
+2-2-2-2-4 and 2-2-4-4, inverters at the root and the hub) needed long
+horizontal trunks along the band. Its taps lay up to 1.7 mm from the hub,
+and the insertion delay reached 3.89 to 4.13 ns.
+
+A fishbone (``route-19``, ``route-20``) runs two spines along the middle of
+the band from the hub, with a rib for each column of leaf clusters. It was
+the shortest tree: 2.48 to 3.30 ns. ``route-20`` balanced by weakening the
+leaf cells, which proved sensitive to the routed load, and its skew grew
+to 1.42 ns.
+
+The third attempt (``route-21``, ``route-22``, commit e70e2f7) kept the
+fishbone, gave the twenty SRAM clock pins leaves of their own, sized each
+level by its routed load (aiming the leaf arrivals at one quantile), and
+widened the taper of each trunk wire at the pins to double width where the
+design rules allow. It met the insertion delay (3.31 ns), missed skew by
+19 ps (0.619 ns) and put 148 of 150 trunk nets on met4 and met5 at double
+width. It broke the clock transition
+of the constraints (0.4 ns in mode func) on 479 clock pins, up to 0.80 ns
+on the ribs of the band's ends, which have 2.1 mm stems, and 0.58 ns on the
+spine:
+
+========  ================================  ==============  =========  ===============  ================
+Run       Tree                              Insertion (ns)  Skew (ns)  Trunk nets fail  Slew violators
+========  ================================  ==============  =========  ===============  ================
+route-16  H-tree 2-2-4-8                    3.26 - 4.13     0.870      31 of 155        167
+route-17  H-tree 2-2-2-2-4                  3.05 - 3.89     0.840      14 of 99         690
+route-18  H-tree 2-2-4-4                    3.11 - 4.04     0.920      7 of 91          --
+route-19  fishbone, 24 ribs                 2.48 - 3.30     0.825      11 of 126        732
+route-20  route-19, leaves weakened         2.45 - 3.87     1.420      --               --
+route-21  route-19, leaves aimed, tapers    2.73 - 3.39     0.663      3 of 150         485
+route-22  route-21, branch sizes            2.69 - 3.31     0.619      2 of 150         479
+========  ================================  ==============  =========  ===============  ================
+
+The cause is the wire. Extracted, a double-width met5 wire carries about
+0.26 fF/um and met4 about 0.12 fF/um, and the strongest clock cells of the
+library (``clkbuf_16``, ``clkinv_16``) drive about 1 kOhm at the slow
+corner. A trunk net must therefore stay under about 0.25 pF, some 0.9 mm of
+met5, to hold 0.4 ns, and a band of 3.4 mm needs one more level of strong
+cells on each side for that. Each level adds 0.15 to 0.2 ns once routed,
+which takes the insertion delay back over 3.5 ns. Trees on met4 and met5 at
+double width, within 0.4 ns and within 3.5 ns exclude one another on this
+floorplan with these cells, so the flow keeps the tree of ``route-8`` and
+``route-12`` (the trial was reverted in the commit after e70e2f7).
+
+4 Leaf clusters and sparse regions (route-23 to route-29)
+---------------------------------------------------------
+
+Run ``route-23`` is the flow of commit 247dff1 on the RTL with packed flags,
+the layout of sign-off run ``signoff-3``. Its last clock pins (3.78 ns) were
+registers of the sequencer in region ``south_2``, whose branch the balance
+had padded with four delay buffers to match the slowest branch. That was
+region ``south_3`` of the east quarter, 91 clock pins in the band and along
+the die's south edge, where two SRAM clock pins lie. The builder gave this
+region of few, spread pins eight levels (six for the large gated trees), and
+by the placement's estimate it took 2.44 ns from the hub, against 2.07 ns for
+the next branch. Branch by branch, on the routed and extracted layout:
+
+.. code-block:: text
+
+   branch               pins  delays  hub in   first    last
+   clk_region_south_2    374       4   1.719   3.548   3.777
+   clk_region_south_3     91       0   0.950   3.376   3.495
+   u_gate_selector      1590       3   1.536   3.605   3.669
+
+Runs ``route-24`` to ``route-29`` took the placement of ``route-23``, and
+``route-28`` is the flow of commit e016e06. Four changes to the sparse
+regions were routed. A repeater in the hub's ring
+feeding the region's cell moved half way to its pins (``route-25``) made the
+region slower (2.50 ns at placement). A tree drawn by the flow for regions of
+at most 150 pins, with a repeater, stems and leaves (``route-26``), left long
+nets that repair then buffered in chains, and came out at 5.11 ns. Holding
+the builder's cells to 400 um apart (``route-27``) added levels everywhere.
+Leaf clusters of up to 300 um (``route-28``) took one level off both east
+regions and left every branch within 3.08 to 3.47 ns, and a span of 450 um
+gave the same tree. The flow keeps 300 um. Holding that tree's trunks to met4
+and met5 (``route-29``) put 99.1% of the trunk wire there and again broke
+insertion delay and skew.
+
+========  =========================================  ==============  =========  ===================  ============
+Run       Tree                                       Insertion (ns)  Skew (ns)  Trunks on met4/met5  Trunks fail
+========  =========================================  ==============  =========  ===================  ============
+route-23  route-12, RTL with packed flags            3.35 - 3.78     0.424      46.6%                393 of 418
+route-24  route-23, trunks held, tapers widened      3.59 - 4.11     0.524      98.6%                52 of 418
+route-25  route-23, far regions fed by a repeater    3.36 - 3.85     0.486      --                   --
+route-26  route-23, sparse regions drawn by flow     3.89 - 5.11     1.218      --                   --
+route-27  route-23, cells at most 400 um apart       3.85 - 4.43     0.576      --                   --
+route-28  route-23, leaf clusters up to 300 um       3.08 - 3.47     0.394      47.6%                343 of 375
+route-29  route-28, trunks held, tapers widened      3.36 - 4.05     0.687      99.1%                34 of 375
+========  =========================================  ==============  =========  ===================  ============
+
+On ``route-28``, ``signoff run --only slack,electrical,clocks`` passed, with
+0.523 ns of setup slack, 0.097 ns of hold slack and every clock-pin slew
+within sign-off's limits. The insertion delay is within its limit by 27 ps,
+with the selector's gated tree the last branch (no delay buffer in front of
+it). The trunk report fails: of the 34 nets that still fail in ``route-29``,
+25 run more than 10 um on met3 at a pin, and 9 are the short nets between
+abutted delay buffers at the hub, which have no wire on met4 or met5 at all.
+The trunk layers stay open (item ``trunks`` in ``signoff/pending``).
