@@ -109,10 +109,11 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - The mask pins are tied. Each address pin is driven by its own strong
        driver beside the pin (a ``bufinv_16`` in the layout). The drivers of the
        port-1 pins on a macro's outer edge stand in the edge channel between the
-       macro row and the core edge. The run-time SRAM view holds the address
-       pins to 0.10 ns, because the constraints cannot set a pin limit, and a
-       pin that the layout cannot bring under that is to be listed with its
-       figure.
+       macro row and the core edge. Synthesis and layout read their own copy
+       of the SRAM view, which holds the address and mask pins to 0.10 ns so
+       that repair can finish. The view that sign-off reads keeps the kit's
+       0.04 ns, the pins are listed as a limit that no cell meets, and an own
+       check holds their routed transitions to 0.10 ns at the slow corner.
      - The slow-corner transition of every SRAM address pin on each placement.
        In run place-14 all 180 pins are at 0.064 to 0.070 ns, and the
        outer-edge drivers stand 5 to 12 um from their pins. In run place-8,

@@ -30,6 +30,10 @@ equiv-2  placed, x of the RTL any value         equivalent       21 s
 equiv-3  placed with one gate changed           not equivalent   53 s
 =======  =====================================  ===============  ========
 
+The x findings explain the undecided proof of ``equiv-1`` only. They were
+later also taken as the cause of the rtl check's differences in run
+``signoff-2``, which they were not (next section).
+
 Glitches on clocks and resets are not looked for (two clocks), and the
 scan mode is not compared: the scan shift simulation covers it.
 

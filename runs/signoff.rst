@@ -83,8 +83,11 @@ The differing registers are 282 of ``u_pivot`` and 85 of ``u_selector``;
 outputs, clocks, resets and macro inputs all match. The equivalence check
 of the same netlist passes, so the difference is taken to come from logic
 that the layout tool's repair rebuilt on registers that stay equal or
-constant from reset, which a register-by-register check cannot see. That is
-not yet shown, and the check stands open (``signoff/pending``). Of the own
+constant from reset, which a register-by-register check cannot see. That
+reading was wrong. The cause lay between the RTL and the synthesized netlist:
+the check's reader mirrored four arrays of one-bit flags under asynchronous
+reset, and the flags are now packed vectors (record "Equivalence", section
+"RTL check after the freeze"). Of the own
 scripts, grade, floorplan, scan shift and reset passed; the clock report
 failed on insertion (3.25 to 3.78 ns, skew 0.527 ns) and the trunk report
 on the trunks' layers.
