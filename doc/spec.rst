@@ -373,16 +373,19 @@ The limit is 125,000 ``clk`` cycles from the accepted strobe to the last accepte
 symbol, for the slowest slot, with samples offered and symbols taken in every cycle.
 Three slots then take 4.8 ms, which fits three uplink slots in each 5 ms subframe.
 The slowest slot is the fully loaded one (16 codes, 8 users, 8 antennas, C = 4), in
-which the systems have 16, 12 and 8 codes. Every count measured on the RTL grows
-with the number of active codes and code groups, and a larger C only shrinks the
-later systems, so fewer codes or a larger C only shorten the slot. The cycle
-model's sweep over C = 4 to 8 and 1 to 16 active codes also has its maximum there.
+which the systems have 16, 12 and 8 codes. The front-end counts grow with the active
+codes and code groups, and the back-end counts with the codes of each stage's
+system. A larger C lengthens the cancellation of a stage, but the later systems
+shrink by more. The cycle model's sweep over C = 4 to 8 and 1 to 16 active codes,
+each number spread over as many code groups as it fills, has its maximum at the
+fully loaded slot, and in the sweep neither fewer codes nor a larger C lengthens a
+slot.
 
 4.1 Budget of the slowest slot
 ------------------------------
 
 The table below gives the slowest slot by phase, as the plan estimated it, as the
-cycle model in ``model/`` (``jd_cycles.py``) estimates it, and as measured on the
+cycle model in ``model/`` (``jd_cycles.py``) counts it, and as measured on the
 RTL. The front-end phases were measured on a bench of the front end with the back
 end stubbed, and the back-end phases on a bench of the pivot unit and the selector
 with the lanes, the lane feed and SRAM models. Neither unit bench is kept in the
@@ -392,34 +395,55 @@ repository. The bench run workload measures the whole slot and prints
 ==============================================  =======  ===========  ========
 Phase                                           Plan     Cycle model  Measured
 ==============================================  =======  ===========  ========
-Response generation, 16 antennas                8,960    9,120        8,080
-Correlation blocks, 8 antennas of field 1       17,600   18,512       18,848
-Matched filter, 16 antennas                     44,000   49,312       45,856
-Write-back drain at the end of each field       0        0            48
-Factorization, 16, 12 and 8 codes               20,800   16,552       19,556
-Substitution, 16, 12 and 8 codes                20,000   20,184       19,092
-Statistics, ranking, cancellation and symbols   3,600    3,676        4,956
-Slot and stage starts                           0        4            108
-Sum                                             114,960  117,360      116,544
+Response generation, 16 antennas                8,960    8,080        8,080
+Correlation blocks, 8 antennas of field 1       17,600   18,848       18,848
+Matched filter, 16 antennas                     44,000   45,856       45,856
+Write-back drain at the end of each field       0        48           48
+Factorization, 16, 12 and 8 codes               20,800   19,556       19,556
+Substitution, 16, 12 and 8 codes                20,000   19,092       19,092
+Statistics, ranking, cancellation and symbols   3,600    4,956        4,956
+Slot and stage starts                           0        110          108
+Sum                                             114,960  116,546      116,544
 Bench run workload                                                    116,546
 ==============================================  =======  ===========  ========
 
-The bench run workload is 6.8% under the limit. The plan left 8.0% and the cycle
-model 6.1%. The plan's factorization figure is 13,000 cycles for the two full
-factorizations and 7,800 for the four reduced ones. The bench figure is two
-cycles above the sum of the measured phases. The cycle model does not use the
-measured counts yet. It is high on the matched filter, low on the factorization,
-and far low for slots with few active codes, because the RTL's front-end counts
-depend on the active code groups rather than on the codes. Bench run few (three
-active codes) takes 50,816 cycles against the model's 19,588, and bench run c8
-(C = 8) 103,880 against 105,596.
+The bench run workload is 6.8% under the limit, and the plan left 8.0%. The plan's
+factorization figure is 13,000 cycles for the two full factorizations and 7,800
+for the four reduced ones. The slot takes two cycles more than the sum of the
+measured phases. One cycle passes from the accepted strobe to the first response
+generation and one at each data field's hand-over from the front end to the back
+end, and the closing cycle of the last stage does not count, because the last
+symbol is accepted in it. The cycle model counts these two cycles with the starts.
+
+The cycle model follows the rules of section 4.2. The table below compares it with
+the slot of every bench run whose schedule is fixed, as printed by ``python3
+model/jd_cycles.py --check``, which fails when a slot differs. The testbench holds
+the slots of the runs workload and c8 and the first slot of run few to the figures
+given here. The other bench figures were read from the logs of the sign-off bench
+check.
+
+=========  ======================================  =====  ===  =======  ===========
+Bench run  Slot                                    Codes  C    Bench    Cycle model
+=========  ======================================  =====  ===  =======  ===========
+workload   Case workload                           16     4    116,546  116,546
+c8         Case c8                                 16     8    103,880  103,880
+few        Case few, in code groups 0 to 2         3      4    50,816   50,816
+few        Case few, moved to codes 8, 13 and 14   3      4    32,576   32,576
+zf         Case zf                                 8      4    80,172   80,172
+clip       Case clip                               4      4    70,418   70,418
+clip       Case rail                               8      4    92,593   80,170
+=========  ======================================  =====  ===  =======  ===========
+
+The cycle model leaves out the restarts of the substitution, which only the case
+rail has, in stage 0 of both data fields (section 4.2).
 
 4.2 Measured counts
 -------------------
 
 The measured counts follow the rules below, with K the active codes, G the active
-code groups (codes 4g to 4g+3 with at least one active) and K' the codes of a
-stage's system.
+code groups (codes 4g to 4g+3 with at least one active), K' the codes of a
+stage's system, P = min(C, K') the picks of a stage, and E the picks that stand
+before the last remaining code in the order of the stage's system.
 
 ==============================================  ===================================  ===================
 Item                                            Cycles                               Slowest slot
@@ -427,14 +451,14 @@ Item                                            Cycles                          
 Response generation, an antenna                 31 K + 9                             505
 Correlation blocks, an antenna of field 1       130 G (G + 1) / 2 + 66 G^2           2,356
 Matched filter, an antenna                      5 (130 G + 1) + 130 ceil(G / 2) + 1  2,866
-Write-back drain, end of a field                24                                   24
-Factorization, a stage                          measured for each K'                 5,885, 2,737, 1,156
-Substitution pass, forward or backward          132 K' + 7 for K' up to 12           2,119, 1,591, 1,063
+Write-back drain, end of a field                23 or 24 (see below)                 24
 Stage start, list to pivot start                18                                   18
+Factorization, a stage                          table below                          5,885, 2,737, 1,156
+Substitution pass, forward or backward          table below                          2,119, 1,591, 1,063
 Statistics and ranking, stages 0 and 1          22 K' + 8                            360, 272
-Symbols of the picks and cancellation, stage 0  measured                             976
-Symbols of the picks and cancellation, stage 1  measured                             688
-Symbols of stage 2                              22 K' + 6                            182
+Symbols of the picks and cancellation           22 P + 20 + 18 P (K' - P) + E        976, 688
+Symbols of the last stage                       22 K' + 6                            182
+Slot                                            Sum of the above + 2                 116,546
 ==============================================  ===================================  ===================
 
 A correlation or matched-filter block takes a prologue of 6 cycles and 4 cycles for
@@ -448,15 +472,58 @@ for every code group. Symbols 20 and 21 take two code groups a block, lanes 0 an
 on one and lanes 2 and 3 on the other, whose responses are read on port 0 of the
 response SRAM. The plan's 2,750 cycles an antenna assumed the same pairing without
 the prologue. The sample window holds eight banks of 16 samples, and each antenna
-starts on a new bank.
+starts on a new bank. When G is even, the last block of a field pairs the two
+highest code groups. If code 4g + 3 of the highest group g is active, its element
+is the last that the block stores, one cycle after the write-back ends, and the
+drain takes 24 cycles.
 
-The back-end counts do not depend on the data, except that an unknown whose lane
-sum reaches the 32-bit rail takes about eight cycles more, which none of the test
-cases shows. Substitution at 12 codes and fewer is bound by its recurrence of six
-cycles an unknown, not by the lanes, and the factor's storage form keeps the
-reciprocal multiply off that recurrence. The response SRAM holds one antenna with
-16 words to spare, so response generation overlaps only the write-back of the
-previous antenna's last block.
+The last stage is stage 2, or an earlier stage whose picks take every code left
+and which then has no cancellation. The cancellation issues one op a cycle, three
+for each pick in each of the six symbol groups of each remaining code, and spends
+a cycle of its own on each pick that it passes in the stage's order of codes. The
+skips after the last remaining code are hidden in the tail, so E is at most P.
+Where the picks are not known, the cycle model takes E = P, which gives the
+longer slot.
+
+The factorization of a stage and one substitution pass take the counts below,
+which depend on K' alone. A pass is 132 K' + 7 cycles, six cycles an unknown,
+except at 13 to 15 codes. The counts at 3, 4, 8, 12 and 16 codes occur in the
+bench runs of section 4.1. All were measured in slots of 1 to 16 codes,
+generated for the purpose and run on the top-level testbench with a trace of the
+pivot unit's state. Neither the slots nor the trace are kept in the repository.
+
+==  =============  =================
+K'  Factorization  Substitution pass
+==  =============  =================
+1   139            139
+2   272            271
+3   374            403
+4   491            535
+5   615            667
+6   778            799
+7   973            931
+8   1,156          1,063
+9   1,497          1,195
+10  1,854          1,327
+11  2,286          1,459
+12  2,737          1,591
+13  3,612          1,776
+14  4,320          1,883
+15  5,080          1,995
+16  5,885          2,119
+==  =============  =================
+
+The back-end counts depend on the data through E and through restarts alone. An
+unknown whose partial lane sum is read at the 32-bit rail restarts, and its full
+sum is read again. In the slot of case rail 685 unknowns restart and add 12,423
+cycles, 18.1 a restart on average. The cycle model does not count restarts,
+because the reference model forms each unknown's full sum and not the partial
+sum that the lanes read, and because the cost of a restart varies. The limit is
+therefore shown only for slots without restarts. Substitution at 12 codes and
+fewer is bound by its recurrence of six cycles an unknown, not by the lanes, and
+the factor's storage form keeps the reciprocal multiply off that recurrence. The
+response SRAM holds one antenna with 16 words to spare, so response generation
+overlaps only the write-back of the previous antenna's last block.
 
 The plan named two fallbacks for a slot above 118,000 cycles: a double-buffered
 sample window, then five lanes. Bench runs of earlier RTL measured up to 119,661
