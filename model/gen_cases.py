@@ -86,6 +86,22 @@ CASES = {
         "s_y": 4,
         "zero_forcing": True,
     },
+    # As rail, with four codes of three users. Code 2's pivot clips, and in
+    # the backward passes of stage 0 the partial lane sum of an odd unknown
+    # in the chain passes the 32-bit rail while its last term brings the full
+    # sum back to about 2^29, so the full sum read after the restart is off
+    # the rail (18 unknowns over both fields).
+    "rail_return": {
+        "seed": 169,
+        "codes": [2, 3, 8, 12],
+        "users": [0, 0, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0],
+        "power_db": [0.0, -2.0, -40.0, -1.0, -1.0, 0.0, 0.0, 0.0],
+        "snr_db": 0.0,
+        "c": 4,
+        "s_y": 4,
+        "zero_forcing": True,
+        "gain": 0.5,
+    },
 }
 
 TAP_DECAY = 3.0

@@ -150,4 +150,16 @@ selector's squares, with some address registers of the pivot.
 reset but has no reset value. It holds its power-up value while the reset is
 asserted, and as the write enable of the response SRAM it may write there
 during reset. Both readings agree on it, and it is left unchanged here.
-The mutant survivors 22, 99, 100 and 101 have no better test yet.
+
+Of the mutant survivors 22, 99, 100 and 101, mutant 99 is now caught. It
+loads every lane sum read back into the partial-sum slot of the even
+unknowns of the substitution, which spoils the next unknown only when an odd
+unknown restarts at the 32-bit rail with a full sum inside it. Case
+``rail_return``, added to run clip, has 18 such unknowns by the reference
+model's sums, and with the mutant symbol 1 of its slot came out wrong.
+``signoff run --only bench,coverage,mutants -j 4`` on commit 247dff1 with
+the case added caught 29 of 30 mutants and 18 of 20 in control logic, with
+coverage unchanged at 99.18% of lines and 98.52% of branches. Mutants 22,
+100 and 101 change no output under any input, for the reasons given in the
+top-level testbench description (section 8). They stay survivors because the
+check's proof does not finish on this design.

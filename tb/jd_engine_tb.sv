@@ -1834,6 +1834,8 @@ module jd_engine_tb;
         run_case("clip", 0, 0, 1'b0);
         reg_write(ADDR_FLAGS, FLAG_ALL);
         run_case("rail", 0, 0, 1'b0);
+        reg_write(ADDR_FLAGS, FLAG_ALL);
+        run_case("rail_return", 0, 0, 1'b0);
       end
       "few": begin
         watchdog_limit = 4.0e6;
