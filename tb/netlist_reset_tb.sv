@@ -1,5 +1,5 @@
 // ============================================================================
-// netlist_reset_tb.sv: control outputs of a netlist through reset
+// netlist_reset_tb.sv: control outputs and registers through each reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -10,7 +10,7 @@ module netlist_reset_tb;
   localparam int  SETTLE_CYCLES = 32;
   localparam int  ACK_TIMEOUT   = 40;
   localparam real DRIVE_SKEW    = 1.0;
-  localparam real RUN_LIMIT     = 20000.0;
+  localparam real RUN_LIMIT     = 40000.0;
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
   localparam logic [7:0] ADDR_CTRL    = 8'h01;
@@ -119,6 +119,34 @@ module netlist_reset_tb;
   end
 
   // ==========================================================================
+  // Reset cases
+  // ==========================================================================
+
+  // Power-up asserts both resets. Each later case asserts one reset alone,
+  // with the other held released.
+  localparam int CASES          = 3;
+  localparam int POWER_UP       = 0;
+  localparam int CORE_ALONE     = 1;
+  localparam int REGISTER_ALONE = 2;
+
+  string case_names    [CASES] = '{"power_up", "core_alone", "register_alone"};
+  string case_resets   [CASES] = '{"both", "rst_n", "reg_rst_n"};
+  int    case_samples  [CASES] = '{0, 0, 0};
+  int    case_in_reset [CASES] = '{0, 0, 0};
+  int    case_reads    [CASES] = '{0, 0, 0};
+  int    case_errors   [CASES] = '{0, 0, 0};
+  bit    case_done     [CASES] = '{1'b0, 1'b0, 1'b0};
+  int    current_case  = POWER_UP;
+
+  int    errors        = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    case_errors[current_case]++;
+    $display("%.1f ns: %s: %s", $realtime, case_names[current_case], message);
+  endtask
+
+  // ==========================================================================
   // Control outputs and their checks
   // ==========================================================================
 
@@ -135,16 +163,28 @@ module netlist_reset_tb;
   int    wrong_reset  [OUTPUTS] = '{0, 0, 0, 0};
   int    wrong_after  [OUTPUTS] = '{0, 0, 0, 0};
   int    unknown      [OUTPUTS] = '{0, 0, 0, 0};
-  int    errors       = 0;
+  bit    reported     [OUTPUTS] = '{1'b0, 1'b0, 1'b0, 1'b0};
 
-  // Rising clk edges since rst_n rose
-  int    core_edges   = 0;
-  bit    reading      = 1'b0;
+  // Rising edges since each reset was last released: clk after rst_n
+  // (core_edges), reg_clk after rst_n (core_reg_edges) and reg_clk after
+  // reg_rst_n (port_edges)
+  int    core_edges     = 0;
+  int    core_reg_edges = 0;
+  int    port_edges     = 0;
 
-  task automatic fail(input string message);
-    errors++;
-    $display("%.1f ns: %s", $realtime, message);
-  endtask
+  // What reg_ack must show outside reg_rst_n
+  typedef enum int {
+    ACK_LOW,
+    ACK_HIGH,
+    ACK_FREE,
+    ACK_AFTER_CORE,
+    ACK_AFTER_PORT
+  } ack_rule_t;
+
+  ack_rule_t   ack_rule      = ACK_LOW;
+  bit          rdata_checked = 1'b0;
+  logic [31:0] rdata_held    = '0;
+  int          rdata_wrong   = 0;
 
   // One sample of an output at the falling edge of its clock. In reset the
   // output must hold its reset value, and after it the expected value, which
@@ -152,27 +192,56 @@ module netlist_reset_tb;
   task automatic sample(input int index, input logic value, input bit asserted, input logic expected);
     if (asserted) expected = reset_values[index];
     samples[index]++;
-    if (asserted) in_reset[index]++;
+    case_samples[current_case]++;
+    if (asserted) begin
+      in_reset[index]++;
+      case_in_reset[current_case]++;
+    end
     if ($isunknown(value)) begin
       unknown[index]++;
-      if (unknown[index] == 1) fail($sformatf("%s is %b", names[index], value));
+      report(index, $sformatf("%s is %b", names[index], value));
     end else if (!$isunknown(expected) && value !== expected) begin
       if (asserted) begin
         wrong_reset[index]++;
-        if (wrong_reset[index] == 1) fail($sformatf("%s is %b in reset, expected %b", names[index], value, expected));
+        report(index, $sformatf("%s is %b in reset, expected %b", names[index], value, expected));
       end else begin
         wrong_after[index]++;
-        if (wrong_after[index] == 1) fail($sformatf("%s is %b after the release, expected %b", names[index], value, expected));
+        report(index, $sformatf("%s is %b outside its reset, expected %b", names[index], value, expected));
       end
     end
   endtask
 
+  // Every wrong sample counts, and the first of each output in a case is printed.
+  task automatic report(input int index, input string message);
+    if (!reported[index]) fail(message);
+    else begin
+      errors++;
+      case_errors[current_case]++;
+    end
+    reported[index] = 1'b1;
+  endtask
+
+  task automatic begin_case(input int index);
+    current_case = index;
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) reported[output_index] = 1'b0;
+    rdata_wrong = 0;
+  endtask
+
   always @(posedge clk) begin
-    if (rst_n === 1'b1) core_edges++;
+    if (rst_n !== 1'b1) core_edges = 0;
+    else if (core_edges < 1000000) core_edges++;
+  end
+
+  always @(posedge reg_clk) begin
+    if (rst_n !== 1'b1) core_reg_edges = 0;
+    else if (core_reg_edges < 1000000) core_reg_edges++;
+    if (reg_rst_n !== 1'b1) port_edges = 0;
+    else if (port_edges < 1000000) port_edges++;
   end
 
   // slot_busy falls just after the third clk edge after rst_n rises, and
-  // smp_ready rises with it (the interface, section 9.2).
+  // smp_ready rises with it (the interface, section 9.2). While rst_n stays
+  // released they keep their idle values, whatever reg_rst_n does.
   always @(negedge clk) begin
     bit asserted;
     asserted = rst_n !== 1'b1;
@@ -181,90 +250,269 @@ module netlist_reset_tb;
     sample(SYM_VALID, sym_valid, asserted, 1'b0);
   end
 
+  // No request is acknowledged before the second reg_clk edge after rst_n
+  // rises, nor loaded before the third after reg_rst_n rises.
   always @(negedge reg_clk) begin
-    bit asserted;
+    bit   asserted;
+    logic expected;
     asserted = reg_rst_n !== 1'b1;
-    sample(REG_ACK, reg_ack, asserted, reading ? 1'bx : 1'b0);
+    case (ack_rule)
+      ACK_LOW:        expected = 1'b0;
+      ACK_HIGH:       expected = 1'b1;
+      ACK_AFTER_CORE: expected = (rst_n !== 1'b1 || core_reg_edges < 2) ? 1'b0 : 1'bx;
+      ACK_AFTER_PORT: expected = (port_edges < 3) ? 1'b0 : 1'bx;
+      default:        expected = 1'bx;
+    endcase
+    sample(REG_ACK, reg_ack, asserted, expected);
+    if (rdata_checked && reg_rdata !== rdata_held) begin
+      rdata_wrong++;
+      if (rdata_wrong == 1) fail($sformatf("reg_rdata is %h, expected it held at %h", reg_rdata, rdata_held));
+      else begin
+        errors++;
+        case_errors[current_case]++;
+      end
+    end
   end
 
   // ==========================================================================
-  // Register reads after reset
+  // Register accesses
   // ==========================================================================
 
-  task automatic read_expect(input logic [7:0] address, input logic [31:0] expected, input string name);
-    int waited;
+  task automatic raise_request(input logic [7:0] address, input logic write, input logic [31:0] data);
     @(posedge reg_clk);
     #(DRIVE_SKEW);
-    reg_addr = address;
-    reg_we   = 1'b0;
-    reg_req  = 1'b1;
-    waited   = 0;
+    reg_addr  = address;
+    reg_we    = write;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+  endtask
+
+  task automatic wait_ack(input string name, output bit acknowledged);
+    int waited = 0;
     do begin
       @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT);
-    if (reg_ack !== 1'b1) begin
-      fail($sformatf("read of %s: no reg_ack after %0d reg_clk cycles", name, waited));
-    end else if (reg_rdata !== expected) begin
-      fail($sformatf("read of %s gives %h, reset value %h", name, reg_rdata, expected));
-    end else begin
-      $display("%.1f ns: read of %s gives its reset value %h", $realtime, name, reg_rdata);
-    end
+    acknowledged = reg_ack === 1'b1;
+    if (!acknowledged) fail($sformatf("%s: no reg_ack after %0d reg_clk cycles", name, waited));
+  endtask
+
+  task automatic close_request(input string name);
+    int waited = 0;
     @(posedge reg_clk);
     #(DRIVE_SKEW);
     reg_req = 1'b0;
-    waited  = 0;
     do begin
       @(negedge reg_clk);
       waited++;
     end while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT);
-    if (reg_ack !== 1'b0) fail($sformatf("read of %s: reg_ack stays high", name));
+    if (reg_ack !== 1'b0) fail($sformatf("%s: reg_ack stays high", name));
+  endtask
+
+  task automatic check_read(input string name, input logic [31:0] expected);
+    case_reads[current_case]++;
+    if (reg_rdata !== expected) begin
+      fail($sformatf("read of %s gives %h, expected %h", name, reg_rdata, expected));
+    end else begin
+      $display("%.1f ns: %s: read of %s gives %h", $realtime, case_names[current_case], name, reg_rdata);
+    end
+  endtask
+
+  // A read with keep set leaves its request high for the case to close.
+  task automatic read_expect(input logic [7:0] address, input logic [31:0] expected, input string name,
+                             input bit keep = 1'b0);
+    bit acknowledged;
+    ack_rule = ACK_FREE;
+    raise_request(address, 1'b0, '0);
+    wait_ack($sformatf("read of %s", name), acknowledged);
+    if (acknowledged) check_read(name, expected);
+    if (!keep) begin
+      close_request($sformatf("read of %s", name));
+      ack_rule = ACK_LOW;
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] data, input string name);
+    bit acknowledged;
+    ack_rule = ACK_FREE;
+    raise_request(address, 1'b1, data);
+    wait_ack($sformatf("write of %s", name), acknowledged);
+    close_request($sformatf("write of %s", name));
+    ack_rule = ACK_LOW;
+  endtask
+
+  // Register values, in the order of the addresses 0 to 7
+  typedef logic [31:0] register_set_t [8];
+
+  localparam register_set_t RESET_VALUES = '{
+    32'h4A44_0100, 32'h0000_0004, 32'h0000_0000, 32'h0000_FFFF,
+    32'h000E_0211, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+
+  string register_names [8] = '{"ID", "CTRL", "SIGMA2", "CODE_EN", "SCALE", "STATUS", "FLAGS", "CYCLES"};
+
+  // Only the RW* registers (CTRL, SIGMA2, CODE_EN, SCALE) are written. The
+  // values hold no field bit outside its field, no C below 4 and no S_Z
+  // above 16, so they read back as written.
+  task automatic write_registers(input register_set_t values);
+    for (int address = ADDR_CTRL; address <= ADDR_SCALE; address++) begin
+      write_register(8'(address), values[address], register_names[address]);
+    end
+  endtask
+
+  task automatic read_registers(input register_set_t values);
+    for (int address = ADDR_ID; address <= ADDR_CYCLES; address++) begin
+      read_expect(8'(address), values[address], register_names[address]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Each reset is released just after the first falling edge of its clock
+  // once its minimum length (the interface, section 9.3) has passed, so that
+  // it rises clear of a rising edge and of the samples.
+  realtime core_minimum;
+  realtime reg_minimum;
+
+  task automatic pulse_core_reset();
+    @(negedge clk);
+    #(DRIVE_SKEW);
+    rst_n = 1'b0;
+    $display("%.1f ns: %s: rst_n asserted", $realtime, case_names[current_case]);
+    #(core_minimum);
+    @(negedge clk);
+    #(DRIVE_SKEW);
+    rst_n = 1'b1;
+    $display("%.1f ns: %s: rst_n released", $realtime, case_names[current_case]);
+  endtask
+
+  task automatic pulse_register_reset();
+    @(negedge reg_clk);
+    #(DRIVE_SKEW);
+    reg_rst_n = 1'b0;
+    $display("%.1f ns: %s: reg_rst_n asserted", $realtime, case_names[current_case]);
+
+    // reg_ack is cleared at once, before the next reg_clk edge
+    #(reg_period / 4.0);
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack is %b before the first reg_clk edge in reg_rst_n", reg_ack));
+
+    #(reg_minimum - reg_period / 4.0);
+    @(negedge reg_clk);
+    #(DRIVE_SKEW);
+    reg_rst_n = 1'b1;
+    $display("%.1f ns: %s: reg_rst_n released", $realtime, case_names[current_case]);
+  endtask
+
+  task automatic settle();
+    while (core_edges < SETTLE_CYCLES) @(negedge clk);
+    repeat (4) @(posedge reg_clk);
   endtask
 
   // ==========================================================================
   // Sequence
   // ==========================================================================
 
-  // Each reset is released just after the first falling edge of its clock
-  // once its minimum length (the interface, section 9.3) has passed, so that
-  // it rises clear of a rising edge and of the samples.
+  // Values written before each reset alone, none of them a reset value
+  localparam register_set_t CORE_WRITTEN = '{
+    32'h4A44_0100, 32'h0000_0006, 32'h0000_1234, 32'h0000_00A5,
+    32'h0008_0305, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+
+  localparam register_set_t PORT_WRITTEN = '{
+    32'h4A44_0100, 32'h0000_0005, 32'h0000_0ABC, 32'h0000_5A00,
+    32'h0010_0407, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
+
   initial begin
-    realtime core_minimum;
-    realtime reg_minimum;
     core_minimum = (4.0 * clk_period > 3.0 * reg_period) ? 4.0 * clk_period : 3.0 * reg_period;
     reg_minimum  = 4.0 * reg_period;
 
+    // Power-up: both resets from time 0
+    begin_case(POWER_UP);
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-
     fork
       begin
         #(core_minimum);
         @(negedge clk);
         #(DRIVE_SKEW);
         rst_n = 1'b1;
-        $display("%.1f ns: rst_n released", $realtime);
+        $display("%.1f ns: power_up: rst_n released", $realtime);
       end
       begin
         #(reg_minimum);
         @(negedge reg_clk);
         #(DRIVE_SKEW);
         reg_rst_n = 1'b1;
-        $display("%.1f ns: reg_rst_n released", $realtime);
+        $display("%.1f ns: power_up: reg_rst_n released", $realtime);
       end
     join
+    settle();
+    read_registers(RESET_VALUES);
+    case_done[POWER_UP] = 1'b1;
 
-    while (core_edges < SETTLE_CYCLES) @(negedge clk);
-    reading = 1'b1;
-    read_expect(ADDR_ID,      32'h4A44_0100, "ID");
-    read_expect(ADDR_CTRL,    32'h0000_0004, "CTRL");
-    read_expect(ADDR_SIGMA2,  32'h0000_0000, "SIGMA2");
-    read_expect(ADDR_CODE_EN, 32'h0000_FFFF, "CODE_EN");
-    read_expect(ADDR_SCALE,   32'h000E_0211, "SCALE");
-    read_expect(ADDR_STATUS,  32'h0000_0000, "STATUS");
-    read_expect(ADDR_FLAGS,   32'h0000_0000, "FLAGS");
-    read_expect(ADDR_CYCLES,  32'h0000_0000, "CYCLES");
-    reading = 1'b0;
+    // rst_n alone resets the registers and the core's outputs, and keeps
+    // the register port's handshake, here an acknowledged read held open.
+    begin_case(CORE_ALONE);
+    write_registers(CORE_WRITTEN);
+    read_registers(CORE_WRITTEN);
+    read_expect(ADDR_CTRL, CORE_WRITTEN[ADDR_CTRL], "CTRL", 1'b1);
+    ack_rule      = ACK_HIGH;
+    rdata_held    = CORE_WRITTEN[ADDR_CTRL];
+    rdata_checked = 1'b1;
+    pulse_core_reset();
+    settle();
+    ack_rule = ACK_FREE;
+    close_request("read of CTRL held through rst_n");
+    rdata_checked = 1'b0;
+    ack_rule      = ACK_LOW;
+    read_registers(RESET_VALUES);
+
+    // A request raised in rst_n waits, and is performed on the reset value
+    // once the core has left reset.
+    write_register(ADDR_CTRL, CORE_WRITTEN[ADDR_CTRL], "CTRL");
+    fork
+      pulse_core_reset();
+      begin
+        bit acknowledged;
+        @(negedge rst_n);
+        ack_rule = ACK_AFTER_CORE;
+        raise_request(ADDR_CTRL, 1'b0, '0);
+        wait_ack("read of CTRL raised in rst_n", acknowledged);
+        if (acknowledged) check_read("CTRL, raised in rst_n", RESET_VALUES[ADDR_CTRL]);
+      end
+    join
+    ack_rule = ACK_FREE;
+    close_request("read of CTRL raised in rst_n");
+    ack_rule = ACK_LOW;
+    settle();
+    case_done[CORE_ALONE] = 1'b1;
+
+    // reg_rst_n alone clears reg_ack at once and keeps the registers, the
+    // read data and the core's outputs. The request held through it is a new
+    // request after it.
+    begin_case(REGISTER_ALONE);
+    write_registers(PORT_WRITTEN);
+    read_expect(ADDR_SIGMA2, PORT_WRITTEN[ADDR_SIGMA2], "SIGMA2", 1'b1);
+    rdata_held    = PORT_WRITTEN[ADDR_SIGMA2];
+    rdata_checked = 1'b1;
+    fork
+      pulse_register_reset();
+      begin
+        bit acknowledged;
+        @(negedge reg_rst_n);
+        ack_rule = ACK_AFTER_PORT;
+        @(posedge reg_rst_n);
+        wait_ack("read of SIGMA2 held through reg_rst_n", acknowledged);
+        if (acknowledged) check_read("SIGMA2, held through reg_rst_n", PORT_WRITTEN[ADDR_SIGMA2]);
+      end
+    join
+    ack_rule = ACK_FREE;
+    close_request("read of SIGMA2 held through reg_rst_n");
+    rdata_checked = 1'b0;
+    ack_rule      = ACK_LOW;
+    read_registers(PORT_WRITTEN);
+    case_done[REGISTER_ALONE] = 1'b1;
+
     repeat (4) @(posedge reg_clk);
     finish_run(1'b0);
   end
@@ -279,7 +527,8 @@ module netlist_reset_tb;
   // ==========================================================================
 
   task automatic finish_run(input bit timed_out);
-    int failed = 0;
+    int failed       = 0;
+    int failed_cases = 0;
     for (int index = 0; index < OUTPUTS; index++) begin
       bit good;
       good = samples[index] > 0 && in_reset[index] > 0 && unknown[index] == 0 &&
@@ -289,9 +538,19 @@ module netlist_reset_tb;
                names[index], reset_values[index], samples[index], in_reset[index], unknown[index],
                wrong_reset[index], wrong_after[index], good ? "pass" : "FAIL");
     end
+    for (int index = 0; index < CASES; index++) begin
+      bit good;
+      good = case_done[index] && case_in_reset[index] > 0 && case_reads[index] > 0 &&
+             case_errors[index] == 0;
+      if (!good) failed_cases++;
+      $display("CASE %s resets %s samples %0d in_reset %0d reads %0d errors %0d %s",
+               case_names[index], case_resets[index], case_samples[index], case_in_reset[index],
+               case_reads[index], case_errors[index],
+               good ? "pass" : (case_done[index] ? "FAIL" : "FAIL-not-finished"));
+    end
     if (timed_out) $display("RESET FAIL: time-out at %.1f ns", $realtime);
-    else if (failed == 0 && errors == 0) $display("RESET PASS");
-    else $display("RESET FAIL: %0d outputs, %0d errors", failed, errors);
+    else if (failed == 0 && failed_cases == 0 && errors == 0) $display("RESET PASS");
+    else $display("RESET FAIL: %0d outputs, %0d cases, %0d errors", failed, failed_cases, errors);
     $finish;
   endtask
 
