@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# reset_four_state.sh: reset of a netlist from all-x, four states
+# reset_four_state.sh: each reset of a netlist from all-x, four states
 # ============================================================================
 set -euo pipefail
 
@@ -75,7 +75,8 @@ finished=$(date +%s)
 # Results
 # ----------------------------------------------------------------------------
 
-grep -v '^OUTPUT \|^RESET ' "$out/simulation.log" | grep ' ns: ' || true
+grep -v '^OUTPUT \|^CASE \|^RESET ' "$out/simulation.log" | grep ' ns: ' || true
+echo
 format="%-10s %5s %8s %9s %8s %12s %11s  %s\n"
 printf "$format" output reset samples "in reset" unknown "wrong reset" "wrong after" result
 outputs=0
@@ -83,6 +84,18 @@ while read -r _ name _ value _ samples _ in_reset _ unknown _ wrong_reset _ wron
   printf "$format" "$name" "$value" "$samples" "$in_reset" "$unknown" "$wrong_reset" "$wrong_after" "$result"
   outputs=$((outputs + 1))
 done < <(grep '^OUTPUT ' "$out/simulation.log" || true)
+echo
+
+# Reset cases
+format="%-15s %-10s %8s %9s %6s %7s  %s\n"
+printf "$format" case resets samples "in reset" reads errors result
+cases=0
+failed_cases=0
+while read -r _ name _ resets _ samples _ in_reset _ reads _ errors result; do
+  printf "$format" "$name" "$resets" "$samples" "$in_reset" "$reads" "$errors" "$result"
+  cases=$((cases + 1))
+  [ "$result" = pass ] || failed_cases=$((failed_cases + 1))
+done < <(grep '^CASE ' "$out/simulation.log" || true)
 echo "simulation $((finished - started)) s"
 
 verdict=$(grep '^RESET ' "$out/simulation.log" | tail -n 1 || true)
@@ -95,6 +108,10 @@ elif [ -z "$verdict" ]; then
   reason="no verdict from the testbench"
 elif [ "$outputs" -ne 4 ]; then
   reason="$outputs of 4 outputs reported"
+elif [ "$cases" -ne 3 ]; then
+  reason="$cases of 3 reset cases reported"
+elif [ "$failed_cases" -ne 0 ]; then
+  reason="$failed_cases of 3 reset cases failed"
 elif [ "$verdict" != "RESET PASS" ]; then
   reason=$verdict
 fi
