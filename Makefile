@@ -15,7 +15,8 @@ FLOW_HOME ?= /opt/orfs/flow
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
-        check-floorplan-fails check-grade bench early ci clean FORCE
+        check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
+        check-handoff-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -351,13 +352,128 @@ check-trunks: $(BUILD)/6_final.def
 	  status=$$?; tail -n 12 $(REPORTS)/6_final_trunks.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Views of the routed block for chip integration, written from
+# 6_final.odb and never committed. Each corner is timed in a session of its
+# own with only that corner loaded, because with several loaded the fast
+# model takes the slow corner's clock-to-output and hides hold at the top.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+KIT_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RC_CORNERS      := max nom min
+export HANDOFF
+
+HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v
+HANDOFF_TIMING := $(foreach corner,$(KIT_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
+                  $(foreach rc,$(RC_CORNERS),$(HANDOFF)/$(DESIGN)_rc_$(rc).spef) \
+                  $(foreach mode,$(HANDOFF_MODES), \
+                    $(foreach corner,$(KIT_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS  := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN)_trunks.txt
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEF abstract, netlist without and with supplies
+$(HANDOFF_LAYOUT) &: $(BUILD)/6_final.odb flow/handoff_layout.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@start=$$(date +%s); \
+	$(RUN_LAYOUT) flow/handoff_layout.tcl > $(LOGS)/handoff_layout.log 2>&1 || \
+	  { tail -n 40 $(LOGS)/handoff_layout.log; exit 1; }; \
+	echo "handoff: abstract and netlists in $$(( $$(date +%s) - start )) s"
+
+# Parasitics and timing model of each corner, then the constraints of each
+# mode as sign-off reads them at that corner
+$(HANDOFF_TIMING) &: $(BUILD)/6_final.odb flow/handoff_corner.tcl flow/handoff_timing.tcl \
+                     flow/handoff_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  start=$$(date +%s); \
+	  HANDOFF_CORNER=$$corner $(RUN_LAYOUT_MODEL) flow/handoff_timing.tcl \
+	    > $(LOGS)/handoff_timing_$$corner.log 2>&1 || \
+	    { tail -n 40 $(LOGS)/handoff_timing_$$corner.log; exit 1; }; \
+	  echo "handoff: parasitics and model, $$corner corner, in $$(( $$(date +%s) - start )) s"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    start=$$(date +%s); \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff_sdc.tcl \
+	      > $(LOGS)/handoff_sdc_$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 40 $(LOGS)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	    echo "handoff: constraints of $$mode, $$corner corner, in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	done
+
+# The trunk report of check-trunks is copied whatever its verdict, which
+# the sign-off target judges. A report older than the routed DEF or its
+# script is made again first.
+TRUNK_REPORT := $(REPORTS)/6_final_trunks.txt
+
+$(HANDOFF)/$(DESIGN)_trunks.txt: $(BUILD)/6_final.def flow/report_trunks.py
+	@mkdir -p $(@D) $(LOGS)
+	@fresh() { [ $(TRUNK_REPORT) -nt $(BUILD)/6_final.def ] && [ $(TRUNK_REPORT) -nt flow/report_trunks.py ]; }; \
+	fresh || $(MAKE) --no-print-directory check-trunks > $(LOGS)/handoff_trunks.log 2>&1; \
+	fresh || { echo "handoff: no trunk report of the routed DEF"; tail -n 5 $(LOGS)/handoff_trunks.log; exit 1; }
+	cp $(TRUNK_REPORT) $@
+	@echo "handoff: trunk report, $$(tail -n 1 $@)"
+
+# Each view read back: LEF pins, Liberty pins and netlist ports compared by
+# name, direction and bus bit, the SPEF and SDC read onto the netlist
+check-handoff: handoff
+	@mkdir -p $(LOGS) $(REPORTS)
+	CHECK_HANDOFF=$(HANDOFF) CHECK_VIEWS="$(notdir $(HANDOFF_VIEWS))" \
+	  CHECK_REPORT=$(REPORTS)/check_handoff.txt \
+	  $(RUN_LAYOUT_READ) flow/check_handoff.tcl > $(LOGS)/check_handoff.log 2>&1 || \
+	  { cat $(REPORTS)/check_handoff.txt; tail -n 5 $(LOGS)/check_handoff.log; exit 1; }
+	@cat $(REPORTS)/check_handoff.txt
+
+# The same check on a spoiled copy of the views must fail, on exactly these
+# rules: the LEF without the PIN of sym_valid (lef_pins), the typical model
+# cut short (read_liberty) and the shift constraints of the fast corner
+# left out (views_present).
+HANDOFF_SPOILED := $(BUILD)/handoff_spoiled
+SPOILED_RULES   := views_present read_liberty lef_pins
+
+check-handoff-fails: handoff
+	rm -rf $(HANDOFF_SPOILED)
+	mkdir -p $(HANDOFF_SPOILED) $(LOGS) $(REPORTS)
+	for view in $(notdir $(HANDOFF_VIEWS)); do \
+	  ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; \
+	done
+	rm $(HANDOFF_SPOILED)/$(DESIGN).lef $(HANDOFF_SPOILED)/$(DESIGN)_tt_025C_1v80.lib \
+	   $(HANDOFF_SPOILED)/$(DESIGN)_shift_ff_n40C_1v95.sdc
+	awk '/^  PIN sym_valid$$/ {skip = 1} !skip {print} /^  END sym_valid$$/ {skip = 0}' \
+	  $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_SPOILED)/$(DESIGN).lef
+	head -c 100000 $(HANDOFF)/$(DESIGN)_tt_025C_1v80.lib > $(HANDOFF_SPOILED)/$(DESIGN)_tt_025C_1v80.lib
+	@if CHECK_HANDOFF=$(HANDOFF_SPOILED) CHECK_VIEWS="$(notdir $(HANDOFF_VIEWS))" \
+	     CHECK_REPORT=$(REPORTS)/check_handoff_spoiled.txt \
+	     $(RUN_LAYOUT_READ) flow/check_handoff.tcl > $(LOGS)/check_handoff_spoiled.log 2>&1; then \
+	  echo "check-handoff passed spoiled views"; exit 1; \
+	fi
+	@grep "^FAIL" $(REPORTS)/check_handoff_spoiled.txt
+	@for rule in $(SPOILED_RULES); do \
+	  grep -q "^FAIL $$rule " $(REPORTS)/check_handoff_spoiled.txt || \
+	    { echo "check-handoff missed the fault behind $$rule"; exit 1; }; \
+	done
+	@test $$(grep -c "^FAIL" $(REPORTS)/check_handoff_spoiled.txt) -eq $(words $(SPOILED_RULES)) || \
+	  { echo "check-handoff failed rules beyond the spoiled ones"; exit 1; }
+	@grep -q "^FAIL lef_pins .*sym_valid missing" $(REPORTS)/check_handoff_spoiled.txt || \
+	  { echo "check-handoff did not name the missing pin sym_valid"; exit 1; }
+	@echo "check-handoff fails the spoiled views, as it must"
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks
+OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks \
+              handoff check-handoff
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
