@@ -37,6 +37,17 @@ endef
 # (STA-9790), which changes no timing.
 RUN_LAYOUT = laypnr --no-guess --allow STA-9790 -exit
 
+# The timing model leaves out path exceptions with -through or -to and says
+# so (LPN-0006). At the ports this drops the bounds on rst_n and reg_rst_n,
+# whose recovery the model then gives as an ordinary setup check.
+RUN_LAYOUT_MODEL = laypnr --no-guess --allow STA-9790,LPN-0006 -exit
+
+# The read-back of the hand-off views fails each view that cannot be read
+# and goes on to the next. --no-guess would stop the run at the first, and
+# at the fillers and taps of the netlist with supplies, which have no
+# Liberty view (ORD-2011).
+RUN_LAYOUT_READ = laypnr -exit
+
 # Layout hooks: settings of the layout tool's own, sourced by the flow
 # scripts where they exist (LAYOUT_HOOKS names the folder).
 LAYOUT_HOOKS = tools/hooks
