@@ -50,9 +50,9 @@ The findings of the first review (DR) and of the second (SR) are listed below.
      - Bench run workload, whose ``FIGURE slot_cycles`` is 116,546, 6.8% under
        the limit, with CYCLES checked. Bench runs c8 (103,880 cycles) and few
        (50,816). The cycle model's sweep over C = 4 to 8 and 1 to 16 codes
-       (``python3 model/jd_cycles.py``), whose maximum is 117,360 at 16 codes
-       and C = 4. The sweep is an estimate, and its counts for few codes are
-       below the RTL's (specification, section 4.1).
+       (``python3 model/jd_cycles.py``), whose maximum is 116,546 at 16 codes
+       and C = 4. The model follows the RTL's schedule and matches every bench
+       slot without restarts (``--check``, specification, section 4.2).
    * - DR-2
      - Factor interleaved by row. Backward substitution reads a column, so all
        four lanes hit one two-port bank. The 16-code off-diagonal products take
@@ -130,7 +130,7 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        storage form keeps the reciprocal multiply off the recurrence.
      - Measured substitution of the slowest slot 19,092 cycles, six cycles an
        unknown at 12 and 8 codes (specification, section 4.2). The cycle model
-       gives 20,184. Bench run workload.
+       gives the same. Bench run workload.
    * - DR-7
      - Response generation cannot overlap the lanes. The response SRAM holds one
        antenna's 496 words of 512, and the matched filter reads every word until
