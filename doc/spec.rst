@@ -434,8 +434,9 @@ clip       Case clip                               4      4    70,418   70,418
 clip       Case rail                               8      4    92,593   80,170
 =========  ======================================  =====  ===  =======  ===========
 
-The cycle model leaves out the restarts of the substitution, which only the case
-rail has, in stage 0 of both data fields (section 4.2).
+The cycle model leaves out the restarts of the substitution, which only the cases
+rail and rail_return have, in stage 0 of both data fields (section 4.2). Case
+rail_return, the third slot of run clip, took 57,097 cycles on the bench.
 
 4.2 Measured counts
 -------------------
