@@ -50,6 +50,14 @@ route-9    --      routing    +0.818            0.000     +0.039    --        0 
 route-12   --      routing    +0.340            0.000     +0.101    --        0    --          clock_tree.rst
 signoff-1  67,342  sign-off   +0.749            0.000     -0.035    --        9    --          signoff.rst
 signoff-2  67,342  sign-off   +0.240            0.000     +0.089    --        0    --          signoff.rst
+route-23   66,928  routing    +0.822            0.000     +0.105    --        0    --          clock_tree.rst
+route-24   66,928  routing    +0.622            0.000     +0.107    --        0    --          clock_tree.rst
+route-25   66,928  routing    +0.630            0.000     +0.108    --        0    --          clock_tree.rst
+route-26   66,928  routing    +0.235            0.000     +0.084    --        0    --          clock_tree.rst
+route-27   66,928  routing    +0.662            0.000     +0.105    --        0    --          clock_tree.rst
+route-28   66,928  routing    +0.429            0.000     +0.085    --        0    --          clock_tree.rst
+route-29   66,928  routing    +0.355            0.000     +0.103    --        0    --          clock_tree.rst
+signoff-3  66,928  sign-off   --                --        --        --        0    --          signoff.rst
 =========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -64,8 +72,14 @@ RTL of commit 668eedc on the edge-channel floorplan (4 threads); the main
 build of the same commit at 8 threads gave the same figures, cell for cell.
 Run ``place-15`` placed the same RTL on the floorplan of ``place-8``.
 
-The grid runs ``grid-1`` to ``grid-5`` and the equivalence runs
-``equiv-1`` to ``equiv-3`` are recorded in ``grid.rst`` and
+Runs ``route-16`` to ``route-22`` were trials of trees drawn by the flow,
+and their figures are in ``clock_tree.rst``. Runs ``route-23`` to
+``route-29`` placed the RTL with packed flags (commit 247dff1) once and
+differ from the clock tree on. The figures of ``signoff-3`` other than its
+verdict were not kept.
+
+The grid runs ``grid-1`` to ``grid-5``, the equivalence runs ``equiv-1`` to
+``equiv-4`` and the register checks ``rtl-1`` and ``rtl-2`` are recorded in ``grid.rst`` and
 ``equivalence.rst``, the choice of four lanes in ``synthesis.rst``, and the
 flow's stops on spoiled inputs in ``flow_checks.rst``.
 

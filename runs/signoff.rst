@@ -3,8 +3,8 @@
    signoff.rst: whole sign-off runs of the routed layout
    ===========================================================================
 
-Whole sign-off runs (signoff-1, signoff-2)
-==========================================
+Whole sign-off runs (signoff-1 to signoff-4)
+============================================
 
 Each run is ``make signoff`` in a fresh clone of the commit named, with
 8 threads: every stage from synthesis to GDS, then ``signoff run
@@ -91,3 +91,22 @@ reset, and the flags are now packed vectors (record "Equivalence", section
 scripts, grade, floorplan, scan shift and reset passed; the clock report
 failed on insertion (3.25 to 3.78 ns, skew 0.527 ns) and the trunk report
 on the trunks' layers.
+
+3 signoff-3 (commit 247dff1, layout of run route-23)
+----------------------------------------------------
+
+The first run on the RTL with packed flags took 42 minutes in all, the
+sign-off command 2,331 s of it. The command gave SIGNOFF FAIL on one check,
+rtl, and only because the open item of its registers was still listed:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 944 s
+         fail pending/registers: nothing fails under the pending row jd_engine:rtl:registers: remove the row
+         note: not a full proof: 1266 of 44631 compare points rest on 20000 random cycles
+   SIGNOFF FAIL jd_engine (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+The other 28 checks passed, DRC and LVS among them. Of the own scripts the
+clock report failed on insertion (3.35 to 3.78 ns, skew 0.424 ns) and the
+trunk report on the trunks' layers; the others passed. The figures of the
+run were not kept. The open item was then removed.
