@@ -1139,8 +1139,9 @@ corridor of section 9.6.4, to a hub buffer at the middle of the band. Round the 
 stand the eight clock gates and eight region buffers. The region buffers take the
 registers and SRAM clock pins that no gate drives, grouped by the quarters of the
 core's width and by the north and south halves of the die. Below each of these
-sixteen branches the layout tool builds a tree of inverters. The trees are built one
-by one, so the flow measures each branch's latency from the hub to its last clock
+sixteen branches the layout tool builds a tree of inverters, with leaf clusters of up
+to 300 um, which keeps the sparse regions of the east quarter to the depth of the
+others. The trees are built one by one, so the flow measures each branch's latency from the hub to its last clock
 pin and puts clock buffers in front of the faster branches until each is within
 0.10 ns of the slowest. No path passes two clock gates. ``reg_clk`` has a small
 tree of its own from its pin at the register port.
@@ -1150,22 +1151,25 @@ double spacing and is meant to run on met4 or met5. The insertion delay is at mo
 3.5 ns and the skew at most 0.6 ns at the slow corner, SRAM pins included, measured
 by ``flow/report_clock.tcl`` on extracted wires from the ``clk`` pin, with the
 grade's derates left out since timing applies them to both paths. The table below
-gives the figures of run route-8 (``runs/clock_tree.rst``).
+gives the figures of run route-28, the flow of commit e016e06 (``runs/clock_tree.rst``).
 
 ========================================  ==============  ==================
-Quantity                                  Limit           route-8
+Quantity                                  Limit           route-28
 ========================================  ==============  ==================
-Insertion delay, first to last clock pin  3.5 ns          3.02 to 3.39 ns
-Skew, SRAM clock pins included            0.6 ns          0.375 ns
-Skew of the 20 SRAM clock pins alone      --              0.249 ns
-``reg_clk`` insertion delay and skew      3.5 and 0.6 ns  0.77 and 0.005 ns
-Trunk wire on met4 and met5               every trunk     47.6% of 81 mm
+Insertion delay, first to last clock pin  3.5 ns          3.08 to 3.47 ns
+Mean insertion delay at the clock pins    --              3.32 ns
+Skew, SRAM clock pins included            0.6 ns          0.394 ns
+Skew of the 20 SRAM clock pins alone      --              0.348 ns
+``reg_clk`` insertion delay and skew      3.5 and 0.6 ns  0.77 and 0.006 ns
+Trunk wire on met4 and met5               every trunk     47.6% of 98 mm
 ========================================  ==============  ==================
 
 The router puts the horizontal runs of the trunks on met3 despite their layers, so
 the trunk report fails (``signoff/pending``). Held to met4 and met5 in global
-routing, 98.7% of the trunk wire moved there, but the longer, wider wires took the
-insertion delay to 3.85 ns and the skew to 0.68 ns. The record gives the trials.
+routing (route-29), 99.1% of the trunk wire moved there, but the longer, wider wires
+took the insertion delay to 4.05 ns and the skew to 0.69 ns. Trees drawn by the
+flow on met4 and met5 kept to the insertion delay only by breaking the clock
+transition. The record gives the trials.
 
 9.6 Power grid
 --------------
@@ -1391,17 +1395,26 @@ read by the timer                              a late cell derate of 1.10
 Equivalence of the placed netlist to the RTL   in CI, seen to fail on a netlist with one gate changed
 Scan shift through every chain                 ``tools/scan_shift.sh`` in ``make signoff``, passes on the
                                                routed netlist of route-8; seen to fail on a broken chain
-Four-state reset simulation of the outputs     ``tools/reset_four_state.sh`` in ``make signoff``, passes on
-                                               the synthesized and routed netlists; seen to fail on a
-                                               ``slot_busy`` flop without its set
+Four-state reset simulation of the outputs     ``tools/reset_four_state.sh`` in ``make signoff``, both
+and of each reset alone                        resets, then ``rst_n`` alone and ``reg_rst_n`` alone;
+                                               passes on the synthesized and routed netlists; seen to
+                                               fail on a ``slot_busy`` flop without its set and on
+                                               copies with either reset reaching the other domain's
+                                               synchronizer
 Clock insertion delay and skew, SRAM pins      ``flow/report_clock.tcl`` in ``make signoff``, passes on
-                                               route-8 (section 9.5); failed on route-1 (4.47 ns)
+                                               route-28 (section 9.5); failed on route-1 (4.47 ns) and
+                                               route-23 (3.78 ns)
 SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in ``make signoff``, passes
                                                on the routed layout of route-11 (0.069 ns at worst);
                                                seen to fail on a copy with one address driver cut to
                                                ``inv_1`` (0.174 ns), on a limit of 0.01 ns and on a
                                                view with no pin limit
 Clock trunk report by layer and width          ``flow/report_trunks.py`` in ``make signoff``, fails on
-                                               route-8 (47.6% of trunk wire on met4 and met5); seen to
+                                               route-28 (47.6% of trunk wire on met4 and met5); seen to
                                                fail on a trunk without its rule
+Read-back of the hand-off views                ``flow/check_handoff.tcl`` in ``make signoff``, compares
+                                               the LEF pins, Liberty pins and netlist ports and reads
+                                               each SPEF and SDC; seen to fail on a LEF without one pin,
+                                               a cut Liberty file and a missing SDC
+                                               (``make check-handoff-fails``)
 =============================================  ==========================================================
