@@ -58,6 +58,7 @@ route-27   66,928  routing    +0.662            0.000     +0.105    --        0 
 route-28   66,928  routing    +0.429            0.000     +0.085    --        0    --          clock_tree.rst
 route-29   66,928  routing    +0.355            0.000     +0.103    --        0    --          clock_tree.rst
 signoff-3  66,928  sign-off   --                --        --        --        0    --          signoff.rst
+signoff-4  66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
 =========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -76,7 +77,9 @@ Runs ``route-16`` to ``route-22`` were trials of trees drawn by the flow,
 and their figures are in ``clock_tree.rst``. Runs ``route-23`` to
 ``route-29`` placed the RTL with packed flags (commit 247dff1) once and
 differ from the clock tree on. The figures of ``signoff-3`` other than its
-verdict were not kept.
+verdict were not kept. The cell counts of ``route-23`` to ``signoff-3`` are
+synthesis's own, and that of ``signoff-4`` is the sign-off's count of the
+same netlist.
 
 The grid runs ``grid-1`` to ``grid-5``, the equivalence runs ``equiv-1`` to
 ``equiv-4`` and the register checks ``rtl-1`` and ``rtl-2`` are recorded in ``grid.rst`` and
@@ -89,3 +92,6 @@ flow's stops on spoiled inputs in ``flow_checks.rst``.
 ``jd_engine_place.png`` shows the placement of the latest run, as
 ``make picture`` draws it from ``build/jd_engine/3_place.def`` (supply
 straps, taps and channel blockages left out).
+``jd_engine_route.png`` shows the routed layout of run ``signoff-4``
+(commit d050950), from ``build/jd_engine/6_final.def``, with the signal
+wires and without the supply straps. The ``_small`` copies are the README's.

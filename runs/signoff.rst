@@ -110,3 +110,54 @@ The other 28 checks passed, DRC and LVS among them. Of the own scripts the
 clock report failed on insertion (3.35 to 3.78 ns, skew 0.424 ns) and the
 trunk report on the trunks' layers; the others passed. The figures of the
 run were not kept. The open item was then removed.
+
+4 signoff-4 (commit d050950, layout of run route-28)
+----------------------------------------------------
+
+The run took 45 minutes, the sign-off command 2,482 s of it (DRC about 17
+minutes). The layout is that of ``route-28``, DEF for DEF. The command gave
+SIGNOFF PASS on all 29 checks that apply, and wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+         note: not a full proof: 1269 of 44631 compare points rest on 20000 random cycles
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table gives the main figures of its report (``report.json``).
+
+=================================================  ===================================
+Figure                                             signoff-4
+=================================================  ===================================
+Setup slack, func, ss / tt / ff                    +0.523 / +2.239 / +2.892 ns
+Hold slack, func, ss / tt / ff                     +0.410 / +0.195 / +0.097 ns
+Hold slack, shift, ff                              +0.097 ns
+Mean clock arrival of ``clk``, ss / tt / ff        3.321 / 1.863 / 1.260 ns
+Mean clock arrival of ``reg_clk``, ss / tt / ff    0.768 / 0.442 / 0.306 ns
+Clock-pin slew at tt (limit 150 ps)                128 ps
+Port register spread about the mean                0.198 ns
+Power, workload activity                           159.8 mW
+Static IR drop, worst rail                         0.65% (11.8 mV)
+Synthesized cells, sign-off's count                66,918
+=================================================  ===================================
+
+Of the project's own scripts, the grade, floorplan (18 of 18), scan shift
+(9 chains, 14,641 flops), reset (three cases), clock report, SRAM pin
+check, hand-off views and their read-back (33 of 33) passed. The trunk
+report failed, as listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   clk      all     14586     3.079     3.319     3.473    0.394
+   clk      sram       20     3.110     3.234     3.458    0.348
+   sram pins: PASS  (limit 0.100 ns on 220 pins, 0 above it, worst 0.069 ns)
+   trunk share met4/met5         47.6 %
+   trunks: FAIL (343 of 375)
+   check_handoff: 33 passed, 0 failed
+   signoff: 1 failed
