@@ -1,0 +1,447 @@
+..
+   ============================================================================
+   integration.rst: integration notes of the engine for the chip
+   ============================================================================
+
+=====================================================
+Pequi-JD joint-detection engine: integration notes
+=====================================================
+
+1 Block
+=======
+
+``jd_engine`` is the uplink joint-detection engine of the TD-SCDMA baseband chip,
+which carries six of them, one per carrier. It is a flat hard block on sky130 HD
+with ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros and 66,918 cells after
+synthesis (run signoff-4). It has one supply pair, VDD and VSS, which also feeds
+the SRAMs. Timing is checked in both modes at the three corners below, under the
+long-life grade of section 9.
+
+================  ========  =========  ====================================
+Corner            Role      RC corner  Also used for
+================  ========  =========  ====================================
+ss_100C_1v60      slow      max        clock insertion delay and skew
+tt_025C_1v80      typical   nom        clock-pin slew, static IR drop
+ff_n40C_1v95      fast      min
+================  ========  =========  ====================================
+
+The die is a rectangle of 3,395.26 um by 2,434.40 um (8.265 mm2), fixed since the
+RTL freeze. The core of 3,355.70 um by 2,396.32 um stands 19.78 um inside the west
+and east edges and 19.04 um inside the south and north edges. The SRAMs stand in
+two rows along the north and south edges, with the logic in the band between them.
+The block uses the layers below.
+
+=========  ===================================================================
+Layer      Use
+=========  ===================================================================
+li1        inside the standard cells
+met1       signals, supply rails of the rows
+met2       signals, pins on the north and south edges
+met3       signals, pins on the west and east edges
+met4       signals, clock trunks, supply straps north to south, SRAM pins and rings
+met5       signals, clock trunks, supply straps east to west, supply pins
+=========  ===================================================================
+
+``make handoff`` writes the views below from the routed database into
+``build/jd_engine/handoff/``.
+
+=======================  ==============================================================
+View                     Contents
+=======================  ==============================================================
+GDS                      The whole layout with the cells and SRAMs merged
+LEF abstract             Outline, signal and supply pins with their shapes, obstructions
+                         over the whole block on every layer it uses
+Liberty, one per corner  Slow, typical and fast, with the long-life grade and the
+                         parasitics of the matching RC corner. Port arcs, setup and
+                         hold at the input registers, clock to output, insertion delay
+                         of each clock pin
+Netlist                  Routed netlist with power pins, and without them, where the
+                         fillers and taps, which have no Liberty view, are left out
+SPEF, one per RC corner  max, nom and min
+SDC, one per mode and    func and shift at each corner, as read on the routed design,
+corner                   since the SRAM derates and the registers that the port
+                         delays count from depend on the corner
+Clock trunk report       Every clock trunk net by layer and width
+=======================  ==============================================================
+
+``make check-handoff`` reads each view back and compares the LEF pins, the
+Liberty pins and the netlist ports. The views are written with the layout
+tool's extraction, which on the layout of run signoff-3 read about 7.5% more
+capacitance at max RC and 5% more at min RC than the sign-off's. Against models
+built from the sign-off's parasitics, the slow model's insertion delay was
+0.14 ns longer and its clock-to-output up to 0.23 ns longer, and the fast
+model's clock-to-output up to 48 ps longer, which is optimistic for hold at the
+chip. The models cover the functional mode only: ``scan_en`` and ``test_mode``
+have no arcs, and ``rst_n`` and ``reg_rst_n`` appear as ordinary setup arcs
+without removal arcs, so the chip must constrain these asynchronous inputs
+itself.
+
+The sign-off command passed every check on run signoff-4 (commit d050950), and
+every own check passed except the clock trunk report, whose trunk nets run partly
+on met3 (``signoff/pending``). The figures below name the runs that made them.
+
+2 Pins
+======
+
+The pins are placed at the floorplan and do not move in later stages. Every signal
+pin lies on the die edge, on met3 on the west and east edges and on met2 on the
+north and south edges. The samples and channel estimates enter on the west, the
+soft symbols leave on the east, and the slot control and register port sit on the
+north in the channel between ``u_corr`` and ``u_fact0``, with ``reg_clk`` and
+``reg_rst_n``. ``clk``, ``rst_n`` and the test pins sit on the south in the channel
+between ``u_che1`` and ``u_resp``.
+
+.. pin table begin
+
+The table below was generated by ``doc/gen_pin_table.py`` from
+``build/jd_engine/6_final.def`` of commit d050950. Positions are pin centres from
+the die's lower left corner (die 3,395.26 x 2,434.40 um), as y on the west and east
+edges and as x on the north and south edges. The edges hold 72 (west), 79 (north),
+38 (east) and 22 (south) signal pins, with neighbouring centres at least 4.08 um
+(west), 2.76 um (north), 4.08 um (east) and 2.76 um (south) apart.
+
+===================  ===  =====  =====  ===========  ====  ===================
+Port                 Dir  Edge   Layer  Pin (um)     Pins  Along the edge (um)
+===================  ===  =====  =====  ===========  ====  ===================
+``che_addr[9:0]``    in   west   met3   0.80 x 0.30  10    768.74 to 1054.34
+``che_data[31:0]``   in   west   met3   0.80 x 0.30  32    776.90 to 931.94
+``che_we``           in   west   met3   0.80 x 0.30  1     1164.50
+``smp_valid``        in   west   met3   0.80 x 0.30  1     1360.34
+``smp_ready``        out  west   met3   0.80 x 0.30  1     1364.42
+``smp_q[11:0]``      in   west   met3   0.80 x 0.30  12    1368.50 to 1474.58
+``smp_ant[2:0]``     in   west   met3   0.80 x 0.30  3     1380.74 to 1388.90
+``smp_i[11:0]``      in   west   met3   0.80 x 0.30  12    1397.06 to 1458.26
+``slot_strobe``      in   north  met2   0.14 x 0.48  1     583.97
+``slot_busy``        out  north  met2   0.14 x 0.48  1     586.73
+``reg_we``           in   north  met2   0.14 x 0.48  1     589.49
+``reg_wdata[31:0]``  in   north  met2   0.14 x 0.48  32    592.25 to 796.49
+``reg_rst_n``        in   north  met2   0.14 x 0.48  1     677.81
+``reg_req``          in   north  met2   0.14 x 0.48  1     680.57
+``reg_rdata[31:0]``  out  north  met2   0.14 x 0.48  32    683.33 to 793.73
+``reg_clk``          in   north  met2   0.14 x 0.48  1     741.29
+``reg_addr[7:0]``    in   north  met2   0.14 x 0.48  8     744.05 to 799.25
+``reg_ack``          out  north  met2   0.14 x 0.48  1     790.97
+``sym_valid``        out  east   met3   0.80 x 0.30  1     1140.02
+``sym_ready``        in   east   met3   0.80 x 0.30  1     1144.10
+``sym_q[15:0]``      out  east   met3   0.80 x 0.30  16    1148.18 to 1290.98
+``sym_i[15:0]``      out  east   met3   0.80 x 0.30  16    1172.66 to 1270.58
+``sym_code[3:0]``    out  east   met3   0.80 x 0.30  4     1209.38 to 1237.94
+``rst_n``            in   south  met2   0.14 x 0.48  1     1218.77
+``test_mode``        in   south  met2   0.14 x 0.48  1     1221.53
+``scan_in[8:0]``     in   south  met2   0.14 x 0.48  9     1224.29 to 1246.37
+``clk``              in   south  met2   0.14 x 0.48  1     1414.73
+``scan_en``          in   south  met2   0.14 x 0.48  1     1417.49
+``scan_out[8:0]``    out  south  met2   0.14 x 0.48  9     1420.25 to 1442.33
+===================  ===  =====  =====  ===========  ====  ===================
+
+.. pin table end
+
+The bits of a bus are not in index order along the edge, and other ports lie among
+them. The LEF abstract gives the exact place of each pin. The supply pins are given
+in section 6.
+
+3 Clocks
+========
+
+The block has two clocks, asynchronous to each other. Each has a port of its own
+and the periods below in each mode.
+
+===========  ======================  =================  ============  =================  ================
+Clock        Pin                     Functional period  Shift period  Setup uncertainty  Hold uncertainty
+===========  ======================  =================  ============  =================  ================
+``clk``      south, x = 1,414.73 um  12.8 ns            50 ns         0.4 ns             0.05 ns
+``reg_clk``  north, x = 741.29 um    20 ns              50 ns         0.6 ns             0.05 ns
+===========  ======================  =================  ============  =================  ================
+
+Each clock pin is timed as driven by a ``sky130_fd_sc_hd__buf_2``, like the other
+inputs, and the chip must deliver each clock with a transition within the 0.4 ns
+that the grade sets on clock paths. Inside the block ``clk`` drives a buffer at the
+pin, a climb up its channel to a hub at the middle of the band, and sixteen branch
+trees below the hub. ``reg_clk`` has a small tree of its own at the register port.
+
+The clock tree of the chip must balance the insertion delay of the block at each
+corner. The table below gives the mean arrival at the clock pins of the block's
+registers, which the sign-off measures from the clock port on extracted wires at
+each corner (run signoff-4). This is the figure that the port budgets count from
+(section 4) and that the tree of the chip balances against its own registers.
+
+===========  ============  ==================  ==================================
+Clock        Corner        Mean arrival (ns)   Liberty model, min / max (ns)
+===========  ============  ==================  ==================================
+``clk``      ss_100C_1v60  3.321               2.961 / 3.361
+``clk``      tt_025C_1v80  1.863               1.661 / 1.861
+``clk``      ff_n40C_1v95  1.260               1.110 / 1.249
+``reg_clk``  ss_100C_1v60  0.768               0.589 / 0.595
+``reg_clk``  tt_025C_1v80  0.442               0.346 / 0.350
+``reg_clk``  ff_n40C_1v95  0.306               0.243 / 0.246
+===========  ============  ==================  ==================================
+
+The last column gives the minimum and maximum clock tree path of each corner's
+hand-off model, rising, at an input transition of 0.01 ns, with the grade's
+derates in; the model's tables give them for slower edges. At the slow corner,
+without derates, the project's clock report gives 3.08 to 3.47 ns from the first to
+the last clock pin of ``clk``, SRAM pins included, a skew of 0.394 ns, and 0.76 to
+0.77 ns for ``reg_clk`` (run signoff-4). The specification limits the insertion
+delay to 3.5 ns and the skew to 0.6 ns at the slow corner.
+
+4 Port budgets
+==============
+
+Every port has an external delay against its clock, which is the chip's share of
+the period. The block keeps the rest, less the setup uncertainty, for its own path
+from the pin to the port register or from the register to the pin. The budgets of
+the functional mode are given below. Every minimum external delay is 0 ns.
+
+=================  ===  ===========  ==============  ===========  ====================================================
+Group              Dir  Clock        External delay  Block share  Ports
+=================  ===  ===========  ==============  ===========  ====================================================
+Chip samples       in   ``clk``      8.3 ns          4.1 ns       ``smp_valid``, ``smp_i``, ``smp_q``, ``smp_ant``
+Sample ready       out  ``clk``      8.3 ns          4.1 ns       ``smp_ready``
+Channel estimates  in   ``clk``      5.8 ns          6.6 ns       ``che_we``, ``che_addr``, ``che_data``
+Slot               in   ``clk``      5.8 ns          6.6 ns       ``slot_strobe``
+Slot               out  ``clk``      5.8 ns          6.6 ns       ``slot_busy``
+Symbols            in   ``clk``      5.1 ns          7.3 ns       ``sym_ready``
+Symbols            out  ``clk``      5.1 ns          7.3 ns       ``sym_valid``, ``sym_i``, ``sym_q``, ``sym_code``
+Register port      in   ``reg_clk``  10 ns           9.4 ns       ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+Register port      out  ``reg_clk``  10 ns           9.4 ns       ``reg_ack``, ``reg_rdata``
+=================  ===  ===========  ==============  ===========  ====================================================
+
+An external delay counts from the mean arrival of its clock at the registers of the
+block, at each corner, and not from the clock pin. The constraints set each port
+delay that way, and the sign-off times the ports the same way. The insertion delay
+of the block therefore takes nothing from the share of the chip, provided that the
+tree of the chip delivers the edge at the port registers of the block at the same
+time as at the registers on the other end of each path. Only the spread of the port
+registers about the mean comes out of the share of the block. The sign-off holds
+the port registers within 3% of the period or 500 ps of the mean at every corner,
+and signoff-4 measured 0.198 ns, so the budgets count in effect from the clock of the
+port registers.
+
+This asks the following of the chip.
+
+* The clock tree must treat ``clk`` and ``reg_clk`` as sinks whose insertion delay
+  is the mean arrival at the registers of the block, and balance them against
+  the registers of the chip that exchange data with the block, at every corner. A
+  mismatch left at any corner comes out of the external delay.
+* The external delay must hold the whole path outside the block: clock to output of
+  the launching register, the wires and repeaters, the setup time of the capturing
+  register, and the skew and uncertainty of the chip against the mean arrival. The
+  chip-sample stream has the largest share, because the slot buffer launches from
+  its SRAM across the die.
+* With a minimum external delay of 0 ns, an input must not change before the clock
+  edge reaches the port registers of the block, and a capturing register of the
+  chip must meet its hold check against an output that may change right after it.
+* Each input is driven no weaker than a ``sky130_fd_sc_hd__buf_2``, and each output
+  drives no more than 10 fF. A longer wire on the chip needs a buffer beside the
+  pin.
+
+``slot_strobe`` and ``sym_ready`` enter logic before any register, because a strobe
+is judged in its own cycle and a slot ends with the last symbol's transfer. Their
+budgets are those of the table all the same. In the shift mode every port, the scan
+ports included, has 40% of the 50 ns period as its external delay.
+
+5 Resets
+========
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Both
+are active low, assert asynchronously and are released inside the block through a
+two-flop synchronizer on their own clock, so they need no timing against either
+clock at the pin. Each must be held low for at least the lengths below, which the
+specification derives (section 7.2).
+
+=============  ==============================================
+Reset          Minimum low time
+=============  ==============================================
+``rst_n``      4 ``clk`` cycles and 3 ``reg_clk`` cycles
+``reg_rst_n``  4 ``reg_clk`` cycles
+=============  ==============================================
+
+Both clocks must run while either reset is asserted. At power-up both are asserted
+together, and each must meet its own minimum. The interface sets no order for their
+release. Either reset may be asserted at any time, alone or with the other, and the
+other domain keeps running.
+
+After ``rst_n`` rises, ``slot_busy`` stays high through the third ``clk`` cycle and
+is low from the fourth (one cycle later if the first synchronizer stage resolves
+late). The chip should wait for ``slot_busy`` to fall before it writes channel
+estimates or sends a strobe. A core reset leaves the SRAM contents undefined, so the
+channel estimates that a slot uses must be written again. A register access made
+during a core reset waits and is performed on the reset values once the core leaves
+reset. The interface (section 9) gives the value of each port during reset and the
+outcome of requests that meet a reset.
+
+In the shift mode ``test_mode`` bypasses the synchronizers, and each reset pin drives
+its flops directly. Both resets must then stay high and still while the chains
+shift.
+
+6 Supply
+========
+
+The grid of the chip feeds the block only at the two ends of each met5 strap, on the
+west and east edges. Each end carries a met5 supply pin 2 um long and as tall as its
+strap, 68 pins in all. The sign-off analysis takes the centre of each pin, 1.0 um
+inside the die (x = 1.0 um and x = 3,394.26 um), as a source at the nominal supply.
+The feed points are listed below by strap, with the centre line of each strap.
+
+======  ==============================================  =====  =======================================
+Net     Strap                                           Width  Centre lines, y (um)
+======  ==============================================  =====  =======================================
+VDD     south edge channel                              7 um   36.72
+VSS     south edge channel                              7 um   63.92
+VSS     south macro row, ring side at the core edge     20 um  92.96
+VDD     south macro row, ring side at the band          20 um  753.34
+VDD     band, 13 straps                                 7 um   791.90 to 1,607.90
+VSS     band, 13 straps                                 7 um   819.10 to 1,635.10
+VDD     north macro row, ring side at the band          20 um  1,681.06
+VSS     north macro row, ring side at the core edge     20 um  2,341.44
+VDD     north edge channel                              7 um   2,370.48
+VSS     north edge channel                              7 um   2,397.68
+======  ==============================================  =====  =======================================
+
+The band straps stand in pairs at a pitch of 54.4 um, VSS 27.2 um above its VDD,
+with the three pairs that would cross the clock trunk corridors left out. Their
+exact centre lines are those of ``[power] sources`` in ``signoff/jd_engine.toml``.
+
+The limit of 2% per rail (36.0 mV at 1.80 V, typical corner) covers the drop in the
+grid of the chip up to the feed points and the drop in the block beyond them
+together, since the two add. The share of the block and what it leaves to the chip
+are given below.
+
+====================================================  ================  =========
+Figure                                                Value             Run
+====================================================  ================  =========
+Block power, workload activity, 5 mW per SRAM         160 mW            signoff-4
+Worst static drop in the block, from the feed points  0.65% (11.8 mV)   signoff-4
+Left to the grid of the chip, up to the feed points   1.35% (24.2 mV)   signoff-4
+====================================================  ================  =========
+
+The layout flow's own analysis of run place-14, with a switching activity of a fifth
+and each SRAM's current drawn at its centre, found 1.70% on VDD at the SRAMs, which
+would leave the chip 0.30%. The grid of the chip should therefore keep its drop to
+the feed points well inside 1.35%. Each feed point must be connected. The figures
+assume all 68 at one potential, and a missing strap end raises the drop along its
+strap.
+
+7 Scan
+======
+
+Scan is full, with nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the
+``reg_clk`` flops, so no chain crosses a clock domain. Chain i shifts from
+``scan_in[i]`` to ``scan_out[i]``. Every flop except the ten synchronizer stages is a
+scan flop. The chains are stitched by location after placement, so the routed netlist
+alone gives their order. In run signoff-4 chains 0 to 7 held 1,820 or 1,821 flops
+each and chain 8 held 79, 14,641 scan flops in all.
+
+The modes are selected by static pins, as shown below.
+
+========  =============  ===========  ============================================
+Mode      ``test_mode``  ``scan_en``  Clocks
+========  =============  ===========  ============================================
+func      0              0            ``clk`` 12.8 ns, ``reg_clk`` 20 ns
+shift     1              1            both 50 ns (20 MHz)
+========  =============  ===========  ============================================
+
+In the shift mode the constraints hold both pins at 1 by case analysis, time both
+clocks at 50 ns, and give every port 40% of the period (20 ns) as its external delay,
+the scan ports against the clock of their chain. The clock gates take their test
+enable from ``scan_en``, so every gated clock runs during the shift, and ``scan_en``
+has a buffer tree of its own. In the functional mode both pins are held at 0 and
+``scan_out`` carries no meaning.
+
+The capture cycle, with ``test_mode`` high and ``scan_en`` low, is not a mode of the
+constraints and is not timed. The scan shift through every chain was simulated on
+the routed netlist of run signoff-4. No test patterns are delivered with the block.
+
+8 Keep-outs and halos
+=====================
+
+The block uses every routing layer of the kit, and its LEF abstract obstructs the
+whole outline on each of them. The chip cannot route over the block and must reach
+each pin from outside the die edge, on the layer of the pin. The met5 straps of the
+block run to the west and east die edges, where the met5 straps of the chip must
+meet them, each on the net of its pin.
+
+Between the die edge and the core the block keeps a margin of about 20 um that holds
+no cell, only the pins and the strap ends. The block sets no halo for the cells of
+the chip beyond that margin.
+
+Inside the block each SRAM keeps a halo of 2 um free of cells, each channel between
+the macros has a soft placement blockage outside the register strips at its macro
+edges, and the clock trunk corridors are kept free of supply straps. None of these
+reaches the die edge.
+
+9 Long-life grade
+=================
+
+The block is built to a long-life grade for outdoor units qualified for 15 years. The
+grade only tightens the installed kit and never loosens it, and it is applied at build
+time, not to the kit itself. ``flow/grade.tcl`` writes run-time copies of the kit's
+Liberty files for the three corners and the SRAM's typical view into ``build/grade``,
+with every ``max_transition`` capped at 0.8 ns. The SRAM copy that the sign-off reads
+keeps the kit's 0.04 ns on the address and mask pins. The layout flow reads a second
+copy with these pins at 0.10 ns (section 10), and a copy of the SRAM abstract gives
+each input pin the gate area that the kit's leaves out, for the antenna rule. The
+constraints of every mode then apply the rules below.
+
+============================================  ==================================================
+Rule                                          Value
+============================================  ==================================================
+Derate on cell delays, late                   1.113 (5% OCV and 6% end of life), every corner
+Derate on net delays, late                    1.05
+Derate on cell and net delays, early          0.95
+Derate on the SRAMs, slow corner              2.25 late, 0.90 early
+Derate on the SRAMs, typical corner           1.166 late, 0.90 early
+Derate on the SRAMs, fast corner              1.166 late, 0.60 early
+Maximum transition, data                      0.8 ns
+Maximum transition, clock                     0.4 ns
+============================================  ==================================================
+
+The hand-off Liberty views are written with these rules in, so the derates of the
+chip must be kept off the instances of the block. A chip that closes at the same
+grade must apply it to its own copy of the kit and to its own paths, because nothing
+of the grade is in the installed kit.
+
+10 Estimates from the SRAM view
+===============================
+
+The SRAM has only a typical Liberty view. Every figure that rests on it is an estimate,
+and the figures below are the ones that do.
+
+==================================================  ====================================================
+Figure                                              Why it is an estimate
+==================================================  ====================================================
+Setup and hold slack of the paths into and out      At the slow and fast corners the macro's delays
+of the SRAMs                                        are the typical ones scaled by the standard cells'
+                                                    ss/tt and ff/tt ratios (derates 2.25 and 0.60)
+SRAM timing at the address pins                     The pins run above 0.04 ns, where the macro's
+                                                    tables end
+Clock skew with the SRAM clock pins                 The pins' capacitance comes from the typical view
+SRAM power and its share of the static drop         The specification's 5 mW per SRAM, not the view's
+                                                    own tables
+==================================================  ====================================================
+
+No port arc of the hand-off views passes through an SRAM, because each port path
+starts or ends at a flop and each SRAM pin is driven from, or captured in, a
+register beside the macro.
+
+The kit limits the transition on the SRAM address and mask pins to 0.04 ns, the end of
+the macro's characterization table, which no sky130 HD cell meets at the slow corner.
+The design ties the mask pins high, drives each address pin from its own
+``sky130_fd_sc_hd__bufinv_16`` beside the pin, and holds the address pins to 0.10 ns
+at the slow corner. The sign-off configuration lists these 220 pins as pins whose limit
+no cell meets, and the project's pin check holds the routed pins to 0.10 ns. The
+transitions of the routed layout are given below.
+
+==========================================  ===================  ==========
+Figure                                      Value                Run
+==========================================  ===================  ==========
+Address pins, slow corner                   0.064 to 0.069 ns    signoff-4
+Address pins above 0.10 ns, slow corner     0 of 180             signoff-4
+Mask pins (tied high), slow corner          0.001 ns             signoff-4
+Address pins, typical corner                0.041 to 0.044 ns    route-11
+Address pins above 0.04 ns, fast corner     0 of 180             route-11
+==========================================  ===================  ==========
+
+At the slow and typical corners every address pin is outside the macro's
+characterized range, so the macro's timing at those pins is extrapolated. The
+specification (section 10.2) gives the derivation.
