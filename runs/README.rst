@@ -24,42 +24,43 @@ RTL changed between most placement runs; the cell count names the netlist.
 The table gives the runs in order; the records named in the last column
 tell what each decided.
 
-=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
-Run        Cells   Stage      WNS clk/reg_clk  TNS clk   Hold      Overflow  DRC  Area (um2)  Record
-=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
-place-1    59,437  placement  -0.004 / 6.748   -0.007    0.486     --        --   --          place_first.rst
-place-2    --      placement  -0.351 / 6.699   -2.186    0.226     --        --   --          place_first.rst
-place-3    --      placement  +0.085 / 6.032   0.000     0.505     --        --   --          sram_pins.rst
-place-4    --      placement  -0.484 / 6.021   -6.226    0.509     --        --   --          sram_pins.rst
-place-5    --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
-place-6    --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
-place-7    67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
-place-8    69,125  placement  -0.129 / 6.171   -0.392    0.535     --        --   3,885,188   rtl_paths.rst
-place-9    69,125  placement  -0.053 / 6.242   -0.126    0.175     0.0993    --   3,891,063   edge_channels.rst
-place-10   66,354  placement  -0.379 / 6.747   -1.916    0.175     0.1000    --   3,877,926   edge_channels.rst
-place-10b  66,354  placement  -0.085 / 6.848   -0.085    0.175     0.0987    --   3,873,379   edge_channels.rst
-place-11   66,690  placement  -0.126 / 6.833   -0.383    0.175     0.0985    --   3,883,497   edge_channels.rst
-place-12   66,886  placement  -0.204 / 6.851   -0.746    0.175     --        --   --          edge_channels.rst
-place-13   66,644  placement  +0.245 / 6.681   0.000     0.175     0.0984    --   3,883,134   edge_channels.rst
-place-14   67,352  placement  +0.070 / 6.193   0.000     0.175     0.0989    --   3,883,619   rtl_paths.rst
-place-15   --      placement  -0.317 / 5.963   -3.717    0.535     --        --   3,881,273   rtl_paths.rst
-route-1    --      routing    +0.267            0.000     +0.079    --        0    --          clock_tree.rst
-route-5    --      routing    +0.714            0.000     +0.059    --        0    --          clock_tree.rst
-route-8    --      routing    +0.891            0.000     +0.096    --        0    --          clock_tree.rst
-route-9    --      routing    +0.818            0.000     +0.039    --        0    --          clock_tree.rst
-route-12   --      routing    +0.340            0.000     +0.101    --        0    --          clock_tree.rst
-signoff-1  67,342  sign-off   +0.749            0.000     -0.035    --        9    --          signoff.rst
-signoff-2  67,342  sign-off   +0.240            0.000     +0.089    --        0    --          signoff.rst
-route-23   66,928  routing    +0.822            0.000     +0.105    --        0    --          clock_tree.rst
-route-24   66,928  routing    +0.622            0.000     +0.107    --        0    --          clock_tree.rst
-route-25   66,928  routing    +0.630            0.000     +0.108    --        0    --          clock_tree.rst
-route-26   66,928  routing    +0.235            0.000     +0.084    --        0    --          clock_tree.rst
-route-27   66,928  routing    +0.662            0.000     +0.105    --        0    --          clock_tree.rst
-route-28   66,928  routing    +0.429            0.000     +0.085    --        0    --          clock_tree.rst
-route-29   66,928  routing    +0.355            0.000     +0.103    --        0    --          clock_tree.rst
-signoff-3  66,928  sign-off   --                --        --        --        0    --          signoff.rst
-signoff-4  66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
-=========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+Run          Cells   Stage      WNS clk/reg_clk  TNS clk   Hold      Overflow  DRC  Area (um2)  Record
+===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
+place-1      59,437  placement  -0.004 / 6.748   -0.007    0.486     --        --   --          place_first.rst
+place-2      --      placement  -0.351 / 6.699   -2.186    0.226     --        --   --          place_first.rst
+place-3      --      placement  +0.085 / 6.032   0.000     0.505     --        --   --          sram_pins.rst
+place-4      --      placement  -0.484 / 6.021   -6.226    0.509     --        --   --          sram_pins.rst
+place-5      --      placement  -0.051 / 5.664   -0.247    0.504     --        --   --          sram_pins.rst
+place-6      --      placement  -0.044 / 5.665   -0.290    0.504     --        --   --          sram_pins.rst
+place-7      67,505  placement  -0.164 / 6.166   -0.498    0.519     0.0991    --   3,871,409   sram_pins.rst
+place-8      69,125  placement  -0.129 / 6.171   -0.392    0.535     --        --   3,885,188   rtl_paths.rst
+place-9      69,125  placement  -0.053 / 6.242   -0.126    0.175     0.0993    --   3,891,063   edge_channels.rst
+place-10     66,354  placement  -0.379 / 6.747   -1.916    0.175     0.1000    --   3,877,926   edge_channels.rst
+place-10b    66,354  placement  -0.085 / 6.848   -0.085    0.175     0.0987    --   3,873,379   edge_channels.rst
+place-11     66,690  placement  -0.126 / 6.833   -0.383    0.175     0.0985    --   3,883,497   edge_channels.rst
+place-12     66,886  placement  -0.204 / 6.851   -0.746    0.175     --        --   --          edge_channels.rst
+place-13     66,644  placement  +0.245 / 6.681   0.000     0.175     0.0984    --   3,883,134   edge_channels.rst
+place-14     67,352  placement  +0.070 / 6.193   0.000     0.175     0.0989    --   3,883,619   rtl_paths.rst
+place-15     --      placement  -0.317 / 5.963   -3.717    0.535     --        --   3,881,273   rtl_paths.rst
+route-1      --      routing    +0.267            0.000     +0.079    --        0    --          clock_tree.rst
+route-5      --      routing    +0.714            0.000     +0.059    --        0    --          clock_tree.rst
+route-8      --      routing    +0.891            0.000     +0.096    --        0    --          clock_tree.rst
+route-9      --      routing    +0.818            0.000     +0.039    --        0    --          clock_tree.rst
+route-12     --      routing    +0.340            0.000     +0.101    --        0    --          clock_tree.rst
+signoff-1    67,342  sign-off   +0.749            0.000     -0.035    --        9    --          signoff.rst
+signoff-2    67,342  sign-off   +0.240            0.000     +0.089    --        0    --          signoff.rst
+route-23     66,928  routing    +0.822            0.000     +0.105    --        0    --          clock_tree.rst
+route-24     66,928  routing    +0.622            0.000     +0.107    --        0    --          clock_tree.rst
+route-25     66,928  routing    +0.630            0.000     +0.108    --        0    --          clock_tree.rst
+route-26     66,928  routing    +0.235            0.000     +0.084    --        0    --          clock_tree.rst
+route-27     66,928  routing    +0.662            0.000     +0.105    --        0    --          clock_tree.rst
+route-28     66,928  routing    +0.429            0.000     +0.085    --        0    --          clock_tree.rst
+route-29     66,928  routing    +0.355            0.000     +0.103    --        0    --          clock_tree.rst
+signoff-3    66,928  sign-off   --                --        --        --        0    --          signoff.rst
+signoff-4    66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
+release-1.0  66,918  release    +0.523            0.000     +0.097    --        0    --          signoff.rst
+===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
 a run that was not routed. Hold is the worst hold slack of either clock.

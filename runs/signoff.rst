@@ -3,8 +3,8 @@
    signoff.rst: whole sign-off runs of the routed layout
    ===========================================================================
 
-Whole sign-off runs (signoff-1 to signoff-4)
-============================================
+Whole sign-off runs (signoff-1 to signoff-4, release-1.0)
+=========================================================
 
 Each run is ``make signoff`` in a fresh clone of the commit named, with
 8 threads: every stage from synthesis to GDS, then ``signoff run
@@ -161,3 +161,24 @@ report failed, as listed in ``signoff/pending``:
    trunks: FAIL (343 of 375)
    check_handoff: 33 passed, 0 failed
    signoff: 1 failed
+
+5 release-1.0 (commit fec6065, layout of run signoff-4)
+-------------------------------------------------------
+
+After ``signoff-4``, ``signoff run signoff/jd_engine.toml --release`` ran in
+the same clone, brought up to commit fec6065, whose changes after d050950
+touch only documents and ``runs/``, so no stage was built again. It took 37
+minutes and gave SIGNOFF PASS under the release bars, with the run's figures
+within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2214 s
+         note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off command judges none of the project's own scripts, so the open
+item ``trunks`` of ``signoff/pending`` is not part of this verdict and stays
+open. The DRC deck did not check metal density.
