@@ -108,3 +108,13 @@ equiv: $(BUILD)/equiv/in/netlist.v $(BUILD)/1_synth.v
 # mode, both in the four-state simulator with the kit's cell models.
 RUN_SCAN_SHIFT = tools/scan_shift.sh -j $(SIM_THREADS)
 RUN_RESET_SIM  = tools/reset_four_state.sh -j $(SIM_THREADS)
+
+# ----------------------------------------------------------------------------
+# Cycle tables
+# ----------------------------------------------------------------------------
+
+# Bench runs of the cycle tables, one thread each. The generator adds the
+# source list (-f) and the plusargs, and keeps the compiled bench in a cache
+# that the later runs share.
+RUN_CYCLE_SIM = poppy sim --threads 1 --build-threads 1 --seed 1 --stop-after-errors 50 \
+                --top jd_engine_tb --timescale 1ns/1ps --cache $(CYCLE_TABLES)/cache
