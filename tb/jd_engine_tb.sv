@@ -1851,6 +1851,13 @@ module jd_engine_tb;
         power_on_reset(1'b0);
         run_case(name, 40, 50, 1'b0);
       end
+      "case": begin
+        string name;
+        watchdog_limit = 4.0e6;
+        power_on_reset(1'b0);
+        if ($value$plusargs("case=%s", name)) run_case(name, 0, 0, 1'b0);
+        else fail("run case needs +case=NAME");
+      end
       "regs": begin
         watchdog_limit = 2.0e6;
         power_on_reset(1'b0);
