@@ -16,7 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
-        check-handoff-fails FORCE
+        check-handoff-fails cycle-tables check-cycle-tables FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -283,6 +283,22 @@ scan-shift:
 
 reset-sim:
 	$(RUN_RESET_SIM) -o build/reset_sim $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Cycle tables of the model
+# ----------------------------------------------------------------------------
+
+# The pivot unit's counts, measured in bench runs of sweep slots written into
+# the build folder. The check fails on any difference from the committed
+# module, its RTL commit included.
+CYCLE_TABLES := build/cycle_tables
+
+cycle-tables:
+	python3 model/gen_cycle_tables.py --simulator "$(RUN_CYCLE_SIM)" --work $(CYCLE_TABLES) \
+	  -j $(SIM_THREADS)
+
+check-cycle-tables: cycle-tables
+	diff -u model/jd_cycles_tables.py $(CYCLE_TABLES)/jd_cycles_tables.py
 
 # ----------------------------------------------------------------------------
 # Long-life grade in the constraints as read

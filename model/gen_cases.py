@@ -104,6 +104,22 @@ CASES = {
     },
 }
 
+# Slots of 1 to 16 active codes for the cycle tables. Each holds the codes of
+# the longest slot of its count, so its first stage solves a system of that
+# order. They are written into the build folder and are not test inputs.
+SWEEP = {
+    "sweep%02d" % count: {
+        "seed": 100 + count,
+        "codes": jd_cycles.longest_codes(count),
+        "users": [k // 2 for k in range(jd.CODES)],
+        "power_db": [0.0, -1.0, -2.0, -3.0, -4.0, -5.0, -6.0, -7.0],
+        "snr_db": 6.0,
+        "c": 4,
+        "s_y": 2,
+    }
+    for count in range(1, jd.CODES + 1)
+}
+
 TAP_DECAY = 3.0
 SAMPLE_PEAK = 1900.0
 RESPONSE_PEAK = 0.75 * (1 << 17)
@@ -326,30 +342,42 @@ def symbol_errors(slot, symbols):
     return errors, counted
 
 
+def write_scenario(out, name, spec):
+    """Writes one case and returns its summary line."""
+    slot = build(spec)
+    config = slot["config"]
+    result = jd.run_slot(config, slot["che"], slot["samples"])
+    cycles = jd_cycles.slot_cycles(len(config.active()), config.c)
+    write_case(os.path.join(out, name), name, slot, result, cycles)
+
+    errors, counted = symbol_errors(slot, result.symbols)
+    levels = [abs(v) for (_, i, q) in result.symbols for v in (i, q)]
+    mean_level = sum(levels) / len(levels) if levels else 0.0
+    saturated = ", ".join("%s %d" % item for item in sorted(result.saturation.count.items()))
+    return ("%-11s C %d SIGMA2 %5d S_T %2d S_Y %2d S_Z %2d  symbols %3d FLAGS %02x  "
+            "errors %d/%d  mean |soft| %.0f  cycles %d%s"
+            % (name, config.c, config.sigma2, config.s_t, config.s_y, config.s_z,
+               len(result.symbols), result.flags, errors, counted, mean_level, cycles,
+               "  saturated: " + saturated if saturated else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the slot test vectors.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", help="folder of the cases (default: tests/cases)")
+    parser.add_argument("--sweep", action="store_true",
+                        help="write the sweep slots of the cycle tables (needs --out)")
     arguments = parser.parse_args()
+    if arguments.sweep and not arguments.out:
+        parser.error("--sweep writes into a build folder given by --out")
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     out = arguments.out or os.path.join(root, "tests", "cases")
+    scenarios = SWEEP if arguments.sweep else CASES
 
-    for name in arguments.names or list(CASES):
-        slot = build(CASES[name])
-        config = slot["config"]
-        result = jd.run_slot(config, slot["che"], slot["samples"])
-        cycles = jd_cycles.slot_cycles(len(config.active()), config.c)
-        write_case(os.path.join(out, name), name, slot, result, cycles)
-
-        errors, counted = symbol_errors(slot, result.symbols)
-        levels = [abs(v) for (_, i, q) in result.symbols for v in (i, q)]
-        mean_level = sum(levels) / len(levels) if levels else 0.0
-        saturated = ", ".join("%s %d" % item for item in sorted(result.saturation.count.items()))
-        print("%-9s C %d SIGMA2 %5d S_T %2d S_Y %2d S_Z %2d  symbols %3d FLAGS %02x  "
-              "errors %d/%d  mean |soft| %.0f  cycles %d%s"
-              % (name, config.c, config.sigma2, config.s_t, config.s_y, config.s_z,
-                 len(result.symbols), result.flags, errors, counted, mean_level, cycles,
-                 "  saturated: " + saturated if saturated else ""))
+    for name in arguments.names or list(scenarios):
+        if name not in scenarios:
+            parser.error("no case %s" % name)
+        print(write_scenario(out, name, scenarios[name]))
     return 0
 
 

@@ -9,6 +9,13 @@ import sys
 
 import jd_model as jd
 
+# Counts measured on the RTL. The pivot unit starts each factorization job once
+# its operands are ready, and no rule of the order gives the count. The model
+# does not count the restart of an unknown whose partial lane sum is read at
+# the 32-bit rail, so a bench slot with restarts adds the cycles that they took
+# in the pivot unit's trace.
+from jd_cycles_tables import FACTORIZATION, PASS_MEASURED, RESTARTS, RESTART_CYCLES
+
 # =============================================================================
 # Schedule constants
 # =============================================================================
@@ -39,15 +46,6 @@ SYMBOL_GROUPS = -(-jd.SYMBOLS // LANES)
 TERMS = 3
 CANCEL_TAIL = 15
 
-# Measured on the RTL for each order, from the pivot unit's start to its
-# finish. The pivot unit starts each factorization job once its operands are
-# ready, and no rule of the order gives the count.
-FACTORIZATION = [0, 139, 272, 374, 491, 615, 778, 973, 1156,
-                 1497, 1854, 2286, 2737, 3612, 4320, 5080, 5885]
-
-# Substitution passes longer than the recurrence gives, measured the same way
-PASS_MEASURED = {13: 1776, 14: 1883, 15: 1995}
-
 PLAN_BUDGET = [
     ("response generation", 8960),
     ("correlation blocks", 17600),
@@ -70,11 +68,6 @@ BENCH_SLOTS = [
     ("clip", "clip", 0x0000, 70418),
     ("clip", "rail", 0x0000, 92593),
 ]
-
-# The model does not count the restart of an unknown whose partial lane sum
-# is read at the 32-bit rail. Of the bench slots only rail has restarts, 685
-# of them, which took these cycles in the pivot unit's trace.
-RESTART_CYCLES = {"rail": 12423}
 
 
 # =============================================================================
@@ -294,7 +287,7 @@ def check(cases):
             verdict = "FAIL"
             failures += 1
         elif restarts:
-            verdict = "match with %d cycles of restarts" % restarts
+            verdict = "match with %d cycles of %d restarts" % (restarts, RESTARTS[name])
         else:
             verdict = "match"
         print("%-9s %-9s %-7s %9d %9d %+7d  %s"
