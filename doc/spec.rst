@@ -491,7 +491,8 @@ which depend on K' alone. A pass is 132 K' + 7 cycles, six cycles an unknown,
 except at 13 to 15 codes. The counts at 3, 4, 8, 12 and 16 codes occur in the
 bench runs of section 4.1. All were measured in slots of 1 to 16 codes,
 generated for the purpose and run on the top-level testbench with a trace of the
-pivot unit's state. Neither the slots nor the trace are kept in the repository.
+pivot unit's state, by the cycle table generator of the reference model
+(``make cycle-tables``).
 
 ==  =============  =================
 K'  Factorization  Substitution pass
