@@ -16,7 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
-        check-handoff-fails FORCE
+        check-handoff-fails clock-budget clock-budget-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -324,6 +324,41 @@ bench:
 
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Clock tree budgets
+# ----------------------------------------------------------------------------
+
+# The specification's clock budgets, read from the slow and typical tables
+CLOCK_BUDGET_INPUTS := --typical $(LIB_TYP) --sram $(SRAM_LIB) --sdc $(SDC_FILES) --lef $(TECH_LEF)
+
+clock-budget: doc/gen_clock_budget.py $(LIB_SLOW) $(LIB_TYP) $(SRAM_LIB)
+	python3 doc/gen_clock_budget.py --slow $(LIB_SLOW) $(CLOCK_BUDGET_INPUTS) --out doc/clock_budget.rst
+
+# Copies of the slow tables without clkinv_16, without the CLK pin of
+# sdlclkp_4 and without the fall transition of clkinv_16 must each stop
+# the generator.
+CUT_LIBS := build/clock_budget_fails
+
+clock-budget-fails: doc/gen_clock_budget.py $(LIB_SLOW) $(LIB_TYP) $(SRAM_LIB)
+	@mkdir -p $(CUT_LIBS)
+	awk '/^    cell \("sky130_fd_sc_hd__clkinv_16"\)/ {skip = 1; next} \
+	     skip && /^    cell \(/ {skip = 0} !skip {print}' $(LIB_SLOW) > $(CUT_LIBS)/no_cell.lib
+	sed '/^    cell ("sky130_fd_sc_hd__sdlclkp_4")/,/^    cell (/ s/pin ("CLK")/pin ("CLK_CUT")/' \
+	  $(LIB_SLOW) > $(CUT_LIBS)/no_pin.lib
+	sed '/^    cell ("sky130_fd_sc_hd__clkinv_16")/,/^    cell (/ s/fall_transition (/fall_transition_cut (/' \
+	  $(LIB_SLOW) > $(CUT_LIBS)/no_table.lib
+	@for cut in no_cell:"no cell sky130_fd_sc_hd__clkinv_16" no_pin:"sdlclkp_4 has no pin CLK" \
+	            no_table:"clkinv_16 A to Y has no fall_transition table"; do \
+	  lib=$${cut%%:*}; message=$${cut#*:}; \
+	  if python3 doc/gen_clock_budget.py --slow $(CUT_LIBS)/$$lib.lib $(CLOCK_BUDGET_INPUTS) \
+	       > $(CUT_LIBS)/$$lib.rst 2> $(CUT_LIBS)/$$lib.err; then \
+	    echo "gen_clock_budget passed $$lib.lib"; exit 1; \
+	  fi; \
+	  cat $(CUT_LIBS)/$$lib.err; \
+	  grep -q "$$message" $(CUT_LIBS)/$$lib.err || { echo "gen_clock_budget missed the fault of $$lib.lib"; exit 1; }; \
+	done
+	@echo "gen_clock_budget stops on each cut copy, as it must"
 
 # ----------------------------------------------------------------------------
 # Clock reports
