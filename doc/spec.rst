@@ -886,7 +886,8 @@ generator, each lane, the pivot unit, the selector and the sample window. A gate
 a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``jd_clock_gate`` with its test enable on
 ``scan_en``, so every gated clock runs during shift. Each of the eight gates (one
 for each of the four lanes) takes the root clock, so no path has two clock gates in
-series. Synthesis infers no further gates.
+series. Synthesis infers no further gates. The layout copies each gate at the leaves
+of its unit's registers (section 9.5.1).
 
 8 Long-life grade
 =================
@@ -1133,25 +1134,184 @@ before the straps are placed. The straps are derived in section 9.6.
 9.5 Clock tree
 --------------
 
-The clock enters at ``clk`` on the south edge, in the channel between ``u_che1`` and
-``u_resp``. A clock buffer at the pin drives the climb up that channel, in the met4
-corridor of section 9.6.4, to a hub buffer at the middle of the band. Round the hub
-stand the eight clock gates and eight region buffers. The region buffers take the
-registers and SRAM clock pins that no gate drives, grouped by the quarters of the
-core's width and by the north and south halves of the die. Below each of these
-sixteen branches the layout tool builds a tree of inverters, with leaf clusters of up
-to 300 um, which keeps the sparse regions of the east quarter to the depth of the
-others. The trees are built one by one, so the flow measures each branch's latency from the hub to its last clock
-pin and puts clock buffers in front of the faster branches until each is within
-0.10 ns of the slowest. No path passes two clock gates. ``reg_clk`` has a small
-tree of its own from its pin at the register port.
+The ``clk`` tree is drawn by the flow from the pin down to the leaf cells. Every net
+above the leaf cells is a trunk net. It has one driver, lies on a corridor that the
+grid keeps free of straps, and is routed on met4 or met5 at double width and double
+spacing. Every register and SRAM clock pin is reached from the pin through six
+``sky130_fd_sc_hd__clkinv_16`` and one leaf cell. ``reg_clk`` has a small tree of its
+own from its pin at the register port. The layout of release 1.0 carries an earlier
+tree, which section 9.5.6 describes.
 
-Every net above the leaf buffers carries a non-default rule of double width and
-double spacing and is meant to run on met4 or met5. The insertion delay is at most
-3.5 ns and the skew at most 0.6 ns at the slow corner, SRAM pins included, measured
-by ``flow/report_clock.tcl`` on extracted wires from the ``clk`` pin, with the
-grade's derates left out since timing applies them to both paths. The table below
-gives the figures of run route-28, the flow of commit e016e06 (``runs/clock_tree.rst``).
+9.5.1 Structure
+~~~~~~~~~~~~~~~
+
+The stages of the tree are listed in the table below, from the pin down.
+
+=============  ================================  ==================================  ===================================
+Stage          Cell                              Placed                              Drives
+=============  ================================  ==================================  ===================================
+Root           ``clkinv_16``                     in the core row above ``clk``       the climb to the hub
+Hub            ``clkinv_16``, one per branch     at the core's centre                a level-1 net
+Levels 1 to 3  ``clkinv_16``, one per branch     on the corridors below              the next level's net
+Tap            ``clkinv_16``                     at an end of a level-3 net          the leaf cells of one region
+Leaf           ``sdlclkp_4`` or ``clkbuf_16``    in its cluster, or at its SRAM pin  the clock pins of its cluster
+=============  ================================  ==================================  ===================================
+
+The ``clk`` pin lies on the south edge, in the channel between ``u_che1`` and
+``u_resp``. The root's net climbs that channel on the met4 corridor of the pin's
+column to the middle of the band, and runs on met5 along the band's middle to the
+hub. The hub stands at the core's centre (x = 1,697.6 um, y = 1,217.2 um from the
+die's lower left corner), about 283 um east of the pin's column.
+
+The three tree levels run on the following corridors:
+
+* met5 along the band's middle and its two quarter heights,
+* met4 at the eighths of the core width within the band,
+* met4 in the middle of every macro channel, through both macro rows and the edge
+  channels.
+
+The corridors of the macro channels give the register strips of every channel a
+reserved track, and reach the port-1 SRAM clock pins (``clk1``, on met4), which lie
+on each macro's west edge about 654 um beyond the band. The taps stand at the ends
+of the last level, and each feeds the leaf cells of one compact region through met4
+or met5 drops.
+
+Every gated register is clocked through a copy of its unit's clock gate (section
+7.3) at its own leaf, and every other register through a ``clkbuf_16`` leaf. Gated
+and ungated registers therefore stand the same number of cells below the hub, and
+no path passes two gates. Each of the twenty SRAM clock pins (``clk0`` and ``clk1``
+of every macro) has a leaf cell of its own beside the pin. A leaf cluster is sized
+so that its leaf cell holds the clock-pin slew to the sign-off's limit of 150 ps at
+the typical corner. Section 9.5.4 gives the cluster loads.
+
+9.5.2 Nets and balance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each trunk net has one driver, and its taps lie at equal wire length from it. No
+net carries a stem from a common node out to distant taps, because every tap would
+then see the wire of the others. The trial trees of that shape broke the clock
+transition (run record "Clock tree", section 3). Every level is driven by one cell
+per branch, so that no net carries more than its budget.
+
+The branches are balanced by the positions of the taps and, at the last level, by
+wire length or the size of the leaf cells, never by strings of delay cells. A
+string of abutted delay cells has no wire on met4 or met5 between them and fails
+the trunk report. The flow sizes each level on its extracted load, not on its
+estimate.
+
+From the pin to the taps the tree has six inversions, and the leaf cells do not
+invert, so every clock pin takes the rising edge of ``clk`` as its own. The flow
+counts the inversions from the ``clk`` pin to every clock pin once the tree is
+drawn, and stops on an odd count, which would clock every register on the falling
+edge.
+
+9.5.3 Routing of the trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global router gives no met5 guide to a net under the double-width rule,
+whatever the rule's width and spacing, and the trunks then fall to met3 (run record
+"Clock tree", section 1). The trunk nets are therefore routed first, globally
+without the rule but held to met4 and met5. For the detailed route they take the
+rule back, with the taper at each pin widened to double width where the design
+rules allow. The corridors are reserved before the straps are placed (section
+9.6.4).
+
+9.5.4 Budgets
+~~~~~~~~~~~~~
+
+The budgets below hold at the slow corner, ss, 1.60 V and 100 C, without the
+grade's derates, as the clock report measures them (section 9.5.5).
+
+==================================================  ==================================================================
+Item                                                Budget
+==================================================  ==================================================================
+Load of a trunk net, wire and pins, extracted       0.30 pF behind a ``clkinv_16``, 0.20 pF behind a ``clkbuf_16``
+Transition at every trunk pin                       0.35 ns
+Wire of the port's net, pin to root                 3.4 fF
+Mean load of the trunk nets from the root to a tap  0.23 pF
+Clock-pin slew, typical corner                      150 ps, held by the size of the leaf clusters
+Insertion delay from the tables                     3.1 ns, leaving 0.4 ns of the 3.5 ns limit to the routing
+Skew                                                0.25 ns leaf cells, 0.20 ns tree, 0.15 ns held back, 0.6 ns in all
+Load mismatch of sibling trunk nets                 54 fF
+==================================================  ==================================================================
+
+Each budget rests on the tables generated below. The load budget keeps every trunk
+input within the slew budget, because a ``clkinv_16`` reaches 0.35 ns only beyond
+0.30 pF and a ``clkbuf_16`` only beyond 0.20 pF. The tree uses the ``clkbuf_16``
+only as a leaf, whose clusters stay below that. The wire that a net can carry is
+set by its extracted load, not by its length, because routed trunks have carried
+0.28 to 0.33 fF/um with their vias and tapers, against 0.26 fF/um for plain
+double-width met5 and 0.12 fF/um for met4.
+
+The climb is the longest trunk net. It holds its budget only at its layers' own
+extracted capacitance and would exceed it at the routed trunks' average, so its
+extracted load is the first figure of the trunk report to confirm.
+
+The driving cell that the constraints set on the ``clk`` port gives the root's
+input an edge that reaches the slew budget with 3.4 fF of wire on the port's net.
+The root therefore stands in the core row straight above the pin, and the port's
+net is a run of about 20 um from the die edge to the core.
+
+With every trunk net at 0.30 pF, the path reaches the clock pins 0.09 ns inside the
+insertion limit. The tree of runs cts-4 and route-1 came out 0.66 to 0.93 ns longer
+once routed than its estimate, because its trunks carried 60 to 80% more
+capacitance than estimated (run record "Clock tree"). Here the loads are extracted
+ones, and the routed tree adds to the tables only the wire's resistance, the vias
+and the tapers. The trunk nets from the root to any tap must still average at most
+0.23 pF, which puts the tables at 3.1 ns and leaves 0.4 ns of the limit to these.
+
+The skew limit is shared among the leaf cells, the tree and the routing. The leaf
+cells differ by kind and cluster load, and an SRAM leaf drives a single pin, yet
+their spread stays within the leaf share. The tree's share, spread over the five
+stages from the hub to the taps, gives the load mismatch allowed between sibling
+nets. The rest is held back for the difference between the routed tree and these
+estimates.
+
+.. include:: clock_budget.rst
+
+9.5.5 Checks and records
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of section 9.5.4 are estimates from the cell tables. They are measured
+on the routed and extracted tree, and the run record "Clock tree" holds the
+measurements, with the stages of the worst path set against the path table above.
+The checks below hold the tree to its budgets and to the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it holds
+   * - Parity check of the flow
+     - Six inversions from the ``clk`` pin to every clock pin, or the flow stops.
+   * - Trunk report
+     - Every trunk net by its layers, width, extracted load and worst transition at
+       the slow corner, against met4 or met5 at double width, the load budget of
+       its driver and 0.35 ns (``flow/report_trunks.py``, ``make check-trunks``).
+   * - Clock report
+     - Insertion delay and skew from the ``clk`` pin at the slow corner on
+       extracted wires, SRAM clock pins included, against 3.5 ns and 0.6 ns
+       (``flow/report_clock.tcl``, ``make clock-report``).
+   * - Floorplan check
+     - Every corridor of section 9.5.1 free of straps.
+   * - Sign-off electrical check
+     - The clock transition of 0.4 ns at the slow corner and the clock-pin slew of
+       150 ps at the typical corner.
+
+The clock report leaves the grade's derates out, because timing applies them to
+the launch and the capture clock alike.
+
+9.5.6 Tree of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.0 (run route-28, the flow of commit e016e06) carries the
+tree that the layout tool built below a hub. A clock buffer at the pin drove the
+climb to a hub buffer at the middle of the band, round which stood the eight clock
+gates and eight region buffers. Below each of these sixteen branches the tool built
+a tree of inverters with leaf clusters of up to 300 um, and the flow put clock
+buffers in front of the faster branches until each was within 0.10 ns of the
+slowest. The table below gives its figures.
 
 ========================================  ==============  ==================
 Quantity                                  Limit           route-28
@@ -1164,12 +1324,10 @@ Skew of the 20 SRAM clock pins alone      --              0.348 ns
 Trunk wire on met4 and met5               every trunk     47.6% of 98 mm
 ========================================  ==============  ==================
 
-The router puts the horizontal runs of the trunks on met3 despite their layers, so
-the trunk report fails (``signoff/pending``). Held to met4 and met5 in global
-routing (route-29), 99.1% of the trunk wire moved there, but the longer, wider wires
-took the insertion delay to 4.05 ns and the skew to 0.69 ns. Trees drawn by the
-flow on met4 and met5 kept to the insertion delay only by breaking the clock
-transition. The record gives the trials.
+The router put the horizontal runs of that tree's trunks on met3, so the trunk
+report fails on it (``signoff/pending``). Held to met4 and met5 in global routing
+(route-29), 99.1% of the trunk wire moved there, but the longer, wider wires took
+the insertion delay to 4.05 ns and the skew to 0.69 ns.
 
 9.6 Power grid
 --------------
@@ -1402,7 +1560,7 @@ and of each reset alone                        resets, then ``rst_n`` alone and 
                                                copies with either reset reaching the other domain's
                                                synchronizer
 Clock insertion delay and skew, SRAM pins      ``flow/report_clock.tcl`` in ``make signoff``, passes on
-                                               route-28 (section 9.5); failed on route-1 (4.47 ns) and
+                                               route-28 (section 9.5.6); failed on route-1 (4.47 ns) and
                                                route-23 (3.78 ns)
 SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in ``make signoff``, passes
                                                on the routed layout of route-11 (0.069 ns at worst);
