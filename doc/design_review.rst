@@ -242,3 +242,98 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        check of the constraints as the timer reads them, in CI, seen to fail on
        a late cell derate of 1.10. The sign-off constraint check, which passes on
        the placed design, and slow-corner timing (planned at sign-off).
+
+3 Review of the revised clock distribution
+==========================================
+
+The clock distribution was revised after release 1.0, because the trees that the
+layout tool built kept about half of their trunk wire on met3. The revised plan was
+reviewed in the same way as the first, by a reviewer who had no part in the
+revision and who took the requirements and the whole plan. The review worked the
+distribution's budgets, geometry and routing through concrete cases and found the
+five faults below. The plan was changed as given, and the specification carries
+the fixes (section 9.5), with the budgets derived from the cell tables. The
+figures of CR-1 to CR-3 were recomputed from those tables (specification, section
+9.5.4). The revised tree is not yet built, so every cover below is planned and
+stays open until its run is recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - The load budget of a trunk net was read from the rise column of
+       ``clkinv_16``. Its fall transition at the slow corner is 0.249 ns at
+       0.23 pF and 1.085 ns at 1.06 pF, so a net of 0.35 pF falls in about
+       0.37 ns before any wire, and 2 mm of met4 adds about 50 ps of Elmore delay
+       at its far end. A ``clkbuf_16`` at 0.22 pF rises in 0.35 ns. The input of
+       ``clkinv_16`` loads 0.041 pF on a rising edge, not the 0.038 pF of its mean.
+     - High
+     - At most 0.30 pF behind a ``clkinv_16`` and 0.20 pF behind a
+       ``clkbuf_16``, extracted with wire and pins, and 0.35 ns at every trunk
+       pin. The wire of a net is set by its extracted load (specification,
+       section 9.5.4).
+     - The trunk report on the routed tree, with the extracted load and the worst
+       transition at the slow corner of every trunk net against 0.30 pF or
+       0.20 pF and 0.35 ns. The sign-off electrical check. Both planned.
+   * - CR-2
+     - The climb, about 1.2 mm of met4 and 0.28 mm of met5 into a ``clkinv_16``
+       hub, is about 0.26 pF, beyond the budget of a ``clkbuf_16`` root (0.405 ns
+       of transition). A ``clkinv_16`` root instead costs about 0.38 ns at the pin,
+       where the constraints drive the port with a ``buf_2``. A ``clkbuf_16`` root
+       above five inverters and non-inverting leaves clocks every register on the
+       falling edge.
+     - Medium
+     - A ``clkinv_16`` root in the core row above the ``clk`` pin, six inverting
+       trunk cells in all, and a parity check in the flow that stops on an odd
+       count. The port's net carries at most 3.4 fF of wire (specification,
+       sections 9.5.2 and 9.5.4).
+     - The flow's parity check, seen to fail once on a tree with one inverter
+       removed. The clock report's arrival at the root. Both planned.
+   * - CR-3
+     - At the budgeted loads the stages take 0.45 ns (``clkinv_16`` at 0.35 pF on
+       a 0.36 ns input), 0.50 to 0.57 ns (``clkbuf_16``) and 0.54 ns for an
+       ``sdlclkp_4`` leaf at its cluster load for 150 ps at the typical corner.
+       With every net at 0.35 pF the path comes to 3.63 ns, and routed trees have
+       come out up to 0.9 ns above their estimates (runs cts-4 and route-1). Skew
+       had no budget.
+     - High
+     - Trunk nets at most 0.30 pF each and 0.23 pF on average from the root to any
+       tap, which puts the tables at 3.1 ns. Eight stages from the port's driving
+       cell to the clock pin. Skew shared as 0.25 ns for the leaf cells, 0.20 ns for
+       the tree and 0.15 ns held back. Each level is sized on its extracted load
+       (specification, section 9.5.4).
+     - The clock report at the slow corner on the routed and extracted tree, SRAM
+       clock pins included, with the stages of the worst path set against the
+       budget in the run record "Clock tree". Planned.
+   * - CR-4
+     - The grid reserved met4 only at the odd eighths of the core width, which fall
+       over macro columns outside the band, and on the ``clk`` column. Eight of the
+       ten port-1 SRAM clock pins (``clk1``, on met4, 654 um beyond the band) and
+       the register strips of channels 0, 1, 3, 4 and 5 had no reserved track
+       through the macro rows.
+     - Medium
+     - A met4 corridor in the middle of every macro channel, through both macro
+       rows and the edge channels, laid before the straps. The leaf cells of the
+       port-1 clock pins stand at their pins (specification, section 9.5.1).
+     - The floorplan check, holding each corridor free of straps. The trunk report
+       on the routed tree, with every trunk net to a port-1 SRAM clock pin on met4
+       or met5. Both planned.
+   * - CR-5
+     - The global router gives no met5 guide to a net under the double-width rule
+       on met5, whatever the rule's width or spacing, so the horizontal trunks fall
+       to met3, as in run route-8 (52% of the trunk wire). Routed trunks held to
+       met4 and met5 carried 0.28 to 0.33 fF/um, above the 0.26 fF/um assumed.
+     - Medium
+     - The trunk nets are routed first, globally without the rule but held to met4
+       and met5, and take the rule and widened tapers for the detailed route, as in
+       runs route-21 and route-22 (148 of 150 nets passing). The wire of a net is
+       judged at the routed 0.28 to 0.33 fF/um (specification, sections 9.5.3 and
+       9.5.4).
+     - The trunk report on the routed tree, with every trunk net on met4 or met5 at
+       double width. Planned.
