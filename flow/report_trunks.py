@@ -1,5 +1,5 @@
 # ============================================================================
-# report_trunks.py: clock trunk nets by layer, width and rule
+# report_trunks.py: clock trunk nets by layer, width, load and slew
 # ============================================================================
 
 import argparse
@@ -15,6 +15,10 @@ parser.add_argument("--def", dest="def_file", default="build/jd_engine/6_final.d
 parser.add_argument("--lef", default=f"{lef_folder}/sky130_fd_sc_hd.tlef")
 parser.add_argument("--cell-lef", action="append",
                     help="cell and macro views, for pin directions")
+parser.add_argument("--loads", default="build/jd_engine/reports/6_final_trunk_loads.txt",
+                    help="extracted loads and transitions of flow/report_trunk_loads.tcl")
+parser.add_argument("--liberty", default="build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib",
+                    help="slow-corner cell Liberty, for the load budgets of other drivers")
 parser.add_argument("--out", default="build/jd_engine/reports/6_final_trunks.txt")
 parser.add_argument("--ports", nargs="+", default=["clk", "reg_clk"])
 parser.add_argument("--access", type=float, default=10.0,
@@ -29,6 +33,12 @@ FLOP = re.compile(r"sky130_fd_sc_hd__(s?e?df|sdf|dl[xr][tb])")
 GATE = re.compile(r"sdlclkp|dlclkp")
 SRAM = re.compile(r"sky130_sram_")
 ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+
+# Load and slew budgets at ss, 1.60 V, 100 C
+SLEW_LIMIT = 0.35
+CELL_BUDGETS = {"sky130_fd_sc_hd__clkinv_16": 0.30, "sky130_fd_sc_hd__clkbuf_16": 0.20}
+RULE_INPUT = 0.35
+RULE_OUTPUT = 0.32
 
 
 class Unrunnable(Exception):
@@ -145,6 +155,202 @@ def read_pin_directions(paths):
                 elif words[0] == "END" and words[1] == macro:
                     macro = None
     return directions
+
+
+# ----------------------------------------------------------------------------
+# Liberty tables
+# ----------------------------------------------------------------------------
+
+LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|\\\n|[^\s(){}:;,"]+')
+
+
+def liberty_groups(text, where):
+    # Nested groups as (type, arguments, attributes, groups). Simple and
+    # complex attributes both land in attributes, a complex one as a list.
+    tokens = [t for t in LIBERTY_TOKEN.findall(text) if not t.startswith("\\")]
+    index = 0
+
+    def group_body():
+        nonlocal index
+        attributes, groups = {}, []
+        while index < len(tokens) and tokens[index] != "}":
+            name = tokens[index]
+            index += 1
+            if index >= len(tokens):
+                break
+            if tokens[index] == ":":
+                end = tokens.index(";", index)
+                attributes[name] = " ".join(tokens[index + 1:end]).strip('"')
+                index = end + 1
+            elif tokens[index] == "(":
+                end = tokens.index(")", index)
+                arguments = [t.strip('"') for t in tokens[index + 1:end] if t != ","]
+                index = end + 1
+                if index < len(tokens) and tokens[index] == "{":
+                    index += 1
+                    inner_attributes, inner_groups = group_body()
+                    if index >= len(tokens):
+                        fail(f"{where}: group {name} has no closing brace")
+                    index += 1
+                    groups.append((name, arguments, inner_attributes, inner_groups))
+                else:
+                    attributes[name] = arguments
+                    if index < len(tokens) and tokens[index] == ";":
+                        index += 1
+            else:
+                fail(f"{where}: unparsed '{name} {tokens[index]}'")
+        return attributes, groups
+
+    try:
+        return group_body()
+    except ValueError:
+        fail(f"{where}: statement without its end")
+
+
+def liberty_block(text, kind, name, where):
+    match = re.search(rf'\b{kind}\s*\(\s*"?{re.escape(name)}"?\s*\)\s*{{', text)
+    if not match:
+        return None
+    depth = 0
+    for position in range(match.end() - 1, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[match.end():position]
+    fail(f"{where}: {kind} {name} has no closing brace")
+
+
+def numbers_of(values, where):
+    return [[number(item, where) for item in row.split(",")] for row in values]
+
+
+def interpolate(points, values, x):
+    # Linear between the two nearest points, extended past the ends, as the
+    # timer reads a table.
+    if len(points) == 1:
+        return values[0]
+    upper = 1
+    while upper < len(points) - 1 and points[upper] < x:
+        upper += 1
+    x0, x1 = points[upper - 1], points[upper]
+    y0, y1 = values[upper - 1], values[upper]
+    return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+
+
+def load_at_transition(table, templates, where):
+    template = templates.get(table[1][0]) if table[1] else None
+    if template is None:
+        fail(f"{where}: table template {table[1]} not found")
+    attributes = table[2]
+    variables = [template.get("variable_1"), template.get("variable_2")]
+    first = numbers_of(attributes.get("index_1", template.get("index_1", [])), where)[0]
+    second = numbers_of(attributes.get("index_2", template.get("index_2", [])), where)[0]
+    values = numbers_of(attributes.get("values", []), where)
+    if variables == ["input_net_transition", "total_output_net_capacitance"]:
+        slews, loads = first, second
+        rows = values
+    elif variables == ["total_output_net_capacitance", "input_net_transition"]:
+        slews, loads = second, first
+        rows = [list(column) for column in zip(*values)]
+    else:
+        fail(f"{where}: table on {variables} is not read")
+    if len(rows) != len(slews) or any(len(row) != len(loads) for row in rows):
+        fail(f"{where}: table size does not match its indices")
+
+    # Transition against load at the rule's input slew, then the load at
+    # which it reaches the rule's output transition
+    curve = [interpolate(slews, [row[column] for row in rows], RULE_INPUT)
+             for column in range(len(loads))]
+    if curve[0] >= RULE_OUTPUT:
+        return 0.0
+    for column in range(1, len(loads)):
+        if curve[column] >= RULE_OUTPUT or column == len(loads) - 1:
+            x0, x1 = loads[column - 1], loads[column]
+            y0, y1 = curve[column - 1], curve[column]
+            if y1 <= y0:
+                fail(f"{where}: transition does not grow with load")
+            return x0 + (x1 - x0) * (RULE_OUTPUT - y0) / (y1 - y0)
+
+
+def derived_budgets(path, cells):
+    # Load of each cell at which its slowest output transition at ss, any arc
+    # and either edge, reaches 0.32 ns at 0.35 ns input
+    if not os.path.isfile(path):
+        fail(f"no Liberty file {path}")
+    with open(path, errors="strict") as liberty:
+        text = liberty.read()
+    if not re.search(r'time_unit\s*:\s*"1ns"', text) or \
+       not re.search(r'capacitive_load_unit\s*\(\s*1(\.0*)?\s*,\s*"?pf"?\s*\)', text):
+        fail(f"{path}: units are not ns and pF")
+    header = text[:text.find("cell (")]
+    templates = {}
+    for match in re.finditer(r'lu_table_template\s*\(\s*"?([^")\s]+)"?\s*\)\s*{([^}]*)}', header):
+        attributes, _ = liberty_groups(match.group(2), f"{path} template {match.group(1)}")
+        templates[match.group(1)] = attributes
+    budgets = {}
+    for cell in cells:
+        where = f"{path} cell {cell}"
+        block = liberty_block(text, "cell", cell, where)
+        if block is None:
+            fail(f"{path}: no cell {cell}")
+        _, groups = liberty_groups(block, where)
+        bounds = []
+        for kind, _, attributes, pin_groups in groups:
+            if kind != "pin" or attributes.get("direction") != "output":
+                continue
+            for timing in (g for g in pin_groups if g[0] == "timing"):
+                for table in (g for g in timing[3] if g[0] in ("rise_transition", "fall_transition")):
+                    bounds.append(load_at_transition(table, templates, where))
+        if not bounds:
+            fail(f"{where}: no output transition table")
+        budgets[cell] = min(bounds)
+    return budgets
+
+
+# ----------------------------------------------------------------------------
+# Extracted loads
+# ----------------------------------------------------------------------------
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_loads(path):
+    # clock net driver cell loads total_pF wire_pF driver_ns load_ns
+    if not os.path.isfile(path):
+        fail(f"no loads file {path}")
+    figures = {}
+    try:
+        with open(path, errors="strict") as loads:
+            lines = loads.readlines()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    for line_number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        where = f"{path} line {line_number}"
+        fields = text.split()
+        if len(fields) != 9:
+            fail(f"{where}: unparsed line '{text[:80]}'")
+        clock, net, driver, cell, count = fields[:5]
+        if not re.fullmatch(r"\d+", count):
+            fail(f"{where}: load count '{count}' is not a number")
+        total, wire, driver_slew, load_slew = (number(field, where) for field in fields[5:])
+        if min(total, wire, driver_slew, load_slew) < 0 or wire > total:
+            fail(f"{where}: figures out of range '{text[:80]}'")
+        if plain(net) in figures:
+            fail(f"{where}: net {net} given twice")
+        if cell == "none":
+            fail(f"{where}: the driver of net {net} has no cell")
+        figures[plain(net)] = {"clock": clock, "driver": driver, "cell": cell, "loads": int(count),
+                               "total": total, "wire": wire, "driver_slew": driver_slew,
+                               "load_slew": load_slew}
+    if not figures:
+        fail(f"{path}: no net")
+    return figures
 
 
 # ----------------------------------------------------------------------------
@@ -519,32 +725,71 @@ def judge(entry, rule, segments, design):
         faults.append(f"access run of {longest:.1f} um")
     if entry["access"] > args.access * entry["pins"] + 1e-6:
         faults.append(f"access of {entry['access']:.1f} um for {entry['pins']} pins")
-    entry["verdict"] = "FAIL" if faults else "PASS"
+    entry["failed"] = ["layers"] if faults else []
     if entry["taper"]:
         faults.append(f"note: {entry['taper']:.1f} um taper on met4/met5")
-    entry["faults"] = ", ".join(faults)
+    entry["faults"] = faults
+
+
+def judge_load(entry, figures, budgets):
+    entry["figures"] = None
+    if plain(entry["net"]) not in figures:
+        entry["failed"].append("figures")
+        entry["faults"].insert(0, "no load figures")
+        return
+    given = figures[plain(entry["net"])]
+    driver = f"port:{entry['driver'][5:]}" if entry["driver"].startswith("port ") else \
+             entry["driver"].split(" ")[0]
+    if given["clock"] != entry["clock"] or given["driver"] != driver or given["loads"] != entry["loads"]:
+        entry["failed"].append("figures")
+        entry["faults"].insert(0, f"loads file gives {given['clock']}, {given['driver']}, "
+                                  f"{given['loads']} loads")
+        return
+    entry["figures"] = given
+    entry["budget"] = budgets[given["cell"]]
+    entry["slew"] = max(given["driver_slew"], given["load_slew"])
+    faults = []
+    if given["total"] > entry["budget"] + 1e-9:
+        entry["failed"].append("load")
+        faults.append(f"load {given['total']:.3f} pF over {entry['budget']:.3f}")
+    if entry["slew"] > SLEW_LIMIT + 1e-9:
+        entry["failed"].append("slew")
+        faults.append(f"transition {entry['slew']:.3f} ns")
+    entry["faults"][:0] = faults
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def write_report(networks, design):
+def write_report(networks, design, budgets, derived, strays):
     trunks = [entry for entry in networks if entry["kind"] == "trunk"]
     leaves = [entry for entry in networks if entry["kind"] == "leaf"]
-    failing = [entry for entry in trunks if entry["verdict"] == "FAIL"]
+    failing = [entry for entry in trunks if entry["failed"]]
     lines = []
     out = lines.append
 
     out(f"Clock trunk nets of {args.def_file}")
     out(f"Technology view {args.lef}")
+    out(f"Loads and transitions from {args.loads}")
+    out(f"Load budgets of other drivers from {args.liberty}")
     out("")
-    out("A trunk passes when it carries a rule of at least twice the default width and")
-    out("spacing on met4 and met5, and all its wire lies on met4 and met5 at that rule,")
-    out("apart from pin access: default-width or lower-layer wire in runs of at most")
-    out(f"{args.access:g} um, and {args.access:g} um per pin of the net in all. Vias are not counted.")
-    out("The column upper gives the share of the net's wire on met4 and met5, and access")
-    out("the length of its pin access wire.")
+    out("A trunk passes on three counts. Layers: it carries a rule of at least twice the")
+    out("default width and spacing on met4 and met5, and all its wire lies on met4 and met5")
+    out("at that rule, apart from pin access: default-width or lower-layer wire in runs of")
+    out(f"at most {args.access:g} um, and {args.access:g} um per pin of the net in all. Vias are not counted.")
+    fixed = " and ".join(f"{budget:.2f} pF behind a {cell.split('__')[-1]}"
+                         for cell, budget in CELL_BUDGETS.items())
+    out("Load: its extracted capacitance, wire and pins at the max RC corner, is within the")
+    out(f"budget of its driver, {fixed}.")
+    out("Any other driver, and the driving cell of a clock port, gets the load at which its")
+    out(f"slowest output transition table at ss (any arc, rise or fall) reaches {RULE_OUTPUT:.2f} ns at")
+    out(f"{RULE_INPUT:.2f} ns input. Slew: the worst transition at ss, rise or fall, at its driver and")
+    out(f"at every load pin is at most {SLEW_LIMIT:.2f} ns. A net without figures in the loads file fails.")
+    out("The column upper gives the share of the net's wire on met4 and met5, access the")
+    out("length of its pin access wire, wire the wire's part of the load, and drv and pin")
+    out("the worst transition at the driver and at any load pin. FAIL names the counts")
+    out("that failed: layers, load, slew or figures.")
     out("")
 
     out("Rules (width/spacing, um)")
@@ -562,14 +807,25 @@ def write_report(networks, design):
         out(f"  {name:<14}{cells}")
     out("")
 
+    out("Load budgets by driver cell (pF). The column table gives the load at which the")
+    out("cell's tables reach the transition above, and budget the one applied.")
+    cell_width = max([len(cell) for cell in budgets] + [4])
+    out(f"  {'cell':<{cell_width + 2}}{'nets':>5}{'table':>9}{'budget':>9}  from")
+    for cell in sorted(budgets):
+        count = sum(1 for entry in trunks if entry["figures"] and entry["figures"]["cell"] == cell)
+        source = "fixed" if cell in CELL_BUDGETS else "table"
+        out(f"  {cell:<{cell_width + 2}}{count:>5}{derived[cell]:>9.3f}{budgets[cell]:>9.3f}  {source}")
+    out("")
+
     name_width = max([len(entry["net"]) for entry in trunks] + [4])
     driver_width = max([len(entry["driver"]) for entry in trunks] + [6])
     rule_width = max([len(entry["rule"]) for entry in trunks] + [4])
-    out("Trunk nets (lengths in um)")
+    out("Trunk nets (lengths in um, loads in pF, transitions in ns)")
     header = (f"  {'clock':<8}{'net':<{name_width + 2}}{'driver':<{driver_width + 2}}{'loads':>5}  "
               f"{'rule':<{rule_width + 2}}{'met4 w/s':>11}{'met5 w/s':>11}"
               + "".join(f"{layer:>9}" for layer in routing_layers)
-              + f"{'upper':>8}{'access':>8}  verdict")
+              + f"{'upper':>8}{'access':>8}{'load':>8}{'budget':>8}{'wire':>8}{'drv':>7}{'pin':>7}"
+              + "  verdict")
     out(header)
     for entry in trunks:
         sizes = ""
@@ -579,16 +835,26 @@ def write_report(networks, design):
                 sizes += f"{values['WIDTH'] / design['units']:>6.2f}/{values['SPACING'] / design['units']:<4.2f}"
             else:
                 sizes += f"{'-':>11}"
+        given = entry["figures"]
+        if given:
+            figures = (f"{given['total']:>8.3f}{entry['budget']:>8.3f}{given['wire']:>8.3f}"
+                       f"{given['driver_slew']:>7.3f}{given['load_slew']:>7.3f}")
+        else:
+            figures = f"{'-':>8}{'-':>8}{'-':>8}{'-':>7}{'-':>7}"
+        verdict = f"FAIL {','.join(entry['failed'])}" if entry["failed"] else "PASS"
         row = (f"  {entry['clock']:<8}{entry['net']:<{name_width + 2}}"
                f"{entry['driver']:<{driver_width + 2}}{entry['loads']:>5}  "
                f"{entry['rule']:<{rule_width + 2}}{sizes}"
                + "".join(f"{entry['by_layer'][layer]:>9.1f}" for layer in routing_layers)
-               + f"{entry['share']:>7.1f}%{entry['access']:>8.1f}  {entry['verdict']}")
+               + f"{entry['share']:>7.1f}%{entry['access']:>8.1f}{figures}  {verdict}")
         if entry["faults"]:
-            row += f" ({entry['faults']})"
+            row += f" ({', '.join(entry['faults'])})"
         out(row)
+    for net in strays:
+        out(f"  problem: net {net} of the loads file is no trunk net of the DEF")
     out("")
 
+    judged = [entry for entry in trunks if entry["figures"]]
     out("Summary")
     for port in args.ports:
         count = sum(1 for entry in trunks if entry["clock"] == port)
@@ -596,6 +862,17 @@ def write_report(networks, design):
     out(f"  {'trunk nets':<24}{len(trunks):>10}")
     out(f"  {'passing':<24}{len(trunks) - len(failing):>10}")
     out(f"  {'failing':<24}{len(failing):>10}")
+    for name, label in (("layers", "failing on layers"), ("load", "failing on load"),
+                        ("slew", "failing on slew"), ("figures", "without figures")):
+        out(f"  {label:<24}{sum(1 for entry in trunks if name in entry['failed']):>10}")
+    out(f"  {'figures of no trunk':<24}{len(strays):>10}")
+    if judged:
+        largest = max(judged, key=lambda entry: entry["figures"]["total"] / entry["budget"]
+                      if entry["budget"] else float("inf"))
+        slowest = max(judged, key=lambda entry: entry["slew"])
+        out(f"  {'largest load to budget':<24}{largest['figures']['total']:>10.3f} pF of "
+            f"{largest['budget']:.3f} ({largest['net']})")
+        out(f"  {'worst transition':<24}{slowest['slew']:>10.3f} ns ({slowest['net']})")
     for layer in routing_layers:
         total = sum(entry["by_layer"][layer] for entry in trunks)
         out(f"  {'trunk length ' + layer:<24}{total:>10.1f} um")
@@ -612,11 +889,12 @@ def write_report(networks, design):
     out("")
     if not trunks:
         out("trunks: FAIL (no trunk nets)")
-    elif failing:
-        out(f"trunks: FAIL ({len(failing)} of {len(trunks)})")
+    elif failing or strays:
+        others = f", {len(strays)} figures of no trunk" if strays else ""
+        out(f"trunks: FAIL ({len(failing)} of {len(trunks)}{others})")
     else:
         out("trunks: PASS")
-    return lines, not trunks or bool(failing)
+    return lines, not trunks or bool(failing) or bool(strays)
 
 
 # ----------------------------------------------------------------------------
@@ -638,6 +916,10 @@ try:
     routing_layers, layer_defaults, via_layers = read_technology(args.lef)
     directions = read_pin_directions(args.cell_lef)
 
+    figures = read_loads(args.loads)
+    derived = derived_budgets(args.liberty, sorted({given["cell"] for given in figures.values()}))
+    budgets = {cell: CELL_BUDGETS.get(cell, bound) for cell, bound in derived.items()}
+
     with open(args.def_file, "rb") as handle:
         design = first_pass(handle, directions)
         networks = []
@@ -646,8 +928,12 @@ try:
         for entry in networks:
             rule, segments = read_routing(handle, entry, design)
             judge(entry, rule, segments, design)
+            if entry["kind"] == "trunk":
+                judge_load(entry, figures, budgets)
 
-    lines, failed = write_report(networks, design)
+    trunk_names = {plain(entry["net"]) for entry in networks if entry["kind"] == "trunk"}
+    strays = sorted(net for net in figures if net not in trunk_names)
+    lines, failed = write_report(networks, design, budgets, derived, strays)
     save(lines)
     print("\n".join(lines[lines.index("Summary"):]))
     sys.exit(1 if failed else 0)
