@@ -16,7 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
-        check-handoff-fails FORCE
+        check-handoff-fails check-trunks-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -345,11 +345,62 @@ check-sram-pins: $(BUILD)/6_final.odb $(SRAM_LIB_SIGNOFF)
 	  { cat $(REPORTS)/6_final_sram_pins.txt; tail -n 5 $(LOGS)/6_sram_pins.log; exit 1; }
 	@cat $(REPORTS)/6_final_sram_pins.txt
 
-# Every clock trunk net by layer and width
-check-trunks: $(BUILD)/6_final.def
-	python3 flow/report_trunks.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
+# Extracted load and transitions of every clock trunk net at the slow corner
+TRUNK_LOADS := $(REPORTS)/6_final_trunk_loads.txt
+
+$(TRUNK_LOADS): $(BUILD)/6_final.odb flow/report_trunk_loads.tcl $(FLOW_COMMON)
+	$(call layout,report_trunk_loads,6_trunk_loads)
+
+# Every clock trunk net by layer and width, and by load and transition
+# against the budgets of its driver
+TRUNK_CHECK = python3 flow/report_trunks.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
+              --liberty $(LIB_SLOW)
+
+check-trunks: $(BUILD)/6_final.def $(TRUNK_LOADS)
+	$(TRUNK_CHECK) --loads $(TRUNK_LOADS) \
 	  --out $(REPORTS)/6_final_trunks.txt > $(LOGS)/6_trunks.log 2>&1; \
-	  status=$$?; tail -n 12 $(REPORTS)/6_final_trunks.txt; exit $$status
+	  status=$$?; sed -n '/^Summary/,/^  leaf nets/p;$$p' $(REPORTS)/6_final_trunks.txt; exit $$status
+
+# The same report on a copy of the loads file with one net's load raised
+# just over its budget and another net left out must fail, on exactly these
+# two nets: every other net keeps the verdict that it has on the loads file
+# as written. Both nets are taken from those that pass there.
+TRUNK_VERDICTS = awk '/^  (clk|reg_clk) / { for (i = 3; i <= NF; i++) if ($$i == "PASS" || $$i == "FAIL") \
+                 { print $$2, $$(i - 4), ($$i == "PASS" ? "-" : $$(i + 1)); break } }'
+TRUNK_SPOILED := $(REPORTS)/trunks_spoiled
+
+check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
+	@mkdir -p $(TRUNK_SPOILED) $(LOGS)
+	@$(TRUNK_CHECK) --loads $(TRUNK_LOADS) --out $(TRUNK_SPOILED)/unspoiled.txt \
+	  > $(LOGS)/trunks_unspoiled.log 2>&1; \
+	  test $$? -le 1 || { echo "check-trunks does not run on the loads file"; tail -n 3 $(LOGS)/trunks_unspoiled.log; exit 1; }
+	@$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/unspoiled.txt > $(TRUNK_SPOILED)/unspoiled_verdicts.txt
+	@raised=$$(awk '$$3 == "-" {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
+	removed=$$(awk '$$3 == "-" && ++count == 2 {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
+	budget=$$(awk -v net=$$raised '$$1 == net {print $$2}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
+	test -n "$$removed" || { echo "check-trunks-fails needs two passing trunk nets"; exit 1; }; \
+	awk -v raised=$$raised -v removed=$$removed -v load=$$(awk -v budget=$$budget 'BEGIN {printf "%.4f", budget + 0.001}') \
+	  '!/^#/ && $$2 == removed {next} !/^#/ && $$2 == raised {$$6 = load} {print}' \
+	  $(TRUNK_LOADS) > $(TRUNK_SPOILED)/loads.txt; \
+	echo "raised $$raised to $$(awk -v net=$$raised '$$2 == net {print $$6}' $(TRUNK_SPOILED)/loads.txt) pF (budget $$budget), removed $$removed"; \
+	$(TRUNK_CHECK) --loads $(TRUNK_SPOILED)/loads.txt --out $(TRUNK_SPOILED)/spoiled.txt \
+	  > $(LOGS)/trunks_spoiled.log 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 || { echo "check-trunks passed the spoiled loads"; exit 1; }; \
+	test $$status -eq 1 || { echo "check-trunks did not run on the spoiled loads"; tail -n 3 $(LOGS)/trunks_spoiled.log; exit 1; }; \
+	$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/spoiled.txt > $(TRUNK_SPOILED)/spoiled_verdicts.txt; \
+	awk -v raised=$$raised -v removed=$$removed '/^  (clk|reg_clk) / && ($$2 == raised || $$2 == removed)' \
+	  $(TRUNK_SPOILED)/spoiled.txt | sed 's/  */ /g'; \
+	grep -E "^  (failing|without|figures of)|^trunks:" $(TRUNK_SPOILED)/spoiled.txt; \
+	awk -v raised=$$raised -v removed=$$removed ' \
+	  NR == FNR {before[$$1] = $$3; next} \
+	  $$1 == raised {ok += ($$3 == "load"); next} \
+	  $$1 == removed {ok += ($$3 == "figures"); next} \
+	  $$3 != before[$$1] {print "check-trunks changed the verdict of " $$1; bad++} \
+	  END {exit !(ok == 2 && !bad)}' \
+	  $(TRUNK_SPOILED)/unspoiled_verdicts.txt $(TRUNK_SPOILED)/spoiled_verdicts.txt || \
+	  { echo "check-trunks did not fail exactly $$raised on load and $$removed on figures"; exit 1; }
+	@echo "check-trunks fails the spoiled loads, as it must"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -409,13 +460,13 @@ $(HANDOFF_TIMING) &: $(BUILD)/6_final.odb flow/handoff_corner.tcl flow/handoff_t
 	done
 
 # The trunk report of check-trunks is copied whatever its verdict, which
-# the sign-off target judges. A report older than the routed DEF or its
-# script is made again first.
+# the sign-off target judges. A report older than the routed DEF, the loads
+# or its script is made again first.
 TRUNK_REPORT := $(REPORTS)/6_final_trunks.txt
 
-$(HANDOFF)/$(DESIGN)_trunks.txt: $(BUILD)/6_final.def flow/report_trunks.py
+$(HANDOFF)/$(DESIGN)_trunks.txt: $(BUILD)/6_final.def $(TRUNK_LOADS) flow/report_trunks.py
 	@mkdir -p $(@D) $(LOGS)
-	@fresh() { [ $(TRUNK_REPORT) -nt $(BUILD)/6_final.def ] && [ $(TRUNK_REPORT) -nt flow/report_trunks.py ]; }; \
+	@fresh() { for input in $^; do [ $(TRUNK_REPORT) -nt $$input ] || return 1; done; }; \
 	fresh || $(MAKE) --no-print-directory check-trunks > $(LOGS)/handoff_trunks.log 2>&1; \
 	fresh || { echo "handoff: no trunk report of the routed DEF"; tail -n 5 $(LOGS)/handoff_trunks.log; exit 1; }
 	cp $(TRUNK_REPORT) $@
@@ -473,7 +524,7 @@ check-handoff-fails: handoff
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
 OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks \
-              handoff check-handoff
+              check-trunks-fails handoff check-handoff
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
