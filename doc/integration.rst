@@ -61,7 +61,9 @@ SPEF, one per RC corner  max, nom and min
 SDC, one per mode and    func and shift at each corner, as read on the routed design,
 corner                   since the SRAM derates and the registers that the port
                          delays count from depend on the corner
-Clock trunk report       Every clock trunk net by layer and width
+Clock trunk report       Every clock trunk net by layer and rule width, with its
+                         extracted load and worst transition at the slow corner,
+                         judged against the load budget of its driver and 0.35 ns
 =======================  ==============================================================
 
 ``make check-handoff`` reads each view back and compares the LEF pins, the

@@ -1409,9 +1409,12 @@ SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in 
                                                seen to fail on a copy with one address driver cut to
                                                ``inv_1`` (0.174 ns), on a limit of 0.01 ns and on a
                                                view with no pin limit
-Clock trunk report by layer and width          ``flow/report_trunks.py`` in ``make signoff``, fails on
+Clock trunk report by layer, width,            ``flow/report_trunks.py`` in ``make signoff``, on the
+extracted load and transition at ss            loads of ``flow/report_trunk_loads.tcl``; fails on
                                                route-28 (47.6% of trunk wire on met4 and met5); seen to
-                                               fail on a trunk without its rule
+                                               fail on a trunk without its rule, and on loads with one
+                                               net raised over its budget and another left out
+                                               (``make check-trunks-fails``)
 Read-back of the hand-off views                ``flow/check_handoff.tcl`` in ``make signoff``, compares
                                                the LEF pins, Liberty pins and netlist ports and reads
                                                each SPEF and SDC; seen to fail on a LEF without one pin,
