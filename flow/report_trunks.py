@@ -6,6 +6,7 @@ import argparse
 import os
 import re
 import sys
+import traceback
 
 flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 lef_folder = f"{flow_home}/platforms/sky130hd/lef"
@@ -940,4 +941,10 @@ try:
 except Unrunnable as error:
     save([f"trunks: FAIL (not run: {error})"])
     print(f"report_trunks.py: error: {error}", file=sys.stderr)
+    sys.exit(2)
+except Exception as error:
+    # A crash would otherwise exit 1 like a failing trunk and leave the last
+    # report in place.
+    save([f"trunks: FAIL (not run: {type(error).__name__} {error})"])
+    traceback.print_exc()
     sys.exit(2)
