@@ -363,22 +363,25 @@ check-trunks: $(BUILD)/6_final.def $(TRUNK_LOADS)
 
 # The same report on a copy of the loads file with one net's load raised
 # just over its budget and another net left out must fail, on exactly these
-# two nets: every other net keeps the verdict that it has on the loads file
-# as written. Both nets are taken from those that pass there.
+# two nets: the first adds load to what it failed on the loads file as
+# written, the second keeps only its layers and fails on figures, and every
+# other net keeps its verdict. Both are taken from the nets that pass on
+# load and figures there.
 TRUNK_VERDICTS = awk '/^  (clk|reg_clk) / { for (i = 3; i <= NF; i++) if ($$i == "PASS" || $$i == "FAIL") \
                  { print $$2, $$(i - 4), ($$i == "PASS" ? "-" : $$(i + 1)); break } }'
 TRUNK_SPOILED := $(REPORTS)/trunks_spoiled
 
 check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
+	@rm -rf $(TRUNK_SPOILED)
 	@mkdir -p $(TRUNK_SPOILED) $(LOGS)
 	@$(TRUNK_CHECK) --loads $(TRUNK_LOADS) --out $(TRUNK_SPOILED)/unspoiled.txt \
 	  > $(LOGS)/trunks_unspoiled.log 2>&1; \
 	  test $$? -le 1 || { echo "check-trunks does not run on the loads file"; tail -n 3 $(LOGS)/trunks_unspoiled.log; exit 1; }
 	@$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/unspoiled.txt > $(TRUNK_SPOILED)/unspoiled_verdicts.txt
-	@raised=$$(awk '$$3 == "-" {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
-	removed=$$(awk '$$3 == "-" && ++count == 2 {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
+	@raised=$$(awk '$$3 !~ /load|figures/ {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
+	removed=$$(awk '$$3 !~ /load|figures/ && ++count == 2 {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
 	budget=$$(awk -v net=$$raised '$$1 == net {print $$2}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
-	test -n "$$removed" || { echo "check-trunks-fails needs two passing trunk nets"; exit 1; }; \
+	test -n "$$removed" || { echo "check-trunks-fails needs two trunk nets within their load budget"; exit 1; }; \
 	awk -v raised=$$raised -v removed=$$removed -v load=$$(awk -v budget=$$budget 'BEGIN {printf "%.4f", budget + 0.001}') \
 	  '!/^#/ && $$2 == removed {next} !/^#/ && $$2 == raised {$$6 = load} {print}' \
 	  $(TRUNK_LOADS) > $(TRUNK_SPOILED)/loads.txt; \
@@ -393,9 +396,16 @@ check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
 	  $(TRUNK_SPOILED)/spoiled.txt | sed 's/  */ /g'; \
 	grep -E "^  (failing|without|figures of)|^trunks:" $(TRUNK_SPOILED)/spoiled.txt; \
 	awk -v raised=$$raised -v removed=$$removed ' \
+	  function with(list, item, result, count, names, index_) { \
+	    count = split(list == "-" ? item : list "," item, names, ","); result = ""; \
+	    for (index_ = 1; index_ <= 4; index_++) \
+	      for (n = 1; n <= count; n++) \
+	        if (names[n] == order[index_]) { result = result (result == "" ? "" : ",") names[n]; break } \
+	    return result } \
+	  BEGIN {split("layers load slew figures", order, " ")} \
 	  NR == FNR {before[$$1] = $$3; next} \
-	  $$1 == raised {ok += ($$3 == "load"); next} \
-	  $$1 == removed {ok += ($$3 == "figures"); next} \
+	  $$1 == raised {ok += ($$3 == with(before[$$1], "load")); next} \
+	  $$1 == removed {ok += ($$3 == with(before[$$1] ~ /layers/ ? "layers" : "-", "figures")); next} \
 	  $$3 != before[$$1] {print "check-trunks changed the verdict of " $$1; bad++} \
 	  END {exit !(ok == 2 && !bad)}' \
 	  $(TRUNK_SPOILED)/unspoiled_verdicts.txt $(TRUNK_SPOILED)/spoiled_verdicts.txt || \
