@@ -39,7 +39,8 @@ RUN_LAYOUT = laypnr --no-guess --allow STA-9790 -exit
 
 # The timing model leaves out path exceptions with -through or -to and says
 # so (LPN-0006). At the ports this drops the bounds on rst_n and reg_rst_n,
-# whose recovery the model then gives as an ordinary setup check.
+# whose recovery and removal the model writer then gives as ordinary setup
+# and hold arcs; flow/handoff_timing.tcl names them recovery and removal.
 RUN_LAYOUT_MODEL = laypnr --no-guess --allow STA-9790,LPN-0006 -exit
 
 # The read-back of the hand-off views fails each view that cannot be read
