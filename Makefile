@@ -16,7 +16,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
-        check-handoff-fails FORCE
+        check-handoff-fails handoff-compare FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -365,13 +365,15 @@ HANDOFF_MODES   := func shift
 KIT_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RC_CORNERS      := max nom min
 export HANDOFF
+export PDK_ROOT
 
 HANDOFF_LAYOUT := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_pg.v
-HANDOFF_TIMING := $(foreach corner,$(KIT_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib) \
-                  $(foreach rc,$(RC_CORNERS),$(HANDOFF)/$(DESIGN)_rc_$(rc).spef) \
-                  $(foreach mode,$(HANDOFF_MODES), \
-                    $(foreach corner,$(KIT_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
-HANDOFF_VIEWS  := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF)/$(DESIGN)_trunks.txt
+HANDOFF_SPEF   := $(foreach rc,$(RC_CORNERS),$(HANDOFF)/$(DESIGN)_rc_$(rc).spef)
+HANDOFF_TIMING := $(foreach mode,$(HANDOFF_MODES), \
+                    $(foreach corner,$(KIT_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib \
+                                                    $(HANDOFF)/$(DESIGN)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS  := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_TIMING) \
+                  $(HANDOFF)/$(DESIGN)_trunks.txt
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
@@ -380,7 +382,7 @@ $(HANDOFF)/$(DESIGN).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-# LEF abstract, netlist without and with supplies
+# LEF abstract with the pin openings, netlist without and with supplies
 $(HANDOFF_LAYOUT) &: $(BUILD)/6_final.odb flow/handoff_layout.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF) $(LOGS)
 	@start=$$(date +%s); \
@@ -388,23 +390,33 @@ $(HANDOFF_LAYOUT) &: $(BUILD)/6_final.odb flow/handoff_layout.tcl $(FLOW_COMMON)
 	  { tail -n 40 $(LOGS)/handoff_layout.log; exit 1; }; \
 	echo "handoff: abstract and netlists in $$(( $$(date +%s) - start )) s"
 
-# Parasitics and timing model of each corner, then the constraints of each
-# mode as sign-off reads them at that corner
-$(HANDOFF_TIMING) &: $(BUILD)/6_final.odb flow/handoff_corner.tcl flow/handoff_timing.tcl \
+# Parasitics of each RC corner, extracted from the routed DEF with the rules
+# and contact resistances that sign-off extracts with, since the layout
+# tool's own extraction read more capacitance than sign-off's.
+RUN_EXTRACT := openroad -no_splash -threads 1 -exit
+
+$(HANDOFF)/$(DESIGN)_rc_%.spef: $(BUILD)/6_final.def flow/handoff_extract.tcl $(SRAM_LEF)
+	@mkdir -p $(@D) $(LOGS)
+	@start=$$(date +%s); \
+	HANDOFF_RC=$* $(RUN_EXTRACT) flow/handoff_extract.tcl > $(LOGS)/handoff_extract_$*.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/handoff_extract_$*.log; exit 1; }; \
+	echo "handoff: parasitics at $* RC in $$(( $$(date +%s) - start )) s"
+
+# Timing model and constraints of each mode at each corner, the constraints
+# as read on the routed design at that corner
+$(HANDOFF_TIMING) &: $(BUILD)/6_final.odb $(HANDOFF_SPEF) flow/handoff_corner.tcl flow/handoff_timing.tcl \
                      flow/handoff_sdc.tcl $(FLOW_COMMON)
 	@mkdir -p $(HANDOFF) $(LOGS)
 	@for corner in $(HANDOFF_CORNERS); do \
-	  start=$$(date +%s); \
-	  HANDOFF_CORNER=$$corner $(RUN_LAYOUT_MODEL) flow/handoff_timing.tcl \
-	    > $(LOGS)/handoff_timing_$$corner.log 2>&1 || \
-	    { tail -n 40 $(LOGS)/handoff_timing_$$corner.log; exit 1; }; \
-	  echo "handoff: parasitics and model, $$corner corner, in $$(( $$(date +%s) - start )) s"; \
 	  for mode in $(HANDOFF_MODES); do \
 	    start=$$(date +%s); \
+	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(RUN_LAYOUT_MODEL) flow/handoff_timing.tcl \
+	      > $(LOGS)/handoff_timing_$${mode}_$$corner.log 2>&1 || \
+	      { tail -n 40 $(LOGS)/handoff_timing_$${mode}_$$corner.log; exit 1; }; \
 	    HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(RUN_LAYOUT) flow/handoff_sdc.tcl \
 	      > $(LOGS)/handoff_sdc_$${mode}_$$corner.log 2>&1 || \
 	      { tail -n 40 $(LOGS)/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
-	    echo "handoff: constraints of $$mode, $$corner corner, in $$(( $$(date +%s) - start )) s"; \
+	    echo "handoff: model and constraints of $$mode, $$corner corner, in $$(( $$(date +%s) - start )) s"; \
 	  done; \
 	done
 
@@ -422,33 +434,47 @@ $(HANDOFF)/$(DESIGN)_trunks.txt: $(BUILD)/6_final.def flow/report_trunks.py
 	@echo "handoff: trunk report, $$(tail -n 1 $@)"
 
 # Each view read back: LEF pins, Liberty pins and netlist ports compared by
-# name, direction and bus bit, the SPEF and SDC read onto the netlist
+# name, direction and bus bit, access to every pin shape, the arcs of each
+# model, the SPEF and SDC read onto the netlist
 check-handoff: handoff
 	@mkdir -p $(LOGS) $(REPORTS)
+	@start=$$(date +%s); \
 	CHECK_HANDOFF=$(HANDOFF) CHECK_VIEWS="$(notdir $(HANDOFF_VIEWS))" \
 	  CHECK_REPORT=$(REPORTS)/check_handoff.txt \
 	  $(RUN_LAYOUT_READ) flow/check_handoff.tcl > $(LOGS)/check_handoff.log 2>&1 || \
-	  { cat $(REPORTS)/check_handoff.txt; tail -n 5 $(LOGS)/check_handoff.log; exit 1; }
-	@cat $(REPORTS)/check_handoff.txt
+	  { cat $(REPORTS)/check_handoff.txt; tail -n 5 $(LOGS)/check_handoff.log; exit 1; }; \
+	cat $(REPORTS)/check_handoff.txt; \
+	echo "check-handoff: read back in $$(( $$(date +%s) - start )) s"
 
 # The same check on a spoiled copy of the views must fail, on exactly these
-# rules: the LEF without the PIN of sym_valid (lef_pins), the typical model
-# cut short (read_liberty) and the shift constraints of the fast corner
-# left out (views_present).
+# rules: the LEF without the PIN of sym_valid (lef_pins), with sym_ready
+# under an obstruction (lef_pin_access) and with an obstruction rectangle
+# of met2 left out (lef_obstructions), the typical functional model cut
+# short (read_liberty) and its constraints left out (views_present), the
+# fast functional model with its recovery arcs given as setup
+# (liberty_resets) and the fast shift model with the setup arcs of scan_en
+# given as non-sequential (liberty_scan). A model whose constraints are
+# missing fails its arcs as well, so the constraints left out are those of
+# the unread model.
 HANDOFF_SPOILED := $(BUILD)/handoff_spoiled
-SPOILED_RULES   := views_present read_liberty lef_pins
+SPOILED_RULES   := views_present read_liberty lef_pins lef_pin_access lef_obstructions liberty_resets \
+                   liberty_scan
 
-check-handoff-fails: handoff
+check-handoff-fails: handoff flow/spoil_handoff.tcl
 	rm -rf $(HANDOFF_SPOILED)
 	mkdir -p $(HANDOFF_SPOILED) $(LOGS) $(REPORTS)
 	for view in $(notdir $(HANDOFF_VIEWS)); do \
 	  ln -s $(abspath $(HANDOFF))/$$view $(HANDOFF_SPOILED)/$$view; \
 	done
-	rm $(HANDOFF_SPOILED)/$(DESIGN).lef $(HANDOFF_SPOILED)/$(DESIGN)_tt_025C_1v80.lib \
-	   $(HANDOFF_SPOILED)/$(DESIGN)_shift_ff_n40C_1v95.sdc
-	awk '/^  PIN sym_valid$$/ {skip = 1} !skip {print} /^  END sym_valid$$/ {skip = 0}' \
-	  $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_SPOILED)/$(DESIGN).lef
-	head -c 100000 $(HANDOFF)/$(DESIGN)_tt_025C_1v80.lib > $(HANDOFF_SPOILED)/$(DESIGN)_tt_025C_1v80.lib
+	rm $(HANDOFF_SPOILED)/$(DESIGN).lef $(HANDOFF_SPOILED)/$(DESIGN)_func_tt_025C_1v80.lib \
+	   $(HANDOFF_SPOILED)/$(DESIGN)_func_ff_n40C_1v95.lib $(HANDOFF_SPOILED)/$(DESIGN)_shift_ff_n40C_1v95.lib \
+	   $(HANDOFF_SPOILED)/$(DESIGN)_func_tt_025C_1v80.sdc
+	tclsh flow/spoil_handoff.tcl $(HANDOFF)/$(DESIGN).lef $(HANDOFF_SPOILED)/$(DESIGN).lef
+	head -c 100000 $(HANDOFF)/$(DESIGN)_func_tt_025C_1v80.lib > $(HANDOFF_SPOILED)/$(DESIGN)_func_tt_025C_1v80.lib
+	sed 's/timing_type : recovery_/timing_type : setup_/' $(HANDOFF)/$(DESIGN)_func_ff_n40C_1v95.lib \
+	  > $(HANDOFF_SPOILED)/$(DESIGN)_func_ff_n40C_1v95.lib
+	sed '/pin("scan_en")/,/^    }$$/ s/timing_type : setup_/timing_type : non_seq_setup_/' \
+	  $(HANDOFF)/$(DESIGN)_shift_ff_n40C_1v95.lib > $(HANDOFF_SPOILED)/$(DESIGN)_shift_ff_n40C_1v95.lib
 	@if CHECK_HANDOFF=$(HANDOFF_SPOILED) CHECK_VIEWS="$(notdir $(HANDOFF_VIEWS))" \
 	     CHECK_REPORT=$(REPORTS)/check_handoff_spoiled.txt \
 	     $(RUN_LAYOUT_READ) flow/check_handoff.tcl > $(LOGS)/check_handoff_spoiled.log 2>&1; then \
@@ -463,7 +489,27 @@ check-handoff-fails: handoff
 	  { echo "check-handoff failed rules beyond the spoiled ones"; exit 1; }
 	@grep -q "^FAIL lef_pins .*sym_valid missing" $(REPORTS)/check_handoff_spoiled.txt || \
 	  { echo "check-handoff did not name the missing pin sym_valid"; exit 1; }
+	@grep -q "^FAIL lef_pin_access .*no access: sym_ready on met3" $(REPORTS)/check_handoff_spoiled.txt || \
+	  { echo "check-handoff did not name the covered pin sym_ready"; exit 1; }
 	@echo "check-handoff fails the spoiled views, as it must"
+
+# Port timing of each model against the flat block on the same parasitics,
+# mode and corner (flow/handoff_compare.tcl). A report fails where a model
+# gives any port more slack than the flat block has.
+HANDOFF_COMPARE := $(foreach mode,$(HANDOFF_MODES), \
+                     $(foreach corner,$(HANDOFF_CORNERS),$(REPORTS)/handoff_compare_$(mode)_$(corner).txt))
+
+$(REPORTS)/handoff_compare_%.txt: $(HANDOFF_VIEWS) flow/handoff_compare.tcl flow/handoff_corner.tcl
+	@mkdir -p $(@D) $(LOGS)
+	@start=$$(date +%s); \
+	HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) COMPARE_REPORT=$@ \
+	  sta -no_init -exit flow/handoff_compare.tcl > $(LOGS)/handoff_compare_$*.log 2>&1 || \
+	  { tail -n 20 $(LOGS)/handoff_compare_$*.log; exit 1; }; \
+	echo "handoff-compare: $* in $$(( $$(date +%s) - start )) s"
+
+handoff-compare: $(HANDOFF_COMPARE)
+	@grep -h "^summary\|^unmatched\|^compare" $^
+	@! grep -L "^compare: PASS" $^ | grep .
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -473,7 +519,7 @@ check-handoff-fails: handoff
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
 OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks \
-              handoff check-handoff
+              handoff check-handoff handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \

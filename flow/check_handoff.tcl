@@ -222,10 +222,10 @@ foreach path [views_of sdc] {
 }
 file delete -force $rewritten
 
-# Ports held constant in the functional constraints, by corner
+# Ports held constant in the constraints, by mode and corner
 set held [dict create]
 foreach path [views_of sdc] {
-  if {[regexp "^${top}_func_(.+)\\.sdc\$" [file tail $path] -> corner]} {
+  if {[regexp "^${top}_((func|shift)_.+)\\.sdc\$" [file tail $path] -> corner]} {
     set channel [open $path]
     set text [read $channel]
     close $channel
@@ -240,6 +240,81 @@ foreach path [views_of sdc] {
 # ----------------------------------------------------------------------------
 # LEF abstract
 # ----------------------------------------------------------------------------
+
+proc box_corners {box} {
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
+# Whether any rectangle comes closer to the shape than the distance, corner
+# to corner by Euclid, an overlap or a touch counting as zero
+proc near_any {shape rectangles distance} {
+  lassign $shape x0 y0 x1 y1
+  foreach rectangle $rectangles {
+    lassign $rectangle rx0 ry0 rx1 ry1
+    set dx [expr {max(0, $rx0 - $x1, $x0 - $rx1)}]
+    set dy [expr {max(0, $ry0 - $y1, $y0 - $ry1)}]
+    if {$dx * $dx + $dy * $dy < $distance * $distance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The shape stretched to each edge of the block
+proc corridors {shape width height} {
+  lassign $shape x0 y0 x1 y1
+  list west [list 0 $y0 $x1 $y1] east [list $x0 $y0 $width $y1] \
+       south [list $x0 0 $x1 $y1] north [list $x0 $y0 $x1 $height]
+}
+
+# The opening that a pin may have: the shape stretched to its nearest edge
+# and grown by the spacing
+proc opening {shape width height spacing} {
+  lassign $shape x0 y0 x1 y1
+  set gaps [list [list west $x0] [list east [expr {$width - $x1}]] \
+                 [list south $y0] [list north [expr {$height - $y1}]]]
+  set side [lindex [lsort -integer -index 1 $gaps] 0 0]
+  lassign [dict get [corridors $shape $width $height] $side] x0 y0 x1 y1
+  list [expr {max(0, $x0 - $spacing)}] [expr {max(0, $y0 - $spacing)}] \
+       [expr {min($width, $x1 + $spacing)}] [expr {min($height, $y1 + $spacing)}]
+}
+
+# Area of the outline that no rectangle covers, slab by slab between the
+# rectangles' x edges
+proc uncovered_area {rectangles width height} {
+  set edges [list 0 $width]
+  foreach rectangle $rectangles {
+    lappend edges [expr {min(max([lindex $rectangle 0], 0), $width)}] \
+                  [expr {min(max([lindex $rectangle 2], 0), $width)}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set area 0
+  foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+    set spans {}
+    foreach rectangle $rectangles {
+      lassign $rectangle rx0 ry0 rx1 ry1
+      if {$rx0 <= $x0 && $rx1 >= $x1} {
+        lappend spans [list $ry0 $ry1]
+      }
+    }
+    set y 0
+    set gap 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span sy0 sy1
+      if {$sy0 > $y} {
+        incr gap [expr {min($sy0, $height) - $y}]
+      }
+      set y [expr {min(max($y, $sy1), $height)}]
+    }
+    incr gap [expr {$height - $y}]
+    set area [expr {$area + wide($gap) * ($x1 - $x0)}]
+  }
+  return $area
+}
 
 set lef_ports [dict create]
 set lef_supplies [dict create]
@@ -280,28 +355,71 @@ foreach path [views_of lef] {
     [expr {[llength $bare] ? "no shape on a routing layer: [join [few $bare] {, }]" : \
            "every pin has shapes on a routing layer"}]
 
-  # Each routing layer of the technology is blocked over the whole block.
+  # Each pin shape must be reachable on its own layer: no obstruction of
+  # that layer overlaps it or comes within the layer's spacing to a wide
+  # shape, and a straight corridor as wide as the shape runs free to an edge
+  # of the block. Apart from such openings round the pins, each routing
+  # layer must be blocked over the whole block.
   set width  [$master getWidth]
   set height [$master getHeight]
+  set reach  [expr {max($width, $height)}]
+  set obstructions [dict create]
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL"} {
+      dict lappend obstructions [[$box getTechLayer] getName] [box_corners $box]
+    }
+  }
+  set openings [dict create]
+  set no_access {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set name [$layer getName]
+        set spacing [$layer getSpacing $reach $reach]
+        set shape [box_corners $box]
+        set blocking [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}]
+        if {[near_any $shape $blocking $spacing]} {
+          lappend no_access "[$mterm getName] on $name, obstruction within [microns $spacing] um"
+          continue
+        }
+        set free {}
+        foreach {side corridor} [corridors $shape $width $height] {
+          if {![near_any $corridor $blocking $spacing]} {
+            lappend free $side
+          }
+        }
+        if {![llength $free]} {
+          lappend no_access "[$mterm getName] on $name, no free path to an edge"
+        }
+        dict lappend openings $name [opening $shape $width $height $spacing]
+      }
+    }
+  }
+  rule lef_pin_access [expr {[llength $no_access] == 0}] \
+    [expr {[llength $no_access] ? "no access: [join [few $no_access] {; }]" : \
+           "every pin shape clear of obstructions by its layer's spacing, with a free path to an edge"}]
+
   set open {}
   foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} {
       continue
     }
-    set covered 0
-    foreach box [$master getObstructions] {
-      if {[$box getTechLayer] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0 && \
-          [$box xMax] >= $width && [$box yMax] >= $height} {
-        set covered 1
-      }
-    }
-    if {!$covered} {
-      lappend open [$layer getName]
+    set name [$layer getName]
+    set rectangles [concat \
+      [expr {[dict exists $obstructions $name] ? [dict get $obstructions $name] : {}}] \
+      [expr {[dict exists $openings $name] ? [dict get $openings $name] : {}}]]
+    set area [uncovered_area $rectangles $width $height]
+    if {$area > 0} {
+      lappend open "$name ([format %.3f [expr {$area / 1e6}]] um2)"
     }
   }
   rule lef_obstructions [expr {[llength $open] == 0}] \
-    [expr {[llength $open] ? "not blocked over the block: [join $open {, }]" : \
-           "every routing layer blocked over [expr {$width / 1000.0}] x [expr {$height / 1000.0}] um"}]
+    [expr {[llength $open] ? "open beyond the pin openings: [join $open {, }]" : \
+           "every routing layer blocked over [microns $width] x [microns $height] um but round its pins"}]
 }
 
 compare lef_pins $ports $lef_ports "signal pins"
@@ -357,14 +475,15 @@ foreach path [views_of liberty] {
   $iterator finish
   compare liberty_supplies $supply_ports $supplies "supply pins in $name"
 
-  # Arcs of the model: a check at every input that the functional mode
+  # Arcs of the model: a check at every input that the mode
   # times, clock to output at every output, insertion delay at every clock
   set arcs [dict create]
   foreach arc_set [$cell timing_arc_sets] {
     dict lappend arcs [get_name [$arc_set to]] [$arc_set role]
   }
-  if {![regexp "^${top}_(.+)\\.lib\$" $name -> corner]} {
+  if {![regexp "^${top}_((func|shift)_.+)\\.lib\$" $name -> corner mode]} {
     set corner ""
+    set mode ""
   }
   set constant [expr {[dict exists $held $corner] ? [dict get $held $corner] : {}}]
   set lacking {}
@@ -375,14 +494,15 @@ foreach path [views_of liberty] {
     } elseif {$direction eq "OUTPUT"} {
       set ok [expr {"Reg Clk to Q" in $roles || "combinational" in $roles}]
     } else {
-      set ok [expr {"setup" in $roles || "hold" in $roles || "combinational" in $roles || $pin in $constant}]
+      set ok [expr {[llength [lsearch -all -inline -regexp $roles {^(setup|hold|recovery|removal|combinational)$}]] > 0 ||
+                    $pin in $constant}]
     }
     if {!$ok} {
       lappend lacking $pin
     }
   }
   set counts {}
-  foreach role {setup hold "Reg Clk to Q" "max clock tree path"} {
+  foreach role {setup hold recovery removal "Reg Clk to Q" "max clock tree path"} {
     set count 0
     dict for {pin roles} $arcs {
       incr count [llength [lsearch -all -exact $roles $role]]
@@ -392,7 +512,40 @@ foreach path [views_of liberty] {
   rule liberty_arcs [expr {[llength $lacking] == 0 && [dict exists $held $corner]}] \
     [expr {[llength $lacking] ? "$name, no arc at [join [few $lacking] {, }]" : \
            [dict exists $held $corner] ? "$name, [join $counts {, }] arcs; held constant: [join $constant {, }]" : \
-           "$name, no functional constraints of its corner to compare with"}]
+           "$name, no constraints of its mode and corner to compare with"}]
+
+  # Each functional model checks the release of both resets, and each shift
+  # model times scan_en and the scan ports.
+  if {$mode eq "func"} {
+    set missing {}
+    foreach pin {rst_n reg_rst_n} {
+      foreach role {recovery removal} {
+        if {![dict exists $arcs $pin] || $role ni [dict get $arcs $pin]} {
+          lappend missing "$role at $pin"
+        }
+      }
+    }
+    rule liberty_resets [expr {[llength $missing] == 0}] \
+      [expr {[llength $missing] ? "$name, no [join $missing {, no }]" : \
+             "$name, recovery and removal arcs at rst_n and reg_rst_n"}]
+  } elseif {$mode eq "shift"} {
+    set missing {}
+    dict for {pin direction} $pins {
+      set roles [expr {[dict exists $arcs $pin] ? [dict get $arcs $pin] : {}}]
+      if {$pin eq "scan_en" || [string match {scan_in\[*} $pin]} {
+        if {"setup" ni $roles || "hold" ni $roles} {
+          lappend missing $pin
+        }
+      } elseif {[string match {scan_out\[*} $pin] && "Reg Clk to Q" ni $roles} {
+        lappend missing $pin
+      }
+    }
+    rule liberty_scan [expr {[llength $missing] == 0 && "scan_en" in [dict keys $pins]}] \
+      [expr {[llength $missing] ? "$name, no setup and hold or clock to output at [join [few $missing] {, }]" : \
+             "$name, setup and hold at scan_en and scan_in, clock to output at scan_out"}]
+  } else {
+    rule liberty_mode 0 "$name names no mode (func or shift)"
+  }
 }
 
 # ----------------------------------------------------------------------------

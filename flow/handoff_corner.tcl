@@ -24,8 +24,11 @@ if {!$corner_found} {
 
 set handoff_folder $::env(HANDOFF)
 set cell_library   $::env($library_variable)
-set rc_rules       $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_corner.calibre
 set spef_file      $handoff_folder/$::env(DESIGN_TOP)_rc_$rc_corner.spef
+
+proc model_file {mode} {
+  return $::handoff_folder/$::env(DESIGN_TOP)_${mode}_$::kit_corner.lib
+}
 
 # The SRAM is read through the sign-off view, which keeps the kit's pin limits.
 proc read_corner_libraries {} {

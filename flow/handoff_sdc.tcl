@@ -17,5 +17,6 @@ read_db $::env(RESULTS)/6_final.odb
 read_corner_libraries
 read_spef $spef_file
 read_corner_constraints $mode
+layout_hook handoff_sdc
 
 write_sdc $handoff_folder/$::env(DESIGN_TOP)_${mode}_$kit_corner.sdc
