@@ -45,36 +45,69 @@ met5       signals, clock trunks, supply straps east to west, supply pins
 ``make handoff`` writes the views below from the routed database into
 ``build/jd_engine/handoff/``.
 
-=======================  ==============================================================
-View                     Contents
-=======================  ==============================================================
-GDS                      The whole layout with the cells and SRAMs merged
-LEF abstract             Outline, signal and supply pins with their shapes, obstructions
-                         over the whole block on every layer it uses
-Liberty, one per corner  Slow, typical and fast, with the long-life grade and the
-                         parasitics of the matching RC corner. Port arcs, setup and
-                         hold at the input registers, clock to output, insertion delay
-                         of each clock pin
-Netlist                  Routed netlist with power pins, and without them, where the
-                         fillers and taps, which have no Liberty view, are left out
-SPEF, one per RC corner  max, nom and min
-SDC, one per mode and    func and shift at each corner, as read on the routed design,
-corner                   since the SRAM derates and the registers that the port
-                         delays count from depend on the corner
-Clock trunk report       Every clock trunk net by layer and width
-=======================  ==============================================================
+=========================  ============================================================
+View                       Contents
+=========================  ============================================================
+GDS                        The whole layout with the cells and SRAMs merged
+LEF abstract               Outline, signal and supply pins with their shapes,
+                           obstructions over the whole block on every layer it uses,
+                           opened round each pin shape (section 8)
+Liberty, one per mode and  ``jd_engine_func_*.lib`` and ``jd_engine_shift_*.lib`` at
+corner                     the slow, typical and fast corners, with the long-life grade
+                           and the parasitics of the matching RC corner. Setup and hold
+                           at the inputs, recovery and removal at the resets, clock to
+                           output, insertion delay of each clock pin
+Netlist                    Routed netlist with power pins, and without them, where the
+                           fillers and taps, which have no Liberty view, are left out
+SPEF, one per RC corner    max, nom and min, extracted as the sign-off extracts them
+SDC, one per mode and      func and shift at each corner, as read on the routed design,
+corner                     since the SRAM derates and the registers that the port
+                           delays count from depend on the corner
+Clock trunk report         Every clock trunk net by layer and width
+=========================  ============================================================
 
-``make check-handoff`` reads each view back and compares the LEF pins, the
-Liberty pins and the netlist ports. The views are written with the layout
-tool's extraction, which on the layout of run signoff-3 read about 7.5% more
-capacitance at max RC and 5% more at min RC than the sign-off's. Against models
-built from the sign-off's parasitics, the slow model's insertion delay was
-0.14 ns longer and its clock-to-output up to 0.23 ns longer, and the fast
-model's clock-to-output up to 48 ps longer, which is optimistic for hold at the
-chip. The models cover the functional mode only: ``scan_en`` and ``test_mode``
-have no arcs, and ``rst_n`` and ``reg_rst_n`` appear as ordinary setup arcs
-without removal arcs, so the chip must constrain these asynchronous inputs
-itself.
+Each model is written in a session of its own with one corner loaded, from
+the constraints of its mode, and holds in that mode only, as given below.
+
+=====  ===========================  ================================================
+Model  Mode                         Test pins and resets in the model
+=====  ===========================  ================================================
+func   func, ``test_mode`` and      ``test_mode`` and ``scan_en`` held at 0, without
+       ``scan_en`` at 0             arcs. ``rst_n`` and ``reg_rst_n`` with recovery
+                                    and removal arcs
+shift  shift, ``test_mode`` at 1,   ``test_mode`` held at 1, without arcs.
+       both clocks at 50 ns         ``scan_en`` left free, with setup and hold arcs
+                                    against both clocks. ``rst_n`` and ``reg_rst_n``
+                                    with setup arcs only, since they stay high and
+                                    still while the chains shift
+=====  ===========================  ================================================
+
+The scan ports have the same arcs in both models, because the checks of a
+scan flop do not depend on its scan enable. Neither model covers the capture
+cycle (section 7).
+
+``make handoff-compare`` times each model in a wrapper against the block
+timed flat on the same parasitics, port by port, with the same input
+transitions, loads and port delays, and fails where a model gives a port
+more slack than the flat block. The model writer leaves the grade's derates
+out of the clock to output and clock tree arcs, so the flow scales these
+tables by the early and late derates of the constraints, and widens every
+check and clock to output by 2 ps on its pessimistic side. In run handoff-1
+(commit 3e720c5) every model passed. The models gave 0.9 to 4.6 ps less
+slack than the flat block on the checks and 1.6 to 24.4 ps less on clock to
+output, at every corner in both modes, and each SPEF equalled the sign-off's
+of its corner. The models of release 1.0, written again on this layout,
+gave up to 0.104 ns more hold slack at the outputs at the fast corner and up
+to 0.701 ns more setup slack at the slow corner. The run record "Hand-off
+views of release 1.0" gives the figures of each corner and their causes.
+
+``make check-handoff`` reads each view back, compares the LEF pins, the
+Liberty pins and the netlist ports, checks that every pin shape can be
+reached on its own layer (section 8), that each functional model has
+recovery and removal arcs on both resets and that each shift model has
+setup and hold at ``scan_en`` and ``scan_in`` and clock to output at
+``scan_out``. In run handoff-1, ``make handoff`` took 3 min 14 s with the
+views absent and ``make check-handoff`` 7 s.
 
 The sign-off command passed every check on run signoff-4 (commit d050950), and
 every own check passed except the clock trunk report, whose trunk nets run partly
@@ -168,17 +201,18 @@ each corner (run signoff-4). This is the figure that the port budgets count from
 ===========  ============  ==================  ==================================
 Clock        Corner        Mean arrival (ns)   Liberty model, min / max (ns)
 ===========  ============  ==================  ==================================
-``clk``      ss_100C_1v60  3.321               2.961 / 3.361
-``clk``      tt_025C_1v80  1.863               1.661 / 1.861
-``clk``      ff_n40C_1v95  1.260               1.110 / 1.249
-``reg_clk``  ss_100C_1v60  0.768               0.589 / 0.595
-``reg_clk``  tt_025C_1v80  0.442               0.346 / 0.350
-``reg_clk``  ff_n40C_1v95  0.306               0.243 / 0.246
+``clk``      ss_100C_1v60  3.321               2.769 / 3.629
+``clk``      tt_025C_1v80  1.863               1.564 / 2.064
+``clk``      ff_n40C_1v95  1.260               1.049 / 1.393
+``reg_clk``  ss_100C_1v60  0.768               0.549 / 0.648
+``reg_clk``  tt_025C_1v80  0.442               0.324 / 0.383
+``reg_clk``  ff_n40C_1v95  0.306               0.228 / 0.270
 ===========  ============  ==================  ==================================
 
 The last column gives the minimum and maximum clock tree path of each corner's
-hand-off model, rising, at an input transition of 0.01 ns, with the grade's
-derates in; the model's tables give them for slower edges. At the slow corner,
+functional hand-off model in run handoff-1 (commit 3e720c5), rising, at an
+input transition of 0.01 ns, with the grade's early and late derates in; the
+model's tables give them for slower edges. At the slow corner,
 without derates, the project's clock report gives 3.08 to 3.47 ns from the first to
 the last clock pin of ``clk``, SRAM pins included, a skew of 0.394 ns, and 0.76 to
 0.77 ns for ``reg_clk`` (run signoff-4). The specification limits the insertion
@@ -260,6 +294,13 @@ Both clocks must run while either reset is asserted. At power-up both are assert
 together, and each must meet its own minimum. The interface sets no order for their
 release. Either reset may be asserted at any time, alone or with the other, and the
 other domain keeps running.
+
+The functional models give both resets recovery and removal arcs against the clocks
+that capture them, ``rst_n`` against ``clk`` and ``reg_clk`` and ``reg_rst_n`` against
+``reg_clk``, from the checks at the reset pins of the synchronizer stages. A chip that
+releases a reset from a register of the same clock can time that release against
+them, so that the block leaves reset on a known cycle. A release from another clock
+or from outside may leave them unmet, and then rests on the synchronizers.
 
 After ``rst_n`` rises, ``slot_busy`` stays high through the third ``clk`` cycle and
 is low from the fourth (one cycle later if the first synchronizer stage resolves
@@ -348,18 +389,35 @@ enable from ``scan_en``, so every gated clock runs during the shift, and ``scan_
 has a buffer tree of its own. In the functional mode both pins are held at 0 and
 ``scan_out`` carries no meaning.
 
-The capture cycle, with ``test_mode`` high and ``scan_en`` low, is not a mode of the
-constraints and is not timed. The scan shift through every chain was simulated on
-the routed netlist of run signoff-4. No test patterns are delivered with the block.
+The shift models (section 1) time the shift as the constraints do, with
+``scan_en`` left free, so that they carry its setup and hold arcs at the flops and
+clock gates against both clocks. The capture cycle, with ``test_mode`` high and
+``scan_en`` low, is not a mode of the constraints and is not timed, and the sign-off
+does not time the switch of ``scan_en`` either. The scan shift through every chain
+was simulated on the routed netlist of run signoff-4. No test patterns are delivered
+with the block.
 
 8 Keep-outs and halos
 =====================
 
 The block uses every routing layer of the kit, and its LEF abstract obstructs the
-whole outline on each of them. The chip cannot route over the block and must reach
-each pin from outside the die edge, on the layer of the pin. The met5 straps of the
-block run to the west and east die edges, where the met5 straps of the chip must
-meet them, each on the net of its pin.
+whole outline on each of them, except an opening round each pin shape on the pin's
+own layer. An opening runs from the shape to the nearest die edge and stands off the
+shape by the layer's spacing to a wide shape, as given below, and no metal of another
+net lies in it. The chip cannot route over the block and must reach each pin from
+outside the die edge, on the layer of the pin.
+
+=====  ===============  ========  ==========================
+Layer  Pins             Openings  Stand-off round the shape
+=====  ===============  ========  ==========================
+met2   north, south     101       0.28 um
+met3   west, east       110       0.40 um
+met5   supply, 68 ends  136       1.60 um
+=====  ===============  ========  ==========================
+
+Each supply pin end has two overlapping shapes, and each shape its opening. The met5
+straps of the block run to the west and east die edges, where the met5 straps of the
+chip must meet them, each on the net of its pin.
 
 Between the die edge and the core the block keeps a margin of about 20 um that holds
 no cell, only the pins and the strap ends. The block sets no halo for the cells of

@@ -1413,8 +1413,15 @@ Clock trunk report by layer and width          ``flow/report_trunks.py`` in ``ma
                                                route-28 (47.6% of trunk wire on met4 and met5); seen to
                                                fail on a trunk without its rule
 Read-back of the hand-off views                ``flow/check_handoff.tcl`` in ``make signoff``, compares
-                                               the LEF pins, Liberty pins and netlist ports and reads
-                                               each SPEF and SDC; seen to fail on a LEF without one pin,
-                                               a cut Liberty file and a missing SDC
-                                               (``make check-handoff-fails``)
+                                               the LEF pins, Liberty pins and netlist ports, checks the
+                                               access to each pin shape and the reset and scan arcs of
+                                               the models, and reads each SPEF and SDC; seen to fail on
+                                               a LEF without one pin, with one pin covered and with one
+                                               obstruction left out, a cut Liberty file, a model without
+                                               recovery arcs, a shift model without ``scan_en`` arcs and
+                                               a missing SDC (``make check-handoff-fails``)
+Hand-off models against flat timing            ``flow/handoff_compare.tcl`` in ``make signoff``, passes
+                                               when no port of a model has more slack than the block
+                                               timed flat on the same parasitics; passes on handoff-1,
+                                               seen to fail on the models of release 1.0
 =============================================  ==========================================================

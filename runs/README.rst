@@ -84,8 +84,9 @@ same netlist.
 
 The grid runs ``grid-1`` to ``grid-5``, the equivalence runs ``equiv-1`` to
 ``equiv-4`` and the register checks ``rtl-1`` and ``rtl-2`` are recorded in ``grid.rst`` and
-``equivalence.rst``, the choice of four lanes in ``synthesis.rst``, and the
-flow's stops on spoiled inputs in ``flow_checks.rst``.
+``equivalence.rst``, the choice of four lanes in ``synthesis.rst``, the
+flow's stops on spoiled inputs in ``flow_checks.rst``, and the hand-off views
+of run ``handoff-1`` on the release layout in ``handoff.rst``.
 
 2 Picture
 ---------
