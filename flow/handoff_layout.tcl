@@ -189,11 +189,11 @@ proc microns {value} {
   return $text
 }
 
-set edited {}
+set edited [list [lindex $lines 0] "# flow/handoff_layout.tcl opened the obstructions round each pin shape."]
 set in_obstructions 0
 set layer ""
 set cut {}
-foreach line $lines {
+foreach line [lrange $lines 1 end] {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstructions 1
   } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
