@@ -259,15 +259,29 @@ foreach kind {check "clock to output"} {
 }
 say "unmatched: [expr {[llength $unmatched] ? [join $unmatched {; }] : "none"}]"
 
+# Every port with an arc in the model must have been compared.
 set optimistic 0
+set compared {}
 foreach key [dict keys $flat] {
-  if {[dict exists $wrapped $key] && [dict get $wrapped $key] > [dict get $flat $key]} {
-    incr optimistic
+  if {[dict exists $wrapped $key]} {
+    lappend compared [lindex $key 0]
+    if {[dict get $wrapped $key] > [dict get $flat $key]} {
+      incr optimistic
+    }
   }
 }
-if {$optimistic == 0 && [llength $unmatched] == 0} {
+set compared [lsort -unique $compared]
+set uncompared 0
+foreach port [dict keys $port_clocks] {
+  if {$port ni $compared} {
+    incr uncompared
+  }
+}
+say "compared: [llength $compared] of [dict size $port_clocks] ports with arcs in the model"
+if {$optimistic == 0 && [llength $unmatched] == 0 && [llength $compared] > 0 && $uncompared == 0} {
   say "compare: PASS, no port of the model has more slack than the flat block"
 } else {
-  say "compare: FAIL, $optimistic ports with more slack in the model, [llength $unmatched] unmatched"
+  say "compare: FAIL, $optimistic of [dict size $flat] port figures with more slack in the model,\
+[llength $unmatched] unmatched, $uncompared ports not compared"
 }
 close $report
