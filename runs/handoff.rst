@@ -116,10 +116,21 @@ functional model ends as follows, and each of the six passes.
    summary clock to output max: model slack minus flat from -0.0106 (scan_out[7], clk) to -0.0028 ns (reg_rdata[17], reg_clk)
    summary clock to output min: model slack minus flat from -0.0042 (scan_out[6], clk) to -0.0023 ns (reg_rdata[0], reg_clk)
    unmatched: none
+   compared: 207 of 207 ports with arcs in the model
    compare: PASS, no port of the model has more slack than the flat block
 
-The release 1.0 models fail the same comparison at every corner (289 to 301
-optimistic port and clock pairs).
+The comparison was made again at commit 2ed3d58, which also fails a port with
+arcs in the model that was not compared, with the same figures. The release
+1.0 models fail it at every corner, with 289 to 301 of 416 port figures
+optimistic. At the fast corner it ends as follows.
+
+.. code-block:: text
+
+   summary clock to output max: model slack minus flat from 0.0554 (reg_rdata[27], reg_clk) to 0.3029 ns (slot_busy, clk)
+   summary clock to output min: model slack minus flat from 0.0319 (reg_rdata[31], reg_clk) to 0.1038 ns (scan_out[5], clk)
+   unmatched: reg_rst_n/reg_clk/min in the flat block only; rst_n/clk/min in the flat block only; rst_n/reg_clk/min in the flat block only
+   compared: 207 of 207 ports with arcs in the model
+   compare: FAIL, 289 of 416 port figures with more slack in the model, 3 unmatched, 0 ports not compared
 
 4 Resets and shift mode
 -----------------------
@@ -138,7 +149,8 @@ register port.
 ------------------
 
 ``make check-handoff`` passed 52 rules. ``make check-handoff-fails`` failed
-the spoiled copy on exactly its seven rules.
+the spoiled copy on exactly its seven rules. Both gave the same at commit
+510fe87, whose abstract differs by one comment line.
 
 .. code-block:: text
 
@@ -163,7 +175,8 @@ Step                                Time
                                     7 to 11 s)
 ``make check-handoff``              7 s
 ``make check-handoff-fails``        8 s
-``make -j3 handoff-compare``        2 min 12 s (53 to 74 s per report)
+``make -j3 handoff-compare``        2 min 12 s (53 to 74 s per report),
+                                    2 min 33 s at commit 2ed3d58
 ==================================  ========================================
 
 6 Not checked
