@@ -41,6 +41,15 @@ CELL_BUDGETS = {"sky130_fd_sc_hd__clkinv_16": 0.30, "sky130_fd_sc_hd__clkbuf_16"
 RULE_INPUT = 0.35
 RULE_OUTPUT = 0.32
 
+# The driving cell of a clock port stands outside the block, and the
+# specification budgets the stage at the pin by its delay into the root,
+# not by the 0.32 ns target of the tree's own cells. It is held to the
+# 0.35 ns trunk slew at the input transition that the constraints give it
+# (none, so the table's first row).
+PORT_INPUT = 0.0
+PORT_OUTPUT = SLEW_LIMIT
+PORT_BUDGETS = {}
+
 
 class Unrunnable(Exception):
     pass
@@ -240,7 +249,7 @@ def interpolate(points, values, x):
     return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
 
 
-def load_at_transition(table, templates, where):
+def load_at_transition(table, templates, where, rule_input=RULE_INPUT, rule_output=RULE_OUTPUT):
     template = templates.get(table[1][0]) if table[1] else None
     if template is None:
         fail(f"{where}: table template {table[1]} not found")
@@ -262,20 +271,20 @@ def load_at_transition(table, templates, where):
 
     # Transition against load at the rule's input slew, then the load at
     # which it reaches the rule's output transition
-    curve = [interpolate(slews, [row[column] for row in rows], RULE_INPUT)
+    curve = [interpolate(slews, [row[column] for row in rows], max(rule_input, slews[0]))
              for column in range(len(loads))]
-    if curve[0] >= RULE_OUTPUT:
+    if curve[0] >= rule_output:
         return 0.0
     for column in range(1, len(loads)):
-        if curve[column] >= RULE_OUTPUT or column == len(loads) - 1:
+        if curve[column] >= rule_output or column == len(loads) - 1:
             x0, x1 = loads[column - 1], loads[column]
             y0, y1 = curve[column - 1], curve[column]
             if y1 <= y0:
                 fail(f"{where}: transition does not grow with load")
-            return x0 + (x1 - x0) * (RULE_OUTPUT - y0) / (y1 - y0)
+            return x0 + (x1 - x0) * (rule_output - y0) / (y1 - y0)
 
 
-def derived_budgets(path, cells):
+def derived_budgets(path, cells, rule_input=RULE_INPUT, rule_output=RULE_OUTPUT):
     # Load of each cell at which its slowest output transition at ss, any arc
     # and either edge, reaches 0.32 ns at 0.35 ns input
     if not os.path.isfile(path):
@@ -303,7 +312,7 @@ def derived_budgets(path, cells):
                 continue
             for timing in (g for g in pin_groups if g[0] == "timing"):
                 for table in (g for g in timing[3] if g[0] in ("rise_transition", "fall_transition")):
-                    bounds.append(load_at_transition(table, templates, where))
+                    bounds.append(load_at_transition(table, templates, where, rule_input, rule_output))
         if not bounds:
             fail(f"{where}: no output transition table")
         budgets[cell] = min(bounds)
@@ -732,7 +741,7 @@ def judge(entry, rule, segments, design):
     entry["faults"] = faults
 
 
-def judge_load(entry, figures, budgets):
+def judge_load(entry, figures, budgets, port_budgets):
     entry["figures"] = None
     if plain(entry["net"]) not in figures:
         entry["failed"].append("figures")
@@ -747,7 +756,7 @@ def judge_load(entry, figures, budgets):
                                   f"{given['loads']} loads")
         return
     entry["figures"] = given
-    entry["budget"] = budgets[given["cell"]]
+    entry["budget"] = port_budgets[given["cell"]] if driver.startswith("port:") else budgets[given["cell"]]
     entry["slew"] = max(given["driver_slew"], given["load_slew"])
     faults = []
     if given["total"] > entry["budget"] + 1e-9:
@@ -783,9 +792,10 @@ def write_report(networks, design, budgets, derived, strays):
                          for cell, budget in CELL_BUDGETS.items())
     out("Load: its extracted capacitance, wire and pins at the max RC corner, is within the")
     out(f"budget of its driver, {fixed}.")
-    out("Any other driver, and the driving cell of a clock port, gets the load at which its")
-    out(f"slowest output transition table at ss (any arc, rise or fall) reaches {RULE_OUTPUT:.2f} ns at")
-    out(f"{RULE_INPUT:.2f} ns input. Slew: the worst transition at ss, rise or fall, at its driver and")
+    out("Any other driver gets the load at which its slowest output transition table at ss")
+    out(f"(any arc, rise or fall) reaches {RULE_OUTPUT:.2f} ns at {RULE_INPUT:.2f} ns input. The driving cell of a")
+    out(f"clock port, outside the block, gets the load at which it reaches {PORT_OUTPUT:.2f} ns at the")
+    out("input transition of the constraints (none). Slew: the worst transition at ss, rise or fall, at its driver and")
     out(f"at every load pin is at most {SLEW_LIMIT:.2f} ns. A net without figures in the loads file fails.")
     out("The column upper gives the share of the net's wire on met4 and met5, access the")
     out("length of its pin access wire, wire the wire's part of the load, and drv and pin")
@@ -816,6 +826,10 @@ def write_report(networks, design, budgets, derived, strays):
         count = sum(1 for entry in trunks if entry["figures"] and entry["figures"]["cell"] == cell)
         source = "fixed" if cell in CELL_BUDGETS else "table"
         out(f"  {cell:<{cell_width + 2}}{count:>5}{derived[cell]:>9.3f}{budgets[cell]:>9.3f}  {source}")
+    for cell in sorted(PORT_BUDGETS):
+        count = sum(1 for entry in trunks if entry["figures"] and entry["figures"]["driver"].startswith("port:")
+                    and entry["figures"]["cell"] == cell)
+        out(f"  {cell:<{cell_width + 2}}{count:>5}{PORT_BUDGETS[cell]:>9.3f}{PORT_BUDGETS[cell]:>9.3f}  clock port")
     out("")
 
     name_width = max([len(entry["net"]) for entry in trunks] + [4])
@@ -918,8 +932,12 @@ try:
     directions = read_pin_directions(args.cell_lef)
 
     figures = read_loads(args.loads)
-    derived = derived_budgets(args.liberty, sorted({given["cell"] for given in figures.values()}))
+    derived = derived_budgets(args.liberty, sorted({given["cell"] for given in figures.values()
+                                                     if not given["driver"].startswith("port:")}))
     budgets = {cell: CELL_BUDGETS.get(cell, bound) for cell, bound in derived.items()}
+    port_cells = sorted({given["cell"] for given in figures.values() if given["driver"].startswith("port:")})
+    port_budgets = derived_budgets(args.liberty, port_cells, PORT_INPUT, PORT_OUTPUT)
+    PORT_BUDGETS.update(port_budgets)
 
     with open(args.def_file, "rb") as handle:
         design = first_pass(handle, directions)
@@ -930,7 +948,7 @@ try:
             rule, segments = read_routing(handle, entry, design)
             judge(entry, rule, segments, design)
             if entry["kind"] == "trunk":
-                judge_load(entry, figures, budgets)
+                judge_load(entry, figures, budgets, port_budgets)
 
     trunk_names = {plain(entry["net"]) for entry in networks if entry["kind"] == "trunk"}
     strays = sorted(net for net in figures if net not in trunk_names)
