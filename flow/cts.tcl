@@ -238,7 +238,7 @@ set quarter_rows [list [expr {$band_ly + ($band_uy - $band_ly) / 4}] \
 # over its 0.30 pF, and stopping a quarter of the band lower takes about
 # 0.04 pF off it.
 set hub_point_y [lindex $quarter_rows 0]
-set first_point_y $hub_y
+set first_point_y [expr {($hub_point_y + $hub_y) / 2}]
 
 set south_macros [lsort -integer -index 0 $south_macros]
 set channel_middles {}
@@ -622,7 +622,9 @@ foreach side {0 1} {
 }
 
 # First level: cells at the hub, each driving a share of one side's
-# second-level cells, as many as the budget allows
+# second-level cells, as many as the budget allows. Each share stands at an
+# arm point of its own, a strap pitch apart north to south, so that the
+# first-level nets do not run side by side.
 foreach side {0 1} {
   lassign [lindex $arm_points $side] arm_x arm_y
   set seconds [dict get $seconds_by_side $side]
@@ -632,6 +634,8 @@ foreach side {0 1} {
   for {set part 0} {$part < $parts} {incr part} {
     set group [lrange $seconds [expr {$part * [llength $seconds] / $parts}] \
                                [expr {($part + 1) * [llength $seconds] / $parts - 1}]]
+    set offset [expr {round((($part + 1) / 2) * ($part % 2 ? 1 : -1) * $arm_spread * $dbu)}]
+    bunch [lmap second $group {lindex $second 0}] $arm_x [expr {$arm_y + $offset}]
     set cell [new_cell $tree_cell clk_first_$first_index $hub_x $hub_y]
     drive $cell clk_first_net_$first_index $group
     lappend first_cells $cell
@@ -647,7 +651,15 @@ dict set level_cells hub [list $hub]
 
 # Root at the pin, driving the climb to the hub
 lassign [centre $clock_pin] pin_x pin_y
-set root [new_cell $tree_cell clk_root $pin_x [expr {[$core yMin] + round($root_rise * $dbu)}]]
+# The root stands in the first row with its input by the pin, so that the
+# net from the pin is as short as the core margin allows. Its left edge is
+# the first site east of the pin, clear of the tap cell at the pin.
+set root [new_cell $tree_cell clk_root $pin_x [$core yMin]]
+set site [[lindex [$block getRows] 0] getSite]
+set x [expr {[$core xMin] + ($pin_x - [$core xMin] + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
+$root setLocation $x [$core yMin]
+$root setOrient R0
+$root setPlacementStatus FIRM
 drive $root clk_climb [list [list $hub 0 0]]
 [$root findITerm A] connect $clock_net
 dict set level_cells root [list $root]
@@ -665,7 +677,7 @@ set reg_pin [$block findBTerm reg_clk]
 set reg_net [$reg_pin getNet]
 set reg_sinks [sinks_of $reg_net]
 lassign [centre $reg_pin] x y
-set reg_root [new_cell $reg_clock_root_cell reg_clk_root $x [expr {[$core yMax] - round($root_rise * $dbu)}]]
+set reg_root [new_cell $reg_clock_root_cell reg_clk_root $x [$core yMax]]
 set reg_leaves {}
 foreach cluster [split_by_load $reg_sinks $leaf_load_ungated $sink_pin_cap "" "" \
                    $leaf_wire_capacitance $leaf_wire_capacitance] {
@@ -680,8 +692,15 @@ drive $reg_root reg_clk_spread $reg_leaves
 
 # The trunk's cells keep a gap to their neighbours, so that the wide wire
 # reaches their pins at its rule.
-set_placement_padding -masters [dict keys $trunk_budgets] -left $trunk_cell_padding -right $trunk_cell_padding
+set padded {}
+foreach level {hub first second third tap} {
+  foreach cell [dict get $level_cells $level] {
+    lappend padded [$cell getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $trunk_cell_padding -right $trunk_cell_padding
 detailed_placement
+$root setPlacementStatus PLACED
 check_placement -verbose
 
 # Every clock pin must see an even number of inversions from its port.
@@ -693,7 +712,6 @@ check_clock_parity {clk reg_clk}
 
 create_ndr -name clock_trunk -width *2 -spacing $trunk_spacing
 create_ndr -name clock_climb -width *2 -spacing $climb_spacing
-create_ndr -name clock_spine -width *2 -spacing $spine_spacing
 set_routing_layers -signal $routing_layers -clock $trunk_layers
 set trunks 0
 foreach net [trunk_nets] {
@@ -701,11 +719,8 @@ foreach net [trunk_nets] {
   incr trunks
 }
 assign_ndr -ndr clock_climb -net clk_climb
-foreach level {first second} {
-  foreach cell [dict get $level_cells $level] {
-    assign_ndr -ndr clock_spine -net [[[$cell findITerm [output_pin $cell]] getNet] getName]
-  }
-}
+
+
 puts "clock trunk nets under the double rule: $trunks"
 
 # ----------------------------------------------------------------------------

@@ -37,6 +37,7 @@ if {[info exists ::routed_repair] && $::routed_repair ne ""} {
 # ----------------------------------------------------------------------------
 
 source flow/widen_tapers.tcl
+source flow/eco_trunks.tcl
 
 # ----------------------------------------------------------------------------
 # Fillers and final views

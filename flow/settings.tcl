@@ -116,13 +116,9 @@ set trunk_layers           met4-met5
 set trunk_spacing          *2
 set climb_spacing          *2
 
-# First- and second-level nets run side by side for hundreds of microns,
-# so they keep a wider spacing on met5.
-set spine_spacing          {met4 *2 met5 *4}
 
 # Root, hub, three levels and the taps are inverters, six in all.
 set tree_cell              sky130_fd_sc_hd__clkinv_16
-set root_rise              1.36
 set bunch_offset           6.0
 
 # Leaves: a copy of its clock gate for each gated cluster, a clock buffer
@@ -142,10 +138,10 @@ set leaf_wire_capacitance  1.9e-04
 # 0.30 pF behind a clkinv_16, less a margin for the routed estimate
 set tree_pin_cap           0.041
 set leaf_pin_cap           0.005
-set tap_budget             0.255
-set third_budget           0.255
-set second_budget          0.265
-set first_budget           0.265
+set tap_budget             0.25
+set third_budget           0.25
+set second_budget          0.24
+set first_budget           0.25
 
 # Taps whose way from the arm point carries more trunk load than this (pF)
 # are moved toward it.
@@ -183,8 +179,9 @@ set trunk_budgets          {
 }
 set trunk_load_margin      1.30
 set trunk_cell_padding     4
-set bunch_rows             6
-set arm_reach              150.0
+set bunch_rows             4
+set arm_spread             54.4
+set arm_reach              210.0
 set trunk_slew             0.35
 set leaf_slew              0.26
 set aim_quantile           0.97
@@ -200,5 +197,9 @@ set tree_hold_margin       0.10
 set routing_adjustments    {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
 set route_setup_margin     0.05
 set route_hold_margin      0.10
+
+# Rounds of routing again the trunk nets that keep tapers past their pin
+# access after the widening
+set trunk_eco_rounds       10
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

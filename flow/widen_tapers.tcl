@@ -239,9 +239,38 @@ proc new_violations {report} {
 # pieces of one net are kept tapered in this round, so that the others
 # stay widened if the violation goes with them. A new violation that
 # touches no widened piece stops the flow.
+# Signal nets among a violation's sources, or nothing when any other
+# object (a trunk, a supply, a cell or pin) takes part
+proc signal_sources {violation} {
+  set nets {}
+  foreach source [lindex $violation 6] {
+    if {[$source getTypeName] ne "dbNet"} {
+      return {}
+    }
+    set name [$source getName]
+    if {[dict exists $::trunk_set $name] || [$source isSpecial] || [$source getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend nets $source
+  }
+  return $nets
+}
+
 proc keep_tapered {widened violations margins} {
   foreach violation $violations {
     lassign $violation type layer_name x1 y1 x2 y2
+    # A signal wire in the way of a widened piece is taken out and routed
+    # again after the widening, around the trunk at its rule.
+    set signals [signal_sources $violation]
+    if {[llength $signals] > 0} {
+      foreach net $signals {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        dict set ::ripped [$net getName] 1
+      }
+      continue
+    }
     set touching {}
     foreach piece $widened {
       set rule [lindex $piece 2]
@@ -283,6 +312,11 @@ set trunks [trunk_nets]
 if {[llength $trunks] == 0} {
   error "no clock trunk nets"
 }
+set trunk_set [dict create]
+foreach net $trunks {
+  dict set trunk_set [$net getName] 1
+}
+set ripped [dict create]
 
 # Only a tapered path that is one straight segment on met4 or met5 is cut
 # into pieces. Other tapered wire there is left, and the trunk report shows
@@ -371,11 +405,18 @@ while {[llength $candidates] > 0} {
     }
   }
   set kept_before [llength $kept]
+  set ripped_before [dict size $ripped]
   keep_tapered $widened $plain_violations 0
   keep_tapered $widened $spacing_violations 1
-  if {[llength $kept] == $kept_before} {
+  if {[llength $kept] == $kept_before && [dict size $ripped] == $ripped_before} {
     error "round $round kept no piece tapered, yet new violations remain"
   }
+}
+# The signal nets taken out are routed again with the trunks in place.
+if {[dict size $ripped] > 0} {
+  puts "Signal nets routed again round widened tapers: [dict size $ripped]"
+  detailed_route -output_drc [report_file 5_3_reroute_drc.rpt] \
+    -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
 }
 set violations_after [rule_violations [report_file 5_3_tapers_drc.rpt]]
 
