@@ -13,11 +13,20 @@ set routing [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTIN
 set wires   [expr {$routing ? "true" : "false"}]
 set fill    [expr {$routing ? "false" : "true"}]
 
+# PICTURE_CLOCK=1 shows the wires of the clock nets alone.
+set clock_only [expr {[info exists ::env(PICTURE_CLOCK)] && $::env(PICTURE_CLOCK)}]
+if {$clock_only} {
+  set wires true
+  set fill false
+}
+set signal [expr {$clock_only ? "false" : "true"}]
+
 # Straps, taps and channel blockages would hide the cells, so they are left
 # out. Narrower pictures drop the standard cells altogether.
 save_image -width 1400 \
   -display_option {{Nets/Power} {false}} \
   -display_option {{Nets/Ground} {false}} \
+  -display_option [list {Nets/Signal} $signal] \
   -display_option [list {Shape Types/Routing/Segments} $wires] \
   -display_option [list {Shape Types/Routing/Vias} $wires] \
   -display_option [list {Instances/Physical/Fill cell} $fill] \

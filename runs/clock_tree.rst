@@ -239,3 +239,125 @@ it). The trunk report fails: of the 34 nets that still fail in ``route-29``,
 25 run more than 10 um on met3 at a pin, and 9 are the short nets between
 abutted delay buffers at the hub, which have no wire on met4 or met5 at all.
 The trunk layers stay open (item ``trunks`` in ``signoff/pending``).
+
+5 Distribution drawn from per-net budgets (route-30 to route-50)
+----------------------------------------------------------------
+
+The fourth design draws the whole ``clk`` distribution in the flow, from the
+budgets of the specification (section 9.5): a ``clkinv_16`` root in the core
+row by the ``clk`` pin, the climb to a ``clkinv_16`` hub, three levels of
+``clkinv_16`` and a ``clkinv_16`` tap, then a copy of the clock gate or a
+clock buffer as the leaf, six inversions in all. The flow stops on an odd
+count (``flow/clock_parity.tcl``). Each net's load is estimated from the
+spanning tree of its pins, at 0.29 fF/um east to west and 0.20 fF/um north to
+south, figures fitted to the extracted loads of route-30. The leaves are cut
+by load (0.040 pF behind a gate copy for 150 ps at the typical corner), the
+taps are packed to a load budget and pulled toward the tree where they lie
+far out, and cells of one level that feed one area stand together at a point
+(a bunch), each driving its own net. Trunks were routed first, held to met4
+and met5 without their rule in global routing, their tapers were then
+widened, and from route-46 on every trunk net still tapered past its pin
+access was routed again, up to ten rounds (``flow/eco_trunks.tcl``). The
+code is that of commit 6efc530, kept in history and reverted for release
+1.0.1. Runs route-40 to route-49 ran on 6 threads, the others on 8.
+
+The table gives the runs, each on the placement of its own commit, with the
+trunk report (failing nets, and of them those over their load or tapered past
+their pin access) and the clock report at ss.
+
+========  ===================================================  ============  ========  ======  ==============  =========
+Run       Change                                               Trunks fail   On load   Layers  Insertion (ns)  Skew (ns)
+========  ===================================================  ============  ========  ======  ==============  =========
+route-30  first routed tree, hub at the core's centre          45 of 157     37        11      2.580 - 3.080   0.500
+route-31  met4 spacing x4, wire figures refitted               28 of 177     10        22      2.428 - 3.070   0.642
+route-32  sizes balanced on whole subtrees                     29 of 177     8         23      2.412 - 3.054   0.642
+route-33  hub on the southern quarter row, delay-cell leaves   42 of 184     11        35      2.754 - 3.236   0.482
+route-34  spacing x2, far tap groups halved                    19 of 187     7         13      2.580 - 3.100   0.520
+route-35  arm points in channels 2 and 3                       28 of 190     3         25      2.520 - 3.016   0.496
+route-36  arm points over the clk column and channel 3         21 of 195     8         13      2.576 - 3.195   0.619
+route-37  areas packed greedily, arms 150 um from the hub      35 of 205     14        30      2.551 - 3.022   0.471
+route-38  met5 spacing x4 on levels 1 and 2                    31 of 205     14        18      2.519 - 3.061   0.541
+route-39  widening keeps one net of a pair tapered             28 of 205     14        14      --              --
+route-40  arms at 3/8 and 5/8, root over the pin               24 of 198     6         18      2.502 - 3.059   0.557
+route-41  signal wires in a taper's way routed again           21 of 198     6         16      --              --
+route-42  route-41 again, widening conflicts counted           --            --        --      --              --
+route-43  bunches in a row, 10 um apart                        27 of 198     5         25      2.556 - 3.122   0.566
+route-44  hub between quarter row and middle                   27 of 198     5         25      2.518 - 3.048   0.529
+route-45  route-44, failing trunks routed again once           15 of 198     4         9       --              --
+route-46  trunk repair in the flow, three rounds               21 of 198     5         19      2.486 - 3.069   0.582
+route-47  first-level shares on arms a strap pitch apart       17 of 198     7         10      2.488 - 3.104   0.616
+route-48  arms 210 um from the hub, repair until clean         6 of 212      6         0       2.510 - 3.101   0.590
+route-49  hub on the quarter row again, five level-1 cells     5 of 212      3         2       2.554 - 3.020   0.466
+route-50  level-1 bunch half way up, 8 threads (6efc530)       6 of 214      6         0       2.532 - 3.081   0.548
+========  ===================================================  ============  ========  ======  ==============  =========
+
+Run route-42 counted what kept tapered pieces from being widened in
+route-41: 325 spacing and 76 short violations against other trunk nets, 84
+within one net, 28 against supply straps and 37 against signal wires. The
+trunks crowd each other at the bunches and where they run side by side, so
+routing the failing nets again (route-45 onward) cleared the tapers, though
+not in every round.
+
+The climb measured 0.329 to 0.343 pF with the hub at the core's centre
+(route-30 to route-32), over its 0.30 pF budget at a transition of 0.37 to
+0.38 ns, because routed double-width met4 carried 0.16 to 0.19 fF/um against
+the 0.12 fF/um assumed. With the hub on the band's southern quarter row
+(y = 991 um, 226 um south of the centre) it measured 0.241 to 0.287 pF. The
+port's net passed once the root stood in the first row beside the pin
+(0.044 pF, 0.343 ns at the root).
+
+The worst clock path of route-50 is given stage by stage below, from the
+``clk`` pin at ss with extracted wires, against the budget of the
+specification (section 9.5.4). Each stage runs from its cell's input to the
+next cell's input, and the transition is that at the next input.
+
+======================================  =============  ===========  ==========  ============
+Stage                                   Ends at (ns)   Stage (ns)   Slew (ns)   Budget (ns)
+======================================  =============  ===========  ==========  ============
+port, ``buf_2`` of the constraints      0.250          0.250        0.344       0.38
+root and climb                          0.660          0.410        0.321       0.15 - 0.38
+hub (``clk_hub``)                       1.063          0.403        0.328       0.15 - 0.38
+level 1 (``clk_first_3``)               1.459          0.396        0.314       0.15 - 0.38
+level 2 (``clk_second_10``)             1.854          0.395        0.316       0.15 - 0.38
+level 3 (``clk_third_21``)              2.229          0.375        0.292       0.15 - 0.38
+tap (``clk_tap_32``)                    2.582          0.353        0.276       0.15 - 0.38
+leaf (``u_gate_window.u_cell_45``)      3.081          0.499        0.216       0.45 - 0.55
+======================================  =============  ===========  ==========  ============
+
+The path reaches 3.081 ns against the specification's estimate of 3.1 ns, and
+every inverter stage took 0.35 to 0.41 ns, at or above the top of its budget,
+because the trunk loads sat at 0.27 to 0.32 pF rather than at the mean of
+0.23 pF. The loads by level in route-50 are given below, extracted at the
+max RC corner.
+
+===============  ====  ==============  ====================
+Level            Nets  Load (pF)       Worst transition (ns)
+===============  ====  ==============  ====================
+climb            1     0.286           0.321
+hub              1     0.322           0.328
+level 1          7     0.224 - 0.302   0.314
+level 2          23    0.142 - 0.332   0.353
+level 3          60    0.098 - 0.310   0.324
+tap              119   0.052 - 0.296   0.308
+===============  ====  ==============  ====================
+
+The design stops at the top of the tree. The hub holds at most six
+first-level cells within 0.30 pF, and a first-level net at most four
+second-level cells. Long met5 trunks that run side by side carried 0.36 to
+0.40 fF/um once routed, so a second-level net reaches only a few third-level
+cells, and the far areas of the band's ends and the SRAM pins at the die's
+edges each take a second-level net of their own. Route-48 to route-50 need 22
+or 23 second-level nets, more than six first-level cells can take at four
+each, and each tightening of a lower budget raised that count (28 at a
+second-level budget of 0.235 pF). Route-49 came nearest, with five trunk nets
+over their load by up to 0.035 pF and two tapered past their pin access.
+Meeting every budget would take fewer and stronger levels than the library
+offers, or a seventh and eighth inversion, which the insertion limit leaves
+no room for. The flow therefore keeps release 1.0's tree, and the trunk item
+stays open.
+
+The picture below shows the clock wires of route-50 (``flow/picture.tcl``
+with ``PICTURE_CLOCK=1`` on its routed DEF).
+
+.. image:: clock_tree_route50.png
+   :alt: Clock wires of route-50: climb in the south channel, hub and arms in the band, trunks in the channels
