@@ -60,6 +60,14 @@ route-29     66,928  routing    +0.355            0.000     +0.103    --        
 signoff-3    66,928  sign-off   --                --        --        --        0    --          signoff.rst
 signoff-4    66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
 release-1.0  66,918  release    +0.523            0.000     +0.097    --        0    --          signoff.rst
+route-30     66,928  routing    --                --        --        --        0    --          clock_tree.rst
+route-40     66,928  routing    --                --        --        --        0    --          clock_tree.rst
+route-48     66,928  routing    --                --        --        --        0    --          clock_tree.rst
+route-49     66,928  routing    --                --        --        --        0    --          clock_tree.rst
+route-50     66,928  routing    --                --        --        --        0    --          clock_tree.rst
+signoff-5    66,918  sign-off   --                --        --        --        0    --          signoff.rst
+signoff-6    66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
+release-101  66,918  release    +0.523            0.000     +0.097    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -74,7 +82,10 @@ RTL of commit 668eedc on the edge-channel floorplan (4 threads); the main
 build of the same commit at 8 threads gave the same figures, cell for cell.
 Run ``place-15`` placed the same RTL on the floorplan of ``place-8``.
 
-Runs ``route-16`` to ``route-22`` were trials of trees drawn by the flow,
+Runs ``route-30`` to ``route-50`` were the fourth tree design, each with its
+own tree and routing, and ``clock_tree.rst`` (section 5) gives all of them;
+the table keeps five. Run ``release-101`` is release 1.0.1. Runs
+``route-16`` to ``route-22`` were trials of trees drawn by the flow,
 and their figures are in ``clock_tree.rst``. Runs ``route-23`` to
 ``route-29`` placed the RTL with packed flags (commit 247dff1) once and
 differ from the clock tree on. The figures of ``signoff-3`` other than its

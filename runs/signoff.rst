@@ -182,3 +182,48 @@ within 2% of ``runs/signoff.csv``:
 The sign-off command judges none of the project's own scripts, so the open
 item ``trunks`` of ``signoff/pending`` is not part of this verdict and stays
 open. The DRC deck did not check metal density.
+
+6 signoff-5 (commit 3728365, release 1.0's tree on the corridor grid)
+---------------------------------------------------------------------
+
+Run signoff-5 was ``make signoff`` from a clean clone of commit 3728365: the
+tree of release 1.0 on the grid with a met4 corridor in every macro channel.
+The sign-off command gave SIGNOFF PASS, 28 checks (``lock`` could not run,
+since the clone had no lock folder beside it). The clock report failed: the
+corridors took straps out of the channels, the placement moved, and the
+builder's tree reached 3.754 ns against the 3.5 ns limit. The trunk report
+failed as before. Release 1.0.1 therefore keeps release 1.0's grid (commit
+1473cfb reverts the corridors).
+
+.. code-block:: text
+
+   clk      all     14586     3.278     3.507     3.754    0.476
+   signoff: clock-report FAILED in 5 s
+   signoff: check-trunks FAILED in 11 s
+   signoff: 2 failed
+
+7 signoff-6 (commit 1473cfb, layout of run signoff-4)
+-----------------------------------------------------
+
+Run signoff-6 was ``make signoff`` from a clean clone of commit 1473cfb, 45
+minutes of sign-off command and 9 minutes of own scripts on 8 threads. Its
+routed DEF equals that of signoff-4 byte for byte, and so do the figures that
+the sign-off command wrote to ``runs/signoff.csv``. It gave SIGNOFF PASS, 29
+checks. Of the project's own scripts, the grade, floorplan (18 of 18), scan
+shift (9 chains), reset, clock report, SRAM pin check, the trunk report on
+spoiled loads, the hand-off views with their read-back (52 of 52) and their
+comparison against flat timing (208 of 208 ports) passed. The trunk report
+failed, as listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clk      all     14586     3.079     3.319     3.473    0.394
+   failing on layers            343
+   failing on load               16
+   failing on slew                9
+   largest load to budget       0.269 pF of 0.200 (clknet_0_clk_branch_north_0)
+   trunks: FAIL (343 of 375)
+   compare: PASS, no port of the model has more slack than the flat block
+   check_handoff: 52 passed, 0 failed
+   signoff: 1 failed
