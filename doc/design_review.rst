@@ -254,8 +254,10 @@ distribution's budgets, geometry and routing through concrete cases and found th
 five faults below. The plan was changed as given, and the specification carries
 the fixes (section 9.5), with the budgets derived from the cell tables. The
 figures of CR-1 to CR-3 were recomputed from those tables (specification, section
-9.5.4). The revised tree is not yet built, so every cover below is planned and
-stays open until its run is recorded in ``runs/``.
+9.5.4). The revised tree was built and routed as a trial, runs route-30 to
+route-50 (run record "Clock tree", section 5), and missed its load budget on six
+trunk nets, so the releases keep the earlier tree (specification, section 9.5.7).
+The last column gives what each cover showed on the trial.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +282,9 @@ stays open until its run is recorded in ``runs/``.
        section 9.5.4).
      - The trunk report on the routed tree, with the extracted load and the worst
        transition at the slow corner of every trunk net against 0.30 pF or
-       0.20 pF and 0.35 ns. The sign-off electrical check. Both planned.
+       0.20 pF and 0.35 ns. The sign-off electrical check. Run on route-50: six of
+       214 trunk nets over their load (up to 0.332 pF), worst transition 0.353 ns.
+       Not met; the sign-off electrical check was not run on the trial.
    * - CR-2
      - The climb, about 1.2 mm of met4 and 0.28 mm of met5 into a ``clkinv_16``
        hub, is about 0.26 pF, beyond the budget of a ``clkbuf_16`` root (0.405 ns
@@ -294,7 +298,11 @@ stays open until its run is recorded in ``runs/``.
        count. The port's net carries at most 3.4 fF of wire (specification,
        sections 9.5.2 and 9.5.4).
      - The flow's parity check, seen to fail once on a tree with one inverter
-       removed. The clock report's arrival at the root. Both planned.
+       removed. The clock report's arrival at the root. The parity check ran on
+       every trial (14,671 clock pins, none odd); its failing case was not run. On
+       route-50 the port stage took 0.250 ns and the root's input edge 0.344 ns,
+       with the root in the first row; the climb to a hub at the core's centre
+       measured 0.33 to 0.34 pF and met its budget only with the hub lowered.
    * - CR-3
      - At the budgeted loads the stages take 0.45 ns (``clkinv_16`` at 0.35 pF on
        a 0.36 ns input), 0.50 to 0.57 ns (``clkbuf_16``) and 0.54 ns for an
@@ -310,7 +318,8 @@ stays open until its run is recorded in ``runs/``.
        (specification, section 9.5.4).
      - The clock report at the slow corner on the routed and extracted tree, SRAM
        clock pins included, with the stages of the worst path set against the
-       budget in the run record "Clock tree". Planned.
+       budget in the run record "Clock tree". Run on route-50: 2.532 to 3.081 ns and
+       0.548 ns, every inverter stage 0.35 to 0.41 ns. Met in the trial.
    * - CR-4
      - The grid reserved met4 only at the odd eighths of the core width, which fall
        over macro columns outside the band, and on the ``clk`` column. Eight of the
@@ -323,7 +332,10 @@ stays open until its run is recorded in ``runs/``.
        port-1 clock pins stand at their pins (specification, section 9.5.1).
      - The floorplan check, holding each corridor free of straps. The trunk report
        on the routed tree, with every trunk net to a port-1 SRAM clock pin on met4
-       or met5. Both planned.
+       or met5. The floorplan check held every corridor free of straps (run
+       grid-corridors) and failed on a spoiled strap. The corridors were reverted
+       with the trial, since release 1.0's tree misses its insertion limit on them
+       (3.754 ns, signoff-5).
    * - CR-5
      - The global router gives no met5 guide to a net under the double-width rule
        on met5, whatever the rule's width or spacing, so the horizontal trunks fall
@@ -336,4 +348,6 @@ stays open until its run is recorded in ``runs/``.
        judged at the routed 0.28 to 0.33 fF/um (specification, sections 9.5.3 and
        9.5.4).
      - The trunk report on the routed tree, with every trunk net on met4 or met5 at
-       double width. Planned.
+       double width. Run on route-50: 99.3% of the trunk wire on met4
+       and met5, no net over its pin access, once the flow routed again every trunk
+       net whose tapers remained (up to ten rounds).

@@ -1135,13 +1135,16 @@ before the straps are placed. The straps are derived in section 9.6.
 9.5 Clock tree
 --------------
 
-The ``clk`` tree is drawn by the flow from the pin down to the leaf cells. Every net
-above the leaf cells is a trunk net. It has one driver, lies on a corridor that the
-grid keeps free of straps, and is routed on met4 or met5 at double width and double
-spacing. Every register and SRAM clock pin is reached from the pin through six
-``sky130_fd_sc_hd__clkinv_16`` and one leaf cell. ``reg_clk`` has a small tree of its
-own from its pin at the register port. The layout of release 1.0 carries an earlier
-tree, which section 9.5.6 describes.
+The ``clk`` tree described in sections 9.5.1 to 9.5.5 is drawn by the flow from the
+pin down to the leaf cells. Every net above the leaf cells is a trunk net. It has one
+driver, lies on a corridor that the grid keeps free of straps, and is routed on met4
+or met5 at double width and double spacing. Every register and SRAM clock pin is
+reached from the pin through six ``sky130_fd_sc_hd__clkinv_16`` and one leaf cell.
+``reg_clk`` has a small tree of its own from its pin at the register port.
+
+This distribution was built and routed as a trial (section 9.5.7) and missed its load
+budget on six of 214 trunk nets. The layout of releases 1.0 and 1.0.1 therefore
+carries the earlier tree of section 9.5.6, on the grid without the channel corridors.
 
 9.5.1 Structure
 ~~~~~~~~~~~~~~~
@@ -1295,7 +1298,9 @@ The checks below hold the tree to its budgets and to the specification's limits.
        extracted wires, SRAM clock pins included, against 3.5 ns and 0.6 ns
        (``flow/report_clock.tcl``, ``make clock-report``).
    * - Floorplan check
-     - Every corridor of section 9.5.1 free of straps.
+     - Every corridor of section 9.5.1 free of straps, in the trial's flow. The grid
+       of the releases keeps only the corridors at the eighths of the core width and
+       over ``clk`` (section 9.6).
    * - Sign-off electrical check
      - The clock transition of 0.4 ns at the slow corner and the clock-pin slew of
        150 ps at the typical corner.
@@ -1329,6 +1334,40 @@ The router put the horizontal runs of that tree's trunks on met3, so the trunk
 report fails on it (``signoff/pending``). Held to met4 and met5 in global routing
 (route-29), 99.1% of the trunk wire moved there, but the longer, wider wires took
 the insertion delay to 4.05 ns and the skew to 0.69 ns.
+
+9.5.7 Trial of the distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution of sections 9.5.1 to 9.5.5 was drawn by the flow of commit 6efc530
+on the grid with the channel corridors, and routed in runs route-30 to route-50 (run
+record "Clock tree", section 5). The table below gives its best run against the
+budgets of section 9.5.4.
+
+==========================================  ===================  ============================
+Quantity                                    Budget or limit      route-50
+==========================================  ===================  ============================
+Trunk wire on met4 and met5 at the rule     every trunk          99.3%, no net over its pin
+                                                                 access
+Trunk nets over their load budget           none                 6 of 214, up to 0.332 pF
+Worst transition at a trunk pin             0.35 ns              0.353 ns
+Insertion delay at ss                       3.5 ns (3.1 ns est)  2.532 to 3.081 ns
+Skew at ss, SRAM clock pins included        0.6 ns               0.548 ns
+Inversions from ``clk`` to every clock pin  six                  six, checked by the flow
+==========================================  ===================  ============================
+
+Two of the plan's placements did not hold once routed. The climb to a hub at the
+core's centre measured 0.33 to 0.34 pF, because routed double-width met4 carried 0.16
+to 0.19 fF/um against 0.12 fF/um, so the hub stood on the band's southern quarter row
+(y = 991 um), where the climb measured 0.24 to 0.29 pF. The root's input met the slew
+budget only with the root in the first core row beside the pin (0.044 pF, 0.343 ns).
+
+The budgets fail at the top of the tree. Long met5 trunks that run side by side carried
+0.36 to 0.40 fF/um, so the first- and second-level nets reach few cells each. The hub
+holds at most six first-level cells within 0.30 pF and each of those at most four
+second-level cells, while the far areas and the SRAM pins at the die's edges took 22
+to 23 second-level nets. Every stage of the worst path took 0.35 to 0.41 ns, at the
+top of its budget. A tree that holds every budget would need stronger cells than the
+library's, or two more inversions, which the insertion limit does not leave room for.
 
 9.6 Power grid
 --------------
