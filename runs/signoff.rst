@@ -227,3 +227,24 @@ failed, as listed in ``signoff/pending``:
    compare: PASS, no port of the model has more slack than the flat block
    check_handoff: 52 passed, 0 failed
    signoff: 1 failed
+
+8 release-101 (commit 70128fd, layout of run signoff-6)
+-------------------------------------------------------
+
+Release 1.0.1: after ``signoff-6``, ``signoff run signoff/jd_engine.toml
+--release`` ran in the same clone, brought up to commit 70128fd, whose
+content equals that of 1473cfb (the fourth tree design merged and reverted),
+so no stage was built again. It took 43 minutes and gave SIGNOFF PASS under
+the release bars, with the run's figures within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2456 s
+         note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+As with release 1.0, the sign-off command judges none of the project's own
+scripts, so the open item ``trunks`` is not part of this verdict. The DRC
+deck did not check metal density.
