@@ -191,7 +191,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_parity.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call layout,cts,4_1_cts)
@@ -208,7 +208,7 @@ $(BUILD)/5_1_groute.stamp: $(BUILD)/4_cts.odb flow/groute.tcl $(FLOW_COMMON) FOR
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.stamp
 	$(call layout,groute,5_1_groute)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/widen_tapers.tcl flow/eco_trunks.tcl flow/report_trunks.py $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/6_final.stamp
 	$(call layout,droute,5_2_droute)
@@ -253,9 +253,16 @@ check-floorplan: $(BUILD)/3_place.odb
 	  { cat $(REPORTS)/check_floorplan.txt; tail -n 5 $(LOGS)/check_floorplan.log; exit 1; }
 	@cat $(REPORTS)/check_floorplan.txt
 
-# The same check on a copy spoiled on purpose (a macro turned the wrong
-# way, a macro flush with the core edge, a pin on the wrong edge, a broken
-# chain, a port register moved off its pin) must fail.
+# The same check on a copy spoiled on purpose must fail, on exactly these
+# rules: a macro turned the wrong way (macro_place, port0_edges), a macro
+# flush with the core edge and over the cells of the edge channel
+# (macro_place, edge_channels, halos), a pin on the wrong edge (pin_sides),
+# a broken chain (scan_chains), a port register moved off its pin
+# (port_registers), and supply straps on a channel corridor and on the
+# band's middle trunk row (trunk_corridors).
+FLOORPLAN_SPOILED_RULES := macro_place edge_channels port0_edges halos pin_sides trunk_corridors \
+                           port_registers scan_chains
+
 check-floorplan-fails: $(BUILD)/3_place.odb
 	$(RUN_LAYOUT) flow/spoil_floorplan.tcl > $(LOGS)/spoil_floorplan.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/spoil_floorplan.log; exit 1; }
@@ -264,10 +271,15 @@ check-floorplan-fails: $(BUILD)/3_place.odb
 	  echo "check-floorplan passed a spoiled floorplan"; exit 1; \
 	fi
 	@grep "^FAIL" $(REPORTS)/check_floorplan_spoiled.txt
-	@for rule in macro_place edge_channels pin_sides scan_chains port_registers; do \
+	@for rule in $(FLOORPLAN_SPOILED_RULES); do \
 	  grep -q "^FAIL $$rule " $(REPORTS)/check_floorplan_spoiled.txt || \
 	    { echo "check-floorplan missed the fault behind $$rule"; exit 1; }; \
 	done
+	@test $$(grep -c "^FAIL" $(REPORTS)/check_floorplan_spoiled.txt) -eq $(words $(FLOORPLAN_SPOILED_RULES)) || \
+	  { echo "check-floorplan failed rules beyond the spoiled ones"; exit 1; }
+	@grep -q "^FAIL trunk_corridors .*north channel 3 at x [0-9.]*: VDD met4" $(REPORTS)/check_floorplan_spoiled.txt && \
+	 grep -q "^FAIL trunk_corridors .*band row 2/4 at y [0-9.]*: VSS met5" $(REPORTS)/check_floorplan_spoiled.txt || \
+	  { echo "check-floorplan did not name both spoiled straps"; exit 1; }
 	@echo "check-floorplan fails the spoiled floorplan, as it must"
 
 # ----------------------------------------------------------------------------

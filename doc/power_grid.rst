@@ -91,6 +91,17 @@ and by the channel cells, not by the drop. No met4 strap comes within 10 um
 of a macro edge, so that the macros' met4 pins keep their access from the
 channels.
 
+A pair is left out where either strap would come within 8 um of a met4
+corridor (section 9.6.4). A channel between macros that the pitch leaves
+without a strap gets one pair, 27.0 um apart, in the middle of its widest
+stretch clear of the corridors and the macro edges. Left bare, such a
+channel would be filled by the grid generator with a pair of its own at the
+channel's middle, which is on the channel's corridor. In run
+``grid-corridors`` this applies to channel 2 (1,216.94 um to 1,443.94 um),
+which also holds the ``clk`` column and the 3/8 column, and its pair stands
+at 1,359.09 um and 1,386.09 um. The grid then has 47 met4 pairs, where
+release 1.0 had 51.
+
 At the 10.17 mA per um that the technology LEF allows on met5, the band
 straps carry about 0.36 mA per um at their ends and the ring straps about
 0.35 mA per um for their SRAMs.
@@ -98,12 +109,33 @@ straps carry about 0.36 mA per um at their ends and the ring straps about
 9.6.4 Clock trunk corridors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The corridors of the clock trunks are laid out before the straps, and no
-strap comes within 8 um of their centre lines: on met5 at the middle and
-the quarter heights of the band, on met4 at the eighths of the core width
-and on the column of the ``clk`` pin, where the clock climbs its channel.
-Each corridor takes a double-width, double-spaced trunk with room to
-spare.
+The clock trunks run on corridors that are laid out before the straps. No
+strap comes within 8 um of a corridor's centre line, so each corridor is
+16 um wide and takes a double-width, double-spaced trunk with room to
+spare. The met5 corridors run east to west over the band. The met4
+corridors run north to south over the core's full height, through both
+macro rows, the band and the edge channels. The channel corridors give
+the tree a reserved track to the registers of every channel and past the
+macros to their port-1 clock pins at the core's north and south edges.
+Channel 0 lies between the core's west edge and the first macro of each
+row, channel 5 between the last macro and the east edge, and channels 1
+to 4 between neighbouring macros. The two rows' macros stand in the same
+columns, so each channel corridor serves both rows. Every position is
+found from the placed macros, the core and the ``clk`` pin. The table
+gives the corridors of run ``grid-corridors`` in die coordinates.
+
+==========================================  =====  ===========  ===================================================
+Corridor                                    Layer  Centre line  Position (um)
+==========================================  =====  ===========  ===================================================
+Band's middle and quarter heights           met5   y            990.95, 1,217.20, 1,443.45
+Odd eighths of the core width               met4   x            439.24, 1,278.17, 2,117.09, 2,956.02
+Column of the ``clk`` pin                   met4   x            1,414.73
+Middle of channels 0 to 5                   met4   x            88.32, 686.90, 1,330.44, 1,974.21, 2,617.98, 3,261.75
+==========================================  =====  ===========  ===================================================
+
+The floorplan check derives the same lines from the placed design on its
+own, and fails if a supply strap on met4 comes within 8 um of a met4
+corridor in x or one on met5 within 8 um of a met5 corridor in y.
 
 9.6.5 Result
 ~~~~~~~~~~~~
@@ -112,19 +144,24 @@ The grid was analysed on the placed design of each run below, fed only at
 the met5 strap ends, with the power found as in section 9.6.1: runs
 ``grid-1`` to ``grid-4`` on one netlist with 104.6 mW of logic, ``grid-5``
 on a later one with 116.0 mW, and ``place-14``, on the floorplan with edge
-channels, with the 116.6 mW of the table above. The table gives the worst
-drop on each rail.
+channels, with the 116.6 mW of the table above. Run ``grid-base`` is the
+placement of release 1.0's sources (commit 450d30a) and ``grid-corridors``
+the same netlist placed on the grid with the channel corridors (commit
+daeef84), both with 116.6 mW of logic. The table gives the worst drop on
+each rail.
 
-========  ===========  ===========  ========  ========
-Run       Band straps  Ring straps  VDD drop  VSS drop
-========  ===========  ===========  ========  ========
-grid-1    1.6 um       10 um        2.49%     2.39%
-grid-2    4.0 um       10 um        2.01%     2.11%
-grid-3    4.0 um       20 um        1.79%     1.72%
-grid-4    6.0 um       20 um        1.66%     1.67%
-grid-5    6.0 um       20 um        1.75%     1.71%
-place-14  7.0 um       20 um        1.70%     1.57%
-========  ===========  ===========  ========  ========
+==============  ===========  ===========  ========  ========
+Run             Band straps  Ring straps  VDD drop  VSS drop
+==============  ===========  ===========  ========  ========
+grid-1          1.6 um       10 um        2.49%     2.39%
+grid-2          4.0 um       10 um        2.01%     2.11%
+grid-3          4.0 um       20 um        1.79%     1.72%
+grid-4          6.0 um       20 um        1.66%     1.67%
+grid-5          6.0 um       20 um        1.75%     1.71%
+place-14        7.0 um       20 um        1.70%     1.57%
+grid-base       7.0 um       20 um        1.70%     1.57%
+grid-corridors  7.0 um       20 um        1.71%     1.56%
+==============  ===========  ===========  ========  ========
 
 In run ``place-14`` the worst standard cell sees 15.8 mV (0.88%) on VDD and
 15.2 mV (0.85%) on VSS, within the estimate for the band straps alone. The
@@ -135,3 +172,20 @@ macro's centre, so these figures also hold the drop along the macro's own
 ring, which the hand estimate leaves out. The activity, and with it the
 logic's share, is an estimate until the sign-off check runs on the
 workload's activity.
+
+The channel corridors take out five met4 pairs and add one (section 9.6.3).
+The met4 straps carry little of the current (section 9.6.3), so the drop
+hardly moves: in run ``grid-corridors`` the macros see 30.7 mV (1.71%) on
+VDD and 28.2 mV (1.56%) on VSS, against 30.6 mV and 28.2 mV in run
+``grid-base``, and 99.9% of the cells see at most 13.2 mV on VDD and
+14.0 mV on VSS, against 13.1 mV and 13.8 mV. The worst standard cell sees
+17.5 mV (0.97%) on VDD, against 15.7 mV in run ``grid-base``. It is one of
+the lanes' clock gates, which the placer put next to each other on one
+rail 18 um east of the VDD strap at 1,815.28 um, about 13 um further than
+in run ``grid-base``. That strap and its neighbours are the same in both
+grids, so the rise comes from the placement.
+
+Release 1.0's sign-off run ``signoff-4`` gave 0.65% (11.8 mV) on the worst
+rail, with the workload's activity on the routed layout of the grid without
+channel corridors. The sign-off drop check has not been run on the grid
+with the corridors.

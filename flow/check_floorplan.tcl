@@ -378,6 +378,76 @@ rule supply_pins [expr {[llength $bad] == 0 && $supply_pins > 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 9] ", "] : "$supply_pins pins, all met5 strap ends on the west and east edges"}]
 
 # ----------------------------------------------------------------------------
+# Clock trunk corridors
+# ----------------------------------------------------------------------------
+
+# Derived here from the macros, the core and the clk pin, not taken from
+# the grid's report: met4 lines at the odd eighths of the core width, on the
+# clk pin's column and in the middle of every channel of both rows, met5
+# lines at the band's middle and quarter heights.
+set corridors {}
+foreach eighth {1 3 5 7} {
+  lappend corridors [list met4 "eighth $eighth" [expr {$core_lx + $eighth * $core_width / 8}]]
+}
+set clock_box [[$block findBTerm clk] getBBox]
+lappend corridors [list met4 "clk column" [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]]
+foreach row [list $north_row $south_row] side {north south} {
+  for {set channel 0} {$channel <= 5} {incr channel} {
+    lassign [channel_span $row $channel] west east
+    lappend corridors [list met4 "$side channel $channel" [expr {($west + $east) / 2}]]
+  }
+}
+set band_height [expr {$band_uy - $band_ly}]
+foreach quarter {1 2 3} {
+  lappend corridors [list met5 "band row $quarter/4" [expr {$band_ly + $quarter * $band_height / 4}]]
+}
+
+set straps {met4 {} met5 {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if {$layer in {met4 met5}} {
+        dict lappend straps $layer [list $net_name {*}[box_um $shape]]
+      }
+    }
+  }
+}
+
+# A strap offends when its nearer edge lies within trunk_clearance of the
+# line, across the line's direction.
+set bad {}
+foreach corridor $corridors {
+  lassign $corridor layer name position
+  foreach strap [lsort -unique [dict get $straps $layer]] {
+    lassign $strap net lx ly ux uy
+    set axis [expr {$layer eq "met4" ? "x" : "y"}]
+    lassign [expr {$layer eq "met4" ? [list $lx $ux] : [list $ly $uy]}] low high
+    if {max($low - $position, $position - $high) < $trunk_clearance - 0.001} {
+      set offender [format "%s at %s %.2f: %s %s strap %s %.2f to %.2f" \
+        $name $axis $position $net $layer $axis $low $high]
+      if {$offender ni $bad} {
+        lappend bad $offender
+      }
+    }
+  }
+}
+set met4_count [llength [dict get $straps met4]]
+set met5_count [llength [dict get $straps met5]]
+if {$met4_count == 0 || $met5_count == 0} {
+  lappend bad "no supply straps found ($met4_count on met4, $met5_count on met5)"
+}
+set met4_lines [llength [lsearch -all -index 0 $corridors met4]]
+set met5_lines [llength [lsearch -all -index 0 $corridors met5]]
+rule trunk_corridors [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : \
+    [format "%d met4 lines (4 eighths, clk column, 12 channel middles) and %d met5 rows clear of %d met4 and %d met5 strap shapes by %.1f um" \
+      $met4_lines $met5_lines $met4_count $met5_count $trunk_clearance]}]
+
+# ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
 

@@ -1,8 +1,9 @@
 # ============================================================================
-# cts.tcl: clock trunk, trees, balance and repair behind them
+# cts.tcl: clock distribution drawn by the flow, repair behind it
 # ============================================================================
 
 source flow/setup.tcl
+source flow/clock_parity.tcl
 set ::flow_corners {slow fast}
 open_stage 3_place
 
@@ -14,8 +15,11 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc new_cell {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
   set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
   foreach pin {VPWR VPB} {
     [$inst findITerm $pin] connect [[ord::get_db_block] findNet VDD]
@@ -35,24 +39,183 @@ proc input_pin {inst} {
 }
 
 proc output_pin {inst} {
-  return [expr {[is_gate $inst] ? "GCLK" : "X"}]
+  if {[is_gate $inst]} {
+    return GCLK
+  }
+  return [expr {[string match "*inv_*" [[$inst getMaster] getName]] ? "Y" : "X"}]
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Items are lists {object x y}.
+proc centroid {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 1]}]
+    set sy [expr {$sy + [lindex $item 2]}]
+  }
+  set n [llength $items]
+  return [list [expr {round($sx / $n)}] [expr {round($sy / $n)}]]
+}
+
+# Splits items into parts of nearly equal count by halving along the longer
+# side of their bounding box, so that each part stays compact.
+proc partition {items parts} {
+  if {$parts <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set left [expr {$parts / 2}]
+  set cut [expr {round(double([llength $items]) * $left / $parts)}]
+  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+                 [partition [lrange $sorted $cut end] [expr {$parts - $left}]]]
+}
+
+# Connects each item's clock input to a new net driven by the cell.
+proc drive {cell net_name items} {
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  $net setSigType CLOCK
+  set output [$cell findITerm [output_pin $cell]]
+  if {[$output getNet] ne "NULL"} {
+    $output disconnect
+  }
+  $output connect $net
+  foreach item $items {
+    set load [lindex $item 0]
+    if {[string match "*dbITerm*" $load]} {
+      set iterm $load
+    } else {
+      set iterm [$load findITerm [input_pin $load]]
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Cells that stand at one point are set side by side, centred on it.
+proc bunch {cells x y} {
+  set index 0
+  foreach cell $cells {
+    set master [$cell getMaster]
+    set row [expr {$::bunch_rows * (($index + 1) / 2) * ($index % 2 ? 1 : -1)}]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] \
+                      [expr {$y + $row * [$master getHeight] - [$master getHeight] / 2}]
+    incr index
+  }
+}
+
+# Trunk load of a net from a driver at x y to the items, by the spanning
+# tree of their points: east-west wire at trunk_h_capacitance, north-south
+# wire at trunk_v_capacitance, and pin_cap for each load (pF)
+proc trunk_load {x y items pin_cap {h_cap ""} {v_cap ""}} {
+  if {$h_cap eq ""} {
+    set h_cap $::trunk_h_capacitance
+    set v_cap $::trunk_v_capacitance
+  }
+  set points [concat [list [list $x $y]] [lmap item $items {lrange $item 1 2}]]
+  set count [llength $points]
+  set reached [lrepeat $count 0]
+  set best [lrepeat $count inf]
+  set from [lrepeat $count 0]
+  lset best 0 0
+  set wire 0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $reached $index] && ($next < 0 || [lindex $best $index] < [lindex $best $next])} {
+        set next $index
+      }
+    }
+    lset reached $next 1
+    lassign [lindex $points $next] nx ny
+    lassign [lindex $points [lindex $from $next]] fx fy
+    set wire [expr {$wire + (abs($nx - $fx) * $h_cap + abs($ny - $fy) * $v_cap) / $::dbu}]
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $reached $index]} {
+        continue
+      }
+      lassign [lindex $points $index] px py
+      set cost [expr {abs($px - $nx) * $h_cap + abs($py - $ny) * $v_cap}]
+      if {$cost < [lindex $best $index]} {
+        lset best $index $cost
+        lset from $index $next
+      }
+    }
+  }
+  return [expr {$wire + ($count - 1) * $pin_cap}]
+}
+
+# Packs items, in an order that keeps neighbours together, into groups
+# whose loads stay within the budget, each driven from its centroid, or
+# from x y where given. The budget is then lowered as far as the count of
+# groups allows, so that the groups come out of even load.
+proc pack_by_load {order budget pin_cap x y h_cap v_cap} {
+  set groups {}
+  set group {}
+  foreach item $order {
+    set trial [concat $group [list $item]]
+    if {$x eq ""} {
+      lassign [centroid $trial] gx gy
+    } else {
+      set gx $x
+      set gy $y
+    }
+    if {[llength $group] == 0 || [trunk_load $gx $gy $trial $pin_cap $h_cap $v_cap] <= $budget} {
+      set group $trial
+    } else {
+      lappend groups $group
+      set group [list $item]
+    }
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc split_by_load {items budget pin_cap {x ""} {y ""} {h_cap ""} {v_cap ""}} {
+  set order [concat {*}[partition $items [llength $items]]]
+  set groups [pack_by_load $order $budget $pin_cap $x $y $h_cap $v_cap]
+  set count [llength $groups]
+  set low [expr {$budget / 2}]
+  set high $budget
+  for {set step 0} {$step < 6} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    set trial [pack_by_load $order $middle $pin_cap $x $y $h_cap $v_cap]
+    if {[llength $trial] <= $count} {
+      set groups $trial
+      set high $middle
+    } else {
+      set low $middle
+    }
+  }
+  return $groups
 }
 
 # ----------------------------------------------------------------------------
-# Climb and hub
+# Geometry
 # ----------------------------------------------------------------------------
 
-# The clock climbs the channel above its pin, in the met4 corridor that the
-# grid leaves free there, to a hub at the middle of the band. At the hub
-# stand the clock gates and one buffer for each region of the registers and
-# SRAM pins that no gate drives, so that every tree starts at one point.
-set clock_pin [$block findBTerm clk]
-set pin_box   [$clock_pin getBBox]
-set hub_x     [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-
-set band_ly [[$block getCoreArea] yMin]
-set band_uy [[$block getCoreArea] yMax]
+# The band between the macro rows, its middle and quarter heights, and the
+# middles of the channels between the macros of a row
+set core [$block getCoreArea]
+set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set band_ly [$core yMin]
+set band_uy [$core yMax]
 set middle  [expr {($band_ly + $band_uy) / 2}]
+set south_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -62,192 +225,641 @@ foreach inst [$block getInsts] {
     set band_uy [expr {min($band_uy, [$box yMin])}]
   } else {
     set band_ly [expr {max($band_ly, [$box yMax])}]
+    lappend south_macros [list [$box xMin] [$box xMax]]
   }
 }
 set hub_y [expr {($band_ly + $band_uy) / 2}]
+set quarter_rows [list [expr {$band_ly + ($band_uy - $band_ly) / 4}] \
+                       [expr {$band_ly + 3 * ($band_uy - $band_ly) / 4}]]
 
-set clock_net [$clock_pin getNet]
-set gates {}
-set loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[is_gate [$iterm getInst]]} {
-    lappend gates [$iterm getInst]
-  } else {
-    lappend loads $iterm
-  }
+# The hub stands under the core's centre on the band's southern quarter
+# row, and drives the first-level cells at the centre itself: the climb
+# from the clk pin to the band's middle measured 0.32 to 0.34 pF routed,
+# over its 0.30 pF, and stopping a quarter of the band lower takes about
+# 0.04 pF off it.
+set hub_point_y [lindex $quarter_rows 0]
+set first_point_y [expr {($hub_point_y + $hub_y) / 2}]
+
+set south_macros [lsort -integer -index 0 $south_macros]
+set channel_middles {}
+for {set index 1} {$index < [llength $south_macros]} {incr index} {
+  set west [lindex $south_macros [expr {$index - 1}] 1]
+  set east [lindex $south_macros $index 0]
+  lappend channel_middles [expr {($west + $east) / 2}]
+}
+if {[llength $channel_middles] != 4} {
+  error "expected four inner macro channels, found [llength $channel_middles]"
 }
 
-set root  [new_cell $clock_root_cell clk_root $hub_x [expr {[$pin_box yMax] + round(20 * $dbu)}]]
-set hub   [new_cell $clock_root_cell clk_hub $hub_x $hub_y]
-set climb [odb::dbNet_create $block clk_climb]
-set spread [odb::dbNet_create $block clk_spread]
-[$root findITerm A] connect $clock_net
-[$root findITerm X] connect $climb
-[$hub findITerm A] connect $climb
-[$hub findITerm X] connect $spread
-
-# ----------------------------------------------------------------------------
-# Regions without a gate
-# ----------------------------------------------------------------------------
-
-# Registers and SRAM pins without a gate are grouped by the quarters of the
-# core's width and by the north and south halves of the die.
-set core    [$block getCoreArea]
-set quarter [expr {([$core xMax] - [$core xMin]) / 4}]
-set regions [dict create]
-foreach iterm $loads {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set column [expr {min(3, max(0, ($x - [$core xMin]) / $quarter))}]
-  set half [expr {$y > $hub_y ? "north" : "south"}]
-  dict lappend regions ${half}_$column $iterm
+# The tree's points: two arm points on the band's middle, between the two
+# western and the two eastern channels, and a region point in each of the
+# four channels at each quarter height. A clock pin belongs to the region
+# of the nearest channel on its side of the band's middle.
+set arm_points [list [list [expr {$hub_x - round($arm_reach * $dbu)}] $hub_y] \
+                      [list [expr {$hub_x + round($arm_reach * $dbu)}] $hub_y]]
+set column_edges {}
+for {set index 1} {$index < 4} {incr index} {
+  lappend column_edges [expr {([lindex $channel_middles [expr {$index - 1}]] + [lindex $channel_middles $index]) / 2}]
 }
 
-set region_cells {}
-foreach region [lsort [dict keys $regions]] {
-  set cell [new_cell $clock_root_cell clk_region_$region $hub_x $hub_y]
-  set net [odb::dbNet_create $block clk_branch_$region]
-  foreach iterm [dict get $regions $region] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$cell findITerm A] connect $spread
-  [$cell findITerm X] connect $net
-  lappend region_cells $cell
-  puts "region $region: [llength [dict get $regions $region]] clock pins"
-}
-foreach gate $gates {
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $spread
-}
-
-# Gates and region buffers in two rows round the hub
-set branches [concat $gates $region_cells]
-set index 0
-foreach cell $branches {
-  set dx [expr {round((($index % 8) - 3.5) * $hub_step * $dbu)}]
-  set dy [expr {round(((($index / 8) * 2) - 1) * $hub_step / 2 * $dbu)}]
-  $cell setLocation [expr {$hub_x + $dx}] [expr {$hub_y + $dy}]
-  $cell setPlacementStatus PLACED
-  incr index
-}
-detailed_placement
-
-# Held through the trees, so that the builder leaves the top as drawn
-foreach cell [concat [list $root $hub] $branches] {
-  set_dont_touch [$cell getName]
-}
-set_dont_touch {clk_climb clk_spread}
-
-# ----------------------------------------------------------------------------
-# Trees
-# ----------------------------------------------------------------------------
-
-create_ndr -name clock_trunk -width *2 -spacing *2
-set_routing_layers -signal $routing_layers -clock $trunk_layers
-
-# reg_clk gets a small tree of its own from its pin.
-set tree_nets [list [[[$block findBTerm reg_clk] getNet] getName]]
-foreach cell $branches {
-  lappend tree_nets [[[$cell findITerm [output_pin $cell]] getNet] getName]
-}
-set ::clock_tree_options {}
-layout_hook cts
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_tree_cells \
-  -sink_clustering_max_diameter $leaf_cluster_diameter -apply_ndr none {*}$::clock_tree_options
-
-foreach cell [concat [list $root $hub] $branches] {
-  unset_dont_touch [$cell getName]
-}
-unset_dont_touch {clk_climb clk_spread}
-
-# ----------------------------------------------------------------------------
-# Balance
-# ----------------------------------------------------------------------------
-
-# The trees are built one by one and not balanced against each other. Each
-# branch's latency, from its input at the hub to its last clock pin, is
-# brought up to the slowest branch's by clock buffers in front of it.
-proc pins_below {net} {
-  set queue [list $net]
-  set pins {}
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ([$master isSequential] && ![is_gate $inst])} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
+proc region_of {x y} {
+  set column 0
+  foreach edge $::column_edges {
+    if {$x >= $edge} {
+      incr column
     }
   }
-  return $pins
+  set half [expr {$y >= $::hub_y ? 1 : 0}]
+  return "$column$half"
 }
 
-proc branch_latency {cell} {
-  set start [get_property [get_pins [$cell getName]/[input_pin $cell]] arrival_max_rise]
-  set latest $start
-  foreach pin [pins_below [[$cell findITerm [output_pin $cell]] getNet]] {
-    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+# ----------------------------------------------------------------------------
+# Clock pins
+# ----------------------------------------------------------------------------
+
+# Registers and SRAM clock pins on the clock itself form one domain, those
+# behind each clock gate another.
+proc sinks_of {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_gate $inst] || !([$master isBlock] || [$master isSequential])} {
+      continue
+    }
+    lassign [centre $iterm] x y
+    lappend sinks [list $iterm $x $y]
   }
-  return [expr {$latest - $start}]
+  return $sinks
 }
 
-set ::clock_tree_built 1
-read_constraints
-unset_timing_derate
-estimate_parasitics -placement
-
-set latencies {}
-foreach cell $branches {
-  lappend latencies [branch_latency $cell]
-}
-set slowest [tcl::mathfunc::max {*}$latencies]
-set delays 0
-foreach cell $branches latency $latencies {
-  set lack [expr {$slowest - $latency}]
-  puts [format "branch %-40s latency %.3f ns, short by %.3f ns" [$cell getName] $latency $lack]
-  set location [$cell getLocation]
-  set x [expr {[lindex $location 0] / double($dbu)}]
-  set y [expr {[lindex $location 1] / double($dbu) + 2 * $hub_step}]
-  while {$lack > $balance_tolerance} {
-    set pin [get_pins [$cell getName]/[input_pin $cell]]
-    set before [get_property $pin arrival_max_rise]
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins $pin -location [list $x $y] \
-      -buffer_name clk_delay -net_name clk_delayed
-    estimate_parasitics -placement
-    set lack [expr {$lack - ([get_property $pin arrival_max_rise] - $before)}]
-    incr delays
+set clock_pin [$block findBTerm clk]
+set clock_net [$clock_pin getNet]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isOutputSignal] && [is_gate [$iterm getInst]]} {
+    lappend gates [$iterm getInst]
   }
 }
-puts "clock buffers added to balance the branches: $delays"
+
+# Nothing but registers, SRAMs and gates may hang on the clock yet.
+foreach net [concat [list $clock_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_gate $inst] && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      error "[$inst getName] ([[$inst getMaster] getName]) on clock net [$net getName]"
+    }
+  }
+}
+
+set registers {}
+set macro_pins {}
+foreach sink [sinks_of $clock_net] {
+  if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+    lappend macro_pins $sink
+  } else {
+    lappend registers $sink
+  }
+}
+set domains [dict create ungated $registers macros $macro_pins]
+foreach gate $gates {
+  dict set domains [$gate getName] [sinks_of [[$gate findITerm GCLK] getNet]]
+}
+
+# ----------------------------------------------------------------------------
+# Leaves
+# ----------------------------------------------------------------------------
+
+# Within each region each domain is cut into compact clusters. An ungated
+# cluster gets a clock buffer, a gated one a copy of its clock gate placed
+# among its registers, and each SRAM clock pin a buffer of its own at the
+# pin, so that every clock pin stands the same number of cells below the hub.
+set leaves_by_region [dict create]
+set leaf_cells_placed {}
+set leaf_index 0
+set clone_count 0
+set gate_used [dict create]
+foreach domain [dict keys $domains] {
+  set by_region [dict create]
+  foreach sink [dict get $domains $domain] {
+    dict lappend by_region [region_of [lindex $sink 1] [lindex $sink 2]] $sink
+  }
+  foreach region [lsort [dict keys $by_region]] {
+    set sinks [dict get $by_region $region]
+    if {$domain eq "macros"} {
+      set clusters [lmap sink $sinks {list $sink}]
+    } else {
+      set budget [expr {$domain eq "ungated" ? $leaf_load_ungated : $leaf_load_gated}]
+      set clusters [split_by_load $sinks $budget $sink_pin_cap "" "" $leaf_wire_capacitance $leaf_wire_capacitance]
+    }
+    foreach cluster $clusters {
+      lassign [centroid $cluster] x y
+      set count [llength $cluster]
+      if {$domain eq "ungated"} {
+        set cell [new_cell $leaf_cell clk_leaf_$leaf_index $x $y]
+      } elseif {$domain eq "macros"} {
+        set cell [new_cell $sram_leaf_cell clk_leaf_$leaf_index $x $y]
+      } elseif {![dict exists $gate_used $domain]} {
+        dict set gate_used $domain 1
+        set cell [$block findInst $domain]
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] \
+                          [expr {$y - [[$cell getMaster] getHeight] / 2}]
+        $cell setPlacementStatus PLACED
+        $cell swapMaster [[ord::get_db] findMaster $gate_cell]
+        [$cell findITerm CLK] disconnect
+      } else {
+        set gate [$block findInst $domain]
+        set cell [new_cell $gate_cell ${domain}_$clone_count $x $y]
+        foreach iterm [$gate getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+            [$cell findITerm $pin] connect [$iterm getNet]
+          }
+        }
+        incr clone_count
+      }
+      set old [[$cell findITerm [output_pin $cell]] getNet]
+      drive $cell clk_twig_$leaf_index $cluster
+      if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
+        odb::dbNet_destroy $old
+      }
+      dict lappend leaves_by_region $region [list $cell $x $y]
+      lappend leaf_cells_placed $cell
+      incr leaf_index
+    }
+  }
+}
+puts "leaf cells: $leaf_index, gate copies: $clone_count"
+
+# ----------------------------------------------------------------------------
+# Taps and tree levels
+# ----------------------------------------------------------------------------
+
+# The trunk corridors: met4 columns at the odd eighths of the core width, in
+# the middle of every macro channel and over the clk pin, met5 rows at the
+# band's middle and quarter heights. Bunches of cells stand where a column
+# crosses a row.
+set corridor_columns [list [lindex [centre $clock_pin] 0]]
+foreach eighth {1 3 5 7} {
+  lappend corridor_columns [expr {[$core xMin] + $eighth * ([$core xMax] - [$core xMin]) / 8}]
+}
+lappend corridor_columns [expr {([$core xMin] + [lindex $south_macros 0 0]) / 2}] \
+                         [expr {([lindex $south_macros end 1] + [$core xMax]) / 2}]
+set corridor_columns [concat $corridor_columns $channel_middles]
+set corridor_rows [concat [list $hub_y] $quarter_rows]
+
+proc nearest {value choices} {
+  set best [lindex $choices 0]
+  foreach choice $choices {
+    if {abs($choice - $value) < abs($best - $value)} {
+      set best $choice
+    }
+  }
+  return $best
+}
+
+# Each quarter of the core (side of the hub, half of the band) is built on
+# its own. Its leaves are cut into compact groups, each fed by a tap at its
+# centre. The taps are then cut into areas, each with a point on the
+# corridors where the third-level cells that feed its taps stand, and one
+# second-level cell at the arm point drives that bunch. An area is halved
+# until the second-level cell's net keeps its budget.
+set level_cells [dict create hub {} first {} second {} third {} tap {}]
+set tap_index 0
+set third_index 0
+set second_index 0
+set first_index 0
+set first_cells {}
+
+# An area's point is the corridor crossing, or the area's own centre, that
+# needs the fewest third-level cells while the second-level net keeps its
+# budget. Where no point serves, the area is halved.
+proc best_point {taps arm_x arm_y} {
+  global tree_cell third_budget second_budget tree_pin_cap corridor_columns corridor_rows
+  lassign [centroid $taps] cx cy
+  set candidates [list [list [nearest $cx $corridor_columns] [nearest $cy $corridor_rows]] [list $cx $cy]]
+  foreach column $corridor_columns {
+    foreach row $corridor_rows {
+      lappend candidates [list $column $row]
+    }
+  }
+  foreach share {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9} {
+    lappend candidates [list [expr {round($arm_x + $share * ($cx - $arm_x))}] $arm_y] \
+                       [list $cx [expr {round($arm_y + $share * ($cy - $arm_y))}]]
+  }
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate point_x point_y
+    set groups [split_by_load $taps $third_budget $tree_pin_cap $point_x $point_y]
+    set load [expr {[trunk_load $arm_x $arm_y [list [list {} $point_x $point_y]] 0.0] + \
+                    [llength $groups] * $tree_pin_cap}]
+    if {$load > $second_budget} {
+      continue
+    }
+    set fits 1
+    foreach group $groups {
+      if {[trunk_load $point_x $point_y $group $tree_pin_cap] > $third_budget} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    set score [list [llength $groups] $load]
+    if {$best eq "" || [lindex $score 0] < [lindex $best 0] || \
+        ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+      set best [list [llength $groups] $load $point_x $point_y $groups]
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  return [lrange $best 2 4]
+}
+
+# Taps are taken in an order that keeps neighbours together and added to
+# an area while some point still serves it.
+proc build_area {taps arm_x arm_y} {
+  set order [concat {*}[partition $taps [llength $taps]]]
+  set areas {}
+  set area {}
+  set served {}
+  foreach tap $order {
+    set trial [concat $area [list $tap]]
+    set point [best_point $trial $arm_x $arm_y]
+    if {$point ne ""} {
+      set area $trial
+      set served $point
+      continue
+    }
+    if {[llength $area] == 0} {
+      lassign $tap cell tx ty
+      error [format "no point serves the tap %s at %.1f %.1f within the budget (%.3f pF from the arm)" \
+        [$cell getName] [expr {$tx / double($::dbu)}] [expr {$ty / double($::dbu)}] \
+        [trunk_load $arm_x $arm_y [list [list {} $tx $ty]] 0.0]]
+    }
+    lappend areas $served
+    set area [list $tap]
+    set served [best_point $area $arm_x $arm_y]
+    if {$served eq ""} {
+      lassign $tap cell tx ty
+      error [format "no point serves the tap %s at %.1f %.1f within the budget (%.3f pF from the arm)" \
+        [$cell getName] [expr {$tx / double($::dbu)}] [expr {$ty / double($::dbu)}] \
+        [trunk_load $arm_x $arm_y [list [list {} $tx $ty]] 0.0]]
+    }
+  }
+  if {[llength $area] > 0} {
+    lappend areas $served
+  }
+  return $areas
+}
+
+# A tap far from its arm point is moved toward it, along its north-south
+# and then its east-west way, as far as its own net's budget allows, so that
+# the tap's net takes part of the way and the levels above it less.
+proc pulled_tap {group arm_x arm_y} {
+  global tap_budget leaf_pin_cap tap_pull_reach
+  lassign [centroid $group] cx cy
+  set reach [trunk_load $arm_x $arm_y [list [list {} $cx $cy]] 0.0]
+  if {$reach <= $tap_pull_reach} {
+    return [list $cx $cy]
+  }
+  set length [expr {abs($cy - $arm_y) + abs($cx - $arm_x)}]
+  set low 0.0
+  set high 1.0
+  for {set step 0} {$step < 12} {incr step} {
+    set middle [expr {($low + $high) / 2}]
+    set way [expr {$middle * $length}]
+    set dy [expr {min($way, abs($cy - $arm_y))}]
+    set dx [expr {$way - $dy}]
+    set x [expr {round($cx + ($arm_x > $cx ? 1 : -1) * $dx)}]
+    set y [expr {round($cy + ($arm_y > $cy ? 1 : -1) * $dy)}]
+    set load [trunk_load $x $y $group $leaf_pin_cap]
+    set left [trunk_load $arm_x $arm_y [list [list {} $x $y]] 0.0]
+    if {$load <= $tap_budget && $left >= $tap_pull_reach} {
+      set low $middle
+    } else {
+      set high $middle
+    }
+  }
+  set way [expr {$low * $length}]
+  set dy [expr {min($way, abs($cy - $arm_y))}]
+  set dx [expr {$way - $dy}]
+  return [list [expr {round($cx + ($arm_x > $cx ? 1 : -1) * $dx)}] \
+               [expr {round($cy + ($arm_y > $cy ? 1 : -1) * $dy)}]]
+}
+
+foreach side {0 1} {
+  lassign [lindex $arm_points $side] arm_x arm_y
+  foreach half {0 1} {
+    set leaves {}
+    foreach region [dict keys $leaves_by_region] {
+      lassign [split $region ""] column region_half
+      if {$column / 2 == $side && $region_half == $half} {
+        set leaves [concat $leaves [dict get $leaves_by_region $region]]
+      }
+    }
+    if {[llength $leaves] == 0} {
+      continue
+    }
+    set taps {}
+    set groups [split_by_load $leaves $tap_budget $leaf_pin_cap]
+    set placed {}
+    while {[llength $groups] > 0} {
+      set groups [lassign $groups group]
+      lassign [pulled_tap $group $arm_x $arm_y] x y
+      set reach [trunk_load $arm_x $arm_y [list [list {} $x $y]] 0.0]
+      if {$reach > $tap_reach && [llength $group] > 1} {
+        set groups [concat [partition $group 2] $groups]
+        continue
+      }
+      lappend placed [list $group $x $y]
+    }
+    foreach item $placed {
+      lassign $item group x y
+      set cell [new_cell $tree_cell clk_tap_$tap_index $x $y]
+      drive $cell clk_tap_net_$tap_index $group
+      puts [format "estimate clk_tap_net_%d %.3f" $tap_index [trunk_load $x $y $group $leaf_pin_cap]]
+      lappend taps [list $cell $x $y]
+      dict lappend level_cells tap $cell
+      incr tap_index
+    }
+
+    set offset [expr {($half ? 1 : -1) * round($bunch_offset * $dbu)}]
+    set seconds {}
+    set areas [build_area $taps $arm_x $arm_y]
+    foreach area $areas {
+      lassign $area point_x point_y groups
+      set thirds {}
+      foreach group $groups {
+        set cell [new_cell $tree_cell clk_third_$third_index $point_x $point_y]
+        drive $cell clk_third_net_$third_index $group
+        puts [format "estimate clk_third_net_%d %.3f" $third_index \
+          [trunk_load $point_x $point_y $group $tree_pin_cap]]
+        lappend thirds [list $cell $point_x $point_y]
+        dict lappend level_cells third $cell
+        incr third_index
+      }
+      bunch [lmap third $thirds {lindex $third 0}] $point_x $point_y
+      set cell [new_cell $tree_cell clk_second_$second_index $arm_x [expr {$arm_y + $offset}]]
+      drive $cell clk_second_net_$second_index $thirds
+      lappend seconds [list $cell $arm_x [expr {$arm_y + $offset}]]
+      dict lappend level_cells second $cell
+      incr second_index
+    }
+    bunch [lmap second $seconds {lindex $second 0}] $arm_x [expr {$arm_y + $offset}]
+
+    dict lappend seconds_by_side $side {*}$seconds
+    puts [format "quarter %d%d: %4d leaves, %3d taps, %2d areas" $side $half \
+      [llength $leaves] [llength $taps] [llength $areas]]
+  }
+}
+
+# First level: cells at the hub, each driving a share of one side's
+# second-level cells, as many as the budget allows. Each share stands at an
+# arm point of its own, a strap pitch apart north to south, so that the
+# first-level nets do not run side by side.
+foreach side {0 1} {
+  lassign [lindex $arm_points $side] arm_x arm_y
+  set seconds [dict get $seconds_by_side $side]
+  set wire [trunk_load $hub_x $first_point_y [list [list {} $arm_x $arm_y]] 0.0]
+  set most [expr {max(1, int(($first_budget - $wire) / $tree_pin_cap))}]
+  set parts [expr {int(ceil(double([llength $seconds]) / $most))}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set group [lrange $seconds [expr {$part * [llength $seconds] / $parts}] \
+                               [expr {($part + 1) * [llength $seconds] / $parts - 1}]]
+    set offset [expr {round((($part + 1) / 2) * ($part % 2 ? 1 : -1) * $arm_spread * $dbu)}]
+    bunch [lmap second $group {lindex $second 0}] $arm_x [expr {$arm_y + $offset}]
+    set cell [new_cell $tree_cell clk_first_$first_index $hub_x $hub_y]
+    drive $cell clk_first_net_$first_index $group
+    lappend first_cells $cell
+    dict lappend level_cells first $cell
+    incr first_index
+  }
+}
+bunch $first_cells $hub_x $first_point_y
+
+set hub [new_cell $tree_cell clk_hub $hub_x [expr {$hub_point_y - round($bunch_offset * $dbu)}]]
+drive $hub clk_hub_net [lmap first $first_cells {list $first 0 0}]
+dict set level_cells hub [list $hub]
+
+# Root at the pin, driving the climb to the hub
+lassign [centre $clock_pin] pin_x pin_y
+# The root stands in the first row with its input by the pin, so that the
+# net from the pin is as short as the core margin allows. Its left edge is
+# the first site east of the pin, clear of the tap cell at the pin.
+set root [new_cell $tree_cell clk_root $pin_x [$core yMin]]
+set site [[lindex [$block getRows] 0] getSite]
+set x [expr {[$core xMin] + ($pin_x - [$core xMin] + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
+$root setLocation $x [$core yMin]
+$root setOrient R0
+$root setPlacementStatus FIRM
+drive $root clk_climb [list [list $hub 0 0]]
+[$root findITerm A] connect $clock_net
+dict set level_cells root [list $root]
+
+foreach level {root hub first second third tap} {
+  puts [format "%-6s %4d cells" $level [llength [dict get $level_cells $level]]]
+}
+
+# ----------------------------------------------------------------------------
+# reg_clk
+# ----------------------------------------------------------------------------
+
+# A buffer by its pin drives the leaves of the register port's registers.
+set reg_pin [$block findBTerm reg_clk]
+set reg_net [$reg_pin getNet]
+set reg_sinks [sinks_of $reg_net]
+lassign [centre $reg_pin] x y
+set reg_root [new_cell $reg_clock_root_cell reg_clk_root $x [$core yMax]]
+set reg_leaves {}
+foreach cluster [split_by_load $reg_sinks $leaf_load_ungated $sink_pin_cap "" "" \
+                   $leaf_wire_capacitance $leaf_wire_capacitance] {
+  lassign [centroid $cluster] cx cy
+  set cell [new_cell $leaf_cell reg_clk_leaf_[llength $reg_leaves] $cx $cy]
+  drive $cell reg_clk_twig_[llength $reg_leaves] $cluster
+  lappend reg_leaves [list $cell $cx $cy]
+  lappend leaf_cells_placed $cell
+}
+drive $reg_root reg_clk_spread $reg_leaves
+[$reg_root findITerm A] connect $reg_net
+
+# The trunk's cells keep a gap to their neighbours, so that the wide wire
+# reaches their pins at its rule.
+set padded {}
+foreach level {hub first second third tap} {
+  foreach cell [dict get $level_cells $level] {
+    lappend padded [$cell getName]
+  }
+}
+set_placement_padding -instances [get_cells $padded] -left $trunk_cell_padding -right $trunk_cell_padding
 detailed_placement
+$root setPlacementStatus PLACED
+check_placement -verbose
+
+# Every clock pin must see an even number of inversions from its port.
+check_clock_parity {clk reg_clk}
 
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
 
-# Every net above the leaf buffers gets the trunk rule.
+create_ndr -name clock_trunk -width *2 -spacing $trunk_spacing
+create_ndr -name clock_climb -width *2 -spacing $climb_spacing
+set_routing_layers -signal $routing_layers -clock $trunk_layers
 set trunks 0
-foreach port {clk reg_clk} {
-  foreach {net kind} [clock_network_nets $port] {
-    if {$kind eq "trunk"} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunks
+foreach net [trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunks
+}
+assign_ndr -ndr clock_climb -net clk_climb
+
+
+puts "clock trunk nets under the double rule: $trunks"
+
+# ----------------------------------------------------------------------------
+# Sizes
+# ----------------------------------------------------------------------------
+
+# Level by level from the top, each cell takes the size of its family that
+# brings the latest clock input it drives nearest to the aim_quantile point
+# of its level, among the sizes that keep the slew there within the level's
+# bound. Aiming at the latest would let one far leaf slow all the others.
+set ::clock_tree_built 1
+read_constraints
+unset_timing_derate
+# The estimate takes a trunk's wire on met5 east to west and on met4 north
+# to south, at the double rule's extracted figures.
+set_layer_rc -layer met5 -capacitance $trunk_h_capacitance -resistance $trunk_h_resistance
+set_layer_rc -layer met4 -capacitance $trunk_v_capacitance -resistance $trunk_v_resistance
+estimate_parasitics -placement
+
+proc driven_timing {inst} {
+  set last 0.0
+  set slew 0.0
+  foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set last [expr {max($last, [get_property $pin arrival_max_rise])}]
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [get_property $pin slew_max_$edge])}]
     }
   }
+  return [list $last $slew]
 }
-puts "clock trunk nets under the double rule: $trunks"
+
+# Extracted-style load of a net at the slow corner, pF
+proc net_load {net_name} {
+  with_output_to_variable text {report_net -digits 4 $net_name}
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> load] && \
+      ![regexp {Total capacitance: ([0-9.]+)} $text -> load]} {
+    error "no load reported for net $net_name"
+  }
+  return $load
+}
+
+# Leaf cells below each cell of the tree
+set leaf_names [dict create]
+foreach leaf $leaf_cells_placed {
+  dict set leaf_names [$leaf getName] 1
+}
+proc collect_leaves {inst} {
+  if {[dict exists $::leaf_names [$inst getName]]} {
+    return [list $inst]
+  }
+  set found {}
+  foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set found [concat $found [collect_leaves [$iterm getInst]]]
+    }
+  }
+  return $found
+}
+set leaves_below [dict create]
+foreach level {first second third tap} {
+  foreach inst [dict get $level_cells $level] {
+    dict set leaves_below [$inst getName] [collect_leaves $inst]
+  }
+}
+foreach leaf $leaf_cells_placed {
+  dict set leaves_below [$leaf getName] [list $leaf]
+}
+
+# Latest clock pin below a cell of the tree
+proc subtree_last {inst} {
+  set last 0.0
+  foreach leaf [dict get $::leaves_below [$inst getName]] {
+    set last [expr {max($last, [lindex [driven_timing $leaf] 0])}]
+  }
+  return $last
+}
+
+proc even_out {cells families slew_limit quantile} {
+  set lasts [lsort -real [lmap inst $cells {subtree_last $inst}]]
+  set aim [lindex $lasts [expr {min([llength $lasts] - 1, int($quantile * [llength $lasts]))}]]
+  set swapped 0
+  foreach inst $cells {
+    set start [[$inst getMaster] getName]
+    set family {}
+    foreach candidates $families {
+      if {[lsearch -exact $candidates $start] >= 0} {
+        set family $candidates
+      }
+    }
+    set load [net_load [[[$inst findITerm [output_pin $inst]] getNet] getName]]
+    set best $start
+    set best_miss inf
+    foreach candidate $family {
+      if {[dict exists $::trunk_budgets $candidate] && \
+          $load * $::trunk_load_margin > [dict get $::trunk_budgets $candidate]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $candidate]
+      set slew [lindex [driven_timing $inst] 1]
+      set last [subtree_last $inst]
+      set miss [expr {abs($last - $aim)}]
+      if {($slew <= $slew_limit || $candidate eq $start) && $miss < $best_miss} {
+        set best $candidate
+        set best_miss $miss
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $start} {
+      incr swapped
+    }
+  }
+  return [list $aim $swapped]
+}
+
+foreach level {first second third tap leaf} {
+  if {$level eq "leaf"} {
+    set cells $leaf_cells_placed
+    set slew_limit $leaf_slew
+  } else {
+    set cells [dict get $level_cells $level]
+    set slew_limit $trunk_slew
+  }
+  lassign [even_out $cells $size_families $slew_limit $aim_quantile] aim swapped
+  puts [format "%-6s aimed at %.3f ns: %4d of %4d changed their size" $level $aim $swapped [llength $cells]]
+}
+
+set tree_cells [concat [list $root $reg_root] $leaf_cells_placed]
+foreach level {hub first second third tap} {
+  set tree_cells [concat $tree_cells [dict get $level_cells $level]]
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Repair behind the tree
@@ -257,6 +869,7 @@ puts "clock trunk nets under the double rule: $trunks"
 # the constraints are read again, with the grade's derates.
 read_constraints
 estimate_parasitics -placement
+layout_hook cts
 
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin

@@ -11,14 +11,17 @@ open_stage 5_1_groute
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 set_routing_layers -signal $routing_layers -clock $trunk_layers
+set trunk_names [lmap net [trunk_nets] {$net getName}]
+set_net_routing -layers $trunk_layers $trunk_names
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 layout_hook droute
+# The trunks are routed first, while met4 and met5 are still free.
 detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
-  -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+  -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $trunk_names -verbose 1
 
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
@@ -28,6 +31,13 @@ detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
 if {[info exists ::routed_repair] && $::routed_repair ne ""} {
   {*}$::routed_repair
 }
+
+# ----------------------------------------------------------------------------
+# Trunk tapers
+# ----------------------------------------------------------------------------
+
+source flow/widen_tapers.tcl
+source flow/eco_trunks.tcl
 
 # ----------------------------------------------------------------------------
 # Fillers and final views

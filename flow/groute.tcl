@@ -19,6 +19,17 @@ set_routing_layers -signal $routing_layers -clock $trunk_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# The global router leaves met5 to no net whose rule is wider than its
+# tracks there, so the clock trunks are routed globally without their rule,
+# held to met4 and met5, and get it back for the detailed route.
+set trunks [trunk_nets]
+set trunk_rules {}
+foreach net $trunks {
+  lappend trunk_rules [$net getNonDefaultRule]
+  $net setNonDefaultRule NULL
+}
+set_net_routing -layers $trunk_layers [lmap net $trunks {$net getName}]
+
 layout_hook groute
 global_route -congestion_report_file [report_file 5_1_congestion.rpt]
 
@@ -41,6 +52,10 @@ global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin 30
 detailed_placement
 check_placement -verbose
+
+foreach net $trunks rule $trunk_rules {
+  $net setNonDefaultRule $rule
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

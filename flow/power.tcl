@@ -76,7 +76,10 @@ set ring_sides [lsort -unique $ring_sides]
 # The clock climbs the channel of the south pins to the middle of the band
 # and spreads in an H over the band: met5 runs east to west at the band's
 # middle and quarter heights, met4 north to south at the eighths of the core
-# width. No strap comes within trunk_clearance of these lines.
+# width. The met4 lines in the middle of every macro channel, the west and
+# east end channels included, run the core's full height and reach the
+# registers of each channel and the port-1 clock pins at the outer edges. No
+# strap comes within trunk_clearance of these lines.
 set core_width  [expr {$core_ux - $core_lx}]
 set band_height [expr {$band_uy - $band_ly}]
 set band_middle [expr {($band_ly + $band_uy) / 2}]
@@ -88,7 +91,36 @@ foreach eighth {1 3 5 7} {
 }
 set clock_pin [$block findBTerm clk]
 set clock_box [$clock_pin getBBox]
-lappend trunk_columns [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+set clock_column [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
+
+# Channels of each row from west to east, the end channels at the core's
+# west and east edges included. The rows' columns line up, so both give
+# the same channels, and each is kept once.
+set row_spans [dict create]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set row [expr {[microns [$box yMin]] > ($core_ly + $core_uy) / 2 ? "north" : "south"}]
+  dict lappend row_spans $row [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+set channels {}
+dict for {row spans} $row_spans {
+  set west $core_lx
+  foreach span [lsort -real -index 0 $spans] {
+    lappend channels [list $west [lindex $span 0]]
+    set west [lindex $span 1]
+  }
+  lappend channels [list $west $core_ux]
+}
+set merged {}
+foreach channel [lsort -real -index 0 $channels] {
+  if {[llength $merged] == 0 || [lindex $channel 0] - [lindex $merged end 0] > 0.01} {
+    lappend merged $channel
+  }
+}
+set channels $merged
+set channel_columns [lmap channel $channels {expr {([lindex $channel 0] + [lindex $channel 1]) / 2}}]
+
+set met4_corridors [concat $trunk_columns [list $clock_column] $channel_columns]
 
 proc clear_of {position lines clearance} {
   foreach line $lines {
@@ -107,28 +139,77 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer met1 -width $rail_width -followpins
 
 # met4 straps north to south, pairs at strap4_pitch, kept off the macros'
-# pin edges and off the trunk columns
+# pin edges and off the met4 corridors
 set macro_edges {}
 foreach inst $macros {
   set box [$inst getBBox]
   lappend macro_edges [microns [$box xMin]] [microns [$box xMax]]
 }
-set strap4_count 0
-for {set x [expr {$core_lx + $strap4_pitch / 4}]} {$x + $strap4_pitch / 2 < $core_ux - $strap4_width} \
-    {set x [expr {$x + $strap4_pitch}]} {
+
+proc add_strap4_pair {x} {
+  global core_lx core_width strap4_width strap4_pitch strap4_count strap4_centers
   set ground_x [expr {$x + $strap4_pitch / 2}]
-  set clearance [expr {$trunk_clearance + $strap4_width / 2}]
-  if {![clear_of $x $trunk_columns $clearance] || ![clear_of $ground_x $trunk_columns $clearance] || \
-      ![clear_of $x $macro_edges $strap_edge_clearance] || \
-      ![clear_of $ground_x $macro_edges $strap_edge_clearance]} {
-    continue
-  }
   add_pdn_stripe -grid core_grid -layer met4 -width $strap4_width -nets VDD \
     -offset [expr {$x - $core_lx}] -pitch $core_width -number_of_straps 1
   add_pdn_stripe -grid core_grid -layer met4 -width $strap4_width -nets VSS \
-    -offset [expr {$ground_x - $core_lx}] \
-    -pitch $core_width -number_of_straps 1
+    -offset [expr {$ground_x - $core_lx}] -pitch $core_width -number_of_straps 1
+  lappend strap4_centers $x $ground_x
   incr strap4_count
+}
+
+set strap4_count 0
+set strap4_centers {}
+set clearance [expr {$trunk_clearance + $strap4_width / 2}]
+for {set x [expr {$core_lx + $strap4_pitch / 4}]} {$x + $strap4_pitch / 2 < $core_ux - $strap4_width} \
+    {set x [expr {$x + $strap4_pitch}]} {
+  set ground_x [expr {$x + $strap4_pitch / 2}]
+  if {[clear_of $x $met4_corridors $clearance] && [clear_of $ground_x $met4_corridors $clearance] && \
+      [clear_of $x $macro_edges $strap_edge_clearance] && \
+      [clear_of $ground_x $macro_edges $strap_edge_clearance]} {
+    add_strap4_pair $x
+  }
+}
+
+# A channel that the pitch leaves without a strap gets a pair in the middle
+# of its widest stretch clear of the corridors and the macro edges. The grid
+# generator would otherwise fill a bare channel with a pair of its own at
+# the channel's middle, on the corridor.
+set filled_channels {}
+foreach channel $channels {
+  lassign $channel west east
+  set bare 1
+  foreach x $strap4_centers {
+    if {$x > $west && $x < $east} {
+      set bare 0
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set blocked {}
+  foreach line $met4_corridors {
+    lappend blocked [list [expr {$line - $clearance}] [expr {$line + $clearance}]]
+  }
+  set start [expr {$west + $strap_edge_clearance}]
+  set end   [expr {$east - $strap_edge_clearance}]
+  set widest [list $start $start]
+  foreach span [lsort -real -index 0 $blocked] {
+    lassign $span low high
+    set low [expr {min($low, $end)}]
+    if {$low - $start > [lindex $widest 1] - [lindex $widest 0]} {
+      set widest [list $start $low]
+    }
+    set start [expr {max($start, $high)}]
+  }
+  if {$end - $start > [lindex $widest 1] - [lindex $widest 0]} {
+    set widest [list $start $end]
+  }
+  lassign $widest low high
+  if {$high - $low < $strap4_pitch / 2} {
+    error [format "channel %.2f to %.2f has no room for a met4 pair clear of its corridors" $west $east]
+  }
+  add_strap4_pair [expr {($low + $high - $strap4_pitch / 2) / 2}]
+  lappend filled_channels [format "%.2f-%.2f" $west $east]
 }
 
 # met5 straps east to west over the band, pairs at strap5_pitch
@@ -233,13 +314,17 @@ check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
 set report [open [report_file power_grid.txt] w]
-puts $report [format "met4 strap pairs   %4d of %.2f um at %.1f um" $strap4_count $strap4_width $strap4_pitch]
-puts $report [format "met5 band pairs    %4d of %.2f um at %.1f um" $strap5_count $strap5_width $strap5_pitch]
-puts $report [format "met5 edge pairs    %4d of %.2f um" [llength $edge_strips] $strap5_width]
-puts $report [format "met5 ring straps   %4d of %.2f um" [llength $ring_sides] $ring_strap_width]
-puts $report [format "supply pins        %4d, met5 strap ends on the west and east edges" $pins_made]
-puts $report "trunk rows (met5)    [join [lmap y $trunk_rows {format %.2f $y}]]"
-puts $report "trunk columns (met4) [join [lmap x $trunk_columns {format %.2f $x}]]"
+puts $report [format "%-24s %4d of %.2f um at %.1f um" "met4 strap pairs" $strap4_count $strap4_width $strap4_pitch]
+puts $report [format "%-24s %4d, in channels %s" "met4 pairs off pitch" [llength $filled_channels] \
+  [expr {[llength $filled_channels] ? [join $filled_channels ", "] : "none"}]]
+puts $report [format "%-24s %4d of %.2f um at %.1f um" "met5 band pairs" $strap5_count $strap5_width $strap5_pitch]
+puts $report [format "%-24s %4d of %.2f um" "met5 edge pairs" [llength $edge_strips] $strap5_width]
+puts $report [format "%-24s %4d of %.2f um" "met5 ring straps" [llength $ring_sides] $ring_strap_width]
+puts $report [format "%-24s %4d, met5 strap ends on the west and east edges" "supply pins" $pins_made]
+puts $report [format "%-24s %s" "trunk rows (met5)" [join [lmap y $trunk_rows {format %.2f $y}]]]
+puts $report [format "%-24s %s" "trunk columns (met4)" [join [lmap x $trunk_columns {format %.2f $x}]]]
+puts $report [format "%-24s %.2f" "clock pin column (met4)" $clock_column]
+puts $report [format "%-24s %s" "channel middles (met4)" [join [lmap x $channel_columns {format %.2f $x}]]]
 close $report
 
 save_stage 2_floorplan

@@ -24,6 +24,8 @@ parser.add_argument("--out", default="build/jd_engine/reports/6_final_trunks.txt
 parser.add_argument("--ports", nargs="+", default=["clk", "reg_clk"])
 parser.add_argument("--access", type=float, default=10.0,
                     help="pin access wire allowed per pin, um")
+parser.add_argument("--layers-only", action="store_true",
+                    help="print the trunk nets that fail on layers, for the flow's repair, and write no report")
 args = parser.parse_args()
 if not args.cell_lef:
     args.cell_lef = [f"{lef_folder}/sky130_fd_sc_hd_merged.lef",
@@ -930,6 +932,20 @@ try:
             fail(f"no file {path}")
     routing_layers, layer_defaults, via_layers = read_technology(args.lef)
     directions = read_pin_directions(args.cell_lef)
+
+    if args.layers_only:
+        with open(args.def_file, "rb") as handle:
+            design = first_pass(handle, directions)
+            networks = []
+            for port in args.ports:
+                networks += clock_network(port, design, directions)
+            for entry in networks:
+                rule, segments = read_routing(handle, entry, design)
+                judge(entry, rule, segments, design)
+        for entry in networks:
+            if entry["kind"] == "trunk" and "layers" in entry["failed"]:
+                print(plain(entry["net"]))
+        sys.exit(0)
 
     figures = read_loads(args.loads)
     derived = derived_budgets(args.liberty, sorted({given["cell"] for given in figures.values()

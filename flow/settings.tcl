@@ -110,23 +110,81 @@ set routing_layers         met1-met5
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Nets above the leaf buffers run on met4 and met5 under a rule of double
+# Nets above the leaf cells run on met4 and met5 under a rule of double
 # width and double spacing.
 set trunk_layers           met4-met5
-set clock_root_cell        sky130_fd_sc_hd__clkbuf_16
+set trunk_spacing          *2
+set climb_spacing          *2
 
-# The trees are built of inverters. Trees of clock buffers took nine levels
-# and 3.95 ns to the last register at the slow corner, over the 3.5 ns limit.
-set clock_tree_cells       {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
-set clock_delay_cell       sky130_fd_sc_hd__clkbuf_2
-set hub_step               14.0
-set balance_tolerance      0.10
 
-# Leaf clusters span up to 300 um. With the builder's own span, the sparse
-# regions of the east quarter, whose clock pins lie between the band and the
-# die's edge, took eight levels and were the last branch (3.78 ns routed);
-# the wider span takes one level off them.
-set leaf_cluster_diameter  300
+# Root, hub, three levels and the taps are inverters, six in all.
+set tree_cell              sky130_fd_sc_hd__clkinv_16
+set bunch_offset           6.0
+
+# Leaves: a copy of its clock gate for each gated cluster, a clock buffer
+# for an ungated one and for each SRAM clock pin. A cluster's load is held
+# so that its leaf keeps the clock pins within 150 ps at the typical corner
+# (pF, and pF/um for the wire at the lower layers).
+set gate_cell              sky130_fd_sc_hd__sdlclkp_4
+set leaf_cell              sky130_fd_sc_hd__clkbuf_16
+set sram_leaf_cell         sky130_fd_sc_hd__clkbuf_4
+set reg_clock_root_cell    sky130_fd_sc_hd__clkbuf_16
+set sink_pin_cap           0.002
+set leaf_load_gated        0.040
+set leaf_load_ungated      0.100
+set leaf_wire_capacitance  1.9e-04
+
+# Budgets of the tree's nets at the tree stage, pF: the specification's
+# 0.30 pF behind a clkinv_16, less a margin for the routed estimate
+set tree_pin_cap           0.041
+set leaf_pin_cap           0.005
+set tap_budget             0.25
+set third_budget           0.25
+set second_budget          0.24
+set first_budget           0.25
+
+# Taps whose way from the arm point carries more trunk load than this (pF)
+# are moved toward it.
+set tap_pull_reach         0.26
+
+# Load of the way from the arm point that the second- and third-level nets
+# can carry between them (pF). A tap group that no pull brings within it is
+# halved.
+set tap_reach              0.38
+
+# Trunk wire at the tree stage: double-width met5 east to west and met4
+# north to south, as routed trunks measured (kOhm/um and pF/um)
+set trunk_h_resistance     1.2e-05
+set trunk_h_capacitance    2.9e-04
+set trunk_v_resistance     1.1e-04
+set trunk_v_capacitance    2.0e-04
+
+# Sizes that balance taps and leaves, and their slew bounds (ns)
+set size_families          {
+  {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+  {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+   sky130_fd_sc_hd__clkdlybuf4s25_2}
+  {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+
+# Load budgets of the trunk's inverters (pF): the specification's 0.30 pF
+# behind a clkinv_16, and for the smaller ones the load at which their
+# slow-corner fall transition reaches 0.32 ns at a 0.35 ns input. The
+# tree-stage estimate is held a margin under them.
+set trunk_budgets          {
+  sky130_fd_sc_hd__clkinv_16 0.300
+  sky130_fd_sc_hd__clkinv_8  0.166
+  sky130_fd_sc_hd__clkinv_4  0.085
+}
+set trunk_load_margin      1.30
+set trunk_cell_padding     4
+set bunch_rows             4
+set arm_spread             54.4
+set arm_reach              210.0
+set trunk_slew             0.35
+set leaf_slew              0.26
+set aim_quantile           0.97
 
 # Margins that the repairs after the tree aim at
 set tree_setup_margin      0.10
@@ -139,5 +197,9 @@ set tree_hold_margin       0.10
 set routing_adjustments    {met1 0.45 met2 0.35 met3 0.10 met4 0.10 met5 0.10}
 set route_setup_margin     0.05
 set route_hold_margin      0.10
+
+# Rounds of routing again the trunk nets that keep tapers past their pin
+# access after the widening
+set trunk_eco_rounds       10
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

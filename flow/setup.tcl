@@ -146,3 +146,16 @@ proc clock_network_nets {port} {
   }
   return $nets
 }
+
+# Nets above the leaf cells of both clocks
+proc trunk_nets {} {
+  set nets {}
+  foreach port {clk reg_clk} {
+    foreach {net kind} [clock_network_nets $port] {
+      if {$kind eq "trunk"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}

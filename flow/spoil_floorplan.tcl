@@ -1,10 +1,11 @@
 # ============================================================================
-# spoil_floorplan.tcl: placed design with five faults, for the check
+# spoil_floorplan.tcl: placed design with six faults, for the check
 # ============================================================================
 
 # A macro turned the other way, a macro flush with the core edge, a pin on
-# the wrong edge, a broken scan chain and a port register far from its pin:
-# check_floorplan.tcl must fail this copy.
+# the wrong edge, a broken scan chain, a port register far from its pin and
+# a supply strap on a clock corridor: check_floorplan.tcl must fail this
+# copy.
 source flow/ports.tcl
 read_db $::env(RESULTS)/3_place.odb
 set block [ord::get_db_block]
@@ -54,5 +55,27 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# A VDD strap on met4 down the middle of the channel between u_fact1 and
+# u_fact2, through the north row, and a VSS strap on met5 along the band's
+# middle beside it
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set boxes [lindex [split [$inst getName] .] 0] [$inst getBBox]
+  }
+}
+set west  [dict get $boxes u_fact1]
+set east  [dict get $boxes u_fact2]
+set south [dict get $boxes u_mf_i]
+set middle [expr {([$west xMax] + [$east xMin]) / 2}]
+set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer met4] [expr {$middle - 800}] [$east yMin] \
+  [expr {$middle + 800}] [$east yMax] STRIPE
+
+set band_middle [expr {([$south yMax] + [$east yMin]) / 2}]
+set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
+odb::dbSBox_create $swire [[ord::get_db_tech] findLayer met5] [$east xMin] [expr {$band_middle - 3500}] \
+  [$east xMax] [expr {$band_middle + 3500}] STRIPE
 
 write_db $::env(RESULTS)/spoiled.odb

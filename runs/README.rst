@@ -93,7 +93,7 @@ verdict were not kept. The cell counts of ``route-23`` to ``signoff-3`` are
 synthesis's own, and that of ``signoff-4`` is the sign-off's count of the
 same netlist.
 
-The grid runs ``grid-1`` to ``grid-5``, the equivalence runs ``equiv-1`` to
+The grid runs ``grid-1`` to ``grid-5`` and ``grid-corridors``, the equivalence runs ``equiv-1`` to
 ``equiv-4`` and the register checks ``rtl-1`` and ``rtl-2`` are recorded in ``grid.rst`` and
 ``equivalence.rst``, the choice of four lanes in ``synthesis.rst``, the
 flow's stops on spoiled inputs in ``flow_checks.rst``, and the hand-off views

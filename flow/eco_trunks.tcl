@@ -1,0 +1,31 @@
+# ============================================================================
+# eco_trunks.tcl: trunk nets routed again where tapers remain
+# ============================================================================
+
+# A trunk net whose wire still runs at default width past the pin access
+# allowance after the widening is taken out and routed again, now among
+# the finished routing, and its tapers are widened once more.
+set eco_def [report_file 5_4_trunks_eco.def]
+for {set eco_round 1} {1} {incr eco_round} {
+  write_def $eco_def
+  set failing [exec python3 flow/report_trunks.py --def $eco_def --lef $::env(TECH_LEF) --layers-only \
+                 --out [report_file 5_4_trunks_eco.txt]]
+  set failing [lsearch -all -inline -not [split $failing "\n"] ""]
+  puts "Trunk repair round $eco_round: [llength $failing] trunk nets tapered past their pin access"
+  if {[llength $failing] == 0 || $eco_round > $trunk_eco_rounds} {
+    break
+  }
+  foreach name $failing {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "trunk repair: no net $name"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc [report_file 5_4_trunks_eco_drc.rpt] \
+    -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+  source flow/widen_tapers.tcl
+}
+file delete $eco_def
