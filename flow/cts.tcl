@@ -211,7 +211,7 @@ proc split_by_load {items budget pin_cap {x ""} {y ""} {h_cap ""} {v_cap ""}} {
 # The band between the macro rows, its middle and quarter heights, and the
 # middles of the channels between the macros of a row
 set core [$block getCoreArea]
-set hub_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set hub_x [expr {([$core xMin] + [$core xMax]) / 2 - round($hub_west_shift * $dbu)}]
 set band_ly [$core yMin]
 set band_uy [$core yMax]
 set middle  [expr {($band_ly + $band_uy) / 2}]
@@ -257,18 +257,22 @@ if {[llength $channel_middles] != 4} {
 # of the nearest channel on its side of the band's middle.
 set arm_points [list [list [expr {$hub_x - round($arm_reach * $dbu)}] $hub_y] \
                       [list [expr {$hub_x + round($arm_reach * $dbu)}] $hub_y]]
-set column_edges {}
-for {set index 1} {$index < 4} {incr index} {
-  lappend column_edges [expr {([lindex $channel_middles [expr {$index - 1}]] + [lindex $channel_middles $index]) / 2}]
+# The sides part at the hub's own x, so that each side's three first-level
+# cells take at most twelve second-level nets.
+set column_edges [list [expr {([lindex $channel_middles 0] + [lindex $channel_middles 1]) / 2}] $hub_x \
+                       [expr {([lindex $channel_middles 2] + [lindex $channel_middles 3]) / 2}]]
+if {$hub_x <= [lindex $column_edges 0] || $hub_x >= [lindex $column_edges 2]} {
+  error "the hub's x lies outside the two inner columns"
 }
 
-proc region_of {x y} {
+proc region_of {x y side} {
   set column 0
   foreach edge $::column_edges {
     if {$x >= $edge} {
       incr column
     }
   }
+  set column [expr {$side ? max(2, $column) : min(1, $column)}]
   set half [expr {$y >= $::hub_y ? 1 : 0}]
   return "$column$half"
 }
@@ -333,6 +337,67 @@ foreach gate $gates {
 }
 
 # ----------------------------------------------------------------------------
+# Units
+# ----------------------------------------------------------------------------
+
+# A unit is the top-level instance that a clock pin belongs to. Each unit
+# takes the side of the hub where most of its clock pins are, and pins on
+# the other side within unit_reach of the hub's x follow it, so that the
+# paths inside a unit share the tree below the hub.
+proc unit_of {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  return [lindex [split $name .] 0]
+}
+
+set unit_counts [dict create]
+dict for {domain sinks} $domains {
+  foreach sink $sinks {
+    set unit [unit_of [[lindex $sink 0] getInst]]
+    set east [expr {[lindex $sink 1] >= $hub_x}]
+    dict incr unit_counts "$unit $east"
+  }
+}
+set unit_side [dict create]
+dict for {key count} $unit_counts {
+  lassign $key unit east
+  set other [expr {[dict exists $unit_counts "$unit [expr {!$east}]"] ? \
+                   [dict get $unit_counts "$unit [expr {!$east}]"] : 0}]
+  if {$count > $other || ($count == $other && $east)} {
+    dict set unit_side $unit $east
+  }
+}
+
+proc side_of {unit x} {
+  set side [dict get $::unit_side $unit]
+  if {abs($x - $::hub_x) > round($::unit_reach * $::dbu)} {
+    return [expr {$x >= $::hub_x}]
+  }
+  return $side
+}
+
+# Clusters of one gate take the unit of most of its pins.
+proc majority_unit {sinks} {
+  set counts [dict create]
+  foreach sink $sinks {
+    dict incr counts [unit_of [[lindex $sink 0] getInst]]
+  }
+  set best ""
+  dict for {unit count} $counts {
+    if {$best eq "" || $count > [dict get $counts $best]} {
+      set best $unit
+    }
+  }
+  return $best
+}
+
+# Ungated registers form one domain for each unit.
+set ungated [dict get $domains ungated]
+dict unset domains ungated
+foreach sink $ungated {
+  dict lappend domains "ungated [unit_of [[lindex $sink 0] getInst]]" $sink
+}
+
+# ----------------------------------------------------------------------------
 # Leaves
 # ----------------------------------------------------------------------------
 
@@ -347,21 +412,25 @@ set clone_count 0
 set gate_used [dict create]
 foreach domain [dict keys $domains] {
   set by_region [dict create]
+  set domain_unit [majority_unit [dict get $domains $domain]]
   foreach sink [dict get $domains $domain] {
-    dict lappend by_region [region_of [lindex $sink 1] [lindex $sink 2]] $sink
+    set unit [expr {$domain eq "macros" ? [unit_of [[lindex $sink 0] getInst]] : $domain_unit}]
+    set x [lindex $sink 1]
+    dict lappend by_region "[region_of $x [lindex $sink 2] [side_of $unit $x]] $unit" $sink
   }
-  foreach region [lsort [dict keys $by_region]] {
-    set sinks [dict get $by_region $region]
+  foreach key [lsort [dict keys $by_region]] {
+    lassign $key region unit
+    set sinks [dict get $by_region $key]
     if {$domain eq "macros"} {
       set clusters [lmap sink $sinks {list $sink}]
     } else {
-      set budget [expr {$domain eq "ungated" ? $leaf_load_ungated : $leaf_load_gated}]
+      set budget [expr {[string match "ungated *" $domain] ? $leaf_load_ungated : $leaf_load_gated}]
       set clusters [split_by_load $sinks $budget $sink_pin_cap "" "" $leaf_wire_capacitance $leaf_wire_capacitance]
     }
     foreach cluster $clusters {
       lassign [centroid $cluster] x y
       set count [llength $cluster]
-      if {$domain eq "ungated"} {
+      if {[string match "ungated *" $domain]} {
         set cell [new_cell $leaf_cell clk_leaf_$leaf_index $x $y]
       } elseif {$domain eq "macros"} {
         set cell [new_cell $sram_leaf_cell clk_leaf_$leaf_index $x $y]
@@ -389,7 +458,7 @@ foreach domain [dict keys $domains] {
       if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
         odb::dbNet_destroy $old
       }
-      dict lappend leaves_by_region $region [list $cell $x $y]
+      dict lappend leaves_by_region $region [list $cell $x $y $unit [llength $cluster]]
       lappend leaf_cells_placed $cell
       incr leaf_index
     }
@@ -483,10 +552,9 @@ proc best_point {taps arm_x arm_y} {
   return [lrange $best 2 4]
 }
 
-# Taps are taken in an order that keeps neighbours together and added to
-# an area while some point still serves it.
-proc build_area {taps arm_x arm_y} {
-  set order [concat {*}[partition $taps [llength $taps]]]
+# Taps are taken in the order given and added to an area while some point
+# still serves it.
+proc build_area {order arm_x arm_y} {
   set areas {}
   set area {}
   set served {}
@@ -555,8 +623,48 @@ proc pulled_tap {group arm_x arm_y} {
                [expr {round($cy + ($arm_y > $cy ? 1 : -1) * $dy)}]]
 }
 
+# Units in the order of their bearing from a side's arm point, so that
+# neighbouring units stay together in the order of taps and areas
+proc unit_order {leaves side arm_x arm_y} {
+  set points [dict create]
+  foreach leaf $leaves {
+    dict lappend points [lindex $leaf 3] $leaf
+  }
+  set bearings {}
+  dict for {unit items} $points {
+    lassign [centroid $items] cx cy
+    set dx [expr {$side ? $cx - $arm_x : $arm_x - $cx}]
+    lappend bearings [list $unit [expr {atan2($cy - $arm_y, $dx)}]]
+  }
+  return [lmap item [lsort -real -index 1 $bearings] {lindex $item 0}]
+}
+
+# Unit of most clock pins among items {cell x y unit weight}
+proc heaviest_unit {items} {
+  set weights [dict create]
+  foreach item $items {
+    dict incr weights [lindex $item 3] [lindex $item 4]
+  }
+  set best ""
+  dict for {unit weight} $weights {
+    if {$best eq "" || $weight > [dict get $weights $best]} {
+      set best $unit
+    }
+  }
+  return $best
+}
+
+set unit_orders [dict create]
 foreach side {0 1} {
   lassign [lindex $arm_points $side] arm_x arm_y
+  set side_leaves {}
+  foreach region [dict keys $leaves_by_region] {
+    if {[string index $region 0] / 2 == $side} {
+      set side_leaves [concat $side_leaves [dict get $leaves_by_region $region]]
+    }
+  }
+  set order [unit_order $side_leaves $side $arm_x $arm_y]
+  dict set unit_orders $side $order
   foreach half {0 1} {
     set leaves {}
     foreach region [dict keys $leaves_by_region] {
@@ -568,8 +676,9 @@ foreach side {0 1} {
     if {[llength $leaves] == 0} {
       continue
     }
-    set taps {}
+
     set groups [split_by_load $leaves $tap_budget $leaf_pin_cap]
+    set taps {}
     set placed {}
     while {[llength $groups] > 0} {
       set groups [lassign $groups group]
@@ -586,14 +695,20 @@ foreach side {0 1} {
       set cell [new_cell $tree_cell clk_tap_$tap_index $x $y]
       drive $cell clk_tap_net_$tap_index $group
       puts [format "estimate clk_tap_net_%d %.3f" $tap_index [trunk_load $x $y $group $leaf_pin_cap]]
-      lappend taps [list $cell $x $y]
+      set weight 0
+      foreach leaf $group {
+        incr weight [lindex $leaf 4]
+      }
+      lappend taps [list $cell $x $y [heaviest_unit $group] $weight]
       dict lappend level_cells tap $cell
       incr tap_index
     }
 
+    set ordered [concat {*}[partition $taps [llength $taps]]]
+
     set offset [expr {($half ? 1 : -1) * round($bunch_offset * $dbu)}]
     set seconds {}
-    set areas [build_area $taps $arm_x $arm_y]
+    set areas [build_area $ordered $arm_x $arm_y]
     foreach area $areas {
       lassign $area point_x point_y groups
       set thirds {}
@@ -609,7 +724,8 @@ foreach side {0 1} {
       bunch [lmap third $thirds {lindex $third 0}] $point_x $point_y
       set cell [new_cell $tree_cell clk_second_$second_index $arm_x [expr {$arm_y + $offset}]]
       drive $cell clk_second_net_$second_index $thirds
-      lappend seconds [list $cell $arm_x [expr {$arm_y + $offset}]]
+      lappend seconds [list $cell $arm_x [expr {$arm_y + $offset}] [heaviest_unit [concat {*}$groups]] \
+                            [tcl::mathop::+ 0 {*}[lmap tap [concat {*}$groups] {lindex $tap 4}]]]
       dict lappend level_cells second $cell
       incr second_index
     }
@@ -621,23 +737,64 @@ foreach side {0 1} {
   }
 }
 
-# First level: cells at the hub, each driving a share of one side's
-# second-level cells, as many as the budget allows. Each share stands at an
-# arm point of its own, a strap pitch apart north to south, so that the
-# first-level nets do not run side by side.
+# First level: three cells at the hub for each side, each driving up to
+# four second-level cells. The second-level cells are taken in unit order,
+# and the cuts between the three fall where the fewest units are split.
+# Each share stands at an arm point of its own, a strap pitch apart north to
+# south, so that the first-level nets do not run side by side.
+proc first_shares {seconds parts fanout} {
+  set count [llength $seconds]
+  if {$count > $parts * $fanout} {
+    error "$count second-level nets on one side, over [expr {$parts * $fanout}]"
+  }
+  set best {}
+  for {set first 1} {$first <= min($fanout, $count - 2)} {incr first} {
+    for {set second [expr {$first + 1}]} {$second <= min($first + $fanout, $count - 1)} {incr second} {
+      if {$count - $second > $fanout} {
+        continue
+      }
+      set cost 0
+      foreach cut [list $first $second] {
+        set before [lindex $seconds [expr {$cut - 1}] 3]
+        set after [lindex $seconds $cut 3]
+        if {$before eq $after} {
+          incr cost
+        }
+      }
+      set spread [expr {max($first, $second - $first, $count - $second) - min($first, $second - $first, $count - $second)}]
+      set score [list $cost $spread]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0] || \
+          ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+        set best [list $cost $spread $first $second]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no cut of $count second-level nets into $parts shares"
+  }
+  lassign $best - - first second
+  return [list [lrange $seconds 0 [expr {$first - 1}]] [lrange $seconds $first [expr {$second - 1}]] \
+               [lrange $seconds $second end]]
+}
+
 foreach side {0 1} {
   lassign [lindex $arm_points $side] arm_x arm_y
-  set seconds [dict get $seconds_by_side $side]
-  set wire [trunk_load $hub_x $first_point_y [list [list {} $arm_x $arm_y]] 0.0]
-  set most [expr {max(1, int(($first_budget - $wire) / $tree_pin_cap))}]
-  set parts [expr {int(ceil(double([llength $seconds]) / $most))}]
-  for {set part 0} {$part < $parts} {incr part} {
-    set group [lrange $seconds [expr {$part * [llength $seconds] / $parts}] \
-                               [expr {($part + 1) * [llength $seconds] / $parts - 1}]]
+  set rank [dict create]
+  set index 0
+  foreach unit [dict get $unit_orders $side] {
+    dict set rank $unit [incr index]
+  }
+  set seconds [lsort -integer -index 5 [lmap second [dict get $seconds_by_side $side] \
+                                          {concat $second [dict get $rank [lindex $second 3]]}]]
+  set shares [first_shares $seconds $first_cells_per_side $first_fanout]
+  for {set part 0} {$part < [llength $shares]} {incr part} {
+    set group [lindex $shares $part]
     set offset [expr {round((($part + 1) / 2) * ($part % 2 ? 1 : -1) * $arm_spread * $dbu)}]
     bunch [lmap second $group {lindex $second 0}] $arm_x [expr {$arm_y + $offset}]
     set cell [new_cell $tree_cell clk_first_$first_index $hub_x $hub_y]
     drive $cell clk_first_net_$first_index $group
+    puts [format "first clk_first_%d: %d second-level nets, units %s" $first_index [llength $group] \
+      [join [lsort -unique [lmap second $group {lindex $second 3}]] " "]]
     lappend first_cells $cell
     dict lappend level_cells first $cell
     incr first_index
@@ -666,6 +823,38 @@ dict set level_cells root [list $root]
 
 foreach level {root hub first second third tap} {
   puts [format "%-6s %4d cells" $level [llength [dict get $level_cells $level]]]
+}
+
+# Clock pins of each unit by the first-level cell above them
+proc pins_below {inst} {
+  set found {}
+  foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || ([[$load getMaster] isSequential] && ![is_gate $load])} {
+      lappend found $load
+    } else {
+      set found [concat $found [pins_below $load]]
+    }
+  }
+  return $found
+}
+set unit_firsts [dict create]
+foreach first [dict get $level_cells first] {
+  foreach inst [pins_below $first] {
+    dict incr unit_firsts "[unit_of $inst] [$first getName]"
+  }
+}
+set unit_report [dict create]
+dict for {key count} $unit_firsts {
+  lassign $key unit first
+  dict lappend unit_report $unit "$first:$count"
+}
+foreach unit [lsort [dict keys $unit_report]] {
+  set shares [dict get $unit_report $unit]
+  puts [format "unit %-16s below %d first-level cells: %s" $unit [llength $shares] [join $shares " "]]
 }
 
 # ----------------------------------------------------------------------------

@@ -182,6 +182,15 @@ set trunk_cell_padding     4
 set bunch_rows             4
 set arm_spread             54.4
 set arm_reach              210.0
+set first_cells_per_side   3
+set first_fanout           4
+
+# The hub stands west of the core's centre (um), because the far sample
+# window and register units need more second-level nets than the east half
+# and each side takes twelve at most. Clock pins within unit_reach (um) of
+# the hub's x follow their unit to its side.
+set hub_west_shift         60.0
+set unit_reach             300.0
 set trunk_slew             0.35
 set leaf_slew              0.26
 set aim_quantile           0.97
