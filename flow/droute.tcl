@@ -24,8 +24,29 @@ detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
   -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $trunk_names -verbose 1
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Trunk tapers
 # ----------------------------------------------------------------------------
+
+source flow/widen_tapers.tcl
+source flow/eco_trunks.tcl
+save_stage 5_3_trunks
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires, trunks held
+# ----------------------------------------------------------------------------
+
+# Cells on the trunks stay where their trunk wire reaches them.
+set trunk_cells {}
+foreach net [trunk_nets] {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend trunk_cells $inst
+    }
+  }
+}
+source flow/trunk_hold.tcl
 
 # A step of the layout tool's own, where it has one (the hook names it)
 if {[info exists ::routed_repair] && $::routed_repair ne ""} {
@@ -33,18 +54,14 @@ if {[info exists ::routed_repair] && $::routed_repair ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Trunk tapers
-# ----------------------------------------------------------------------------
-
-source flow/widen_tapers.tcl
-source flow/eco_trunks.tcl
-
-# ----------------------------------------------------------------------------
 # Fillers and final views
 # ----------------------------------------------------------------------------
 
 filler_placement $filler_cells
 global_connect
+foreach inst $trunk_cells {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Written before any extraction, which would drop the router's patches

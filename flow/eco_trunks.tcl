@@ -12,7 +12,12 @@ for {set eco_round 1} {1} {incr eco_round} {
                  --out [report_file 5_4_trunks_eco.txt]]
   set failing [lsearch -all -inline -not [split $failing "\n"] ""]
   puts "Trunk repair round $eco_round: [llength $failing] trunk nets tapered past their pin access"
-  if {[llength $failing] == 0 || $eco_round > $trunk_eco_rounds} {
+  if {[llength $failing] == 0} {
+    puts "Trunk repair: converged after [expr {$eco_round - 1}] rounds"
+    break
+  }
+  if {$eco_round > $trunk_eco_rounds} {
+    puts "Trunk repair: stopped after $trunk_eco_rounds rounds, [llength $failing] trunk nets left tapered: [join $failing { }]"
     break
   }
   foreach name $failing {

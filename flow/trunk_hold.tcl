@@ -1,0 +1,85 @@
+# ============================================================================
+# trunk_hold.tcl: routed clock trunks held through later routes
+# ============================================================================
+
+# The router moves routed clock trunk wire to make way for other nets,
+# whatever its wire type or dont_touch. From here on every detailed route
+# sees each trunk net as special wiring of the same shapes, which it leaves
+# alone, and every extraction and timing step sees the routed net itself:
+# the net's wire is set aside for the route and put back after it.
+
+proc wire_shapes {wire} {
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  set shapes {}
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set origin [$shape getViaXY]
+      if {[llength $origin] != 2} {
+        set origin [list [$origin getX] [$origin getY]]
+      }
+      lappend shapes [list via $via {*}$origin]
+    } else {
+      lappend shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  $shape -delete
+  $iterator -delete
+  return $shapes
+}
+
+proc hold_trunks {} {
+  set ::held_trunks [dict create]
+  foreach net $::trunk_hold_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "trunk hold: [$net getName] has no routed wire"
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape - layer x1 y1 x2 y2
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::held_trunks [$net getName] $wire
+  }
+}
+
+proc release_trunks {} {
+  foreach net $::trunk_hold_nets {
+    set name [$net getName]
+    if {![dict exists $::held_trunks $name]} {
+      error "trunk hold: $name was not held"
+    }
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    [dict get $::held_trunks $name] attach $net
+  }
+  set ::held_trunks [dict create]
+}
+
+# Every later detailed route runs with the trunks held.
+set ::trunk_hold_nets [trunk_nets]
+foreach net $::trunk_hold_nets {
+  $net setDoNotTouch 1
+}
+rename detailed_route detailed_route_unheld
+proc detailed_route {args} {
+  hold_trunks
+  set status [catch {uplevel 1 [list detailed_route_unheld {*}$args]} result options]
+  release_trunks
+  return -options $options $result
+}
