@@ -17,6 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
+        check-cycle-tables-fails \
         clock-budget clock-budget-fails FORCE
 
 # ----------------------------------------------------------------------------
@@ -302,16 +303,59 @@ reset-sim:
 # ----------------------------------------------------------------------------
 
 # The pivot unit's counts, measured in bench runs of sweep slots written into
-# the build folder. The check fails on any difference from the committed
-# module, its RTL commit included.
-CYCLE_TABLES := build/cycle_tables
+# the build folder. The committed module is keyed on the content of the files
+# that its counts depend on, so the check fails at once when one of them has
+# changed, and otherwise on any difference from a fresh run.
+CYCLE_TABLES        := build/cycle_tables
+CYCLE_TABLES_MODULE ?= model/jd_cycles_tables.py
+CYCLE_TABLES_FRESH  := $(CYCLE_TABLES)/jd_cycles_tables.py
 
 cycle-tables:
 	python3 model/gen_cycle_tables.py --simulator "$(RUN_CYCLE_SIM)" --work $(CYCLE_TABLES) \
 	  -j $(SIM_THREADS)
 
-check-cycle-tables: cycle-tables
-	diff -u model/jd_cycles_tables.py $(CYCLE_TABLES)/jd_cycles_tables.py
+check-cycle-tables:
+	@start=$$(date +%s); \
+	python3 model/gen_cycle_tables.py --check-key $(CYCLE_TABLES_MODULE) || exit 1; \
+	rm -f $(CYCLE_TABLES_FRESH); mkdir -p $(CYCLE_TABLES); \
+	$(MAKE) --no-print-directory cycle-tables > $(CYCLE_TABLES)/generate.log 2>&1 || \
+	  { tail -n 5 $(CYCLE_TABLES)/generate.log; exit 1; }; \
+	grep "runs in" $(CYCLE_TABLES)/generate.log; \
+	diff -u $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_FRESH) || \
+	  { echo "check-cycle-tables: FAIL: $(CYCLE_TABLES_MODULE) differs from a fresh run"; exit 1; }; \
+	echo "check-cycle-tables: PASS in $$(( $$(date +%s) - start )) s"
+
+# The check on two spoiled copies of the module must fail: one with the
+# factorization of order 1 raised by a cycle, which only the bench runs can
+# show, and one whose key holds another content of rtl/jd_pivot.sv, which
+# must be named as the one changed input.
+CYCLE_TABLES_SPOILED := $(CYCLE_TABLES)/spoiled
+
+check-cycle-tables-fails:
+	@rm -rf $(CYCLE_TABLES_SPOILED)
+	@mkdir -p $(CYCLE_TABLES_SPOILED)
+	@awk '/^FACTORIZATION = / && !done { count = $$4 + 1; sub(/ [0-9]+,/, " " count ","); done = 1 } {print}' \
+	  $(CYCLE_TABLES_MODULE) > $(CYCLE_TABLES_SPOILED)/count.py
+	@sed 's/^\(    "rtl\/jd_pivot\.sv": *"\)[0-9a-f]*"/\10123456789abcdef"/' \
+	  $(CYCLE_TABLES_MODULE) > $(CYCLE_TABLES_SPOILED)/key.py
+	@diff $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_SPOILED)/count.py | grep "^>" || \
+	  { echo "check-cycle-tables-fails could not change a count"; exit 1; }
+	@diff $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_SPOILED)/key.py | grep "^>" || \
+	  { echo "check-cycle-tables-fails could not change the key"; exit 1; }
+	@for copy in count key; do \
+	  if $(MAKE) --no-print-directory check-cycle-tables CYCLE_TABLES_MODULE=$(CYCLE_TABLES_SPOILED)/$$copy.py \
+	       > $(CYCLE_TABLES_SPOILED)/$$copy.log 2>&1; then \
+	    echo "check-cycle-tables passed the copy with a spoiled $$copy"; exit 1; \
+	  fi; \
+	  grep "FAIL\|^[-+][A-Z]" $(CYCLE_TABLES_SPOILED)/$$copy.log; \
+	done
+	@grep -q "^-FACTORIZATION = " $(CYCLE_TABLES_SPOILED)/count.log && \
+	 grep -q "^+FACTORIZATION = " $(CYCLE_TABLES_SPOILED)/count.log || \
+	  { echo "check-cycle-tables did not show the changed count"; exit 1; }
+	@test "$$(grep -c 'changed (tables' $(CYCLE_TABLES_SPOILED)/key.log)" -eq 1 && \
+	 grep -q "FAIL: rtl/jd_pivot.sv changed (tables 0123456789abcdef" $(CYCLE_TABLES_SPOILED)/key.log || \
+	  { echo "check-cycle-tables did not name rtl/jd_pivot.sv alone"; exit 1; }
+	@echo "check-cycle-tables fails both spoiled copies, as it must"
 
 # ----------------------------------------------------------------------------
 # Long-life grade in the constraints as read
@@ -643,8 +687,8 @@ handoff-compare: $(HANDOFF_COMPARE)
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks \
-              check-trunks-fails handoff check-handoff handoff-compare
+OWN_CHECKS := check-grade check-cycle-tables check-floorplan scan-shift reset-sim clock-report check-sram-pins \
+              check-trunks check-trunks-fails handoff check-handoff handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \

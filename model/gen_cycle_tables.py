@@ -4,8 +4,10 @@
 # =============================================================================
 
 import argparse
+import ast
 import collections
 import concurrent.futures
+import hashlib
 import json
 import os
 import re
@@ -24,6 +26,11 @@ ROOT = jd.repository_root()
 TRACE = "tb/jd_pivot_trace.sv"
 RUN_LIMIT = 300
 
+# Model sources that shape the tables: the generator, the sweep slots and the
+# recurrence that the passes are compared with
+MODEL_FILES = ["model/gen_cycle_tables.py", "model/gen_cases.py", "model/jd_cycles.py",
+               "model/jd_model.py"]
+
 # The kit's SRAM model reports every access, several hundred thousand lines a
 # slot, so these lines are counted and left out of the logs.
 SRAM_REPORT = re.compile(r"^\s*\d+ (Reading|Writing) \S+\.u_macro ")
@@ -39,8 +46,12 @@ class TraceError(Exception):
 # Bench runs
 # =============================================================================
 
+def kit_folder():
+    return os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+
+
 def kit_models():
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref")
+    kit = kit_folder()
     return [os.path.join(kit, "sky130_fd_sc_hd", "verilog", "primitives.v"),
             os.path.join(kit, "sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v"),
             os.path.join(kit, "sky130_sram_macros", "verilog",
@@ -215,16 +226,99 @@ def case_restarts(name, stages, factorization, passes):
     return restarts, cycles
 
 
-def rtl_commit():
+# =============================================================================
+# Inputs and their key
+# =============================================================================
+
+def digest(paths):
+    hasher = hashlib.sha256()
+    for path in paths:
+        with open(path, "rb") as handle:
+            hasher.update(os.path.basename(path).encode() + b"\0")
+            hasher.update(hashlib.sha256(handle.read()).digest())
+    return hasher.hexdigest()[:16]
+
+
+def case_folders(cases):
+    folder = os.path.abspath(cases)
+    if not os.path.isdir(folder):
+        raise TraceError("no folder of test cases %s" % cases)
+    names = sorted(entry for entry in os.listdir(folder)
+                   if os.path.isdir(os.path.join(folder, entry)))
+    if not names:
+        raise TraceError("no test case in %s" % cases)
+    return folder, names
+
+
+def inputs(cases):
+    """Every file that the tables depend on, by name: a list of (name, paths)."""
     design = json.load(open(os.path.join(ROOT, "design.json")))
-    files = design["files"]
-    commit = subprocess.run(["git", "log", "-1", "--format=%H", "--"] + files, cwd=ROOT,
-                            capture_output=True, text=True, check=True).stdout.strip()
-    changed = subprocess.run(["git", "status", "--porcelain", "--"] + files, cwd=ROOT,
-                             capture_output=True, text=True, check=True).stdout.strip()
-    if not commit:
-        raise TraceError("no commit holds the RTL")
-    return commit[:12] + (" with uncommitted changes" if changed else "")
+    entries = [("design.json", ["design.json"])]
+    sources = design["files"] + design["bench"]["files"] + [TRACE] + MODEL_FILES
+    entries += [(path, [path]) for path in sources]
+    folder, names = case_folders(cases)
+    for name in names:
+        case = os.path.join(folder, name)
+        files = sorted(os.path.join(case, entry) for entry in os.listdir(case))
+        entries.append((os.path.relpath(case, ROOT) + "/", files))
+    entries += [("kit " + os.path.basename(path), [path]) for path in kit_models()]
+
+    # A model module imported here but missing from the list would change the
+    # tables without changing their key. The committed tables reach the bench
+    # only as the slot estimate that it prints, so they stay out of their own key.
+    model = os.path.realpath(os.path.join(ROOT, "model"))
+    listed = {os.path.realpath(os.path.join(ROOT, path)) for path in MODEL_FILES}
+    for module in list(sys.modules.values()):
+        path = getattr(module, "__file__", None)
+        if not path or os.path.dirname(os.path.realpath(path)) != model:
+            continue
+        if os.path.realpath(path) not in listed and os.path.basename(path) != "jd_cycles_tables.py":
+            raise TraceError("model/%s is used but is not an input of the tables"
+                             % os.path.basename(path))
+
+    resolved = []
+    for name, paths in entries:
+        paths = [os.path.join(ROOT, path) for path in paths]
+        for path in paths:
+            if not os.path.isfile(path):
+                raise TraceError("missing input %s" % path)
+        resolved.append((name, paths))
+    return resolved
+
+
+def input_key(cases):
+    return {name: digest(paths) for name, paths in inputs(cases)}
+
+
+def committed_key(module):
+    """INPUTS of a tables module, read without importing it."""
+    try:
+        tree = ast.parse(open(module).read(), module)
+    except (OSError, SyntaxError) as error:
+        raise TraceError("cannot read %s: %s" % (module, error))
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and [getattr(t, "id", None) for t in node.targets] == ["INPUTS"]:
+            try:
+                return ast.literal_eval(node.value)
+            except ValueError:
+                break
+    raise TraceError("%s holds no INPUTS key" % module)
+
+
+def check_key(module, cases):
+    """Compares a tables module's key with the inputs as they are. Returns the faults."""
+    held = committed_key(module)
+    current = input_key(cases)
+    faults = []
+    for name in current:
+        if name not in held:
+            faults.append("%s is an input that the tables do not name" % name)
+        elif held[name] != current[name]:
+            faults.append("%s changed (tables %s, now %s)" % (name, held[name], current[name]))
+    for name in held:
+        if name not in current:
+            faults.append("%s is named by the tables but is no input" % name)
+    return faults, len(current)
 
 
 def format_list(name, values, per_line=9):
@@ -239,13 +333,21 @@ def format_dict(name, items, key_format):
     return "%s = {%s}\n" % (name, body)
 
 
-def write_module(path, commit, sweep, cases, factorization, pass_measured, restarts):
+def format_key(key):
+    width = max(len(name) for name in key) + 3
+    rows = ["    %s %s," % (('"%s":' % name).ljust(width), '"%s"' % value)
+            for name, value in key.items()]
+    return "INPUTS = {\n%s\n}\n" % "\n".join(rows)
+
+
+def write_module(path, key, sweep, cases, factorization, pass_measured, restarts):
     origin = ("Generated by model/gen_cycle_tables.py through make cycle-tables, which "
               "writes it into build/cycle_tables/, from the pivot unit's trace in bench "
-              "runs of the sweep slots %s to %s and of the cases %s and %s, on the RTL "
-              "of commit %s. Regenerate it rather than edit it. make check-cycle-tables "
-              "compares it with a fresh run."
-              % (sweep[0], sweep[-1], ", ".join(cases[:-1]), cases[-1], commit))
+              "runs of the sweep slots %s to %s and of the cases %s and %s. "
+              "Regenerate it rather than edit it. The counts hold for the inputs "
+              "in INPUTS, and make check-cycle-tables fails when one of them has "
+              "another content or a fresh run gives other counts."
+              % (sweep[0], sweep[-1], ", ".join(cases[:-1]), cases[-1]))
     text = "\n".join([
         "# " + "=" * 77,
         "# jd_cycles_tables.py: pivot unit counts measured on the RTL",
@@ -262,6 +364,9 @@ def write_module(path, commit, sweep, cases, factorization, pass_measured, resta
         "# Restarts in the slots of the test cases and the cycles that they add",
         format_dict("RESTARTS", sorted((k, v[0]) for k, v in restarts.items()), '"%s"'),
         format_dict("RESTART_CYCLES", sorted((k, v[1]) for k, v in restarts.items()), '"%s"'),
+        "# Content of each input: the first 16 hex digits of a SHA-256 over the",
+        "# name and SHA-256 of each of its files, a case folder's in name order",
+        format_key(key),
     ])
     with open(path, "w") as handle:
         handle.write(text)
@@ -273,7 +378,7 @@ def write_module(path, commit, sweep, cases, factorization, pass_measured, resta
 
 def main():
     parser = argparse.ArgumentParser(description="Measure the cycle tables on the RTL.")
-    parser.add_argument("--simulator", required=True,
+    parser.add_argument("--simulator",
                         help="simulator command, given the sources with -f and the plusargs")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "cycle_tables"),
                         help="folder of the sweep cases and the logs (default: build/cycle_tables)")
@@ -281,13 +386,34 @@ def main():
     parser.add_argument("--cases", default=os.path.join(ROOT, "tests", "cases"),
                         help="test cases traced for their restarts (default: tests/cases)")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="runs at a time (default: 4)")
+    parser.add_argument("--check-key", metavar="MODULE",
+                        help="only compare the key of a tables module with the inputs, no runs")
     arguments = parser.parse_args()
+
+    # Key alone
+    if arguments.check_key:
+        try:
+            faults, count = check_key(arguments.check_key, arguments.cases)
+        except (TraceError, OSError, ValueError, KeyError) as error:
+            print("cycle tables: FAIL: %s" % error)
+            return 1
+        for fault in faults:
+            print("cycle tables: FAIL: %s" % fault)
+        if faults:
+            print("cycle tables: FAIL: %d of %d inputs differ from the key of %s, so the tables "
+                  "must be made again (make cycle-tables)" % (len(faults), count, arguments.check_key))
+            return 1
+        print("cycle tables: key of %s matches its %d inputs" % (arguments.check_key, count))
+        return 0
+
+    if not arguments.simulator:
+        parser.error("--simulator is needed to measure the tables")
     work = os.path.abspath(arguments.work)
     out = arguments.out or os.path.join(work, "jd_cycles_tables.py")
     os.makedirs(os.path.join(work, "logs"), exist_ok=True)
 
     try:
-        commit = rtl_commit()
+        key = input_key(arguments.cases)
         sources, period = write_sources(work)
 
         # Sweep slots
@@ -295,12 +421,9 @@ def main():
         sweep = sorted(gen_cases.SWEEP)
         for name in sweep:
             gen_cases.write_scenario(sweep_folder, name, gen_cases.SWEEP[name])
-        cases = sorted(entry for entry in os.listdir(arguments.cases)
-                       if os.path.isdir(os.path.join(arguments.cases, entry)))
-        if not cases:
-            raise TraceError("no test case in %s" % arguments.cases)
+        case_folder, cases = case_folders(arguments.cases)
         runs = [(sweep_folder, name) for name in sweep]
-        runs += [(os.path.abspath(arguments.cases), name) for name in cases]
+        runs += [(case_folder, name) for name in cases]
 
         # The first run builds the simulator's cache, the others reuse it.
         results = {}
@@ -322,6 +445,13 @@ def main():
             if count:
                 restarts[name] = (count, cycles)
         lengths = {name: slot_length(name, results[name][1]) for _, name in runs}
+
+        # An input edited while the runs went on would leave a key that the
+        # counts do not belong to.
+        after = input_key(arguments.cases)
+        changed = sorted(name for name in set(key) | set(after) if key.get(name) != after.get(name))
+        if changed:
+            raise TraceError("inputs changed during the runs: %s" % ", ".join(changed))
     except (TraceError, OSError, subprocess.CalledProcessError) as error:
         print("cycle tables: FAIL: %s" % error)
         return 1
@@ -330,10 +460,10 @@ def main():
                   for order in range(1, jd.CODES + 1)}
     pass_measured = {order: passes[order] for order in recurrence
                      if passes[order] != recurrence[order]}
-    write_module(out, commit, sweep, cases, factorization, pass_measured, restarts)
+    write_module(out, key, sweep, cases, factorization, pass_measured, restarts)
 
     # Report
-    print("RTL commit %s, %d runs in %.0f s" % (commit, len(runs), total))
+    print("%d inputs keyed, %d runs in %.0f s" % (len(key), len(runs), total))
     print()
     print("%5s %14s %6s %11s" % ("order", "factorization", "pass", "recurrence"))
     for order in range(1, jd.CODES + 1):
