@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
-        check-cycle-tables-fails \
+        check-cycle-tables-fails check-parity-fails \
         clock-budget clock-budget-fails FORCE
 
 # ----------------------------------------------------------------------------
@@ -196,6 +196,42 @@ $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_parity.tcl $(
 	$(call stamp)
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call layout,cts,4_1_cts)
+
+# The clock parity check of the tree stage must pass on its database and
+# fail on each copy with one inverter taken out, its loads moved to its input
+# net: the hub, and the first tap with its few pins. It must count exactly
+# the clock pins below that inverter out of the same total, and name only
+# pins among them, every one where there are ten or fewer.
+PARITY_SPOILED := $(BUILD)/parity_spoiled
+PARITY_CELLS   := clk_hub clk_tap_0
+
+check-parity-fails: $(BUILD)/4_cts.odb flow/check_parity.tcl flow/spoil_parity.tcl flow/clock_parity.tcl
+	@rm -rf $(PARITY_SPOILED)
+	@mkdir -p $(PARITY_SPOILED)
+	@PARITY_DB=$(BUILD)/4_cts.odb $(RUN_LAYOUT) flow/check_parity.tcl > $(PARITY_SPOILED)/unspoiled.log 2>&1 || \
+	  { tail -n 5 $(PARITY_SPOILED)/unspoiled.log; echo "the parity check does not pass the tree as built"; exit 1; }
+	@grep "^clock parity:" $(PARITY_SPOILED)/unspoiled.log
+	@total=$$(sed -n 's/^clock parity: \([0-9]*\) clock pins, 0 with .*/\1/p' $(PARITY_SPOILED)/unspoiled.log); \
+	for cell in $(PARITY_CELLS); do \
+	  folder=$(PARITY_SPOILED)/$$cell; mkdir -p $$folder; \
+	  PARITY_DB=$(BUILD)/4_cts.odb PARITY_CELL=$$cell PARITY_SPOILED=$$folder/spoiled.odb \
+	    PARITY_PINS=$$folder/pins_below.txt $(RUN_LAYOUT) flow/spoil_parity.tcl > $$folder/spoil.log 2>&1 || \
+	    { tail -n 5 $$folder/spoil.log; exit 1; }; \
+	  grep "^spoil parity:" $$folder/spoil.log; \
+	  if PARITY_DB=$$folder/spoiled.odb $(RUN_LAYOUT) flow/check_parity.tcl > $$folder/check.log 2>&1; then \
+	    echo "the parity check passed the tree without $$cell"; exit 1; \
+	  fi; \
+	  grep "clock parity" $$folder/check.log; \
+	  below=$$(wc -l < $$folder/pins_below.txt); \
+	  grep -q "^clock parity: $$total clock pins, $$below with an odd number of inversions" $$folder/check.log || \
+	    { echo "the parity check did not count the $$below of $$total clock pins below $$cell"; exit 1; }; \
+	  sed -n 's/^clock parity: \(.*\) sees [0-9]* inversions from clk$$/\1/p' $$folder/check.log \
+	    > $$folder/pins_named.txt; \
+	  test $$(wc -l < $$folder/pins_named.txt) -eq $$(( below < 10 ? below : 10 )) && \
+	  ! grep -vxF -f $$folder/pins_below.txt $$folder/pins_named.txt || \
+	    { echo "the parity check did not name the clock pins below $$cell"; exit 1; }; \
+	  echo "the parity check fails the tree without $$cell, as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -299,7 +299,9 @@ The last column gives what each cover showed on the trial.
        sections 9.5.2 and 9.5.4).
      - The flow's parity check, seen to fail once on a tree with one inverter
        removed. The clock report's arrival at the root. The parity check ran on
-       every trial (14,671 clock pins, none odd); its failing case was not run. On
+       every trial (14,671 clock pins, none odd). Its failing case, ``make
+       check-parity-fails``, found 14,586 odd pins without the hub, as many as
+       stand below it, and one SRAM clock pin without the tap ``clk_tap_0``. On
        route-50 the port stage took 0.250 ns and the root's input edge 0.344 ns,
        with the root in the first row; the climb to a hub at the core's centre
        measured 0.33 to 0.34 pF and met its budget only with the hub lowered.

@@ -35,3 +35,20 @@ which CI runs; it also insists that the three faults are each named. An
 unconnected supply stops the power grid step (``check_power_grid`` on both
 nets) and fails the floorplan check's ``macro_supplies`` rule; that case
 was met while the grid was being written, not planted since.
+
+The parity check of the clock tree stage is kept as ``make
+check-parity-fails``. It was run on a copy of a tree stage database of the
+adopted distribution, which the check passes with 14,671 clock pins and none
+odd. With the hub ``clk_hub`` taken out and its seven loads moved to the
+climb, the check stopped the run, naming ten of the 14,586 clock pins below
+the hub. With the tap ``clk_tap_0`` taken out, it named the one pin below it.
+
+.. code-block:: text
+
+   clock parity: u_che0.p1_addr_n_q\[4\]$_DFF_P_/CLK sees 5 inversions from clk
+   clock parity: 14671 clock pins, 14586 with an odd number of inversions
+   clock parity: u_che0.u_macro/clk1 sees 5 inversions from clk
+   clock parity: 14671 clock pins, 1 with an odd number of inversions
+
+The target also insists that the count is that of the pins below the cell
+taken out, and that every pin named is among them.
