@@ -17,7 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
-        check-cycle-tables-fails check-parity-fails \
+        check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
         clock-budget clock-budget-fails FORCE
 
 # ----------------------------------------------------------------------------
@@ -489,6 +489,65 @@ check-sram-pins: $(BUILD)/6_final.odb $(SRAM_LIB_SIGNOFF)
 	  { cat $(REPORTS)/6_final_sram_pins.txt; tail -n 5 $(LOGS)/6_sram_pins.log; exit 1; }
 	@cat $(REPORTS)/6_final_sram_pins.txt
 
+# Every clock trunk net's wiring in the final database must be the wiring
+# that was saved when the routed and repaired trunks were frozen: the same
+# wire rectangles and vias, net by net.
+TRUNKS_HELD  ?= $(BUILD)/5_3_trunks.odb
+TRUNKS_FINAL ?= $(BUILD)/6_final.odb
+
+# One run of the wiring check: held database, final database, report
+define trunk_wiring
+TRUNK_WIRING_HELD=$(1) TRUNK_WIRING_FINAL=$(2) TRUNK_WIRING_REPORT=$(3) \
+  $(RUN_LAYOUT) flow/check_trunk_wiring.tcl > $(basename $(3)).log 2>&1
+endef
+
+check-trunk-wiring: $(TRUNKS_FINAL)
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	rm -f $(REPORTS)/trunk_wiring.txt; \
+	$(call trunk_wiring,$(TRUNKS_HELD),$(TRUNKS_FINAL),$(REPORTS)/trunk_wiring.txt); status=$$?; \
+	grep "^FAIL\|^trunk wiring:" $(REPORTS)/trunk_wiring.txt 2> /dev/null || tail -n 5 $(REPORTS)/trunk_wiring.log; \
+	echo "check-trunk-wiring: run in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 1 $(REPORTS)/trunk_wiring.txt | grep -q ": PASS$$"
+
+# The check must pass the final database against itself, and fail copies
+# of it against the original on exactly the nets spoiled: one with a
+# segment of one trunk net moved by a track (its one rectangle), and one
+# with the wire taken off one trunk net and another trunk net renamed.
+TRUNK_WIRING_SPOILED := $(BUILD)/trunk_wiring_spoiled
+
+check-trunk-wiring-fails: $(TRUNKS_FINAL) flow/check_trunk_wiring.tcl flow/spoil_trunk_wiring.tcl
+	@rm -rf $(TRUNK_WIRING_SPOILED)
+	@mkdir -p $(TRUNK_WIRING_SPOILED)
+	@$(call trunk_wiring,$(TRUNKS_FINAL),$(TRUNKS_FINAL),$(TRUNK_WIRING_SPOILED)/unspoiled.txt) || \
+	  { tail -n 5 $(TRUNK_WIRING_SPOILED)/unspoiled.log; echo "the wiring check fails the final database against itself"; exit 1; }
+	@tail -n 1 $(TRUNK_WIRING_SPOILED)/unspoiled.txt
+	@for fault in move drop; do \
+	  folder=$(TRUNK_WIRING_SPOILED)/$$fault; mkdir -p $$folder; \
+	  TRUNK_WIRING_FAULT=$$fault TRUNK_WIRING_FINAL=$(TRUNKS_FINAL) TRUNK_WIRING_SPOILED=$$folder/spoiled.odb \
+	    TRUNK_WIRING_NETS=$$folder/nets.txt $(RUN_LAYOUT) flow/spoil_trunk_wiring.tcl > $$folder/spoil.log 2>&1 || \
+	    { tail -n 5 $$folder/spoil.log; exit 1; }; \
+	  grep "^spoil trunk wiring:" $$folder/spoil.log; \
+	  if $(call trunk_wiring,$(TRUNKS_FINAL),$$folder/spoiled.odb,$$folder/check.txt); then \
+	    echo "the wiring check passed the copy with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL\|^trunk wiring: [0-9]" $$folder/check.txt || { tail -n 5 $$folder/check.log; exit 1; }; \
+	  awk '$$1 == "moved" {print "FAIL", $$2, "wiring differs"} \
+	       $$1 == "unwired" {print "FAIL", $$2, "no wire in the final database"} \
+	       $$1 == "renamed" {print "FAIL", $$2, "trunk net of the held database only"; \
+	                         print "FAIL", $$3, "trunk net of the final database only"}' \
+	    $$folder/nets.txt | sort > $$folder/expected.txt; \
+	  awk '/^FAIL/ {sub(/,.*/, ""); $$1 = $$1; print}' $$folder/check.txt | sort > $$folder/found.txt; \
+	  cmp -s $$folder/expected.txt $$folder/found.txt || \
+	    { echo "the wiring check did not fail exactly the nets spoiled by $$fault:"; diff $$folder/expected.txt $$folder/found.txt; exit 1; }; \
+	  if [ $$fault = move ]; then \
+	    grep -q "^FAIL .* 1 held only, 1 final only," $$folder/check.txt || \
+	      { echo "the wiring check did not find the one moved rectangle"; exit 1; }; \
+	  fi; \
+	  grep -q "^trunk wiring: .*: FAIL$$" $$folder/check.txt || { echo "the wiring check gave no verdict"; exit 1; }; \
+	  echo "the wiring check fails the copy with the $$fault fault, as it must"; \
+	done
+
 # Extracted load and transitions of every clock trunk net at the slow corner
 TRUNK_LOADS := $(REPORTS)/6_final_trunk_loads.txt
 
@@ -724,7 +783,7 @@ handoff-compare: $(HANDOFF_COMPARE)
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
 OWN_CHECKS := check-grade check-cycle-tables check-floorplan scan-shift reset-sim clock-report check-sram-pins \
-              check-trunks check-trunks-fails handoff check-handoff handoff-compare
+              check-trunks check-trunks-fails check-trunk-wiring handoff check-handoff handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \

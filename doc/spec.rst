@@ -1288,7 +1288,12 @@ The checks below hold the tree to its budgets and to the specification's limits.
    * - Check
      - What it holds
    * - Parity check of the flow
-     - Six inversions from the ``clk`` pin to every clock pin, or the flow stops.
+     - Six inversions from the ``clk`` pin to every clock pin, or the flow stops
+       (``flow/clock_parity.tcl``, seen to fail by ``make check-parity-fails``).
+   * - Trunk wiring check
+     - Every trunk net's wire rectangles and vias in the final database equal to
+       those of the database saved when the trunks were frozen
+       (``flow/check_trunk_wiring.tcl``, ``make check-trunk-wiring``).
    * - Trunk report
      - Every trunk net by its layers, width, extracted load and worst transition at
        the slow corner, against met4 or met5 at double width, the load budget of
@@ -1625,4 +1630,15 @@ Hand-off models against flat timing            ``flow/handoff_compare.tcl`` in `
                                                when no port of a model has more slack than the block
                                                timed flat on the same parasitics; passes on handoff-1,
                                                seen to fail on the models of release 1.0
+Cycle tables of the model against a fresh      ``model/gen_cycle_tables.py`` in ``make signoff``, keyed
+run on the RTL                                 on the content of its inputs; seen to fail on a changed
+                                               RTL file, on a changed key and on a changed count
+                                               (``make check-cycle-tables-fails``)
+Frozen clock trunk wiring against the final    ``flow/check_trunk_wiring.tcl`` in ``make signoff``, on
+layout (wire rectangles and vias per net)      the database saved when the trunks are frozen and the
+                                               final one; passes on release 1.0's routed layout against
+                                               itself, seen to fail on copies with one segment moved by
+                                               a track, one wire taken off and one net renamed (``make
+                                               check-trunk-wiring-fails``); not yet run on a flow that
+                                               saves the frozen trunks
 =============================================  ==========================================================

@@ -52,3 +52,19 @@ the hub. With the tap ``clk_tap_0`` taken out, it named the one pin below it.
 
 The target also insists that the count is that of the pins below the cell
 taken out, and that every pin named is among them.
+
+The trunk wiring check (``make check-trunk-wiring``) has not yet run on a
+flow that saves the database of the frozen trunks. ``make
+check-trunk-wiring-fails`` was run on release 1.0's routed layout, which the
+check passes against itself (375 trunk nets, 12,842 shapes). One copy had a
+met4 segment of net ``_000641_`` moved east by one track (0.92 um), and the
+other had the wire of ``_000641_`` taken off and ``_000642_`` renamed. Each
+failed on exactly those nets.
+
+.. code-block:: text
+
+   FAIL _000641_   wiring differs, 15 shapes held, 15 final, 1 held only, 1 final only, ...
+   trunk wiring: 375 trunk nets, 374 identical (12827 shapes), 1 differing, 0 in one database only, 0 without wire: FAIL
+   FAIL _000641_   no wire in the final database
+   FAIL _000642_   trunk net of the held database only
+   FAIL _000642__renamed   trunk net of the final database only
