@@ -17,6 +17,7 @@ FLOW_HOME ?= /opt/orfs/flow
 .PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
+        check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
         clock-budget clock-budget-fails FORCE
 
 # ----------------------------------------------------------------------------
@@ -196,6 +197,42 @@ $(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_parity.tcl $(
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call layout,cts,4_1_cts)
 
+# The clock parity check of the tree stage must pass on its database and
+# fail on each copy with one inverter taken out, its loads moved to its input
+# net: the hub, and the first tap with its few pins. It must count exactly
+# the clock pins below that inverter out of the same total, and name only
+# pins among them, every one where there are ten or fewer.
+PARITY_SPOILED := $(BUILD)/parity_spoiled
+PARITY_CELLS   := clk_hub clk_tap_0
+
+check-parity-fails: $(BUILD)/4_cts.odb flow/check_parity.tcl flow/spoil_parity.tcl flow/clock_parity.tcl
+	@rm -rf $(PARITY_SPOILED)
+	@mkdir -p $(PARITY_SPOILED)
+	@PARITY_DB=$(BUILD)/4_cts.odb $(RUN_LAYOUT) flow/check_parity.tcl > $(PARITY_SPOILED)/unspoiled.log 2>&1 || \
+	  { tail -n 5 $(PARITY_SPOILED)/unspoiled.log; echo "the parity check does not pass the tree as built"; exit 1; }
+	@grep "^clock parity:" $(PARITY_SPOILED)/unspoiled.log
+	@total=$$(sed -n 's/^clock parity: \([0-9]*\) clock pins, 0 with .*/\1/p' $(PARITY_SPOILED)/unspoiled.log); \
+	for cell in $(PARITY_CELLS); do \
+	  folder=$(PARITY_SPOILED)/$$cell; mkdir -p $$folder; \
+	  PARITY_DB=$(BUILD)/4_cts.odb PARITY_CELL=$$cell PARITY_SPOILED=$$folder/spoiled.odb \
+	    PARITY_PINS=$$folder/pins_below.txt $(RUN_LAYOUT) flow/spoil_parity.tcl > $$folder/spoil.log 2>&1 || \
+	    { tail -n 5 $$folder/spoil.log; exit 1; }; \
+	  grep "^spoil parity:" $$folder/spoil.log; \
+	  if PARITY_DB=$$folder/spoiled.odb $(RUN_LAYOUT) flow/check_parity.tcl > $$folder/check.log 2>&1; then \
+	    echo "the parity check passed the tree without $$cell"; exit 1; \
+	  fi; \
+	  grep "clock parity" $$folder/check.log; \
+	  below=$$(wc -l < $$folder/pins_below.txt); \
+	  grep -q "^clock parity: $$total clock pins, $$below with an odd number of inversions" $$folder/check.log || \
+	    { echo "the parity check did not count the $$below of $$total clock pins below $$cell"; exit 1; }; \
+	  sed -n 's/^clock parity: \(.*\) sees [0-9]* inversions from clk$$/\1/p' $$folder/check.log \
+	    > $$folder/pins_named.txt; \
+	  test $$(wc -l < $$folder/pins_named.txt) -eq $$(( below < 10 ? below : 10 )) && \
+	  ! grep -vxF -f $$folder/pins_below.txt $$folder/pins_named.txt || \
+	    { echo "the parity check did not name the clock pins below $$cell"; exit 1; }; \
+	  echo "the parity check fails the tree without $$cell, as it must"; \
+	done
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -302,16 +339,59 @@ reset-sim:
 # ----------------------------------------------------------------------------
 
 # The pivot unit's counts, measured in bench runs of sweep slots written into
-# the build folder. The check fails on any difference from the committed
-# module, its RTL commit included.
-CYCLE_TABLES := build/cycle_tables
+# the build folder. The committed module is keyed on the content of the files
+# that its counts depend on, so the check fails at once when one of them has
+# changed, and otherwise on any difference from a fresh run.
+CYCLE_TABLES        := build/cycle_tables
+CYCLE_TABLES_MODULE ?= model/jd_cycles_tables.py
+CYCLE_TABLES_FRESH  := $(CYCLE_TABLES)/jd_cycles_tables.py
 
 cycle-tables:
 	python3 model/gen_cycle_tables.py --simulator "$(RUN_CYCLE_SIM)" --work $(CYCLE_TABLES) \
 	  -j $(SIM_THREADS)
 
-check-cycle-tables: cycle-tables
-	diff -u model/jd_cycles_tables.py $(CYCLE_TABLES)/jd_cycles_tables.py
+check-cycle-tables:
+	@start=$$(date +%s); \
+	python3 model/gen_cycle_tables.py --check-key $(CYCLE_TABLES_MODULE) || exit 1; \
+	rm -f $(CYCLE_TABLES_FRESH); mkdir -p $(CYCLE_TABLES); \
+	$(MAKE) --no-print-directory cycle-tables > $(CYCLE_TABLES)/generate.log 2>&1 || \
+	  { tail -n 5 $(CYCLE_TABLES)/generate.log; exit 1; }; \
+	grep "runs in" $(CYCLE_TABLES)/generate.log; \
+	diff -u $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_FRESH) || \
+	  { echo "check-cycle-tables: FAIL: $(CYCLE_TABLES_MODULE) differs from a fresh run"; exit 1; }; \
+	echo "check-cycle-tables: PASS in $$(( $$(date +%s) - start )) s"
+
+# The check on two spoiled copies of the module must fail: one with the
+# factorization of order 1 raised by a cycle, which only the bench runs can
+# show, and one whose key holds another content of rtl/jd_pivot.sv, which
+# must be named as the one changed input.
+CYCLE_TABLES_SPOILED := $(CYCLE_TABLES)/spoiled
+
+check-cycle-tables-fails:
+	@rm -rf $(CYCLE_TABLES_SPOILED)
+	@mkdir -p $(CYCLE_TABLES_SPOILED)
+	@awk '/^FACTORIZATION = / && !done { count = $$4 + 1; sub(/ [0-9]+,/, " " count ","); done = 1 } {print}' \
+	  $(CYCLE_TABLES_MODULE) > $(CYCLE_TABLES_SPOILED)/count.py
+	@sed 's/^\(    "rtl\/jd_pivot\.sv": *"\)[0-9a-f]*"/\10123456789abcdef"/' \
+	  $(CYCLE_TABLES_MODULE) > $(CYCLE_TABLES_SPOILED)/key.py
+	@diff $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_SPOILED)/count.py | grep "^>" || \
+	  { echo "check-cycle-tables-fails could not change a count"; exit 1; }
+	@diff $(CYCLE_TABLES_MODULE) $(CYCLE_TABLES_SPOILED)/key.py | grep "^>" || \
+	  { echo "check-cycle-tables-fails could not change the key"; exit 1; }
+	@for copy in count key; do \
+	  if $(MAKE) --no-print-directory check-cycle-tables CYCLE_TABLES_MODULE=$(CYCLE_TABLES_SPOILED)/$$copy.py \
+	       > $(CYCLE_TABLES_SPOILED)/$$copy.log 2>&1; then \
+	    echo "check-cycle-tables passed the copy with a spoiled $$copy"; exit 1; \
+	  fi; \
+	  grep "FAIL\|^[-+][A-Z]" $(CYCLE_TABLES_SPOILED)/$$copy.log; \
+	done
+	@grep -q "^-FACTORIZATION = " $(CYCLE_TABLES_SPOILED)/count.log && \
+	 grep -q "^+FACTORIZATION = " $(CYCLE_TABLES_SPOILED)/count.log || \
+	  { echo "check-cycle-tables did not show the changed count"; exit 1; }
+	@test "$$(grep -c 'changed (tables' $(CYCLE_TABLES_SPOILED)/key.log)" -eq 1 && \
+	 grep -q "FAIL: rtl/jd_pivot.sv changed (tables 0123456789abcdef" $(CYCLE_TABLES_SPOILED)/key.log || \
+	  { echo "check-cycle-tables did not name rtl/jd_pivot.sv alone"; exit 1; }
+	@echo "check-cycle-tables fails both spoiled copies, as it must"
 
 # ----------------------------------------------------------------------------
 # Long-life grade in the constraints as read
@@ -408,6 +488,65 @@ check-sram-pins: $(BUILD)/6_final.odb $(SRAM_LIB_SIGNOFF)
 	SRAM_PINS_STAGE=6_final $(RUN_LAYOUT) flow/report_sram_pins.tcl > $(LOGS)/6_sram_pins.log 2>&1 || \
 	  { cat $(REPORTS)/6_final_sram_pins.txt; tail -n 5 $(LOGS)/6_sram_pins.log; exit 1; }
 	@cat $(REPORTS)/6_final_sram_pins.txt
+
+# Every clock trunk net's wiring in the final database must be the wiring
+# that was saved when the routed and repaired trunks were frozen: the same
+# wire rectangles and vias, net by net.
+TRUNKS_HELD  ?= $(BUILD)/5_3_trunks.odb
+TRUNKS_FINAL ?= $(BUILD)/6_final.odb
+
+# One run of the wiring check: held database, final database, report
+define trunk_wiring
+TRUNK_WIRING_HELD=$(1) TRUNK_WIRING_FINAL=$(2) TRUNK_WIRING_REPORT=$(3) \
+  $(RUN_LAYOUT) flow/check_trunk_wiring.tcl > $(basename $(3)).log 2>&1
+endef
+
+check-trunk-wiring: $(TRUNKS_FINAL)
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	rm -f $(REPORTS)/trunk_wiring.txt; \
+	$(call trunk_wiring,$(TRUNKS_HELD),$(TRUNKS_FINAL),$(REPORTS)/trunk_wiring.txt); status=$$?; \
+	grep "^FAIL\|^trunk wiring:" $(REPORTS)/trunk_wiring.txt 2> /dev/null || tail -n 5 $(REPORTS)/trunk_wiring.log; \
+	echo "check-trunk-wiring: run in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 1 $(REPORTS)/trunk_wiring.txt | grep -q ": PASS$$"
+
+# The check must pass the final database against itself, and fail copies
+# of it against the original on exactly the nets spoiled: one with a
+# segment of one trunk net moved by a track (its one rectangle), and one
+# with the wire taken off one trunk net and another trunk net renamed.
+TRUNK_WIRING_SPOILED := $(BUILD)/trunk_wiring_spoiled
+
+check-trunk-wiring-fails: $(TRUNKS_FINAL) flow/check_trunk_wiring.tcl flow/spoil_trunk_wiring.tcl
+	@rm -rf $(TRUNK_WIRING_SPOILED)
+	@mkdir -p $(TRUNK_WIRING_SPOILED)
+	@$(call trunk_wiring,$(TRUNKS_FINAL),$(TRUNKS_FINAL),$(TRUNK_WIRING_SPOILED)/unspoiled.txt) || \
+	  { tail -n 5 $(TRUNK_WIRING_SPOILED)/unspoiled.log; echo "the wiring check fails the final database against itself"; exit 1; }
+	@tail -n 1 $(TRUNK_WIRING_SPOILED)/unspoiled.txt
+	@for fault in move drop; do \
+	  folder=$(TRUNK_WIRING_SPOILED)/$$fault; mkdir -p $$folder; \
+	  TRUNK_WIRING_FAULT=$$fault TRUNK_WIRING_FINAL=$(TRUNKS_FINAL) TRUNK_WIRING_SPOILED=$$folder/spoiled.odb \
+	    TRUNK_WIRING_NETS=$$folder/nets.txt $(RUN_LAYOUT) flow/spoil_trunk_wiring.tcl > $$folder/spoil.log 2>&1 || \
+	    { tail -n 5 $$folder/spoil.log; exit 1; }; \
+	  grep "^spoil trunk wiring:" $$folder/spoil.log; \
+	  if $(call trunk_wiring,$(TRUNKS_FINAL),$$folder/spoiled.odb,$$folder/check.txt); then \
+	    echo "the wiring check passed the copy with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL\|^trunk wiring: [0-9]" $$folder/check.txt || { tail -n 5 $$folder/check.log; exit 1; }; \
+	  awk '$$1 == "moved" {print "FAIL", $$2, "wiring differs"} \
+	       $$1 == "unwired" {print "FAIL", $$2, "no wire in the final database"} \
+	       $$1 == "renamed" {print "FAIL", $$2, "trunk net of the held database only"; \
+	                         print "FAIL", $$3, "trunk net of the final database only"}' \
+	    $$folder/nets.txt | sort > $$folder/expected.txt; \
+	  awk '/^FAIL/ {sub(/,.*/, ""); $$1 = $$1; print}' $$folder/check.txt | sort > $$folder/found.txt; \
+	  cmp -s $$folder/expected.txt $$folder/found.txt || \
+	    { echo "the wiring check did not fail exactly the nets spoiled by $$fault:"; diff $$folder/expected.txt $$folder/found.txt; exit 1; }; \
+	  if [ $$fault = move ]; then \
+	    grep -q "^FAIL .* 1 held only, 1 final only," $$folder/check.txt || \
+	      { echo "the wiring check did not find the one moved rectangle"; exit 1; }; \
+	  fi; \
+	  grep -q "^trunk wiring: .*: FAIL$$" $$folder/check.txt || { echo "the wiring check gave no verdict"; exit 1; }; \
+	  echo "the wiring check fails the copy with the $$fault fault, as it must"; \
+	done
 
 # Extracted load and transitions of every clock trunk net at the slow corner
 TRUNK_LOADS := $(REPORTS)/6_final_trunk_loads.txt
@@ -643,8 +782,8 @@ handoff-compare: $(HANDOFF_COMPARE)
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-floorplan scan-shift reset-sim clock-report check-sram-pins check-trunks \
-              check-trunks-fails handoff check-handoff handoff-compare
+OWN_CHECKS := check-grade check-cycle-tables check-floorplan scan-shift reset-sim clock-report check-sram-pins \
+              check-trunks check-trunks-fails check-trunk-wiring handoff check-handoff handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
