@@ -6,6 +6,7 @@ DESIGN  := jd_engine
 BUILD   := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS    := $(BUILD)/logs
+HANDOFF := $(BUILD)/handoff
 THREADS := 8
 SIM_THREADS := 4
 
@@ -409,10 +410,14 @@ check-sram-pins: $(BUILD)/6_final.odb $(SRAM_LIB_SIGNOFF)
 	  { cat $(REPORTS)/6_final_sram_pins.txt; tail -n 5 $(LOGS)/6_sram_pins.log; exit 1; }
 	@cat $(REPORTS)/6_final_sram_pins.txt
 
-# Extracted load and transitions of every clock trunk net at the slow corner
+# Load and transitions of every clock trunk net at the slow corner, on the
+# hand-off's parasitics of the max RC corner, which are extracted as
+# sign-off extracts, and on the layout tool's own extraction beside them
 TRUNK_LOADS := $(REPORTS)/6_final_trunk_loads.txt
+TRUNK_SPEF  := $(HANDOFF)/$(DESIGN)_rc_max.spef
 
-$(TRUNK_LOADS): $(BUILD)/6_final.odb flow/report_trunk_loads.tcl $(FLOW_COMMON)
+$(TRUNK_LOADS): export TRUNK_SPEF := $(TRUNK_SPEF)
+$(TRUNK_LOADS): $(BUILD)/6_final.odb $(TRUNK_SPEF) flow/report_trunk_loads.tcl $(FLOW_COMMON)
 	$(call layout,report_trunk_loads,6_trunk_loads)
 
 # Every clock trunk net by layer and width, and by load and transition
@@ -432,7 +437,7 @@ check-trunks: $(BUILD)/6_final.def $(TRUNK_LOADS)
 # other net keeps its verdict. Both are taken from the nets that pass on
 # load and figures there.
 TRUNK_VERDICTS = awk '/^  (clk|reg_clk) / { for (i = 3; i <= NF; i++) if ($$i == "PASS" || $$i == "FAIL") \
-                 { print $$2, $$(i - 4), ($$i == "PASS" ? "-" : $$(i + 1)); break } }'
+                 { print $$2, $$(i - 6), ($$i == "PASS" ? "-" : $$(i + 1)); break } }'
 TRUNK_SPOILED := $(REPORTS)/trunks_spoiled
 
 check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
@@ -484,7 +489,6 @@ check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
 # 6_final.odb and never committed. Each corner is timed in a session of its
 # own with only that corner loaded, because with several loaded the fast
 # model takes the slow corner's clock-to-output and hides hold at the top.
-HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 KIT_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

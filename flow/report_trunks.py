@@ -17,7 +17,7 @@ parser.add_argument("--lef", default=f"{lef_folder}/sky130_fd_sc_hd.tlef")
 parser.add_argument("--cell-lef", action="append",
                     help="cell and macro views, for pin directions")
 parser.add_argument("--loads", default="build/jd_engine/reports/6_final_trunk_loads.txt",
-                    help="extracted loads and transitions of flow/report_trunk_loads.tcl")
+                    help="loads and transitions of flow/report_trunk_loads.tcl, on both extractions")
 parser.add_argument("--liberty", default="build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib",
                     help="slow-corner cell Liberty, for the load budgets of other drivers")
 parser.add_argument("--out", default="build/jd_engine/reports/6_final_trunks.txt")
@@ -330,7 +330,8 @@ def plain(name):
 
 
 def read_loads(path):
-    # clock net driver cell loads total_pF wire_pF driver_ns load_ns
+    # clock net driver cell loads, then total_pF wire_pF driver_ns load_ns
+    # on sign-off's parasitics and again on the layout tool's
     if not os.path.isfile(path):
         fail(f"no loads file {path}")
     figures = {}
@@ -345,13 +346,14 @@ def read_loads(path):
             continue
         where = f"{path} line {line_number}"
         fields = text.split()
-        if len(fields) != 9:
+        if len(fields) != 13:
             fail(f"{where}: unparsed line '{text[:80]}'")
         clock, net, driver, cell, count = fields[:5]
         if not re.fullmatch(r"\d+", count):
             fail(f"{where}: load count '{count}' is not a number")
-        total, wire, driver_slew, load_slew = (number(field, where) for field in fields[5:])
-        if min(total, wire, driver_slew, load_slew) < 0 or wire > total:
+        values = [number(field, where) for field in fields[5:]]
+        total, wire, driver_slew, load_slew, layout_total, layout_wire, layout_driver, layout_load = values
+        if min(values) < 0 or wire > total or layout_wire > layout_total:
             fail(f"{where}: figures out of range '{text[:80]}'")
         if plain(net) in figures:
             fail(f"{where}: net {net} given twice")
@@ -359,7 +361,8 @@ def read_loads(path):
             fail(f"{where}: the driver of net {net} has no cell")
         figures[plain(net)] = {"clock": clock, "driver": driver, "cell": cell, "loads": int(count),
                                "total": total, "wire": wire, "driver_slew": driver_slew,
-                               "load_slew": load_slew}
+                               "load_slew": load_slew, "layout_total": layout_total,
+                               "layout_slew": max(layout_driver, layout_load)}
     if not figures:
         fail(f"{path}: no net")
     return figures
@@ -760,6 +763,8 @@ def judge_load(entry, figures, budgets, port_budgets):
     entry["figures"] = given
     entry["budget"] = port_budgets[given["cell"]] if driver.startswith("port:") else budgets[given["cell"]]
     entry["slew"] = max(given["driver_slew"], given["load_slew"])
+    entry["load_difference"] = given["total"] - given["layout_total"]
+    entry["slew_difference"] = entry["slew"] - given["layout_slew"]
     faults = []
     if given["total"] > entry["budget"] + 1e-9:
         entry["failed"].append("load")
@@ -792,7 +797,7 @@ def write_report(networks, design, budgets, derived, strays):
     out(f"at most {args.access:g} um, and {args.access:g} um per pin of the net in all. Vias are not counted.")
     fixed = " and ".join(f"{budget:.2f} pF behind a {cell.split('__')[-1]}"
                          for cell, budget in CELL_BUDGETS.items())
-    out("Load: its extracted capacitance, wire and pins at the max RC corner, is within the")
+    out("Load: its capacitance, wire and pins, on sign-off's parasitics at the max RC corner, is within the")
     out(f"budget of its driver, {fixed}.")
     out("Any other driver gets the load at which its slowest output transition table at ss")
     out(f"(any arc, rise or fall) reaches {RULE_OUTPUT:.2f} ns at {RULE_INPUT:.2f} ns input. The driving cell of a")
@@ -801,7 +806,9 @@ def write_report(networks, design, budgets, derived, strays):
     out(f"at every load pin is at most {SLEW_LIMIT:.2f} ns. A net without figures in the loads file fails.")
     out("The column upper gives the share of the net's wire on met4 and met5, access the")
     out("length of its pin access wire, wire the wire's part of the load, and drv and pin")
-    out("the worst transition at the driver and at any load pin. FAIL names the counts")
+    out("the worst transition at the driver and at any load pin, all on sign-off's parasitics.")
+    out("The columns dload and dslew give the net's load and worst transition on sign-off's")
+    out("parasitics less those on the layout tool's own extraction. FAIL names the counts")
     out("that failed: layers, load, slew or figures.")
     out("")
 
@@ -842,7 +849,7 @@ def write_report(networks, design, budgets, derived, strays):
               f"{'rule':<{rule_width + 2}}{'met4 w/s':>11}{'met5 w/s':>11}"
               + "".join(f"{layer:>9}" for layer in routing_layers)
               + f"{'upper':>8}{'access':>8}{'load':>8}{'budget':>8}{'wire':>8}{'drv':>7}{'pin':>7}"
-              + "  verdict")
+              + f"{'dload':>8}{'dslew':>8}  verdict")
     out(header)
     for entry in trunks:
         sizes = ""
@@ -855,9 +862,11 @@ def write_report(networks, design, budgets, derived, strays):
         given = entry["figures"]
         if given:
             figures = (f"{given['total']:>8.3f}{entry['budget']:>8.3f}{given['wire']:>8.3f}"
-                       f"{given['driver_slew']:>7.3f}{given['load_slew']:>7.3f}")
+                       f"{given['driver_slew']:>7.3f}{given['load_slew']:>7.3f}"
+                       f"{round(entry['load_difference'], 3) + 0.0:>+8.3f}"
+                       f"{round(entry['slew_difference'], 3) + 0.0:>+8.3f}")
         else:
-            figures = f"{'-':>8}{'-':>8}{'-':>8}{'-':>7}{'-':>7}"
+            figures = f"{'-':>8}{'-':>8}{'-':>8}{'-':>7}{'-':>7}{'-':>8}{'-':>8}"
         verdict = f"FAIL {','.join(entry['failed'])}" if entry["failed"] else "PASS"
         row = (f"  {entry['clock']:<8}{entry['net']:<{name_width + 2}}"
                f"{entry['driver']:<{driver_width + 2}}{entry['loads']:>5}  "
@@ -890,6 +899,13 @@ def write_report(networks, design, budgets, derived, strays):
         out(f"  {'largest load to budget':<24}{largest['figures']['total']:>10.3f} pF of "
             f"{largest['budget']:.3f} ({largest['net']})")
         out(f"  {'worst transition':<24}{slowest['slew']:>10.3f} ns ({slowest['net']})")
+        for key, label, unit in (("load_difference", "load difference", "pF"),
+                                 ("slew_difference", "transition difference", "ns")):
+            worst = max(judged, key=lambda entry: abs(entry[key]))
+            mean = sum(entry[key] for entry in judged) / len(judged)
+            size = sum(abs(entry[key]) for entry in judged) / len(judged)
+            out(f"  {label:<24}{worst[key]:>+10.4f} {unit} worst ({worst['net']}), "
+                f"mean {mean:+.4f}, mean size {size:.4f}")
     for layer in routing_layers:
         total = sum(entry["by_layer"][layer] for entry in trunks)
         out(f"  {'trunk length ' + layer:<24}{total:>10.1f} um")
