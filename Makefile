@@ -420,66 +420,110 @@ $(TRUNK_LOADS): export TRUNK_SPEF := $(TRUNK_SPEF)
 $(TRUNK_LOADS): $(BUILD)/6_final.odb $(TRUNK_SPEF) flow/report_trunk_loads.tcl $(FLOW_COMMON)
 	$(call layout,report_trunk_loads,6_trunk_loads)
 
-# Every clock trunk net by layer and width, and by load and transition
-# against the budgets of its driver
-TRUNK_CHECK = python3 flow/report_trunks.py --def $(BUILD)/6_final.def --lef $(TECH_LEF) \
-              --liberty $(LIB_SLOW)
+# Every clock trunk net by layer, width and transition, with its load
+# against the budget of its driver
+TRUNK_CHECK = python3 flow/report_trunks.py --lef $(TECH_LEF) --liberty $(LIB_SLOW)
 
 check-trunks: $(BUILD)/6_final.def $(TRUNK_LOADS)
-	$(TRUNK_CHECK) --loads $(TRUNK_LOADS) \
+	$(TRUNK_CHECK) --def $(BUILD)/6_final.def --loads $(TRUNK_LOADS) \
 	  --out $(REPORTS)/6_final_trunks.txt > $(LOGS)/6_trunks.log 2>&1; \
 	  status=$$?; sed -n '/^Summary/,/^  leaf nets/p;$$p' $(REPORTS)/6_final_trunks.txt; exit $$status
 
-# The same report on a copy of the loads file with one net's load raised
-# just over its budget and another net left out must fail, on exactly these
-# two nets: the first adds load to what it failed on the loads file as
-# written, the second keeps only its layers and fails on figures, and every
-# other net keeps its verdict. Both are taken from the nets that pass on
-# load and figures there.
+# The same report on copies spoiled on purpose, each on one net that passes
+# within its sizing targets on the routed layout: its met5 wire moved to met3
+# in a copy of the DEF (its met4 wire where no such net has more than 20 um
+# of met5), its rule taken off in another, its load-pin transition raised to
+# 0.401 ns in a copy of the loads file, and its figures left out of another.
+# Each copy must fail exactly that net, on layers, width, transition and
+# figures in turn, and leave every other verdict as it was. Two more copies
+# raise one net's load just over its budget and another's transition to the
+# 0.400 ns limit itself: neither may change a verdict, the count of failing
+# nets or the exit status, and each must add its net to the count over that
+# sizing target.
 TRUNK_VERDICTS = awk '/^  (clk|reg_clk) / { for (i = 3; i <= NF; i++) if ($$i == "PASS" || $$i == "FAIL") \
-                 { print $$2, $$(i - 6), ($$i == "PASS" ? "-" : $$(i + 1)); break } }'
+                 { print $$2, ($$i == "PASS" ? "-" : $$(i + 1)), $$(i - 1), $$(i - 7), $$(i - 12), $$(i - 11); \
+                   break } }'
 TRUNK_SPOILED := $(REPORTS)/trunks_spoiled
+
+# One spoiled copy judged: case, DEF, loads file, the verdict that the
+# case's net must get (- for a pass) and, for a pass, the summary line that
+# must count it over a target
+define trunk_spoiled
+	@net=$$(awk '$$1 == "$(1)" {print $$2}' $(TRUNK_SPOILED)/cases.txt); \
+	$(TRUNK_CHECK) --def $(2) --loads $(3) --out $(TRUNK_SPOILED)/$(1).txt > $(LOGS)/trunks_$(1).log 2>&1; \
+	status=$$?; \
+	test $$status -le 1 || { echo "check-trunks did not run on the $(1) copy"; tail -n 3 $(LOGS)/trunks_$(1).log; exit 1; }; \
+	$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/$(1).txt > $(TRUNK_SPOILED)/$(1)_verdicts.txt; \
+	echo "$(1): $$(grep "^$(1) " $(TRUNK_SPOILED)/cases.txt | cut -d' ' -f4-)"; \
+	NET="$$net" awk '/^  (clk|reg_clk) / && $$2 == ENVIRON["NET"]' $(TRUNK_SPOILED)/$(1).txt | sed 's/  */ /g'; \
+	grep -E "^  (failing |over )|^trunks:" $(TRUNK_SPOILED)/$(1).txt | sed 's/  */ /g'; \
+	NET="$$net" VERDICT="$(4)" awk 'NR == FNR {before[$$1] = $$2; count++; next} \
+	  {seen++} \
+	  $$1 == ENVIRON["NET"] {found = ($$2 == ENVIRON["VERDICT"]); next} \
+	  $$2 != before[$$1] {print "check-trunks changed the verdict of " $$1 " to " $$2; bad++} \
+	  END {exit !(found && !bad && seen == count)}' \
+	  $(TRUNK_SPOILED)/unspoiled_verdicts.txt $(TRUNK_SPOILED)/$(1)_verdicts.txt || \
+	  { echo "check-trunks did not give $$net exactly the verdict $(4) in the $(1) copy"; exit 1; }; \
+	expected=$$(if [ "$(4)" = "-" ]; then cat $(TRUNK_SPOILED)/unspoiled_status.txt; else echo 1; fi); \
+	test $$status -eq $$expected || { echo "check-trunks exited $$status on the $(1) copy, not $$expected"; exit 1; }; \
+	summary() { awk -v label="$$1" 'index($$0, "  " label "  ") == 1 {print $$(split(label, words, " ") + 1)}' $$2; }; \
+	expected=$$(( $$(summary failing $(TRUNK_SPOILED)/unspoiled.txt) + $$([ "$(4)" = "-" ] && echo 0 || echo 1) )); \
+	test "$$(summary failing $(TRUNK_SPOILED)/$(1).txt)" = $$expected || \
+	  { echo "check-trunks counted $$(summary failing $(TRUNK_SPOILED)/$(1).txt) failing nets on the $(1) copy, not $$expected"; exit 1; }; \
+	if [ -n "$(5)" ]; then \
+	  test "$$(summary "$(5)" $(TRUNK_SPOILED)/$(1).txt)" = $$(( $$(summary "$(5)" $(TRUNK_SPOILED)/unspoiled.txt) + 1 )) || \
+	    { echo "check-trunks did not count $$net $(5) in the $(1) copy"; exit 1; }; \
+	fi
+endef
 
 check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
 	@rm -rf $(TRUNK_SPOILED)
 	@mkdir -p $(TRUNK_SPOILED) $(LOGS)
-	@$(TRUNK_CHECK) --loads $(TRUNK_LOADS) --out $(TRUNK_SPOILED)/unspoiled.txt \
+	@$(TRUNK_CHECK) --def $(BUILD)/6_final.def --loads $(TRUNK_LOADS) --out $(TRUNK_SPOILED)/unspoiled.txt \
 	  > $(LOGS)/trunks_unspoiled.log 2>&1; \
-	  test $$? -le 1 || { echo "check-trunks does not run on the loads file"; tail -n 3 $(LOGS)/trunks_unspoiled.log; exit 1; }
+	  status=$$?; echo $$status > $(TRUNK_SPOILED)/unspoiled_status.txt; \
+	  test $$status -le 1 || { echo "check-trunks does not run on the routed layout"; tail -n 3 $(LOGS)/trunks_unspoiled.log; exit 1; }
 	@$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/unspoiled.txt > $(TRUNK_SPOILED)/unspoiled_verdicts.txt
-	@raised=$$(awk '$$3 !~ /load|figures/ {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
-	removed=$$(awk '$$3 !~ /load|figures/ && ++count == 2 {print $$1; exit}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
-	budget=$$(awk -v net=$$raised '$$1 == net {print $$2}' $(TRUNK_SPOILED)/unspoiled_verdicts.txt); \
-	test -n "$$removed" || { echo "check-trunks-fails needs two trunk nets within their load budget"; exit 1; }; \
-	awk -v raised=$$raised -v removed=$$removed -v load=$$(awk -v budget=$$budget 'BEGIN {printf "%.4f", budget + 0.001}') \
-	  '!/^#/ && $$2 == removed {next} !/^#/ && $$2 == raised {$$6 = load} {print}' \
-	  $(TRUNK_LOADS) > $(TRUNK_SPOILED)/loads.txt; \
-	echo "raised $$raised to $$(awk -v net=$$raised '$$2 == net {print $$6}' $(TRUNK_SPOILED)/loads.txt) pF (budget $$budget), removed $$removed"; \
-	$(TRUNK_CHECK) --loads $(TRUNK_SPOILED)/loads.txt --out $(TRUNK_SPOILED)/spoiled.txt \
-	  > $(LOGS)/trunks_spoiled.log 2>&1; \
-	status=$$?; \
-	test $$status -ne 0 || { echo "check-trunks passed the spoiled loads"; exit 1; }; \
-	test $$status -eq 1 || { echo "check-trunks did not run on the spoiled loads"; tail -n 3 $(LOGS)/trunks_spoiled.log; exit 1; }; \
-	$(TRUNK_VERDICTS) $(TRUNK_SPOILED)/spoiled.txt > $(TRUNK_SPOILED)/spoiled_verdicts.txt; \
-	awk -v raised=$$raised -v removed=$$removed '/^  (clk|reg_clk) / && ($$2 == raised || $$2 == removed)' \
-	  $(TRUNK_SPOILED)/spoiled.txt | sed 's/  */ /g'; \
-	grep -E "^  (failing|without|figures of)|^trunks:" $(TRUNK_SPOILED)/spoiled.txt; \
-	awk -v raised=$$raised -v removed=$$removed ' \
-	  function with(list, item, result, count, names, index_) { \
-	    count = split(list == "-" ? item : list "," item, names, ","); result = ""; \
-	    for (index_ = 1; index_ <= 4; index_++) \
-	      for (n = 1; n <= count; n++) \
-	        if (names[n] == order[index_]) { result = result (result == "" ? "" : ",") names[n]; break } \
-	    return result } \
-	  BEGIN {split("layers load slew figures", order, " ")} \
-	  NR == FNR {before[$$1] = $$3; next} \
-	  $$1 == raised {ok += ($$3 == with(before[$$1], "load")); next} \
-	  $$1 == removed {ok += ($$3 == with(before[$$1] ~ /layers/ ? "layers" : "-", "figures")); next} \
-	  $$3 != before[$$1] {print "check-trunks changed the verdict of " $$1; bad++} \
-	  END {exit !(ok == 2 && !bad)}' \
-	  $(TRUNK_SPOILED)/unspoiled_verdicts.txt $(TRUNK_SPOILED)/spoiled_verdicts.txt || \
-	  { echo "check-trunks did not fail exactly $$raised on load and $$removed on figures"; exit 1; }
-	@echo "check-trunks fails the spoiled loads, as it must"
+	@awk '$$2 == "-" && $$3 == "-" {net[++count] = $$1; budget[count] = $$4; met4[count] = $$5; met5[count] = $$6; \
+	                                if (!moved || $$6 > met5[moved]) moved = count; \
+	                                if (!moved4 || $$5 > met4[moved4]) moved4 = count} \
+	  END { if (count < 6) {print "check-trunks-fails needs six trunk nets that pass within their targets, not " count + 0; exit 1} \
+	        layer = "met5"; if (met5[moved] <= 20) {moved = moved4; layer = "met4"} \
+	        print "moved", net[moved], layer, layer " wire of " net[moved] " (" (layer == "met5" ? met5[moved] : met4[moved]) \
+	              " um) moved to met3 in a copy of the DEF"; \
+	        for (i = 1; i <= count; i++) if (i != moved) other[++others] = i; \
+	        print "narrow", net[other[1]], "-", "rule taken off " net[other[1]] " in a copy of the DEF"; \
+	        print "slow", net[other[2]], "0.401", "load-pin transition of " net[other[2]] " raised to 0.401 ns in a copy of the loads"; \
+	        print "removed", net[other[3]], "-", "figures of " net[other[3]] " left out of a copy of the loads"; \
+	        print "heavy", net[other[4]], sprintf("%.4f", budget[other[4]] + 0.001), "load of " net[other[4]] " raised to " \
+	              sprintf("%.4f", budget[other[4]] + 0.001) " pF (budget " budget[other[4]] ") in a copy of the loads"; \
+	        print "limit", net[other[5]], "0.400", "load-pin transition of " net[other[5]] " raised to 0.400 ns in a copy of the loads" }' \
+	  $(TRUNK_SPOILED)/unspoiled_verdicts.txt > $(TRUNK_SPOILED)/cases.txt || { cat $(TRUNK_SPOILED)/cases.txt; exit 1; }
+	@NET="$$(awk '$$1 == "moved" {print $$2}' $(TRUNK_SPOILED)/cases.txt)" \
+	 LAYER="$$(awk '$$1 == "moved" {print $$3}' $(TRUNK_SPOILED)/cases.txt)" \
+	 awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && $$1 == "-" {inside = ($$2 == ENVIRON["NET"])} \
+	      inside {for (i = 1; i <= NF; i++) if ($$i == ENVIRON["LAYER"]) {$$i = "met3"; done++}} \
+	      {print} END {exit !done}' $(BUILD)/6_final.def > $(TRUNK_SPOILED)/moved.def
+	@NET="$$(awk '$$1 == "narrow" {print $$2}' $(TRUNK_SPOILED)/cases.txt)" \
+	 awk '/^NETS / {nets = 1} /^END NETS/ {nets = 0} nets && $$1 == "-" {inside = ($$2 == ENVIRON["NET"])} \
+	      inside {done += sub(/ \+ NONDEFAULTRULE [^ ]+/, "")} \
+	      {print} END {exit done != 1}' $(BUILD)/6_final.def > $(TRUNK_SPOILED)/narrow.def
+	@for case in slow removed heavy limit; do \
+	  CASE=$$case awk 'NR == FNR {if ($$1 == ENVIRON["CASE"]) {net = $$2; value = $$3; gsub(/\\/, "", net)}; next} \
+	    {name = $$2; gsub(/\\/, "", name)} \
+	    !/^#/ && name == net {done++; \
+	      if (ENVIRON["CASE"] == "removed") next; \
+	      if (ENVIRON["CASE"] == "heavy") $$6 = value; else $$9 = value} \
+	    {print} END {exit done != 1}' $(TRUNK_SPOILED)/cases.txt $(TRUNK_LOADS) > $(TRUNK_SPOILED)/$${case}_loads.txt || \
+	  { echo "check-trunks-fails found no figures of the $$case net"; exit 1; }; \
+	done
+	$(call trunk_spoiled,moved,$(TRUNK_SPOILED)/moved.def,$(TRUNK_LOADS),layers)
+	$(call trunk_spoiled,narrow,$(TRUNK_SPOILED)/narrow.def,$(TRUNK_LOADS),width)
+	$(call trunk_spoiled,slow,$(BUILD)/6_final.def,$(TRUNK_SPOILED)/slow_loads.txt,transition)
+	$(call trunk_spoiled,removed,$(BUILD)/6_final.def,$(TRUNK_SPOILED)/removed_loads.txt,figures)
+	$(call trunk_spoiled,heavy,$(BUILD)/6_final.def,$(TRUNK_SPOILED)/heavy_loads.txt,-,over load budget)
+	$(call trunk_spoiled,limit,$(BUILD)/6_final.def,$(TRUNK_SPOILED)/limit_loads.txt,-,over 0.35 ns)
+	@echo "check-trunks fails each spoiled term on its own net alone, and no net over its targets alone"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

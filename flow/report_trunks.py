@@ -1,5 +1,5 @@
 # ============================================================================
-# report_trunks.py: clock trunk nets by layer, width, load and slew
+# report_trunks.py: clock trunk nets by layer, width, load and transition
 # ============================================================================
 
 import argparse
@@ -25,7 +25,8 @@ parser.add_argument("--ports", nargs="+", default=["clk", "reg_clk"])
 parser.add_argument("--access", type=float, default=10.0,
                     help="pin access wire allowed per pin, um")
 parser.add_argument("--layers-only", action="store_true",
-                    help="print the trunk nets that fail on layers, for the flow's repair, and write no report")
+                    help="print the trunk nets that fail on layers or width, for the flow's repair, "
+                         "and write no report")
 args = parser.parse_args()
 if not args.cell_lef:
     args.cell_lef = [f"{lef_folder}/sky130_fd_sc_hd_merged.lef",
@@ -37,20 +38,25 @@ GATE = re.compile(r"sdlclkp|dlclkp")
 SRAM = re.compile(r"sky130_sram_")
 ROUTING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 
-# Load and slew budgets at ss, 1.60 V, 100 C
-SLEW_LIMIT = 0.35
+# Clock transition limit at ss, 1.60 V, 100 C
+TRANSITION_LIMIT = 0.40
+
+# Sizing targets of the flow at ss: load budgets and stage transition
+SLEW_TARGET = 0.35
 CELL_BUDGETS = {"sky130_fd_sc_hd__clkinv_16": 0.30, "sky130_fd_sc_hd__clkbuf_16": 0.20}
 RULE_INPUT = 0.35
 RULE_OUTPUT = 0.32
 
 # The driving cell of a clock port stands outside the block, and the
 # specification budgets the stage at the pin by its delay into the root,
-# not by the 0.32 ns target of the tree's own cells. It is held to the
-# 0.35 ns trunk slew at the input transition that the constraints give it
-# (none, so the table's first row).
+# not by the 0.32 ns target of the tree's own cells. Its budget is the load
+# at which it reaches the 0.35 ns stage transition at the input transition
+# that the constraints give it (none, so the table's first row).
 PORT_INPUT = 0.0
-PORT_OUTPUT = SLEW_LIMIT
+PORT_OUTPUT = SLEW_TARGET
 PORT_BUDGETS = {}
+
+TERMS = ("layers", "width", "transition", "figures")
 
 
 class Unrunnable(Exception):
@@ -682,7 +688,8 @@ def touches(point, segment):
 
 def access_runs(access):
     # Access wires that touch form one run, whatever their layer, so that a
-    # stub climbing met1, met2 and met3 is judged as a whole.
+    # stub climbing met1, met2 and met3 is judged as a whole. Each run is
+    # given as its wire below met4 and its default-width wire on met4/met5.
     group = list(range(len(access)))
 
     def root(item):
@@ -698,7 +705,12 @@ def access_runs(access):
                 group[root(first)] = root(second)
     runs = {}
     for item, segment in enumerate(access):
-        runs[root(item)] = runs.get(root(item), 0.0) + length(segment)
+        lower, taper = runs.get(root(item), (0.0, 0.0))
+        if segment[0] in UPPER:
+            taper += length(segment)
+        else:
+            lower += length(segment)
+        runs[root(item)] = (lower, taper)
     return list(runs.values())
 
 
@@ -713,41 +725,57 @@ def judge(entry, rule, segments, design):
     if entry["kind"] != "trunk":
         return
 
-    faults = []
+    layers, width = [], []
     if rule is None:
-        faults.append("no rule")
+        width.append("no rule")
     elif rule not in design["rules"]:
         fail(f"net {entry['net']} names rule {rule}, which NONDEFAULTRULES lacks")
     else:
         for layer in UPPER:
             values = design["rules"][rule].get(layer, {})
             default = layer_defaults[layer]
-            width, spacing = values.get("WIDTH"), values.get("SPACING")
-            if width is None or width / design["units"] < 2 * default["width"] - 1e-6:
-                faults.append(f"{layer} width")
+            rule_width, spacing = values.get("WIDTH"), values.get("SPACING")
+            if rule_width is None or rule_width / design["units"] < 2 * default["width"] - 1e-6:
+                width.append(f"{layer} width")
             if spacing is None or spacing / design["units"] < 2 * default["spacing"] - 1e-6:
-                faults.append(f"{layer} spacing")
+                width.append(f"{layer} spacing")
 
     # Default-width wire on met4 or met5 (TAPER) counts as pin access too.
+    # A run or a net over the allowance fails on the kind of wire that
+    # exceeds it alone, and on both kinds where only their sum does.
     access = [s for s in segments if s[0] not in UPPER or s[1]]
     runs = access_runs(access)
-    entry["access"] = sum(runs)
-    entry["taper"] = sum(length(s) for s in access if s[0] in UPPER)
-    longest = max(runs, default=0.0)
-    if upper - entry["taper"] <= 0:
-        faults.append("no wire on met4/met5 at the rule")
-    if longest > args.access + 1e-6:
-        faults.append(f"access run of {longest:.1f} um")
-    if entry["access"] > args.access * entry["pins"] + 1e-6:
-        faults.append(f"access of {entry['access']:.1f} um for {entry['pins']} pins")
-    entry["failed"] = ["layers"] if faults else []
+    entry["access"] = sum(lower + taper for lower, taper in runs)
+    entry["taper"] = sum(taper for _, taper in runs)
+    lower_total = entry["access"] - entry["taper"]
+    if upper <= 0:
+        layers.append("no wire on met4/met5")
+    elif upper - entry["taper"] <= 0:
+        width.append("no wire on met4/met5 at the rule")
+    for lower, taper in runs:
+        if lower + taper > args.access + 1e-6:
+            fault = f"access run of {lower + taper:.1f} um"
+            if lower > args.access + 1e-6 or taper <= args.access + 1e-6:
+                layers.append(f"{fault}, {lower:.1f} um below met4")
+            if taper > args.access + 1e-6 or lower <= args.access + 1e-6:
+                width.append(f"{fault}, {taper:.1f} um taper")
+    allowance = args.access * entry["pins"] + 1e-6
+    if entry["access"] > allowance:
+        fault = f"access of {entry['access']:.1f} um for {entry['pins']} pins"
+        if lower_total > allowance or entry["taper"] <= allowance:
+            layers.append(f"{fault}, {lower_total:.1f} um below met4")
+        if entry["taper"] > allowance or lower_total <= allowance:
+            width.append(f"{fault}, {entry['taper']:.1f} um taper")
+
+    entry["failed"] = [term for term, faults in (("layers", layers), ("width", width)) if faults]
+    entry["faults"] = layers + width
     if entry["taper"]:
-        faults.append(f"note: {entry['taper']:.1f} um taper on met4/met5")
-    entry["faults"] = faults
+        entry["faults"].append(f"note: {entry['taper']:.1f} um taper on met4/met5")
 
 
 def judge_load(entry, figures, budgets, port_budgets):
     entry["figures"] = None
+    entry["over"] = []
     if plain(entry["net"]) not in figures:
         entry["failed"].append("figures")
         entry["faults"].insert(0, "no load figures")
@@ -766,13 +794,17 @@ def judge_load(entry, figures, budgets, port_budgets):
     entry["load_difference"] = given["total"] - given["layout_total"]
     entry["slew_difference"] = entry["slew"] - given["layout_slew"]
     faults = []
+    if entry["slew"] > TRANSITION_LIMIT + 1e-9:
+        entry["failed"].append("transition")
+        faults.append(f"transition {entry['slew']:.3f} ns over {TRANSITION_LIMIT:.2f}")
     if given["total"] > entry["budget"] + 1e-9:
-        entry["failed"].append("load")
-        faults.append(f"load {given['total']:.3f} pF over {entry['budget']:.3f}")
-    if entry["slew"] > SLEW_LIMIT + 1e-9:
-        entry["failed"].append("slew")
-        faults.append(f"transition {entry['slew']:.3f} ns")
-    entry["faults"][:0] = faults
+        entry["over"].append("load")
+        faults.append(f"note: load {given['total']:.3f} pF over its budget {entry['budget']:.3f}")
+    if entry["slew"] > SLEW_TARGET + 1e-9:
+        entry["over"].append("slew")
+        faults.append(f"note: transition {entry['slew']:.3f} ns over the {SLEW_TARGET:.2f} ns target")
+    entry["faults"][:0] = [fault for fault in faults if not fault.startswith("note")]
+    entry["faults"] += [fault for fault in faults if fault.startswith("note")]
 
 
 # ----------------------------------------------------------------------------
@@ -791,25 +823,33 @@ def write_report(networks, design, budgets, derived, strays):
     out(f"Loads and transitions from {args.loads}")
     out(f"Load budgets of other drivers from {args.liberty}")
     out("")
-    out("A trunk passes on three counts. Layers: it carries a rule of at least twice the")
-    out("default width and spacing on met4 and met5, and all its wire lies on met4 and met5")
-    out("at that rule, apart from pin access: default-width or lower-layer wire in runs of")
-    out(f"at most {args.access:g} um, and {args.access:g} um per pin of the net in all. Vias are not counted.")
+    out("A trunk net fails on three terms. Layers: wire on a layer other than met4 and met5")
+    out("beyond its pin access. Width: a rule of less than twice the default width and")
+    out("spacing on met4 and met5, no rule, or default-width wire on met4 and met5 beyond its")
+    out("pin access. Transition: a worst transition at ss, rise or fall, at its driver or at")
+    out(f"any load pin, over {TRANSITION_LIMIT:.2f} ns. Pin access is wire below met4 or at default width")
+    out(f"on met4 and met5 (TAPER), in runs of at most {args.access:g} um and {args.access:g} um per pin of the net")
+    out("in all. A run or net over that fails on the kind of wire that exceeds it alone, and")
+    out("on both where only their sum does. Vias are not counted. A net without figures in")
+    out("the loads file fails on figures.")
     fixed = " and ".join(f"{budget:.2f} pF behind a {cell.split('__')[-1]}"
                          for cell, budget in CELL_BUDGETS.items())
-    out("Load: its capacitance, wire and pins, on sign-off's parasitics at the max RC corner, is within the")
-    out(f"budget of its driver, {fixed}.")
-    out("Any other driver gets the load at which its slowest output transition table at ss")
-    out(f"(any arc, rise or fall) reaches {RULE_OUTPUT:.2f} ns at {RULE_INPUT:.2f} ns input. The driving cell of a")
-    out(f"clock port, outside the block, gets the load at which it reaches {PORT_OUTPUT:.2f} ns at the")
-    out("input transition of the constraints (none). Slew: the worst transition at ss, rise or fall, at its driver and")
-    out(f"at every load pin is at most {SLEW_LIMIT:.2f} ns. A net without figures in the loads file fails.")
-    out("The column upper gives the share of the net's wire on met4 and met5, access the")
-    out("length of its pin access wire, wire the wire's part of the load, and drv and pin")
-    out("the worst transition at the driver and at any load pin, all on sign-off's parasitics.")
-    out("The columns dload and dslew give the net's load and worst transition on sign-off's")
-    out("parasitics less those on the layout tool's own extraction. FAIL names the counts")
-    out("that failed: layers, load, slew or figures.")
+    out("")
+    out("The load budget of the driver and the stage transition of "
+        f"{SLEW_TARGET:.2f} ns are sizing targets.")
+    out("A net over them is counted and marked in the column over, and does not fail. The")
+    out(f"budgets are {fixed}. Any other driver gets the")
+    out("load at which its slowest output transition table at ss (any arc, rise or fall)")
+    out(f"reaches {RULE_OUTPUT:.2f} ns at {RULE_INPUT:.2f} ns input. The driving cell of a clock port, outside the")
+    out(f"block, gets the load at which it reaches {PORT_OUTPUT:.2f} ns at the input transition of the")
+    out("constraints (none).")
+    out("")
+    out("Loads and transitions are taken on sign-off's parasitics at the max RC corner. The")
+    out("column upper gives the share of the net's wire on met4 and met5, access the length")
+    out("of its pin access wire, load its capacitance with pins, wire the wire's part of it,")
+    out("and drv and pin the worst transition at the driver and at any load pin. The columns")
+    out("dload and dslew give the net's load and worst transition on sign-off's parasitics")
+    out("less those on the layout tool's own extraction. FAIL names the terms that failed.")
     out("")
 
     out("Rules (width/spacing, um)")
@@ -849,7 +889,7 @@ def write_report(networks, design, budgets, derived, strays):
               f"{'rule':<{rule_width + 2}}{'met4 w/s':>11}{'met5 w/s':>11}"
               + "".join(f"{layer:>9}" for layer in routing_layers)
               + f"{'upper':>8}{'access':>8}{'load':>8}{'budget':>8}{'wire':>8}{'drv':>7}{'pin':>7}"
-              + f"{'dload':>8}{'dslew':>8}  verdict")
+              + f"{'dload':>8}{'dslew':>8}  {'over':<10}verdict")
     out(header)
     for entry in trunks:
         sizes = ""
@@ -867,7 +907,9 @@ def write_report(networks, design, budgets, derived, strays):
                        f"{round(entry['slew_difference'], 3) + 0.0:>+8.3f}")
         else:
             figures = f"{'-':>8}{'-':>8}{'-':>8}{'-':>7}{'-':>7}{'-':>8}{'-':>8}"
-        verdict = f"FAIL {','.join(entry['failed'])}" if entry["failed"] else "PASS"
+        over = ",".join(entry["over"]) or "-"
+        failed = sorted(entry["failed"], key=lambda term: TERMS.index(term) if term in TERMS else len(TERMS))
+        verdict = f"{over:<10}" + (f"FAIL {','.join(failed)}" if failed else "PASS")
         row = (f"  {entry['clock']:<8}{entry['net']:<{name_width + 2}}"
                f"{entry['driver']:<{driver_width + 2}}{entry['loads']:>5}  "
                f"{entry['rule']:<{rule_width + 2}}{sizes}"
@@ -888,10 +930,14 @@ def write_report(networks, design, budgets, derived, strays):
     out(f"  {'trunk nets':<24}{len(trunks):>10}")
     out(f"  {'passing':<24}{len(trunks) - len(failing):>10}")
     out(f"  {'failing':<24}{len(failing):>10}")
-    for name, label in (("layers", "failing on layers"), ("load", "failing on load"),
-                        ("slew", "failing on slew"), ("figures", "without figures")):
+    for name, label in (("layers", "failing on layers"), ("width", "failing on width"),
+                        ("transition", "failing on transition"), ("figures", "without figures")):
         out(f"  {label:<24}{sum(1 for entry in trunks if name in entry['failed']):>10}")
     out(f"  {'figures of no trunk':<24}{len(strays):>10}")
+    over_load = sum(1 for entry in judged if "load" in entry["over"])
+    over_slew = sum(1 for entry in judged if "slew" in entry["over"])
+    out(f"  {'over load budget':<24}{over_load:>10} (sizing target, not failing)")
+    out(f"  {f'over {SLEW_TARGET:.2f} ns':<24}{over_slew:>10} (sizing target, not failing)")
     if judged:
         largest = max(judged, key=lambda entry: entry["figures"]["total"] / entry["budget"]
                       if entry["budget"] else float("inf"))
@@ -959,7 +1005,7 @@ try:
                 rule, segments = read_routing(handle, entry, design)
                 judge(entry, rule, segments, design)
         for entry in networks:
-            if entry["kind"] == "trunk" and "layers" in entry["failed"]:
+            if entry["kind"] == "trunk" and entry["failed"]:
                 print(plain(entry["net"]))
         sys.exit(0)
 
