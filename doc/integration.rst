@@ -64,8 +64,9 @@ SDC, one per mode and      func and shift at each corner, as read on the routed 
 corner                     since the SRAM derates and the registers that the port
                            delays count from depend on the corner
 Clock trunk report         Every clock trunk net by layer and rule width, with its
-                           extracted load and worst transition at the slow corner,
-                           judged against the load budget of its driver and 0.35 ns
+                           load and worst transition at the slow corner on the max
+                           RC SPEF, failed on its layers, its width or a transition
+                           over 0.4 ns, with its load budget and 0.35 ns as targets
 =========================  ============================================================
 
 Each model is written in a session of its own with one corner loaded, from
