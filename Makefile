@@ -6,6 +6,7 @@ DESIGN  := jd_engine
 BUILD   := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS    := $(BUILD)/logs
+HANDOFF := $(BUILD)/handoff
 THREADS := 8
 SIM_THREADS := 4
 
@@ -393,13 +394,25 @@ clock-budget-fails: doc/gen_clock_budget.py $(LIB_SLOW) $(LIB_TYP) $(SRAM_LIB)
 # Clock reports
 # ----------------------------------------------------------------------------
 
-# Insertion delay and skew at the slow corner, SRAM clock pins included,
-# against the specification's 3.5 ns and 0.6 ns
-clock-report: $(BUILD)/6_final.odb
-	CLOCK_STAGE=6_final $(RUN_LAYOUT) flow/report_clock.tcl > $(LOGS)/6_clock.log 2>&1 || \
-	  { tail -n 20 $(LOGS)/6_clock.log; exit 1; }
-	@cat $(REPORTS)/6_final_clock.txt
-	@tail -n 1 $(REPORTS)/6_final_clock.txt | grep -q "clock: PASS"
+# Insertion delay, skew and clock transitions on sign-off's parasitics (the
+# hand-off SPEF of the max and nom RC corners), against the specification's
+# limits, with the same figures on the layout tool's own extraction beside
+# them. Each corner is timed in a session of its own.
+CLOCK_CORNERS := slow typ
+CLOCK_FIGURES := $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/6_final_clock_$(corner).txt)
+
+clock-report: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$(DESIGN)_rc_nom.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(CLOCK_FIGURES) $(REPORTS)/6_final_clock.txt
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_STAGE=6_final HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/report_clock.tcl \
+	    > $(LOGS)/6_clock_$$corner.log 2>&1 || \
+	  { tail -n 5 $(LOGS)/6_clock_$$corner.log; \
+	    echo "clock: FAIL (the $$corner session ended failed, $(LOGS)/6_clock_$$corner.log)" \
+	      >> $(REPORTS)/6_final_clock_$$corner.txt; }; \
+	done
+	@tclsh flow/clock_verdict.tcl $(REPORTS)/6_final_clock.txt $(CLOCK_FIGURES); \
+	  status=$$?; cat $(REPORTS)/6_final_clock.txt; exit $$status
 
 # Routed transitions at the slow corner on the SRAM pins that the kit limits
 # to 0.04 ns, against the 0.10 ns that the layout holds them to
@@ -484,7 +497,6 @@ check-trunks-fails: $(BUILD)/6_final.def $(TRUNK_LOADS)
 # 6_final.odb and never committed. Each corner is timed in a session of its
 # own with only that corner loaded, because with several loaded the fast
 # model takes the slow corner's clock-to-output and hides hold at the top.
-HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
 KIT_CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -1,103 +1,214 @@
 # ============================================================================
-# report_clock.tcl: clock insertion delay and skew at the slow corner
+# report_clock.tcl: clock arrivals and transitions at one corner
 # ============================================================================
 
+# HANDOFF_CORNER names the corner (slow or typ). The figures are taken on
+# sign-off's parasitics of that corner, the hand-off SPEF, and again on the
+# layout tool's own extraction, and written for flow/clock_verdict.tcl.
 source flow/setup.tcl
+source flow/handoff_corner.tcl
 
-# The slow corner alone, clocks propagated, wires extracted at the max RC
-# corner once routed. The grade's derates are left out: insertion delay and
-# skew are the tree's own, and timing applies the derates to both paths.
 set stage $::env(CLOCK_STAGE)
-read_db $::env(RESULTS)/$stage.odb
-read_libraries
-set ::clock_tree_built 1
-read_constraints func
-unset_timing_derate
-if {[llength [[ord::get_db_block] getNets]] > 0 && $stage eq "6_final"} {
-  extract_parasitics -for_timing \
-    -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-} else {
-  estimate_parasitics -placement
+set figures_path [report_file ${stage}_clock_$handoff_corner.txt]
+set layout_rules $::env(PLATFORM)/rcx_patterns.rules
+file delete -force $figures_path
+set figures [open $figures_path w]
+
+# A run that cannot finish leaves its reason as the verdict.
+proc give_up {message} {
+  puts $::figures "clock: FAIL (not run at $::kit_corner: $message)"
+  close $::figures
+  puts stderr "clock: FAIL (not run at $::kit_corner: $message)"
+  exit 1
 }
 
-set insertion_limit 3.5
-set skew_limit      0.6
+foreach path [list $::env(RESULTS)/$stage.odb $cell_library $::env(SRAM_LIB_SIGNOFF) $spef_file $layout_rules] {
+  if {![file readable $path]} {
+    give_up "cannot read $path"
+  }
+}
 
 # ----------------------------------------------------------------------------
-# Arrivals at the clock pins
+# Routed design
 # ----------------------------------------------------------------------------
 
-# Insertion delay counts from the clock port, not from the driver that the
-# constraints put outside it.
-proc sink_arrivals {port} {
-  set source [get_property [get_ports $port] arrival_max_rise]
-  set arrivals {}
+# Functional mode, clocks propagated, sign-off's views. The grade's derates
+# are left out: insertion delay and skew are the tree's own, and timing
+# applies the derates to both paths.
+read_db $::env(RESULTS)/$stage.odb
+foreach port {clk reg_clk} {
+  if {[[ord::get_db_block] findBTerm $port] eq "NULL"} {
+    give_up "no clock port $port in $stage.odb"
+  }
+}
+read_corner_libraries
+read_corner_constraints func
+unset_timing_derate
+layout_hook report_clock
+
+# ----------------------------------------------------------------------------
+# Clock pins and trunk nets
+# ----------------------------------------------------------------------------
+
+# Clock pins by kind (register, sram or gate) and every pin of the trunk
+# nets, for each clock. A gate's clock pin stands on a trunk net or a leaf
+# net, and counts as a clock pin either way.
+set clock_pins [dict create]
+set trunk_pins [dict create]
+set clock_net_drivers {}
+foreach port {clk reg_clk} {
+  dict set clock_pins $port {}
+  dict set trunk_pins $port {}
   foreach {net kind} [clock_network_nets $port] {
-    if {$kind ne "leaf"} {
-      continue
+    foreach bterm [$net getBTerms] {
+      lappend clock_net_drivers [$bterm getName]
+      if {$kind eq "trunk"} {
+        dict lappend trunk_pins $port [list [$net getName] [get_ports [$bterm getName]]]
+      }
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if {!([$master isBlock] || ([$master isSequential] && ![string match "*lclkp*" [$master getName]]))} {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $name]
+      if {$kind eq "trunk"} {
+        dict lappend trunk_pins $port [list [$net getName] $pin]
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend clock_net_drivers [get_full_name $pin]
         continue
       }
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins $name]
-      set late  [expr {[get_property $pin arrival_max_rise] - $source}]
-      set early [expr {[get_property $pin arrival_min_rise] - $source}]
-      lappend arrivals [list $name [$master isBlock] $late $early]
+      if {[$master isBlock]} {
+        dict lappend clock_pins $port [list $pin sram]
+      } elseif {[string match "*lclkp*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict lappend clock_pins $port [list $pin gate]
+      } elseif {[$master isSequential] && ![string match "*lclkp*" [$master getName]]} {
+        dict lappend clock_pins $port [list $pin register]
+      }
     }
   }
-  return $arrivals
+  if {[llength [dict get $clock_pins $port]] == 0} {
+    give_up "no clock pin found behind $port"
+  }
 }
 
-set report [open [report_file ${stage}_clock.txt] w]
-puts $report "Clock insertion delay and skew, $stage, ss_100C_1v60, derates left out"
-puts $report ""
-puts $report [format "%-8s %-6s %6s %9s %9s %9s %8s" clock pins count "first ns" "mean ns" "last ns" "skew ns"]
+# ----------------------------------------------------------------------------
+# Figures of one extraction
+# ----------------------------------------------------------------------------
 
-set verdict PASS
-foreach port {clk reg_clk} {
-  set arrivals [sink_arrivals $port]
-  if {[llength $arrivals] == 0} {
-    error "no clock pin found behind $port"
-  }
-  foreach group {all sram} {
-    set late {}
-    set early {}
-    foreach entry $arrivals {
-      lassign $entry name is_macro pin_late pin_early
-      if {$group eq "sram" && !$is_macro} {
-        continue
-      }
-      lappend late $pin_late
-      lappend early $pin_early
-    }
-    if {[llength $late] == 0} {
+# Every driver of a clock net must carry parasitics from the file just read.
+proc check_annotation {file} {
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  foreach line [split $annotation \n] {
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
       continue
     }
-    set first [tcl::mathfunc::min {*}$early]
-    set last  [tcl::mathfunc::max {*}$late]
-    set mean  [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $late])}]
-    set skew  [expr {$last - $first}]
-    puts $report [format "%-8s %-6s %6d %9.3f %9.3f %9.3f %8.3f" $port $group [llength $late] $first $mean $last $skew]
-    if {$group eq "all" && ($last > $insertion_limit || $skew > $skew_limit)} {
-      set verdict FAIL
+    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+      give_up "unparsed line of the annotation report after [file tail $file]: '$line'"
+    }
+    if {$pin in $::clock_net_drivers} {
+      give_up "clock net driver $pin has no parasitics in [file tail $file]"
     }
   }
-  set ordered [lsort -real -index 2 $arrivals]
-  puts $report ""
-  puts $report "$port: earliest and latest clock pins"
-  foreach entry [concat [lrange $ordered 0 4] [lrange $ordered end-4 end]] {
-    puts $report [format "  %9.3f  %s" [lindex $entry 2] [lindex $entry 0]]
-  }
-  puts $report ""
 }
 
-puts $report "limits: insertion $insertion_limit ns, skew $skew_limit ns, SRAM clock pins included"
-puts $report "clock: $verdict"
-close $report
+proc worst_slew {object} {
+  set rise [get_property $object slew_max_rise]
+  set fall [get_property $object slew_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    give_up "no transition at [get_full_name $object] ('$rise', '$fall')"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Insertion delay counts from the clock port, not from the driver that the
+# constraints put outside it. Arrivals are taken at the registers' and
+# SRAMs' clock pins, and transitions at every clock pin.
+proc write_figures {source} {
+  foreach port {clk reg_clk} {
+    set origin [get_property [get_ports $port] arrival_max_rise]
+    set arrivals {}
+    set worst_pin {0.0 none}
+    foreach entry [dict get $::clock_pins $port] {
+      lassign $entry pin kind
+      set slew [worst_slew $pin]
+      if {$slew > [lindex $worst_pin 0]} {
+        set worst_pin [list $slew [get_full_name $pin]]
+      }
+      if {$kind eq "gate"} {
+        continue
+      }
+      set late  [expr {[get_property $pin arrival_max_rise] - $origin}]
+      set early [expr {[get_property $pin arrival_min_rise] - $origin}]
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        give_up "no arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [list [get_full_name $pin] $kind $late $early]
+    }
+    if {[llength $arrivals] == 0} {
+      give_up "no register or SRAM clock pin behind $port"
+    }
+
+    foreach group {all sram} {
+      set late {}
+      set early {}
+      foreach entry $arrivals {
+        if {$group eq "sram" && [lindex $entry 1] ne "sram"} {
+          continue
+        }
+        lappend late [lindex $entry 2]
+        lappend early [lindex $entry 3]
+      }
+      if {[llength $late] == 0} {
+        continue
+      }
+      set first [tcl::mathfunc::min {*}$early]
+      set last  [tcl::mathfunc::max {*}$late]
+      set mean  [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $late])}]
+      puts $::figures [format "arrivals %s %s %s %d %.4f %.4f %.4f %.4f" \
+        $source $port $group [llength $late] $first $mean $last [expr {$last - $first}]]
+    }
+
+    set ordered [lsort -real -index 2 $arrivals]
+    foreach entry [lrange $ordered 0 4] {
+      puts $::figures [format "pin %s %s earliest %.4f %s" $source $port [lindex $entry 2] [lindex $entry 0]]
+    }
+    foreach entry [lrange $ordered end-4 end] {
+      puts $::figures [format "pin %s %s latest %.4f %s" $source $port [lindex $entry 2] [lindex $entry 0]]
+    }
+
+    set worst_trunk {0.0 none none}
+    foreach entry [dict get $::trunk_pins $port] {
+      lassign $entry net pin
+      set slew [worst_slew $pin]
+      if {$slew > [lindex $worst_trunk 0]} {
+        set worst_trunk [list $slew $net [get_full_name $pin]]
+      }
+    }
+    puts $::figures [format "slew %s %s pins %.4f %s" $source $port {*}$worst_pin]
+    puts $::figures [format "slew %s %s trunk %.4f %s:%s" $source $port {*}$worst_trunk]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off's parasitics, then the layout tool's
+# ----------------------------------------------------------------------------
+
+puts $figures "corner $kit_corner signoff [file tail $spef_file]"
+read_spef $spef_file
+check_annotation $spef_file
+write_figures signoff
+
+# The layout tool's own extraction, with the rules that the flow's repair
+# after routing uses, replaces sign-off's on every net it extracts.
+extract_parasitics -ext_model_file $layout_rules
+set layout_spef [report_file ${stage}_clock_${handoff_corner}_layout.spef]
+write_spef $layout_spef
+read_spef $layout_spef
+file delete $layout_spef
+check_annotation $layout_spef
+puts $figures "corner $kit_corner layout [file tail $layout_rules]"
+write_figures layout
+
+puts $figures "end $kit_corner"
+close $figures
