@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
+.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks common-clock signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         clock-budget clock-budget-fails FORCE
@@ -413,6 +413,26 @@ clock-report: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$
 	done
 	@tclsh flow/clock_verdict.tcl $(REPORTS)/6_final_clock.txt $(CLOCK_FIGURES); \
 	  status=$$?; cat $(REPORTS)/6_final_clock.txt; exit $$status
+
+# Common clock point of the worst setup paths at ss and hold paths at ff on
+# sign-off's parasitics, by level of the tree, each check timed in a session
+# of its own. The report is a record, without a verdict of its own.
+COMMON_CLOCK_CHECKS := setup:slow hold:fast
+
+common-clock: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$(DESIGN)_rc_min.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	@failed=0; \
+	for pair in $(COMMON_CLOCK_CHECKS); do \
+	  check=$${pair%%:*}; corner=$${pair#*:}; report=$(REPORTS)/6_final_common_clock_$$check.txt; \
+	  rm -f $$report; \
+	  COMMON_CLOCK_CHECK=$$check HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/report_common_clock.tcl \
+	    > $(LOGS)/6_common_clock_$$check.log 2>&1 || { tail -n 5 $(LOGS)/6_common_clock_$$check.log; failed=1; }; \
+	  test -f $$report && cat $$report; \
+	  tail -n 1 $$report 2>/dev/null | grep -q "^common clock: " || \
+	    echo "common clock: FAIL ($$check at $$corner ended without a report, $(LOGS)/6_common_clock_$$check.log)"; \
+	  tail -n 1 $$report 2>/dev/null | grep -q "^common clock: done" || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Routed transitions at the slow corner on the SRAM pins that the kit limits
 # to 0.04 ns, against the 0.10 ns that the layout holds them to
