@@ -1294,9 +1294,19 @@ The checks below hold the tree to its budgets and to the specification's limits.
        the slow corner, against met4 or met5 at double width, the load budget of
        its driver and 0.35 ns (``flow/report_trunks.py``, ``make check-trunks``).
    * - Clock report
-     - Insertion delay and skew from the ``clk`` pin at the slow corner on
-       extracted wires, SRAM clock pins included, against 3.5 ns and 0.6 ns
-       (``flow/report_clock.tcl``, ``make clock-report``).
+     - Insertion delay and skew from the ``clk`` pin at the slow corner, SRAM
+       clock pins included, the worst transition at a clock pin and at a trunk
+       pin at the slow corner and the worst clock-pin slew at the typical
+       corner, against 3.5 ns, 0.6 ns, 0.4 ns and 150 ps. The figures are
+       taken on sign-off's parasitics and set beside those of the layout
+       tool's own extraction (``flow/report_clock.tcl``, ``make clock-report``).
+   * - Common clock report
+     - The last cell shared by the launch and capture clock paths of the
+       worst 1,000 setup paths at the slow corner and hold paths at the fast
+       corner, by level of the tree, with the unshared clock path below it
+       and its cost under OCV and the aging derate
+       (``flow/report_common_clock.tcl``, ``make common-clock``). It is a
+       record and has no verdict.
    * - Floorplan check
      - Every corridor of section 9.5.1 free of straps, in the trial's flow. The grid
        of the releases keeps only the corridors at the eighths of the core width and
@@ -1599,9 +1609,15 @@ and of each reset alone                        resets, then ``rst_n`` alone and 
                                                fail on a ``slot_busy`` flop without its set and on
                                                copies with either reset reaching the other domain's
                                                synchronizer
-Clock insertion delay and skew, SRAM pins      ``flow/report_clock.tcl`` in ``make signoff``, passes on
-                                               route-28 (section 9.5.6); failed on route-1 (4.47 ns) and
-                                               route-23 (3.78 ns)
+Clock insertion delay and skew, SRAM pins,     ``flow/report_clock.tcl`` in ``make signoff``, on
+and clock transitions                          sign-off's parasitics since run clock-1, where it fails
+                                               on the layout of route-28 (0.422 ns at a trunk pin at
+                                               ss); passed on route-28 by the layout tool's extraction
+                                               (section 9.5.6), failed on route-1 (4.47 ns) and
+                                               route-23 (3.78 ns); seen to fail on a missing SPEF
+Common clock point of the worst paths          ``flow/report_common_clock.tcl`` (``make common-clock``),
+                                               a record, run on the layout of route-28 (run clock-1);
+                                               seen to fail on a copy without the ``clk`` port
 SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in ``make signoff``, passes
                                                on the routed layout of route-11 (0.069 ns at worst);
                                                seen to fail on a copy with one address driver cut to
