@@ -78,11 +78,12 @@ layout_hook report_common_clock
 
 # Each cell of a clock network gets its depth in cells from the port and its
 # level. The flow names the levels of its own tree by instance, and so did
-# release 1.0 above the builder's trees; the rest are named by their depth,
-# and a cell that drives clock pins directly is a leaf.
+# release 1.0 above the builder's trees, whose cells carry their level in
+# the tree after clkbuf_. A cell that drives clock pins directly is a leaf,
+# and any other is named by its depth.
 set depths [dict create]
 set levels [dict create]
-set clock_of [dict create]
+set masters [dict create]
 foreach port {clk reg_clk} {
   set nets [clock_network_nets $port]
   if {[llength $nets] <= 2} {
@@ -108,20 +109,21 @@ foreach port {clk reg_clk} {
       }
       set name [string map {\\ ""} [$inst getName]]
       dict set depths $name [expr {$above + 1}]
-      dict set clock_of $name $port
+      dict set masters $name [$master getName]
     }
   }
 }
 dict for {name depth} $depths {
   if {[regexp {^(reg_)?clk_(root|hub|first|second|third|tap|leaf|region|delay)(_|\d|$)} $name -> reg level]} {
     dict set levels $name [expr {$level eq "delay" ? "balance" : $level}]
-  } elseif {![dict exists $levels $name]} {
-    set master [[[ord::get_db_block] findInst $name] getMaster]
-    if {$master ne "NULL" && [string match "*lclkp*" [$master getName]]} {
-      dict set levels $name gate
-    } else {
-      dict set levels $name "depth $depth"
-    }
+  } elseif {[dict exists $levels $name]} {
+    continue
+  } elseif {[string match "*lclkp*" [dict get $masters $name]]} {
+    dict set levels $name gate
+  } elseif {[regexp {^clkbuf_(\d+)_} $name -> level]} {
+    dict set levels $name "tree $level"
+  } else {
+    dict set levels $name "depth $depth"
   }
 }
 
@@ -290,18 +292,20 @@ puts $report [format "%-8s %-10s %6s %6s %9s %9s %9s %9s %9s %9s" clock level de
 puts $report [format "%-8s %-10s %6s %6s %9s %9s %9s %9s %9s %9s" "" "" "" "" \
   "mean ns" "worst ns" "mean ns" "worst ns" "mean ns" "worst ns"]
 
+# Rows from the port down, by clock
+set ranks {port root hub region balance gate first second third tree depth tap leaf}
 set order {}
-dict for {key entries} $rows {
-  set depth_sum 0.0
-  foreach entry $entries {
-    set depth_sum [expr {$depth_sum + [lindex $entry 0]}]
-  }
-  lappend order [list $key [expr {$depth_sum / [llength $entries]}]]
+foreach key [dict keys $rows] {
+  lassign [lindex $key 1] word number
+  lappend order [list $key [lsearch $ranks $word] [expr {$number eq "" ? 0 : $number}]]
 }
-foreach item [lsort -real -index 1 [lsort -index 0 $order]] {
-  lassign $item key depth
+set order [lsort -integer -index 2 $order]
+set order [lsort -integer -index 1 $order]
+foreach item [lsort -index {0 0} $order] {
+  set key [lindex $item 0]
   set entries [dict get $rows $key]
   set count [llength $entries]
+  set depth [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 0}]] / double($count)}]
   set launch_lengths  [lmap entry $entries {lindex $entry 1}]
   set capture_lengths [lmap entry $entries {lindex $entry 2}]
   set costs [lmap entry $entries {expr {([lindex $entry 1] + [lindex $entry 2]) / 2.0 * ($late - $early)}}]
