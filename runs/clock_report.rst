@@ -6,8 +6,8 @@
 Clock figures on sign-off's parasitics (clock-1)
 ================================================
 
-Run ``clock-1`` ran ``make clock-report`` and ``make common-clock`` of commit
-1852b5c, with 4 threads, on a copy of the routed layout of release 1.0 (run
+Run ``clock-1`` ran ``make clock-report`` of commit 93dd790 and ``make
+common-clock`` of commit 8a28a27, with 4 threads, on a copy of the routed layout of release 1.0 (run
 ``route-28``, whose layout release 1.0.1 carries). The parasitics came from
 the hand-off extraction rule of the Makefile at the max, nom and min RC
 corners. Its SPEF of the max RC corner equals the one that the sign-off
@@ -80,15 +80,18 @@ Worst ``clk`` trunk transition             -0.049 ns    -0.018 ns
 3 Common clock point
 --------------------
 
-Release 1.0's tree names only its root and hub and the cells of the sixteen
+Release 1.0's tree names its root and hub and the cells of the sixteen
 branches at the hub (eight clock gates, eight region buffers and the
-balancing buffers in front of them). Below them the builder's trees run to
-depths of 9 to 13 cells, so the report names those levels by their depth in
-cells from the ``clk`` pin, and any cell that drives clock pins is a leaf.
-The cost is the mean of the launch and capture path below the common point
-times the difference of the constraints' cell derates, 1.113 - 0.95. The
-tables below are the reports' own, setup at ss and hold at ff, each over the
-worst 1,000 paths between registers and SRAMs of one clock.
+balancing buffers in front of them). Below each branch the layout tool's
+builder grew a tree whose cells carry their level in it (``clkbuf_0_*`` at
+its top), so the report names those levels ``tree 0`` to ``tree 5``. A cell
+that drives clock pins is a leaf, and the depth column gives the mean number
+of cells from the ``clk`` pin, which differs between branches by their
+balancing buffers. The cost is the mean of the launch and capture path below
+the common point times the difference of the constraints' cell derates,
+1.113 - 0.95. The tables below are the reports' own, setup at ss and hold at
+ff, each over the worst 1,000 paths between registers and SRAMs of one
+clock.
 
 .. code-block:: text
 
@@ -96,13 +99,13 @@ worst 1,000 paths between registers and SRAMs of one clock.
    clock    level       depth  paths    launch    launch   capture   capture      cost     slack
                                        mean ns  worst ns   mean ns  worst ns   mean ns  worst ns
    clk      hub           2.0    132     2.191     2.391     2.327     2.412     0.368     1.019
-   clk      depth 5       5.0    129     1.180     1.252     1.209     1.283     0.195     1.273
-   clk      depth 6       6.0    181     0.796     0.904     0.805     0.956     0.130     1.107
-   clk      depth 7       7.0    310     0.684     0.816     0.686     0.839     0.112     0.875
-   clk      depth 8       8.0    142     0.572     0.796     0.576     0.791     0.094     1.076
-   clk      depth 9       9.0     79     0.347     0.578     0.346     0.583     0.056     1.182
+   clk      tree 0        6.7    167     0.794     0.904     0.807     0.956     0.130     1.281
+   clk      tree 1        5.8    223     0.988     1.252     1.005     1.283     0.162     1.107
+   clk      tree 2        7.0    164     0.585     0.783     0.586     0.783     0.095     0.875
+   clk      tree 3        7.7    224     0.641     0.816     0.644     0.839     0.105     1.076
+   clk      tree 4        8.3     54     0.406     0.507     0.403     0.513     0.066     1.183
+   clk      tree 5        9.0     33     0.229     0.241     0.227     0.241     0.037     1.182
    clk      leaf         10.3      3     0.003     0.004     0.005     0.006     0.001     1.941
-   clk      depth 11     11.0     24     0.200     0.201     0.201     0.205     0.033     1.254
    paths: 1000, slack 0.875 to 2.037 ns
    left out among them: recovery checks 1
 
@@ -110,13 +113,14 @@ worst 1,000 paths between registers and SRAMs of one clock.
    clock    level       depth  paths    launch    launch   capture   capture      cost     slack
                                        mean ns  worst ns   mean ns  worst ns   mean ns  worst ns
    clk      hub           2.0    850     0.847     0.913     0.865     0.917     0.139     0.102
-   reg_clk  leaf          3.0      3     0.002     0.002     0.001     0.002     0.000     0.156
-   clk      depth 5       5.0     62     0.410     0.498     0.417     0.513     0.067     0.119
-   clk      depth 6       6.0     48     0.416     0.462     0.421     0.462     0.068     0.136
-   clk      depth 7       7.0     13     0.314     0.366     0.314     0.366     0.051     0.146
-   clk      depth 8       8.0      9     0.236     0.325     0.239     0.323     0.039     0.146
-   clk      depth 9       9.0     13     0.147     0.248     0.150     0.249     0.024     0.157
+   clk      tree 0        5.4     52     0.366     0.408     0.374     0.425     0.060     0.119
+   clk      tree 1        5.8     68     0.432     0.498     0.436     0.513     0.071     0.137
+   clk      tree 2        7.7      3     0.225     0.255     0.230     0.263     0.037     0.175
+   clk      tree 3        7.2     10     0.286     0.331     0.288     0.332     0.047     0.146
+   clk      tree 4        8.3      6     0.167     0.205     0.167     0.206     0.027     0.162
+   clk      tree 5        9.0      6     0.095     0.100     0.097     0.104     0.016     0.169
    clk      leaf         11.0      2     0.001     0.001     0.001     0.001     0.000     0.157
+   reg_clk  leaf          3.0      3     0.002     0.002     0.001     0.002     0.000     0.156
    paths: 1000, slack 0.102 to 0.180 ns
    left out among them: removal checks 8
 
