@@ -46,7 +46,7 @@ foreach {corner path} [list ss_100C_1v60 $slow_path tt_025C_1v80 $typ_path] {
     } elseif {[regexp "^arrivals (signoff|layout) (\\S+) (all|sram) (\\d+) ($number) ($number) ($number) ($number)\$" \
                  $line -> source clock group count first mean last skew]} {
       dict set arrivals [list $corner $source $clock $group] [list $count $first $mean $last $skew]
-    } elseif {[regexp "^slew (signoff|layout) (\\S+) (pins|trunk) ($number) (\\S+)\$" $line -> source clock kind value at]} {
+    } elseif {[regexp "^slew (signoff|layout) (\\S+) (pins|gates|trunk) ($number) (\\S+)\$" $line -> source clock kind value at]} {
       dict set slews [list $corner $source $clock $kind] [list $value $at]
     } elseif {[regexp "^pin (signoff|layout) (\\S+) (earliest|latest) ($number) (\\S+)\$" $line -> source clock rank value at]} {
       dict lappend pins [list $corner $source $clock $rank] [list $value $at]
@@ -72,7 +72,7 @@ foreach corner {ss_100C_1v60 tt_025C_1v80} {
         finish "FAIL (not run: no arrivals of $key at $corner, $source)"
       }
     }
-    foreach key [list "clk pins" "clk trunk" "reg_clk pins" "reg_clk trunk"] {
+    foreach key [list "clk pins" "clk gates" "clk trunk" "reg_clk pins" "reg_clk gates" "reg_clk trunk"] {
       if {![dict exists $slews [list $corner $source {*}$key]]} {
         finish "FAIL (not run: no $key transition at $corner, $source)"
       }
@@ -117,11 +117,15 @@ foreach clock {clk reg_clk} {
 
 puts $report ""
 puts $report "Worst transitions, sign-off's parasitics"
-foreach {corner key} {ss_100C_1v60 "clk pins" ss_100C_1v60 "clk trunk" ss_100C_1v60 "reg_clk pins"
-                      ss_100C_1v60 "reg_clk trunk" tt_025C_1v80 "clk pins" tt_025C_1v80 "reg_clk pins"} {
+set labels {pins "clock pins" gates "gate pins" trunk "trunk nets"}
+foreach {corner key} {ss_100C_1v60 "clk pins" ss_100C_1v60 "clk gates" ss_100C_1v60 "clk trunk"
+                      ss_100C_1v60 "reg_clk pins" ss_100C_1v60 "reg_clk gates" ss_100C_1v60 "reg_clk trunk"
+                      tt_025C_1v80 "clk pins" tt_025C_1v80 "reg_clk pins"} {
   lassign $key clock kind
-  set label [expr {$kind eq "pins" ? "clock pins" : "trunk nets"}]
-  puts $report [format "  %-8s %-11s %-13s %7.3f ns  %s" $clock $label $corner \
+  if {[lindex [dict get $slews [list $corner signoff $clock $kind]] 1] eq "none"} {
+    continue
+  }
+  puts $report [format "  %-8s %-11s %-13s %7.3f ns  %s" $clock [dict get $labels $kind] $corner \
     {*}[dict get $slews [list $corner signoff $clock $kind]]]
 }
 
@@ -139,7 +143,10 @@ foreach corner {ss_100C_1v60 tt_025C_1v80} {
         [lindex $signoff $index] [lindex $layout $index] [expr {[lindex $layout $index] - [lindex $signoff $index]}]]
     }
   }
-  foreach key [list "clk pins" "clk trunk" "reg_clk pins" "reg_clk trunk"] {
+  foreach key [list "clk pins" "clk gates" "clk trunk" "reg_clk pins" "reg_clk gates" "reg_clk trunk"] {
+    if {[lindex [dict get $slews [list $corner signoff {*}$key]] 1] eq "none"} {
+      continue
+    }
     set signoff [lindex [dict get $slews [list $corner signoff {*}$key]] 0]
     set layout  [lindex [dict get $slews [list $corner layout {*}$key]] 0]
     puts $report [format "  %-36s %9.3f %9.3f %+11.3f" "$key transition, [string range $corner 0 1]" \
@@ -160,7 +167,7 @@ foreach clock {clk reg_clk} {
   if {$skew > $skew_limit} {
     lappend misses [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
   }
-  foreach kind {pins trunk} {
+  foreach kind {pins gates trunk} {
     lassign [dict get $slews [list ss_100C_1v60 signoff $clock $kind]] slew at
     if {$slew > $transition_limit} {
       lappend misses [format "%s %s transition %.3f ns over %.1f ns at ss (%s)" $clock $kind $slew $transition_limit $at]
@@ -174,8 +181,8 @@ foreach clock {clk reg_clk} {
 
 puts $report ""
 puts $report "limits on sign-off's parasitics: insertion $insertion_limit ns and skew $skew_limit ns at ss,\
-SRAM clock pins included; transition $transition_limit ns at every clock pin and trunk pin at ss;\
-clock-pin slew $typical_limit ns at tt"
+SRAM clock pins included; transition $transition_limit ns at every clock, gate and trunk pin at ss;\
+slew $typical_limit ns at tt at the register and SRAM clock pins"
 if {[llength $misses] == 0} {
   finish PASS
 }

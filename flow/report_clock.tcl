@@ -51,8 +51,9 @@ layout_hook report_clock
 # ----------------------------------------------------------------------------
 
 # Clock pins by kind (register, sram or gate) and every pin of the trunk
-# nets, for each clock. A gate's clock pin stands on a trunk net or a leaf
-# net, and counts as a clock pin either way.
+# nets, for each clock. The clock pins of the gates are reported apart,
+# because the typical-corner slew bound holds at the pins that the leaf
+# cells drive, and a gate copy is itself a leaf cell.
 set clock_pins [dict create]
 set trunk_pins [dict create]
 set clock_net_drivers {}
@@ -128,12 +129,13 @@ proc write_figures {source} {
   foreach port {clk reg_clk} {
     set origin [get_property [get_ports $port] arrival_max_rise]
     set arrivals {}
-    set worst_pin {0.0 none}
+    set worst [dict create pins {0.0 none} gates {0.0 none}]
     foreach entry [dict get $::clock_pins $port] {
       lassign $entry pin kind
+      set group [expr {$kind eq "gate" ? "gates" : "pins"}]
       set slew [worst_slew $pin]
-      if {$slew > [lindex $worst_pin 0]} {
-        set worst_pin [list $slew [get_full_name $pin]]
+      if {$slew > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $slew [get_full_name $pin]]
       }
       if {$kind eq "gate"} {
         continue
@@ -185,7 +187,9 @@ proc write_figures {source} {
         set worst_trunk [list $slew $net [get_full_name $pin]]
       }
     }
-    puts $::figures [format "slew %s %s pins %.4f %s" $source $port {*}$worst_pin]
+    foreach group {pins gates} {
+      puts $::figures [format "slew %s %s %s %.4f %s" $source $port $group {*}[dict get $worst $group]]
+    }
     puts $::figures [format "slew %s %s trunk %.4f %s:%s" $source $port {*}$worst_trunk]
   }
 }
