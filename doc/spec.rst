@@ -1295,9 +1295,10 @@ The checks below hold the tree to its budgets and to the specification's limits.
        its driver and 0.35 ns (``flow/report_trunks.py``, ``make check-trunks``).
    * - Clock report
      - Insertion delay and skew from the ``clk`` pin at the slow corner, SRAM
-       clock pins included, the worst transition at a clock pin and at a trunk
-       pin at the slow corner and the worst clock-pin slew at the typical
-       corner, against 3.5 ns, 0.6 ns, 0.4 ns and 150 ps. The figures are
+       clock pins included, the worst transition at a clock pin, a clock
+       gate's pin and a trunk pin at the slow corner, and the worst slew at
+       the register and SRAM clock pins at the typical corner, against 3.5 ns,
+       0.6 ns, 0.4 ns and 150 ps. The figures are
        taken on sign-off's parasitics and set beside those of the layout
        tool's own extraction (``flow/report_clock.tcl``, ``make clock-report``).
    * - Common clock report
