@@ -69,6 +69,7 @@ signoff-5    66,918  sign-off   --                --        --        --        
 signoff-6    66,918  sign-off   +0.523            0.000     +0.097    --        0    --          signoff.rst
 release-101  66,918  release    +0.523            0.000     +0.097    --        0    --          signoff.rst
 clock-1      66,918  reports    --                --        --        --        --   --          clock_report.rst
+clock-2      --      reports    --                --        --        --        --   --          clock_report.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -81,9 +82,9 @@ would have synthesized the RTL of the day again. Runs ``place-10`` to
 never committed; their figures belong to no commit. Run ``place-14`` is the
 RTL of commit 668eedc on the edge-channel floorplan (4 threads); the main
 build of the same commit at 8 threads gave the same figures, cell for cell.
-Run ``place-15`` placed the same RTL on the floorplan of ``place-8``. Run
-``clock-1`` ran the clock reports on the layout of release 1.0 and made no
-layout of its own.
+Run ``place-15`` placed the same RTL on the floorplan of ``place-8``. Runs
+``clock-1`` and ``clock-2`` ran the clock reports on the layouts of release
+1.0 and of the new tree and made no layout of their own.
 
 Runs ``route-30`` to ``route-50`` were the fourth tree design, each with its
 own tree and routing, and ``clock_tree.rst`` (section 5) gives all of them;

@@ -3,12 +3,15 @@
    clock_report.rst: clock figures on sign-off's parasitics
    ===========================================================================
 
-Clock figures on sign-off's parasitics (clock-1)
-================================================
+Clock figures on sign-off's parasitics (clock-1, clock-2)
+=========================================================
 
-Run ``clock-1`` ran ``make clock-report`` of commit 93dd790 and ``make
-common-clock`` of commit 8a28a27, with 4 threads, on a copy of the routed layout of release 1.0 (run
-``route-28``, whose layout release 1.0.1 carries). The parasitics came from
+Run ``clock-1`` ran ``make clock-report`` of commit 185c0fd and ``make
+common-clock`` of commit 8a28a27, with 4 threads, on a copy of the routed
+layout of release 1.0 (run ``route-28``, whose layout release 1.0.1
+carries). Run ``clock-2`` ran the same on a copy of a routed layout of the
+new tree of section 9.5 of the specification (DEF sha256 3dc363c88f24...),
+the first to be routed after its adoption. The parasitics came from
 the hand-off extraction rule of the Makefile at the max, nom and min RC
 corners. Its SPEF of the max RC corner equals the one that the sign-off
 command extracted from the same layout in run ``handoff-1`` apart from the
@@ -30,6 +33,7 @@ Figure                                        Limit           clock-1           
 ``clk`` mean insertion at ss                  --              3.225 ns            3.319 ns
 ``clk`` skew at ss, SRAM pins included        0.6 ns          0.346 ns            0.394 ns
 Worst ``clk`` clock-pin transition at ss      0.4 ns          0.203 ns            --
+Worst ``clk`` clock gate pin at ss            0.4 ns          0.187 ns            --
 Worst ``clk`` trunk transition at ss          0.4 ns          0.422 ns            --
 Worst ``clk`` clock-pin slew at tt            150 ps          128 ps              --
 ``reg_clk`` insertion and skew at ss          3.5 and 0.6 ns  0.751 and 0.004 ns  0.77 and
@@ -133,7 +137,77 @@ credit came within 5% of the difference of the cell derates times the
 arrival at the common point found, the rest being the smaller late derate
 on wires.
 
-4 Checks seen to fail
+4 Layout of the new tree (clock-2)
+----------------------------------
+
+The table gives the clock report's figures on sign-off's parasitics for the
+new tree. The report fails on the typical-corner slew of one lane's clock
+pins, which the layout tool's extraction puts at 183 ps.
+
+============================================  ==============  ==================
+Figure                                        Limit           clock-2
+============================================  ==============  ==================
+``clk`` insertion at ss, first to last        3.5 ns          2.397 to 2.828 ns
+``clk`` mean insertion at ss                  --              2.678 ns
+``clk`` skew at ss, SRAM pins included        0.6 ns          0.431 ns
+Worst ``clk`` clock-pin transition at ss      0.4 ns          0.290 ns
+Worst ``clk`` clock gate pin at ss            0.4 ns          0.311 ns
+Worst ``clk`` trunk transition at ss          0.4 ns          0.342 ns (``clk_root/A``)
+Worst ``clk`` clock-pin slew at tt            150 ps          169 ps
+Worst ``reg_clk`` clock-pin slew at tt        150 ps          149 ps
+============================================  ==============  ==================
+
+.. code-block:: text
+
+   clock: FAIL clk clock-pin slew 0.169 ns over 0.150 ns at tt (g_lane[1].u_lane.acc_i[3][21]$_DFFE_PP_/CLK)
+
+The layout tool's extraction gave 0.076 to 0.096 ns less insertion at ss and
+0.020 ns less skew, and within 0.01 ns of sign-off's at tt. The common clock
+report gives the following levels, named by the flow's own instances.
+
+.. code-block:: text
+
+   Common clock point of the worst 1000 setup paths, 6_final, ss_100C_1v60, functional mode
+   clock    level       depth  paths    launch    launch   capture   capture      cost     slack
+                                       mean ns  worst ns   mean ns  worst ns   mean ns  worst ns
+   clk      hub           2.0    496     1.701     1.802     1.723     1.793     0.279     1.083
+   clk      first         3.0    176     1.389     1.461     1.344     1.447     0.223     1.273
+   clk      second        4.0    235     1.092     1.132     1.068     1.139     0.176     1.122
+   clk      third         5.0     54     0.786     0.886     0.764     0.848     0.126     1.238
+   clk      tap           6.0     36     0.469     0.511     0.466     0.500     0.076     1.124
+   clk      leaf          7.0      3     0.006     0.006     0.005     0.006     0.001     1.311
+
+   Common clock point of the worst 1000 hold paths, 6_final, ff_n40C_1v95, functional mode
+   clock    level       depth  paths    launch    launch   capture   capture      cost     slack
+                                       mean ns  worst ns   mean ns  worst ns   mean ns  worst ns
+   clk      hub           2.0    598     0.636     0.687     0.662     0.713     0.106     0.088
+   clk      first         3.0    241     0.512     0.559     0.535     0.580     0.085     0.083
+   clk      second        4.0    108     0.378     0.413     0.403     0.461     0.064     0.117
+   clk      third         5.0     35     0.264     0.316     0.293     0.318     0.045     0.124
+   clk      tap           6.0     15     0.134     0.156     0.170     0.193     0.025     0.131
+   clk      leaf          7.0      2     0.000     0.000     0.000     0.000     0.000     0.157
+   reg_clk  root          1.0      1     0.152     0.152     0.152     0.152     0.025     0.149
+
+The table below sets the two trees side by side over the same count of
+paths.
+
+==============================================  ===========  ===========
+Figure                                          clock-1      clock-2
+==============================================  ===========  ===========
+Worst setup paths sharing only root and hub     132          496
+Mean cost of the worst 1,000 setup paths        0.150 ns     0.229 ns
+Worst setup slack among them                    0.875 ns     1.083 ns
+Worst hold paths at ff sharing only root, hub   850          598
+Mean cost of the worst 1,000 hold paths         0.127 ns     0.093 ns
+Worst hold slack among them                     0.102 ns     0.083 ns
+==============================================  ===========  ===========
+
+Half of the worst setup paths of the new tree meet only at the hub, and
+their mean cost of 0.279 ns is above the 0.16 ns of the stage budget, though
+below the 0.368 ns of release 1.0's hub paths, because the new tree is
+shorter.
+
+5 Checks seen to fail
 ---------------------
 
 ``make clock-report`` with ``HANDOFF`` set to an empty folder, its SPEF
@@ -151,11 +225,11 @@ failed both checks in the same way:
 
    common clock: FAIL (not run: no clock port clk in 6_final.odb)
 
-5 Not run
+6 Not run
 ---------
 
-The new tree's routed layout was not ready at the time of this run, so
-neither report has been run on it. The common clock report leaves out paths
+Run ``clock-2`` took the new tree's layout as it stood in the build of that
+tree, without its own record of the flow's commit. The common clock report leaves out paths
 that start or end at a port, paths between the two clocks, and recovery,
 removal and clock-gating checks. The layout tool's figures at tt come from
 the same rules as at ss, because its rules file holds one model.
