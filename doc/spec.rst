@@ -1613,12 +1613,14 @@ and of each reset alone                        resets, then ``rst_n`` alone and 
 Clock insertion delay and skew, SRAM pins,     ``flow/report_clock.tcl`` in ``make signoff``, on
 and clock transitions                          sign-off's parasitics since run clock-1, where it fails
                                                on the layout of route-28 (0.422 ns at a trunk pin at
-                                               ss); passed on route-28 by the layout tool's extraction
+                                               ss), and in run clock-2 on the new tree's (169 ps at
+                                               tt); passed on route-28 by the layout tool's extraction
                                                (section 9.5.6), failed on route-1 (4.47 ns) and
                                                route-23 (3.78 ns); seen to fail on a missing SPEF
 Common clock point of the worst paths          ``flow/report_common_clock.tcl`` (``make common-clock``),
-                                               a record, run on the layout of route-28 (run clock-1);
-                                               seen to fail on a copy without the ``clk`` port
+                                               a record, run on the layout of route-28 and on the new
+                                               tree's (runs clock-1 and clock-2); seen to fail on a
+                                               copy without the ``clk`` port
 SRAM address and mask pin transitions          ``flow/report_sram_pins.tcl`` in ``make signoff``, passes
                                                on the routed layout of route-11 (0.069 ns at worst);
                                                seen to fail on a copy with one address driver cut to
