@@ -10,12 +10,11 @@ Run ``clock-1`` ran ``make clock-report`` of commit 185c0fd and ``make
 common-clock`` of commit 8a28a27, with 4 threads, on a copy of the routed
 layout of release 1.0 (run ``route-28``, whose layout release 1.0.1
 carries). Run ``clock-2`` ran the same on a copy of a routed layout of the
-new tree of section 9.5 of the specification (DEF sha256 3dc363c88f24...),
-the first to be routed after its adoption. The parasitics came from
-the hand-off extraction rule of the Makefile at the max, nom and min RC
-corners. Its SPEF of the max RC corner equals the one that the sign-off
-command extracted from the same layout in run ``handoff-1`` apart from the
-date line. The clock report took 20 s and the common clock report 9 s.
+new tree of section 9.5 of the specification (DEF sha256 3dc363c88f24...).
+The parasitics came from the hand-off extraction rule of the Makefile at the
+max, nom and min RC corners. On release 1.0's layout its SPEF of the max RC
+corner equals the one that the sign-off command extracted in run
+``handoff-1``, apart from the date line. The clock report took 20 s and the common clock report 9 s.
 
 1 Clock report
 --------------
