@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks signoff scan-shift reset-sim drop picture equiv check-floorplan \
+.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks common-clock signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
@@ -474,13 +474,45 @@ clock-budget-fails: doc/gen_clock_budget.py $(LIB_SLOW) $(LIB_TYP) $(SRAM_LIB)
 # Clock reports
 # ----------------------------------------------------------------------------
 
-# Insertion delay and skew at the slow corner, SRAM clock pins included,
-# against the specification's 3.5 ns and 0.6 ns
-clock-report: $(BUILD)/6_final.odb
-	CLOCK_STAGE=6_final $(RUN_LAYOUT) flow/report_clock.tcl > $(LOGS)/6_clock.log 2>&1 || \
-	  { tail -n 20 $(LOGS)/6_clock.log; exit 1; }
-	@cat $(REPORTS)/6_final_clock.txt
-	@tail -n 1 $(REPORTS)/6_final_clock.txt | grep -q "clock: PASS"
+# Insertion delay, skew and clock transitions on sign-off's parasitics (the
+# hand-off SPEF of the max and nom RC corners), against the specification's
+# limits, with the same figures on the layout tool's own extraction beside
+# them. Each corner is timed in a session of its own.
+CLOCK_CORNERS := slow typ
+CLOCK_FIGURES := $(foreach corner,$(CLOCK_CORNERS),$(REPORTS)/6_final_clock_$(corner).txt)
+
+clock-report: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$(DESIGN)_rc_nom.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $(CLOCK_FIGURES) $(REPORTS)/6_final_clock.txt
+	@for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_STAGE=6_final HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/report_clock.tcl \
+	    > $(LOGS)/6_clock_$$corner.log 2>&1 || \
+	  { tail -n 5 $(LOGS)/6_clock_$$corner.log; \
+	    echo "clock: FAIL (the $$corner session ended failed, $(LOGS)/6_clock_$$corner.log)" \
+	      >> $(REPORTS)/6_final_clock_$$corner.txt; }; \
+	done
+	@tclsh flow/clock_verdict.tcl $(REPORTS)/6_final_clock.txt $(CLOCK_FIGURES); \
+	  status=$$?; cat $(REPORTS)/6_final_clock.txt; exit $$status
+
+# Common clock point of the worst setup paths at ss and hold paths at ff on
+# sign-off's parasitics, by level of the tree, each check timed in a session
+# of its own. The report is a record, without a verdict of its own.
+COMMON_CLOCK_CHECKS := setup:slow hold:fast
+
+common-clock: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$(DESIGN)_rc_min.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	@failed=0; \
+	for pair in $(COMMON_CLOCK_CHECKS); do \
+	  check=$${pair%%:*}; corner=$${pair#*:}; report=$(REPORTS)/6_final_common_clock_$$check.txt; \
+	  rm -f $$report; \
+	  COMMON_CLOCK_CHECK=$$check HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/report_common_clock.tcl \
+	    > $(LOGS)/6_common_clock_$$check.log 2>&1 || { tail -n 5 $(LOGS)/6_common_clock_$$check.log; failed=1; }; \
+	  test -f $$report && cat $$report; \
+	  tail -n 1 $$report 2>/dev/null | grep -q "^common clock: " || \
+	    echo "common clock: FAIL ($$check at $$corner ended without a report, $(LOGS)/6_common_clock_$$check.log)"; \
+	  tail -n 1 $$report 2>/dev/null | grep -q "^common clock: done" || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Routed transitions at the slow corner on the SRAM pins that the kit limits
 # to 0.04 ns, against the 0.10 ns that the layout holds them to
