@@ -192,7 +192,7 @@ set first_fanout           4
 set hub_west_shift         60.0
 set unit_reach             300.0
 set trunk_slew             0.35
-set leaf_slew              0.26
+set leaf_slew              0.22
 set aim_quantile           0.97
 
 # Margins that the repairs after the tree aim at
