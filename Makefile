@@ -193,7 +193,7 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place
 
 cts: $(BUILD)/4_cts.odb
 
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_parity.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_parity.tcl flow/tree_sizing.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call layout,cts,4_1_cts)
@@ -246,7 +246,7 @@ $(BUILD)/5_1_groute.stamp: $(BUILD)/4_cts.odb flow/groute.tcl $(FLOW_COMMON) FOR
 $(BUILD)/5_1_groute.odb: $(BUILD)/5_1_groute.stamp
 	$(call layout,groute,5_1_groute)
 
-$(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/widen_tapers.tcl flow/eco_trunks.tcl flow/trunk_hold.tcl flow/report_trunks.py $(FLOW_COMMON) FORCE
+$(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/widen_tapers.tcl flow/eco_trunks.tcl flow/trunk_hold.tcl flow/tree_sizing.tcl flow/tree_balance.tcl flow/report_trunks.py $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/5_3_trunks.odb &: $(BUILD)/6_final.stamp
 	$(call layout,droute,5_2_droute)

@@ -29,6 +29,15 @@ detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
 
 source flow/widen_tapers.tcl
 source flow/eco_trunks.tcl
+
+# ----------------------------------------------------------------------------
+# Leaves balanced on the routed trunks
+# ----------------------------------------------------------------------------
+
+source flow/tree_sizing.tcl
+source flow/tree_balance.tcl
+source flow/widen_tapers.tcl
+source flow/eco_trunks.tcl
 save_stage 5_3_trunks
 
 # ----------------------------------------------------------------------------

@@ -4,7 +4,8 @@
 
 # A trunk net whose wire still runs at default width past the pin access
 # allowance after the widening is taken out and routed again, now among
-# the finished routing, and its tapers are widened once more.
+# the finished routing, and its tapers are widened once more. It is routed
+# first, so that the nets at its pins make way for its rule.
 set eco_def [report_file 5_4_trunks_eco.def]
 for {set eco_round 1} {1} {incr eco_round} {
   write_def $eco_def
@@ -30,7 +31,7 @@ for {set eco_round 1} {1} {incr eco_round} {
     }
   }
   detailed_route -output_drc [report_file 5_4_trunks_eco_drc.rpt] \
-    -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+    -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $failing -verbose 0
   source flow/widen_tapers.tcl
 }
 file delete $eco_def
