@@ -1135,58 +1135,107 @@ before the straps are placed. The straps are derived in section 9.6.
 9.5 Clock tree
 --------------
 
-The ``clk`` tree described in sections 9.5.1 to 9.5.5 is drawn by the flow from the
-pin down to the leaf cells. Every net above the leaf cells is a trunk net. It has one
-driver, lies on a corridor that the grid keeps free of straps, and is routed on met4
-or met5 at double width and double spacing. Every register and SRAM clock pin is
-reached from the pin through six ``sky130_fd_sc_hd__clkinv_16`` and one leaf cell.
-``reg_clk`` has a small tree of its own from its pin at the register port.
+The ``clk`` tree of release 1.1 is drawn by the flow from the pin down to the leaf
+cells, as sections 9.5.1 to 9.5.5 describe. Every net above the leaf cells is a
+trunk net. It has one driver, lies on a corridor that the grid keeps free of straps
+(section 9.6.4), and is routed on met4 or met5 at double width and double spacing.
+Every register and SRAM clock pin is reached from the pin through six inverters and
+one leaf cell. ``reg_clk`` has a small tree of its own from its pin at the register
+port.
 
-This distribution was built and routed as a trial (section 9.5.7) and missed its load
-budget on six of 214 trunk nets. The layout of releases 1.0 and 1.0.1 therefore
-carries the earlier tree of section 9.5.6, on the grid without the channel corridors.
+This distribution was first built and routed as a trial (section 9.5.7), and
+release 1.1 adopts it with the corrections of the design review (design review,
+section 4). The layout of releases 1.0 and 1.0.1 carries the earlier tree of
+section 9.5.6, on the grid without the channel corridors.
 
 9.5.1 Structure
 ~~~~~~~~~~~~~~~
 
-The stages of the tree are listed in the table below, from the pin down.
+The stages of the tree are listed in the table below, from the pin down. The cells
+from the first level to the taps are placed as ``clkinv_16`` and may be sized down
+to ``clkinv_8`` or ``clkinv_4`` (section 9.5.2).
 
-=============  ================================  ==================================  ===================================
-Stage          Cell                              Placed                              Drives
-=============  ================================  ==================================  ===================================
-Root           ``clkinv_16``                     in the core row above ``clk``       the climb to the hub
-Hub            ``clkinv_16``, one per branch     at the core's centre                a level-1 net
-Levels 1 to 3  ``clkinv_16``, one per branch     on the corridors below              the next level's net
-Tap            ``clkinv_16``                     at an end of a level-3 net          the leaf cells of one region
-Leaf           ``sdlclkp_4`` or ``clkbuf_16``    in its cluster, or at its SRAM pin  the clock pins of its cluster
-=============  ================================  ==================================  ===================================
+=============  ==================================  ==========================================  ===================================
+Stage          Cells                               Placed                                      Drives
+=============  ==================================  ==========================================  ===================================
+Root           one ``clkinv_16``                   in the first core row, its input beside     the climb to the hub
+                                                   the ``clk`` pin
+Hub            one ``clkinv_16``                   on the band's southern quarter row, 60 um   the six first-level cells
+                                                   west of the core's centre
+Level 1        six ``clkinv_16``, three a side     together at the hub's x, half way between   up to four second-level cells each
+                                                   the quarter row and the band's middle
+Level 2        ``clkinv_16``, one per area         at the arm point of its side, on the        the third-level cells of its area
+                                                   band's middle 210 um from the hub's x
+Level 3        ``clkinv_16``, one per tap group    at its area's point, a corridor crossing    the taps of one group
+                                                   or the area's centre
+Tap            ``clkinv_16``, one per leaf group   at the centre of its leaf group, or moved   the leaf cells of its group
+                                                   toward the arm point
+Leaf           gate copy (``sdlclkp_4``) or        in its cluster, or at its SRAM pin          the clock pins of its cluster
+               clock buffer (``clkbuf_16``,
+               ``clkbuf_4`` at an SRAM pin)
+=============  ==================================  ==========================================  ===================================
 
 The ``clk`` pin lies on the south edge, in the channel between ``u_che1`` and
 ``u_resp``. The root's net climbs that channel on the met4 corridor of the pin's
-column to the middle of the band, and runs on met5 along the band's middle to the
-hub. The hub stands at the core's centre (x = 1,697.6 um, y = 1,217.2 um from the
-die's lower left corner), about 283 um east of the pin's column.
+column to the band's southern quarter row (y = 990.95 um, section 9.6.4), and runs
+on met5 along that row to the hub. The hub stands on the quarter row rather than
+at the band's middle because the climb to the middle exceeded its load budget in
+the trial (section 9.5.7). The first-level cells stand at the hub's x, and each of
+them drives the second-level cells of its share at its side's arm point. The three
+shares of a side stand a strap pitch (54.4 um) apart north to south, so that the
+first-level nets do not run side by side.
+
+The hub's x divides the tree into a west and an east side. Each side has three
+first-level cells, and each of them drives at most four second-level cells, so a
+side takes at most twelve second-level nets. The flow stops if a side needs more.
+The western half of the core needs more second-level nets than the eastern half,
+so the hub, and with it the line between the sides, stands 60 um west of the
+core's centre (x = 1,697.6 um from the die's lower left corner). Six first-level
+inputs load the hub's net with about 0.245 pF of pins, against 0.286 pF for the
+trial's seven, which leaves about 0.05 pF of its 0.30 pF budget to the wire.
 
 The three tree levels run on the following corridors:
 
 * met5 along the band's middle and its two quarter heights,
-* met4 at the eighths of the core width within the band,
+* met4 at the eighths of the core width within the band and over the ``clk`` pin,
 * met4 in the middle of every macro channel, through both macro rows and the edge
   channels.
 
 The corridors of the macro channels give the register strips of every channel a
 reserved track, and reach the port-1 SRAM clock pins (``clk1``, on met4), which lie
-on each macro's west edge about 654 um beyond the band. The taps stand at the ends
-of the last level, and each feeds the leaf cells of one compact region through met4
-or met5 drops.
+on each macro's west edge about 654 um beyond the band.
+
+Clock pins are grouped by unit as well as by place, so that the paths between the
+registers of one unit share the tree below the hub. A unit is the top-level
+instance that holds the register or SRAM. The grouping follows the rules below.
+
+* Each unit takes the side of the hub's x where most of its clock pins lie. A
+  clock pin within 300 um of the hub's x follows its unit to that side, and a pin
+  farther out stays on its own side.
+* The registers behind each clock gate form one domain, and the ungated registers
+  form one domain for each unit, so an ungated leaf cluster holds the registers of
+  one unit. The registers behind a clock gate take the unit of most of that gate's
+  clock pins.
+* Each quarter of the core (a side and a half of the band) is built on its own up
+  to the second level. Its leaf clusters are packed by load into tap groups, the
+  taps into areas, and each area gets one second-level cell.
+* The second-level cells of both halves of a side are ordered by the bearing of
+  their main unit from the arm point. The two cuts between the side's three
+  first-level cells fall where the fewest units are split, and the shares are then
+  kept as even as that allows.
+
+The band's middle therefore divides only the second-level areas. A unit too large
+for one first-level cell spans two or more. The tree stage prints the cells of each
+level, the second-level nets and units of each first-level cell, and the
+first-level cells above the clock pins of each unit.
 
 Every gated register is clocked through a copy of its unit's clock gate (section
-7.3) at its own leaf, and every other register through a ``clkbuf_16`` leaf. Gated
-and ungated registers therefore stand the same number of cells below the hub, and
-no path passes two gates. Each of the twenty SRAM clock pins (``clk0`` and ``clk1``
-of every macro) has a leaf cell of its own beside the pin. A leaf cluster is sized
-so that its leaf cell holds the clock-pin slew to the sign-off's limit of 150 ps at
-the typical corner. Section 9.5.4 gives the cluster loads.
+7.3) at its own leaf, and every other register through a clock buffer. Gated and
+ungated registers therefore stand the same number of cells below the hub, and no
+path passes two gates. Each of the twenty SRAM clock pins (``clk0`` and ``clk1`` of
+every macro) has a leaf cell of its own beside the pin. A leaf cluster is sized so
+that its leaf cell holds the clock-pin slew to the sign-off's limit of 150 ps at the
+typical corner. Section 9.5.4 gives the cluster loads.
 
 9.5.2 Nets and balance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1197,11 +1246,28 @@ then see the wire of the others. The trial trees of that shape broke the clock
 transition (run record "Clock tree", section 3). Every level is driven by one cell
 per branch, so that no net carries more than its budget.
 
-The branches are balanced by the positions of the taps and, at the last level, by
-wire length or the size of the leaf cells, never by strings of delay cells. A
-string of abutted delay cells has no wire on met4 or met5 between them and fails
-the trunk report. The flow sizes each level on its extracted load, not on its
-estimate.
+The branches are balanced by the positions of the taps and by the size of the cells,
+never by strings of delay cells. A string of abutted delay cells has no wire on
+met4 or met5 between them and fails the trunk report.
+
+The tree is sized twice. At the tree stage, level by level from the first level
+down to the leaves, each cell takes the size of its family that brings the latest
+clock pin below it nearest to the 97th percentile of its level. The families are
+``clkinv_16`` to ``clkinv_4`` for a trunk cell, the clock buffers and single clock
+delay buffers for a buffer leaf, and ``sdlclkp_4`` to ``sdlclkp_1`` for a gate
+copy. The trunk wire is estimated there at 0.29 fF/um on met5 and 0.20 fF/um on
+met4, as routed trunks measured. A trunk cell takes only a size whose load budget
+holds its net's load with a margin of 30%, and keeps its transition within
+0.35 ns. A leaf cell keeps its transition within 0.22 ns at the
+slow corner, because at 0.26 ns gate copies were sized down to ``sdlclkp_2`` and
+``sdlclkp_1`` and a lane's clock pins reached 169 ps at the typical corner (run
+clock-2).
+
+Once the trunks are routed and repaired (section 9.5.3), the leaf cells are sized
+again by the same rule on the extracted trunks, at the slow corner without the
+grade's derates. Only the resized leaf cells move, and their nets are routed again
+with the tap nets first, before the trunks are frozen. The trunk cells keep the
+sizes of the tree stage.
 
 From the pin to the taps the tree has six inversions, and the leaf cells do not
 invert, so every clock pin takes the rising edge of ``clk`` as its own. The flow
@@ -1214,11 +1280,39 @@ edge.
 
 The global router gives no met5 guide to a net under the double-width rule,
 whatever the rule's width and spacing, and the trunks then fall to met3 (run record
-"Clock tree", section 1). The trunk nets are therefore routed first, globally
-without the rule but held to met4 and met5. For the detailed route they take the
-rule back, with the taper at each pin widened to double width where the design
-rules allow. The corridors are reserved before the straps are placed (section
-9.6.4).
+"Clock tree", section 1). The trunk nets are therefore routed globally without the
+rule but held to met4 and met5. For the detailed route they take the rule back and
+are routed ahead of every other net, while met4 and met5 are still free. The taper
+at each pin is then widened to double width where the design rules allow. The
+corridors are reserved before the straps are placed (section 9.6.4).
+
+A trunk net whose wire still runs at default width past its pin access after the
+widening is taken out and routed again among the finished routing, ahead of the
+nets at its pins, and its tapers are widened once more. This trunk repair runs at
+most ten rounds and ends with a verdict. It either states after how many rounds no
+trunk net was left tapered, or stops after the tenth and names the nets still
+tapered, which then fail the trunk report.
+
+The detailed route stage runs in the order below.
+
+1. The trunk nets are routed first and the other nets after them.
+2. The tapers are widened and the trunk repair runs.
+3. The leaf cells are sized again on the extracted trunks (section 9.5.2), their
+   nets are routed again, the tapers are widened and the trunk repair runs again.
+4. The trunks are frozen. The database is saved, the trunk nets are marked
+   dont_touch and the cells on them are locked.
+5. Timing, hold and transitions are repaired on extracted wires, in rounds that
+   route the changed nets again.
+6. Fillers are placed, the cells on the trunks are released and the final database
+   is written.
+
+From the freeze on, every detailed route sees each trunk net as special wiring of
+the same shapes, which the router leaves in place. The net's routed wire is set
+aside for the route and put back after it, so extraction and timing see the routed
+trunks. This is needed because the router moves routed trunk wire to make way for
+other nets, whatever its wire type or dont_touch. The trunk wiring check (section
+9.5.5) compares the trunk nets of the final database with those of the database
+saved at the freeze.
 
 9.5.4 Budgets
 ~~~~~~~~~~~~~
@@ -1255,12 +1349,15 @@ double-width met5 and 0.12 fF/um for met4.
 
 The climb is the longest trunk net. It holds its budget only at its layers' own
 extracted capacitance and would exceed it at the routed trunks' average, so its
-extracted load is the first figure of the trunk report to confirm.
+extracted load is the first figure of the trunk report to confirm. The tables
+below take the climb to a hub at the core's centre, where the plan first placed
+it. The climb of release 1.1 ends on the quarter row, about 226 um lower and 60 um
+nearer the pin's column, so their climb loads are upper bounds for it.
 
 The driving cell that the constraints set on the ``clk`` port gives the root's
 input an edge that reaches the slew budget with 3.4 fF of wire on the port's net.
-The root therefore stands in the core row straight above the pin, and the port's
-net is a run of about 20 um from the die edge to the core.
+The root therefore stands in the first core row with its input beside the pin, and
+the port's net is a run of about 20 um from the die edge to the core.
 
 With every trunk net at 0.30 pF, the path reaches the clock pins 0.09 ns inside the
 insertion limit. The tree of runs cts-4 and route-1 came out 0.66 to 0.93 ns longer
@@ -1283,10 +1380,12 @@ estimates.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures of section 9.5.4 are estimates from the cell tables. They are measured
-on the routed and extracted tree, and the run record "Clock tree" holds the
-measurements, with the stages of the worst path set against the path table above.
-The checks below hold the tree to the specification's limits and report it against
-its budgets.
+on the routed and extracted tree of the final database, and the run record "Clock
+tree" holds the measurements, with the stages of the worst path set against the
+path table above. The checks below hold the tree to the specification's limits and
+report it against its budgets. The trunk report, the wiring check, the clock
+report and the failing cases of the wiring and parity checks run in ``make
+signoff``. The common clock report runs on its own.
 
 .. list-table::
    :header-rows: 1
@@ -1296,36 +1395,52 @@ its budgets.
      - What it holds
    * - Parity check of the flow
      - Six inversions from the ``clk`` pin to every clock pin, or the flow stops
-       (``flow/clock_parity.tcl``, seen to fail by ``make check-parity-fails``).
+       (``flow/clock_parity.tcl``). Its failing case takes the hub and the first
+       tap out of copies of the tree stage's database, and the check must stop on
+       each copy and count and name the clock pins below the cell taken out and
+       no others (``make check-parity-fails``).
+   * - Tree stage counts
+     - The cells of each level (six first-level cells), the second-level nets and
+       units of each first-level cell, and the first-level cells above the clock
+       pins of each unit, printed by the flow, which stops when a side needs more
+       than twelve second-level nets.
+   * - Trunk repair verdict
+     - The number of rounds after which no trunk net was left tapered past its pin
+       access, or the nets still tapered after the tenth round, printed by the
+       flow.
    * - Trunk wiring check
      - Every trunk net's wire rectangles and vias in the final database equal to
-       those of the database saved when the trunks were frozen
-       (``flow/check_trunk_wiring.tcl``, ``make check-trunk-wiring``).
+       those of the database saved when the trunks were frozen. A net also fails
+       when it stands in one database only or has no wire
+       (``flow/check_trunk_wiring.tcl``, ``make check-trunk-wiring``). Its failing
+       case passes the final database against itself and must fail copies with
+       one trunk segment moved by a track and with one trunk wire taken off and
+       another net renamed, on those nets alone (``make
+       check-trunk-wiring-fails``).
    * - Trunk report
-     - Every trunk net by its layers, width, load and worst transition at the slow
-       corner on sign-off's parasitics. A net fails on the three terms below. Its
-       load against the budget of its driver and its transition against 0.35 ns
-       are counted apart and never fail it (``flow/report_trunks.py``,
-       ``make check-trunks``).
+     - Every trunk net of the final database by its layers, width, load and worst
+       transition at the slow corner on sign-off's parasitics. A net fails on the
+       three terms below. Its load against the budget of its driver and its
+       transition against 0.35 ns are counted apart and never fail it
+       (``flow/report_trunks.py``, ``make check-trunks``).
    * - Clock report
      - Insertion delay and skew from the ``clk`` pin at the slow corner, SRAM
        clock pins included, the worst transition at a clock pin, a clock
        gate's pin and a trunk pin at the slow corner, and the worst slew at
        the register and SRAM clock pins at the typical corner, against 3.5 ns,
-       0.6 ns, 0.4 ns and 150 ps. The figures are
+       0.6 ns, 0.4 ns and 150 ps, on the final database. The figures are
        taken on sign-off's parasitics and set beside those of the layout
        tool's own extraction (``flow/report_clock.tcl``, ``make clock-report``).
    * - Common clock report
      - The last cell shared by the launch and capture clock paths of the
        worst 1,000 setup paths at the slow corner and hold paths at the fast
-       corner, by level of the tree, with the unshared clock path below it
-       and its cost under OCV and the aging derate
+       corner on sign-off's parasitics, by level of the tree, with the unshared
+       clock path below it and its cost under OCV and the aging derate
        (``flow/report_common_clock.tcl``, ``make common-clock``). It is a
-       record and has no verdict.
+       record and has no verdict. It shows how far the grouping by unit keeps
+       the worst paths below the hub, against release 1.0's tree (run clock-1).
    * - Floorplan check
-     - Every corridor of section 9.5.1 free of straps, in the trial's flow. The grid
-       of the releases keeps only the corridors at the eighths of the core width and
-       over ``clk`` (section 9.6).
+     - Every corridor of section 9.5.1 free of straps (section 9.6.4).
    * - Sign-off electrical check
      - The clock transition of 0.4 ns at the slow corner and the clock-pin slew of
        150 ps at the typical corner.
@@ -1385,13 +1500,13 @@ report fails on it (``signoff/pending``). Held to met4 and met5 in global routin
 (route-29), 99.1% of the trunk wire moved there, but the longer, wider wires took
 the insertion delay to 4.05 ns and the skew to 0.69 ns.
 
-9.5.7 Trial of the distribution
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+9.5.7 Trial and adoption of the distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The distribution of sections 9.5.1 to 9.5.5 was drawn by the flow of commit 6efc530
-on the grid with the channel corridors, and routed in runs route-30 to route-50 (run
-record "Clock tree", section 5). The table below gives its best run against the
-limits and the budgets of section 9.5.4.
+The distribution was first drawn by the flow of commit 6efc530 on the grid with the
+channel corridors, and routed in runs route-30 to route-50 (run record "Clock
+tree", section 5). The table below gives its best run against the limits and the
+budgets of section 9.5.4.
 
 ==========================================  =======================  ============================
 Quantity                                    Limit or target          route-50
@@ -1418,6 +1533,41 @@ second-level cells, while the far areas and the SRAM pins at the die's edges too
 to 23 second-level nets. Every stage of the worst path took 0.35 to 0.41 ns, at the
 top of its budget. A tree that holds every budget would need stronger cells than the
 library's, or two more inversions, which the insertion limit does not leave room for.
+The layout of release 1.0.1 therefore kept the tree of section 9.5.6.
+
+The trial's flow differed from the design of release 1.1 in the following ways,
+which the design review found (design review, section 4):
+
+* The timing repair on extracted wires ran before the taper widening and the trunk
+  repair, and nothing timed the tree again afterwards. Runs route-44 and route-46,
+  which differ by the trunk repair, moved the earliest clock pin from 2.518 to
+  2.486 ns and the skew from 0.529 to 0.582 ns.
+* Every clock domain was cut into regions at the band's middle (y = 1,217.2 um) and
+  at x = 1,652.3 um, each fed by first-level cells of its own. The lanes and the
+  pivot unit straddle both lines, so paths between their halves shared only the
+  root, the climb and the hub.
+* The sides were split 45 um west of the hub, so the east side needed a fourth
+  first-level cell, and the hub drove seven. Their inputs brought the hub's net to
+  0.322 pF in route-50.
+
+Release 1.1 adopts the distribution of route-50, with its hub on the quarter row
+and its root in the first core row, and with the corrections of the design review
+listed below.
+
+* The trunks are routed and repaired first, the leaf cells are sized again on the
+  routed trunks, and the trunks are then frozen and held through every later
+  detailed route (sections 9.5.2 and 9.5.3).
+* The clock pins are grouped by unit, and the cuts between first-level cells fall
+  where the fewest units are split (section 9.5.1).
+* The hub drives six first-level cells, split at its own x, which stands 60 um west
+  of the core's centre (section 9.5.1).
+* The block's mean clock arrival, which the chip balances against, is handed over
+  as a change from release 1.0.1 (integration notes, section 3).
+
+The load budgets and the stage transition of 0.35 ns became the flow's sizing
+targets, and a trunk net fails the trunk report only on the specification's terms
+(section 9.5.5). The clock report and the trunk report take their figures on
+sign-off's parasitics of the final database.
 
 9.6 Power grid
 --------------
