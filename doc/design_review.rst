@@ -256,7 +256,8 @@ the fixes (section 9.5), with the budgets derived from the cell tables. The
 figures of CR-1 to CR-3 were recomputed from those tables (specification, section
 9.5.4). The revised tree was built and routed as a trial, runs route-30 to
 route-50 (run record "Clock tree", section 5), and missed its load budget on six
-trunk nets, so the releases keep the earlier tree (specification, section 9.5.7).
+trunk nets, so releases 1.0 and 1.0.1 keep the earlier tree. Release 1.1 adopts
+the trial's tree with the corrections of section 4 (specification, section 9.5.7).
 The last column gives what each cover showed on the trial.
 
 .. list-table::
@@ -353,3 +354,105 @@ The last column gives what each cover showed on the trial.
        double width. Run on route-50: 99.3% of the trunk wire on met4
        and met5, no net over its pin access, once the flow routed again every trunk
        net whose tapers remained (up to ten rounds).
+
+4 Review of the adopted distribution
+====================================
+
+Release 1.1 adopts the distribution of the trial's best run, route-50. The
+adoption was reviewed in the same way, by a reviewer who had no part in the
+revision and who took the requirements, the whole plan and the trial's records.
+The review worked the adoption through the flow's order, the grouping of the
+tree, the hand-off and the hub's load, and found the four faults below. It also
+checked the spread of the port registers (sign-off allows 0.5 ns with macros, so
+a skew of 0.548 ns does not break it), the drop of the corridor grid and the
+limits of the SRAM clock pins, and found no fault there. The plan was changed as
+given, and the specification carries the fixes (section 9.5). Each cover runs on
+the final database of release 1.1 and stays open until its run is recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - AR-1
+     - In the trial's flow the timing repair on extracted wires (0.02 ns setup
+       and 0.08 ns hold margin) ran before the taper widening and up to ten
+       rounds of trunk rerouting, and nothing timed the tree again afterwards.
+       Runs route-44 and route-46, which differ by the trunk repair, moved the
+       earliest clock pin from 2.518 to 2.486 ns and the skew from 0.529 to
+       0.582 ns. The same 53 ps on route-50 gives 0.601 ns, over 0.6 ns, and a
+       register repaired to 0.02 ns of setup ends at -0.012 ns. The router moves
+       routed clock trunks whatever their wire type or dont_touch, so any later
+       route can undo the trunks as well.
+     - High
+     - The trunks are routed and repaired first, the leaf cells are sized again
+       on the routed trunks, and the trunks are then frozen. Every later
+       detailed route, the timing repair's included, sees each trunk net as
+       special wiring of the same shapes, and the cells on the trunks are locked.
+       The clock report, the trunk report and sign-off timing run on the final
+       database (specification, sections 9.5.2 and 9.5.3).
+     - The trunk wiring check, every trunk net's wire rectangles and vias equal
+       between the database saved at the freeze and the final database, and its
+       failing case, which must fail copies with one trunk segment moved by a
+       track and with one trunk wire taken off and another net renamed on those
+       nets alone. The clock report on sign-off's parasitics and sign-off timing
+       with OCV and the aging derate, both on the final database.
+   * - AR-2
+     - The trial's flow cut every clock domain into regions at the band's middle
+       (y = 1,217.2 um) and at x = 1,652.3 um, each side fed by first-level cells
+       of its own, and the lanes and the pivot unit straddle both lines. A stage
+       whose registers sit on opposite sides shares only the root, the climb and
+       the hub, which leaves 1.5 to 2.0 ns of clock path unshared. At the slow
+       corner that costs (1.113 - 0.95) x 1.5 to 2.0 ns, or 0.24 to 0.33 ns of
+       setup, against the 0.16 ns that the stage budget allows, and about
+       0.12 ns more hold padding at the fast corner.
+     - Medium
+     - Clock pins are grouped by unit as well as by place. Each unit takes the
+       side of the hub where most of its clock pins lie, and its pins within
+       300 um of the hub's x follow it. Ungated registers are clustered by unit.
+       The cuts between a side's first-level cells fall where the fewest units
+       are split, and the band's middle divides only second-level areas
+       (specification, section 9.5.1).
+     - The common clock report, with the last cell shared by the launch and
+       capture clock paths of the worst 1,000 setup paths at the slow corner and
+       hold paths at the fast corner on sign-off's parasitics, set against
+       release 1.0's tree (run clock-1). The flow's list of the first-level cells
+       above each unit's clock pins. Sign-off setup timing with OCV and the aging
+       derate.
+   * - AR-3
+     - The constraints count port delays from the block's mean clock arrival, so
+       a lower insertion delay gives the inputs nothing inside the block,
+       contrary to the revised plan. It moves the arrival that the chip balances
+       against (3.321, 1.863 and 1.260 ns at ss, tt and ff in release 1.0.1)
+       0.3 to 0.5 ns earlier at ss and about 0.11 to 0.19 ns at ff, where the 39
+       ``clk`` outputs would change before a chip capture balanced to release
+       1.0.1.
+     - Medium
+     - The new mean arrivals and the models of every corner are handed over as a
+       change from release 1.0.1 and stated in the integration notes (section
+       3). The plan's text was corrected.
+     - The hand-off views built on the new tree and the hand-off comparison of
+       their models against flat timing, with the arrival table of the
+       integration notes (section 3) set beside release 1.0.1's. Sign-off's port
+       timing at every corner.
+   * - AR-4
+     - The hub drove seven first-level inputs, 7 x 0.0408 = 0.286 pF of pins and
+       0.322 pF in all (run route-50), so its overload does not come from
+       side-by-side met5 runs. Six cells of four take 24 second-level nets,
+       enough for the 22 or 23 needed, but the sides were split 45 um west of the
+       hub (x = 1,652.3 against 1,697.6 um), so the east side took 13 or more and
+       needed a fourth cell.
+     - Lesser
+     - Six first-level cells, three a side, split at the hub's own x, each
+       driving at most four second-level cells, so a side takes at most twelve
+       second-level nets and the flow stops on more. The hub stands 60 um west of
+       the core's centre, because the western half needs more second-level nets
+       (specification, section 9.5.1).
+     - The flow's printed level counts, six first-level cells and the
+       second-level nets of each. The trunk report's load of the hub's net on
+       sign-off's parasitics against its 0.30 pF budget.
