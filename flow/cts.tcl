@@ -353,12 +353,13 @@ dict for {key count} $unit_counts {
   }
 }
 
-proc side_of {unit x} {
-  set side [dict get $::unit_side $unit]
-  if {abs($x - $::hub_x) > round($::unit_reach * $::dbu)} {
+# Pins in the macro rows keep their own side, because a tap net there
+# cannot cross the macros on met5 under the straps.
+proc side_of {unit x y} {
+  if {abs($x - $::hub_x) > round($::unit_reach * $::dbu) || $y < $::band_ly || $y > $::band_uy} {
     return [expr {$x >= $::hub_x}]
   }
-  return $side
+  return [dict get $::unit_side $unit]
 }
 
 # Clusters of one gate take the unit of most of its pins.
@@ -402,7 +403,7 @@ foreach domain [dict keys $domains] {
   foreach sink [dict get $domains $domain] {
     set unit [expr {$domain eq "macros" ? [unit_of [[lindex $sink 0] getInst]] : $domain_unit}]
     set x [lindex $sink 1]
-    dict lappend by_region "[region_of $x [lindex $sink 2] [side_of $unit $x]] $unit" $sink
+    dict lappend by_region "[region_of $x [lindex $sink 2] [side_of $unit $x [lindex $sink 2]]] $unit" $sink
   }
   foreach key [lsort [dict keys $by_region]] {
     lassign $key region unit
@@ -865,8 +866,8 @@ foreach cluster [split_by_load $reg_sinks $leaf_load_ungated $sink_pin_cap "" ""
 drive $reg_root reg_clk_spread $reg_leaves
 [$reg_root findITerm A] connect $reg_net
 
-# The trunk's cells keep a gap to their neighbours, so that the wide wire
-# reaches their pins at its rule.
+# The trunk's cells and the leaves keep a gap to their neighbours, so that
+# the wide wire reaches their pins at its rule.
 set padded {}
 foreach level {hub first second third tap} {
   foreach cell [dict get $level_cells $level] {
@@ -874,6 +875,8 @@ foreach level {hub first second third tap} {
   }
 }
 set_placement_padding -instances [get_cells $padded] -left $trunk_cell_padding -right $trunk_cell_padding
+set_placement_padding -instances [get_cells [lmap cell $leaf_cells_placed {$cell getName}]] \
+  -left $leaf_cell_padding -right $leaf_cell_padding
 detailed_placement
 $root setPlacementStatus PLACED
 check_placement -verbose

@@ -179,6 +179,7 @@ set trunk_budgets          {
 }
 set trunk_load_margin      1.30
 set trunk_cell_padding     4
+set leaf_cell_padding      2
 set bunch_rows             4
 set arm_spread             54.4
 set arm_reach              210.0
