@@ -27,6 +27,7 @@ detailed_route -output_drc [report_file 5_2_route_drc.rpt] \
 # Trunk tapers
 # ----------------------------------------------------------------------------
 
+source flow/trunk_hold.tcl
 source flow/widen_tapers.tcl
 source flow/eco_trunks.tcl
 
@@ -55,7 +56,7 @@ foreach net [trunk_nets] {
     }
   }
 }
-source flow/trunk_hold.tcl
+hold_trunks_in_routes
 
 # A step of the layout tool's own, where it has one (the hook names it)
 if {[info exists ::routed_repair] && $::routed_repair ne ""} {

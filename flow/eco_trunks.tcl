@@ -4,8 +4,9 @@
 
 # A trunk net whose wire still runs at default width past the pin access
 # allowance after the widening is taken out and routed again, now among
-# the finished routing, and its tapers are widened once more. It is routed
-# first, so that the nets at its pins make way for its rule.
+# the finished routing, and its tapers are widened once more. The other
+# trunk nets are held meanwhile, so that a round moves no trunk but those
+# it routes.
 set eco_def [report_file 5_4_trunks_eco.def]
 for {set eco_round 1} {1} {incr eco_round} {
   write_def $eco_def
@@ -30,7 +31,8 @@ for {set eco_round 1} {1} {incr eco_round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc [report_file 5_4_trunks_eco_drc.rpt] \
+  set others [lmap net [trunk_nets] {expr {[$net getName] in $failing ? [continue] : $net}}]
+  route_holding $others -output_drc [report_file 5_4_trunks_eco_drc.rpt] \
     -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $failing -verbose 0
   source flow/widen_tapers.tcl
 }

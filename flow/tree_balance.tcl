@@ -103,7 +103,8 @@ if {[llength $resized] > 0} {
     }
   }
   puts "Leaves resized: [llength $resized], nets routed again: [dict size $rerouted]"
-  detailed_route -output_drc [report_file 5_3_balance_drc.rpt] \
+  set others [lmap net [trunk_nets] {expr {[dict exists $rerouted [$net getName]] ? [continue] : $net}}]
+  route_holding $others -output_drc [report_file 5_3_balance_drc.rpt] \
     -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $routed_first -verbose 0
 }
 read_constraints

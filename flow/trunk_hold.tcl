@@ -3,10 +3,10 @@
 # ============================================================================
 
 # The router moves routed clock trunk wire to make way for other nets,
-# whatever its wire type or dont_touch. From here on every detailed route
-# sees each trunk net as special wiring of the same shapes, which it leaves
-# alone, and every extraction and timing step sees the routed net itself:
-# the net's wire is set aside for the route and put back after it.
+# whatever its wire type or dont_touch. A held trunk net is special wiring
+# of the same shapes, which the router leaves alone, and its routed wire is
+# set aside until it is released, so that extraction and timing see the
+# routed net itself.
 
 proc wire_shapes {wire} {
   set iterator [odb::dbWireShapeItr]
@@ -33,9 +33,13 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-proc hold_trunks {} {
+proc hold_trunks {nets} {
+  if {[info exists ::held_nets] && [llength $::held_nets] > 0} {
+    error "trunk hold: trunks are held already"
+  }
   set ::held_trunks [dict create]
-  foreach net $::trunk_hold_nets {
+  set ::held_nets $nets
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       error "trunk hold: [$net getName] has no routed wire"
@@ -57,7 +61,7 @@ proc hold_trunks {} {
 }
 
 proc release_trunks {} {
-  foreach net $::trunk_hold_nets {
+  foreach net $::held_nets {
     set name [$net getName]
     if {![dict exists $::held_trunks $name]} {
       error "trunk hold: $name was not held"
@@ -69,17 +73,29 @@ proc release_trunks {} {
     [dict get $::held_trunks $name] attach $net
   }
   set ::held_trunks [dict create]
+  set ::held_nets {}
 }
 
-# Every later detailed route runs with the trunks held.
-set ::trunk_hold_nets [trunk_nets]
-foreach net $::trunk_hold_nets {
-  $net setDoNotTouch 1
-}
-rename detailed_route detailed_route_unheld
-proc detailed_route {args} {
-  hold_trunks
-  set status [catch {uplevel 1 [list detailed_route_unheld {*}$args]} result options]
+# One detailed route with the given trunk nets held
+proc route_holding {nets args} {
+  hold_trunks $nets
+  set status [catch {uplevel 1 [list detailed_route {*}$args]} result options]
   release_trunks
   return -options $options $result
+}
+
+# Every later detailed route, also those inside other steps, runs with all
+# trunks held.
+proc hold_trunks_in_routes {} {
+  set ::frozen_trunks [trunk_nets]
+  foreach net $::frozen_trunks {
+    $net setDoNotTouch 1
+  }
+  rename ::detailed_route ::detailed_route_unheld
+  proc ::detailed_route {args} {
+    hold_trunks $::frozen_trunks
+    set status [catch {uplevel 1 [list detailed_route_unheld {*}$args]} result options]
+    release_trunks
+    return -options $options $result
+  }
 }

@@ -412,10 +412,10 @@ while {[llength $candidates] > 0} {
     error "round $round kept no piece tapered, yet new violations remain"
   }
 }
-# The signal nets taken out are routed again with the trunks in place.
+# The signal nets taken out are routed again with the trunks held.
 if {[dict size $ripped] > 0} {
   puts "Signal nets routed again round widened tapers: [dict size $ripped]"
-  detailed_route -output_drc [report_file 5_3_reroute_drc.rpt] \
+  route_holding $trunks -output_drc [report_file 5_3_reroute_drc.rpt] \
     -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
 }
 set violations_after [rule_violations [report_file 5_3_tapers_drc.rpt]]
