@@ -55,6 +55,8 @@ proc hold_trunks {nets} {
       }
     }
     $wire detach
+    # Guides of a special net stop the global router inside the route.
+    $net clearGuides
     $net setSpecial
     dict set ::held_trunks [$net getName] $wire
   }
