@@ -193,6 +193,9 @@ set first_fanout           4
 set hub_west_shift         60.0
 set unit_reach             300.0
 set trunk_slew             0.35
+
+# Leaves sized down to 0.26 ns at ss on the tree's estimate drove 490
+# register clock pins to 169 ps at tt once routed, over the 150 ps bound.
 set leaf_slew              0.22
 set aim_quantile           0.97
 
