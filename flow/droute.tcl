@@ -8,11 +8,22 @@ set ::clock_tree_built 1
 open_stage 5_1_groute
 
 # The tie cell and and2_0 beside some cells break the implant rule npc.2.
-set_placement_padding -masters $npc_padded_cells -left 1 -right 1
-
-set_routing_layers -signal $routing_layers -clock $trunk_layers
+proc route_session_settings {} {
+  set_placement_padding -masters $::npc_padded_cells -left 1 -right 1
+  set_routing_layers -signal $::routing_layers -clock $::trunk_layers
+  set_net_routing -layers $::trunk_layers [lmap net [trunk_nets] {$net getName}]
+}
+route_session_settings
 set trunk_names [lmap net [trunk_nets] {$net getName}]
-set_net_routing -layers $trunk_layers $trunk_names
+
+# A saved state of this stage opened again in the same session
+proc reopen_route_session {path} {
+  ord::clear
+  read_db $path
+  read_libraries
+  read_constraints
+  route_session_settings
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route

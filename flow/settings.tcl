@@ -214,9 +214,5 @@ set route_hold_margin      0.10
 # Rounds of routing again the trunk nets that keep tapers past their pin
 # access after the widening
 set trunk_eco_rounds       10
-
-# Reach of a bunch (um): trunks driven this near a failing net's pins are
-# routed again with it where a repair round gained nothing.
-set bunch_reach            25.0
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

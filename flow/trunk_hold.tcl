@@ -33,11 +33,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-proc centre_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc hold_trunks {nets} {
   if {[info exists ::held_nets] && [llength $::held_nets] > 0} {
     error "trunk hold: trunks are held already"
