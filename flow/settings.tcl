@@ -180,7 +180,11 @@ set trunk_budgets          {
 set trunk_load_margin      1.30
 set trunk_cell_padding     4
 set leaf_cell_padding      2
-set bunch_rows             4
+
+# Cells of a bunch stand six rows apart. At four rows the trunk nets that
+# leave a bunch crowded each other, 26 to 29 of them came out of the first
+# route tapered past their pin access, and the repair did not converge.
+set bunch_rows             6
 set arm_spread             54.4
 set arm_reach              210.0
 set first_cells_per_side   3
