@@ -361,3 +361,90 @@ with ``PICTURE_CLOCK=1`` on its routed DEF).
 
 .. image:: clock_tree_route50.png
    :alt: Clock wires of route-50: climb in the south channel, hub and arms in the band, trunks in the channels
+
+6 Adopted distribution (route-51 to route-57)
+---------------------------------------------
+
+Release 1.1 adopts the distribution of section 5 with the corrections of the
+design review's part 4. The hub drives six first-level cells, three a side,
+the sides split at the hub's own x, and each first-level cell drives at most
+four second-level cells. Clock pins are grouped by unit: a unit takes the
+side of the hub where most of its clock pins lie, ungated registers cluster
+by unit, and the cuts between a side's first-level cells fall where the
+fewest units are split. The trunks are routed and repaired first, the
+leaves are sized again on the routed trunks, the trunks are then saved
+(``5_3_trunks.odb``) and held as special wiring through every later detailed
+route, and the routed repair, fillers and the reports follow on the final
+database. Every run used 8 threads. The figures in the table are those of the
+flow's own log and of the trunk report; where a run was timed, the figures
+are given below the table.
+
+=========  ==================================================  ===========  ==================================
+Run        Change                                              Second-      Trunk repair (failing nets by
+                                                               level nets   round), verdict
+=========  ==================================================  ===========  ==================================
+route-51   hub at the core's centre less 60 um, six first-     12 / 11      converged after 4 rounds
+           level cells, units, trunks held (7a615a9)
+route-52   leaves held to 0.22 ns, leaves sized again on       12 / 11      stopped after 10 rounds with 6;
+           the routed trunks (first version)                                the leaf sizing then stopped the
+                                                                            run (a dont_touch leaf)
+route-53   route-52 with the leaf sizing mended (8e9d827)      12 / 11      29, 15, 9, 15, 9, 6, 4, 7, 5, 3,
+                                                                            6: stopped with 6; after the leaf
+                                                                            sizing stopped with 1
+route-54   pins in the macro rows keep their side, leaves      12 / 12      29, 29, 9, 4, 23, 6: ended by hand
+           padded by two sites (a6c066c)
+route-55   the other trunks held in each repair round          12 / 12      26, 13, 9, 9, 9, 9, 9, 9, 9: ended
+           (0299c45)                                                        by hand
+route-56   a stalled bunch routed again as a whole (30158fb)   12 / 12      26, 13, 9, 9, 13, 16, 13, 12:
+                                                                            ended by hand
+route-57   failing nets alone again, best round kept           12 / 12      26, 5, 7, 3, 1, 1, 1, 1, 1, 1,
+           (b06789b)                                                        1: stopped, round 5 kept with 1;
+                                                                            ended by hand after it
+route-58   bunch cells six rows apart, 6 threads               12 / 12      18, 0: converged after 1 round;
+                                                                            after the leaf sizing 0
+signoff-7  route-58 on 8 threads (fb9d351)                     12 / 12      18, 0: converged after 1 round
+=========  ==================================================  ===========  ==================================
+
+Route-51 was the first routed run of the adopted tree. Its 217 trunk nets
+all passed the trunk report on sign-off's parasitics, with 99.4% of the trunk
+wire on met4 and met5, and the wiring check found every trunk net of the
+final database equal to the one saved when the trunks were frozen. The
+sign-off command's timing checks (``--only timing``) passed setup at +0.660
+ns and hold at +0.083 ns, but failed the clock-pin slew at tt: 490 of 14,651
+register clock pins reached up to 169 ps against 150 ps. The leaves of those
+pins were gate copies that the tree stage had sized down to ``sdlclkp_2`` and
+``sdlclkp_1`` within 0.26 ns at ss on its estimate, so route-52 on bounds the
+leaves to 0.22 ns. The clock report on sign-off's parasitics gave 2.397 to
+2.828 ns and a skew of 0.431 ns (run clock-2 of ``runs/clock_report.rst``).
+
+Route-53 sized the leaves again on the routed trunks. On the kit's max RC
+rules, 47 of 1,532 leaves changed size and the skew at the leaves fell from
+0.490 to 0.461 ns. The sign-off command's timing checks passed, every one of
+8: setup +0.746 ns, hold +0.071 ns, and the clock-pin slew at tt within 150
+ps. The clock report gave 2.404 to 2.894 ns, skew 0.490 ns, clock pins at
+most 141 ps at tt. The trunk report failed one net, ``clk_tap_net_99``: one
+unit's leaves on both sides of the hub's x in the north macro row had come to
+one tap, and its net ran 170 um below met4 under the met5 straps over the
+macros. From route-54 on, clock pins outside the band keep their own side.
+
+The trunk repair did not converge from route-52 to route-57. It destroys the
+wire of each failing net and routes it again among the finished routing, and
+the router moves other trunks to make way, so that new nets fail. Holding the
+other trunks (route-55) stopped that, but nine nets then found no room:
+second-level nets in the bunches at the arm points, running 40 to 86 um
+below met4 for two or three pins. Routing every trunk of a stalled bunch again
+(route-56) swung between 9 and 16, and keeping the best round (route-57) left
+one tap net. The cause was the bunches themselves. Their cells stood four
+rows (10.9 um) apart, and the trunk nets that leave a bunch at double width
+and double spacing crowded each other on their way up to met4: 26 to 29 nets
+came out of the first route tapered past their pin access. With the cells six
+rows apart (route-58), 18 did, and one round of the repair cleared them all.
+The repair keeps its bound of ten rounds and its best round.
+
+Route-58 passed the sign-off command's timing checks (``--only timing``, every
+one of 8: setup +0.760 ns, hold +0.073 ns). Its 221 trunk nets all passed the
+trunk report, none over its load budget, with 99.2% of the trunk wire on met4
+and met5, and the wiring check found all 221 equal between the frozen and the
+final database. The clock report on sign-off's parasitics gave 2.474 to 2.885
+ns at ss, a skew of 0.411 ns, clock pins at most 0.230 ns at ss and 139 ps at
+tt.
