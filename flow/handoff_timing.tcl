@@ -124,10 +124,12 @@ if {$mode eq "func"} {
 # stay as written.
 #
 # Against the flat block on the same parasitics (flow/handoff_compare.tcl)
-# the checks came out up to 1.1 ps short (scan_en at the slow corner), which
-# table interpolation explains. Every check therefore grows by 2 ps, and
-# every clock to output moves 2 ps towards the pessimistic side.
-set margin 0.002
+# the checks came out up to 1.1 ps short on release 1.0's tree (scan_en at
+# the slow corner) and up to 3.0 ps short on release 1.1's (hold of
+# scan_in[2] at the fast corner), which table interpolation explains. Every
+# check therefore grows by 5 ps, and every clock to output moves 5 ps
+# towards the pessimistic side.
+set margin 0.005
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
