@@ -232,3 +232,30 @@ tree, without its own record of the flow's commit. The common clock report leave
 that start or end at a port, paths between the two clocks, and recovery,
 removal and clock-gating checks. The layout tool's figures at tt come from
 the same rules as at ss, because its rules file holds one model.
+
+7 Release 1.1 (clock-3)
+-----------------------
+
+Run ``clock-3`` ran ``make common-clock`` of commit c3e1e3d, with 4 threads,
+on the routed layout of run signoff-7 (commit fb9d351) and the parasitics
+that its hand-off extracted. It took 14 s. The clock report of that layout
+is part of signoff-7 itself. The table gives the common clock points of the
+worst 1,000 setup paths at ss.
+
+.. code-block:: text
+
+   clock    level       depth  paths    launch    launch   capture   capture      cost     slack
+                                       mean ns  worst ns   mean ns  worst ns   mean ns  worst ns
+   clk      hub           2.0    504     1.752     1.843     1.729     1.826     0.284     1.171
+   clk      first         3.0    178     1.390     1.459     1.365     1.450     0.224     1.342
+   clk      second        4.0    165     1.073     1.172     1.050     1.141     0.173     1.223
+   clk      third         5.0     94     0.798     0.856     0.799     0.828     0.130     1.363
+   clk      tap           6.0     57     0.470     0.496     0.463     0.493     0.076     1.187
+   clk      leaf          7.0      2     0.005     0.005     0.004     0.004     0.001     1.400
+
+For the worst 1,000 hold paths at ff, 691 meet at the hub (mean cost 0.107
+ns, worst slack 0.073 ns), 131 at a first-level cell, 90 at a second-level
+cell, 68 at a third-level cell, 18 at a tap, one at a leaf and one on
+``reg_clk``. The clock tree record (section 6) sets these beside release
+1.0's. Whether the paths that meet at the hub run inside one unit or between
+units was not counted.

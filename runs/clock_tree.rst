@@ -448,3 +448,58 @@ and met5, and the wiring check found all 221 equal between the frozen and the
 final database. The clock report on sign-off's parasitics gave 2.474 to 2.885
 ns at ss, a skew of 0.411 ns, clock pins at most 0.230 ns at ss and 139 ps at
 tt.
+
+The layout of release 1.1 is that of run signoff-7 (commit fb9d351), whose
+route equals route-58's: the trunk repair converged after one round, and the
+leaf sizing on the routed trunks changed 45 of 1,531 leaves, which moved the
+skew at the leaves from 0.417 to 0.428 ns by the flow's own measure, so it
+gained nothing on this layout. The loads by level, on sign-off's parasitics
+at the max RC corner, are given below against route-50's. No trunk net is
+over its sizing budget, and the hub's net carries 0.285 pF against route-50's
+0.322 pF.
+
+===============  ====  ==============  =====================  ==============
+Level            Nets  Load (pF)       Worst transition (ns)  route-50 (pF)
+===============  ====  ==============  =====================  ==============
+port net         1     0.043           0.341                  0.044
+climb            1     0.238           0.286                  0.286
+hub              1     0.285           0.291                  0.322
+level 1          6     0.260 - 0.274   0.283                  0.224 - 0.302
+level 2          24    0.177 - 0.281   0.299                  0.142 - 0.332
+level 3          66    0.144 - 0.286   0.301                  0.098 - 0.310
+tap              120   0.004 - 0.295   0.307                  0.052 - 0.296
+===============  ====  ==============  =====================  ==============
+
+The clock report of signoff-7 on sign-off's parasitics gave 2.474 to 2.885
+ns at ss with a skew of 0.411 ns, the 20 SRAM clock pins at 2.547 to 2.885
+ns, clock pins at most 0.230 ns at ss and 139 ps at tt, and 1.401 to 1.638
+ns at tt. The layout tool's extraction read the insertion 0.08 to 0.10 ns
+lower at ss (``runs/clock_report.rst``).
+
+The common clock point of the worst paths (``make common-clock``, run
+clock-3 on signoff-7's layout) is set against release 1.0's tree (run
+clock-1) below. The grouping by unit did not bring the worst setup paths
+below the hub: 504 of the worst 1,000 meet only at the hub, against 132 on
+release 1.0's tree, whose sixteen branches each held one clock gate's unit.
+Their mean OCV and aging cost is 0.228 ns against 0.150 ns, yet the worst
+setup slack between registers is 1.171 ns against 0.875 ns, because the
+adopted tree is 0.55 ns shorter. Which of these paths run inside one unit
+was not counted. At ff the hold paths fare better: 691 meet at the hub with
+a mean cost of 0.107 ns (release 1.0: 850, 0.139 ns).
+
+==========================================  =============  =============
+Figure                                      release 1.1    release 1.0
+==========================================  =============  =============
+Setup paths meeting only at the hub         504 of 1,000   132 of 1,000
+Mean OCV and aging cost, setup paths        0.228 ns       0.150 ns
+Worst setup slack between registers, ss     1.171 ns       0.875 ns
+Hold paths meeting only at the hub          691 of 1,000   850 of 1,000
+Mean OCV and aging cost, hold paths         0.094 ns       0.127 ns
+Worst hold slack, ff                        0.073 ns       0.102 ns
+==========================================  =============  =============
+
+The picture below shows the clock wires of signoff-7 (``flow/picture.tcl``
+with ``PICTURE_ROUTING=1`` and ``PICTURE_CLOCK=1`` on its routed DEF).
+
+.. image:: clock_tree_signoff7.png
+   :alt: Clock wires of signoff-7: climb from the south pin, hub and six first-level nets in the band, trunks in the channels
