@@ -366,9 +366,9 @@ tree, the hand-off and the hub's load, and found the four faults below. It also
 checked the spread of the port registers (sign-off allows 0.5 ns with macros, so
 a skew of 0.548 ns does not break it), the drop of the corridor grid and the
 limits of the SRAM clock pins, and found no fault there. The plan was changed as
-given, and the specification carries the fixes (section 9.5). Each cover runs on
-the final database of release 1.1 and stays open until its run is recorded in
-``runs/``.
+given, and the specification carries the fixes (section 9.5). The last column
+gives what each cover showed on the layout of release 1.1 (runs signoff-7 and
+signoff-8, one layout).
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +401,12 @@ the final database of release 1.1 and stays open until its run is recorded in
        failing case, which must fail copies with one trunk segment moved by a
        track and with one trunk wire taken off and another net renamed on those
        nets alone. The clock report on sign-off's parasitics and sign-off timing
-       with OCV and the aging derate, both on the final database.
+       with OCV and the aging derate, both on the final database. Run on
+       signoff-7: all 221 trunk nets equal (23,084 shapes), the failing case
+       failed as it must, 2.474 to 2.885 ns with a skew of 0.411 ns at ss, setup
+       +0.760 ns and hold +0.073 ns. The trunk repair converged after one round
+       once the bunches' cells stood six rows apart (clock tree record, section
+       6).
    * - AR-2
      - The trial's flow cut every clock domain into regions at the band's middle
        (y = 1,217.2 um) and at x = 1,652.3 um, each side fed by first-level cells
@@ -423,7 +428,17 @@ the final database of release 1.1 and stays open until its run is recorded in
        hold paths at the fast corner on sign-off's parasitics, set against
        release 1.0's tree (run clock-1). The flow's list of the first-level cells
        above each unit's clock pins. Sign-off setup timing with OCV and the aging
-       derate.
+       derate. Run clock-3 on signoff-7's layout: not met as hoped. 504 of the
+       worst 1,000 setup paths meet only at the hub against 132 on release 1.0's
+       tree, at a mean cost of 0.228 ns against 0.150 ns, though the worst setup
+       slack between registers rose from 0.875 to 1.171 ns and sign-off setup
+       passed at +0.760 ns. Whether those paths run inside one unit was not
+       counted. Hold paths at ff meeting at the hub fell from 850 to 691. The
+       flow's list shows lane 2 below one first-level cell, lane 3 and the
+       sample window below two, lanes 0 and 1 below three and the pivot unit
+       below four (1,602 and 522 of its 2,244 pins below two of them), because
+       the cuts follow the unit that holds most pins of each second-level net,
+       and the areas below those nets are cut by place.
    * - AR-3
      - The constraints count port delays from the block's mean clock arrival, so
        a lower insertion delay gives the inputs nothing inside the block,
@@ -439,7 +454,12 @@ the final database of release 1.1 and stays open until its run is recorded in
      - The hand-off views built on the new tree and the hand-off comparison of
        their models against flat timing, with the arrival table of the
        integration notes (section 3) set beside release 1.0.1's. Sign-off's port
-       timing at every corner.
+       timing at every corner. Run on signoff-8: the models hold every port on
+       the pessimistic side at every corner once their margin is 5 ps (at 2 ps,
+       signoff-7 found the hold of ``scan_in[2]`` 1.0 ps optimistic at ff). The
+       mean arrival of ``clk`` moved from 3.321, 1.863 and 1.260 ns to 2.769,
+       1.570 and 1.085 ns at ss, tt and ff, and the integration notes hand it
+       over as a change.
    * - AR-4
      - The hub drove seven first-level inputs, 7 x 0.0408 = 0.286 pF of pins and
        0.322 pF in all (run route-50), so its overload does not come from
@@ -455,4 +475,6 @@ the final database of release 1.1 and stays open until its run is recorded in
        (specification, section 9.5.1).
      - The flow's printed level counts, six first-level cells and the
        second-level nets of each. The trunk report's load of the hub's net on
-       sign-off's parasitics against its 0.30 pF budget.
+       sign-off's parasitics against its 0.30 pF budget. Run on signoff-7: six
+       first-level cells of four second-level nets each (12 a side), the hub's
+       net at 0.285 pF, and no trunk net over its budget.
