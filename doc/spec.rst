@@ -1569,6 +1569,26 @@ targets, and a trunk net fails the trunk report only on the specification's term
 (section 9.5.5). The clock report and the trunk report take their figures on
 sign-off's parasitics of the final database.
 
+The table below gives release 1.1's layout (run signoff-7, commit fb9d351) against
+route-50. Its figures are taken on sign-off's parasitics, route-50's on the layout
+tool's extraction, which read the insertion delay 0.08 to 0.10 ns lower.
+
+==========================================  =======================  ======================  ==================
+Quantity                                    Limit or target          signoff-7               route-50
+==========================================  =======================  ======================  ==================
+Trunk nets failing the trunk report         none                     none of 221             --
+Trunk wire on met4 and met5                 every trunk              99.2%                   99.3%
+Trunk nets over their load budget           none (sizing target)     none; hub 0.285 pF      6 of 214, up to
+                                                                                             0.332 pF
+Worst transition at a trunk pin             0.4 ns (0.35 ns target)  0.341 ns (port net)     0.353 ns
+Insertion delay at ss                       3.5 ns                   2.474 to 2.885 ns       2.532 to 3.081 ns
+Skew at ss, SRAM clock pins included        0.6 ns                   0.411 ns                0.548 ns
+Clock-pin slew at tt                        150 ps                   139 ps                  --
+==========================================  =======================  ======================  ==================
+
+No trunk net of release 1.1 is over its sizing budget. The nearest are the tap nets
+(up to 0.295 pF) and the hub's net (0.285 pF).
+
 9.6 Power grid
 --------------
 
