@@ -95,16 +95,14 @@ transitions, loads and port delays, and fails where a model gives a port
 more slack than the flat block. The model writer leaves the grade's derates
 out of the clock to output and clock tree arcs, so the flow scales these
 tables by the early and late derates of the constraints, and widens every
-check and clock to output by a small margin on its pessimistic side. In run
-signoff-7 (commit fb9d351), with a margin of 2 ps, the models of the slow and
-typical corners passed in both modes, and both models of the fast corner
-failed on one figure, the hold check of ``scan_in[2]`` against ``clk``. There
-the model gives 1.0 ps more slack than the flat block (-0.7056 ns against
--0.7066 ns), so the margin did not cover it. A chip timed on the fast
-models of signoff-7 must allow at least 1.0 ps more on that check. Every
-other figure gave 0.8 to 4.6 ps less slack than the flat block on the checks
-and 1.6 to 16.9 ps less on clock to output, at every corner in both modes.
-Below their six header lines the three SPEF files of signoff-7 equal the
+check and clock to output by 5 ps on its pessimistic side. In run signoff-8
+(commit a308930) every model passed at every corner in both modes, each giving
+the chip 2.0 to 7.6 ps less slack than the flat block on the checks and 4.6 to
+19.9 ps less on clock to output. In run signoff-7 (commit fb9d351), with a
+margin of 2 ps, both models of the fast corner had given the hold check of
+``scan_in[2]`` against ``clk`` 1.0 ps more slack than the flat block, which the
+5 ps margin covers. The models of signoff-8 are the ones handed over.
+Below their six header lines the three SPEF files, written in signoff-7, equal the
 parasitics that the sign-off extracted at the matching corners. On the layout of release 1.0.1 (run handoff-1) every
 model passed, and the models of release 1.0, written again on that layout,
 gave up to 0.104 ns more hold slack at the outputs at the fast corner and up

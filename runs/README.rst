@@ -70,6 +70,17 @@ signoff-6    66,918  sign-off   +0.523            0.000     +0.097    --        
 release-101  66,918  release    +0.523            0.000     +0.097    --        0    --          signoff.rst
 clock-1      66,918  reports    --                --        --        --        --   --          clock_report.rst
 clock-2      --      reports    --                --        --        --        --   --          clock_report.rst
+route-51     66,918  routing    +0.663            0.000     +0.082    --        --   --          clock_tree.rst
+route-52     66,918  routing    --                --        --        --        --   --          clock_tree.rst
+route-53     66,918  routing    +0.779            0.000     +0.082    --        0    --          clock_tree.rst
+route-54     66,918  routing    --                --        --        --        --   --          clock_tree.rst
+route-55     66,918  routing    --                --        --        --        --   --          clock_tree.rst
+route-56     66,918  routing    --                --        --        --        --   --          clock_tree.rst
+route-57     66,918  routing    --                --        --        --        --   --          clock_tree.rst
+route-58     66,918  routing    +0.828            0.000     +0.080    --        0    --          clock_tree.rst
+signoff-7    66,918  sign-off   +0.760            0.000     +0.073    --        0    --          signoff.rst
+clock-3      66,918  reports    --                --        --        --        --   --          clock_report.rst
+signoff-8    66,918  sign-off   +0.760            0.000     +0.073    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

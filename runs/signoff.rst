@@ -248,3 +248,72 @@ the release bars, with the run's figures within 2% of ``runs/signoff.csv``:
 As with release 1.0, the sign-off command judges none of the project's own
 scripts, so the open item ``trunks`` is not part of this verdict. The DRC
 deck did not check metal density.
+
+9 signoff-7 (commit fb9d351, release 1.1's tree)
+------------------------------------------------
+
+Run signoff-7 was ``make signoff`` from a clean clone of commit fb9d351, the
+first whole run of the adopted clock distribution: 72 minutes on 8 threads,
+of which 50 in the sign-off command. It gave SIGNOFF PASS, 29 checks, with
+setup at +0.760 ns (functional mode, ss) and hold at +0.073 ns (ff). Every
+own script passed but the comparison of the hand-off models against flat
+timing: at the fast corner, in both modes, the model gave the hold check of
+``scan_in[2]`` 1.0 ps more slack than the flat block, past the 2 ps margin
+that the models were widened by.
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clk      all     14586     2.474     2.695     2.885    0.411
+   clock: PASS
+   trunks: PASS
+   trunk wiring: 221 trunk nets, 221 identical (23084 shapes), 0 differing, 0 in one database only, 0 without wire: PASS
+   scan_in[2]       clk      min     -0.7066    -0.7056     0.0010
+   compare: FAIL, 1 of 417 port figures with more slack in the model, 0 unmatched, 0 ports not compared
+   signoff: 1 failed
+
+The models' margin was raised to 5 ps (commit a558bf4), and ``make handoff``
+with the two fast comparisons, run again in the same clone, passed with
+``scan_in[2]`` 2.0 ps on the pessimistic side.
+
+10 signoff-8 (commit a308930, layout of run signoff-7)
+------------------------------------------------------
+
+Run signoff-8 was ``make signoff`` in the clone of signoff-7, brought up to
+commit a308930 (hand-off margin of 5 ps, the trunk row taken out of
+``signoff/pending``). No stage of the layout was built again, and the
+hand-off models had been written again at that commit before the run, so
+``make handoff`` found them up to date. It took 50 minutes, 44 of them in
+the sign-off command, and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clock: PASS
+   trunks: PASS
+   trunk wiring: 221 trunk nets, 221 identical (23084 shapes), 0 differing, 0 in one database only, 0 without wire: PASS
+   compare: PASS, no port of the model has more slack than the flat block
+   signoff: 0 failed
+
+The table gives the main figures of its report (``report.json``), which
+equal signoff-7's, and of the own scripts.
+
+=================================================  ===================================
+Figure                                             signoff-8
+=================================================  ===================================
+Setup slack, func, ss / tt / ff                    +0.760 / +2.363 / +3.002 ns
+Hold slack, func, ss / tt / ff                     +0.215 / +0.114 / +0.073 ns
+Hold slack, shift, ff                              +0.073 ns
+Mean clock arrival of ``clk``, ss / tt / ff        2.769 / 1.570 / 1.085 ns
+Mean clock arrival of ``reg_clk``, ss / tt / ff    0.715 / 0.407 / 0.280 ns
+Clock-pin slew at tt (limit 150 ps)                139 ps
+Port register spread about the mean                0.205 ns
+Power, workload activity                           168.5 mW
+Static IR drop, worst rail                         0.67% (12.0 mV)
+Synthesized cells, sign-off's count                66,918
+Bench coverage, lines / branches                   99.2% / 98.5%
+Mutants caught, all / control                      96.7% / 90.0%
+Clock insertion and skew at ss, own report         2.474 to 2.885 ns, 0.411 ns
+Trunk nets passing the trunk report                221 of 221, none over its budget
+=================================================  ===================================
+
