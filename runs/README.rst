@@ -81,6 +81,7 @@ route-58     66,918  routing    +0.828            0.000     +0.080    --        
 signoff-7    66,918  sign-off   +0.760            0.000     +0.073    --        0    --          signoff.rst
 clock-3      66,918  reports    --                --        --        --        --   --          clock_report.rst
 signoff-8    66,918  sign-off   +0.760            0.000     +0.073    --        0    --          signoff.rst
+release-11   66,918  release    +0.760            0.000     +0.073    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -317,3 +317,20 @@ Clock insertion and skew at ss, own report         2.474 to 2.885 ns, 0.411 ns
 Trunk nets passing the trunk report                221 of 221, none over its budget
 =================================================  ===================================
 
+11 release-11 (commit de0e363, layout of run signoff-7)
+-------------------------------------------------------
+
+Release 1.1: after ``signoff-8``, ``signoff run signoff/jd_engine.toml
+--release`` ran in the same clone, brought up to commit de0e363, which adds
+only run records and documents to a308930, so no stage was built again. It
+took 38 minutes and gave SIGNOFF PASS under the release bars, with the run's
+figures within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off command judges none of the project's own scripts; those passed
+in signoff-8. The DRC deck did not check metal density.
+
