@@ -172,17 +172,24 @@ $(BUILD)/3_1_global.stamp: $(BUILD)/2_floorplan.odb flow/global.tcl flow/ports.t
 $(BUILD)/3_1_global.odb: $(BUILD)/3_1_global.stamp
 	$(call layout,global,3_1_global)
 
-$(BUILD)/3_2_stitch.stamp: $(BUILD)/3_1_global.odb flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+# Spare cell clusters, created after global placement and before the
+# chains are stitched, so that the spare flops stand in the chains
+$(BUILD)/3_2_spares.stamp: $(BUILD)/3_1_global.odb flow/spares.tcl flow/spare_plan.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
-$(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.stamp
-	$(call layout,scan_stitch,3_2_stitch)
+$(BUILD)/3_2_spares.odb: $(BUILD)/3_2_spares.stamp
+	$(call layout,spares,3_2_spares)
 
-$(BUILD)/3_place.stamp: $(BUILD)/3_2_stitch.odb flow/place.tcl flow/report_place.tcl flow/ports.tcl \
+$(BUILD)/3_3_stitch.stamp: $(BUILD)/3_2_spares.odb flow/scan_stitch.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+$(BUILD)/3_3_stitch.odb: $(BUILD)/3_3_stitch.stamp
+	$(call layout,scan_stitch,3_3_stitch)
+
+$(BUILD)/3_place.stamp: $(BUILD)/3_3_stitch.odb flow/place.tcl flow/report_place.tcl flow/ports.tcl \
                         $(FLOW_COMMON) FORCE
 	$(call stamp)
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/3_place.v &: $(BUILD)/3_place.stamp
-	$(call layout,place,3_3_place)
-	$(call layout,report_place,3_4_report)
+	$(call layout,place,3_4_place)
+	$(call layout,report_place,3_5_report)
 	@cat $(REPORTS)/3_place_timing.txt
 	@head -n 2 $(REPORTS)/3_place_sram_slews.txt
 	@head -n 3 $(REPORTS)/3_place_ports.txt
@@ -276,7 +283,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(SRAM_LEF)
 drop: $(REPORTS)/3_place_ir.txt
 
 $(REPORTS)/3_place_ir.txt: $(BUILD)/3_place.odb flow/report_power.tcl $(FLOW_COMMON)
-	$(call layout,report_power,3_5_power)
+	$(call layout,report_power,3_6_power)
 	@cat $@
 
 # ----------------------------------------------------------------------------

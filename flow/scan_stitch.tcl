@@ -4,7 +4,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
-open_stage 3_1_global
+open_stage 3_2_spares
 layout_hook scan_stitch
 
 set block [ord::get_db_block]
@@ -168,4 +168,4 @@ foreach chain $chains {
 }
 close $report
 
-save_stage 3_2_stitch
+save_stage 3_3_stitch
