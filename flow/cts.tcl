@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/clock_parity.tcl
 source flow/tree_sizing.tcl
+source flow/spare_plan.tcl
 set ::flow_corners {slow fast}
 open_stage 3_place
 
@@ -308,11 +309,16 @@ foreach net [concat [list $clock_net] [lmap gate $gates {[$gate findITerm GCLK] 
   }
 }
 
+# Spare flops belong to no unit: they are kept apart here and join the
+# ungated leaves once these are drawn, so that no leaf is added for them.
 set registers {}
 set macro_pins {}
+set spare_sinks {}
 foreach sink [sinks_of $clock_net] {
   if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
     lappend macro_pins $sink
+  } elseif {[string match "${spare_prefix}*" [[[lindex $sink 0] getInst] getName]]} {
+    lappend spare_sinks $sink
   } else {
     lappend registers $sink
   }
@@ -393,6 +399,7 @@ foreach sink $ungated {
 # among its registers, and each SRAM clock pin a buffer of its own at the
 # pin, so that every clock pin stands the same number of cells below the hub.
 set leaves_by_region [dict create]
+set ungated_leaves [dict create]
 set leaf_cells_placed {}
 set leaf_index 0
 set clone_count 0
@@ -446,12 +453,81 @@ foreach domain [dict keys $domains] {
         odb::dbNet_destroy $old
       }
       dict lappend leaves_by_region $region [list $cell $x $y $unit [llength $cluster]]
+      if {[string match "ungated *" $domain]} {
+        dict set ungated_leaves $leaf_index [list $cell $x $y $unit $region $cluster]
+      }
       lappend leaf_cells_placed $cell
       incr leaf_index
     }
   }
 }
 puts "leaf cells: $leaf_index, gate copies: $clone_count"
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+
+# Each spare flop joins the nearest ungated leaf whose load, with the flop
+# and its wire, stays within the ungated leaf budget. The leaves are
+# compact clusters of one unit, so the nearest is the ungated leaf of the
+# unit whose region holds the flop, unless that one is full.
+set spare_report [open [report_file 4_cts_spare_leaves.txt] w]
+set spare_moved_on 0
+set spare_farthest 0
+foreach sink $spare_sinks {
+  lassign $sink iterm sx sy
+  set candidates {}
+  dict for {index leaf} $ungated_leaves {
+    lassign $leaf cell lx ly
+    lappend candidates [list [expr {abs($lx - $sx) + abs($ly - $sy)}] $index]
+  }
+  set candidates [lsort -integer -index 0 $candidates]
+  set chosen ""
+  set rank 0
+  foreach candidate $candidates {
+    lassign $candidate distance index
+    lassign [dict get $ungated_leaves $index] cell lx ly unit region cluster
+    set trial [concat $cluster [list $sink]]
+    set load [trunk_load $lx $ly $trial $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
+    if {$load <= $leaf_load_ungated} {
+      set chosen $index
+      break
+    }
+    incr rank
+  }
+  if {$chosen eq ""} {
+    error "spare flop [[$iterm getInst] getName] finds no ungated leaf with room"
+  }
+  dict set ungated_leaves $chosen [list $cell $lx $ly $unit $region $trial]
+  set twig [[$cell findITerm [output_pin $cell]] getNet]
+  $iterm disconnect
+  $iterm connect $twig
+  if {$rank > 0} {
+    incr spare_moved_on
+  }
+  set spare_farthest [expr {max($spare_farthest, $distance)}]
+  puts $spare_report [format "%-28s %-14s %-12s %7.1f um  %.4f pF%s" [[$iterm getInst] getName] \
+    [$cell getName] $unit [expr {double($distance) / $dbu}] $load \
+    [expr {$rank > 0 ? " (nearest $rank full)" : ""}]]
+}
+# The leaves' weights in the tree count their spare flops too.
+dict for {region items} $leaves_by_region {
+  set updated {}
+  foreach item $items {
+    dict for {index leaf} $ungated_leaves {
+      if {[lindex $leaf 0] eq [lindex $item 0]} {
+        lset item 4 [llength [lindex $leaf 5]]
+      }
+    }
+    lappend updated $item
+  }
+  dict set leaves_by_region $region $updated
+}
+set summary [format "spare flops: %d joined ungated leaves, %d past a full nearer leaf, farthest %.1f um; leaf cells added for them: 0" \
+  [llength $spare_sinks] $spare_moved_on [expr {double($spare_farthest) / $dbu}]]
+puts $spare_report $summary
+close $spare_report
+puts $summary
 
 # ----------------------------------------------------------------------------
 # Taps and tree levels
@@ -951,6 +1027,11 @@ foreach level {hub first second third tap} {
 }
 foreach inst $tree_cells {
   $inst setDoNotTouch 1
+}
+# The spare flops are held from here on, like the spare gates since their
+# creation: the tree is built.
+foreach sink $spare_sinks {
+  [[lindex $sink 0] getInst] setDoNotTouch 1
 }
 detailed_placement
 check_placement -verbose
