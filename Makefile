@@ -19,7 +19,7 @@ FLOW_HOME ?= /opt/orfs/flow
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
-        clock-budget clock-budget-fails FORCE
+        clock-budget clock-budget-fails check-spares check-spares-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -326,6 +326,66 @@ check-floorplan-fails: $(BUILD)/3_place.odb
 	 grep -q "^FAIL trunk_corridors .*band row 2/4 at y [0-9.]*: VSS met5" $(REPORTS)/check_floorplan_spoiled.txt || \
 	  { echo "check-floorplan did not name both spoiled straps"; exit 1; }
 	@echo "check-floorplan fails the spoiled floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare cell by kind, place and state, the clusters against their
+# plan, the band's reach, and the free cells that would take the change of
+# STATUS[5:4]. The state of each cell comes from the list of used spares.
+SPARES_DB     ?= $(BUILD)/6_final.odb
+SPARES_USED   := flow/spares_used
+SPARES_REPORT := $(REPORTS)/$(notdir $(basename $(SPARES_DB)))_spares.txt
+
+# One run of the report: database, report
+define spare_report
+SPARES_DB=$(1) SPARES_REPORT=$(2) SPARES_USED=$(SPARES_USED) \
+  $(RUN_LAYOUT) flow/report_spares.tcl > $(basename $(2)).log 2>&1
+endef
+
+check-spares: $(SPARES_DB) flow/report_spares.tcl flow/spare_plan.tcl $(SPARES_USED)
+	@mkdir -p $(REPORTS)
+	@start=$$(date +%s); \
+	rm -f $(SPARES_REPORT); \
+	$(call spare_report,$(SPARES_DB),$(SPARES_REPORT)); status=$$?; \
+	grep "^PASS\|^FAIL\|^spare report: [0-9]" $(SPARES_REPORT) 2> /dev/null || tail -n 5 $(basename $(SPARES_REPORT)).log; \
+	echo "check-spares: run in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && tail -n 1 $(SPARES_REPORT) | grep -q ": PASS$$"
+
+# The report must pass the database and fail a copy spoiled by each fault
+# on exactly that fault's rule, naming what was spoiled: a unit cluster
+# removed (clusters), a free gate's output on a net of the logic (outputs),
+# a free gate's input disconnected (inputs), and a band cluster moved within
+# its place tolerance but far enough to leave band points out of reach
+# (radius).
+SPARES_FAULTS  := missing:clusters output:outputs floating:inputs radius:radius
+SPARES_SPOILED := $(BUILD)/spares_spoiled
+
+check-spares-fails: $(SPARES_DB) flow/report_spares.tcl flow/spoil_spares.tcl flow/spare_plan.tcl $(SPARES_USED)
+	@rm -rf $(SPARES_SPOILED)
+	@mkdir -p $(SPARES_SPOILED)
+	@$(call spare_report,$(SPARES_DB),$(SPARES_SPOILED)/unspoiled.txt) || \
+	  { tail -n 5 $(SPARES_SPOILED)/unspoiled.log; echo "the spare report fails the database as it is"; exit 1; }
+	@tail -n 1 $(SPARES_SPOILED)/unspoiled.txt
+	@for pair in $(SPARES_FAULTS); do \
+	  fault=$${pair%%:*}; rule=$${pair#*:}; folder=$(SPARES_SPOILED)/$$fault; mkdir -p $$folder; \
+	  SPARES_DB=$(SPARES_DB) SPARES_FAULT=$$fault SPARES_SPOILED=$$folder/spoiled.odb \
+	    SPARES_EXPECTED=$$folder/expected.txt $(RUN_LAYOUT) flow/spoil_spares.tcl > $$folder/spoil.log 2>&1 || \
+	    { tail -n 5 $$folder/spoil.log; exit 1; }; \
+	  grep "^spoil spares:" $$folder/spoil.log; \
+	  if $(call spare_report,$$folder/spoiled.odb,$$folder/report.txt); then \
+	    echo "the spare report passed the copy with the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $$folder/report.txt || { tail -n 5 $$folder/report.log; exit 1; }; \
+	  test "$$(grep -c '^FAIL' $$folder/report.txt)" -eq 1 && grep -q "^FAIL $$rule " $$folder/report.txt || \
+	    { echo "the spare report did not fail exactly $$rule on the $$fault fault"; exit 1; }; \
+	  grep -q -f $$folder/expected.txt $$folder/report.txt || \
+	    { echo "the spare report did not name what the $$fault fault spoiled"; exit 1; }; \
+	  tail -n 1 $$folder/report.txt | grep -q "^spare report: .*: FAIL$$" || \
+	    { echo "the spare report gave no verdict on the $$fault fault"; exit 1; }; \
+	  echo "the spare report fails the copy with the $$fault fault, as it must"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Netlist simulation
@@ -869,9 +929,9 @@ handoff-compare: $(HANDOFF_COMPARE)
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-cycle-tables check-floorplan scan-shift reset-sim clock-report check-sram-pins \
-              check-trunks check-trunks-fails check-trunk-wiring check-trunk-wiring-fails check-parity-fails \
-              handoff check-handoff handoff-compare
+OWN_CHECKS := check-grade check-cycle-tables check-floorplan check-spares check-spares-fails scan-shift \
+              reset-sim clock-report check-sram-pins check-trunks check-trunks-fails check-trunk-wiring \
+              check-trunk-wiring-fails check-parity-fails handoff check-handoff handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
