@@ -303,10 +303,10 @@ check-floorplan: $(BUILD)/3_place.odb
 # flush with the core edge and over the cells of the edge channel
 # (macro_place, edge_channels, halos), a pin on the wrong edge (pin_sides),
 # a broken chain (scan_chains), a port register moved off its pin
-# (port_registers), and supply straps on a channel corridor and on the
-# band's middle trunk row (trunk_corridors).
+# (port_registers), supply straps on a channel corridor and on the band's
+# middle trunk row (trunk_corridors), and a spare cluster removed (spares).
 FLOORPLAN_SPOILED_RULES := macro_place edge_channels port0_edges halos pin_sides trunk_corridors \
-                           port_registers scan_chains
+                           port_registers scan_chains spares
 
 check-floorplan-fails: $(BUILD)/3_place.odb
 	$(RUN_LAYOUT) flow/spoil_floorplan.tcl > $(LOGS)/spoil_floorplan.log 2>&1 || \

@@ -8,6 +8,7 @@
 source flow/settings.tcl
 source flow/scan.tcl
 source flow/ports.tcl
+source flow/spare_plan.tcl
 read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
@@ -82,6 +83,44 @@ set with_taps [expr {($cell_area + $physical_area + $macro_area) / ($core_width 
 rule utilization [expr {$utilization >= 0.45 && $utilization <= 0.52}] \
   [format "%.1f%% of the core in cells and macros (%.1f%% with taps), 46%% at the floorplan" \
     [expr {100 * $utilization}] [expr {100 * $with_taps}]]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters and their cells against the plan, and utilization without them
+set spare_cells [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match "${spare_prefix}*" [$inst getName]]} {
+    continue
+  }
+  set parts [spare_name_parts [$inst getName]]
+  dict incr spare_cells [expr {[llength $parts] ? [lindex $parts 0] : [$inst getName]}]
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set cluster_size [expr {[llength $spare_contents] / 3}]
+set planned_clusters [lmap cluster [spare_clusters $block] {lindex $cluster 0}]
+set bad {}
+foreach name $planned_clusters {
+  if {![dict exists $spare_cells $name]} {
+    lappend bad "$name missing"
+  } elseif {[dict get $spare_cells $name] != $cluster_size} {
+    lappend bad "$name with [dict get $spare_cells $name] cells"
+  }
+}
+dict for {name count} $spare_cells {
+  if {$name ni $planned_clusters} {
+    lappend bad "$name not planned"
+  }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_cells]]
+set without_spares [expr {($cell_area - $spare_area + $macro_area) / ($core_width * $core_height)}]
+rule spares [expr {[llength $bad] == 0}] \
+  [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : \
+    [format "%d clusters of %d cells as planned, %d cells; utilization %.2f%% with them, %.2f%% without" \
+      [llength $planned_clusters] $cluster_size $spare_count [expr {100 * $utilization}] [expr {100 * $without_spares}]]}]
 
 # ----------------------------------------------------------------------------
 # Macros

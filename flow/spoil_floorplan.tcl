@@ -1,12 +1,13 @@
 # ============================================================================
-# spoil_floorplan.tcl: placed design with six faults, for the check
+# spoil_floorplan.tcl: placed design with seven faults, for the check
 # ============================================================================
 
 # A macro turned the other way, a macro flush with the core edge, a pin on
-# the wrong edge, a broken scan chain, a port register far from its pin and
-# a supply strap on a clock corridor: check_floorplan.tcl must fail this
-# copy.
+# the wrong edge, a broken scan chain, a port register far from its pin, a
+# supply strap on a clock corridor and a spare cluster missing:
+# check_floorplan.tcl must fail this copy.
 source flow/ports.tcl
+source flow/spare_plan.tcl
 read_db $::env(RESULTS)/3_place.odb
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -77,5 +78,26 @@ set band_middle [expr {([$south yMax] + [$east yMin]) / 2}]
 set swire [odb::dbSWire_create [$block findNet VSS] ROUTED]
 odb::dbSBox_create $swire [[ord::get_db_tech] findLayer met5] [$east xMin] [expr {$band_middle - 3500}] \
   [$east xMax] [expr {$band_middle + 3500}] STRIPE
+
+# The spare cluster in the south row's middle channel, with its tie nets.
+# Held nets refuse to lose a pin, so they are released first.
+set removed {}
+foreach inst [$block getInsts] {
+  if {[lindex [spare_name_parts [$inst getName]] 0] eq "chan_s_2"} {
+    lappend removed $inst
+  }
+}
+foreach inst $removed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach suffix {lo hi} {
+  odb::dbNet_destroy [$block findNet [spare_cell_name chan_s_2 $suffix]]
+}
 
 write_db $::env(RESULTS)/spoiled.odb
