@@ -132,7 +132,7 @@ switch -- $fault {
   radius {
     # A cluster of the southern band row 25 um north of its point: the
     # band's edge between it and its western neighbour, where no channel
-    # cluster stands, is then about 156 um from either.
+    # cluster stands, is then about 154 um from either.
     set cluster band_0_04
     set point ""
     foreach planned [spare_clusters $block] {
