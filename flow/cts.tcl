@@ -399,11 +399,13 @@ foreach sink $ungated {
 # among its registers, and each SRAM clock pin a buffer of its own at the
 # pin, so that every clock pin stands the same number of cells below the hub.
 set leaves_by_region [dict create]
-set ungated_leaves [dict create]
 set leaf_cells_placed {}
 set leaf_index 0
 set clone_count 0
 set gate_used [dict create]
+
+# Clusters of each domain and region: {domain region unit budget clusters}
+set plan {}
 foreach domain [dict keys $domains] {
   set by_region [dict create]
   set domain_unit [majority_unit [dict get $domains $domain]]
@@ -416,118 +418,178 @@ foreach domain [dict keys $domains] {
     lassign $key region unit
     set sinks [dict get $by_region $key]
     if {$domain eq "macros"} {
+      set budget 0
       set clusters [lmap sink $sinks {list $sink}]
     } else {
       set budget [expr {[string match "ungated *" $domain] ? $leaf_load_ungated : $leaf_load_gated}]
       set clusters [split_by_load $sinks $budget $sink_pin_cap "" "" $leaf_wire_capacitance $leaf_wire_capacitance]
     }
-    foreach cluster $clusters {
-      lassign [centroid $cluster] x y
-      set count [llength $cluster]
-      if {[string match "ungated *" $domain]} {
-        set cell [new_cell $leaf_cell clk_leaf_$leaf_index $x $y]
-      } elseif {$domain eq "macros"} {
-        set cell [new_cell $sram_leaf_cell clk_leaf_$leaf_index $x $y]
-      } elseif {![dict exists $gate_used $domain]} {
-        dict set gate_used $domain 1
-        set cell [$block findInst $domain]
-        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] \
-                          [expr {$y - [[$cell getMaster] getHeight] / 2}]
-        $cell setPlacementStatus PLACED
-        $cell swapMaster [[ord::get_db] findMaster $gate_cell]
-        [$cell findITerm CLK] disconnect
-      } else {
-        set gate [$block findInst $domain]
-        set cell [new_cell $gate_cell ${domain}_$clone_count $x $y]
-        foreach iterm [$gate getITerms] {
-          set pin [[$iterm getMTerm] getName]
-          if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
-            [$cell findITerm $pin] connect [$iterm getNet]
-          }
-        }
-        incr clone_count
-      }
-      set old [[$cell findITerm [output_pin $cell]] getNet]
-      drive $cell clk_twig_$leaf_index $cluster
-      if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
-        odb::dbNet_destroy $old
-      }
-      dict lappend leaves_by_region $region [list $cell $x $y $unit [llength $cluster]]
-      if {[string match "ungated *" $domain]} {
-        dict set ungated_leaves $leaf_index [list $cell $x $y $unit $region $cluster]
-      }
-      lappend leaf_cells_placed $cell
-      incr leaf_index
-    }
+    lappend plan [list $domain $region $unit $budget $clusters]
   }
 }
-puts "leaf cells: $leaf_index, gate copies: $clone_count"
 
 # ----------------------------------------------------------------------------
 # Spare flops
 # ----------------------------------------------------------------------------
 
-# Each spare flop joins the nearest ungated leaf whose load, with the flop
-# and its wire, stays within the ungated leaf budget. The leaves are
-# compact clusters of one unit, so the nearest is the ungated leaf of the
-# unit whose region holds the flop, unless that one is full.
-set spare_report [open [report_file 4_cts_spare_leaves.txt] w]
-set spare_moved_on 0
-set spare_farthest 0
-foreach sink $spare_sinks {
-  lassign $sink iterm sx sy
-  set candidates {}
-  dict for {index leaf} $ungated_leaves {
-    lassign $leaf cell lx ly
-    lappend candidates [list [expr {abs($lx - $sx) + abs($ly - $sy)}] $index]
+# The three flops of a spare cluster join one ungated leaf together: the
+# nearest whose nearest clock pin lies within spare_leaf_reach of the
+# nearest such pin of any ungated leaf, and whose load with them stays
+# within the ungated budget. Where none has room, the flops join the
+# sinks of the nearest ungated leaf's unit and region, which are then cut
+# again within the budget. That adds a leaf of the unit there only where
+# its leaves were full.
+proc nearest_pin {cluster x y} {
+  set best ""
+  foreach sink $cluster {
+    set distance [expr {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
   }
-  set candidates [lsort -integer -index 0 $candidates]
-  set chosen ""
-  set rank 0
-  foreach candidate $candidates {
-    lassign $candidate distance index
-    lassign [dict get $ungated_leaves $index] cell lx ly unit region cluster
-    set trial [concat $cluster [list $sink]]
+  return $best
+}
+
+set spare_groups [dict create]
+foreach sink $spare_sinks {
+  lassign [spare_name_parts [[[lindex $sink 0] getInst] getName]] cluster
+  dict lappend spare_groups $cluster $sink
+}
+set spare_leaf_reach 60.0
+set reach [expr {round($spare_leaf_reach * $dbu)}]
+set spare_joined [dict create]
+set spare_recut [dict create]
+dict for {cluster group} $spare_groups {
+  lassign [centroid $group] gx gy
+  set candidates {}
+  for {set entry 0} {$entry < [llength $plan]} {incr entry} {
+    lassign [lindex $plan $entry] domain region unit budget clusters
+    if {![string match "ungated *" $domain]} {
+      continue
+    }
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [centroid [lindex $clusters $index]] lx ly
+      lappend candidates [list [expr {abs($lx - $gx) + abs($ly - $gy)}] $entry $index]
+    }
+  }
+  set scored {}
+  foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 11] {
+    lassign $candidate - entry index
+    set sinks [lindex $plan $entry 4 $index]
+    set trial [concat $sinks $group]
+    lassign [centroid $trial] lx ly
     set load [trunk_load $lx $ly $trial $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
-    if {$load <= $leaf_load_ungated} {
-      set chosen $index
+    lappend scored [list [nearest_pin $sinks $gx $gy] $load $entry $index]
+  }
+  set scored [lsort -integer -index 0 $scored]
+  set limit [expr {[lindex $scored 0 0] + $reach}]
+  set chosen ""
+  foreach item $scored {
+    lassign $item distance load entry index
+    if {$distance <= $limit && $load <= $leaf_load_ungated} {
+      set chosen $item
       break
     }
-    incr rank
   }
-  if {$chosen eq ""} {
-    error "spare flop [[$iterm getInst] getName] finds no ungated leaf with room"
+  if {$chosen ne ""} {
+    lassign $chosen distance load entry index
+    lset plan $entry 4 $index [concat [lindex $plan $entry 4 $index] $group]
+    dict set spare_joined $cluster [list $distance $load]
+  } else {
+    lassign [lindex $scored 0] distance load entry
+    dict lappend spare_recut $entry $group
+    dict set spare_joined $cluster [list $distance ""]
   }
-  dict set ungated_leaves $chosen [list $cell $lx $ly $unit $region $trial]
-  set twig [[$cell findITerm [output_pin $cell]] getNet]
-  $iterm disconnect
-  $iterm connect $twig
-  if {$rank > 0} {
-    incr spare_moved_on
-  }
-  set spare_farthest [expr {max($spare_farthest, $distance)}]
-  puts $spare_report [format "%-28s %-14s %-12s %7.1f um  %.4f pF%s" [[$iterm getInst] getName] \
-    [$cell getName] $unit [expr {double($distance) / $dbu}] $load \
-    [expr {$rank > 0 ? " (nearest $rank full)" : ""}]]
 }
-# The leaves' weights in the tree count their spare flops too.
-dict for {region items} $leaves_by_region {
-  set updated {}
-  foreach item $items {
-    dict for {index leaf} $ungated_leaves {
-      if {[lindex $leaf 0] eq [lindex $item 0]} {
-        lset item 4 [llength [lindex $leaf 5]]
+set leaves_added 0
+dict for {entry groups} $spare_recut {
+  lassign [lindex $plan $entry] domain region unit budget clusters
+  set sinks [concat {*}$clusters {*}$groups]
+  set recut [split_by_load $sinks $budget $sink_pin_cap "" "" $leaf_wire_capacitance $leaf_wire_capacitance]
+  incr leaves_added [expr {[llength $recut] - [llength $clusters]}]
+  lset plan $entry 4 $recut
+}
+
+# ----------------------------------------------------------------------------
+# Leaf cells
+# ----------------------------------------------------------------------------
+
+foreach item $plan {
+  lassign $item domain region unit budget clusters
+  foreach cluster $clusters {
+    lassign [centroid $cluster] x y
+    set count [llength $cluster]
+    if {[string match "ungated *" $domain]} {
+      set cell [new_cell $leaf_cell clk_leaf_$leaf_index $x $y]
+    } elseif {$domain eq "macros"} {
+      set cell [new_cell $sram_leaf_cell clk_leaf_$leaf_index $x $y]
+    } elseif {![dict exists $gate_used $domain]} {
+      dict set gate_used $domain 1
+      set cell [$block findInst $domain]
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] \
+                        [expr {$y - [[$cell getMaster] getHeight] / 2}]
+      $cell setPlacementStatus PLACED
+      $cell swapMaster [[ord::get_db] findMaster $gate_cell]
+      [$cell findITerm CLK] disconnect
+    } else {
+      set gate [$block findInst $domain]
+      set cell [new_cell $gate_cell ${domain}_$clone_count $x $y]
+      foreach iterm [$gate getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+          [$cell findITerm $pin] connect [$iterm getNet]
+        }
       }
+      incr clone_count
     }
-    lappend updated $item
+    set old [[$cell findITerm [output_pin $cell]] getNet]
+    drive $cell clk_twig_$leaf_index $cluster
+    if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    dict lappend leaves_by_region $region [list $cell $x $y $unit [llength $cluster]]
+    lappend leaf_cells_placed $cell
+    incr leaf_index
   }
-  dict set leaves_by_region $region $updated
 }
-set summary [format "spare flops: %d joined ungated leaves, %d past a full nearer leaf, farthest %.1f um; leaf cells added for them: 0" \
-  [llength $spare_sinks] $spare_moved_on [expr {double($spare_farthest) / $dbu}]]
+puts "leaf cells: $leaf_index, gate copies: $clone_count"
+
+# Spare clusters by leaf
+set spare_report [open [report_file 4_cts_spare_leaves.txt] w]
+set heaviest 0.0
+set recut_count 0
+dict for {cluster group} $spare_groups {
+  lassign [dict get $spare_joined $cluster] distance load
+  set twig [[lindex $group 0 0] getNet]
+  set leaf ""
+  foreach iterm [$twig getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set sinks {}
+  foreach iterm [$twig getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [concat [list $iterm] [centre $iterm]]
+    }
+  }
+  lassign [centre $leaf] lx ly
+  set load [trunk_load $lx $ly $sinks $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
+  set heaviest [expr {max($heaviest, $load)}]
+  if {[lindex [dict get $spare_joined $cluster] 1] eq ""} {
+    incr recut_count
+  }
+  puts $spare_report [format "%-12s %d flops  %-14s %3d pins  %.4f pF%s" $cluster [llength $group] \
+    [$leaf getName] [llength $sinks] $load \
+    [expr {[lindex [dict get $spare_joined $cluster] 1] eq "" ? "  (leaves of its unit cut again)" : ""}]]
+}
+set summary [format "spare flops: %d in %d clusters, %d joined a leaf with room, %d with their unit's leaves cut again; leaf cells added: %d; heaviest spare leaf %.4f pF (budget %.3f)" \
+  [llength $spare_sinks] [dict size $spare_groups] [expr {[dict size $spare_groups] - $recut_count}] $recut_count \
+  $leaves_added $heaviest $leaf_load_ungated]
 puts $spare_report $summary
 close $spare_report
 puts $summary
+
 
 # ----------------------------------------------------------------------------
 # Taps and tree levels
@@ -771,7 +833,24 @@ foreach side {0 1} {
 
     set offset [expr {($half ? 1 : -1) * round($bunch_offset * $dbu)}]
     set seconds {}
+    # The greedy cut of taps into areas depends on where it starts, so the
+    # order is also tried reversed and from five other taps, and the cut
+    # with the fewest areas is kept: each area is a second-level net, and a
+    # side takes at most twelve.
     set areas [build_area $ordered $arm_x $arm_y]
+    set count [llength $ordered]
+    foreach base [list $ordered [lreverse $ordered]] {
+      for {set trial 0} {$trial < 6} {incr trial} {
+        set start [expr {$trial * $count / 6}]
+        if {$start == 0 && $base eq $ordered} {
+          continue
+        }
+        set other [build_area [concat [lrange $base $start end] [lrange $base 0 [expr {$start - 1}]]] $arm_x $arm_y]
+        if {[llength $other] < [llength $areas]} {
+          set areas $other
+        }
+      }
+    }
     foreach area $areas {
       lassign $area point_x point_y groups
       set thirds {}
