@@ -19,7 +19,7 @@ FLOW_HOME ?= /opt/orfs/flow
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
-        clock-budget clock-budget-fails FORCE
+        clock-budget clock-budget-fails spare-kinds spare-kinds-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -476,6 +476,52 @@ clock-budget-fails: doc/gen_clock_budget.py $(LIB_SLOW) $(LIB_TYP) $(SRAM_LIB)
 	  grep -q "$$message" $(CUT_LIBS)/$$lib.err || { echo "gen_clock_budget missed the fault of $$lib.lib"; exit 1; }; \
 	done
 	@echo "gen_clock_budget stops on each cut copy, as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cell kinds
+# ----------------------------------------------------------------------------
+
+# The cluster's kinds against the synthesized netlist's functions. The
+# target does not depend on the netlist, so that it never starts synthesis;
+# a missing netlist stops the generator.
+SPARE_KINDS_INPUTS := --plan flow/spare_plan.tcl --lef $(CELL_LEF) --also mux2 --also mux2i
+
+spare-kinds: doc/gen_spare_kinds.py flow/spare_plan.tcl
+	python3 doc/gen_spare_kinds.py --netlist $(BUILD)/1_synth.v $(SPARE_KINDS_INPUTS) --out doc/spare_kinds.rst
+
+# A missing netlist, a copy with every standard cell taken out, a copy cut
+# short, a plan whose A22O is a MUX4, which the netlist lacks, and a plan
+# whose contents lose a word must each stop the generator.
+SPARE_KINDS_CUT := build/spare_kinds_fails
+
+spare-kinds-fails: doc/gen_spare_kinds.py flow/spare_plan.tcl
+	@test -f $(BUILD)/1_synth.v || { echo "spare-kinds-fails needs $(BUILD)/1_synth.v"; exit 1; }
+	@rm -rf $(SPARE_KINDS_CUT)
+	@mkdir -p $(SPARE_KINDS_CUT)
+	awk '/^ *sky130_fd_sc_hd__/ {skip = 1} !skip {print} skip && /\);/ {skip = 0}' \
+	  $(BUILD)/1_synth.v > $(SPARE_KINDS_CUT)/no_cells.v
+	head -n 100000 $(BUILD)/1_synth.v > $(SPARE_KINDS_CUT)/short.v
+	sed 's/sky130_fd_sc_hd__a22o_1 *a22o$$/sky130_fd_sc_hd__mux4_1    mux4/' flow/spare_plan.tcl \
+	  > $(SPARE_KINDS_CUT)/unknown_kind.tcl
+	sed 's/^\(  ao0 *sky130_fd_sc_hd__a22o_1\) .*/\1/' flow/spare_plan.tcl > $(SPARE_KINDS_CUT)/broken_plan.tcl
+	@! cmp -s flow/spare_plan.tcl $(SPARE_KINDS_CUT)/unknown_kind.tcl && \
+	 ! cmp -s flow/spare_plan.tcl $(SPARE_KINDS_CUT)/broken_plan.tcl || \
+	  { echo "spare-kinds-fails could not spoil the plan"; exit 1; }
+	@for cut in missing:$(SPARE_KINDS_CUT)/missing.v:flow/spare_plan.tcl:"No such file" \
+	            no_cells:$(SPARE_KINDS_CUT)/no_cells.v:flow/spare_plan.tcl:"no sky130_fd_sc_hd__ cells" \
+	            short:$(SPARE_KINDS_CUT)/short.v:flow/spare_plan.tcl:"ends before endmodule" \
+	            unknown_kind:$(BUILD)/1_synth.v:$(SPARE_KINDS_CUT)/unknown_kind.tcl:"has no function mux4 in the netlist" \
+	            broken_plan:$(BUILD)/1_synth.v:$(SPARE_KINDS_CUT)/broken_plan.tcl:"not triples"; do \
+	  name=$${cut%%:*}; rest=$${cut#*:}; netlist=$${rest%%:*}; rest=$${rest#*:}; \
+	  plan=$${rest%%:*}; message=$${rest#*:}; \
+	  if python3 doc/gen_spare_kinds.py --netlist $$netlist --plan $$plan --lef $(CELL_LEF) \
+	       > $(SPARE_KINDS_CUT)/$$name.rst 2> $(SPARE_KINDS_CUT)/$$name.err; then \
+	    echo "gen_spare_kinds passed the case $$name"; exit 1; \
+	  fi; \
+	  cat $(SPARE_KINDS_CUT)/$$name.err; \
+	  grep -q "$$message" $(SPARE_KINDS_CUT)/$$name.err || { echo "gen_spare_kinds missed the fault of $$name"; exit 1; }; \
+	done
+	@echo "gen_spare_kinds stops on each cut copy, as it must"
 
 # ----------------------------------------------------------------------------
 # Clock reports
