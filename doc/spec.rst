@@ -880,7 +880,9 @@ output i belong to chain i. The chains are stitched by location after a first gl
 placement. ``scan_out`` is tied low in the RTL and is connected to the last flop of
 each chain in the layout. ``scan_en`` gets its own buffer tree. In run place-14 the
 layout swapped 14,641 flops for scan flops and kept the 10 synchronizer stages
-plain. Chains 0 to 7 hold 1,820 or 1,821 flops each and chain 8 holds 79.
+plain. Chains 0 to 7 held 1,820 or 1,821 flops each and chain 8 held 79. From
+release 1.2 the chains also hold the 234 spare flops, so chains 0 to 7 hold 1,849 or
+1,850 flops each (section 9.7.4).
 
 The units that idle for long phases have their own clock gate: the response
 generator, each lane, the pivot unit, the selector and the sample window. A gate is
@@ -1594,6 +1596,248 @@ No trunk net of release 1.1 is over its sizing budget. The nearest are the tap n
 
 .. include:: power_grid.rst
 
+9.7 Spare cells
+---------------
+
+Release 1.2 puts clusters of spare cells into the base layers, so that a later
+change of function can be made in the metal layers alone, on the release's routed
+database and without new base masks. It changes nothing else. The RTL is that of
+release 1.0 (section 9.1), and the outline, macros, pins, power grid and clock
+distribution are those of release 1.1. A spare cell serves no function until a
+change takes it. Its inputs are tied and its output is left open, and it is placed,
+legalized, powered, clocked and scanned like every other cell, so that a change
+only rewires it.
+
+9.7.1 Clusters
+~~~~~~~~~~~~~~
+
+Clusters stand where a change is likely to need cells: spread over the band between
+the macro rows, where the logic lies, in the register strips of the macro channels,
+and beside the register block, the sequencer and the selector. The spare stage finds
+every place by query in the database after global placement. The band and the
+channels are taken from the macros' placed boxes, and each unit's centre from its
+placed cells.
+
+The band (3,355.70 um by 905.00 um, section 9.2) holds four rows of clusters, row 0
+the southernmost. Their grid is derived in the table below.
+
+===============================================  ===========  ==========================================
+Quantity                                         Value        Derivation
+===============================================  ===========  ==========================================
+Outer rows, inset from the band's edges          95.00 um
+Row spacing                                      238.33 um    (905.00 - 2 x 95.00) / 3
+Column pitch                                     223.71 um    3,355.70 um / 15 columns
+Rows 0 and 2                                     15 clusters  at the middles of the columns, the first
+                                                              111.86 um from the core's west edge
+Rows 1 and 3                                     16 clusters  at the column boundaries, offset by half a
+                                                              column, the outer two on the band's ends
+Clusters in the band                             62           2 x 15 + 2 x 16
+Largest distance from a band point to a cluster  146.75 um    sqrt(111.86\ :sup:`2` + 95.00\ :sup:`2`)
+Limit of that distance                           150 um
+===============================================  ===========  ==========================================
+
+The largest distance is reached on the band's south and north edges midway between
+two clusters of an outer row, and at the band's two south corners. Inside the band
+no point lies more than 145.4 um from a cluster. Fourteen columns would leave the
+edge points 152.9 um from a cluster, over the limit. With 15 clusters in every row,
+offset by half a column from row to row, the band's corners would lie 190 to 200 um
+from the nearest cluster, so the offset rows take one cluster more each, with the
+outer two on the band's ends.
+
+Sixteen further clusters stand outside the grid, as given in the table below.
+
+=================================  ========  ======================================================
+Place                              Clusters  Centre
+=================================  ========  ======================================================
+Channels of the macro rows         12        one in each of the six channels of each row, in the
+                                             register strip, 30 um into the channel from the band's
+                                             edge and 20 um from the macro edge: west of the first
+                                             macro in the west channel, and east of each macro,
+                                             beside its port-0 data edge, in the other five
+Register block (``u_registers``)   2         40 um apart east to west about the centre of its
+                                             placed cells
+Sequencer (``u_sequencer``)        1         the centre of its placed cells
+Selector (``u_selector``)          1         the centre of its placed cells
+=================================  ========  ======================================================
+
+The block thus holds 78 clusters: 62 in the band, 12 in the channels and 4 beside
+the units. The register block has two, because a change that software sees passes
+through its read multiplexer and its registers. The cells of a cluster are set in
+four rows of about a quarter of the cluster's width, centred on its point, and the
+placement stage legalizes them with every other cell.
+
+9.7.2 Contents
+~~~~~~~~~~~~~~
+
+A cluster holds the 20 cells below: scan flops of the kinds that the registers use,
+with and without reset, the simple gates that small changes need, at drive 1 or 2,
+and a tie-low and a tie-high cell. The table gives them by function and drive, with
+the suffix that names each cell (section 9.7.3).
+
+=========================================  =============  =====  ================
+Function                                   Cell           Count  Name suffixes
+=========================================  =============  =====  ================
+Scan flop with asynchronous reset          ``sdfrtp_1``   2      dfr0, dfr1
+Scan flop                                  ``sdfxtp_1``   1      df0
+NAND2                                      ``nand2_1``    2      nand0, nand1
+NOR2                                       ``nor2_1``     2      nor0, nor1
+AND2                                       ``and2_1``     2      and0, and1
+OR2                                        ``or2_1``      2      or0, or1
+Inverter                                   ``inv_2``      2      inv0, inv1
+XOR2                                       ``xor2_1``     1      xor0
+AND-OR, two pairs (A22O)                   ``a22o_1``     1      ao0
+AND-OR-invert, a pair and one (A21OI)      ``a21oi_1``    1      aoi0
+OR-AND-invert, a pair and one (O21AI)      ``o21ai_1``    1      oai0
+Buffer                                     ``buf_2``      1      buf0
+Tie-low, output LO                         ``conb_1``     1      tielo
+Tie-high, output HI                        ``conb_1``     1      tiehi
+=========================================  =============  =====  ================
+
+The gates are chosen from the most common functions of the synthesized netlist,
+which the generated tables below rank. NAND2, the inverter, A22O, O21AI, NOR2, A21OI
+and XOR2 are among its eight most common gate functions, and AND2, OR2 and the buffer
+complete the simple gates. A22O takes the place of a two-input multiplexer, because
+the netlist holds few multiplexer cells and many AND-OR cells, and a change to the
+register port's read multiplexer needs an AND-OR per bit. Flops and full adders are
+common in the netlist as well but are not chosen as gates.
+
+.. include:: spare_kinds.rst
+
+The counts and areas of the spares are derived in the table below. The synthesized
+netlist is that of the frozen RTL, 66,918 cells as in release 1.1 (run signoff-8).
+
+================================  ============  ===============================================
+Quantity                          Value         Derivation
+================================  ============  ===============================================
+Clusters                          78            62 in the band, 12 in the channels, 4 at units
+Cells                             1,560         78 x 20
+Flops                             234           78 x 3: 156 ``sdfrtp_1`` with reset and 78
+                                                ``sdfxtp_1``
+Gates                             1,170         78 x 15
+Tie cells                         156           78 x 2
+Share of the synthesized cells    2.33%         1,560 / 66,918
+Area of a cluster                 176.42 um2    64.86 um of cells (LEF widths) x 2.72 um row
+Area of the spares                13,761 um2    78 x 176.42 um2
+Share of synthesized cell area    1.80%         0.0138 mm2 / 0.763 mm2 (section 9.1)
+Share of the core                 0.17%         0.0138 mm2 / 8.041 mm2
+================================  ============  ===============================================
+
+The outline stays as fixed at the RTL freeze (section 9.1), and the spares take
+0.17 points of utilization more than the netlist alone. The placement report gives
+the utilization with the spares, and the floorplan check holds it to its range
+(section 11). The 234 spare flops are clock sinks and scan flops as well (section
+9.7.4).
+
+9.7.3 Ties, holds and names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster ties its own cells. Its tie-low cell drives the net
+``spare_<cluster>_lo``, which takes every gate input and the data input (D) of each
+flop. Its tie-high cell drives ``spare_<cluster>_hi``, which takes the reset input
+(RESET_B) of the two reset flops, so that they stay out of reset. Gate outputs are
+left open. A change that takes a spare moves its inputs from the tie nets to their
+new nets and connects its output, in metal alone.
+
+The spare gates, the tie cells and both tie nets are marked dont_touch when they are
+created, so that no later step (placement, timing, hold and transition repair, the
+clock tree or routing) removes, resizes or buffers them. The spare flops are left
+unheld until the clock tree is built, because the tree builder stops on a held clock
+sink, and are held from then on.
+
+Every spare cell and net carries the prefix ``spare_`` and no other object does.
+The names are given in the table below.
+
+================  ========================================================  ===========================
+Object            Name                                                      Example
+================  ========================================================  ===========================
+Band cluster      ``band_R_CC``, row R from 0 (south) to 3, column CC       ``band_1_15``
+                  from 00 (west)
+Channel cluster   ``chan_s_K`` or ``chan_n_K`` for the south or north       ``chan_n_3``
+                  macro row, channel K from 0 (west channel) to 5
+Unit cluster      ``registers_0`` (west), ``registers_1`` (east),           ``sequencer_0``
+                  ``sequencer_0``, ``selector_0``
+Spare cell        ``spare_<cluster>_<suffix>``, suffix of section 9.7.2     ``spare_registers_0_ao0``
+Tie nets          ``spare_<cluster>_lo``, ``spare_<cluster>_hi``            ``spare_band_0_00_lo``
+================  ========================================================  ===========================
+
+9.7.4 Clock and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop's clock pin is connected to ``clk`` and its scan enable to
+``scan_en`` when it is created. The clock tree groups clock pins by unit (section
+9.5.1), and the spare flops belong to no unit. As a group of their own they would
+get leaf cells of their own and arrive about 0.12 ns ahead of the other sinks,
+which would take release 1.1's skew of 0.411 ns to about 0.53 ns (design review,
+section 5). The spare flops therefore join the ungated leaf cells of the unit of the
+nearest ungated register, within each leaf's load budget, and the tree adds no leaf
+cell for them. The tree stage prints the number of leaf cells that carry spare flops
+and of those that do not. Every spare flop's clock pin counts in the insertion delay
+and skew of the clock report like any other clock pin.
+
+The spare flops are created before the chains are stitched, so stitching by location
+places them in chains 0 to 7 among the other ``clk`` flops. The chains of release
+1.2 are given in the table below, beside those of release 1.1 (run signoff-7).
+
+===================  ===============  =========================================
+Chain                Release 1.1      Release 1.2
+===================  ===============  =========================================
+0 to 7, ``clk``      1,820 or 1,821   1,849 or 1,850, (14,562 + 234) / 8
+8, ``reg_clk``       79               79
+Scan flops           14,641           14,875
+===================  ===============  =========================================
+
+A change that takes a spare flop rewires its data, reset and clock pins but not its
+scan pins, so the chains stay as stitched. The scan shift test runs through every
+chain with its spare flops (section 11).
+
+9.7.5 Stage order
+~~~~~~~~~~~~~~~~~
+
+The spare stage runs after global placement, because the unit clusters stand at the
+placed centres of their units, and before scan stitching, so that the spare flops
+stand in the chains. The stages from the floorplan to the final database are listed
+below with what each does to the spares.
+
+================  ===============================  ===============================================
+Stage             Database                         Spare cells
+================  ===============================  ===============================================
+Floorplan         ``2_1_floorplan``                none
+Scan flops        ``2_2_scan``                     none (the synthesized flops become scan flops)
+Power grid        ``2_floorplan``                  none
+Global placement  ``3_1_global``                   none
+Spare cells       ``3_2_spares``                   created on their cluster points, supplies and
+                                                   ties connected, gates and ties held
+Scan stitching    ``3_3_stitch``                   spare flops stitched into chains 0 to 7
+Placement         ``3_place``                      legalized with every other cell on the rows
+Clock tree        ``4_cts``                        spare flops joined to ungated leaves, then held
+Routing           ``5_1_groute``, ``5_3_trunks``,  tie, clock and scan nets routed with the others
+                  ``6_final``
+================  ===============================  ===============================================
+
+9.7.6 Spare report
+~~~~~~~~~~~~~~~~~~
+
+The spare report (``make check-spares``, in ``make signoff``) holds the final
+database to this section. It lists every spare cell by cluster, kind, place and
+state, counts them by kind and state, and gives the largest distance from a point
+of the band to the nearest cluster, measured from the placed cells. A spare is used
+once an input has left its tie net or its output drives more than its place in a
+chain, and free otherwise. The report fails on any of the following:
+
+* a cluster of the plan missing, a cluster with other cells, counts or names than
+  section 9.7.2 gives, or a cell or net with the prefix ``spare_`` outside the plan,
+* a free spare connected otherwise than sections 9.7.3 and 9.7.4 give: a gate input
+  or a flop's data input off its cluster's tie-low net, a reset off the tie-high
+  net, a clock pin off the ``clk`` tree, a scan enable off ``scan_en``, or a spare
+  flop on no chain,
+* a spare cell or tie net not held,
+* the largest distance from a band point to a cluster over 150 um.
+
+Release 1.2 uses no spare, so every spare must be free in it. Like every other own
+check, the report must be seen to fail on spoiled copies of the database: one with
+a cluster removed, one with a gate input moved off its tie net and one with a spare
+flop's hold taken off, each on its own fault alone.
+
 10 Timing plan
 ==============
 
@@ -1866,4 +2110,8 @@ layout (wire rectangles and vias per net)      the database saved when the trunk
                                                a track, one wire taken off and one net renamed (``make
                                                check-trunk-wiring-fails``); not yet run on a flow that
                                                saves the frozen trunks
+Spare cells against their plan (clusters,      ``make check-spares`` in ``make signoff``, on the final
+contents, names, ties, holds, clock, chains,   database from release 1.2, on the terms of section 9.7.6;
+band coverage)                                 must fail spoiled copies with a cluster removed, a gate
+                                               input off its tie net and a spare flop's hold taken off
 =============================================  ==========================================================
