@@ -478,3 +478,122 @@ signoff-8, one layout).
        sign-off's parasitics against its 0.30 pF budget. Run on signoff-7: six
        first-level cells of four second-level nets each (12 a side), the hub's
        net at 0.285 pF, and no trunk net over its budget.
+
+5 Review of spare cells and the ECO
+===================================
+
+Release 1.2 puts spare cells into the base layers and changes nothing else, and
+release 1.3 is to make the first change of function as a metal-only ECO on release
+1.2's routed database. The plan of both was reviewed in the same way, by a reviewer
+who had no part in it and who took the requirements, the whole plan and release
+1.1's records. The review worked the spare clusters, their place in the flow's order
+and in the tree, and the first ECO's change through concrete cases, and found the
+five faults below. It also checked the utilization with the spares, the crossings
+of the new logic (one clock), that the slot-done pulse does not fire after a reset, that
+the new read bits and bit 0 of ID are single gates on existing nets, that the change
+fits the two clusters beside the register block, and that the ECO's frozen layers
+and the trunk hold cover what the ECO must keep, and found no fault there. The plan
+was changed as given, and the specification carries the fixes of release 1.2
+(section 9.7). The covers of SE-1, SE-2, SE-3 and SE-5 are planned at release 1.2's
+sign-off run, and those of SE-4 belong to release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - SE-1
+     - The plan laid its clusters on a band 640 um high, but the band is 905.00 um
+       by 3,355.70 um (specification, section 9.2). A square grid of 150 um then
+       leaves points 106 um from a cluster, not 100, and takes 181 to 221 clusters
+       with the channels: 543 to 663 spare flops and 3,620 to 4,420 cells, 5.4 to
+       6.6% of the synthesized cells, against the 2% and 240 flops that the plan
+       counted for the tree and the utilization.
+     - Medium
+     - Four rows across the band, the outer ones 95 um inside its edges and
+       238.33 um apart, on 15 columns of 223.71 um. Rows 0 and 2 hold 15 clusters
+       at the columns' middles, and rows 1 and 3, offset by half a column, hold 16
+       with the outer two on the band's ends, so every band point lies within
+       146.75 um of a cluster against a limit of 150 um. The review's first fix,
+       15 clusters in every row, left the band's corners 190 to 200 um from a
+       cluster. With one cluster in each of the twelve macro-row channels, two
+       beside the register block and one each beside the sequencer and the
+       selector, the block holds 78 clusters of 20 cells: 1,560 cells (2.33% of
+       the synthesized cells) and 234 flops. The pitch, the radius and the counts
+       are stated together (specification, sections 9.7.1 and 9.7.2).
+     - The spare report's counts by kind and its largest distance from a band
+       point to a cluster, measured from the placed cells of the final database,
+       against 150 um. The floorplan check, extended to the clusters and seen to
+       fail once on a database with a cluster removed. The utilization in the
+       placement report. Planned at release 1.2's sign-off run.
+   * - SE-2
+     - The tree groups clock pins by the top-level instance that holds them, so
+       spare flops at the top form a unit of their own with a ``clkbuf_16`` leaf
+       of its own, about 0.12 ns ahead of the other sinks. Release 1.1's skew of
+       0.411 ns grows to about 0.53 ns, and to about 0.67 ns on a tree like the
+       trial's 0.548 ns, over the 0.6 ns limit.
+     - Medium
+     - The spare flops join the ungated leaf cells of the unit of the nearest
+       ungated register, within each leaf's load budget, and no leaf cell is
+       added for them. The tree stage prints the number of leaf cells with spare
+       flops and without, and the clock report counts the spare flops' clock pins
+       in insertion delay and skew (specification, section 9.7.4).
+     - The clock report at ss and sign-off's clock figures on release 1.2's
+       routed tree, against release 1.1's 2.474 to 2.885 ns and 0.411 ns. The tree
+       stage's count of leaf cells against release 1.1's. Planned at release
+       1.2's sign-off run.
+   * - SE-3
+     - Scan flops are swapped in at the floorplan and the chains are stitched
+       right after global placement, so spares created after global placement in
+       a later stage stand outside every chain, with their scan enable and scan
+       input floating or tied. That breaks the plan's own rule that an ECO using a
+       spare flop changes no chain.
+     - Medium
+     - The spare stage runs between global placement and scan stitching. Each
+       spare flop's clock pin goes to ``clk`` and its scan enable to ``scan_en``,
+       and its scan input is left to stitching. Only the flops' data and reset
+       inputs and the gate inputs are tied (specification, sections 9.7.3 to
+       9.7.5).
+     - The stitch report's chain lengths with the spare flops counted, 1,849 or
+       1,850 flops on chains 0 to 7 against release 1.1's 1,820 or 1,821, and 79
+       on chain 8. Sign-off's scan checks in the shift mode, and the gate-level
+       scan shift test through every chain with its spare flops. Planned at
+       release 1.2's sign-off run.
+   * - SE-4
+     - A sticky SLOT_DONE flag in FLAGS was to let software count slots. A slot
+       with CODE_EN = 0 lasts about 5,900 cycles and a subframe holds three slots.
+       Software reads FLAGS, finds SLOT_DONE set and writes 1 to clear it about
+       16 ``clk`` cycles later. A slot that completes between the read and the
+       clearing write is lost, and two completions between reads show as one, so
+       the change would not close the gap that it was made for.
+     - High
+     - STATUS[5:4] becomes SLOTS, a read-only count of completed slots modulo
+       four. It counts up in the cycle in which a completed slot loads CYCLES, is
+       never cleared by a write, and is reset by ``rst_n`` alone. Software counts
+       slots by the difference between two reads, exactly as long as it reads
+       STATUS at least once in every three completed slots. ID becomes
+       0x4A440101 in release 1.3.
+     - The patched bench's tests of SLOTS after reset, after each slot, over
+       back-to-back slots and a slot with CODE_EN = 0, across the wrap from 3 to
+       0, under ``rst_n`` alone and ``reg_rst_n`` alone, and a read in the cycle
+       in which the count changes. Open: these tests belong to release 1.3 and
+       are not yet written.
+   * - SE-5
+     - Release 1.2 adds 1,560 cells to the base layers and keeps ID 0x4A440100,
+       so nothing that the plan set out tells a chip integrator or software which
+       base a part carries.
+     - Lesser
+     - ID names the function that software sees, with the register map in its
+       second byte and the metal revision in its low byte, and releases 1.1 and
+       1.2 have the same function. The integration notes carry a table of
+       releases with each one's ID, the commit that rebuilds it and its GDS
+       checksum, and say that the two are told apart by that table and the
+       views' checksums, not by a register (integration notes, section 11).
+     - ``make handoff`` on release 1.2, with its commit and GDS checksum in the
+       table of releases, and the hand-off comparison of its models against flat
+       timing, with its mean clock arrivals beside release 1.1's. Planned at
+       release 1.2's sign-off run.
