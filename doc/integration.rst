@@ -263,6 +263,14 @@ in) lies below the last clock pin of the clock report (2.885 ns, without derates
 Its cause has not been examined, so the model's clock tree path should not be
 taken as the spread of the tree.
 
+Release 1.2 keeps the clock distribution of release 1.1 and adds no cell to its
+tree. Its 234 spare flops join existing ungated leaf cells (specification, section
+9.7.4), and its placement and routing are built again round the spare cells, so its
+mean arrivals are measured again on its own layout and handed over with its models.
+A chip that takes release 1.2 in place of release 1.1 must check the balance of its
+tree against the arrivals of release 1.2 at every corner, and must not reuse those
+of release 1.1.
+
 4 Port budgets
 ==============
 
@@ -417,7 +425,9 @@ Scan is full, with nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8
 ``scan_in[i]`` to ``scan_out[i]``. Every flop except the ten synchronizer stages is a
 scan flop. The chains are stitched by location after placement, so the routed netlist
 alone gives their order. In run signoff-7 chains 0 to 7 held 1,820 or 1,821 flops
-each and chain 8 held 79, 14,641 scan flops in all.
+each and chain 8 held 79, 14,641 scan flops in all. Release 1.2 adds its 234 spare
+flops to chains 0 to 7 (specification, section 9.7.4), which then hold 1,849 or
+1,850 flops each, 14,875 scan flops in all with chain 8 unchanged.
 
 The modes are selected by static pins, as shown below.
 
@@ -554,3 +564,44 @@ extrapolated. The specification (section 10.2) gives the derivation. The least
 transition at the typical corner was not measured on release 1.1. On an earlier
 layout (run route-11) every address pin was above 0.04 ns at that corner, at 0.041
 to 0.044 ns.
+
+11 Releases
+===========
+
+Each release of the block is a layout that ``make`` builds from one commit, from a
+clean checkout with the installed tools. ``make handoff`` writes its views and
+``make signoff`` also runs its checks. A release's layers are identified by the
+sha256 checksum of the GDS that ``make handoff`` writes (``jd_engine.gds``), and
+its views by their own checksums. The GDS is written without time stamps, so its
+checksum depends on the layout alone. The releases are given in the table below.
+
+=======  ==========  ===============================================  ===========  =================================
+Release  ID          Layout                                           Rebuilt      Sign-off and release runs
+                                                                      from
+=======  ==========  ===============================================  ===========  =================================
+1.0      0x4A440100  the layout tool's clock tree (specification,     ``d050950``  signoff-4, release run on
+                     section 9.5.6)                                                ``fec6065``
+1.0.1    0x4A440100  the layout of release 1.0, with its hand-off     ``6703b91``  signoff-6, release-101
+                     views mended
+1.1      0x4A440100  the drawn clock distribution (specification,     ``bd70215``  signoff-7, signoff-8, release-11
+                     section 9.5)
+=======  ==========  ===============================================  ===========  =================================
+
+Commit ``6703b91`` has the flow of commit ``1473cfb``, on which signoff-6 built
+the layout of release 1.0 again, DEF for DEF. Commit ``bd70215`` has the flow of
+commit ``a308930``, on which signoff-8 found every stage of signoff-7's layout
+(commit ``fb9d351``) up to date and wrote the hand-off models of release 1.1.
+
+ID (address 0x00, interface, section 8.1) names the function that software sees.
+Bits 31 to 16 name the block (0x4A44), bits 15 to 8 the register map and bits 7 to
+0 the metal revision, so ID changes only with a change that software can see. Every
+release above runs the RTL of release 1.0 and carries 0x4A440100.
+
+Release 1.2 adds 78 clusters of spare cells to the base layers, 1,560 cells in all
+(specification, section 9.7), and changes no function. Releases 1.1 and 1.2 therefore
+have the same function and the same ID, and the release that a part carries is told
+by this table and the checksums of its views, not by a register. The views of release 1.2 differ from
+those of release 1.1 in the spare cells and their nets, in the placement and
+routing around them and in the scan chains (section 7). Its pins, outline, supply
+pins and keep-outs are those of release 1.1. A later change of function made in
+metal alone on the base of release 1.2 raises the low byte of ID.
