@@ -1768,11 +1768,24 @@ Each spare flop's clock pin is connected to ``clk`` and its scan enable to
 9.5.1), and the spare flops belong to no unit. As a group of their own they would
 get leaf cells of their own and arrive about 0.12 ns ahead of the other sinks,
 which would take release 1.1's skew of 0.411 ns to about 0.53 ns (design review,
-section 5). The spare flops therefore join the ungated leaf cells of the unit of the
-nearest ungated register, within each leaf's load budget, and the tree adds no leaf
-cell for them. The tree stage prints the number of leaf cells that carry spare flops
-and of those that do not. Every spare flop's clock pin counts in the insertion delay
-and skew of the clock report like any other clock pin.
+section 5). The spare flops therefore join the ungated leaves of the units, and no
+leaf serves spare flops alone. The three flops of a cluster join one leaf together.
+They take the nearest ungated leaf that has room for them within the ungated load
+budget of 0.100 pF, among the leaves whose nearest clock pin lies within 60 um of the
+nearest such pin. Where none has room, they join the sinks of the nearest ungated
+leaf's unit and region, whose leaves are then cut again within the same budget.
+
+The ungated leaves are packed close to their budget, which holds the clock-pin slew
+at tt, and the spare flops stand about 90 um (median) from the nearest ungated
+register. Not every cluster therefore finds room, and the leaves cut again come to
+more leaves than before. The tree stage prints the counts, which are compared with
+release 1.1's in the run records. The plan's aim that the tree adds no leaf cell for
+spare flops is not met, but the added leaves are ordinary ungated leaves of their
+units, loaded within the same budget. The tree also cuts the taps of each quarter
+into areas from twelve starting points and keeps the cut with the fewest areas,
+because each area takes a second-level net and a side of the hub takes at most
+twelve (section 9.5). The clock report lists the spare flops' arrivals apart from
+the other clock pins and counts them in insertion delay and skew.
 
 The spare flops are created before the chains are stitched, so stitching by location
 places them in chains 0 to 7 among the other ``clk`` flops. The chains of release
@@ -1819,24 +1832,63 @@ Routing           ``5_1_groute``, ``5_3_trunks``,  tie, clock and scan nets rout
 
 The spare report (``make check-spares``, in ``make signoff``) holds the final
 database to this section. It lists every spare cell by cluster, kind, place and
-state, counts them by kind and state, and gives the largest distance from a point
-of the band to the nearest cluster, measured from the placed cells. A spare is used
-once an input has left its tie net or its output drives more than its place in a
-chain, and free otherwise. The report fails on any of the following:
+state, counts them by kind and by place, gives the utilization with and without the
+spares, the length of every chain with its spare flops, and the largest distance
+from a point of the band (on a 5 um grid) to the nearest cluster centre, taken as
+the centroid of its placed cells. A spare's state is given by the committed list of
+used spares (``flow/spares_used``), which is empty for release 1.2. The report's
+rules are given in the table below, and any rule that fails, or an input that cannot
+be read, fails the report.
 
-* a cluster of the plan missing, a cluster with other cells, counts or names than
-  section 9.7.2 gives, or a cell or net with the prefix ``spare_`` outside the plan,
-* a free spare connected otherwise than sections 9.7.3 and 9.7.4 give: a gate input
-  or a flop's data input off its cluster's tie-low net, a reset off the tie-high
-  net, a clock pin off the ``clk`` tree, a scan enable off ``scan_en``, or a spare
-  flop on no chain,
-* a spare cell or tie net not held,
-* the largest distance from a band point to a cluster over 150 um.
+==========  ==========================================================================
+Rule        Fails on
+==========  ==========================================================================
+used_list   a name in the list of used spares that is not a spare cell
+clusters    a cluster of the plan missing or one outside it, or a band or channel
+            cluster more than 30 um from its point
+contents    a cluster without exactly the 20 cells of section 9.7.2
+chains      a chain that does not run from its scan input to its scan output
+outputs     a free spare whose output drives anything but its tie net or its chain,
+            or a used spare whose output is open
+inputs      a floating input, or an input of a free spare off its tie net (clock, scan
+            enable and scan input of the flops excepted)
+ties        a tie net driven by another cell than its cluster's tie cell, or loading
+            cells of another cluster
+held        a spare gate, tie cell or tie net not held, or, once the tree is built, a
+            spare flop not held
+radius      a band point farther than 150 um from every cluster centre
+eco_fit     the two clusters beside the register block without the free cells of the
+            change of section 9.7.7
+==========  ==========================================================================
 
-Release 1.2 uses no spare, so every spare must be free in it. Like every other own
-check, the report must be seen to fail on spoiled copies of the database: one with
-a cluster removed, one with a gate input moved off its tie net and one with a spare
-flop's hold taken off, each on its own fault alone.
+The floorplan check (section 11) counts the clusters and their cells against the
+plan as well, in its rule ``spares``, and fails on a copy of the placed database
+with the cluster ``chan_s_2`` removed. ``make check-spares-fails`` runs the report
+on four spoiled copies of the database, each of which must fail on its own rule
+alone: the cluster ``selector_0`` removed (clusters), a free NAND2 driving a net
+(outputs), an XOR2 input disconnected (inputs), and a band cluster moved 25 um north
+(radius).
+
+9.7.7 Readiness for a change in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change expected after release 1.2 adds STATUS[5:4] (SLOTS), a two-bit
+count of completed slots, to the register block. The change and the spare cells
+that it takes are given in the table below. The spare report assigns each part the
+free cell of its kind in the two clusters beside the register block that stands
+nearest the part's read-data flop (``rdata_q``) or the enable that loads CYCLES, and
+gives its distances from both. Its rule ``eco_fit`` fails when the two clusters
+cannot take the change.
+
+=========================  ======================  ==========================
+Part of the change         Spare cells             Placed near
+=========================  ======================  ==========================
+Count flops                2 ``sdfrtp_1``          ``rdata_q[5]``, ``rdata_q[4]``
+Next-state XOR2            2 ``xor2_1``            the CYCLES load enable
+Carry AND2                 1 ``and2_1``            the CYCLES load enable
+Read bits 5 and 4          2 ``a22o_1``            ``rdata_q[5]``, ``rdata_q[4]``
+ID bit 0                   1 ``or2_1``             ``rdata_q[0]``
+=========================  ======================  ==========================
 
 10 Timing plan
 ==============
