@@ -78,9 +78,11 @@ proc even_out {cells families slew_limit quantile} {
         set family $candidates
       }
     }
+    # A size within the slew bound always beats one over it, so that a cell
+    # already over the bound is sized up rather than kept for its arrival.
     set load [net_load [[[$inst findITerm [output_pin $inst]] getNet] getName]]
     set best $start
-    set best_miss inf
+    set best_score {1 inf}
     foreach candidate $family {
       if {[dict exists $::trunk_budgets $candidate] && \
           $load * $::trunk_load_margin > [dict get $::trunk_budgets $candidate]} {
@@ -89,10 +91,11 @@ proc even_out {cells families slew_limit quantile} {
       $inst swapMaster [[ord::get_db] findMaster $candidate]
       set slew [lindex [driven_timing $inst] 1]
       set last [subtree_last $inst]
-      set miss [expr {abs($last - $aim)}]
-      if {($slew <= $slew_limit || $candidate eq $start) && $miss < $best_miss} {
+      set score [expr {$slew <= $slew_limit ? [list 0 [expr {abs($last - $aim)}]] : [list 1 $slew]}]
+      if {[lindex $score 0] < [lindex $best_score 0] || \
+          ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
         set best $candidate
-        set best_miss $miss
+        set best_score $score
       }
     }
     $inst swapMaster [[ord::get_db] findMaster $best]
