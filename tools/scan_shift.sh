@@ -57,15 +57,31 @@ started=$(date +%s)
 # Each chain is followed from scan_in[i] through buffers and inverter pairs
 # to the scan input of the next flop, until it reaches scan_out[i]. The
 # clock of each flop is traced back to its port through the clock tree and
-# the clock gates.
+# the clock gates. Spare flops are told by the prefix and cell names of the
+# spare plan, and counted in each chain.
 trace_status=0
-python3 - "$netlist" "$out" "$extra" <<'EOF' || trace_status=$?
+python3 - "$netlist" "$out" "$extra" flow/spare_plan.tcl <<'EOF' || trace_status=$?
+import os
 import re
 import sys
 
-path, out, extra = sys.argv[1], sys.argv[2], int(sys.argv[3])
+path, out, extra, plan_path = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4]
 chains = 9
 text = open(path).read()
+
+# Spare plan: name prefix, and the name suffix and kind of each cell of a
+# cluster
+plan = open(plan_path).read()
+prefix = re.search(r"^set spare_prefix\s+(\S+)\s*$", plan, re.M)
+contents = re.search(r"^set spare_contents\s*\{(.*?)\}", plan, re.M | re.S)
+if not prefix or not contents or len(contents.group(1).split()) % 3:
+    sys.exit("no spare prefix or cluster contents in %s" % plan_path)
+prefix = prefix.group(1)
+fields = contents.group(1).split()
+spare_kinds = dict(zip(fields[0::3], fields[2::3]))
+spare_flop_suffixes = sorted(suffix for suffix, kind in spare_kinds.items() if kind in ("flop", "flop_reset"))
+if not spare_flop_suffixes:
+    sys.exit("no spare flop in the cluster contents of %s" % plan_path)
 
 def net_name(expression):
     expression = expression.strip()
@@ -210,12 +226,51 @@ unchained = [name for name in scan_flops if name not in chained]
 longest = max(row[2] for row in rows)
 bits = longest + extra
 
+# Spare cells by cluster. Every cluster must hold each spare flop of the
+# plan as a scan flop, and the netlist as many clusters and cells as the
+# spare stage's report beside it, or no chain's spare count stands.
+def bare(name):
+    return name[1:] if name.startswith("\\") else name
+
+clusters = {}
+spare_problems = []
+for name in cells:
+    if not bare(name).startswith(prefix):
+        continue
+    match = re.match(r"(.+)_([^_]+)$", bare(name)[len(prefix):])
+    if not match or match.group(2) not in spare_kinds:
+        spare_problems.append("%s is not named as a cell of the spare plan" % bare(name))
+        continue
+    clusters.setdefault(match.group(1), {})[match.group(2)] = name
+spare_flops = set()
+for cluster, members in sorted(clusters.items()):
+    for suffix in spare_flop_suffixes:
+        name = members.get(suffix)
+        if name is None or name not in pins or "SCD" not in pins[name]:
+            spare_problems.append("cluster %s has no spare scan flop %s" % (cluster, suffix))
+        else:
+            spare_flops.add(name)
+spare_cells = sum(len(members) for members in clusters.values())
+stage_report = os.path.join(os.path.dirname(path), "reports", "spares_created.txt")
+if os.path.exists(stage_report):
+    summary = re.search(r"^spares: (\d+) clusters .*, (\d+) cells$", open(stage_report).read(), re.M)
+    if not summary:
+        spare_problems.append("no summary line in %s" % stage_report)
+    elif (int(summary.group(1)), int(summary.group(2))) != (len(clusters), spare_cells):
+        spare_problems.append("%s clusters and %s cells in %s, %d and %d in the netlist"
+                              % (summary.group(1), summary.group(2), stage_report, len(clusters), spare_cells))
+
 with open(out + "/chains.txt", "w") as handle:
     for chain, clock, length, problem in rows:
-        handle.write("%d %s %d %s\n" % (chain, clock, length, problem or "traced"))
+        spares = sum(1 for name in chained if chained[name] == chain and name in spare_flops)
+        handle.write("%d %s %d %s %s\n" % (chain, clock, length, "-" if spare_problems else spares, problem or "traced"))
     handle.write("scan flops %d, on chains %d, unchained %d\n" % (len(scan_flops), len(chained), len(unchained)))
     for name in unchained[:5]:
         handle.write("unchained %s\n" % name)
+    handle.write("spare flops %d in %d clusters of %d cells, on chains %d\n"
+                 % (len(spare_flops), len(clusters), spare_cells, sum(1 for name in spare_flops if name in chained)))
+    for problem in spare_problems[:5]:
+        handle.write("spare problem %s\n" % problem)
 
 with open(out + "/plusargs.f", "w") as handle:
     handle.write("+bits=%d\n" % bits)
@@ -224,7 +279,7 @@ with open(out + "/plusargs.f", "w") as handle:
         handle.write("+clock%d=%d\n" % (chain, 1 if clock == "reg_clk" else 0))
 
 broken = [row for row in rows if row[3]]
-sys.exit(1 if broken or unchained else 0)
+sys.exit(1 if broken or unchained or spare_problems else 0)
 EOF
 [ -f "$out/chains.txt" ] || fail "the netlist could not be traced"
 traced=$(date +%s)
@@ -258,8 +313,8 @@ finished=$(date +%s)
 # ----------------------------------------------------------------------------
 
 failed=0
-printf "%-6s %-8s %6s  %s\n" chain clock length result
-while read -r chain clock length problem; do
+printf "%-6s %-8s %6s %6s  %s\n" chain clock length spare result
+while read -r chain clock length spares problem; do
   [[ $chain =~ ^[0-9]+$ ]] || continue
   line=$(grep "^CHAIN $chain " "$out/simulation.log" || true)
   if [ "$problem" != "traced" ]; then
@@ -273,10 +328,10 @@ while read -r chain clock length problem; do
     fi
   fi
   [ "$result" = "pass" ] || failed=$((failed + 1))
-  printf "%-6s %-8s %6s  %s\n" "$chain" "$clock" "$length" "$result"
+  printf "%-6s %-8s %6s %6s  %s\n" "$chain" "$clock" "$length" "$spares" "$result"
 done < "$out/chains.txt"
 
-grep '^scan flops\|^unchained' "$out/chains.txt"
+grep '^scan flops\|^unchained\|^spare' "$out/chains.txt"
 
 # The stitch report beside the netlist, where there is one, is shown for
 # comparison only: the traced netlist decides.
@@ -303,6 +358,8 @@ elif [ -z "$verdict" ]; then
   reason="no verdict from the testbench"
 elif [[ $verdict != "SCAN PASS"* ]]; then
   reason=$verdict
+elif grep -q '^spare problem' "$out/chains.txt"; then
+  reason="spare count of the chains not determined"
 elif [ "$trace_status" -ne 0 ]; then
   reason="netlist trace found a broken or unchained flop"
 elif [ "$failed" -ne 0 ]; then
