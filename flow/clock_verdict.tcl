@@ -23,11 +23,16 @@ if {[llength $argv] != 3} {
 # ----------------------------------------------------------------------------
 
 # Keys: {corner source clock group} for arrivals, {corner source clock kind}
-# for slews and {corner source clock rank} for the listed pins.
+# for slews and {corner source clock rank} for the listed pins, and
+# {corner source clock} and {corner source clock rank} for the spare flops'
+# transitions and listed pins.
 set arrivals [dict create]
 set slews [dict create]
 set pins [dict create]
 set extractions [dict create]
+set spare_database [dict create]
+set spare_slews [dict create]
+set spare_pins [dict create]
 set number {-?\d+\.\d+}
 foreach {corner path} [list ss_100C_1v60 $slow_path tt_025C_1v80 $typ_path] {
   if {![file readable $path]} {
@@ -43,13 +48,21 @@ foreach {corner path} [list ss_100C_1v60 $slow_path tt_025C_1v80 $typ_path] {
     }
     if {[regexp "^corner $corner (signoff|layout) (\\S+)\$" $line -> source file]} {
       dict set extractions $corner $source $file
-    } elseif {[regexp "^arrivals (signoff|layout) (\\S+) (all|sram) (\\d+) ($number) ($number) ($number) ($number)\$" \
+    } elseif {[regexp {^spares database (\d+)$} $line -> count]} {
+      dict set spare_database $corner $count
+    } elseif {[regexp "^arrivals (signoff|layout) (\\S+) (all|sram|spare|others) (\\d+) ($number) ($number) ($number) ($number)\$" \
                  $line -> source clock group count first mean last skew]} {
       dict set arrivals [list $corner $source $clock $group] [list $count $first $mean $last $skew]
     } elseif {[regexp "^slew (signoff|layout) (\\S+) (pins|gates|trunk) ($number) (\\S+)\$" $line -> source clock kind value at]} {
       dict set slews [list $corner $source $clock $kind] [list $value $at]
     } elseif {[regexp "^pin (signoff|layout) (\\S+) (earliest|latest) ($number) (\\S+)\$" $line -> source clock rank value at]} {
       dict lappend pins [list $corner $source $clock $rank] [list $value $at]
+    } elseif {[regexp "^slews (signoff|layout) (\\S+) spare (\\d+) ($number) ($number) ($number)\$" \
+                 $line -> source clock count low mean high]} {
+      dict set spare_slews [list $corner $source $clock] [list $count $low $mean $high]
+    } elseif {[regexp "^spare (signoff|layout) (\\S+) (earliest|latest|slowest) ($number) ($number) (\\S+)\$" \
+                 $line -> source clock rank arrival slew at]} {
+      dict lappend spare_pins [list $corner $source $clock $rank] [list $arrival $slew $at]
     } elseif {$line eq "end $corner"} {
       set ended 1
     } else {
@@ -61,16 +74,26 @@ foreach {corner path} [list ss_100C_1v60 $slow_path tt_025C_1v80 $typ_path] {
   }
 }
 
-# Every figure that the verdict or the comparison needs
+# Every figure that the verdict or the comparison needs. The spare flops'
+# figures are needed too, so a database without spare flops is not judged.
 foreach corner {ss_100C_1v60 tt_025C_1v80} {
+  if {![dict exists $spare_database $corner]} {
+    finish "FAIL (not run: no spare flop count of the database at $corner)"
+  }
+  if {[dict get $spare_database $corner] == 0} {
+    finish "FAIL (not run: no spare flops in the database at $corner)"
+  }
   foreach source {signoff layout} {
     if {![dict exists $extractions $corner $source]} {
       finish "FAIL (not run: no $source extraction named at $corner)"
     }
-    foreach key [list "clk all" "clk sram" "reg_clk all"] {
+    foreach key [list "clk all" "clk sram" "clk spare" "clk others" "reg_clk all"] {
       if {![dict exists $arrivals [list $corner $source {*}$key]]} {
         finish "FAIL (not run: no arrivals of $key at $corner, $source)"
       }
+    }
+    if {![dict exists $spare_slews [list $corner $source clk]]} {
+      finish "FAIL (not run: no spare flop transitions at $corner, $source)"
     }
     foreach key [list "clk pins" "clk gates" "clk trunk" "reg_clk pins" "reg_clk gates" "reg_clk trunk"] {
       if {![dict exists $slews [list $corner $source {*}$key]]} {
@@ -96,7 +119,7 @@ foreach corner {ss_100C_1v60 tt_025C_1v80} {
   puts $report ""
   puts $report "$corner, sign-off's parasitics"
   puts $report [format "%-8s %-6s %6s %9s %9s %9s %8s" clock pins count "first ns" "mean ns" "last ns" "skew ns"]
-  foreach key [list "clk all" "clk sram" "reg_clk all"] {
+  foreach key [list "clk all" "clk sram" "clk spare" "clk others" "reg_clk all"] {
     puts $report [format "%-8s %-6s %6d %9.3f %9.3f %9.3f %8.3f" {*}$key \
       {*}[dict get $arrivals [list $corner signoff {*}$key]]]
   }
@@ -112,6 +135,40 @@ foreach clock {clk reg_clk} {
     foreach entry [dict get $pins [list ss_100C_1v60 signoff $clock $rank]] {
       puts $report [format "  %9.3f  %s" {*}$entry]
     }
+  }
+}
+
+# Spare flops apart from the other sinks. They must be counted in the clk
+# figures of insertion and skew, where the whole equals its two parts.
+proc spare_inclusion {corner} {
+  lassign [dict get $::arrivals [list $corner signoff clk all]] count first mean last
+  lassign [dict get $::arrivals [list $corner signoff clk spare]] spare_count spare_first spare_mean spare_last
+  lassign [dict get $::arrivals [list $corner signoff clk others]] other_count other_first other_mean other_last
+  set parts [expr {$spare_count + $other_count}]
+  set part_mean [expr {$parts > 0 ? ($spare_mean * $spare_count + $other_mean * $other_count) / $parts : 0.0}]
+  set counted [expr {$count == $parts && abs($first - min($spare_first, $other_first)) < 0.00015 && \
+                     abs($last - max($spare_last, $other_last)) < 0.00015 && abs($mean - $part_mean) < 0.0002}]
+  return [list $counted [format "clk all %d pins, %d others and %d spare" $count $other_count $spare_count]]
+}
+
+set corner ss_100C_1v60
+set spare_count [lindex [dict get $arrivals [list $corner signoff clk spare]] 0]
+lassign [spare_inclusion $corner] counted sums
+puts $report ""
+puts $report "Spare flops behind clk at $corner, sign-off's parasitics"
+puts $report "  [dict get $spare_database $corner] spare flops in the database, $spare_count behind clk;\
+[expr {$counted ? "counted in" : "left out of"}] insertion and skew ($sums)"
+puts $report [format "  %-11s %6s %9s %9s %9s" figure count "min ns" "mean ns" "max ns"]
+lassign [dict get $arrivals [list $corner signoff clk spare]] count first mean last
+puts $report [format "  %-11s %6d %9.3f %9.3f %9.3f" arrival $count $first $mean $last]
+puts $report [format "  %-11s %6d %9.3f %9.3f %9.3f" transition {*}[dict get $spare_slews [list $corner signoff clk]]]
+foreach {rank label} {earliest "earliest arrivals" latest "latest arrivals" slowest "slowest transitions"} {
+  if {![dict exists $spare_pins [list $corner signoff clk $rank]]} {
+    finish "FAIL (not run: no $rank spare flops at $corner)"
+  }
+  puts $report "  $label (arrival, transition)"
+  foreach entry [dict get $spare_pins [list $corner signoff clk $rank]] {
+    puts $report [format "  %9.3f %7.3f  %s" {*}$entry]
   }
 }
 
@@ -179,9 +236,22 @@ foreach clock {clk reg_clk} {
   }
 }
 
+# Every spare flop of the database behind clk, and counted with the rest
+foreach corner {ss_100C_1v60 tt_025C_1v80} {
+  set database [dict get $spare_database $corner]
+  set behind [lindex [dict get $arrivals [list $corner signoff clk spare]] 0]
+  if {$behind != $database} {
+    lappend misses "$behind of $database spare flops of the database behind clk at $corner"
+  }
+  lassign [spare_inclusion $corner] counted sums
+  if {!$counted} {
+    lappend misses "clk insertion and skew at $corner leave out spare flops ($sums)"
+  }
+}
+
 puts $report ""
 puts $report "limits on sign-off's parasitics: insertion $insertion_limit ns and skew $skew_limit ns at ss,\
-SRAM clock pins included; transition $transition_limit ns at every clock, gate and trunk pin at ss;\
+SRAM clock pins and spare flops included; transition $transition_limit ns at every clock, gate and trunk pin at ss;\
 slew $typical_limit ns at tt at the register and SRAM clock pins"
 if {[llength $misses] == 0} {
   finish PASS

@@ -7,6 +7,7 @@
 # layout tool's own extraction, and written for flow/clock_verdict.tcl.
 source flow/setup.tcl
 source flow/handoff_corner.tcl
+source flow/spare_plan.tcl
 
 set stage $::env(CLOCK_STAGE)
 set figures_path [report_file ${stage}_clock_$handoff_corner.txt]
@@ -50,10 +51,11 @@ layout_hook report_clock
 # Clock pins and trunk nets
 # ----------------------------------------------------------------------------
 
-# Clock pins by kind (register, sram or gate) and every pin of the trunk
-# nets, for each clock. The clock pins of the gates are reported apart,
-# because the typical-corner slew bound holds at the pins that the leaf
-# cells drive, and a gate copy is itself a leaf cell.
+# Clock pins by kind (register, spare, sram or gate) and every pin of the
+# trunk nets, for each clock. The clock pins of the gates are reported
+# apart, because the typical-corner slew bound holds at the pins that the
+# leaf cells drive, and a gate copy is itself a leaf cell. Spare flops are
+# registers, listed apart as well.
 set clock_pins [dict create]
 set trunk_pins [dict create]
 set clock_net_drivers {}
@@ -84,12 +86,21 @@ foreach port {clk reg_clk} {
       } elseif {[string match "*lclkp*" [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
         dict lappend clock_pins $port [list $pin gate]
       } elseif {[$master isSequential] && ![string match "*lclkp*" [$master getName]]} {
-        dict lappend clock_pins $port [list $pin register]
+        set kind [expr {[string match "${spare_prefix}*" [$inst getName]] ? "spare" : "register"}]
+        dict lappend clock_pins $port [list $pin $kind]
       }
     }
   }
   if {[llength [dict get $clock_pins $port]] == 0} {
     give_up "no clock pin found behind $port"
+  }
+}
+
+# Spare flops of the database, every one of which must be found behind clk
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "${spare_prefix}*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    incr spare_flops
   }
 }
 
@@ -124,11 +135,20 @@ proc worst_slew {object} {
 
 # Insertion delay counts from the clock port, not from the driver that the
 # constraints put outside it. Arrivals are taken at the registers' and
-# SRAMs' clock pins, and transitions at every clock pin.
+# SRAMs' clock pins, and transitions at every clock pin. The spare flops
+# count in every group but sram and others.
+set arrival_groups {
+  all    {register spare sram}
+  sram   {sram}
+  spare  {spare}
+  others {register sram}
+}
+
 proc write_figures {source} {
   foreach port {clk reg_clk} {
     set origin [get_property [get_ports $port] arrival_max_rise]
     set arrivals {}
+    set spares {}
     set worst [dict create pins {0.0 none} gates {0.0 none}]
     foreach entry [dict get $::clock_pins $port] {
       lassign $entry pin kind
@@ -146,16 +166,19 @@ proc write_figures {source} {
         give_up "no arrival at [get_full_name $pin]"
       }
       lappend arrivals [list [get_full_name $pin] $kind $late $early]
+      if {$kind eq "spare"} {
+        lappend spares [list [get_full_name $pin] $late $slew]
+      }
     }
     if {[llength $arrivals] == 0} {
       give_up "no register or SRAM clock pin behind $port"
     }
 
-    foreach group {all sram} {
+    foreach {group kinds} $::arrival_groups {
       set late {}
       set early {}
       foreach entry $arrivals {
-        if {$group eq "sram" && [lindex $entry 1] ne "sram"} {
+        if {[lindex $entry 1] ni $kinds} {
           continue
         }
         lappend late [lindex $entry 2]
@@ -179,6 +202,24 @@ proc write_figures {source} {
       puts $::figures [format "pin %s %s latest %.4f %s" $source $port [lindex $entry 2] [lindex $entry 0]]
     }
 
+    # Spare flops: clock-pin transitions, and the earliest, latest and
+    # slowest by name
+    if {[llength $spares] > 0} {
+      set slews [lmap entry $spares {lindex $entry 2}]
+      puts $::figures [format "slews %s %s spare %d %.4f %.4f %.4f" $source $port [llength $slews] \
+        [tcl::mathfunc::min {*}$slews] [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] \
+        [tcl::mathfunc::max {*}$slews]]
+      set ordered [lsort -real -index 1 $spares]
+      set slowest [lsort -real -decreasing -index 2 $spares]
+      foreach {rank entries} [list earliest [lrange $ordered 0 4] latest [lrange $ordered end-4 end] \
+                                   slowest [lrange $slowest 0 4]] {
+        foreach entry $entries {
+          lassign $entry name late slew
+          puts $::figures [format "spare %s %s %s %.4f %.4f %s" $source $port $rank $late $slew $name]
+        }
+      }
+    }
+
     set worst_trunk {0.0 none none}
     foreach entry [dict get $::trunk_pins $port] {
       lassign $entry net pin
@@ -198,6 +239,7 @@ proc write_figures {source} {
 # Sign-off's parasitics, then the layout tool's
 # ----------------------------------------------------------------------------
 
+puts $figures "spares database $spare_flops"
 puts $figures "corner $kit_corner signoff [file tail $spef_file]"
 read_spef $spef_file
 check_annotation $spef_file
