@@ -19,7 +19,8 @@ FLOW_HOME ?= /opt/orfs/flow
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
-        clock-budget clock-budget-fails check-spares check-spares-fails spare-kinds spare-kinds-fails FORCE
+        clock-budget clock-budget-fails clock-report-fails check-spares check-spares-fails spare-kinds \
+        spare-kinds-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -606,6 +607,43 @@ clock-report: $(BUILD)/6_final.odb $(HANDOFF)/$(DESIGN)_rc_max.spef $(HANDOFF)/$
 	done
 	@tclsh flow/clock_verdict.tcl $(REPORTS)/6_final_clock.txt $(CLOCK_FIGURES); \
 	  status=$$?; cat $(REPORTS)/6_final_clock.txt; exit $$status
+
+# The verdict on copies of the corner figures spoiled on purpose must fail
+# on the spare flops: without the spare figures, with the spare flops left
+# out of the clk figures, and with a spare flop of the database missing
+# behind clk. It runs on the figures of the last clock report.
+CLOCK_SPOILED := $(REPORTS)/clock_spoiled
+
+clock-report-fails: flow/clock_verdict.tcl flow/spoil_clock_figures.tcl
+	@for figures in $(CLOCK_FIGURES); do \
+	  test -f $$figures || { echo "clock-report-fails: no figures $$figures (make clock-report)"; exit 1; }; \
+	done
+	@rm -rf $(CLOCK_SPOILED)
+	@mkdir -p $(CLOCK_SPOILED)
+	@tclsh flow/clock_verdict.tcl $(CLOCK_SPOILED)/unspoiled.txt $(CLOCK_FIGURES); \
+	  tail -n 1 $(CLOCK_SPOILED)/unspoiled.txt; \
+	  ! tail -n 1 $(CLOCK_SPOILED)/unspoiled.txt | grep -q "not run\|spare flops" || \
+	    { echo "the clock verdict does not take the spare figures as made"; exit 1; }
+	@for fault in section left_out off_tree; do \
+	  case $$fault in \
+	    section)  expected="not run: no spare flop count of the database at ss_100C_1v60" ;; \
+	    left_out) expected="clk insertion and skew at ss_100C_1v60 leave out spare flops" ;; \
+	    off_tree) expected="spare flops of the database behind clk at ss_100C_1v60" ;; \
+	  esac; \
+	  folder=$(CLOCK_SPOILED)/$$fault; mkdir -p $$folder; \
+	  for corner in $(CLOCK_CORNERS); do \
+	    tclsh flow/spoil_clock_figures.tcl $$fault $(REPORTS)/6_final_clock_$$corner.txt \
+	      $$folder/6_final_clock_$$corner.txt || exit 1; \
+	  done; \
+	  if tclsh flow/clock_verdict.tcl $$folder/report.txt \
+	       $(foreach corner,$(CLOCK_CORNERS),$$folder/6_final_clock_$(corner).txt); then \
+	    echo "the clock verdict passed the figures spoiled by $$fault"; exit 1; \
+	  fi; \
+	  tail -n 1 $$folder/report.txt; \
+	  tail -n 1 $$folder/report.txt | grep -qF "$$expected" || \
+	    { echo "the clock verdict did not name the fault of $$fault"; exit 1; }; \
+	done
+	@echo "the clock verdict fails each copy without its spare flops, as it must"
 
 # Common clock point of the worst setup paths at ss and hold paths at ff on
 # sign-off's parasitics, by level of the tree, each check timed in a session
