@@ -1014,8 +1014,9 @@ handoff-compare: $(HANDOFF_COMPARE)
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
 OWN_CHECKS := check-grade check-cycle-tables check-floorplan check-spares check-spares-fails scan-shift \
-              reset-sim clock-report check-sram-pins check-trunks check-trunks-fails check-trunk-wiring \
-              check-trunk-wiring-fails check-parity-fails handoff check-handoff handoff-compare
+              reset-sim clock-report clock-report-fails check-sram-pins check-trunks check-trunks-fails \
+              check-trunk-wiring check-trunk-wiring-fails check-parity-fails handoff check-handoff \
+              handoff-compare
 
 signoff: $(BUILD)/6_final.gds
 	@failed=0; \
