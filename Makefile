@@ -485,10 +485,13 @@ runs/jd_engine_place.png: $(BUILD)/3_place.def flow/picture.tcl
 runs/jd_engine_place_small.png: runs/jd_engine_place.png
 	convert $< -resize 560x -strip $@
 
-runs/jd_engine_route.png: $(BUILD)/6_final.def flow/picture.tcl
+# The spare clusters are outlined on the routed picture, since their cells
+# are too small to see at its scale.
+runs/jd_engine_route.png: $(BUILD)/6_final.def flow/picture.tcl flow/picture_spares.py
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture_route.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/picture_route.log; exit 1; }
+	python3 flow/picture_spares.py --def $(BUILD)/6_final.def --lef $(CELL_LEF) --image $@
 
 runs/jd_engine_route_small.png: runs/jd_engine_route.png
 	convert $< -resize 560x -strip $@
