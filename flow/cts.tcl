@@ -790,7 +790,6 @@ foreach side {0 1} {
   }
   set order [unit_order $side_leaves $side $arm_x $arm_y]
   dict set unit_orders $side $order
-  set quarters [dict create]
   foreach half {0 1} {
     set leaves {}
     foreach region [dict keys $leaves_by_region] {
@@ -831,45 +830,27 @@ foreach side {0 1} {
     }
 
     set ordered [concat {*}[partition $taps [llength $taps]]]
-    dict set quarters $half [list [llength $leaves] [llength $taps] $ordered [build_area $ordered $arm_x $arm_y]]
-  }
 
-  # The greedy cut of taps into areas depends on where it starts. Where a
-  # side's cuts come to more areas than its first-level cells can take (each
-  # area is a second-level net), each quarter's order is also tried reversed
-  # and from five other taps, and the cut with the fewest areas is kept.
-  set total 0
-  dict for {half quarter} $quarters {
-    incr total [llength [lindex $quarter 3]]
-  }
-  if {$total > $first_cells_per_side * $first_fanout} {
-    puts "side $side: $total areas by the first cut, over [expr {$first_cells_per_side * $first_fanout}]"
-    dict for {half quarter} $quarters {
-      lassign $quarter leaf_count tap_count ordered areas
-      set count [llength $ordered]
-      foreach base [list $ordered [lreverse $ordered]] {
-        for {set trial 0} {$trial < 6} {incr trial} {
-          set start [expr {$trial * $count / 6}]
-          if {$start == 0 && $base eq $ordered} {
-            continue
-          }
-          set other [build_area [concat [lrange $base $start end] [lrange $base 0 [expr {$start - 1}]]] $arm_x $arm_y]
-          if {[llength $other] < [llength $areas]} {
-            set areas $other
-          }
-        }
-      }
-      dict set quarters $half [list $leaf_count $tap_count $ordered $areas]
-    }
-  }
-
-  foreach half {0 1} {
-    if {![dict exists $quarters $half]} {
-      continue
-    }
-    lassign [dict get $quarters $half] leaf_count tap_count ordered areas
     set offset [expr {($half ? 1 : -1) * round($bunch_offset * $dbu)}]
     set seconds {}
+    # The greedy cut of taps into areas depends on where it starts, so the
+    # order is also tried reversed and from five other taps, and the cut
+    # with the fewest areas is kept: each area is a second-level net, and a
+    # side takes at most twelve.
+    set areas [build_area $ordered $arm_x $arm_y]
+    set count [llength $ordered]
+    foreach base [list $ordered [lreverse $ordered]] {
+      for {set trial 0} {$trial < 6} {incr trial} {
+        set start [expr {$trial * $count / 6}]
+        if {$start == 0 && $base eq $ordered} {
+          continue
+        }
+        set other [build_area [concat [lrange $base $start end] [lrange $base 0 [expr {$start - 1}]]] $arm_x $arm_y]
+        if {[llength $other] < [llength $areas]} {
+          set areas $other
+        }
+      }
+    }
     foreach area $areas {
       lassign $area point_x point_y groups
       set thirds {}
@@ -894,7 +875,7 @@ foreach side {0 1} {
 
     dict lappend seconds_by_side $side {*}$seconds
     puts [format "quarter %d%d: %4d leaves, %3d taps, %2d areas" $side $half \
-      $leaf_count $tap_count [llength $areas]]
+      [llength $leaves] [llength $taps] [llength $areas]]
   }
 }
 
