@@ -82,6 +82,15 @@ signoff-7    66,918  sign-off   +0.760            0.000     +0.073    --        
 clock-3      66,918  reports    --                --        --        --        --   --          clock_report.rst
 signoff-8    66,918  sign-off   +0.760            0.000     +0.073    --        0    --          signoff.rst
 release-11   66,918  release    +0.760            0.000     +0.073    --        0    --          signoff.rst
+rebuild-10   66,918  GDS        --                --        --        --        --   --          spares.rst
+rebuild-101  66,918  GDS        --                --        --        --        --   --          spares.rst
+rebuild-11   66,918  routing    +0.828            0.000     +0.080    --        --   --          spares.rst
+tree-1       66,918  tree       --                --        --        --        --   --          spares.rst
+tree-2       66,918  tree       --                --        --        --        --   --          spares.rst
+tree-3       66,918  tree       --                --        --        --        --   --          spares.rst
+route-59     66,918  routing    +0.871            0.000     +0.081    --        0    --          spares.rst
+route-60     66,918  routing    +0.871            0.000     +0.081    --        0    --          spares.rst
+route-61     66,918  routing    +0.889            0.000     +0.080    --        0    --          spares.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
