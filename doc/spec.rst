@@ -2162,8 +2162,21 @@ layout (wire rectangles and vias per net)      the database saved when the trunk
                                                a track, one wire taken off and one net renamed (``make
                                                check-trunk-wiring-fails``); not yet run on a flow that
                                                saves the frozen trunks
-Spare cells against their plan (clusters,      ``make check-spares`` in ``make signoff``, on the final
-contents, names, ties, holds, clock, chains,   database from release 1.2, on the terms of section 9.7.6;
-band coverage)                                 must fail spoiled copies with a cluster removed, a gate
-                                               input off its tie net and a spare flop's hold taken off
+Spare cells against their plan (clusters,      ``flow/report_spares.tcl`` (``make check-spares``) in
+contents, ties, holds, chains, band coverage,  ``make signoff``, on the final database from release 1.2,
+readiness for the SLOTS change)                on the terms of section 9.7.6; passes on the placement
+                                               with the spares; seen to fail on copies with a cluster
+                                               removed, a free NAND2 driving a net, an XOR2 input left
+                                               floating and a band cluster moved 25 um (``make
+                                               check-spares-fails``)
+Spare clusters in the floorplan check          rule ``spares`` of ``flow/check_floorplan.tcl``, in CI;
+                                               seen to fail on the spoiled placement, which also lacks
+                                               the cluster ``chan_s_2``
+Spare flops in the clock report and the scan   the clock report lists the spare flops apart and fails
+shift                                          unless they are counted in insertion and skew, seen to
+                                               fail on three spoiled figure sets (``make
+                                               clock-report-fails``); the scan shift test counts the
+                                               spare flops of each chain and fails where the count
+                                               cannot be determined, seen to fail on three spoiled
+                                               netlists
 =============================================  ==========================================================
