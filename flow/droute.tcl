@@ -69,6 +69,12 @@ foreach net [trunk_nets] {
 }
 hold_trunks_in_routes
 
+# The repair's own extraction read a long net's transition 23% below
+# sign-off's (0.712 against 0.924 ns at ss on run signoff-9, whose sign-off
+# failed on it), so data pins are held to 0.60 ns here rather than the
+# grade's 0.8 ns.
+set_max_transition 0.60 [current_design]
+
 # A step of the layout tool's own, where it has one (the hook names it)
 if {[info exists ::routed_repair] && $::routed_repair ne ""} {
   {*}$::routed_repair
