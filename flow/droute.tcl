@@ -16,6 +16,24 @@ proc route_session_settings {} {
 route_session_settings
 set trunk_names [lmap net [trunk_nets] {$net getName}]
 
+# Edge strips: no wire runs along the die's edge on the layer that crosses
+# the pins there (met3 on the north and south edges, whose pins are met2, and
+# met2 on the west and east edges, whose pins are met3). In run signoff-9 a
+# met3 jog along the north edge crossed the opening of a neighbouring pin,
+# which the hand-off abstract cannot show. The strips are taken out before
+# the final database is written.
+set edge_strip [expr {round(1.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [[ord::get_db_block] getDieArea]
+set edge_strips {}
+foreach {layer x0 y0 x1 y1} [list \
+    met3 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_strip}] \
+    met3 [$die xMin] [expr {[$die yMax] - $edge_strip}] [$die xMax] [$die yMax] \
+    met2 [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_strip}] [$die yMax] \
+    met2 [expr {[$die xMax] - $edge_strip}] [$die yMin] [$die xMax] [$die yMax]] {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  lappend edge_strips [list $layer $x0 $y0 $x1 $y1]
+}
+
 # A saved state of this stage opened again in the same session
 proc reopen_route_session {path} {
   ord::clear
@@ -90,6 +108,19 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[lsearch -exact $edge_strips $rect] >= 0} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != [llength $edge_strips]} {
+  error "$removed of [llength $edge_strips] edge strips found to take out"
+}
 
 # Written before any extraction, which would drop the router's patches
 save_stage 5_route
