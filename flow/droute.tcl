@@ -16,24 +16,6 @@ proc route_session_settings {} {
 route_session_settings
 set trunk_names [lmap net [trunk_nets] {$net getName}]
 
-# Edge strips: no wire runs along the die's edge on the layer that crosses
-# the pins there (met3 on the north and south edges, whose pins are met2, and
-# met2 on the west and east edges, whose pins are met3). In run signoff-9 a
-# met3 jog along the north edge crossed the opening of a neighbouring pin,
-# which the hand-off abstract cannot show. The strips are taken out before
-# the final database is written.
-set edge_strip [expr {round(1.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set die [[ord::get_db_block] getDieArea]
-set edge_strips {}
-foreach {layer x0 y0 x1 y1} [list \
-    met3 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_strip}] \
-    met3 [$die xMin] [expr {[$die yMax] - $edge_strip}] [$die xMax] [$die yMax] \
-    met2 [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_strip}] [$die yMax] \
-    met2 [expr {[$die xMax] - $edge_strip}] [$die yMin] [$die xMax] [$die yMax]] {
-  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-  lappend edge_strips [list $layer $x0 $y0 $x1 $y1]
-}
-
 # A saved state of this stage opened again in the same session
 proc reopen_route_session {path} {
   ord::clear
@@ -86,6 +68,82 @@ foreach net [trunk_nets] {
   }
 }
 hold_trunks_in_routes
+
+# ----------------------------------------------------------------------------
+# Edge strips
+# ----------------------------------------------------------------------------
+
+# No wire may run along the die's edge on the layer that crosses the pins
+# there (met3 on the north and south edges, whose pins are met2, and met2 on
+# the west and east edges, whose pins are met3). In run signoff-9 a met3 jog
+# of reg_rdata[3] along the north edge crossed the opening of reg_rdata[30],
+# which the hand-off abstract cannot show. The strips go in once the trunks
+# are frozen, the nets with wire in them are routed again, and the strips
+# stay through the repair below and are taken out before the final database
+# is written.
+set edge_strip [expr {round(1.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set die [[ord::get_db_block] getDieArea]
+set edge_strips {}
+foreach {layer x0 y0 x1 y1} [list \
+    met3 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_strip}] \
+    met3 [$die xMin] [expr {[$die yMax] - $edge_strip}] [$die xMax] [$die yMax] \
+    met2 [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_strip}] [$die yMax] \
+    met2 [expr {[$die xMax] - $edge_strip}] [$die yMin] [$die xMax] [$die yMax]] {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  lappend edge_strips [list $layer $x0 $y0 $x1 $y1]
+}
+
+proc in_edge_strip {layer x0 y0 x1 y1} {
+  foreach strip $::edge_strips {
+    lassign $strip strip_layer sx0 sy0 sx1 sy1
+    if {$layer eq $strip_layer && $x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Only the port nets run in the margin between the core and the die's edge.
+# The frozen clock trunks keep their wires.
+set crossing {}
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $crossing $net] >= 0 || \
+      [lsearch -exact $::frozen_trunks $net] >= 0} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set layers [list [[$shape getTechLayer] getName]]
+    }
+    set inside 0
+    foreach layer $layers {
+      set inside [expr {$inside || [in_edge_strip $layer {*}$box]}]
+    }
+    if {$inside} {
+      lappend crossing $net
+      break
+    }
+  }
+}
+puts "Edge strips: [llength $crossing] nets with wire in them routed again: [join [lmap net $crossing {$net getName}] { }]"
+if {[llength $crossing] > 0} {
+  foreach net $crossing {
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc [report_file 5_5_edge_drc.rpt] \
+    -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
+}
 
 # The repair's own extraction read a long net's transition 23% below
 # sign-off's (0.712 against 0.924 ns at ss on run signoff-9, whose sign-off
