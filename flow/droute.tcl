@@ -70,33 +70,62 @@ foreach net [trunk_nets] {
 hold_trunks_in_routes
 
 # ----------------------------------------------------------------------------
-# Edge strips
+# Pin openings
 # ----------------------------------------------------------------------------
 
-# No wire may run along the die's edge on the layer that crosses the pins
-# there (met3 on the north and south edges, whose pins are met2, and met2 on
-# the west and east edges, whose pins are met3). In run signoff-9 a met3 jog
-# of reg_rdata[3] along the north edge crossed the opening of reg_rdata[30],
-# which the hand-off abstract cannot show. The strips go in once the trunks
-# are frozen, the nets with wire in them are routed again, and the strips
-# stay through the repair below and are taken out before the final database
-# is written.
-set edge_strip [expr {round(1.2 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+# The hand-off abstract opens each signal pin's layer from the pin to the
+# die's edge and by the layer's wide spacing on either side, and no metal of
+# another net may lie in that window, where the chip's router would not see
+# it. In run signoff-9 the net of reg_rdata[3] came up on met2 beside the
+# pin of reg_rdata[30] and the abstract stopped on it. Once the trunks are
+# frozen, each window less its pin is obstructed on the pin's layer, and the
+# port nets with wire in it are routed again. The obstructions stay through
+# the repair below and are taken out before the final database is written.
 set die [[ord::get_db_block] getDieArea]
-set edge_strips {}
-foreach {layer x0 y0 x1 y1} [list \
-    met3 [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $edge_strip}] \
-    met3 [$die xMin] [expr {[$die yMax] - $edge_strip}] [$die xMax] [$die yMax] \
-    met2 [$die xMin] [$die yMin] [expr {[$die xMin] + $edge_strip}] [$die yMax] \
-    met2 [expr {[$die xMax] - $edge_strip}] [$die yMin] [$die xMax] [$die yMax]] {
-  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
-  lappend edge_strips [list $layer $x0 $y0 $x1 $y1]
+set reach [expr {max([$die xMax], [$die yMax])}]
+set opening_blocks {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set space [$layer getSpacing $reach $reach]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set gaps [list [list west [expr {$x0 - [$die xMin]}]] [list east [expr {[$die xMax] - $x1}]] \
+                     [list south [expr {$y0 - [$die yMin]}]] [list north [expr {[$die yMax] - $y1}]]]
+      switch [lindex [lsort -integer -index 1 $gaps] 0 0] {
+        north {
+          set slabs [list [list [expr {$x0 - $space}] [expr {$y0 - $space}] $x0 [$die yMax]] \
+                          [list $x1 [expr {$y0 - $space}] [expr {$x1 + $space}] [$die yMax]]]
+        }
+        south {
+          set slabs [list [list [expr {$x0 - $space}] [$die yMin] $x0 [expr {$y1 + $space}]] \
+                          [list $x1 [$die yMin] [expr {$x1 + $space}] [expr {$y1 + $space}]]]
+        }
+        west {
+          set slabs [list [list [$die xMin] [expr {$y0 - $space}] [expr {$x1 + $space}] $y0] \
+                          [list [$die xMin] $y1 [expr {$x1 + $space}] [expr {$y1 + $space}]]]
+        }
+        east {
+          set slabs [list [list [expr {$x0 - $space}] [expr {$y0 - $space}] [$die xMax] $y0] \
+                          [list [expr {$x0 - $space}] $y1 [$die xMax] [expr {$y1 + $space}]]]
+        }
+      }
+      foreach slab $slabs {
+        odb::dbObstruction_create [ord::get_db_block] $layer {*}$slab
+        lappend opening_blocks [list [$layer getName] {*}$slab]
+      }
+    }
+  }
 }
 
-proc in_edge_strip {layer x0 y0 x1 y1} {
-  foreach strip $::edge_strips {
-    lassign $strip strip_layer sx0 sy0 sx1 sy1
-    if {$layer eq $strip_layer && $x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
+proc in_opening_block {layer x0 y0 x1 y1} {
+  foreach block $::opening_blocks {
+    lassign $block block_layer sx0 sy0 sx1 sy1
+    if {$layer eq $block_layer && $x0 < $sx1 && $x1 > $sx0 && $y0 < $sy1 && $y1 > $sy0} {
       return 1
     }
   }
@@ -128,7 +157,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
     set inside 0
     foreach layer $layers {
-      set inside [expr {$inside || [in_edge_strip $layer {*}$box]}]
+      set inside [expr {$inside || [in_opening_block $layer {*}$box]}]
     }
     if {$inside} {
       lappend crossing $net
@@ -136,12 +165,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
   }
 }
-puts "Edge strips: [llength $crossing] nets with wire in them routed again: [join [lmap net $crossing {$net getName}] { }]"
+puts "Pin openings: [llength $opening_blocks] obstructions, [llength $crossing] nets with wire in them routed again: [join [lmap net $crossing {$net getName}] { }]"
 if {[llength $crossing] > 0} {
   foreach net $crossing {
     odb::dbWire_destroy [$net getWire]
   }
-  detailed_route -output_drc [report_file 5_5_edge_drc.rpt] \
+  detailed_route -output_drc [report_file 5_5_openings_drc.rpt] \
     -bottom_routing_layer met1 -top_routing_layer met5 -verbose 0
 }
 
@@ -171,13 +200,13 @@ set removed 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
   set box [$obstruction getBBox]
   set rect [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  if {[lsearch -exact $edge_strips $rect] >= 0} {
+  if {[lsearch -exact $opening_blocks $rect] >= 0} {
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
 }
-if {$removed != [llength $edge_strips]} {
-  error "$removed of [llength $edge_strips] edge strips found to take out"
+if {$removed != [llength $opening_blocks]} {
+  error "$removed of [llength $opening_blocks] pin opening obstructions found to take out"
 }
 
 # Written before any extraction, which would drop the router's patches
