@@ -334,3 +334,58 @@ figures within 2% of ``runs/signoff.csv``:
 The sign-off command judges none of the project's own scripts; those passed
 in signoff-8. The DRC deck did not check metal density.
 
+
+12 signoff-9 (commit 6fd8071, release 1.2's first whole run)
+-------------------------------------------------------------
+
+Run signoff-9 was ``make signoff`` from a clean clone of commit 6fd8071, the
+first whole run with the spare cells. Its routed DEF equals route-60's
+(``runs/spares.rst``). The sign-off command took 41 minutes and failed one
+check. The electrical check found one data pin over the grade's 0.8 ns at
+ss, in both modes:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 660 s
+           fail slew/func/ss_100C_1v60: 1 pins over; worst rebuffer20334/A 0.9119 ns (at most 0.8)
+   signoff: sign-off command FAILED in 2432 s
+
+The pin's net runs from an ``inv_12`` in the channel west of ``u_fact1`` to an
+``inv_4`` in the channel east of it, 697 um apart, and was routed round the
+macro in 1,835 um of wire. The routed repair had judged it on its own
+extraction at 0.712 ns, while the kit's max RC rules that sign-off extracts
+with gave 0.924 ns. No other pin was over 0.8 ns on either, and 16 pins were
+over 0.60 ns on the repair's extraction. From commit 6cde0a3 the routed
+repair holds data pins to 0.60 ns.
+
+Every other check of the sign-off command passed, among them timing with
+setup at +0.985 ns (ss) and hold at +0.081 ns (ff), the clock-pin slew at
+137 ps at tt, DRC, LVS, antennas and IR drop (0.67%). Of the own scripts,
+every one passed up to the hand-off, which stopped on writing the abstract:
+
+.. code-block:: text
+
+   Error: handoff_layout.tcl, 133 handoff: metal of other nets in pin openings: reg_rdata[3] on met2 in the opening of reg_rdata[30]
+   signoff: 4 failed
+
+The net of ``reg_rdata[3]`` came up on met2 beside the pin of
+``reg_rdata[30]``, 6 um east of its own pin, and ran along the north edge
+on met3 across that pin to reach its own. The abstract opens a window round
+each pin, and metal of another net in it would be hidden from the chip's
+router, so the hand-off refuses it. ``check-handoff`` and ``handoff-compare`` did
+not run on this layout, since they need the views.
+
+Both fixes were tried on a copy of signoff-9's database, routed again from
+its global route with the new route stage. A first version put strips
+along the edges from the start of the route (commit 563f2ae, stopped by hand
+in its leaf sizing). That changed the first route: 37 trunk nets came out
+tapered past their pin access against 14, and the trunk repair took ten
+rounds. Route-62 (commit d8b2f74) kept
+strips 1.2 um wide along the die's edges on the layer that crosses the pins
+there (met3 north and south, met2 west and east), once the trunks were
+frozen, and routed the 100 port nets with wire in them again. The routed
+repair found 25 pins over 0.60 ns and left none. The jog of ``reg_rdata[3]``
+moved to met1, but its met2 still came up beside the pin of
+``reg_rdata[30]``, and the abstract stopped on it again. From commit af70e42
+the route obstructs each signal pin's window, less the pin itself, on the
+pin's layer, and routes the port nets with wire in a window again.
