@@ -537,11 +537,15 @@ sign-off run, and those of SE-4 belong to release 1.3.
        0.411 ns grows to about 0.53 ns, and to about 0.67 ns on a tree like the
        trial's 0.548 ns, over the 0.6 ns limit.
      - Medium
-     - The spare flops join the ungated leaf cells of the unit of the nearest
-       ungated register, within each leaf's load budget, and no leaf cell is
-       added for them. The tree stage prints the number of leaf cells with spare
-       flops and without, and the clock report counts the spare flops' clock pins
-       in insertion delay and skew (specification, section 9.7.4).
+     - The spare flops join the ungated leaves of the units, and no leaf
+       serves spare flops alone. A cluster's three flops take the nearest
+       ungated leaf with room within its load budget, or else join the sinks
+       of the nearest unit's region, whose leaves are cut again within the
+       budget. The clock report lists the spare flops' arrivals apart and
+       counts them in insertion delay and skew (specification, section 9.7.4).
+       The plan's aim of no added leaf is not met: the ungated leaves are
+       packed close to their budget, and 28 of the 78 clusters found none
+       with room, so the cut added 15 leaves.
      - The clock report at ss and sign-off's clock figures on release 1.2's
        routed tree, against release 1.1's 2.474 to 2.885 ns and 0.411 ns. The tree
        stage's count of leaf cells against release 1.1's. Planned at release

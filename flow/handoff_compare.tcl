@@ -47,14 +47,19 @@ set model_clocks [lsort -unique $model_clocks]
 # Port constraints of the comparison
 # ----------------------------------------------------------------------------
 
-proc neutral_ports {} {
+proc neutral_ports {wrapped} {
   foreach clock $::model_clocks {
     set_clock_uncertainty 0 [get_clocks $clock]
   }
   set_input_transition $::input_transition [all_inputs]
   set_load 0.010 [all_outputs]
+  # In the wrapper every delay is added, its ports having none. The
+  # constraints' helper remembers the input pins that had a delay with a
+  # reference pin by their address, and once the flat block is unlinked a
+  # port of the wrapper can take such an address (reg_wdata[19] on run
+  # route-63), where the helper would refuse a delay that replaces.
   dict for {port clocks} $::port_clocks {
-    set add {}
+    set add [expr {$wrapped ? "-add_delay" : ""}]
     foreach clock [dict keys $clocks] {
       if {[get_property [get_ports $port] direction] eq "input"} {
         set_input_delay 0 -clock $clock {*}$add [get_ports $port]
@@ -169,7 +174,7 @@ foreach port [dict keys $port_clocks] {
     unset_output_delay [get_ports $port]
   }
 }
-neutral_ports
+neutral_ports 0
 set flat [port_slacks]
 
 # ----------------------------------------------------------------------------
@@ -208,7 +213,7 @@ dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
   set_propagated_clock [get_clocks $clock]
 }
-neutral_ports
+neutral_ports 1
 set wrapped [port_slacks]
 file delete $wrapper
 
