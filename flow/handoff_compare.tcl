@@ -54,10 +54,10 @@ proc neutral_ports {wrapped} {
   set_input_transition $::input_transition [all_inputs]
   set_load 0.010 [all_outputs]
   # In the wrapper every delay is added, its ports having none. The
-  # constraints' helper remembers the input pins that had a delay with a
-  # reference pin by their address, and once the flat block is unlinked a
-  # port of the wrapper can take such an address (reg_wdata[19] on run
-  # route-63), where the helper would refuse a delay that replaces.
+  # procedures that the constraints call remember the input pins that had a
+  # delay with a reference pin by their address, and once the flat block is
+  # unlinked a port of the wrapper can take such an address (reg_wdata[19]
+  # on run route-63), where they would refuse a delay that replaces.
   dict for {port clocks} $::port_clocks {
     set add [expr {$wrapped ? "-add_delay" : ""}]
     foreach clock [dict keys $clocks] {
