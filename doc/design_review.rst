@@ -494,8 +494,9 @@ the new read bits and bit 0 of ID are single gates on existing nets, that the ch
 fits the two clusters beside the register block, and that the ECO's frozen layers
 and the trunk hold cover what the ECO must keep, and found no fault there. The plan
 was changed as given, and the specification carries the fixes of release 1.2
-(section 9.7). The covers of SE-1, SE-2, SE-3 and SE-5 are planned at release 1.2's
-sign-off run, and those of SE-4 belong to release 1.3.
+(section 9.7). The covers of SE-1, SE-2, SE-3 and SE-5 ran in release 1.2's
+sign-off run (signoff-11, on the layout of signoff-10), and those of SE-4 belong
+to release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +530,11 @@ sign-off run, and those of SE-4 belong to release 1.3.
        point to a cluster, measured from the placed cells of the final database,
        against 150 um. The floorplan check, extended to the clusters and seen to
        fail once on a database with a cluster removed. The utilization in the
-       placement report. Planned at release 1.2's sign-off run.
+       placement report. Run signoff-11: 78 clusters, 1,560 cells, 234 flops,
+       all free; the farthest band point 148.0 um from a cluster; the
+       floorplan check's spare rule passes and fails the spoiled placement
+       without ``chan_s_2``; utilization 47.42% of cell and macro area with the
+       spares, 47.25% without (placement of route-59).
    * - SE-2
      - The tree groups clock pins by the top-level instance that holds them, so
        spare flops at the top form a unit of their own with a ``clkbuf_16`` leaf
@@ -548,8 +553,10 @@ sign-off run, and those of SE-4 belong to release 1.3.
        with room, so the cut added 15 leaves.
      - The clock report at ss and sign-off's clock figures on release 1.2's
        routed tree, against release 1.1's 2.474 to 2.885 ns and 0.411 ns. The tree
-       stage's count of leaf cells against release 1.1's. Planned at release
-       1.2's sign-off run.
+       stage's count of leaf cells against release 1.1's. Run signoff-11:
+       2.365 to 2.886 ns and 0.521 ns at ss, the spare flops 2.366 to 2.784 ns,
+       clock-pin slew 137 ps at tt; 1,545 leaves against release 1.1's 1,531.
+       The skew passes but grew by 0.110 ns (``runs/spares.rst``).
    * - SE-3
      - Scan flops are swapped in at the floorplan and the chains are stitched
        right after global placement, so spares created after global placement in
@@ -565,8 +572,10 @@ sign-off run, and those of SE-4 belong to release 1.3.
      - The stitch report's chain lengths with the spare flops counted, 1,849 or
        1,850 flops on chains 0 to 7 against release 1.1's 1,820 or 1,821, and 79
        on chain 8. Sign-off's scan checks in the shift mode, and the gate-level
-       scan shift test through every chain with its spare flops. Planned at
-       release 1.2's sign-off run.
+       scan shift test through every chain with its spare flops. Run
+       signoff-11: chains 0 to 7 of 1,849 or 1,850 flops holding 12 to 72
+       spare flops each, chain 8 of 79; the sign-off's scan and shift-mode
+       checks and the scan shift test pass.
    * - SE-4
      - A sticky SLOT_DONE flag in FLAGS was to let software count slots. A slot
        with CODE_EN = 0 lasts about 5,900 cycles and a subframe holds three slots.
@@ -599,5 +608,7 @@ sign-off run, and those of SE-4 belong to release 1.3.
        views' checksums, not by a register (integration notes, section 11).
      - ``make handoff`` on release 1.2, with its commit and GDS checksum in the
        table of releases, and the hand-off comparison of its models against flat
-       timing, with its mean clock arrivals beside release 1.1's. Planned at
-       release 1.2's sign-off run.
+       timing, with its mean clock arrivals beside release 1.1's. Run signoff-11: ``make handoff``, ``check-handoff`` (52 of 52) and
+       ``handoff-compare`` (every model 4 to 14 ps on the pessimistic side)
+       pass; the table of releases gives the GDS checksums of rebuilds of
+       releases 1.0 to 1.1 and of signoff-10's layout.

@@ -263,13 +263,35 @@ in) lies below the last clock pin of the clock report (2.885 ns, without derates
 Its cause has not been examined, so the model's clock tree path should not be
 taken as the spread of the tree.
 
-Release 1.2 keeps the clock distribution of release 1.1 and adds no cell to its
-tree. Its 234 spare flops join existing ungated leaf cells (specification, section
-9.7.4), and its placement and routing are built again round the spare cells, so its
-mean arrivals are measured again on its own layout and handed over with its models.
-A chip that takes release 1.2 in place of release 1.1 must check the balance of its
-tree against the arrivals of release 1.2 at every corner, and must not reuse those
-of release 1.1.
+Release 1.2 keeps the clock distribution of release 1.1, but its placement,
+tree and routing are built again round the spare cells. Its 234 spare flops join
+ungated leaves of the units, and the tree has 15 leaves more (specification,
+section 9.7.4). The table below gives its mean arrivals (run signoff-11, layout
+of signoff-10, commit af70e42) beside release 1.1's (run signoff-7), and the
+difference is release 1.2 less release 1.1. The last column gives the functional
+model's clock tree paths as for release 1.1 above.
+
+===========  ============  ===========  ===========  ==========  =================
+Clock        Corner        Release 1.1  Release 1.2  Difference  Release 1.2 model
+                           (ns)         (ns)         (ns)        min / max (ns)
+===========  ============  ===========  ===========  ==========  =================
+``clk``      ss_100C_1v60  2.769        2.756        -0.013      1.868 / 2.769
+``clk``      tt_025C_1v80  1.570        1.561        -0.009      1.070 / 1.563
+``clk``      ff_n40C_1v95  1.085        1.079        -0.006      0.740 / 1.072
+``reg_clk``  ss_100C_1v60  0.715        0.721        +0.006      0.542 / 0.646
+``reg_clk``  tt_025C_1v80  0.407        0.409        +0.002      0.310 / 0.371
+``reg_clk``  ff_n40C_1v95  0.280        0.281        +0.001      0.214 / 0.257
+===========  ============  ===========  ===========  ==========  =================
+
+The mean arrivals move by 13 ps at most, but the spread of the clock pins grows:
+the clock report gives 2.365 to 2.886 ns and a skew of 0.521 ns for ``clk`` at ss
+(run signoff-11), against 2.474 to 2.885 ns and 0.411 ns, and the sign-off's
+spread of the port registers about the mean grows from 0.205 to 0.327 ns. The
+models carry both, and the comparison of each model against the block timed flat
+passes at every corner in both modes (run signoff-11). A chip that takes release
+1.2 in place of release 1.1 must check the balance of its tree and its port
+timing against the views of release 1.2, and must not reuse those of release
+1.1.
 
 4 Port budgets
 ==============
@@ -585,7 +607,23 @@ Release  ID          Layout                                           Rebuilt   
                      views mended
 1.1      0x4A440100  the drawn clock distribution (specification,     ``bd70215``  signoff-7, signoff-8, release-11
                      section 9.5)
+1.2      0x4A440100  the layout of release 1.1 built again with 78    ``af70e42``  signoff-10, signoff-11,
+                     spare clusters (specification, section 9.7)                   release-12
 =======  ==========  ===============================================  ===========  =================================
+
+The GDS checksums of the releases are given in the table below. Each was taken
+from a build of the commit named above, from a clean worktree (``make
+build/jd_engine/6_final.gds``): runs rebuild-10, rebuild-101 and rebuild-11 with 4
+threads, and signoff-10 with 8. Releases 1.0 and 1.0.1 have the same layers.
+
+=======  ================================================================
+Release  SHA-256 of ``jd_engine.gds``
+=======  ================================================================
+1.0      ``610852101116671941cbf731047f5326ce240ca10b08fbcd1a5e7d709ddc923f``
+1.0.1    ``610852101116671941cbf731047f5326ce240ca10b08fbcd1a5e7d709ddc923f``
+1.1      ``e40dbb99fa70d676380a0f04522169f176b6649d53b639de2e992083f2089d40``
+1.2      ``63b07d8168f261953b70a4d06f6989c2f0c81d2259bb42f71e1cdbe4518ed12b``
+=======  ================================================================
 
 Commit ``6703b91`` has the flow of commit ``1473cfb``, on which signoff-6 built
 the layout of release 1.0 again, DEF for DEF. Commit ``bd70215`` has the flow of

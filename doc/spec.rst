@@ -1122,6 +1122,15 @@ Worst setup slack through a port pin            0.157 ns (``smp_valid`` into the
 Worst setup slack through a port register       0.988 ns (the ``slot_busy`` flop)
 ==============================================  ============================================
 
+The hand-off abstract opens each signal pin's layer from the pin to the die's
+edge and by the layer's wide spacing on either side (integration notes), and no
+metal of another net may lie in that window. Once the clock trunks are frozen,
+the route obstructs each window less its pin on the pin's layer and routes the
+port nets with wire in a window again. The routed repair that follows holds data
+pins to 0.60 ns, because its own extraction read a long net's transition 23%
+below the 0.924 ns of sign-off's (run signoff-9). The obstructions are taken out
+before the final database is written.
+
 9.4 Power
 ---------
 
@@ -1635,6 +1644,10 @@ Clusters in the band                             62           2 x 15 + 2 x 16
 Largest distance from a band point to a cluster  146.75 um    sqrt(111.86\ :sup:`2` + 95.00\ :sup:`2`)
 Limit of that distance                           150 um
 ===============================================  ===========  ==========================================
+
+The spare report measures the distance from the centroids of the placed clusters.
+Run signoff-11 measured 148.0 um, at the band's west edge, where the outer
+clusters of rows 1 and 3 were legalized inward from the band's ends.
 
 The largest distance is reached on the band's south and north edges midway between
 two clusters of an outer row, and at the band's two south corners. Inside the band

@@ -91,6 +91,11 @@ tree-3       66,918  tree       --                --        --        --        
 route-59     66,918  routing    +0.871            0.000     +0.081    --        0    --          spares.rst
 route-60     66,918  routing    +0.871            0.000     +0.081    --        0    --          spares.rst
 route-61     66,918  routing    +0.889            0.000     +0.080    --        0    --          spares.rst
+signoff-9    66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
+route-62     66,918  routing    +0.871            0.000     +0.081    --        0    --          signoff.rst
+route-63     66,918  routing    +0.871            0.000     +0.081    --        0    --          signoff.rst
+signoff-10   66,918  sign-off   --                --        --        --        --   --          signoff.rst
+signoff-11   66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

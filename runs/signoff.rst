@@ -389,3 +389,70 @@ moved to met1, but its met2 still came up beside the pin of
 ``reg_rdata[30]``, and the abstract stopped on it again. From commit af70e42
 the route obstructs each signal pin's window, less the pin itself, on the
 pin's layer, and routes the port nets with wire in a window again.
+
+Route-63 (commit af70e42, then 957306b) routed signoff-9's database again
+from its global route with the windows obstructed: 422 obstructions, 162 port
+nets routed again, 25 pins over 0.60 ns repaired to none. The abstract was
+then written with no metal of another net in a pin window, ``check-handoff``
+passed 52 of 52, and no pin was over 0.8 ns on the kit's max RC rules. The
+hand-off comparison stopped before timing the model:
+
+.. code-block:: text
+
+   Error: handoff_compare.tcl, 211 reg_wdata[19] already has an input delay with a reference pin, which OpenSTA can't replace or unset: leave the port out of the earlier set_input_delay
+
+The sign-off's procedures that the constraints call remember the input pins that had a delay with a
+reference pin by their address. Once the flat block is unlinked, a port of
+the wrapper that times the model can take such an address, and they then
+refused its delay. From commit 957306b the wrapper's port delays are
+all added, as its ports have none. With that, all six comparisons passed on
+route-63.
+
+13 signoff-10 and signoff-11 (commits af70e42 and 957306b, release 1.2)
+-----------------------------------------------------------------------
+
+Run signoff-10 was ``make signoff`` from a clean clone of commit af70e42. Its
+stages to the GDS took about half an hour on 8 threads and gave route-63's
+layout again, DEF for DEF. It was stopped by hand in its sign-off command,
+once route-63 had shown the hand-off comparison stopping. Run signoff-11 was
+``make signoff`` in the same clone brought up to commit 957306b, which changes
+only the comparison script, so every stage was found up to date. The sign-off
+command took 41 minutes and gave SIGNOFF PASS, and every own script passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   clk      all     14820     2.365     2.682     2.886    0.521
+   clk      spare     234     2.366     2.593     2.784    0.418
+   clock: PASS
+   PASS radius       farthest band point (19.8 1429.7) 148.0 um from the nearest cluster centre (band_2_00), limit 150.0 um
+   spare report: 10 passed, 0 failed: PASS
+   trunks: PASS
+   trunk wiring: 222 trunk nets, 222 identical (22259 shapes), 0 differing, 0 in one database only, 0 without wire: PASS
+   compare: PASS, no port of the model has more slack than the flat block
+   signoff: 0 failed
+
+The table gives the main figures of its report and of the own scripts,
+beside release 1.1's.
+
+=================================================  ======================  ======================
+Figure                                             signoff-11              signoff-8
+=================================================  ======================  ======================
+Setup slack, func, ss / tt / ff                    +0.985 / +2.542 /       +0.760 / +2.363 /
+                                                   +3.105 ns               +3.002 ns
+Hold slack, func, ss / tt / ff                     +0.258 / +0.133 /       +0.215 / +0.114 /
+                                                   +0.081 ns               +0.073 ns
+Mean clock arrival of ``clk``, ss / tt / ff        2.756 / 1.561 / 1.079   2.769 / 1.570 / 1.085
+Mean clock arrival of ``reg_clk``, ss / tt / ff    0.721 / 0.409 / 0.281   0.715 / 0.407 / 0.280
+Clock-pin slew at tt (limit 150 ps)                137 ps                  139 ps
+Port register spread about the mean                0.327 ns                0.205 ns
+Power, workload activity                           170.2 mW                168.5 mW
+Static IR drop, worst rail                         0.67% (12.1 mV)         0.67% (12.0 mV)
+Synthesized / placed cells                         66,918 / 85,667         66,918 / --
+Bench coverage, lines / branches                   99.2% / 98.5%           99.2% / 98.5%
+Mutants caught, all / control                      96.7% / 90.0%           96.7% / 90.0%
+Clock insertion and skew at ss, own report         2.365 to 2.886 ns,      2.474 to 2.885 ns,
+                                                   0.521 ns                0.411 ns
+Trunk nets passing the trunk report                222 of 222              221 of 221
+Spare report                                       78 clusters, 148.0 um   --
+=================================================  ======================  ======================
