@@ -96,6 +96,7 @@ route-62     66,918  routing    +0.871            0.000     +0.081    --        
 route-63     66,918  routing    +0.871            0.000     +0.081    --        0    --          signoff.rst
 signoff-10   66,918  sign-off   --                --        --        --        --   --          signoff.rst
 signoff-11   66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
+release-12   66,918  release    +0.985            0.000     +0.081    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -456,3 +456,20 @@ Clock insertion and skew at ss, own report         2.365 to 2.886 ns,      2.474
 Trunk nets passing the trunk report                222 of 222              221 of 221
 Spare report                                       78 clusters, 148.0 um   --
 =================================================  ======================  ======================
+
+14 release-12 (commit 957306b, layout of run signoff-10)
+--------------------------------------------------------
+
+Release 1.2: after signoff-11, ``signoff run signoff/jd_engine.toml --release
+--out build/signoff_release`` ran in the same clone, at commit 957306b, on the
+same layout, while the own scripts of signoff-11 were finishing. It took 43
+minutes and gave SIGNOFF PASS under the release bars, with the run's figures
+within the record's bounds of ``runs/signoff.csv`` as signoff-11 wrote it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The sign-off command judges none of the project's own scripts; those passed
+in signoff-11. The DRC deck did not check metal density.
