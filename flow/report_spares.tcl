@@ -4,8 +4,9 @@
 
 # SPARES_DB names the database, SPARES_REPORT the report and SPARES_USED
 # the list of spares that a change of function has taken (flow/spares_used
-# by default). Every rule prints PASS or FAIL and the verdict comes last;
-# any FAIL, or an error, fails the run.
+# by default). SPARES_BASE names the spare report of the base that a change
+# in metal was made on. Every rule prints PASS or FAIL and the verdict comes
+# last; any FAIL, or an error, fails the run.
 
 source flow/settings.tcl
 source flow/scan.tcl
@@ -366,6 +367,43 @@ dict for {cluster cells} $found {
 }
 puts "(one line a cell in $::env(SPARES_REPORT))"
 
+# After a change in metal every spare stands as in its base: same cell,
+# kind, cluster and place
+if {[info exists ::env(SPARES_BASE)] && $::env(SPARES_BASE) ne ""} {
+  set bad {}
+  set base_cells [dict create]
+  if {[catch {open $::env(SPARES_BASE)} handle]} {
+    lappend bad "no base report $::env(SPARES_BASE)"
+  } else {
+    foreach text [split [read $handle] \n] {
+      if {[regexp {^(spare_\S+)\s+(\S+\s+\S+\s+\S+\s+\S+\s+\S+)\s+(free|used)$} $text -> name where]} {
+        dict set base_cells $name [regexp -all -inline {\S+} $where]
+      }
+    }
+    close $handle
+  }
+  set compared 0
+  dict for {cluster cells} $found {
+    set place [expr {[dict exists $planned $cluster] ? [lindex [dict get $planned $cluster] 2] : "none"}]
+    dict for {suffix inst} $cells {
+      set kind [expr {[dict exists $contents $suffix] ? [lindex [dict get $contents $suffix] 1] : "none"}]
+      set here [list $kind $cluster $place {*}[lmap value [centre $inst] {format %.2f $value}]]
+      if {![dict exists $base_cells [$inst getName]]} {
+        lappend bad "[$inst getName] not in the base"
+      } elseif {[dict get $base_cells [$inst getName]] ne $here} {
+        lappend bad "[$inst getName] [join $here] against [join [dict get $base_cells [$inst getName]]]"
+      } else {
+        incr compared
+      }
+    }
+  }
+  if {$compared != [dict size $base_cells]} {
+    lappend bad "[expr {[dict size $base_cells] - $compared}] cells of the base missing"
+  }
+  rule base [expr {[llength $bad] == 0 && $compared > 0}] \
+    [expr {[llength $bad] ? [some $bad] : "$compared cells as in [file tail $::env(SPARES_BASE)] of the base"}] $bad
+}
+
 title "Counts"
 line [format "%-12s %6s %6s %6s" kind free used total]
 foreach kind [lsort -unique [lmap key [dict keys $kind_counts] {lindex $key 0}]] {
@@ -678,6 +716,47 @@ line [format "farthest point (%.1f %.1f) is %.1f um from the nearest cluster cen
 rule radius [expr {[dict size $centres] > 0 && $worst >= 0 && $worst <= $spare_radius_limit}] \
   [format "farthest band point (%.1f %.1f) %.1f um from the nearest cluster centre (%s), limit %.1f um" \
     {*}$worst_at $worst $nearest $spare_radius_limit]
+
+# ----------------------------------------------------------------------------
+# Change made
+# ----------------------------------------------------------------------------
+
+# Once a change has taken spares, the report lists them with what they
+# drive in place of the readiness for it, and every one must stand in the
+# two clusters beside the register block.
+if {[dict size $used] > 0} {
+  title "Spare cells used"
+  line [format "%-26s %-10s %8s %8s  %-24s %s" cell kind x y output loads]
+  set bad {}
+  dict for {cluster cells} $found {
+    dict for {suffix inst} $cells {
+      if {![dict exists $used [$inst getName]]} {
+        continue
+      }
+      set kind [expr {[dict exists $contents $suffix] ? [lindex [dict get $contents $suffix] 1] : "none"}]
+      if {$cluster ni {registers_0 registers_1}} {
+        lappend bad "[$inst getName] outside registers_0 and registers_1"
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set loads [lmap load [[$iterm getNet] getITerms] {expr {[$load isOutputSignal] ? [continue] : [pin_name $load]}}]
+        line [format "%-26s %-10s %8.1f %8.1f  %-24s %s" [$inst getName] $kind {*}[centre $inst] \
+          [[$iterm getNet] getName] [join $loads " "]]
+      }
+    }
+  }
+  rule change [expr {[llength $bad] == 0}] \
+    [expr {[llength $bad] ? [some $bad] : "[dict size $used] cells used, all in registers_0 and registers_1"}] $bad
+  line ""
+  line "spare report: $passed passed, $failed failed: [expr {$failed ? "FAIL" : "PASS"}]"
+  close $report
+  if {$failed > 0} {
+    exit 1
+  }
+  exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Readiness for the change of STATUS[5:4] SLOTS
