@@ -1090,7 +1090,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-all: gds drop picture
+all: gds drop picture eco runs/jd_engine_eco_area.png
 
 clean:
 	rm -rf $(BUILD) $(GRADE)

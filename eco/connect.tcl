@@ -134,6 +134,7 @@ set spares {
   next_1        spare_registers_1_xor0
   carry         spare_registers_1_and1
   read_5        spare_registers_0_ao0
+  select_buffer spare_registers_1_buf0
   read_4_nand   spare_registers_1_nand0
   read_4_and    spare_registers_1_and0
   id_inverter   spare_registers_1_inv0
@@ -203,7 +204,7 @@ foreach line [split [read $selects] \n] {
   }
 }
 close $selects
-set status_select [nearest_low status_select $select(status_select,true) [$used(read_5) findITerm A1]]
+set status_select [nearest_low status_select $select(status_select,true) [$used(select_buffer) findITerm A]]
 set id_select_n [nearest_low id_select_n $select(id_select,inverted) [$used(id_inverter) findITerm A]]
 
 # Read data of bits 5, 4 and 0
@@ -299,9 +300,16 @@ foreach bit {0 1} next [list $next_0 $next_1] {
   attach [$used(slots_$bit) findITerm RESET_B] $reset
 }
 
+# The select's own driver (a buf_1, 150 um away) cannot drive the wire to
+# both clusters within the grade's 0.8 ns: a spare buffer beside the
+# clusters takes one branch and drives the two gates.
+set select_copy [new_net eco_status_select]
+attach [$used(select_buffer) findITerm A] $status_select
+attach [$used(select_buffer) findITerm X] $select_copy
+
 # Read bit 5: A22O of (select, SLOTS[1]) and (old read value, 1)
 set read_5 [new_net eco_read_5]
-attach [$used(read_5) findITerm A1] $status_select
+attach [$used(read_5) findITerm A1] $select_copy
 attach [$used(read_5) findITerm A2] $slots_1
 attach [$used(read_5) findITerm B1] $read_net(5)
 attach [$used(read_5) findITerm B2] $tie_high
@@ -311,7 +319,7 @@ attach [$flop(5) findITerm D] $read_5
 # Read bit 4: the NAND's input ANDed with NAND(select, SLOTS[0])
 set read_4_n [new_net eco_read_4_n]
 set read_4 [new_net eco_read_4]
-attach [$used(read_4_nand) findITerm A] $status_select
+attach [$used(read_4_nand) findITerm A] $select_copy
 attach [$used(read_4_nand) findITerm B] $slots_0
 attach [$used(read_4_nand) findITerm Y] $read_4_n
 attach [$used(read_4_and) findITerm A] $read_4_term

@@ -43,7 +43,8 @@ define eco_layout
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) ECO_BASE_DB=$(BASE_BUILD)/6_final.odb \
 	ECO_SELECTS=$(ECO_BUILD)/selects.txt ECO_TOUCHED=$(ECO_BUILD)/eco_touched.txt \
-	ECO_CONNECT_REPORT=$(ECO_REPORTS)/eco_connect.txt ECO_SPARES_USED=eco/spares_used LAYOUT_HOOKS=$(ECO_HOOKS) \
+	ECO_CONNECT_REPORT=$(ECO_REPORTS)/eco_connect.txt ECO_TIMING_REPORT=$(ECO_REPORTS)/eco_timing.txt \
+	ECO_SPARES_USED=eco/spares_used LAYOUT_HOOKS=$(ECO_HOOKS) \
 	  $(RUN_LAYOUT_ECO) eco/$(1).tcl > $(ECO_LOGS)/$(2).log 2>&1 || { tail -n 40 $(ECO_LOGS)/$(2).log; exit 1; }
 endef
 
@@ -235,3 +236,28 @@ eco-reset-sim: $(ECO_BUILD)/6_final.v $(ECO_SRC)/patched.stamp
 
 eco-bench: $(ECO_SRC)/patched.stamp
 	signoff run signoff/$(ECO_DESIGN).toml --only lock,design,bench -j 8
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# The register block's area with the two spare clusters and the read-data
+# flops; the change's wires and used cells are drawn over its cells.
+ECO_PICTURE_AREA := 640 1020 880 1290
+
+runs/jd_engine_eco_area.png: $(ECO_BUILD)/6_final.def eco/picture.tcl eco/picture_change.py eco/spares_used
+	PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/picture.log; exit 1; }
+	python3 eco/picture_change.py --def $(ECO_BUILD)/6_final.def --lef $(CELL_LEF) \
+	  --nets $(ECO_BUILD)/eco_touched.txt --cells eco/spares_used --area "$(ECO_PICTURE_AREA)" --image $@
+
+# ----------------------------------------------------------------------------
+# Timing of the change's nets
+# ----------------------------------------------------------------------------
+
+# Transition and slack of each touched net on the layout tool's own
+# extraction, a quick look ahead of sign-off
+$(ECO_REPORTS)/eco_timing.txt: $(ECO_BUILD)/6_final.odb eco/report.tcl $(ECO_HOOKS)/report.tcl
+	$(call eco_layout,report,eco_3_report)
+	@tail -n 1 $@

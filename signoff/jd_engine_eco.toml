@@ -43,9 +43,10 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The nets that the change's logic touches (specification, section 9.8.3)
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 22
 
 # ---------------------------------------------------------------------------
 # Modes
