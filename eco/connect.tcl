@@ -121,6 +121,26 @@ proc nearest_low {role candidates iterm} {
   return [must $best "a $role net without met4 or met5 wire"]
 }
 
+# Of several nets that carry one signal, the one with a pin nearest the spare
+# pin, met4 and met5 wire allowed: such a net keeps its wire, and the new
+# pin is joined to it from that nearest pin (eco/route.tcl).
+proc nearest_any {role candidates iterm} {
+  set point [pin_point $iterm]
+  set best NULL
+  set best_distance ""
+  foreach net $candidates {
+    set distance [distance_to_net $point $net]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set best [must $best "a $role net"]
+  report_line [format "  %-14s %-34s taken, %s um from the spare pin%s" $role [$best getName] [microns $best_distance] \
+    [expr {[has_upper_wire $best] ? ", its wire kept" : ""}]]
+  return $best
+}
+
 # ----------------------------------------------------------------------------
 # Spare cells of the change
 # ----------------------------------------------------------------------------
@@ -134,7 +154,7 @@ set spares {
   next_1        spare_registers_1_xor0
   carry         spare_registers_1_and1
   read_5        spare_registers_0_ao0
-  select_buffer spare_registers_1_buf0
+  status_select spare_registers_1_ao0
   read_4_nand   spare_registers_1_nand0
   read_4_and    spare_registers_1_and0
   id_inverter   spare_registers_1_inv0
@@ -199,12 +219,24 @@ set selects [open $::env(ECO_SELECTS)]
 set status_nets {}
 set id_nets {}
 foreach line [split [read $selects] \n] {
-  if {[regexp {^(status_select|id_select) (true|inverted) (\S+) } $line -> role polarity name]} {
+  if {[regexp {^(\w+) (true|inverted) (\S+) } $line -> role polarity name]} {
     lappend select($role,$polarity) [net_named $name]
   }
 }
 close $selects
-set status_select [nearest_low status_select $select(status_select,true) [$used(select_buffer) findITerm A]]
+# The STATUS select's own nets stand 120 um from the clusters behind gates of
+# drive 1, which cannot drive that wire within the grade's 0.8 ns (runs eco-2
+# and eco-3). The select is built again beside the clusters from its two
+# halves: page zero, whose inv_6 net passes 40 um from them, and the low
+# address nibble at 5.
+foreach role {status_select page_zero status_low} {
+  foreach net $select($role,true) {
+    report_line [format "  %-14s %-34s %-26s %5d pins" $role [$net getName] [join [wire_layers $net] ,] \
+      [llength [$net getITerms]]]
+  }
+}
+set page_zero [nearest_any page_zero $select(page_zero,true) [$used(status_select) findITerm A1]]
+set status_low [nearest_low status_low $select(status_low,true) [$used(status_select) findITerm A2]]
 set id_select_n [nearest_low id_select_n $select(id_select,inverted) [$used(id_inverter) findITerm A]]
 
 # Read data of bits 5, 4 and 0
@@ -250,6 +282,7 @@ proc touch {net} {
     lappend ::touched $net
   }
 }
+set kept [list $page_zero]
 
 proc attach {iterm net} {
   set old [$iterm getNet]
@@ -300,12 +333,11 @@ foreach bit {0 1} next [list $next_0 $next_1] {
   attach [$used(slots_$bit) findITerm RESET_B] $reset
 }
 
-# The select's own driver (a buf_1, 150 um away) cannot drive the wire to
-# both clusters within the grade's 0.8 ns: a spare buffer beside the
-# clusters takes one branch and drives the two gates.
+# STATUS select: A22O of (page zero, low nibble 5), its second pair tied low
 set select_copy [new_net eco_status_select]
-attach [$used(select_buffer) findITerm A] $status_select
-attach [$used(select_buffer) findITerm X] $select_copy
+attach [$used(status_select) findITerm A1] $page_zero
+attach [$used(status_select) findITerm A2] $status_low
+attach [$used(status_select) findITerm X] $select_copy
 
 # Read bit 5: A22O of (select, SLOTS[1]) and (old read value, 1)
 set read_5 [new_net eco_read_5]
@@ -350,13 +382,20 @@ foreach cluster {registers_0 registers_1} {
 # Nets to route again
 # ----------------------------------------------------------------------------
 
-# Every touched net loses its wire and is routed again on met1 to met3, so
-# none of them may have wire on met4 or met5.
+# Every touched net loses its wire and is routed again on met1 to met3, but
+# for a kept net, whose wire stays and gains a branch on met1 to met3 from
+# the pin nearest its new pin. No other touched net may have wire on met4
+# or met5.
 report_line ""
-report_line "Nets routed again: [llength $touched]"
+report_line "Nets routed again: [llength $touched] ([llength $kept] of them keeping their wire)"
 set names [open $::env(ECO_TOUCHED) w]
 foreach net $touched {
   set layers [wire_layers $net]
+  if {$net in $kept} {
+    report_line [format "  %-34s %-22s wire kept, branch added" [$net getName] [join $layers ,]]
+    puts $names "[$net getName] kept"
+    continue
+  }
   if {[has_upper_wire $net]} {
     error "eco: [$net getName] would lose wire on met4 or met5"
   }

@@ -23,7 +23,8 @@ proc report_line {text} {
 report_line [format "%-34s %5s %10s %10s %10s" net pins "slew (ns)" "setup (ns)" "hold (ns)"]
 set worst_slew 0.0
 set names [open $::env(ECO_TOUCHED)]
-foreach name [split [string trim [read $names]] \n] {
+foreach line [split [string trim [read $names]] \n] {
+  set name [lindex $line 0]
   set pins [get_pins -of_objects [get_nets $name]]
   set slew 0.0
   foreach pin $pins {

@@ -13,4 +13,4 @@ spare_registers_1_nand0
 spare_registers_1_and0
 spare_registers_1_inv0
 spare_registers_1_or1
-spare_registers_1_buf0
+spare_registers_1_ao0

@@ -46,7 +46,7 @@ max    = 0
 # The nets that the change's logic touches (specification, section 9.8.3)
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 23
 
 # ---------------------------------------------------------------------------
 # Modes
