@@ -1849,9 +1849,11 @@ state, counts them by kind and by place, gives the utilization with and without 
 spares, the length of every chain with its spare flops, and the largest distance
 from a point of the band (on a 5 um grid) to the nearest cluster centre, taken as
 the centroid of its placed cells. A spare's state is given by the committed list of
-used spares (``flow/spares_used``), which is empty for release 1.2. The report's
-rules are given in the table below, and any rule that fails, or an input that cannot
-be read, fails the report.
+used spares: ``flow/spares_used``, which is empty for release 1.2, and
+``eco/spares_used`` for release 1.3 (section 9.8). The report's rules are given in
+the table below, and any rule that fails, or an input that cannot be read, fails the
+report. The rules ``base`` and ``change`` apply only to the database of a change in
+metal, and take the place of ``eco_fit`` there.
 
 ==========  ==========================================================================
 Rule        Fails on
@@ -1872,6 +1874,8 @@ held        a spare gate, tie cell or tie net not held, or, once the tree is bui
 radius      a band point farther than 150 um from every cluster centre
 eco_fit     the two clusters beside the register block without the free cells of the
             change of section 9.7.7
+base        a spare cell whose kind, cluster or place differs from the base's report
+change      a used spare outside the two clusters beside the register block
 ==========  ==========================================================================
 
 The floorplan check (section 11) counts the clusters and their cells against the
@@ -1880,28 +1884,162 @@ with the cluster ``chan_s_2`` removed. ``make check-spares-fails`` runs the repo
 on four spoiled copies of the database, each of which must fail on its own rule
 alone: the cluster ``selector_0`` removed (clusters), a free NAND2 driving a net
 (outputs), an XOR2 input disconnected (inputs), and a band cluster moved 25 um north
-(radius).
+(radius). ``make eco-check-spares-fails`` fails rule ``base`` on a base report with
+one cell moved by one site, and rule ``change`` on a used list that names a cell of a
+band cluster.
 
 9.7.7 Readiness for a change in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first change expected after release 1.2 adds STATUS[5:4] (SLOTS), a two-bit
-count of completed slots, to the register block. The change and the spare cells
-that it takes are given in the table below. The spare report assigns each part the
-free cell of its kind in the two clusters beside the register block that stands
-nearest the part's read-data flop (``rdata_q``) or the enable that loads CYCLES, and
-gives its distances from both. Its rule ``eco_fit`` fails when the two clusters
-cannot take the change.
+The first change after release 1.2 adds STATUS[5:4] (SLOTS), a two-bit count of
+completed slots, to the register block (interface, section 8.5). Before the change
+was made, the spare report assigned each part of it the free cell of its kind in
+the two clusters beside the register block that stands nearest the part's read-data
+flop (``rdata_q``) or the enable that loads CYCLES, and gave its distances from
+both. Its rule ``eco_fit`` fails when the two clusters cannot take the change. The
+parts, the cells that the readiness table assigned and the cells that release 1.3
+took are given in the table below. Three parts took other cells than planned, for
+the reasons of section 9.8.2.
 
-=========================  ======================  ==========================
-Part of the change         Spare cells             Placed near
-=========================  ======================  ==========================
-Count flops                2 ``sdfrtp_1``          ``rdata_q[5]``, ``rdata_q[4]``
-Next-state XOR2            2 ``xor2_1``            the CYCLES load enable
-Carry AND2                 1 ``and2_1``            the CYCLES load enable
-Read bits 5 and 4          2 ``a22o_1``            ``rdata_q[5]``, ``rdata_q[4]``
-ID bit 0                   1 ``or2_1``             ``rdata_q[0]``
-=========================  ======================  ==========================
+=========================  ======================  ==========================================
+Part of the change         Assigned (release 1.2)  Taken (release 1.3)
+=========================  ======================  ==========================================
+Count flop, bit 1          ``sdfrtp_1``            ``spare_registers_0_dfr1``
+Count flop, bit 0          ``sdfrtp_1``            ``spare_registers_1_dfr1``
+Next-state XOR2, bit 0     ``xor2_1``              ``spare_registers_0_xor0``
+Next-state XOR2, bit 1     ``xor2_1``              ``spare_registers_1_xor0``
+Carry AND2                 ``and2_1``              ``spare_registers_1_and1``
+Read bit 5                 ``a22o_1``              ``spare_registers_0_ao0``
+Read bit 4                 ``a22o_1``              ``spare_registers_1_nand0`` (NAND2) and
+                                                   ``spare_registers_1_and0`` (AND2)
+ID bit 0                   ``or2_1``               ``spare_registers_1_inv0`` (inverter) and
+                                                   ``spare_registers_1_or1`` (OR2)
+STATUS select, built       none                    ``spare_registers_1_ao0`` (A22O)
+=========================  ======================  ==========================================
+
+9.8 Release 1.3: the change in metal
+------------------------------------
+
+Release 1.3 makes the change of section 9.7.7 on release 1.2's routed database, in
+met1 to met3 and their vias alone. No cell is added, removed, moved or resized,
+fill included, and met4, via4 and met5 stay exactly as in release 1.2. The frozen
+design (RTL, testbench, model and flow scripts of release 1.2) is not edited, so
+that ``make`` still rebuilds release 1.2. The RTL, model and testbench changes stand
+as patches in ``eco/patches``, which ``make eco-sources`` applies to a copy of the
+sources in ``build/jd_engine_eco/src``. The patched RTL is synthesized by the flow's
+synthesis script as the reference netlist of the equivalence check; that netlist is
+not laid out.
+
+9.8.1 Logic
+~~~~~~~~~~~
+
+The change is the logic below, in which E is the load enable of CYCLES (the
+slot-done flop of the sequencer), S the STATUS read select (address 0x05), N the
+complement of the ID read select (address 0x00), and R5, R4 and R0 the read values
+of bits 5, 4 and 0 ahead of their ``rdata_q`` flops, whose own enable loads them in
+the cycle of a read.
+
+=================  =======================================================  ==============
+Signal             Function                                                 Cells
+=================  =======================================================  ==============
+SLOTS[0] next      SLOTS[0] XOR E                                           XOR2
+SLOTS[1] next      SLOTS[1] XOR (SLOTS[0] AND E)                            AND2, XOR2
+SLOTS[1:0]         flops with reset by the register block's reset           2 ``sdfrtp_1``
+S'                 page zero AND low address nibble 5, beside the clusters  A22O
+``rdata_q[5]`` D   R5 OR (S' AND SLOTS[1])                                  A22O
+``rdata_q[4]`` D   NAND4(a, b, c AND NAND2(S', SLOTS[0]), d), where R4 =    NAND2, AND2
+                   NAND4(a, b, c, d)
+``rdata_q[0]`` D   R0 OR NOT N                                              inverter, OR2
+=================  =======================================================  ==============
+
+9.8.2 Nets tapped
+~~~~~~~~~~~~~~~~~
+
+The ECO stage (``eco/connect.tcl``) finds every net that it taps by query on release
+1.2's final database and lists each candidate's layers before it chooses. A net that
+the change touches is routed again on met1 to met3, so no tapped net may carry met4
+or met5 wire; of several nets that carry one signal, the one without met4 or met5
+wire nearest the spare pin is taken. The nets of release 1.2 are given below.
+
+=================  ===========================================================================
+Signal             Net of release 1.2
+=================  ===========================================================================
+E                  ``net3107``: a buffered copy of the slot-done flop's output, of the same
+                   polarity, that loads CYCLES; found by tracing the flop's repeaters
+Reset              ``net15216``: one of the buffered reset nets on the register block's flops
+S'                 built from the select's two halves, found by their function
+                   (``eco/find_selects.py`` evaluates every gate within ten levels of
+                   ``hold_addr_q`` for all 256 addresses against random values of its
+                   other inputs). The select's own nets (``net5955``, ``_006452_``) stand
+                   120 um east of the clusters behind gates of drive 1, which drove that
+                   wire at 1.178 ns (eco-2), at 0.920 ns through a spare repeater (eco-3)
+                   and at 1.127 ns from the NOR2 (eco-4), all at ss on sign-off's
+                   parasitics against the grade's 0.8 ns. Page zero is ``_006447_``, an
+                   ``inv_6`` net that passes 38.5 um from the A22O; low nibble 5 is
+                   ``_006401_``, the nearest of two ``inv_1`` nets.
+N                  ``_006482_``: no net of the ID select's own polarity exists, because
+                   synthesis kept only its complement (a NAND2 of the two address halves),
+                   so an inverter builds it
+R5, R0             the D nets of ``rdata_q[5]`` and ``rdata_q[0]``
+R4                 the D net of ``rdata_q[4]`` carries a met4 wire in release 1.2, so it is
+                   kept and the OR goes one gate earlier, into input C of its NAND4 driver
+                   (``_018052_``), the input without met4 or met5 nearest the cluster
+=================  ===========================================================================
+
+9.8.3 Nets routed again
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each net whose pins change loses its wire and is routed again. Their number follows
+from the logic of section 9.8.1 and is the bound of the goal ``nets_rerouted`` in the
+sign-off configuration of release 1.3.
+
+==========================================================  =====
+Nets                                                        Count
+==========================================================  =====
+Outputs of the nine gates (new nets)                        9
+E, reset, page zero, low nibble 5 and N, each gaining
+loads                                                       5
+R5 and R0, each losing its flop and gaining a gate          2
+Input C of the NAND4 of R4                                  1
+Outputs of the two count flops (scan chain nets)            2
+Tie-low and tie-high nets of ``registers_0`` and
+``registers_1``, losing the used inputs (and the A22O's
+B2 joining the tie-high net of ``registers_0``)             4
+Total                                                       23
+==========================================================  =====
+
+9.8.4 Routing
+~~~~~~~~~~~~~
+
+The router moves neighbours of the nets that it routes, and fixed wires or held
+nets do not stop it. ``eco/route.tcl`` therefore makes every other net special for
+the route, copies its wire into special shapes that the router takes as given, and
+sets the wire itself aside untouched. The 23 nets are then routed globally and in
+detail on met1 to met3, with antenna faults cured by metal alone, and every other
+net gets its own wire back. A touched net with wire on met4 or met5 keeps its whole
+wire and gains a branch: for the route, its other pins move to a special net of
+their own that holds the old wire as special shapes, the router routes the branch
+from the old pin nearest the new one, and the stage then writes the old wire and
+the branch as one and checks that its met4, via4 and met5 shapes are unchanged.
+Page zero (``_006447_``, 22 shapes on met4, via4 and met5) is such a net. The
+placement, the routing of every net and the absence
+of router violations and antenna faults are checked at the end of the stage. The
+stage writes its own database, DEF and netlist in ``build/jd_engine_eco``, and the
+GDS is merged as for the base.
+
+9.8.5 Sign-off
+~~~~~~~~~~~~~~
+
+Release 1.3 has its own sign-off configuration (``signoff/jd_engine_eco.toml``). It
+includes the specification's limits unchanged, runs the patched testbench, compares
+the final netlist with the resynthesized patched RTL and with the patched RTL, and
+holds the ports, pins, pin order, outline, base layers and clock tree, and the
+layers met4, via4 and met5, against release 1.2's final DEF. Its goals are no cell
+added, removed, moved or resized, and at most 23 nets rerouted. The base's own
+checks that read the layout run again on release 1.3's database (``make eco-*``),
+with the trunk wiring held to release 1.2's final database and the spare report to
+release 1.2's report, and ``make check-gds-layers`` compares the two GDS files layer
+by layer.
 
 10 Timing plan
 ==============
