@@ -230,12 +230,12 @@ The registers sit in the ``clk`` domain at the 8-bit word addresses below.
 =========  ==========  ======  ==============  ===================================================
 Address    Name        Access  Reset value     Content
 =========  ==========  ======  ==============  ===================================================
-0x00       ID          RO      0x4A440100      Block identifier
+0x00       ID          RO      0x4A440101      Block identifier (section 8.5)
 0x01       CTRL        RW*     0x00000004      C, codes cancelled per stage
 0x02       SIGMA2      RW*     0x00000000      Noise variance added to the diagonal
 0x03       CODE_EN     RW*     0x0000FFFF      Active codes
 0x04       SCALE       RW*     0x000E0211      Shifts S_T, S_Y and S_Z
-0x05       STATUS      RO      0x00000000      Busy, data field and stage
+0x05       STATUS      RO      0x00000000      Busy, data field, stage and completed slots
 0x06       FLAGS       R/W1C   0x00000000      Sticky event flags
 0x07       CYCLES      RO      0x00000000      Length of the last completed slot
 0x10+k     CHIPS[k]    RW*     0x00000000      Chips of code k, k = 0 to 15
@@ -265,6 +265,8 @@ SCALE        [20:16]      S_Z        Shift from Y to the 16-bit right-hand side.
 STATUS       [0]          busy       ``slot_busy`` in the cycle of the access
 STATUS       [1]          field      Data field being processed (0 for the first)
 STATUS       [3:2]        stage      Stage being processed (0 to 2)
+STATUS       [5:4]        SLOTS      Completed slots modulo 4 (section 8.5). Reads 0 before
+                                     release 1.3.
 FLAGS        [5:0]                   Section 8.4
 CYCLES       [31:0]       CYCLES     ``clk`` cycles of the last completed slot (section 5)
 CHIPS[k]     [2q+1:2q]    chip q     Chip q of code k (q = 0 to 15). 0 is +1, 1 is +j, 2 is -1
@@ -311,6 +313,40 @@ Bit    Name            Set by
 A flag is set within 4 ``clk`` cycles of the cycle of its event at the port.
 PIVOT_CLIP is set during the slot and at the latest when the slot ends. None of the
 events is counted while the core is in reset.
+
+8.5 Identifier and completed slots
+----------------------------------
+
+ID holds 0x4A44 in its upper half, 0x01 in bits [15:8] for the register map, and the
+metal revision in bits [7:0]. The releases and their values are given below. The
+base layers of releases 1.1 and 1.2 differ, but their function does not, so they
+share one ID; the integration notes tell them apart by their views.
+
+=========  ==========  =========================================================
+Release    ID          Register map
+=========  ==========  =========================================================
+1.0 - 1.2  0x4A440100  STATUS[5:4] reads 0
+1.3        0x4A440101  STATUS[5:4] is SLOTS
+=========  ==========  =========================================================
+
+SLOTS counts completed slots modulo four. It steps by one at the ``clk`` edge at
+which a completed slot loads CYCLES (section 5), so that a slot abandoned by
+``rst_n`` is not counted. It is read-only: no write to any register changes it,
+including writes to STATUS and FLAGS. ``rst_n`` resets it to 0, and ``reg_rst_n``
+alone leaves it unchanged.
+
+A read takes SLOTS at the edge of the access, as it takes CYCLES (section 8.3). Let
+edge e be the ``clk`` edge at which SLOTS steps and CYCLES loads. A read performed
+at edge e returns the count and CYCLES of before the step. A read performed at edge
+e + 1 or later returns the new count and the new CYCLES. A read therefore never
+shows a new count with the old CYCLES, or the reverse.
+
+Software counts completed slots by the difference, modulo four, between two reads
+of STATUS. The count is exact as long as at most three slots complete between two
+reads, that is, as long as STATUS is read at least once in every three completed
+slots. A 5 ms subframe holds at most three slots, so one read per subframe is
+enough. FLAGS has no sticky slot flag for this purpose, because a slot completing
+between a read and the clearing write would be lost.
 
 9 Resets
 ========
@@ -434,6 +470,9 @@ outcomes are correct and the flag shows which one happened.
        clocks decides which.
    * - Register read while a slot runs
      - Performed. STATUS, FLAGS and CYCLES show their values at the access.
+   * - STATUS read at the edge at which a completed slot loads CYCLES
+     - The read returns SLOTS before the step (and CYCLES before the load). A
+       read one edge later returns both new values (section 8.5).
    * - FLAGS write of 1 and an event on the same bit, same cycle
      - The event wins and the bit stays 1
    * - FLAGS read and an event, same cycle
