@@ -495,8 +495,13 @@ fits the two clusters beside the register block, and that the ECO's frozen layer
 and the trunk hold cover what the ECO must keep, and found no fault there. The plan
 was changed as given, and the specification carries the fixes of release 1.2
 (section 9.7). The covers of SE-1, SE-2, SE-3 and SE-5 ran in release 1.2's
-sign-off run (signoff-11, on the layout of signoff-10), and those of SE-4 belong
-to release 1.3.
+sign-off run (signoff-11, on the layout of signoff-10), and those of SE-4 and
+the release table of SE-5 in release 1.3's (signoff-12). The layout of release
+1.3 showed that two of the review's findings of no fault did not hold there: the
+ID select exists only as its complement, so it takes an inverter, and the STATUS
+select's nets stand behind gates of drive 1 too far from the clusters to meet the
+grade's transition, so it is built again from its two halves (specification,
+section 9.8.2).
 
 .. list-table::
    :header-rows: 1
@@ -542,21 +547,25 @@ to release 1.3.
        0.411 ns grows to about 0.53 ns, and to about 0.67 ns on a tree like the
        trial's 0.548 ns, over the 0.6 ns limit.
      - Medium
-     - The spare flops join the ungated leaves of the units, and no leaf
-       serves spare flops alone. A cluster's three flops take the nearest
+     - The spare flops join the ungated leaves of the units, and no leaf is
+       to serve spare flops alone. A cluster's three flops take the nearest
        ungated leaf with room within its load budget, or else join the sinks
        of the nearest unit's region, whose leaves are cut again within the
        budget. The clock report lists the spare flops' arrivals apart and
        counts them in insertion delay and skew (specification, section 9.7.4).
        The plan's aim of no added leaf is not met: the ungated leaves are
        packed close to their budget, and 28 of the 78 clusters found none
-       with room, so the cut added 15 leaves.
+       with room, so the cut added 15 leaves. Nor is the aim that no leaf
+       serves spare flops alone: the recut left six such leaves (27 flops)
+       and nine clusters on two leaves (runs study-1 to study-5).
      - The clock report at ss and sign-off's clock figures on release 1.2's
        routed tree, against release 1.1's 2.474 to 2.885 ns and 0.411 ns. The tree
        stage's count of leaf cells against release 1.1's. Run signoff-11:
        2.365 to 2.886 ns and 0.521 ns at ss, the spare flops 2.366 to 2.784 ns,
        clock-pin slew 137 ps at tt; 1,545 leaves against release 1.1's 1,531.
-       The skew passes but grew by 0.110 ns (``runs/spares.rst``).
+       The skew passes but grew by 0.110 ns (``runs/spares.rst``). Its cause,
+       read on release 1.2's database, and the fix planned for the next base
+       are in ``runs/base_tree_study.rst``.
    * - SE-3
      - Scan flops are swapped in at the floorplan and the chains are stitched
        right after global placement, so spares created after global placement in
@@ -593,8 +602,14 @@ to release 1.3.
      - The patched bench's tests of SLOTS after reset, after each slot, over
        back-to-back slots and a slot with CODE_EN = 0, across the wrap from 3 to
        0, under ``rst_n`` alone and ``reg_rst_n`` alone, and a read in the cycle
-       in which the count changes. Open: these tests belong to release 1.3 and
-       are not yet written.
+       in which the count changes. Closed in release 1.3: the patched bench's
+       run ``regs`` asserts each of these values, ID 0x4A440101 and writes to
+       STATUS, FLAGS and every address leaving the count, and six hand-made
+       faulty copies of the RTL each fail one of its checks (``tb/README.rst``
+       of the patched copy). Run signoff-12 gives the bench, gate simulation,
+       coverage and mutants of the patched RTL on release 1.3's layout, and
+       the four-state reset simulation of its routed netlist reads SLOTS as 0
+       after each reset.
    * - SE-5
      - Release 1.2 adds 1,560 cells to the base layers and keeps ID 0x4A440100,
        so nothing that the plan set out tells a chip integrator or software which
@@ -611,4 +626,7 @@ to release 1.3.
        timing, with its mean clock arrivals beside release 1.1's. Run signoff-11: ``make handoff``, ``check-handoff`` (52 of 52) and
        ``handoff-compare`` (every model 4 to 14 ps on the pessimistic side)
        pass; the table of releases gives the GDS checksums of rebuilds of
-       releases 1.0 to 1.1 and of signoff-10's layout.
+       releases 1.0 to 1.1 and of signoff-10's layout. Run signoff-12 adds
+       release 1.3 (ID 0x4A440101) to the table, with the commit that
+       rebuilds it, its GDS checksum and the mask layers that differ from
+       release 1.2.

@@ -1781,8 +1781,11 @@ Each spare flop's clock pin is connected to ``clk`` and its scan enable to
 9.5.1), and the spare flops belong to no unit. As a group of their own they would
 get leaf cells of their own and arrive about 0.12 ns ahead of the other sinks,
 which would take release 1.1's skew of 0.411 ns to about 0.53 ns (design review,
-section 5). The spare flops therefore join the ungated leaves of the units, and no
-leaf serves spare flops alone. The three flops of a cluster join one leaf together.
+section 5). The spare flops therefore join the ungated leaves of the units, no
+leaf is to serve spare flops alone, and the three flops of a cluster are to join
+one leaf together. Release 1.2 misses both aims where a unit's leaves are cut
+again: six leaves serve spare flops alone and nine clusters stand on two leaves
+(run record "Early clock branches of release 1.2", section 4).
 They take the nearest ungated leaf that has room for them within the ungated load
 budget of 0.100 pF, among the leaves whose nearest clock pin lies within 60 um of the
 nearest such pin. Where none has room, they join the sinks of the nearest ungated

@@ -97,6 +97,16 @@ route-63     66,918  routing    +0.871            0.000     +0.081    --        
 signoff-10   66,918  sign-off   --                --        --        --        --   --          signoff.rst
 signoff-11   66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
 release-12   66,918  release    +0.985            0.000     +0.081    --        0    --          signoff.rst
+study-1      66,918  study      --                --        --        --        --   --          base_tree_study.rst
+study-2      66,918  study      --                --        --        --        --   --          base_tree_study.rst
+study-3      66,918  study      --                --        --        --        --   --          base_tree_study.rst
+study-4      66,918  study      --                --        --        --        --   --          base_tree_study.rst
+study-5      66,918  study      --                --        --        --        --   --          base_tree_study.rst
+eco-1        66,918  ECO        --                --        --        --        0    --          eco.rst
+eco-2        66,918  ECO        +0.985            0.000     +0.081    --        0    --          eco.rst
+eco-3        66,918  ECO        --                --        --        --        --   --          eco.rst
+eco-4        66,918  ECO        --                --        --        --        --   --          eco.rst
+eco-5        66,918  ECO        --                --        --        --        0    --          eco.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -123,6 +133,13 @@ differ from the clock tree on. The figures of ``signoff-3`` other than its
 verdict were not kept. The cell counts of ``route-23`` to ``signoff-3`` are
 synthesis's own, and that of ``signoff-4`` is the sign-off's count of the
 same netlist.
+
+Runs ``study-1`` to ``study-5`` read release 1.2's database for the cause of
+its skew and port register spread and built no layout. Runs ``eco-1`` to
+``eco-5`` built release 1.3's change in metal on release 1.2's layout and ran
+parts of its sign-off; their cell count is that of release 1.2's synthesis,
+on which the change was made, and ``eco-2`` gives sign-off's figures on its
+layout.
 
 The grid runs ``grid-1`` to ``grid-5`` and ``grid-corridors``, the equivalence runs ``equiv-1`` to
 ``equiv-4`` and the register checks ``rtl-1`` and ``rtl-2`` are recorded in ``grid.rst`` and
