@@ -75,7 +75,7 @@ def main():
     args = parser.parse_args()
 
     text, units = def_sections(args.def_path)
-    names = [line.strip() for line in open(args.nets) if line.strip()]
+    names = [line.split()[0] for line in open(args.nets) if line.strip()]
     used = [line.strip() for line in open(args.cells) if line.strip() and not line.startswith("#")]
     routes = net_routes(text, set(names))
     missing = [name for name in names if name not in routes or not routes[name]]
