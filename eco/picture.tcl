@@ -8,7 +8,7 @@ read_lef $::env(SRAM_LEF)
 read_def $::env(PICTURE_DEF)
 
 # Cells alone: eco/picture_change.py draws the change's wires on top.
-save_image -width 1200 -area $::env(PICTURE_AREA) \
+save_image -width 900 -area $::env(PICTURE_AREA) \
   -display_option {{Nets/Power} {false}} \
   -display_option {{Nets/Ground} {false}} \
   -display_option {{Nets/Signal} {false}} \
