@@ -609,12 +609,18 @@ Release  ID          Layout                                           Rebuilt   
                      section 9.5)
 1.2      0x4A440100  the layout of release 1.1 built again with 78    ``af70e42``  signoff-10, signoff-11,
                      spare clusters (specification, section 9.7)                   release-12
+1.3      0x4A440101  release 1.2 with STATUS[5:4] SLOTS made in       ``d19cfe9``  signoff-12, release-13
+                     metal on 11 of its spare cells (specification,
+                     section 9.8)
 =======  ==========  ===============================================  ===========  =================================
 
 The GDS checksums of the releases are given in the table below. Each was taken
 from a build of the commit named above, from a clean worktree (``make
 build/jd_engine/6_final.gds``): runs rebuild-10, rebuild-101 and rebuild-11 with 4
-threads, and signoff-10 with 8. Releases 1.0 and 1.0.1 have the same layers.
+threads, signoff-10 with 8, and signoff-12, whose clone built release 1.2
+again with release 1.2's checksum and release 1.3 on it, with 8. The run
+eco-5 on another folder gave release 1.3's checksum too. Releases 1.0 and 1.0.1
+have the same layers.
 
 =======  ================================================================
 Release  SHA-256 of ``jd_engine.gds``
@@ -623,6 +629,7 @@ Release  SHA-256 of ``jd_engine.gds``
 1.0.1    ``610852101116671941cbf731047f5326ce240ca10b08fbcd1a5e7d709ddc923f``
 1.1      ``e40dbb99fa70d676380a0f04522169f176b6649d53b639de2e992083f2089d40``
 1.2      ``63b07d8168f261953b70a4d06f6989c2f0c81d2259bb42f71e1cdbe4518ed12b``
+1.3      ``268fc90510cdb0b02edcf1fe52a4bf79dd41da618fd79319d741ddf5f4df0508``
 =======  ================================================================
 
 Commit ``6703b91`` has the flow of commit ``1473cfb``, on which signoff-6 built
@@ -632,8 +639,10 @@ commit ``a308930``, on which signoff-8 found every stage of signoff-7's layout
 
 ID (address 0x00, interface, section 8.1) names the function that software sees.
 Bits 31 to 16 name the block (0x4A44), bits 15 to 8 the register map and bits 7 to
-0 the metal revision, so ID changes only with a change that software can see. Every
-release above runs the RTL of release 1.0 and carries 0x4A440100.
+0 the metal revision, so ID changes only with a change that software can see.
+Releases 1.0 to 1.2 run the RTL of release 1.0 and carry 0x4A440100. Release 1.3
+runs that RTL with the patch of STATUS[5:4] (interface, section 8.5) and carries
+0x4A440101.
 
 Release 1.2 adds 78 clusters of spare cells to the base layers, 1,560 cells in all
 (specification, section 9.7), and changes no function. Releases 1.1 and 1.2 therefore
@@ -643,3 +652,32 @@ those of release 1.1 in the spare cells and their nets, in the placement and
 routing around them and in the scan chains (section 7). Its pins, outline, supply
 pins and keep-outs are those of release 1.1. A later change of function made in
 metal alone on the base of release 1.2 raises the low byte of ID.
+
+Release 1.3 is release 1.2 with STATUS[5:4] SLOTS (interface, section 8.5),
+made in metal on 11 of its spare cells (specification, section 9.8). Its
+pins, outline, supply pins, keep-outs, scan chains, clock tree and base cells
+are those of release 1.2, and software tells it by ID 0x4A440101. The mask
+layers that differ from release 1.2, by ``make check-gds-layers`` on the two
+GDS files of run signoff-12, are given in the table below; every other layer
+is identical, and li1 is identical once merged.
+
+========  ========  ====================  ====================
+Layer     GDS       Shapes only in 1.2    Shapes only in 1.3
+========  ========  ====================  ====================
+mcon      67/44     11                    21
+met1      68/20     153                   289
+via       68/44     49                    104
+met2      69/20     128                   331
+via2      69/44     17                    62
+met3      70/20     28                    110
+========  ========  ====================  ====================
+
+The change in mcon is the one layer below met1 that moves. A pin of a sky130
+HD cell is drawn on li1 and the spare gates' outputs were left without a
+contact in release 1.2, so the nine outputs that the change connects take new
+contacts. Every layer below met1 was to stay unchanged, and this miss
+stands among the open items. Release 1.3's hand-off models differ
+from release 1.2's by at most 2.7 ps in any value (ss; 1.6 ps at tt and 1.0 ps
+at ff), the mean clock arrivals at ss, tt and ff are those of release 1.2
+within 0.1 ps (2.756, 1.561 and 1.079 ns for ``clk``), and every model passes
+its comparison against the block timed flat (run signoff-12).

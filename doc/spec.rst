@@ -1924,8 +1924,11 @@ STATUS select, built       none                    ``spare_registers_1_ao0`` (A2
 ------------------------------------
 
 Release 1.3 makes the change of section 9.7.7 on release 1.2's routed database, in
-met1 to met3 and their vias alone. No cell is added, removed, moved or resized,
-fill included, and met4, via4 and met5 stay exactly as in release 1.2. The frozen
+met1 to met3 and their vias. No cell is added, removed, moved or resized, fill
+included, and met4, via4 and met5 stay exactly as in release 1.2. Every layer below
+met1 is to stay as well. That aim is missed for mcon: a cell's pins are drawn on li1,
+and the spare gates' outputs have no contact in release 1.2, so the outputs that the
+change connects take new contacts (integration notes, section 11). The frozen
 design (RTL, testbench, model and flow scripts of release 1.2) is not edited, so
 that ``make`` still rebuilds release 1.2. The RTL, model and testbench changes stand
 as patches in ``eco/patches``, which ``make eco-sources`` applies to a copy of the
