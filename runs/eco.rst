@@ -104,3 +104,40 @@ as a list of codes and writes it again.
 The layout tool's own extraction read ``net5955`` at 0.014 pF and 0.271 ns
 where sign-off read 0.036 pF and 0.920 ns (eco-3), so the timing report of
 the stage (``reports/eco_timing.txt``) is a quick look only.
+
+3 Release 1.3 against release 1.2
+---------------------------------
+
+Run signoff-12 (``runs/signoff.rst``, section 15) built both releases from one
+clone and signed both off. The table gives the change's figures beside release
+1.2's, all from that run.
+
+==============================================  ======================  ======================
+Figure                                          Release 1.3             Release 1.2
+==============================================  ======================  ======================
+Cells added, removed, moved, resized            0, 0, 0, 0              --
+Spare cells used (of 1,560)                     11                      0
+Nets rerouted (bound 23)                        23                      --
+Setup slack at ss, both modes                   +0.985 ns               +0.985 ns
+Hold slack at ff                                +0.081 ns               +0.081 ns
+Clock skew at ss, own report                    0.521 ns                0.521 ns
+Worst data transition at ss                     no pin over 0.8 ns      no pin over 0.8 ns
+Clock-pin slew at tt                            137 ps                  137 ps
+Static IR drop, worst rail                      0.67% (12.1 mV)         0.67% (12.1 mV)
+Wire length                                     5,065,508 um            5,064,343 um
+Layers that differ from release 1.2             mcon, met1, via, met2,  --
+                                                via2, met3
+==============================================  ======================  ======================
+
+The picture ``jd_engine_eco_area.png`` shows the register block's area (x 640
+to 880 um, y 1020 to 1290 um) with the 23 rerouted nets drawn over the cells,
+met1 in cyan, met2 in yellow and met3 in magenta, and the 11 used spares
+outlined in green (``make runs/jd_engine_eco_area.png``). Page zero's net is
+drawn whole, its old wire with the branch.
+
+What stays open: mcon differs from release 1.2 (21 contacts only in release
+1.3, 11 only in release 1.2), against the aim that every layer below met1
+stays; the GDS comparison fails on it and the miss stands in
+``signoff/pending``. The next base is to carry a contact and a met1 stub on
+every spare output. Not examined: whether the router could enter the moved
+inputs at their old contacts.

@@ -473,3 +473,55 @@ within the record's bounds of ``runs/signoff.csv`` as signoff-11 wrote it:
 
 The sign-off command judges none of the project's own scripts; those passed
 in signoff-11. The DRC deck did not check metal density.
+
+15 signoff-12 (commit d19cfe9, releases 1.2 and 1.3)
+----------------------------------------------------
+
+A clean clone of commit cbe649e built release 1.2 with ``make
+build/jd_engine/6_final.gds`` in 12 minutes on 8 threads, with the GDS
+checksum of release 1.2 (``63b07d81...``). Brought up to commit d19cfe9, whose
+later commits change only the change in metal's scripts and the documents,
+``make signoff`` found every stage of release 1.2 up to date, patched the
+sources, synthesized the patched RTL, built release 1.3 on release 1.2's
+final database and ran both sign-offs and their own scripts in 123 minutes.
+The sign-off command gave SIGNOFF PASS on both (44 and 47 minutes). Every own
+script of release 1.2 passed, and every one of release 1.3 but the layer
+comparison, which finds mcon changed (signoff/pending):
+
+.. code-block:: text
+
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS jd_engine_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       9 of 9 items passed, 517 s
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=23
+   PASS change       11 cells used, all in registers_0 and registers_1
+   trunk wiring: 222 trunk nets, 222 identical (22259 shapes), 0 differing, 0 in one database only, 0 without wire: PASS
+   reset simulation PASS: /var/cache/pequi-jd/rel13e/build/jd_engine_eco/6_final.v
+   mcon.drawing  67/44  base  13,076,621 13,076,631  11  21  0.318  0.607  differs
+   gds layers: 51 layers, 44 identical, 1 merged-identical, 6 differing (1 base layers), 0 unknown, compared in 23 s: FAIL
+   signoff: 1 failed
+
+The table gives the main figures of both reports and of the own scripts.
+
+=================================================  ======================  ======================
+Figure                                             Release 1.3             Release 1.2
+=================================================  ======================  ======================
+Setup slack, func, ss / tt / ff                    +0.985 / +2.542 /       +0.985 / +2.542 /
+                                                   +3.105 ns               +3.105 ns
+Hold slack, func, ss / tt / ff                     +0.258 / +0.133 /       +0.258 / +0.133 /
+                                                   +0.081 ns               +0.081 ns
+Mean clock arrival of ``clk``, ss / tt / ff        2.756 / 1.561 / 1.079   2.756 / 1.561 / 1.079
+Clock skew, sign-off's figure                      0.537 ns                0.537 ns
+Clock insertion and skew at ss, own report         2.365 to 2.886 ns,      2.365 to 2.886 ns,
+                                                   0.521 ns                0.521 ns
+Clock-pin slew at tt (limit 150 ps)                137 ps                  137 ps
+Port register spread about the mean                0.328 ns                0.327 ns
+Power, workload activity                           170.2 mW                170.2 mW
+Static IR drop, worst rail                         0.67% (12.1 mV)         0.67% (12.1 mV)
+Wire length, vias                                  5,065,508 um, 785,234   5,064,343 um, 785,124
+Placed cells, spares used                          85,667, 11              85,667, 0
+Mutants caught, all / control                      96.7% / 90.0%           96.7% / 90.0%
+Compare points of the RTL check on random runs     1,272 of 44,637         1,258 of 44,631
+Trunk nets passing the trunk report                222 of 222              222 of 222
+Hand-off read-back, comparison against flat        52 of 52, pass          52 of 52, pass
+=================================================  ======================  ======================
