@@ -107,6 +107,8 @@ eco-2        66,918  ECO        +0.985            0.000     +0.081    --        
 eco-3        66,918  ECO        --                --        --        --        --   --          eco.rst
 eco-4        66,918  ECO        --                --        --        --        --   --          eco.rst
 eco-5        66,918  ECO        --                --        --        --        0    --          eco.rst
+signoff-12   66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
+release-13   66,918  release    +0.985            0.000     +0.081    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -525,3 +525,21 @@ Compare points of the RTL check on random runs     1,272 of 44,637         1,258
 Trunk nets passing the trunk report                222 of 222              222 of 222
 Hand-off read-back, comparison against flat        52 of 52, pass          52 of 52, pass
 =================================================  ======================  ======================
+
+16 release-13 (commit d19cfe9, layout of run signoff-12)
+--------------------------------------------------------
+
+Release 1.3: after signoff-12, ``signoff run signoff/jd_engine_eco.toml
+--release --out build/signoff_eco_release`` ran in the same clone, at commit
+d19cfe9, on the same layout. It took 48 minutes and gave SIGNOFF PASS under
+the release bars, with the run's figures within the record's bounds of
+``runs/signoff.csv`` as signoff-12 wrote it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS jd_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The DRC check noted again that metal density was not checked. The own scripts
+are not part of the release bars; their one open item, the layer comparison,
+stands in ``signoff/pending``.
