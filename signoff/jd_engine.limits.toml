@@ -123,6 +123,15 @@ figure = "bench_slot_cycles"       # strobe to last symbol, fully loaded slot
 max    = 125000
 
 # ---------------------------------------------------------------------------
+# Power at the workload, from release 1.4
+# ---------------------------------------------------------------------------
+
+# Release 1.2 drew 170.2 mW with every SRAM port and enable flop clocked in every cycle
+[[goal]]
+figure = "power_mw"
+max    = 130
+
+# ---------------------------------------------------------------------------
 # Outline, fixed at the RTL freeze
 # ---------------------------------------------------------------------------
 

@@ -39,7 +39,7 @@ module jd_engine_tb;
   localparam logic [7:0] ADDR_CHIPS   = 8'h10;
   localparam logic [7:0] ADDR_USER    = 8'h20;
 
-  localparam logic [31:0] ID_VALUE    = 32'h4A44_0100;
+  localparam logic [31:0] ID_VALUE    = 32'h4A44_0101;
   localparam logic [31:0] CTRL_RESET  = 32'h0000_0004;
   localparam logic [31:0] CODE_RESET  = 32'h0000_FFFF;
   localparam logic [31:0] SCALE_RESET = 32'h000E_0211;
@@ -718,6 +718,33 @@ module jd_engine_tb;
     end
   endtask
 
+  // Completed slots as the ports show them. A rise of slot_busy outside
+  // reset starts a slot and its fall completes it. rst_n clears the count
+  // and abandons a running slot.
+  int     slots_done      = 0;
+  longint slot_done_cycle = 0;
+  bit     slot_running    = 1'b0;
+  logic   busy_before     = 1'b1;
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      slots_done   = 0;
+      slot_running = 1'b0;
+    end else if (busy_before === 1'b0 && slot_busy === 1'b1) begin
+      slot_running = 1'b1;
+    end else if (busy_before === 1'b1 && slot_busy === 1'b0 && slot_running) begin
+      slot_running    = 1'b0;
+      slots_done++;
+      slot_done_cycle = cycle;
+    end
+    busy_before = slot_busy;
+  end
+
+  // STATUS.SLOTS in place
+  function automatic logic [31:0] slots_field();
+    return 32'(slots_done % 4) << 4;
+  endfunction
+
   // Waits for the slot to end and checks its symbols and samples. slot_cycles
   // counts from the accepted strobe to the last accepted symbol.
   task automatic finish_slot(output longint slot_cycles);
@@ -922,8 +949,9 @@ module jd_engine_tb;
   task automatic check_status_early();
     logic [31:0] value;
     reg_read(ADDR_STATUS, value);
-    if ((value & 32'hFFFF_FFF3) !== 32'h1) begin
-      fail($sformatf("STATUS reads %08h early in a slot, expected busy in data field 0", value));
+    if ((value & 32'hFFFF_FFF3) !== (32'h1 | slots_field())) begin
+      fail($sformatf("STATUS reads %08h early in a slot, expected busy in data field 0 after %0d slots",
+                     value, slots_done));
     end
   endtask
 
@@ -933,8 +961,9 @@ module jd_engine_tb;
     reg_expect(ADDR_CYCLES, 32'(slot_cycles), "CYCLES after the slot");
     reg_expect(ADDR_FLAGS, flags, "FLAGS after the slot");
     reg_read(ADDR_STATUS, value);
-    if ((value & 32'hFFFF_FFF3) !== 32'h2) begin
-      fail($sformatf("STATUS reads %08h after the slot, expected idle after data field 1", value));
+    if ((value & 32'hFFFF_FFF3) !== (32'h2 | slots_field())) begin
+      fail($sformatf("STATUS reads %08h after the slot, expected idle after data field 1 and %0d slots",
+                     value, slots_done));
     end
   endtask
 
@@ -1215,8 +1244,9 @@ module jd_engine_tb;
     // STATUS while the second data field's symbols leave
     wait (symbol_count >= expected_count * 3 / 4);
     reg_read(ADDR_STATUS, value);
-    if ((value & 32'hFFFF_FFF3) !== 32'h3 || value[3:2] == 2'd3) begin
-      fail($sformatf("STATUS reads %08h while data field 1 is sent, expected busy in data field 1", value));
+    if ((value & 32'hFFFF_FFF3) !== (32'h3 | slots_field()) || value[3:2] == 2'd3) begin
+      fail($sformatf("STATUS reads %08h while data field 1 is sent, expected busy in data field 1 after %0d slots",
+                     value, slots_done));
     end
     reg_expect(ADDR_CYCLES, 32'h0, "CYCLES during the first slot");
     finish_slot(slot_cycles);
@@ -1785,6 +1815,236 @@ module jd_engine_tb;
   endtask
 
   // ==========================================================================
+  // Run: slots
+  // ==========================================================================
+
+  // Offsets of the sweep from the end of the slot. The access falls four
+  // cycles after the aligned reg_clk edge, so the window holds two reads
+  // before the end and two after the increment.
+  localparam int SLOTS_SWEEP_FIRST = -5;
+  localparam int SLOTS_SWEEP_LAST  = -1;
+
+  logic [31:0] status_patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h0000_0010, 32'h0000_0020};
+
+  longint empty_cycles;
+
+  // STATUS against the given busy, field and stage, with SLOTS from the
+  // completed slots, taken once the read has returned.
+  task automatic expect_status(input logic [31:0] fields, input bit immediate, input string what);
+    logic [31:0] value;
+    bit          done;
+    reg_access(1'b0, ADDR_STATUS, 32'h0, immediate, value, done);
+    if (!done) fail($sformatf("%s: STATUS read did not complete", what));
+    else if (value !== (fields | slots_field())) begin
+      fail($sformatf("%s: STATUS reads %08h, expected %08h after %0d slots", what, value,
+                     fields | slots_field(), slots_done));
+    end
+  endtask
+
+  task automatic start_empty_slot();
+    expected_count = 0;
+    start_slot();
+  endtask
+
+  // A read whose request rises with the reg_clk edge MEET_PHASE after clk
+  // edge target, so that its access falls a fixed number of cycles later.
+  task automatic read_from_cycle(input logic [7:0] address, input longint target, output logic [31:0] value);
+    realtime nominal;
+    realtime goal;
+    bit      done;
+    if (cycle > target - 8) fail($sformatf("bench: read from cycle %0d asked for in cycle %0d", target, cycle));
+    while (cycle < target - 8) @(negedge clk);
+    @(posedge reg_clk);
+    nominal     = $realtime + REG_PERIOD;
+    goal        = clk_rise_time + real'(target - cycle) * clk_period + MEET_PHASE;
+    reg_stretch = goal - nominal;
+    reg_access(1'b0, address, 32'h0, 1'b0, value, done);
+    if (!done) fail($sformatf("read of %02h from cycle %0d did not complete", address, target));
+  endtask
+
+  // A slot without codes and a read from offset cycles after its expected
+  // end. The slot must take the length of the first one.
+  task automatic empty_slot_with_read(input logic [7:0] address, input int offset, output logic [31:0] value);
+    bit ended;
+    start_empty_slot();
+    fork
+      wait_slot_end(ended);
+      read_from_cycle(address, strobe_cycle + empty_cycles + offset, value);
+    join
+    if (ended && busy_fall_cycle - strobe_cycle != empty_cycles) begin
+      fail($sformatf("bench: slot without codes ended %0d cycles after its strobe, the first after %0d",
+                     busy_fall_cycle - strobe_cycle, empty_cycles));
+    end
+  endtask
+
+  task automatic test_slots();
+    logic [31:0] value;
+    logic [31:0] cycles_seen;
+    bit          ended;
+    bit          done;
+    bit          accepted;
+    longint      at_cycle;
+    int          phase;
+    int          phase_count [3];
+
+    load_case("few");
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+
+    // rst_n alone, a read in its first cycle after
+    core_reset_pulse();
+    expect_status(32'h0, 1'b1, "first cycle after rst_n");
+    wait_clk(8);
+
+    // first slot without codes, its length for the later ones
+    config_write(ADDR_CODE_EN, 32'h0);
+    start_empty_slot();
+    expect_status(32'h1, 1'b0, "first slot");
+    wait_slot_end(ended);
+    empty_cycles = busy_fall_cycle - strobe_cycle;
+    note($sformatf("slot without codes ends %0d cycles after its strobe", empty_cycles));
+    expect_status(32'h2, 1'b0, "after the first slot");
+    reg_expect(ADDR_CYCLES, 32'(empty_cycles - 1), "CYCLES after the first slot");
+
+    // Five slots, the last four each strobed in the first cycle in which
+    // slot_busy is low. SLOTS reads 1, 2, 3, 0 and 1 in them and 2 after.
+    for (int slot = 2; slot <= 6; slot++) begin
+      string where;
+      where = $sformatf("slot %0d", slot);
+      if (slot == 2) begin
+        start_empty_slot();
+        expect_status(32'h1, 1'b0, where);
+        continue;
+      end
+      while (cycle < strobe_cycle + empty_cycles - 1) @(negedge clk);
+      if (slot_busy !== 1'b1 || slot_samples != SLOT_SAMPLES) begin
+        fail($sformatf("bench: %s: previous slot not in its last cycle (busy %b, %0d samples)",
+                       where, slot_busy, slot_samples));
+      end
+      slot_open = 1'b0;
+      arm_slot();
+      expected_count = 0;
+      drive_strobe(1'b1);
+      @(negedge clk);
+      at_cycle = cycle;
+      if (slot_busy !== 1'b0) fail($sformatf("%s: slot_busy high in the strobe's cycle", where));
+      drive_strobe(1'b0);
+      accepted = slot_busy === 1'b1;
+      if (!accepted) begin
+        fail($sformatf("%s: strobe in the first idle cycle was not accepted", where));
+        break;
+      end
+      strobe_cycle = at_cycle;
+      slot_open    = 1'b1;
+      expect_status(32'h1, 1'b0, where);
+      reg_expect(ADDR_CYCLES, 32'(empty_cycles - 1), $sformatf("%s: CYCLES", where));
+    end
+    wait_slot_end(ended);
+    expect_status(32'h2, 1'b0, "after the back-to-back slots");
+
+    // writes leave SLOTS alone: STATUS itself, a clearing write to FLAGS and
+    // a write to every address
+    foreach (status_patterns[i]) begin
+      reg_write(ADDR_STATUS, status_patterns[i]);
+      expect_status(32'h2, 1'b0, $sformatf("after writing %08h to STATUS", status_patterns[i]));
+    end
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+    expect_status(32'h2, 1'b0, "after a clearing write to FLAGS");
+    for (int address = 0; address < 256; address++) begin
+      if (is_config(8'(address))) config_write(8'(address), 32'hFFFF_FFFF);
+      else reg_write(8'(address), 32'hFFFF_FFFF);
+    end
+    expect_status(32'h2, 1'b0, "after a write to every address");
+    config_write(ADDR_CODE_EN, 32'h0);
+
+    // Writes while busy, then reg_rst_n alone over the end of the slot with a
+    // STATUS read in flight. The slot is counted.
+    start_empty_slot();
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+    expect_status(32'h1, 1'b0, "after writes to STATUS and FLAGS while busy");
+    reg_expect(ADDR_FLAGS, 32'h0, "FLAGS after writes to STATUS and FLAGS while busy");
+    fork
+      wait_slot_end(ended);
+      begin
+        while (cycle < strobe_cycle + empty_cycles - 4) @(negedge clk);
+        reg_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, value, done);
+      end
+      begin
+        @(posedge reg_req);
+        reg_reset_pulse();
+        if (!(slot_done_cycle > strobe_cycle)) fail("bench: the slot did not end during reg_rst_n");
+        expect_status(32'h2, 1'b1, "first cycle after reg_rst_n over the end of a slot");
+      end
+    join
+
+    // rst_n alone in mid-slot with a STATUS read in flight. The read is
+    // performed after the reset, maybe while slot_busy is still high.
+    start_empty_slot();
+    wait_clk(2000);
+    fork
+      begin
+        reg_access(1'b0, ADDR_STATUS, 32'h0, 1'b0, value, done);
+        if (!done) fail("STATUS read across rst_n did not complete");
+        else if ((value & ~32'h1) !== 32'h0) fail($sformatf("STATUS read across rst_n returned %08h", value));
+      end
+      begin
+        @(posedge reg_req);
+        slot_open = 1'b0;
+        core_reset_pulse();
+      end
+    join
+    wait_drained();
+    expect_status(32'h0, 1'b0, "after rst_n in a slot");
+    reg_expect(ADDR_CYCLES, 32'h0, "CYCLES after rst_n in a slot");
+
+    // A read against the increment, swept over the end of the slot a cycle
+    // at a time, in pairs started at the same cycle: CYCLES over the first
+    // slot after rst_n (0 to its length), STATUS over the next (SLOTS 1 to
+    // 2). Reads go from busy with the old count to idle with the old count,
+    // in exactly one cycle, to idle with the new count, and CYCLES changes
+    // with SLOTS.
+    phase = 0;
+    foreach (phase_count[i]) phase_count[i] = 0;
+    for (int offset = SLOTS_SWEEP_FIRST; offset <= SLOTS_SWEEP_LAST; offset++) begin
+      int    seen;
+      string where;
+      where = $sformatf("read %0d cycles from the end of the slot", offset);
+      core_reset_pulse();
+      wait_clk(4);
+      config_write(ADDR_CODE_EN, 32'h0);
+      empty_slot_with_read(ADDR_CYCLES, offset, cycles_seen);
+      empty_slot_with_read(ADDR_STATUS, offset, value);
+      note($sformatf("%s: CYCLES %08h, STATUS %08h", where, cycles_seen, value));
+      case (value)
+        32'h13:  seen = 0;
+        32'h12:  seen = 1;
+        32'h22:  seen = 2;
+        default: seen = -1;
+      endcase
+      if (seen < 0) begin
+        fail($sformatf("%s: STATUS reads %08h, expected 00000013, 00000012 or 00000022", where, value));
+        continue;
+      end
+      if (seen < phase) fail($sformatf("%s: STATUS reads %08h after a later value", where, value));
+      if (cycles_seen !== ((seen == 2) ? 32'(empty_cycles - 1) : 32'h0)) begin
+        fail($sformatf("%s: CYCLES reads %08h where STATUS reads %08h", where, cycles_seen, value));
+      end
+      phase = seen;
+      phase_count[seen]++;
+    end
+    note($sformatf("reads against the increment: %0d busy, %0d idle with the old count, %0d with the new",
+                   phase_count[0], phase_count[1], phase_count[2]));
+    if (phase_count[1] != 1) begin
+      fail($sformatf("SLOTS changed %0d cycles after slot_busy fell, expected 1", phase_count[1]));
+    end
+    if (phase_count[0] == 0 || phase_count[2] == 0) fail("bench: the sweep did not reach both sides of the end");
+
+    // both resets, a read in the first cycle after
+    both_reset_pulse();
+    expect_status(32'h0, 1'b1, "first cycle after both resets");
+  endtask
+
+  // ==========================================================================
   // Watchdog
   // ==========================================================================
 
@@ -1859,9 +2119,15 @@ module jd_engine_tb;
         else fail("run case needs +case=NAME");
       end
       "regs": begin
-        watchdog_limit = 2.0e6;
+        watchdog_limit = 6.0e6;
         power_on_reset(1'b0);
         test_regs();
+        test_slots();
+      end
+      "slots": begin
+        watchdog_limit = 4.0e6;
+        power_on_reset(1'b0);
+        test_slots();
       end
       "busy": begin
         watchdog_limit = 4.0e6;

@@ -345,7 +345,7 @@ module netlist_reset_tb;
   typedef logic [31:0] register_set_t [8];
 
   localparam register_set_t RESET_VALUES = '{
-    32'h4A44_0100, 32'h0000_0004, 32'h0000_0000, 32'h0000_FFFF,
+    32'h4A44_0101, 32'h0000_0004, 32'h0000_0000, 32'h0000_FFFF,
     32'h000E_0211, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
 
   string register_names [8] = '{"ID", "CTRL", "SIGMA2", "CODE_EN", "SCALE", "STATUS", "FLAGS", "CYCLES"};
@@ -363,6 +363,21 @@ module netlist_reset_tb;
     for (int address = ADDR_ID; address <= ADDR_CYCLES; address++) begin
       read_expect(8'(address), values[address], register_names[address]);
     end
+  endtask
+
+  // STATUS.SLOTS after a reset. No slot runs in this bench, so the count
+  // must be a known 0 after either reset.
+  task automatic check_slots(input string name);
+    bit acknowledged;
+    ack_rule = ACK_FREE;
+    raise_request(ADDR_STATUS, 1'b0, '0);
+    wait_ack($sformatf("read of STATUS %s", name), acknowledged);
+    if (acknowledged) begin
+      case_reads[current_case]++;
+      if (reg_rdata[5:4] !== 2'b00) fail($sformatf("STATUS.SLOTS is %b %s, expected 00", reg_rdata[5:4], name));
+    end
+    close_request($sformatf("read of STATUS %s", name));
+    ack_rule = ACK_LOW;
   endtask
 
   // ==========================================================================
@@ -415,11 +430,11 @@ module netlist_reset_tb;
 
   // Values written before each reset alone, none of them a reset value
   localparam register_set_t CORE_WRITTEN = '{
-    32'h4A44_0100, 32'h0000_0006, 32'h0000_1234, 32'h0000_00A5,
+    32'h4A44_0101, 32'h0000_0006, 32'h0000_1234, 32'h0000_00A5,
     32'h0008_0305, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
 
   localparam register_set_t PORT_WRITTEN = '{
-    32'h4A44_0100, 32'h0000_0005, 32'h0000_0ABC, 32'h0000_5A00,
+    32'h4A44_0101, 32'h0000_0005, 32'h0000_0ABC, 32'h0000_5A00,
     32'h0010_0407, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000};
 
   initial begin
@@ -447,6 +462,7 @@ module netlist_reset_tb;
       end
     join
     settle();
+    check_slots("after power-up");
     read_registers(RESET_VALUES);
     case_done[POWER_UP] = 1'b1;
 
@@ -465,6 +481,7 @@ module netlist_reset_tb;
     close_request("read of CTRL held through rst_n");
     rdata_checked = 1'b0;
     ack_rule      = ACK_LOW;
+    check_slots("after rst_n");
     read_registers(RESET_VALUES);
 
     // A request raised in rst_n waits, and is performed on the reset value
@@ -485,6 +502,7 @@ module netlist_reset_tb;
     close_request("read of CTRL raised in rst_n");
     ack_rule = ACK_LOW;
     settle();
+    check_slots("after a second rst_n");
     case_done[CORE_ALONE] = 1'b1;
 
     // reg_rst_n alone clears reg_ack at once and keeps the registers, the
@@ -510,6 +528,7 @@ module netlist_reset_tb;
     close_request("read of SIGMA2 held through reg_rst_n");
     rdata_checked = 1'b0;
     ack_rule      = ACK_LOW;
+    check_slots("after reg_rst_n");
     read_registers(PORT_WRITTEN);
     case_done[REGISTER_ALONE] = 1'b1;
 
