@@ -7,7 +7,6 @@ BUILD   := build/$(DESIGN)
 REPORTS := $(BUILD)/reports
 LOGS    := $(BUILD)/logs
 HANDOFF := $(BUILD)/handoff
-ECO_BUILD := build/$(DESIGN)_eco
 THREADS := 8
 SIM_THREADS := 4
 
@@ -124,9 +123,6 @@ $(GRADE_LIBS) &: $(GRADE)/grade.stamp
 
 synth: $(BUILD)/1_synth.v
 
-# The stages stand aside when the checks of the layout run on release 1.3's
-# folder (eco/eco.mk), whose final views are made by its own stages.
-ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/1_synth.stamp: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl \
                         $(LIB_SLOW) $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call stamp,$(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(THREADS))
@@ -135,7 +131,6 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
 	$(synthesize)
 	@grep -h "^cells\|^area\|^worst" $(REPORTS)/synth_results.txt
-endif
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
@@ -150,7 +145,6 @@ define layout
 	$(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -n 40 $(LOGS)/$(2).log; exit 1; }
 endef
 
-ifneq ($(BUILD),$(ECO_BUILD))
 floorplan: $(BUILD)/2_floorplan.odb
 
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
@@ -264,7 +258,6 @@ $(BUILD)/6_final.stamp: $(BUILD)/5_1_groute.odb flow/droute.tcl flow/widen_taper
 	$(call stamp)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/5_3_trunks.odb &: $(BUILD)/6_final.stamp
 	$(call layout,droute,5_2_droute)
-endif
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -276,7 +269,6 @@ SRAM_GDS := $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
 gds: $(BUILD)/6_final.gds
 
-ifneq ($(BUILD),$(ECO_BUILD))
 # The cells' and SRAM's layouts replace their abstracts (KLayout).
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(SRAM_LEF)
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(PLATFORM)/sky130hd.lyt \
@@ -284,7 +276,6 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py $(SRAM_LEF)
 	  --gds $(CELL_GDS) --gds $(SRAM_GDS) --output $@ > $(LOGS)/6_gds.log 2>&1 || \
 	  { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
 	@tail -n 1 $(LOGS)/6_gds.log
-endif
 
 # ----------------------------------------------------------------------------
 # Power estimate and static drop
@@ -1019,27 +1010,16 @@ handoff-compare: $(HANDOFF_COMPARE)
 	@! grep -L "^compare: PASS" $^ | grep .
 
 # ----------------------------------------------------------------------------
-# Release 1.3: the change in metal
-# ----------------------------------------------------------------------------
-
-include eco/eco.mk
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The sign-off command on the routed GDS, both modes and every corner, then
-# the project's own scripts, for release 1.2 and then for release 1.3, the
-# change in metal on it. Every step runs, and the last line counts the
+# the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
 OWN_CHECKS := check-grade check-cycle-tables check-floorplan check-spares check-spares-fails scan-shift \
               reset-sim clock-report clock-report-fails check-sram-pins check-trunks check-trunks-fails \
               check-trunk-wiring check-trunk-wiring-fails check-parity-fails handoff check-handoff \
               handoff-compare
-
-ECO_OWN_CHECKS := eco-check-spares eco-check-spares-fails eco-scan-shift eco-reset-sim eco-clock-report \
-                  eco-check-sram-pins eco-check-trunks eco-check-trunk-wiring eco-handoff eco-check-handoff \
-                  eco-handoff-compare check-gds-layers check-gds-layers-fails
 
 # One sign-off run and its own scripts: configuration, log, steps
 define signoff_part
@@ -1057,10 +1037,9 @@ define signoff_part
 	done
 endef
 
-signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_SRC)/patched.stamp
+signoff: $(BUILD)/6_final.gds
 	@failed=0; \
 	$(call signoff_part,$(DESIGN),$(LOGS),$(OWN_CHECKS)); \
-	$(call signoff_part,$(ECO_DESIGN),$(ECO_LOGS),$(ECO_OWN_CHECKS)); \
 	echo "signoff: $$failed failed"; \
 	test $$failed -eq 0
 
@@ -1070,13 +1049,13 @@ signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(
 
 # Every step runs, and the last line counts them. The steps after the
 # placement need it: once it has failed they fail unrun.
-CI_STEPS := bench eco-bench check-grade place check-floorplan check-floorplan-fails equiv early
+CI_STEPS := bench check-grade place check-floorplan check-floorplan-fails equiv early
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if [ $$step != bench ] && [ $$step != eco-bench ] && [ $$step != check-grade ] && [ $$step != place ] && \
+	  if [ $$step != bench ] && [ $$step != check-grade ] && [ $$step != place ] && \
 	     [ $$placed = no ]; then \
 	    result="FAILED (not run: no placement)"; failed=$$((failed + 1)); \
 	  elif $(MAKE) --no-print-directory $$step; then \
@@ -1090,7 +1069,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-all: gds drop picture eco runs/jd_engine_eco_area.png
+all: gds drop picture
 
 clean:
 	rm -rf $(BUILD) $(GRADE)
