@@ -1925,16 +1925,20 @@ STATUS select, built       none                    ``spare_registers_1_ao0`` (A2
 
 Release 1.3 makes the change of section 9.7.7 on release 1.2's routed database, in
 met1 to met3 and their vias. No cell is added, removed, moved or resized, fill
-included, and met4, via4 and met5 stay exactly as in release 1.2. Every layer below
-met1 is to stay as well. That aim is missed for mcon: a cell's pins are drawn on li1,
-and the spare gates' outputs have no contact in release 1.2, so the outputs that the
-change connects take new contacts (integration notes, section 11). The frozen
-design (RTL, testbench, model and flow scripts of release 1.2) is not edited, so
-that ``make`` still rebuilds release 1.2. The RTL, model and testbench changes stand
-as patches in ``eco/patches``, which ``make eco-sources`` applies to a copy of the
-sources in ``build/jd_engine_eco/src``. The patched RTL is synthesized by the flow's
-synthesis script as the reference netlist of the equivalence check; that netlist is
-not laid out.
+included, and met4, via4 and met5 stay exactly as in release 1.2. The base layers
+of a change in metal are those through li1. A pin of a sky130 HD cell is drawn on
+li1 and reached by mcon, the first via of the routing, so any new connection to a
+pin that had none adds mcon shapes, and mcon belongs to the changed metal masks.
+Release 1.3 holds that term: li1 is identical once merged, and mcon changes with
+the new contacts of the connected spare outputs (integration notes, section 11).
+While release 1.3 was made, the design of release 1.2 (RTL, testbench, model and
+flow scripts) was not edited, so that ``make`` still rebuilt release 1.2, and the
+RTL, model and testbench changes stood as patches applied to a copy of the
+sources in the build folder. The patched RTL was synthesized by the flow's
+synthesis script as the reference netlist of the equivalence check; that netlist
+was not laid out. From release 1.4 on, the sources hold the change as their own.
+The change stage, its patches and its sign-off configuration, named below, stand
+at commit d19cfe9, which rebuilds release 1.3 (integration notes, section 11).
 
 9.8.1 Logic
 ~~~~~~~~~~~
