@@ -119,16 +119,3 @@ RUN_RESET_SIM  = tools/reset_four_state.sh -j $(SIM_THREADS)
 # that the later runs share.
 RUN_CYCLE_SIM = poppy sim --threads 1 --build-threads 1 --seed 1 --stop-after-errors 50 \
                 --top jd_engine_tb --timescale 1ns/1ps --cache $(CYCLE_TABLES)/cache
-
-# ----------------------------------------------------------------------------
-# Change in metal
-# ----------------------------------------------------------------------------
-
-# The change's stages, as the flow's
-RUN_LAYOUT_ECO = laypnr --no-guess --allow STA-9790 -exit
-
-# Settings of the layout tool for the change's stages
-ECO_HOOKS = tools/eco_hooks
-
-# Reset from all-x with the patched copy's bench, run from that copy
-RUN_RESET_SIM_ECO = $(ECO_SRC)/tools/reset_four_state.sh -j $(SIM_THREADS)
