@@ -261,6 +261,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_che0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (che0_p0_en),
     .p0_we    (1'b1),
     .p0_addr  (che_p0_addr),
@@ -273,6 +274,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_che1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (che1_p0_en),
     .p0_we    (1'b1),
     .p0_addr  (che_p0_addr),
@@ -329,6 +331,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_resp (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (resp_p0_en),
     .p0_we    (resp_p0_we),
     .p0_addr  (resp_p0_addr),
@@ -341,6 +344,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_mf_i (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (mf_i_p0_en),
     .p0_we    (mf_i_p0_we),
     .p0_addr  (mf_i_p0_addr),
@@ -353,6 +357,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_mf_q (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (mf_q_p0_en),
     .p0_we    (mf_q_p0_we),
     .p0_addr  (mf_q_p0_addr),
@@ -365,6 +370,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_corr (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (corr_p0_en),
     .p0_we    (corr_p0_we),
     .p0_addr  (corr_p0_addr),
@@ -390,6 +396,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_fact0 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (fact_p0_en[0]),
     .p0_we    (fact_p0_we[0]),
     .p0_addr  (fact_p0_addr[0]),
@@ -402,6 +409,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_fact1 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (fact_p0_en[1]),
     .p0_we    (fact_p0_we[1]),
     .p0_addr  (fact_p0_addr[1]),
@@ -414,6 +422,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_fact2 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (fact_p0_en[2]),
     .p0_we    (fact_p0_we[2]),
     .p0_addr  (fact_p0_addr[2]),
@@ -426,6 +435,7 @@ module jd_engine #(
 
   jd_sram_512x32 u_fact3 (
     .clk      (clk),
+    .scan_en  (scan_en),
     .p0_en    (fact_p0_en[3]),
     .p0_we    (fact_p0_we[3]),
     .p0_addr  (fact_p0_addr[3]),
@@ -1104,5 +1114,21 @@ module jd_engine #(
       .rd_raw    (lane_rd_raw[lane])
     );
   end
+
+  // ==========================================================================
+  // Memory requests in reset
+  // ==========================================================================
+
+  // No request may enter an SRAM wrapper at an edge in reset, so that every
+  // port is deselected from the edge after the reset is asserted until it ends.
+  logic [19:0] sram_requests;
+
+  assign sram_requests = {che0_p0_en, che0_p1_en, che1_p0_en, che1_p1_en,
+                          resp_p0_en, resp_p1_en, mf_i_p0_en, mf_i_p1_en,
+                          mf_q_p0_en, mf_q_p1_en, corr_p0_en, corr_p1_en,
+                          fact_p0_en, fact_p1_en};
+
+  no_sram_request_in_reset : assert property (@(posedge clk) !rst_core_n |-> sram_requests === 20'd0)
+    else $error("engine: SRAM request %05h in reset", sram_requests);
 
 endmodule

@@ -4,6 +4,7 @@
 
 module jd_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -57,6 +58,37 @@ module jd_sram_512x32 (
   end
 
   // ==========================================================================
+  // Port clock gates
+  // ==========================================================================
+
+  logic p0_clk;
+  logic p1_clk;
+
+  // Each port is clocked only at the edges at which its request register
+  // holds a request. The macro model's read data hold between reads.
+  jd_clock_gate u_p0_gate (
+    .clk       (clk),
+    .enable    (~p0_csb_q),
+    .scan_en   (scan_en),
+    .gated_clk (p0_clk)
+  );
+
+  jd_clock_gate u_p1_gate (
+    .clk       (clk),
+    .enable    (~p1_csb_q),
+    .scan_en   (scan_en),
+    .gated_clk (p1_clk)
+  );
+
+  // A chip select held low after a falling edge of clk is taken by the macro
+  // at the next rising edge, so the port clock must be high in that cycle.
+  p0_clocked_when_selected : assert property (@(negedge clk) !p0_csb_q |=> p0_clk)
+    else $error("SRAM wrapper: port 0 selected at an edge that its gate held");
+
+  p1_clocked_when_selected : assert property (@(negedge clk) !p1_csb_q |=> p1_clk)
+    else $error("SRAM wrapper: port 1 selected at an edge that its gate held");
+
+  // ==========================================================================
   // Macro
   // ==========================================================================
 
@@ -64,14 +96,14 @@ module jd_sram_512x32 (
   logic [31:0] p1_dout;
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (p0_clk),
     .csb0   (p0_csb_q),
     .web0   (p0_web_q),
     .wmask0 (4'b1111),
     .addr0  (p0_addr_pin),
     .din0   (p0_din_q),
     .dout0  (p0_dout),
-    .clk1   (clk),
+    .clk1   (p1_clk),
     .csb1   (p1_csb_q),
     .addr1  (p1_addr_pin),
     .dout1  (p1_dout)
