@@ -981,6 +981,7 @@ module jd_selector #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      resp_p0_en_q <= 1'b0;
       resp_p1_en_q <= 1'b0;
       corr_p1_en_q <= 1'b0;
       mf_p1_en_q   <= 1'b0;
