@@ -1,16 +1,18 @@
 // ============================================================================
-// netlist_reset_tb.sv: control outputs and registers through each reset
+// netlist_reset_tb.sv: outputs, registers and SRAM selects through each reset
 // ============================================================================
 
 `timescale 1ns/1ps
 
 module netlist_reset_tb;
 
-  localparam int  OUTPUTS       = 4;
-  localparam int  SETTLE_CYCLES = 32;
-  localparam int  ACK_TIMEOUT   = 40;
-  localparam real DRIVE_SKEW    = 1.0;
-  localparam real RUN_LIMIT     = 40000.0;
+  localparam int  OUTPUTS        = 4;
+  localparam int  SETTLE_CYCLES  = 32;
+  localparam int  ACK_TIMEOUT    = 40;
+  localparam real DRIVE_SKEW     = 1.0;
+  localparam real RUN_LIMIT      = 40000.0;
+  localparam int  SRAM_PORTS     = 20;
+  localparam int  PROBE_MESSAGES = 10;
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
   localparam logic [7:0] ADDR_CTRL    = 8'h01;
@@ -136,9 +138,14 @@ module netlist_reset_tb;
   int    case_reads    [CASES] = '{0, 0, 0};
   int    case_errors   [CASES] = '{0, 0, 0};
   bit    case_done     [CASES] = '{1'b0, 1'b0, 1'b0};
+  bit    case_rst_n    [CASES] = '{1'b1, 1'b1, 1'b0};
   int    current_case  = POWER_UP;
 
   int    errors        = 0;
+
+  // SRAM pins already reported in the case, and how many
+  bit    probe_reported [string];
+  int    probe_messages = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -225,6 +232,8 @@ module netlist_reset_tb;
     current_case = index;
     for (int output_index = 0; output_index < OUTPUTS; output_index++) reported[output_index] = 1'b0;
     rdata_wrong = 0;
+    probe_reported.delete();
+    probe_messages = 0;
   endtask
 
   always @(posedge clk) begin
@@ -271,6 +280,78 @@ module netlist_reset_tb;
         errors++;
         case_errors[current_case]++;
       end
+    end
+  end
+
+  // ==========================================================================
+  // SRAM chip selects and clock gate enables
+  // ==========================================================================
+
+  // Per case: falling clk edges sampled, those of them in rst_n, and the
+  // pin samples found unknown or selected in rst_n
+  int case_probe_samples  [CASES] = '{0, 0, 0};
+  int case_probe_in_reset [CASES] = '{0, 0, 0};
+  int case_select_unknown [CASES] = '{0, 0, 0};
+  int case_select_wrong   [CASES] = '{0, 0, 0};
+  int case_enable_unknown [CASES] = '{0, 0, 0};
+
+  // Rising clk edges since rst_n was last asserted. The checks start at the
+  // second of them in the power-up reset and run to the end.
+  int reset_edges   = 0;
+  bit probes_armed  = 1'b0;
+  bit probes_select = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (reset_edges < 1000000) reset_edges++;
+      if (reset_edges >= 2) probes_armed = 1'b1;
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
+  // The first wrong sample of each pin in a case is printed, up to
+  // PROBE_MESSAGES pins, and every wrong sample counts.
+  task automatic probe_failure(input string pin, input string message);
+    if (!probe_reported.exists(pin) && probe_messages < PROBE_MESSAGES) begin
+      probe_reported[pin] = 1'b1;
+      probe_messages++;
+      fail(message);
+    end else begin
+      errors++;
+      case_errors[current_case]++;
+    end
+  endtask
+
+  task automatic check_chip_select(input string pin, input logic value);
+    if ($isunknown(value)) begin
+      case_select_unknown[current_case]++;
+      probe_failure(pin, $sformatf("chip select %s is %b", pin, value));
+    end else if (probes_select && value !== 1'b1) begin
+      case_select_wrong[current_case]++;
+      probe_failure(pin, $sformatf("chip select %s is %b in rst_n, expected 1", pin, value));
+    end
+  endtask
+
+  task automatic check_gate_enable(input string pin, input logic value);
+    if ($isunknown(value)) begin
+      case_enable_unknown[current_case]++;
+      probe_failure(pin, $sformatf("gate enable %s is %b", pin, value));
+    end
+  endtask
+
+  // The script writes this file from the netlist: CHIP_SELECTS and
+  // GATE_ENABLES, and sample_probes, which calls the checks above on the
+  // csb0 and csb1 pins of every SRAM macro and the GATE pin of every clock
+  // gate cell, each by its hierarchical name.
+  `include "netlist_reset_probes.svh"
+
+  always @(negedge clk) begin
+    if (probes_armed) begin
+      probes_select = rst_n !== 1'b1 && reset_edges >= 2;
+      case_probe_samples[current_case]++;
+      if (probes_select) case_probe_in_reset[current_case]++;
+      sample_probes();
     end
   end
 
@@ -546,8 +627,10 @@ module netlist_reset_tb;
   // ==========================================================================
 
   task automatic finish_run(input bit timed_out);
-    int failed       = 0;
-    int failed_cases = 0;
+    int failed             = 0;
+    int failed_cases       = 0;
+    int failed_probe_cases = 0;
+    bit probes_found;
     for (int index = 0; index < OUTPUTS; index++) begin
       bit good;
       good = samples[index] > 0 && in_reset[index] > 0 && unknown[index] == 0 &&
@@ -567,9 +650,30 @@ module netlist_reset_tb;
                case_reads[index], case_errors[index],
                good ? "pass" : (case_done[index] ? "FAIL" : "FAIL-not-finished"));
     end
+
+    // A check that finds none of its pins fails.
+    probes_found = CHIP_SELECTS == SRAM_PORTS && GATE_ENABLES > 0;
+    if (!probes_found) begin
+      $display("%.1f ns: netlist: %0d chip selects and %0d gate enables watched, expected %0d and at least 1",
+               $realtime, CHIP_SELECTS, GATE_ENABLES, SRAM_PORTS);
+    end
+    for (int index = 0; index < CASES; index++) begin
+      bit good;
+      good = probes_found && case_done[index] && case_probe_samples[index] > 0 &&
+             (case_probe_in_reset[index] > 0 || !case_rst_n[index]) &&
+             case_select_unknown[index] == 0 && case_select_wrong[index] == 0 &&
+             case_enable_unknown[index] == 0;
+      if (!good) failed_probe_cases++;
+      $display("PROBES %s chip_selects %0d gate_enables %0d samples %0d in_reset %0d unknown_select %0d wrong_select %0d unknown_enable %0d %s",
+               case_names[index], CHIP_SELECTS, GATE_ENABLES, case_probe_samples[index],
+               case_probe_in_reset[index], case_select_unknown[index], case_select_wrong[index],
+               case_enable_unknown[index], good ? "pass" : "FAIL");
+    end
+
     if (timed_out) $display("RESET FAIL: time-out at %.1f ns", $realtime);
-    else if (failed == 0 && failed_cases == 0 && errors == 0) $display("RESET PASS");
-    else $display("RESET FAIL: %0d outputs, %0d cases, %0d errors", failed, failed_cases, errors);
+    else if (failed == 0 && failed_cases == 0 && failed_probe_cases == 0 && errors == 0) $display("RESET PASS");
+    else $display("RESET FAIL: %0d outputs, %0d cases, %0d probe cases, %0d errors", failed, failed_cases,
+                  failed_probe_cases, errors);
     $finish;
   endtask
 
