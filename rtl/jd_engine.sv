@@ -1096,6 +1096,9 @@ module jd_engine #(
       .RAW_READ (lane == 0)
     ) u_lane (
       .clk       (lane_clk[lane]),
+      .core_clk  (clk),
+      .clk_en    (lane_clk_en[lane]),
+      .scan_en   (scan_en),
       .rst_n     (rst_core_n),
       .op_valid  (lane_op_valid),
       .op_a      (lane_op_a[lane]),

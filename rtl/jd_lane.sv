@@ -6,6 +6,9 @@ module jd_lane #(
   parameter bit RAW_READ = 1'b1
 ) (
   input  logic        clk,
+  input  logic        core_clk,
+  input  logic        clk_en,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        op_valid,
@@ -225,10 +228,21 @@ module jd_lane #(
   assign next_i    = base_i + (real_wide ^ {40{neg_2}}) + 40'(neg_2);
   assign next_q    = base_q + (imag_wide ^ {40{neg_2}}) + 40'(neg_2);
 
-  always_ff @(posedge clk) begin
-    if (op_valid_2) begin
-      acc_i[acc_2] <= next_i;
-      acc_q[acc_2] <= next_q;
+  // Each accumulator pair has a gate of its own on the ungated clock, whose
+  // enable carries the lane's, so that no accumulator passes two gates.
+  for (genvar index = 0; index < 4; index++) begin : g_acc
+    logic acc_clk;
+
+    jd_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (clk_en && op_valid_2 && acc_2 == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      acc_i[index] <= next_i;
+      acc_q[index] <= next_q;
     end
   end
 
@@ -338,10 +352,17 @@ module jd_lane #(
   end
 
   // rd_data holds its value until the next read completes.
-  always_ff @(posedge clk) begin
-    if (rd_valid_4) begin
-      rd_data <= {saturate(shift_i_4, rd_wide_4), saturate(shift_q_4, rd_wide_4)};
-    end
+  logic read_clk;
+
+  jd_clock_gate u_read_gate (
+    .clk       (core_clk),
+    .enable    (clk_en && rd_valid_4),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_data <= {saturate(shift_i_4, rd_wide_4), saturate(shift_q_4, rd_wide_4)};
   end
 
 endmodule

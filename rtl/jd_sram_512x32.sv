@@ -30,11 +30,36 @@ module jd_sram_512x32 (
 
   // The address is held inverted because each pin is driven through its own inverter.
   always_ff @(posedge clk) begin
-    p0_csb_q    <= ~p0_en;
+    p0_csb_q <= ~p0_en;
+    p1_csb_q <= ~p1_en;
+  end
+
+  // The rest of a request loads only with it, since the macro reads it only
+  // at an edge at which its port is selected.
+  logic p0_request_clk;
+  logic p1_request_clk;
+
+  jd_clock_gate u_p0_request_gate (
+    .clk       (clk),
+    .enable    (p0_en),
+    .scan_en   (scan_en),
+    .gated_clk (p0_request_clk)
+  );
+
+  jd_clock_gate u_p1_request_gate (
+    .clk       (clk),
+    .enable    (p1_en),
+    .scan_en   (scan_en),
+    .gated_clk (p1_request_clk)
+  );
+
+  always_ff @(posedge p0_request_clk) begin
     p0_web_q    <= ~p0_we;
     p0_addr_n_q <= ~p0_addr;
     p0_din_q    <= p0_wdata;
-    p1_csb_q    <= ~p1_en;
+  end
+
+  always_ff @(posedge p1_request_clk) begin
     p1_addr_n_q <= ~p1_addr;
   end
 
