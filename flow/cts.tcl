@@ -403,6 +403,7 @@ set leaf_cells_placed {}
 set leaf_index 0
 set clone_count 0
 set gate_used [dict create]
+set sram_gates [dict create]
 
 # Clusters of each domain and region: {domain region unit budget clusters}
 set plan {}
@@ -435,10 +436,11 @@ foreach domain [dict keys $domains] {
 # The three flops of a spare cluster join one ungated leaf together: the
 # nearest whose nearest clock pin lies within spare_leaf_reach of the
 # nearest such pin of any ungated leaf, and whose load with them stays
-# within the ungated budget. Where none has room, the flops join the
-# sinks of the nearest ungated leaf's unit and region, which are then cut
-# again within the budget. That adds a leaf of the unit there only where
-# its leaves were full.
+# within the ungated budget. A light leaf, which the sizing slows with a
+# delay buffer, takes them only if it stays light. Where no leaf has room,
+# the cluster goes whole to the nearest leaf of the nearest ungated leaf's
+# unit and region, and that leaf alone is cut again, so that no leaf holds
+# spare flops alone and no cluster is split.
 proc nearest_pin {cluster x y} {
   set best ""
   foreach sink $cluster {
@@ -456,6 +458,7 @@ foreach sink $spare_sinks {
   dict lappend spare_groups $cluster $sink
 }
 set spare_leaf_reach 60.0
+set light_leaf_load 0.025
 set reach [expr {round($spare_leaf_reach * $dbu)}]
 set spare_joined [dict create]
 set spare_recut [dict create]
@@ -476,17 +479,20 @@ dict for {cluster group} $spare_groups {
   foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 11] {
     lassign $candidate - entry index
     set sinks [lindex $plan $entry 4 $index]
+    lassign [centroid $sinks] lx ly
+    set before [trunk_load $lx $ly $sinks $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
     set trial [concat $sinks $group]
     lassign [centroid $trial] lx ly
     set load [trunk_load $lx $ly $trial $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
-    lappend scored [list [nearest_pin $sinks $gx $gy] $load $entry $index]
+    set room [expr {$before < $light_leaf_load ? $light_leaf_load : $leaf_load_ungated}]
+    lappend scored [list [nearest_pin $sinks $gx $gy] $load $entry $index $room]
   }
   set scored [lsort -integer -index 0 $scored]
   set limit [expr {[lindex $scored 0 0] + $reach}]
   set chosen ""
   foreach item $scored {
-    lassign $item distance load entry index
-    if {$distance <= $limit && $load <= $leaf_load_ungated} {
+    lassign $item distance load entry index room
+    if {$distance <= $limit && $load <= $room} {
       set chosen $item
       break
     }
@@ -501,13 +507,57 @@ dict for {cluster group} $spare_groups {
     dict set spare_joined $cluster [list $distance ""]
   }
 }
+# A cluster without room goes whole to the nearest leaf of its entry, and a
+# leaf then over its budget is cut again with the cluster in its nearest part.
 set leaves_added 0
 dict for {entry groups} $spare_recut {
   lassign [lindex $plan $entry] domain region unit budget clusters
-  set sinks [concat {*}$clusters {*}$groups]
-  set recut [split_by_load $sinks $budget $sink_pin_cap "" "" $leaf_wire_capacitance $leaf_wire_capacitance]
-  incr leaves_added [expr {[llength $recut] - [llength $clusters]}]
-  lset plan $entry 4 $recut
+  foreach group $groups {
+    lassign [centroid $group] gx gy
+    set nearest ""
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set distance [nearest_pin [lindex $clusters $index] $gx $gy]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $index]
+      }
+    }
+    set index [lindex $nearest 1]
+    set sinks [lindex $clusters $index]
+    set trial [concat $sinks $group]
+    lassign [centroid $trial] lx ly
+    if {[trunk_load $lx $ly $trial $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance] <= $budget} {
+      lset clusters $index $trial
+      continue
+    }
+    # The part that takes the cluster also takes the wire to it, so the
+    # budget of the cut is lowered until that part fits.
+    set part_budget $budget
+    for {set step 0} {$step < 12} {incr step} {
+      set parts [split_by_load $sinks $part_budget $sink_pin_cap "" "" \
+                   $leaf_wire_capacitance $leaf_wire_capacitance]
+      set best ""
+      for {set part 0} {$part < [llength $parts]} {incr part} {
+        set distance [nearest_pin [lindex $parts $part] $gx $gy]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $part]
+        }
+      }
+      set trial [concat [lindex $parts [lindex $best 1]] $group]
+      lassign [centroid $trial] lx ly
+      set load [trunk_load $lx $ly $trial $sink_pin_cap $leaf_wire_capacitance $leaf_wire_capacitance]
+      if {$load <= $budget} {
+        break
+      }
+      set part_budget [expr {$part_budget - ($load - $budget) - 0.002}]
+      if {$part_budget <= 0.01} {
+        break
+      }
+    }
+    lset parts [lindex $best 1] [concat [lindex $parts [lindex $best 1]] $group]
+    set clusters [concat [lreplace $clusters $index $index] $parts]
+    incr leaves_added [expr {[llength $parts] - 1}]
+  }
+  lset plan $entry 4 $clusters
 }
 
 # ----------------------------------------------------------------------------
@@ -531,6 +581,24 @@ foreach item $plan {
       $cell setPlacementStatus PLACED
       $cell swapMaster [[ord::get_db] findMaster $gate_cell]
       [$cell findITerm CLK] disconnect
+      # An SRAM port's gate stands below a leaf buffer of its own, whose
+      # delay cells bring the pin to the registers' arrival: the gate alone
+      # has no slower size.
+      if {[[[[lindex $cluster 0 0] getInst] getMaster] isBlock]} {
+        set old [[$cell findITerm GCLK] getNet]
+        drive $cell clk_twig_$leaf_index $cluster
+        if {$old ne "NULL" && [llength [$old getITerms]] == 0} {
+          odb::dbNet_destroy $old
+        }
+        set gate $cell
+        set cell [new_cell $sram_leaf_cell clk_leaf_$leaf_index $x $y]
+        drive $cell clk_sram_$leaf_index [list [list $gate $x $y]]
+        dict set sram_gates [$cell getName] $gate
+        dict lappend leaves_by_region $region [list $cell $x $y $unit [llength $cluster]]
+        lappend leaf_cells_placed $cell
+        incr leaf_index
+        continue
+      }
     } else {
       set gate [$block findInst $domain]
       set cell [new_cell $gate_cell ${domain}_$clone_count $x $y]
@@ -928,15 +996,28 @@ foreach side {0 1} {
   }
   set seconds [lsort -integer -index 5 [lmap second [dict get $seconds_by_side $side] \
                                           {concat $second [dict get $rank [lindex $second 3]]}]]
-  set shares [first_shares $seconds $first_cells_per_side $first_fanout]
+  # A side with more second-level nets than its cells take at first_fanout
+  # each lets a cell take one more, where the estimated first-level net
+  # stays within the load budget of its inverter.
+  set fanout $first_fanout
+  if {[llength $seconds] > $first_cells_per_side * $first_fanout} {
+    incr fanout
+  }
+  set shares [first_shares $seconds $first_cells_per_side $fanout]
   for {set part 0} {$part < [llength $shares]} {incr part} {
     set group [lindex $shares $part]
     set offset [expr {round((($part + 1) / 2) * ($part % 2 ? 1 : -1) * $arm_spread * $dbu)}]
+    set load [expr {[trunk_load $hub_x $first_point_y [list [list {} $arm_x [expr {$arm_y + $offset}]]] 0.0] + \
+                    [llength $group] * $tree_pin_cap}]
+    if {[llength $group] > $first_fanout && $load > [dict get $trunk_budgets $tree_cell]} {
+      error [format "first-level net of %d second-level cells estimated at %.3f pF, over %.3f" \
+        [llength $group] $load [dict get $trunk_budgets $tree_cell]]
+    }
     bunch [lmap second $group {lindex $second 0}] $arm_x [expr {$arm_y + $offset}]
     set cell [new_cell $tree_cell clk_first_$first_index $hub_x $hub_y]
     drive $cell clk_first_net_$first_index $group
-    puts [format "first clk_first_%d: %d second-level nets, units %s" $first_index [llength $group] \
-      [join [lsort -unique [lmap second $group {lindex $second 3}]] " "]]
+    puts [format "first clk_first_%d: %d second-level nets, estimate %.3f pF, units %s" $first_index \
+      [llength $group] $load [join [lsort -unique [lmap second $group {lindex $second 3}]] " "]]
     lappend first_cells $cell
     dict lappend level_cells first $cell
     incr first_index
@@ -956,6 +1037,22 @@ lassign [centre $clock_pin] pin_x pin_y
 set root [new_cell $tree_cell clk_root $pin_x [$core yMin]]
 set site [[lindex [$block getRows] 0] getSite]
 set x [expr {[$core xMin] + ($pin_x - [$core xMin] + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
+# The pin placer puts the pin anywhere in its channel, so the root steps
+# east past any tap cell of the first row that it would cover.
+set width [[$root getMaster] getWidth]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {$inst ne $root && [$inst getPlacementStatus] in {FIRM LOCKED FIXED} && \
+      [[$inst getBBox] yMin] == [$core yMin]} {
+    lappend fixed_boxes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+foreach box [lsort -integer -index 0 $fixed_boxes] {
+  lassign $box box_min box_max
+  if {$box_max > $x && $box_min < $x + $width} {
+    set x [expr {[$core xMin] + ($box_max - [$core xMin] + [$site getWidth] - 1) / [$site getWidth] * [$site getWidth]}]
+  }
+}
 $root setLocation $x [$core yMin]
 $root setOrient R0
 $root setPlacementStatus FIRM
@@ -1073,10 +1170,15 @@ set_layer_rc -layer met5 -capacitance $trunk_h_capacitance -resistance $trunk_h_
 set_layer_rc -layer met4 -capacitance $trunk_v_capacitance -resistance $trunk_v_resistance
 estimate_parasitics -placement
 
-# Leaf cells below each cell of the tree
+# Leaf cells below each cell of the tree. An SRAM port's leaf buffer is
+# timed at its gate's pin.
 set leaf_names [dict create]
 foreach leaf $leaf_cells_placed {
-  dict set leaf_names [$leaf getName] 1
+  if {[dict exists $sram_gates [$leaf getName]]} {
+    dict set leaf_names [[dict get $sram_gates [$leaf getName]] getName] 1
+  } else {
+    dict set leaf_names [$leaf getName] 1
+  }
 }
 set leaves_below [dict create]
 foreach level {first second third tap} {
@@ -1085,7 +1187,11 @@ foreach level {first second third tap} {
   }
 }
 foreach leaf $leaf_cells_placed {
-  dict set leaves_below [$leaf getName] [list $leaf]
+  if {[dict exists $sram_gates [$leaf getName]]} {
+    dict set leaves_below [$leaf getName] [list [dict get $sram_gates [$leaf getName]]]
+  } else {
+    dict set leaves_below [$leaf getName] [list $leaf]
+  }
 }
 
 foreach level {first second third tap leaf} {

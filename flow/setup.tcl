@@ -106,7 +106,28 @@ proc layout_hook {name} {
 
 # Nets of a clock network from its port, through buffers, inverters and
 # clock gates, each with its kind: leaf where a register or SRAM clock pin
-# hangs on it, trunk where only tree cells and gates do.
+# hangs on it, or an SRAM port's gate, trunk where only tree cells and other
+# gates do.
+# A gate whose clock drives SRAM clock pins alone stands below the leaf
+# buffer of its pin.
+proc sram_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set pins 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr pins
+  }
+  return [expr {$pins > 0}]
+}
+
 proc clock_network_nets {port} {
   set block [ord::get_db_block]
   set start [[$block findBTerm $port] getNet]
@@ -128,6 +149,9 @@ proc clock_network_nets {port} {
       } elseif {[string match "*__sdlclkp_*" [$master getName]] || \
                 [string match "*__dlclkp_*" [$master getName]]} {
         set next [[$inst findITerm GCLK] getNet]
+        if {[sram_gate $inst]} {
+          set kind leaf
+        }
       } elseif {[$master isSequential]} {
         set kind leaf
       } else {

@@ -2,10 +2,10 @@
 # tree_balance.tcl: leaves sized again on the routed trunks
 # ============================================================================
 
-# The tree stage sizes the leaves on estimated trunk wire. Here they are
-# sized again on the extracted trunks, at the slow corner without derates,
-# and the nets of the cells that changed are routed again before the
-# trunks are frozen.
+# The tree stage sizes the cells on estimated trunk wire. Here the
+# third-level cells, the taps and then the leaves are sized again on the
+# extracted trunks, at the slow corner without derates, and the nets of the
+# cells that changed are routed again before the trunks are frozen.
 read_constraints
 unset_timing_derate
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -30,10 +30,28 @@ foreach {net kind} [clock_network_nets clk] {
   }
 }
 
+# An SRAM port's gate keeps its size, and the leaf buffer above it is
+# sized for the arrival at the SRAM pin.
+set gate_leaves {}
+foreach leaf $balanced_leaves {
+  if {![is_gate $leaf] || ![sram_gate $leaf]} {
+    continue
+  }
+  set buffer [[[$leaf findITerm CLK] getNet] getITerms]
+  foreach iterm $buffer {
+    if {[$iterm isOutputSignal]} {
+      dict set leaves_below [[$iterm getInst] getName] [list $leaf]
+      dict unset leaf_names [[$iterm getInst] getName]
+    }
+  }
+  lappend gate_leaves $leaf
+}
+set balanced_leaves [lmap leaf $balanced_leaves {expr {[lsearch -exact $gate_leaves $leaf] >= 0 ? [continue] : $leaf}}]
+
 proc clock_pin_spread {leaves} {
   set first inf
   set last 0.0
-  foreach leaf $leaves {
+  foreach leaf [concat {*}[lmap leaf $leaves {dict get $::leaves_below [$leaf getName]}]] {
     foreach iterm [[[$leaf findITerm [output_pin $leaf]] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -53,6 +71,37 @@ foreach leaf $balanced_leaves {
 lassign [clock_pin_spread $balanced_leaves] first last
 puts [format "Leaves on the routed trunks: clock pins %.3f to %.3f ns, skew %.3f ns" $first $last [expr {$last - $first}]]
 
+# Trunk cells on the extracted loads
+# The loads are extracted here, so the budgets apply without the margin that
+# the tree stage keeps for its estimate.
+set estimate_margin $trunk_load_margin
+set trunk_load_margin 1.00
+set trunk_resized {}
+foreach level {third tap} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clk_${level}_\\d+\$" [$inst getName]]} {
+      lappend cells $inst
+      dict set leaves_below [$inst getName] [collect_leaves $inst]
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+  }
+  lassign [even_out $cells $size_families $trunk_slew $aim_quantile] aim swapped
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+      lappend trunk_resized $inst
+    }
+  }
+  lassign [clock_pin_spread $balanced_leaves] first last
+  puts [format "%s cells aimed at %.3f ns: %d of %d changed their size; clock pins %.3f to %.3f ns, skew %.3f ns" \
+    $level $aim $swapped [llength $cells] $first $last [expr {$last - $first}]]
+}
+set trunk_load_margin $estimate_margin
+
 foreach leaf $balanced_leaves {
   $leaf setDoNotTouch 0
 }
@@ -65,7 +114,7 @@ puts [format "Leaves aimed at %.3f ns: %d of %d changed their size; clock pins %
   $aim $swapped [llength $balanced_leaves] $first $last [expr {$last - $first}]]
 
 # Only the resized leaves move, and every net on them is routed again.
-set resized {}
+set resized $trunk_resized
 foreach leaf $balanced_leaves {
   if {[[$leaf getMaster] getName] ne [dict get $masters [$leaf getName]]} {
     lappend resized $leaf
@@ -102,7 +151,7 @@ if {[llength $resized] > 0} {
       }
     }
   }
-  puts "Leaves resized: [llength $resized], nets routed again: [dict size $rerouted]"
+  puts "Cells resized: [llength $resized] ([llength $trunk_resized] on the trunk), nets routed again: [dict size $rerouted]"
   set others [lmap net [trunk_nets] {expr {[dict exists $rerouted [$net getName]] ? [continue] : $net}}]
   route_holding $others -output_drc [report_file 5_3_balance_drc.rpt] \
     -bottom_routing_layer met1 -top_routing_layer met5 -first_nets $routed_first -verbose 0

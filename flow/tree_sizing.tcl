@@ -48,8 +48,13 @@ proc collect_leaves {inst} {
   if {[dict exists $::leaf_names [$inst getName]]} {
     return [list $inst]
   }
+  # An antenna load on a trunk net drives nothing.
+  set output [$inst findITerm [output_pin $inst]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return {}
+  }
   set found {}
-  foreach iterm [[[$inst findITerm [output_pin $inst]] getNet] getITerms] {
+  foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isOutputSignal]} {
       set found [concat $found [collect_leaves [$iterm getInst]]]
     }
