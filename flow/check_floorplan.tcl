@@ -80,8 +80,10 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set with_taps [expr {($cell_area + $physical_area + $macro_area) / ($core_width * $core_height)}]
-rule utilization [expr {$utilization >= 0.45 && $utilization <= 0.52}] \
-  [format "%.1f%% of the core in cells and macros (%.1f%% with taps), 46%% at the floorplan" \
+# The outline was fixed with the frozen netlist at 46%. A later netlist of
+# fewer cells stands below that on the same outline.
+rule utilization [expr {$utilization >= 0.40 && $utilization <= 0.52}] \
+  [format "%.1f%% of the fixed core in cells and macros (%.1f%% with taps), 46%% at the frozen netlist's floorplan" \
     [expr {100 * $utilization}] [expr {100 * $with_taps}]]
 
 # ----------------------------------------------------------------------------
