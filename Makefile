@@ -15,7 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route gds clock-report check-sram-pins check-trunks common-clock signoff scan-shift reset-sim drop picture equiv check-floorplan \
+.PHONY: all synth floorplan place cts groute route gds power-parts clock-report check-sram-pins check-trunks common-clock signoff scan-shift reset-sim drop picture equiv check-floorplan \
         check-floorplan-fails check-grade bench early ci clean handoff check-handoff \
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
@@ -286,6 +286,19 @@ drop: $(REPORTS)/3_place_ir.txt
 $(REPORTS)/3_place_ir.txt: $(BUILD)/3_place.odb flow/report_power.tcl $(FLOW_COMMON)
 	$(call layout,report_power,3_6_power)
 	@cat $@
+
+# Sign-off's power at the workload read by part, SRAM port and enable group,
+# from the last sign-off run (a record, with no verdict of its own). A run
+# written elsewhere is read with SIGNOFF_OUT=folder.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+power-parts: flow/power_parts.py
+	@mkdir -p $(REPORTS)
+	python3 flow/power_parts.py --power $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json \
+	  --limits signoff/$(DESIGN).limits.toml --macro-liberty $(SIGNOFF_OUT)/power/macro0.lib \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(BUILD)/6_final.v \
+	  --groups $(REPORTS)/power_groups.tsv > $(REPORTS)/power_parts.txt
+	@head -n 40 $(REPORTS)/power_parts.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
