@@ -59,6 +59,12 @@ if {[llength $clock_gates] == 0} {
 }
 set_dont_touch $clock_gates
 
+# Register clock gates: a group of at least one gated leaf's load (16 flops
+# at 0.040 pF) gets a gate, with scan_en on its test enable, and registers
+# behind a gate of the RTL get none, so that no register passes two gates.
+# Groups whose enable synthesis judges late keep their multiplexer (SEQ-011).
+set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_4 -min_bits 16 -not_behind_gates
+
 # ----------------------------------------------------------------------------
 # Synthesis and results
 # ----------------------------------------------------------------------------
