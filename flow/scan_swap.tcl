@@ -45,6 +45,39 @@ foreach inst [scan_candidates $block] {
   incr swapped
 }
 
+# Synthesis ties the test enable of the gates that it infers low, so that
+# they would hold their registers' clocks in shift mode.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {![string match "*__sdlclkp_*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates_joined
+  # A tie cell left driving nothing goes, with its net.
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    if {[string match "*__conb_*" [[$tie getMaster] getName]]} {
+      set others 0
+      foreach iterm [$tie getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          incr others
+        }
+      }
+      if {$others == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[is_flop $inst] && [is_synchronizer_stage $inst]} {
     lappend kept [$inst getName]
@@ -56,6 +89,7 @@ if {[llength $kept] == 0} {
 
 set report [open [report_file scan_swap.txt] w]
 puts $report "scan flops      $swapped"
+puts $report "gates joined    $gates_joined (test enable to scan_en)"
 puts $report "plain flops     [llength $kept] (synchronizer stages)"
 foreach name [lsort $kept] {
   puts $report "  $name"
