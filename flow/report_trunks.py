@@ -517,6 +517,12 @@ def first_pass(handle, directions):
 # Clock networks
 # ----------------------------------------------------------------------------
 
+def sram_pins_only(net, design, directions):
+    loads = [(instance, pin) for instance, pin in design["nets"].get(net, [])
+             if instance != "PIN" and directions.get(design["cells"].get(instance), {}).get(pin) != "OUTPUT"]
+    return bool(loads) and all(SRAM.search(design["cells"].get(instance, "")) for instance, _ in loads)
+
+
 def clock_network(port, design, directions):
     if port not in design["ports"]:
         fail(f"no clock port {port}")
@@ -550,6 +556,9 @@ def clock_network(port, design, directions):
                 kind = "leaf"
             elif GATE.search(master):
                 following = [out for name, out in design["outputs"].get(instance, []) if name == "GCLK"]
+                # An SRAM port's gate stands below the leaf buffer of its pin.
+                if following and all(sram_pins_only(out, design, directions) for out in following):
+                    kind = "leaf"
             elif FLOP.search(master):
                 kind = "leaf"
             else:
