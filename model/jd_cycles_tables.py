@@ -38,7 +38,7 @@ INPUTS = {
     "rtl/jd_sample_window.sv":                 "f55753eb70977337",
     "rtl/jd_sample_in.sv":                     "41e1a0254c38283e",
     "rtl/jd_response_gen.sv":                  "35809b2bc107e8af",
-    "rtl/jd_lane.sv":                          "50d1f9ef7dd83ed8",
+    "rtl/jd_lane.sv":                          "0e77cfb795200d55",
     "rtl/jd_lane_feed.sv":                     "e09cc577d62fef81",
     "rtl/jd_sequencer.sv":                     "5ca4a531c14a80b0",
     "rtl/jd_rsqrt.sv":                         "38f12be9667e22fa",

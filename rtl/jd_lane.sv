@@ -211,15 +211,17 @@ module jd_lane #(
   // Accumulators
   // ==========================================================================
 
-  logic signed [39:0] acc_i [4];
-  logic signed [39:0] acc_q [4];
+  // One register pair for each accumulator, on a gate of its own, so the
+  // four are read from a packed net and no reader takes them for a memory.
+  wire  [3:0][39:0]   acc_i_all;
+  wire  [3:0][39:0]   acc_q_all;
   logic signed [39:0] base_i;
   logic signed [39:0] base_q;
   logic signed [39:0] next_i;
   logic signed [39:0] next_q;
 
-  assign base_i = clear_2 ? 40'sd0 : acc_i[acc_2];
-  assign base_q = clear_2 ? 40'sd0 : acc_q[acc_2];
+  assign base_i = clear_2 ? 40'sd0 : $signed(acc_i_all[acc_2]);
+  assign base_q = clear_2 ? 40'sd0 : $signed(acc_q_all[acc_2]);
   logic signed [39:0] real_wide;
   logic signed [39:0] imag_wide;
 
@@ -240,10 +242,16 @@ module jd_lane #(
       .gated_clk (acc_clk)
     );
 
+    logic signed [39:0] acc_i_q;
+    logic signed [39:0] acc_q_q;
+
     always_ff @(posedge acc_clk) begin
-      acc_i[index] <= next_i;
-      acc_q[index] <= next_q;
+      acc_i_q <= next_i;
+      acc_q_q <= next_q;
     end
+
+    assign acc_i_all[index] = acc_i_q;
+    assign acc_q_all[index] = acc_q_q;
   end
 
   // ==========================================================================
@@ -262,7 +270,7 @@ module jd_lane #(
       if (op_valid_2 && acc_2 == rd_acc_1) begin
         raw_3 <= next_i;
       end else begin
-        raw_3 <= acc_i[rd_acc_1];
+        raw_3 <= $signed(acc_i_all[rd_acc_1]);
       end
     end
 
@@ -295,8 +303,8 @@ module jd_lane #(
   end
 
   always_ff @(posedge clk) begin
-    round_i_3  <= 41'(acc_i[rd_acc_2]) + half;
-    round_q_3  <= 41'(acc_q[rd_acc_2]) + half;
+    round_i_3  <= 41'($signed(acc_i_all[rd_acc_2])) + half;
+    round_q_3  <= 41'($signed(acc_q_all[rd_acc_2])) + half;
     rd_shift_3 <= rd_shift_2;
     rd_wide_3  <= rd_wide_2;
   end
