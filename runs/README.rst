@@ -109,6 +109,11 @@ eco-4        66,918  ECO        --                --        --        --        
 eco-5        66,918  ECO        --                --        --        --        0    --          eco.rst
 signoff-12   66,918  sign-off   +0.985            0.000     +0.081    --        0    --          signoff.rst
 release-13   66,918  release    +0.985            0.000     +0.081    --        0    --          signoff.rst
+power-1      66,918  study      --                --        --        --        --   --          power_measure.rst
+power-2      66,855  sign-off   +0.722            --        +0.063    --        --   --          power_recovery.rst
+power-3      68,138  sign-off   +0.642            --        +0.065    --        --   --          power_recovery.rst
+signoff-13   68,128  sign-off   +0.797            0.000     +0.053    --        0    --          signoff.rst
+signoff-14   68,128  sign-off   +0.476            0.000     +0.070    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -155,6 +160,6 @@ of run ``handoff-1`` on the release layout in ``handoff.rst``.
 ``jd_engine_place.png`` shows the placement of the latest run, as
 ``make picture`` draws it from ``build/jd_engine/3_place.def`` (supply
 straps, taps and channel blockages left out).
-``jd_engine_route.png`` shows the routed layout of run ``signoff-4``
-(commit d050950), from ``build/jd_engine/6_final.def``, with the signal
+``jd_engine_route.png`` shows the routed layout of run ``signoff-14``
+(commit 85479cc), from ``build/jd_engine/6_final.def``, with the signal
 wires and without the supply straps. The ``_small`` copies are the README's.

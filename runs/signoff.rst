@@ -543,3 +543,91 @@ the release bars, with the run's figures within the record's bounds of
 The DRC check noted again that metal density was not checked. The own scripts
 are not part of the release bars; their one open item, the layer comparison,
 stands in ``signoff/pending``.
+
+17 signoff-13 (commit 357075b, release 1.4's first base)
+--------------------------------------------------------
+
+A clean clone of commit 357075b ran ``make signoff`` in 57 minutes: the stages
+from synthesis to the GDS in 12 minutes on 8 threads, the sign-off command in
+36 minutes and the own scripts in 10. Every own script passed, and the
+sign-off command failed on one check, the register-by-register check of the
+RTL, which could not read the RTL:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 113 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2;
+           read_verilog: yosys exited with 1: rtl/jd_sram_512x32.sv:110: ERROR: syntax error, unexpected '@'
+   SIGNOFF FAIL jd_engine (not signed off): 28 passed; failed: rtl
+   signoff: 1 failed
+
+The lanes' accumulators had become four register pairs written from four
+processes, one behind each accumulator's gate, into one unpacked array. The
+first reader took the array for a memory that it could not map, and the
+second reader, which the check falls back to, does not parse the concurrent
+assertions of the RTL, which release 1.3's RTL also held and which the first
+reader had taken. A copy of the read script on commit 357075b's RTL showed 8
+``$mem_v2`` cells, and on the RTL of commit 85479cc, whose accumulators stand
+in the gates' own blocks and are read from a packed net, none. Every other
+figure of the run stands for that layout and is given in section 18 beside
+the run that followed.
+
+18 signoff-14 (commit 85479cc, release 1.4's base)
+--------------------------------------------------
+
+A clean clone of commit 85479cc ran ``make signoff`` in 62 minutes: the stages
+to the GDS in 20 minutes on 8 threads, the sign-off command in 32 minutes and
+the own scripts in 10. The RTL check now passes. The sign-off command failed on
+the clock-pin slew at tt of two pins, and three own scripts failed:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 615 s
+           fail slew/func/tt_025C_1v80: 152.49 ps (at most 150), u_che0.p1_read_q$_DFF_P_/CLK; 2 of 14887 pins over
+   PASS  rtl          7 of 7 items passed, 1000 s
+   SIGNOFF FAIL jd_engine (not signed off): 28 passed; failed: clocks
+   clock: FAIL clk clock-pin slew 0.152 ns over 0.150 ns at tt (u_che0.p1_read_q$_DFF_P_/CLK)
+   trunks: FAIL (1 of 246)
+   compare: FAIL, 1 of 417 port figures with more slack in the model, 0 unmatched, 0 ports not compared
+   signoff: 4 failed
+
+The slow pins are the only two of ``clk_leaf_1615``, the port-1 chip-select
+and read-flag registers of ``u_che0``, 173 um apart. The request gates took
+every other register of that port onto gate leaves, and the balance slowed the
+leaf that remained with a ``clkdlybuf4s18_2``, whose slew meets the leaves'
+0.22 ns bound at ss but not the 150 ps at tt. ``clk_tap_net_53`` is the tap net
+of 17 gate leaves of ``u_fact0`` and ``u_fact1`` in the north macro channel and
+two leaf buffers, and the trunk repair kept its best round (round 4 of ten) with
+382.4 um below met4 on it; in signoff-13's layout the repair converged after two
+rounds. The model of ``rst_n`` against ``reg_clk`` has 2.0 ps more slack than
+the block timed flat at one corner; its cause was not examined. The four items
+stand in ``signoff/pending``, and no release run was made on this layout.
+
+The table gives the main figures of both runs beside release 1.3's
+(signoff-12). Power and the SRAM figures rest on the typical-only SRAM model.
+
+=================================================  ==================  ==================  ==================
+Figure                                             signoff-14          signoff-13          Release 1.3
+=================================================  ==================  ==================  ==================
+Power at the workload (goal 130 mW)                123.5 mW            123.4 mW            170.2 mW
+Setup slack, func, ss / tt / ff (ns)               +0.476 / +2.222 /   +0.797 / +2.339 /   +0.985 / +2.542 /
+                                                   +2.873              +2.939              +3.105
+Hold slack, func, ss / tt / ff (ns)                +0.253 / +0.118 /   +0.251 / +0.112 /   +0.258 / +0.133 /
+                                                   +0.070              +0.053              +0.081
+Mean clock arrival of ``clk``, ss / tt / ff (ns)   2.833 / 1.603 /     2.835 / 1.607 /     2.756 / 1.561 /
+                                                   1.108               1.109               1.079
+Clock insertion and skew at ss, own report         2.485 to 2.974 ns,  2.451 to 2.973 ns,  2.365 to 2.886 ns,
+                                                   0.489 ns            0.522 ns            0.521 ns
+Clock skew, sign-off's figure                      0.433 ns            0.537 ns            0.537 ns
+Clock-pin slew at tt (limit 150 ps)                152 ps              140 ps              137 ps
+Port register spread about the mean                0.270 ns            0.317 ns            0.328 ns
+Static IR drop, worst rail                         0.43% (7.8 mV)      0.47% (8.5 mV)      0.67% (12.1 mV)
+Cell area, placed cells                            1,022,626 um2,      1,023,145 um2,      1,028,653 um2,
+                                                   87,860              88,774              85,667
+Utilization of the fixed core                      47.2%               47.2%               47.4%
+Wire length                                        5,204,213 um        5,202,249 um        5,065,508 um
+Mutants caught, all / control                      96.7% / 85.0%       96.7% / 80.0%       96.7% / 90.0%
+Trunk nets passing the trunk report                245 of 246          240 of 240          222 of 222
+Hand-off read-back, comparison against flat        52 of 52, fail      52 of 52, pass      52 of 52, pass
+DRC and LVS                                        clean               clean               clean
+=================================================  ==================  ==================  ==================
