@@ -630,3 +630,98 @@ section 9.8.2).
        release 1.3 (ID 0x4A440101) to the table, with the commit that
        rebuilds it, its GDS checksum and the mask layers that differ from
        release 1.2.
+
+6 Review of power recovery
+==========================
+
+Release 1.4 is a new base that recovers power at the workload with release 1.3's
+function unchanged. Its plan was reviewed by a reviewer who had no part in it and
+who took the requirements and the whole plan. The review worked the SRAM port
+gates, the register gates at the leaves, the power budget, the list of open items
+and the reset fix of the selector's write enable through concrete cases, and found
+the five faults below. It also recomputed the six-engine figure (1.02 W), the gain of
+the port gates at the model's ceiling (37.8 mW), the area of the flop change
+(85,560 um2) and the setup of a gate enable taken from a register beside the macro,
+and found them consistent. The plan was changed as given. The layout then showed
+one more fault, PR-6, and measured PR-5's failing case not to arise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - PR-1
+     - The port gates were to be made by the tree stage at each SRAM clock pin, while
+       the RTL still drove ``clk0`` and ``clk1`` from ``clk``. The equivalence check
+       of the final netlist would find every SRAM clock input different, with no hint
+       to explain it, and the same held for a gate whose enable the tree would form.
+       The enable was also stated as the chip-select register, which is active low.
+     - High
+     - Each port's gate is a ``jd_clock_gate`` in ``jd_sram_512x32``, enabled by the
+       inverse of the chip-select register. Every gate of the final netlist is in the
+       RTL or inferred by synthesis, and the tree only copies gates with their own
+       enables (specification, sections 6.1 and 7.3).
+     - Sign-off's equivalence and register checks on release 1.4's final netlist, the
+       held top-level bench and the scan shift: run signoff-13 (equivalence, RTL check and the bench's 16 runs pass, 116,546 cycles for the loaded slot, and the scan shift passes all nine chains). The
+       wrapper's assertion that a selected port is clocked failed on a copy whose gate
+       took the chip select itself (testbench notes, section 1).
+   * - PR-2
+     - Release 1.2's skew was 0.521 ns at ss with about ten registers a leaf. A gate
+       for a group of four flops, or the two-flop rest of a 32-bit group cut into
+       leaves, would be a leaf as light as the spare-flop leaves that came 0.12 ns
+       early, about 0.64 ns of skew on the earliest branch.
+     - Medium
+     - The smallest gated group is one gated leaf's load (16 flops at 0.040 pF), a
+       larger group is cut into leaves of even load, and a light gate leaf is
+       balanced by size (specification, section 9.5.8).
+     - The clock report at ss on sign-off's parasitics and sign-off's clock figures:
+       run power-3, 2.442 to 2.972 ns and 0.530 ns; run signoff-13 (2.485 to 2.974 ns and 0.489 ns in the clock report, 0.433 ns sign-off's figure; the clock-pin slew at tt failed at the two pins of one ungated leaf, an open item).
+   * - PR-3
+     - The goal needs 40.2 mW. The port gates give 37.8 mW at most, leaving 132.4 mW,
+       and the plan gave no figure for the register gates. The plan's table added to
+       170.0 mW, not 170.2 mW.
+     - Medium
+     - The table is taken from the per-instance report (170.14 against 170.16 mW), and
+       each measure's gain is measured: the port gates alone, then with the register
+       gates.
+     - Runs power-1 (170.164 mW, parts add to the report), power-2 (134.017 mW after
+       the port gates, an estimate on the typical-only SRAM model) and power-3
+       (123.245 mW with the register gates); run signoff-13 (123.544 mW, within the goal).
+   * - PR-4
+     - The plan moved the list of open items to the testbench folder, so that a
+       release at 131 mW could not list its miss in ``signoff/pending``.
+     - Lesser
+     - Open items stay in ``signoff/pending``. The held bench's locked row lets that
+       list hold any item.
+     - ``signoff lock`` (LOCK PASS) and the CI run of the first landing of release
+       1.4.
+   * - PR-5
+     - ``resp_p0_en_q`` powers up at 1 and holds it in ``rst_n``, so the selector
+       would write ``u_resp`` in reset, and no bench run could see it.
+     - Lesser
+     - The register takes its reset. An assertion in ``jd_engine`` holds every SRAM
+       request low at every edge of the core's reset, and the four-state reset
+       simulation requires every chip select and gate enable known.
+     - Both checks failed on a copy with the channel-estimate port's write enable
+       unreset. Neither fails on the unfixed selector: the lane feed passes the
+       selector's requests only while the selector owns the memories, and its
+       ownership is 0 in reset, so the unknown value never reaches a chip select
+       (four-state runs reset_core and reset_both, and the netlist reset simulation of
+       the unfixed RTL's synthesized netlist, testbench notes, sections 1 and 6). The
+       reset stays, since the register is read as soon as the selector owns the
+       memories.
+   * - PR-6
+     - Found on the layout. With the port's gate as the SRAM pin's leaf cell, the
+       SRAM pins arrived up to 0.7 ns before the registers (``u_fact1`` port 1 at
+       2.354 ns against about 3.0 ns), because a gate has no size slower than
+       ``sdlclkp_1`` and release 1.2 had needed its slowest delay buffer at every
+       SRAM pin.
+     - Medium
+     - A leaf buffer of the buffer family stands above each port's gate and is sized
+       for the arrival at the SRAM pin (specification, section 9.5.8).
+     - Run power-2 (flow's figure 2.358 to 3.125 ns), run power-3 (clock report,
+       SRAM pins 2.795 to 2.972 ns) and run signoff-13 (SRAM pins 2.790 to 2.974 ns at ss).

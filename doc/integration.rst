@@ -204,9 +204,11 @@ that the grade sets on clock paths. Inside the block ``clk`` enters an inverter 
 the first core row beside the pin, whose net climbs the pin's channel to a hub on
 the band's southern quarter row. The hub drives six first-level cells, three on
 each side, and second-level cells, third-level cells and taps lead from them to the
-leaf cells, which are clock gate copies and clock buffers. Every register and SRAM
-clock pin therefore lies six inversions and one leaf cell below the pin (the
-specification, section 9.5). ``reg_clk`` has a small tree of its own at the
+leaf cells, which are clock gate copies and clock buffers. Every register clock pin
+therefore lies six inversions and one leaf cell below the pin (the specification,
+section 9.5). From release 1.4 each SRAM clock pin lies below its port's clock gate,
+which stands below a leaf buffer of its own, and most registers that load under an
+enable stand behind a gate of their group (specification, sections 7.3 and 9.5.8). ``reg_clk`` has a small tree of its own at the
 register port.
 
 The clock tree of the chip must balance the insertion delay of the block at each
@@ -449,7 +451,10 @@ scan flop. The chains are stitched by location after placement, so the routed ne
 alone gives their order. In run signoff-7 chains 0 to 7 held 1,820 or 1,821 flops
 each and chain 8 held 79, 14,641 scan flops in all. Release 1.2 adds its 234 spare
 flops to chains 0 to 7 (specification, section 9.7.4), which then hold 1,849 or
-1,850 flops each, 14,875 scan flops in all with chain 8 unchanged.
+1,850 flops each, 14,875 scan flops in all with chain 8 unchanged. Release 1.3's
+change adds the two flops of SLOTS (14,877 in run signoff-14), and from release 1.4
+the test enable of every clock gate, the register gates included, is on
+``scan_en``.
 
 The modes are selected by static pins, as shown below.
 
@@ -686,3 +691,15 @@ from release 1.2's by at most 2.7 ps in any value (ss; 1.6 ps at tt and 1.0 ps
 at ff), the mean clock arrivals at ss, tt and ff are those of release 1.2
 within 0.1 ps (2.756, 1.561 and 1.079 ns for ``clk``), and every model passes
 its comparison against the block timed flat (run signoff-12).
+
+Release 1.4 is to be a new base with release 1.3's function and ID 0x4A440101, and
+its gates recover power at the workload (specification, sections 6.1, 7.3 and 9.9).
+It is not yet released, so it has no row in the table above. Its latest layout
+(run signoff-14, commit 85479cc) draws 123.5 mW at the workload against release
+1.3's 170.2 mW, with mean ``clk`` arrivals of 2.833, 1.603 and 1.108 ns at ss, tt
+and ff (release 1.3: 2.756, 1.561 and 1.079 ns) and ``reg_clk`` arrivals of
+0.723, 0.410 and 0.282 ns. Its hand-off views were written and read back (52 of
+52), but one model of ``rst_n`` against ``reg_clk`` has 2.0 ps more slack than the
+block timed flat, and two clock pins miss the 150 ps slew at tt, so those views are
+not to be used for integration. Its GDS checksum in that run was
+``a0a687b9d85704e713aedfac688ae48deb0ab2962fc3d754fb503abe2761c8d7``.

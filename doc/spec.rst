@@ -73,6 +73,7 @@ Clock insertion delay and skew             3.5 ns and 0.6 ns at most            
 Clock nets above the leaf buffers          met4 or met5, double width and spacing         9.5
 Outline                                    about 1.4:1, 46% utilization at the floorplan  9.1
 Static IR drop                             2% per rail, 5 mW per SRAM                     9.6
+Power at the workload, from release 1.4    130 mW at most, sign-off's figure at tt        9.9
 Slowest slot                               125,000 ``clk`` cycles                         4
 =========================================  =============================================  =======
 
@@ -650,6 +651,23 @@ macro's outer edge stand in the edge channel between the macro row and the core 
 (section 9.2). The chip select and write enable are registered. The transitions that
 result are given in section 10.2.
 
+From release 1.4 each port of the macro is clocked through a ``jd_clock_gate`` of
+its own, enabled by the inverse of the port's chip-select register, so the macro
+sees exactly the edges at which the port is selected. The enable is launched beside
+the macro a whole cycle ahead of the gate's edge. The macro's read data hold between
+reads, so nothing changes at the wrapper's ports. The address, write-enable and
+write-data registers of a port load only with a request, through a second gate of
+the port enabled by its request input, and the read-data registers of each port load
+only after a read, behind gates that synthesis infers for each half word. The chip
+select registers load in every cycle. Each wrapper asserts that a port whose chip
+select is low is clocked at the next edge.
+
+An assertion in ``jd_engine`` holds every request input of the ten wrappers low at
+every edge of the core's reset, so every port is deselected from the edge after the
+reset is asserted until it ends. The four-state reset simulation requires every chip
+select to be known and high in ``rst_n`` and every clock gate's enable to be known
+from the second edge of the reset on (testbench notes, section 6).
+
 6.2 Memory map
 --------------
 
@@ -889,8 +907,33 @@ generator, each lane, the pivot unit, the selector and the sample window. A gate
 a ``sky130_fd_sc_hd__sdlclkp_4`` behind ``jd_clock_gate`` with its test enable on
 ``scan_en``, so every gated clock runs during shift. Each of the eight gates (one
 for each of the four lanes) takes the root clock, so no path has two clock gates in
-series. Synthesis infers no further gates. The layout copies each gate at the leaves
-of its unit's registers (section 9.5.1).
+series. The layout copies each gate at the leaves of its unit's registers (section
+9.5.1).
+
+Release 1.4 adds register gates, listed below. Every gate takes the root clock,
+and a group of registers that stands behind a unit's gate gets no gate of its own
+unless it leaves that unit's gate and takes the unit's enable into its own, so no
+register passes two gates. Synthesis infers a gate for each group of at least 16
+flops behind one enable (one gated leaf's load, section 9.5.4) where its own timing
+finds the enable early enough, and ties the gate's test enable low. The scan stage
+joins the test enable of every gate to ``scan_en``. Every gate of the final
+netlist is written in the RTL or inferred by synthesis, and the equivalence check
+takes synthesis' record of the inferred ones.
+
+==========================================  ======  ======  ===============================================
+Gates                                       Count   Source  Enable
+==========================================  ======  ======  ===============================================
+Unit gates                                  8       RTL     the unit's work, as above
+SRAM port gates                             20      RTL     the port's chip-select register, inverted
+SRAM request gates                          20      RTL     the port's request input
+Lane accumulator gates                      16      RTL     the lane's enable, an op and its accumulator
+Lane read gates                             4       RTL     the lane's enable and a read leaving the lane
+SRAM read-data gates                        32      synth.  the port's read register, for 16 bits each
+==========================================  ======  ======  ===============================================
+
+Synthesis found the enables of the lanes' accumulators and of the wrappers'
+request registers late on its own estimate, which leaves the buffering of nets of
+high fan-out to the layout, so those gates are written in the RTL (run power-3).
 
 8 Long-life grade
 =================
@@ -1600,6 +1643,36 @@ Clock-pin slew at tt                        150 ps                   139 ps     
 No trunk net of release 1.1 is over its sizing budget. The nearest are the tap nets
 (up to 0.295 pF) and the hub's net (0.285 pF).
 
+9.5.8 Gates at the leaves (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate of the netlist is treated as the unit gates are. Its registers
+form one domain, cut within each region into leaves of even load within the gated
+budget of 0.040 pF, and the gate itself stands at the first leaf and a copy of it,
+with the same enable, at each further leaf. The tree stage forms no enable. Spare
+flops stay on ungated leaves.
+
+An SRAM port's gate stands below a leaf buffer of its own. The gate alone was the
+pin's leaf cell at first, and the SRAM pins then arrived up to 0.7 ns before the
+registers (run power-2), since a gate has no slower size than ``sdlclkp_1`` while
+release 1.2 had brought those pins to the registers with its slowest delay buffer.
+The leaf buffer takes any size of the buffer family, delay cells included, and is
+sized for the arrival at the SRAM pin. The net from the buffer to the gate is a leaf
+net and is routed as one.
+
+A spare cluster joins an ungated leaf whole, the nearest within 60 um of the nearest
+such leaf that has room for it, and a leaf under 0.025 pF only if it stays under it.
+Where none has room, the cluster goes to the nearest leaf of its unit and region,
+and that leaf alone is cut again with the cluster in its nearest part. No leaf holds
+spare flops alone and no cluster is split.
+
+The leaves of release 1.4 ask for more second-level nets than the 24 that six
+first-level cells take at four each. A side with more than twelve lets a first-level
+cell take a fifth where its estimated net stays within the inverter's 0.30 pF. After
+the trunks are routed, the third-level cells and then the taps are sized again on the
+extracted loads, at the load budgets without the tree stage's margin, before the
+leaves are.
+
 9.6 Power grid
 --------------
 
@@ -2050,6 +2123,39 @@ checks that read the layout run again on release 1.3's database (``make eco-*``)
 with the trunk wiring held to release 1.2's final database and the spare report to
 release 1.2's report, and ``make check-gds-layers`` compares the two GDS files layer
 by layer.
+
+9.9 Power at the workload
+-------------------------
+
+Power is sign-off's figure at tt with the activity of the workload run, the
+specification's 5 mW per SRAM included, and is held to 130 mW at most from release
+1.4. Release 1.3 drew 170.2 mW, with every SRAM port and every enable flop clocked
+in every cycle. The table gives the parts before and after the two measures of
+release 1.4, each from its own run (``flow/power_parts.py``, ``make power-parts``).
+The SRAM part rests on the macro's typical-only model, which charges a deselected
+edge as much as a selected one, so its gain is an estimate.
+
+=====================================================  ============  ============  ============
+Part (mW)                                              release 1.3   port gates    register
+                                                       (power-1)     (power-2)     gates
+                                                                                   (signoff-14)
+=====================================================  ============  ============  ============
+SRAM, the specification's 5 mW per SRAM                50.000        50.000        50.000
+SRAM, the macro model (estimate)                       43.414        5.839         5.835
+Enable flops (``sedfxtp``)                             14.424        14.432        5.911
+Other flops                                            17.361        17.227        17.635
+Clock tree cells                                       17.992        18.479        17.028
+Clock gates, copies included                           8.743         8.969         8.412
+Other logic                                            18.232        19.070        18.722
+Total                                                  170.164       134.017       123.544
+=====================================================  ============  ============  ============
+
+The SRAM port gates (section 6.1) recover the model's clock energy of the
+deselected edges, since the ports hold a request in 12.9% of cycles on average. The
+register gates (section 7.3) put 2,437 enable flops behind gates of their groups,
+whose enables are set in 18 to 23% of the cycles of the lanes' accumulators and
+after each read or request of the SRAM wrappers. The unit gates' enables follow
+their units' work and were not changed (run power-3).
 
 10 Timing plan
 ==============
