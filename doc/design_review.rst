@@ -706,8 +706,10 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
      - The register takes its reset. An assertion in ``jd_engine`` holds every SRAM
        request low at every edge of the core's reset, and the four-state reset
        simulation requires every chip select and gate enable known.
-     - Both checks failed on a copy with the channel-estimate port's write enable
-       unreset. Neither fails on the unfixed selector: the lane feed passes the
+     - The assertion failed on a copy of the RTL with the channel-estimate port's
+       write enable unreset (four-state run reset_core), and the reset simulation on
+       a copy of the synthesized netlist whose ``u_che0`` port-0 request register
+       held its value in reset. Neither fails on the unfixed selector: the lane feed passes the
        selector's requests only while the selector owns the memories, and its
        ownership is 0 in reset, so the unknown value never reaches a chip select
        (four-state runs reset_core and reset_both, and the netlist reset simulation of

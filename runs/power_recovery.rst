@@ -181,8 +181,8 @@ sign-off run, and three failed.
 
 * Power-2's and power-3's layouts were not run through the whole sign-off, and
   the hand-off views of power-3 were read back but not compared against flat
-  timing. The whole sign-off of the release is run signoff-13
-  (``signoff.rst``).
+  timing. The whole sign-off runs of the new base are signoff-13 and
+  signoff-14 (``signoff.rst``, sections 17 and 18), and neither passed all.
 * The silicon cost of a deselected SRAM edge is not known here, so the
   share of the 37.6 mW that silicon would recover was not estimated.
 * Whether synthesis would infer the lanes' and wrappers' gates with a
