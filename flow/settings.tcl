@@ -201,6 +201,13 @@ set trunk_slew             0.35
 # Leaves sized down to 0.26 ns at ss on the tree's estimate drove 490
 # register clock pins to 169 ps at tt once routed, over the 150 ps bound.
 set leaf_slew              0.22
+
+# On the routed trunks the leaves are sized to a tighter bound. In run
+# signoff-14 a leaf at 0.215 ns at ss on the layout's extraction read 0.233
+# ns on sign-off's parasitics (8% more) and 152.5 ps at tt, over the 150 ps
+# bound; the leaf cells' tt transitions are up to 0.66 of their ss ones on
+# the same wire. 0.150 / (1.08 x 0.66) = 0.21 ns, less a margin.
+set leaf_slew_routed       0.20
 set aim_quantile           0.97
 
 # Margins that the repairs after the tree aim at
@@ -216,7 +223,9 @@ set route_setup_margin     0.05
 set route_hold_margin      0.10
 
 # Rounds of routing again the trunk nets that keep tapers past their pin
-# access after the widening
-set trunk_eco_rounds       10
+# access after the widening. In run signoff-14 the rounds after the tree's
+# balance swung between 1 and 17 failing nets and the best of ten left one;
+# a round takes about half a minute.
+set trunk_eco_rounds       20
 set antenna_diode          sky130_fd_sc_hd__diode_2
 set filler_cells           {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

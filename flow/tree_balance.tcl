@@ -5,7 +5,9 @@
 # The tree stage sizes the cells on estimated trunk wire. Here the
 # third-level cells, the taps and then the leaves are sized again on the
 # extracted trunks, at the slow corner without derates, and the nets of the
-# cells that changed are routed again before the trunks are frozen.
+# cells that changed are routed again before the trunks are frozen. The
+# leaves are held to leaf_slew_routed here, which keeps the clock pins under
+# the typical corner's bound on sign-off's parasitics.
 read_constraints
 unset_timing_derate
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -105,7 +107,7 @@ set trunk_load_margin $estimate_margin
 foreach leaf $balanced_leaves {
   $leaf setDoNotTouch 0
 }
-lassign [even_out $balanced_leaves $size_families $leaf_slew $aim_quantile] aim swapped
+lassign [even_out $balanced_leaves $size_families $leaf_slew_routed $aim_quantile] aim swapped
 foreach leaf $balanced_leaves {
   $leaf setDoNotTouch 1
 }
