@@ -126,16 +126,25 @@ if {$mode eq "func"} {
 # Against the flat block on the same parasitics (flow/handoff_compare.tcl)
 # the checks came out up to 1.1 ps short on release 1.0's tree (scan_en at
 # the slow corner) and up to 3.0 ps short on release 1.1's (hold of
-# scan_in[2] at the fast corner), which table interpolation explains. Every
-# check therefore grows by 5 ps, and every clock to output moves 5 ps
-# towards the pessimistic side.
+# scan_in[2] at the fast corner), which table interpolation explains. On
+# release 1.4's base (run signoff-14) the shift model's setup of rst_n
+# against reg_clk came out 7.0 ps short at the slow corner, by the same
+# amount at input transitions from 0.01 to 0.08 ns, so not by
+# interpolation. In the flat block the net derates of that path's data and
+# clock wires are worth 5.5 ps of it; other inputs, whose net derates are
+# worth up to 24 ps, came out within 1 ps, so the model writer does not
+# leave them out in general, and the cause was not found. Every check
+# therefore grows by 10 ps, and every clock to output moves 5 ps towards the
+# pessimistic side.
 set margin 0.005
+set check_margin 0.010
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
 
 set note "flow/handoff_timing.tcl scaled the clock to output and clock tree delays by the derates\
-$early_derate (early) and $late_derate (late), widened checks and clock to output by $margin ns"
+$early_derate (early) and $late_derate (late), widened checks by $check_margin ns and clock to output by\
+$margin ns"
 if {$mode eq "func"} {
   append note " and named the checks of rst_n and reg_rst_n recovery and removal"
 }
@@ -191,7 +200,7 @@ foreach line [lrange $lines 1 end] {
   } elseif {$table in {rise_constraint fall_constraint} &&
             [regexp {^(setup|hold|recovery|removal)_} $timing_type]} {
     set factor 1
-    set offset $margin
+    set offset $check_margin
     set kind check
   }
   if {$factor ne "" && [regexp {"[^"]*"} $line]} {
