@@ -1319,9 +1319,14 @@ clock-2).
 
 Once the trunks are routed and repaired (section 9.5.3), the leaf cells are sized
 again by the same rule on the extracted trunks, at the slow corner without the
-grade's derates. Only the resized leaf cells move, and their nets are routed again
-with the tap nets first, before the trunks are frozen. The trunk cells keep the
-sizes of the tree stage.
+grade's derates, now within 0.20 ns. The layout tool's extraction read a leaf
+0.215 ns that sign-off's parasitics read 0.233 ns, and that leaf's two clock pins
+reached 152.5 ps at the typical corner (run signoff-14); the leaf cells' typical
+transitions are up to 0.66 of their slow ones on the same wire, and 0.150 / (1.08 x
+0.66) is 0.21 ns. Only the resized cells move, and their nets are routed again
+with the tap nets first, before the trunks are frozen. From release 1.4 the
+third-level cells and the taps are sized again in the same way ahead of the leaves
+(section 9.5.8); the other trunk cells keep the sizes of the tree stage.
 
 From the pin to the taps the tree has six inversions, and the leaf cells do not
 invert, so every clock pin takes the rising edge of ``clk`` as its own. The flow
@@ -1343,9 +1348,11 @@ corridors are reserved before the straps are placed (section 9.6.4).
 A trunk net whose wire still runs at default width past its pin access after the
 widening is taken out and routed again among the finished routing, ahead of the
 nets at its pins, and its tapers are widened once more. This trunk repair runs at
-most ten rounds and ends with a verdict. It either states after how many rounds no
-trunk net was left tapered, or stops after the tenth and names the nets still
-tapered, which then fail the trunk report.
+most twenty rounds (ten up to release 1.4's run signoff-14, whose second repair
+swung between 1 and 17 failing nets and kept one) and ends with a verdict. It
+either states after how many rounds no trunk net was left tapered, or stops after
+the last, goes back to the round with the fewest and names the nets still tapered,
+which then fail the trunk report.
 
 The detailed route stage runs in the order below.
 
@@ -1460,7 +1467,7 @@ signoff``. The common clock report runs on its own.
        than twelve second-level nets.
    * - Trunk repair verdict
      - The number of rounds after which no trunk net was left tapered past its pin
-       access, or the nets still tapered after the tenth round, printed by the
+       access, or the nets still tapered after the last round, printed by the
        flow.
    * - Trunk wiring check
      - Every trunk net's wire rectangles and vias in the final database equal to

@@ -503,3 +503,55 @@ with ``PICTURE_ROUTING=1`` and ``PICTURE_CLOCK=1`` on its routed DEF).
 
 .. image:: clock_tree_signoff7.png
    :alt: Clock wires of signoff-7: climb from the south pin, hub and six first-level nets in the band, trunks in the channels
+
+7 Leaf transitions and trunk repair on release 1.4's base (route-64 to route-67)
+----------------------------------------------------------------------------------
+
+Run signoff-14 (commit 85479cc) left two misses in the tree: two clock pins at
+152.5 ps at tt, and one trunk net, ``clk_tap_net_53``, with 382 um below met4
+after the trunk repair. Both were read on signoff-14's database before any
+change.
+
+The two pins are the only ones of ``clk_leaf_1615``, a ``clkdlybuf4s18_2``
+whose net reaches 173 um. On the layout tool's extraction at ss the balance
+read their transition 0.215 ns, within its 0.22 ns bound; sign-off's
+parasitics read 0.233 ns at ss and 152.5 ps at tt. Of the 1,737 leaf cells,
+read on the layout tool's extraction at both corners, the typical transition at
+the clock pins is 0.53 to 0.66 of the slow one for buffers and delay buffers
+and 0.53 to 0.64 for gates, and eight leaves other than this one stood within
+14 ps of the bound at tt there. The leaves are now sized on the
+routed trunks within 0.20 ns at ss (0.150 / (1.08 x 0.66) = 0.21 ns, less a
+margin); the tree stage keeps its 0.22 ns on estimated wire.
+
+``clk_tap_net_53`` feeds 17 gate leaves and two leaf buffers between u_fact0
+and u_fact1; two of the gates stand 150 um west of the tap, by u_fact0. Its
+failing wire was a 107.7 um run on met3 to those two gates and shorter met3
+runs at the others, though met5 over that stretch held only six signal wires
+and one trunk. The trunk repair had reached one failing net in round 7 of its
+first pass and 13 in round 8, after routing that one net again alone: the
+router moves other trunks to make way. Four repairs were tried, each from the
+same global route (route-64 and route-66 on 8 threads, route-65 and route-67
+on 6; the stages before detailed routing gave the same databases):
+
+=========  ========================================================  ===========================================
+Run        Trunk repair                                              Failing trunk nets by round
+=========  ========================================================  ===========================================
+route-64   passing trunks held, signal and leaf nets with met4 or    first pass: 27, 21, 21, 15, 14, 14, 14, 14,
+           met5 wire within 20 um of a failing net's pins taken out  14, 14; kept 14. Second pass: 20; stopped
+route-65   every trunk given a greatest length well over its pins'   the same log as route-66 to round 8 of the
+           box, which routes it first and lets it give way last      first pass; stopped
+route-66   as before (failing nets alone, free), 20 rounds           first pass: 27, 19, 16, 17, 10, 3, 1, 13, 13,
+                                                                     15, 2, 5, 2, 1, 3, 1, 3, 11, ...; kept 1.
+                                                                     Second pass: 10, 14, 0: converged
+route-67   failing nets and the trunks whose pins' box meets         first pass: 27, 26, 25, 18, 31, 21, 34, 32,
+           theirs routed again, the other trunks held                23, 19; stopped
+=========  ========================================================  ===========================================
+
+Holding the passing trunks kept the failing ones from the room they needed, and
+a greatest length changed nothing in the router's choices. The free repair of
+release 1.3 stays, with twenty rounds in place of ten; in route-66 (commit
+562f778) its second pass converged after two rounds, the trunk report passed
+246 of 246 nets, and the clock report read the clock pins at 136.0 ps at tt on
+sign-off's parasitics (``u_che0.p0_web_q``), with a skew of 0.461 ns at ss.
+Whether the repair converges on a later layout still rests on its rounds,
+which swing.

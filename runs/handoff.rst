@@ -183,8 +183,12 @@ Step                                Time
 -------------
 
 * The comparison takes one input transition and one load, so the other
-  points of the model's tables are not compared, and the 2 ps margin rests
-  on that one point.
+  points of the model's tables are not compared, and the margins of the
+  checks (10 ps since commit 30dc51f, section 7) and of clock to output
+  (5 ps) rest on that one point.
+* Why the shift model of ``rst_n`` against ``reg_clk`` comes out 7 ps short
+  of the flat block (section 7) was not found; the margin covers it with
+  3 ps left.
 * The flat block is timed by OpenSTA outside the sign-off command, on its
   parasitics but with port delays of 0 ns in place of the sign-off's, so the
   sign-off's own port slacks are not reproduced.
@@ -194,3 +198,41 @@ Step                                Time
 * The ``scan_en`` arcs of the shift model time the switch between shift and
   capture, which is not a mode of the constraints and which the sign-off
   does not time.
+
+7 Check margin on release 1.4's base (handoff-2, handoff-3)
+------------------------------------------------------------
+
+In run signoff-14 (commit 85479cc) the shift models gave ``rst_n`` against
+``reg_clk`` 2.0 ps more setup slack than the flat block at ss and tt and
+0.5 ps at ff, with the 5 ps margin of the checks: 7.0 ps short before the
+margin. The flat block's worst path there runs from ``rst_n`` through the
+reset buffers and the synchronizer bypass to ``u_reg_port.state_q[0]/D``. Read
+again on signoff-14's hand-off files, with both input transitions set to
+0.01, 0.028, 0.04 and 0.08 ns (the first three points of the model's axes and
+one between), the model stayed 2.0 ps over the flat block at each, so table
+interpolation is not the cause. Timed flat without the net derates (0.95
+early, 1.05 late), the flat block's setup of that port came 5.5 ps nearer the
+model; the other inputs, whose paths the net derates cost up to 24 ps at ss
+and 14 ps at ff, had come out within 1 ps before the margin, so the model
+writer does not leave the net derates out in general. The cause was not
+found.
+
+Both runs wrote the six models again on signoff-14's layout (hand-off files
+and parasitics of that run) and compared them against the flat block:
+
+* handoff-2 grew each input's check arcs by what the net derates cost that
+  input's worst path to the arc's clock, measured in the model script. Every
+  comparison passed, but the models came out up to 29.5 ps pessimistic
+  (``sym_ready`` at ss), for an effect that the model writer misses on one
+  port only. Not kept.
+* handoff-3 (commit 30dc51f) widens every check by 10 ps in place of 5 and
+  leaves clock to output at 5 ps. Every comparison passed; the checks came
+  out 3.0 to 13.3 ps pessimistic and clock to output 4.6 to 22.2 ps, the
+  least margin left at ``rst_n`` against ``reg_clk`` in the shift mode
+  (3.0 ps at ss and tt, 4.5 ps at ff). Kept.
+
+.. code-block:: text
+
+   rst_n            reg_clk  max     41.1666    41.1636    -0.0030
+   summary check max: model slack minus flat from -0.0133 (rst_n, clk) to -0.0030 ns (rst_n, reg_clk)
+   compare: PASS, no port of the model has more slack than the flat block
