@@ -114,6 +114,15 @@ power-2      66,855  sign-off   +0.722            --        +0.063    --        
 power-3      68,138  sign-off   +0.642            --        +0.065    --        --   --          power_recovery.rst
 signoff-13   68,128  sign-off   +0.797            0.000     +0.053    --        0    --          signoff.rst
 signoff-14   68,128  sign-off   +0.476            0.000     +0.070    --        0    --          signoff.rst
+route-64     68,128  routing    --                --        --        --        --   --          clock_tree.rst
+route-65     68,128  routing    --                --        --        --        --   --          clock_tree.rst
+route-66     68,128  routing    +0.752            0.000     +0.081    --        --   --          clock_tree.rst
+route-67     68,128  routing    --                --        --        --        --   --          clock_tree.rst
+handoff-2    68,128  reports    --                --        --        --        --   --          handoff.rst
+handoff-3    68,128  reports    --                --        --        --        --   --          handoff.rst
+signoff-15   68,128  sign-off   --                --        --        --        --   --          signoff.rst
+signoff-16   68,128  sign-off   +0.751            0.000     +0.064    --        0    --          signoff.rst
+release-16   68,128  release    +0.751            0.000     +0.064    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -141,6 +150,13 @@ verdict were not kept. The cell counts of ``route-23`` to ``signoff-3`` are
 synthesis's own, and that of ``signoff-4`` is the sign-off's count of the
 same netlist.
 
+Runs ``route-64``, ``route-65`` and ``route-67`` were stopped in the
+detailed route once their trunk repair was seen not to converge; ``route-66``
+is the main build of commit 562f778, whose figures are the router's own at
+the end of its repair. Run ``signoff-15`` was stopped in the DRC check and kept
+no figures (``signoff.rst``, section 19). Runs ``handoff-2`` and ``handoff-3`` wrote the hand-off
+models again on ``signoff-14``'s layout and built none of their own.
+
 Runs ``study-1`` to ``study-5`` read release 1.2's database for the cause of
 its skew and port register spread and built no layout. Runs ``eco-1`` to
 ``eco-5`` built release 1.3's change in metal on release 1.2's layout and ran
@@ -160,6 +176,7 @@ of run ``handoff-1`` on the release layout in ``handoff.rst``.
 ``jd_engine_place.png`` shows the placement of the latest run, as
 ``make picture`` draws it from ``build/jd_engine/3_place.def`` (supply
 straps, taps and channel blockages left out).
-``jd_engine_route.png`` shows the routed layout of run ``signoff-14``
-(commit 85479cc), from ``build/jd_engine/6_final.def``, with the signal
-wires and without the supply straps. The ``_small`` copies are the README's.
+``jd_engine_route.png`` shows the routed layout of run ``signoff-16``
+(commit a56b6a9, release 1.4; the main build of commit 562f778 wrote the same
+DEF), from ``build/jd_engine/6_final.def``, with the signal wires and without
+the supply straps. The ``_small`` copies are the README's.

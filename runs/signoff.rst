@@ -631,3 +631,98 @@ Trunk nets passing the trunk report                245 of 246          240 of 24
 Hand-off read-back, comparison against flat        52 of 52, fail      52 of 52, pass      52 of 52, pass
 DRC and LVS                                        clean               clean               clean
 =================================================  ==================  ==================  ==================
+
+19 signoff-15 (commit 30dc51f, stopped)
+---------------------------------------
+
+Commit 562f778 sizes the leaves on the routed trunks within 0.20 ns at ss and
+gives the trunk repair twenty rounds, and commit 30dc51f widens the models'
+checks by 10 ps (``runs/clock_tree.rst``, section 7, and ``runs/handoff.rst``,
+section 7). A clean clone of commit 30dc51f ran ``make signoff``. Its layout
+came out DEF for DEF as the main build's (run route-66). The sign-off command
+passed every check it had finished but one, the clock check, which failed only
+on the pending list: the two rows of the clock-pin slew at tt, kept from
+signoff-14, had nothing left under them.
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 18 items passed, 1086 s
+           fail pending/slew/func/tt_025C_1v80: nothing fails under the pending row jd_engine:clocks:slew/func/tt_025C_1v80: remove the row
+           fail pending/slew/shift/tt_025C_1v80: nothing fails under the pending row jd_engine:clocks:slew/shift/tt_025C_1v80: remove the row
+
+The run was stopped during the DRC check, before the own scripts, and the
+pending list was emptied (commit a56b6a9).
+
+20 signoff-16 (commit a56b6a9, release 1.4)
+-------------------------------------------
+
+A clean clone of commit a56b6a9 ran ``make signoff`` in 93 minutes: the stages
+to the GDS in 33 minutes on 8 threads (the trunk repair's first pass now runs
+twenty rounds), the sign-off command in 46 minutes, of which the DRC deck took
+most, and the own scripts in 14. The layout is that of signoff-15 and route-66,
+DEF for DEF. Every check passed and every own script passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1084 s
+   PASS  drc          3 of 3 items passed, 2740 s
+           note: density was not checked
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jd_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: check-trunks passed in 16 s
+   signoff: handoff-compare passed in 441 s
+   signoff: 0 failed
+
+The clock-pin slew at tt is 135.97 ps at ``u_che0.p0_web_q`` (0 of 14,887 pins
+over 150 ps). The trunk repair's pass before the leaves' sizing kept one net,
+``clk_tap_net_53``, after twenty rounds, and its pass after them converged after
+two; the trunk report passes 246 of 246 nets. The least margin of the hand-off
+models against the block timed flat is 3.0 ps, at ``rst_n`` against
+``reg_clk`` in the shift mode at ss and tt. ``runs/signoff.csv`` holds the
+figures that this run recorded. The table sets the run beside signoff-14 and
+release 1.3 (signoff-12); power and the SRAM figures rest on the typical-only
+SRAM model.
+
+=================================================  ==================  ==================  ==================
+Figure                                             signoff-16          signoff-14          Release 1.3
+=================================================  ==================  ==================  ==================
+Power at the workload (goal 130 mW)                123.7 mW            123.5 mW            170.2 mW
+Setup slack, func, ss / tt / ff (ns)               +0.751 / +2.327 /   +0.476 / +2.222 /   +0.985 / +2.542 /
+                                                   +2.940              +2.873              +3.105
+Hold slack, func, ss / tt / ff (ns)                +0.231 / +0.108 /   +0.253 / +0.118 /   +0.258 / +0.133 /
+                                                   +0.064              +0.070              +0.081
+Mean clock arrival of ``clk``, ss / tt / ff (ns)   2.839 / 1.606 /     2.833 / 1.603 /     2.756 / 1.561 /
+                                                   1.110               1.108               1.079
+Clock insertion and skew at ss, own report         2.486 to 2.947 ns,  2.485 to 2.974 ns,  2.365 to 2.886 ns,
+                                                   0.461 ns            0.489 ns            0.521 ns
+Clock skew, sign-off's figure                      0.433 ns            0.433 ns            0.537 ns
+Clock-pin slew at tt (limit 150 ps)                136 ps              152 ps              137 ps
+Port register spread about the mean                0.275 ns            0.270 ns            0.328 ns
+Static IR drop, worst rail                         0.43% (7.8 mV)      0.43% (7.8 mV)      0.67% (12.1 mV)
+Cell area, placed cells                            1,022,952 um2,      1,022,626 um2,      1,028,653 um2,
+                                                   87,868              87,860              85,667
+Utilization of the fixed core                      47.2%               47.2%               47.4%
+Wire length                                        5,203,833 um        5,204,213 um        5,065,508 um
+Mutants caught, all / control                      96.7% / 85.0%       96.7% / 85.0%       96.7% / 90.0%
+Trunk nets passing the trunk report                246 of 246          245 of 246          222 of 222
+Hand-off read-back, comparison against flat        52 of 52, pass      52 of 52, fail      52 of 52, pass
+DRC and LVS                                        clean               clean               clean
+=================================================  ==================  ==================  ==================
+
+21 release-16 (commit a56b6a9, layout of run signoff-16)
+--------------------------------------------------------
+
+Release 1.4: after signoff-16, ``signoff run signoff/jd_engine.toml --release
+--out build/signoff_release`` ran in the same clone, at commit a56b6a9, on the
+same layout. It took 47 minutes and gave SIGNOFF PASS under the release bars,
+with the run's figures within the record's bounds of ``runs/signoff.csv`` as
+signoff-16 wrote it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_slot_cycles=1.1655e+05 synth_cells=68128 die_area_um2=8.2654e+06 core_area_um2=8.0413e+06 cell_area_um2=1.023e+06 wire_length_um=5.2038e+06 power_mw=123.68 period_ns=12.8 setup_slack_ns=0.75074 hold_slack_ns=0.064053 timed_endpoints=78014 exceptions=12 excepted_endpoints=5358 max_delays_ns=82.8
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The DRC check noted again that metal density was not checked. The pending list
+was empty for both runs.
