@@ -666,7 +666,7 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
        RTL or inferred by synthesis, and the tree only copies gates with their own
        enables (specification, sections 6.1 and 7.3).
      - Sign-off's equivalence and register checks on release 1.4's final netlist, the
-       held top-level bench and the scan shift: run signoff-13 (equivalence, RTL check and the bench's 16 runs pass, 116,546 cycles for the loaded slot, and the scan shift passes all nine chains). The
+       held top-level bench and the scan shift: run signoff-16 (equivalence, RTL check and the bench's 16 runs pass, 116,546 cycles for the loaded slot, and the scan shift passes all nine chains). The
        wrapper's assertion that a selected port is clocked failed on a copy whose gate
        took the chip select itself (testbench notes, section 1).
    * - PR-2
@@ -679,7 +679,7 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
        larger group is cut into leaves of even load, and a light gate leaf is
        balanced by size (specification, section 9.5.8).
      - The clock report at ss on sign-off's parasitics and sign-off's clock figures:
-       run power-3, 2.442 to 2.972 ns and 0.530 ns; run signoff-13 (2.485 to 2.974 ns and 0.489 ns in the clock report, 0.433 ns sign-off's figure; the clock-pin slew at tt failed at the two pins of one ungated leaf, an open item).
+       run power-3, 2.442 to 2.972 ns and 0.530 ns; run signoff-14 (2.485 to 2.974 ns and 0.489 ns in the clock report, 0.433 ns sign-off's figure; the clock-pin slew at tt failed at the two pins of one ungated leaf); run signoff-16, with the leaves sized within 0.20 ns on the routed trunks (2.486 to 2.947 ns and 0.461 ns, 0.433 ns sign-off's figure, clock-pin slew 136 ps at tt).
    * - PR-3
      - The goal needs 40.2 mW. The port gates give 37.8 mW at most, leaving 132.4 mW,
        and the plan gave no figure for the register gates. The plan's table added to
@@ -690,7 +690,7 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
        gates.
      - Runs power-1 (170.164 mW, parts add to the report), power-2 (134.017 mW after
        the port gates, an estimate on the typical-only SRAM model) and power-3
-       (123.245 mW with the register gates); run signoff-13 (123.544 mW, within the goal).
+       (123.245 mW with the register gates); runs signoff-14 (123.544 mW) and signoff-16 (123.683 mW), within the goal.
    * - PR-4
      - The plan moved the list of open items to the testbench folder, so that a
        release at 131 mW could not list its miss in ``signoff/pending``.
@@ -726,4 +726,4 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
      - A leaf buffer of the buffer family stands above each port's gate and is sized
        for the arrival at the SRAM pin (specification, section 9.5.8).
      - Run power-2 (flow's figure 2.358 to 3.125 ns), run power-3 (clock report,
-       SRAM pins 2.795 to 2.972 ns) and run signoff-13 (SRAM pins 2.790 to 2.974 ns at ss).
+       SRAM pins 2.795 to 2.972 ns) and run signoff-16 (SRAM pins 2.793 to 2.947 ns at ss).

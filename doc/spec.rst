@@ -2142,22 +2142,24 @@ release 1.4, each from its own run (``flow/power_parts.py``, ``make power-parts`
 The SRAM part rests on the macro's typical-only model, which charges a deselected
 edge as much as a selected one, so its gain is an estimate.
 
-=====================================================  ============  ============  ============
-Part (mW)                                              release 1.3   port gates    register
+=====================================================  ============  ============  ============  ============
+Part (mW)                                              release 1.3   port gates    register      release 1.4
                                                        (power-1)     (power-2)     gates
-                                                                                   (signoff-14)
-=====================================================  ============  ============  ============
-SRAM, the specification's 5 mW per SRAM                50.000        50.000        50.000
-SRAM, the macro model (estimate)                       43.414        5.839         5.835
-Enable flops (``sedfxtp``)                             14.424        14.432        5.911
-Other flops                                            17.361        17.227        17.635
-Clock tree cells                                       17.992        18.479        17.028
-Clock gates, copies included                           8.743         8.969         8.412
-Other logic                                            18.232        19.070        18.722
-Total                                                  170.164       134.017       123.544
-=====================================================  ============  ============  ============
+                                                                                   (signoff-14)  (signoff-16)
+=====================================================  ============  ============  ============  ============
+SRAM, the specification's 5 mW per SRAM                50.000        50.000        50.000        50.000
+SRAM, the macro model (estimate)                       43.414        5.839         5.835         5.835
+Enable flops (``sedfxtp``)                             14.424        14.432        5.911         5.911
+Other flops                                            17.361        17.227        17.635        17.634
+Clock tree cells                                       17.992        18.479        17.028        17.145
+Clock gates, copies included                           8.743         8.969         8.412         8.434
+Other logic                                            18.232        19.070        18.722        18.724
+Total                                                  170.164       134.017       123.544       123.683
+=====================================================  ============  ============  ============  ============
 
-The SRAM port gates (section 6.1) recover the model's clock energy of the
+Release 1.4 (signoff-16) differs from signoff-14 by the leaves sized within
+0.20 ns on the routed trunks (section 9.5.2), which cost the clock tree cells
+0.12 mW. The SRAM port gates (section 6.1) recover the model's clock energy of the
 deselected edges, since the ports hold a request in 12.9% of cycles on average. The
 register gates (section 7.3) put 2,437 enable flops behind gates of their groups,
 whose enables are set in 18 to 23% of the cycles of the lanes' accumulators and
