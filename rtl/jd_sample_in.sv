@@ -179,12 +179,20 @@ module jd_sample_in #(
   // Ready
   // ==========================================================================
 
-  logic ready_next;
-  logic count_room;
+  // Room is counted with and without a transfer at the pin in this cycle, so
+  // that only a real transfer uses it up. smp_valid arrives late and only
+  // selects between the two.
+  logic        pin_take;
+  logic [12:0] arrived_next;
+  logic        room_with_take;
+  logic        room_without_take;
+  logic        ready_next;
 
-  assign count_room = (arrived_q + 13'(port_take) + 13'(smp_ready)) < 13'(jd_pkg::SLOT_SAMPLES);
-  assign ready_next = ~slot_busy | slot_ending
-                    | (count_room & ((skid_count_next + 2'(smp_ready)) <= 2'd1));
+  assign pin_take          = smp_valid & smp_ready;
+  assign arrived_next      = arrived_q + 13'(port_take);
+  assign room_with_take    = (arrived_next + 13'd1 < 13'(jd_pkg::SLOT_SAMPLES)) & (skid_count_next == 2'd0);
+  assign room_without_take = (arrived_next < 13'(jd_pkg::SLOT_SAMPLES)) & (skid_count_next <= 2'd1);
+  assign ready_next        = ~slot_busy | slot_ending | (pin_take ? room_with_take : room_without_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
