@@ -82,7 +82,7 @@ module jd_engine #(
     .rst_out_n (rst_reg_n)
   );
 
-  // The core reset seen on reg_clk only holds back the acknowledge.
+  // The core reset seen on reg_clk holds back the acknowledge.
   jd_reset_sync u_rst_core_reg (
     .clk       (reg_clk),
     .rst_in_n  (rst_n),

@@ -57,11 +57,14 @@ module jd_reg_port (
 
   logic   req_rise;
   logic   serve;
-  logic   finish;
+  logic   take_ack;
 
+  // core_rst_n asserts at any time, so reg_ack_q alone samples it, and the
+  // rest of the handshake follows reg_ack_q one edge later. Either way that
+  // flop resolves, the request is acknowledged or performed again.
   assign req_rise = reg_req & ~req_prev_q;
   assign serve    = (state_q == IDLE) & (req_rise | pending_q) & ~ack_sync;
-  assign finish   = (state_q == REQ) & ack_sync & core_rst_n;
+  assign take_ack = (state_q == REQ) & ack_sync & ~reg_ack_q;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,10 +88,16 @@ module jd_reg_port (
         end
 
         REQ: begin
-          if (finish) begin
+          if (reg_ack_q) begin
             req_to_core_q <= 1'b0;
-            reg_ack_q     <= 1'b1;
-            state_q       <= ACK;
+            if (reg_req) begin
+              state_q <= ACK;
+            end else begin
+              reg_ack_q <= 1'b0;
+              state_q   <= DONE;
+            end
+          end else if (take_ack && core_rst_n) begin
+            reg_ack_q <= 1'b1;
           end
         end
 
@@ -132,7 +141,7 @@ module jd_reg_port (
       hold_addr_q  <= reg_addr;
       hold_wdata_q <= reg_wdata;
     end
-    if (finish) begin
+    if (take_ack) begin
       rdata_q <= core_rdata;
     end
   end
