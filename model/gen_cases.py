@@ -89,8 +89,8 @@ CASES = {
     # As rail, with four codes of three users. Code 2's pivot clips, and in
     # the backward passes of stage 0 the partial lane sum of an odd unknown
     # in the chain passes the 32-bit rail while its last term brings the full
-    # sum back to about 2^29, so the full sum read after the restart is off
-    # the rail (18 unknowns over both fields).
+    # sum back to about 2^29 (18 unknowns over both fields), which only an
+    # exact read of the partial sum gets right.
     "rail_return": {
         "seed": 169,
         "codes": [2, 3, 8, 12],

@@ -10,11 +10,8 @@ import sys
 import jd_model as jd
 
 # Counts measured on the RTL. The pivot unit starts each factorization job once
-# its operands are ready, and no rule of the order gives the count. The model
-# does not count the restart of an unknown whose partial lane sum is read at
-# the 32-bit rail, so a bench slot with restarts adds the cycles that they took
-# in the pivot unit's trace.
-from jd_cycles_tables import FACTORIZATION, PASS_MEASURED, RESTARTS, RESTART_CYCLES
+# its operands are ready, and no rule of the order gives the count.
+from jd_cycles_tables import FACTORIZATION, PASS_MEASURED
 
 # =============================================================================
 # Schedule constants
@@ -66,7 +63,8 @@ BENCH_SLOTS = [
     ("few", "few", 0x6100, 32576),
     ("zf", "zf", 0x0000, 80172),
     ("clip", "clip", 0x0000, 70418),
-    ("clip", "rail", 0x0000, 92593),
+    ("clip", "rail", 0x0000, 80170),
+    ("clip", "rail_return", 0x0000, 52162),
 ]
 
 
@@ -282,12 +280,9 @@ def check(cases):
             failures += 1
             continue
         cycles = case_cycles(directory, moved)
-        restarts = RESTART_CYCLES.get(name, 0)
-        if cycles + restarts != measured:
+        if cycles != measured:
             verdict = "FAIL"
             failures += 1
-        elif restarts:
-            verdict = "match with %d cycles of %d restarts" % (restarts, RESTARTS[name])
         else:
             verdict = "match"
         print("%-9s %-9s %-7s %9d %9d %+7d  %s"

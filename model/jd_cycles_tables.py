@@ -17,11 +17,6 @@ FACTORIZATION = [0, 139, 272, 374, 491, 615, 778, 973, 1156,
 # Substitution passes that differ from the six-cycle recurrence
 PASS_MEASURED = {13: 1776, 14: 1883, 15: 1995}
 
-# Restarts in the slots of the test cases and the cycles that they add
-RESTARTS = {"rail": 685, "rail_return": 319}
-
-RESTART_CYCLES = {"rail": 12423, "rail_return": 4935}
-
 # Content of each input: the first 16 hex digits of a SHA-256 over the
 # name and SHA-256 of each of its files, a case folder's in name order
 INPUTS = {
@@ -32,26 +27,26 @@ INPUTS = {
     "rtl/jd_clock_gate.sv":                    "bb18c0ac69352664",
     "rtl/jd_sram_512x32.sv":                   "5f7538827dd446fe",
     "rtl/jd_che_port.sv":                      "aae78145b8b212ec",
-    "rtl/jd_reg_port.sv":                      "749764b9495ce7bb",
+    "rtl/jd_reg_port.sv":                      "15d7216b7ee83687",
     "rtl/jd_registers.sv":                     "9f96de5059ac10a2",
     "rtl/jd_symbol_out.sv":                    "85614e93da1bfdec",
     "rtl/jd_sample_window.sv":                 "f55753eb70977337",
-    "rtl/jd_sample_in.sv":                     "41e1a0254c38283e",
+    "rtl/jd_sample_in.sv":                     "2d04743db49db1f8",
     "rtl/jd_response_gen.sv":                  "35809b2bc107e8af",
-    "rtl/jd_lane.sv":                          "0e77cfb795200d55",
-    "rtl/jd_lane_feed.sv":                     "e09cc577d62fef81",
+    "rtl/jd_lane.sv":                          "a4d274d738669018",
+    "rtl/jd_lane_feed.sv":                     "1d0efbbf3ea0c294",
     "rtl/jd_sequencer.sv":                     "5ca4a531c14a80b0",
     "rtl/jd_rsqrt.sv":                         "38f12be9667e22fa",
     "rtl/jd_scale.sv":                         "8bb09b0242bfe9ab",
-    "rtl/jd_pivot.sv":                         "bdd79225367097b2",
+    "rtl/jd_pivot.sv":                         "fcaa64cf7f625ebe",
     "rtl/jd_selector.sv":                      "b82102051c5bc5d7",
-    "rtl/jd_engine.sv":                        "7b8ce4b1cff9547c",
+    "rtl/jd_engine.sv":                        "e6dd41019e371e2b",
     "tb/jd_port_monitor.sv":                   "3085be0368459e73",
     "tb/jd_engine_tb.sv":                      "3ad5d65487d664b3",
-    "tb/jd_pivot_trace.sv":                    "9c002de19664115b",
-    "model/gen_cycle_tables.py":               "544b1140b182c6fc",
-    "model/gen_cases.py":                      "3bf39eaf48f461fa",
-    "model/jd_cycles.py":                      "bb0018b82fce95a2",
+    "tb/jd_pivot_trace.sv":                    "ebc836242f20661e",
+    "model/gen_cycle_tables.py":               "80c3e5a894716674",
+    "model/gen_cases.py":                      "329f5d3d0bf5fa53",
+    "model/jd_cycles.py":                      "e152c202b1b5de2c",
     "model/jd_model.py":                       "2b95298c3992df87",
     "tests/cases/c8/":                         "8f611487de519d5b",
     "tests/cases/clip/":                       "8023784ccfe4d275",

@@ -559,6 +559,7 @@ module jd_engine #(
   logic                   be_done;
 
   logic [LANES-1:0][63:0] lane_rd_data;
+  logic [LANES-1:0][11:0] lane_rd_ext;
 
   // Only lane 0 holds a diagonal, so only lane 0 has the raw read.
   // verilator lint_off UNUSEDSIGNAL
@@ -666,6 +667,7 @@ module jd_engine #(
   logic [1:0]             pivot_lane_rd_acc;
   logic [4:0]             pivot_lane_rd_shift;
   logic                   pivot_lane_rd_wide;
+  logic                   pivot_lane_rd_exact;
 
   logic                   pivot_resp_p0_en;
   logic                   pivot_resp_p0_we;
@@ -730,7 +732,9 @@ module jd_engine #(
     .lane_rd_acc       (pivot_lane_rd_acc),
     .lane_rd_shift     (pivot_lane_rd_shift),
     .lane_rd_wide      (pivot_lane_rd_wide),
+    .lane_rd_exact     (pivot_lane_rd_exact),
     .lane_rd_data      (lane_rd_data),
+    .lane_rd_ext       (lane_rd_ext),
     .lane_rd_raw       (lane_rd_raw[0]),
     .resp_p0_en        (pivot_resp_p0_en),
     .resp_p0_we        (pivot_resp_p0_we),
@@ -924,6 +928,7 @@ module jd_engine #(
   logic [1:0]             lane_rd_acc;
   logic [4:0]             lane_rd_shift;
   logic                   lane_rd_wide;
+  logic                   lane_rd_exact;
 
   // Ports an engine never drives are tied off here.
   jd_lane_feed #(
@@ -983,6 +988,7 @@ module jd_engine #(
     .pivot_lane_rd_acc       (pivot_lane_rd_acc),
     .pivot_lane_rd_shift     (pivot_lane_rd_shift),
     .pivot_lane_rd_wide      (pivot_lane_rd_wide),
+    .pivot_lane_rd_exact     (pivot_lane_rd_exact),
     .pivot_resp_p0_en        (pivot_resp_p0_en),
     .pivot_resp_p0_we        (pivot_resp_p0_we),
     .pivot_resp_p0_addr      (pivot_resp_p0_addr),
@@ -1064,6 +1070,7 @@ module jd_engine #(
     .lane_rd_acc             (lane_rd_acc),
     .lane_rd_shift           (lane_rd_shift),
     .lane_rd_wide            (lane_rd_wide),
+    .lane_rd_exact           (lane_rd_exact),
 
     .resp_p0_en              (resp_p0_en),
     .resp_p0_we              (resp_p0_we),
@@ -1112,8 +1119,10 @@ module jd_engine #(
       .rd_acc    (lane_rd_acc),
       .rd_shift  (lane_rd_shift),
       .rd_wide   (lane_rd_wide),
+      .rd_exact  (lane_rd_exact),
       .rd_ready  (lane_rd_ready[lane]),
       .rd_data   (lane_rd_data[lane]),
+      .rd_ext    (lane_rd_ext[lane]),
       .rd_raw    (lane_rd_raw[lane])
     );
   end

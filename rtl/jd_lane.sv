@@ -24,9 +24,11 @@ module jd_lane #(
   input  logic [1:0]  rd_acc,
   input  logic [4:0]  rd_shift,
   input  logic        rd_wide,
+  input  logic        rd_exact,
 
   output logic        rd_ready,
   output logic [63:0] rd_data,
+  output logic [11:0] rd_ext,
   output logic [39:0] rd_raw
 );
 
@@ -48,6 +50,7 @@ module jd_lane #(
   logic [1:0]         rd_acc_0;
   logic [4:0]         rd_shift_0;
   logic               rd_wide_0;
+  logic               rd_exact_0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -90,6 +93,7 @@ module jd_lane #(
     rd_acc_0   <= rd_acc;
     rd_shift_0 <= rd_shift;
     rd_wide_0  <= rd_wide;
+    rd_exact_0 <= rd_exact;
   end
 
   // ==========================================================================
@@ -132,6 +136,7 @@ module jd_lane #(
   logic [1:0]         rd_acc_1;
   logic [4:0]         rd_shift_1;
   logic               rd_wide_1;
+  logic               rd_exact_1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,6 +163,7 @@ module jd_lane #(
     rd_acc_1   <= rd_acc_0;
     rd_shift_1 <= rd_shift_0;
     rd_wide_1  <= rd_wide_0;
+    rd_exact_1 <= rd_exact_0;
   end
 
   // ==========================================================================
@@ -185,6 +191,7 @@ module jd_lane #(
   logic [1:0]         rd_acc_2;
   logic [4:0]         rd_shift_2;
   logic               rd_wide_2;
+  logic               rd_exact_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,6 +212,7 @@ module jd_lane #(
     rd_acc_2   <= rd_acc_1;
     rd_shift_2 <= rd_shift_1;
     rd_wide_2  <= rd_wide_1;
+    rd_exact_2 <= rd_exact_1;
   end
 
   // ==========================================================================
@@ -291,6 +299,7 @@ module jd_lane #(
   logic signed [40:0] round_q_3;
   logic [4:0]         rd_shift_3;
   logic               rd_wide_3;
+  logic               rd_exact_3;
 
   assign half = (rd_shift_2 == 5'd0) ? 41'sd0 : (41'sd1 <<< (rd_shift_2 - 5'd1));
 
@@ -307,12 +316,14 @@ module jd_lane #(
     round_q_3  <= 41'($signed(acc_q_all[rd_acc_2])) + half;
     rd_shift_3 <= rd_shift_2;
     rd_wide_3  <= rd_wide_2;
+    rd_exact_3 <= rd_exact_2;
   end
 
   logic               rd_valid_4;
   logic signed [40:0] shift_i_4;
   logic signed [40:0] shift_q_4;
   logic               rd_wide_4;
+  logic               rd_exact_4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -325,13 +336,17 @@ module jd_lane #(
   always_ff @(posedge clk) begin
     shift_i_4 <= round_i_3 >>> rd_shift_3;
     shift_q_4 <= round_q_3 >>> rd_shift_3;
-    rd_wide_4 <= rd_wide_3;
+    rd_wide_4  <= rd_wide_3;
+    rd_exact_4 <= rd_exact_3;
   end
 
   function automatic logic [31:0] saturate(input logic signed [40:0] value,
-                                           input logic               wide);
+                                           input logic               wide,
+                                           input logic               exact);
     logic [31:0] result;
-    if (wide) begin
+    if (exact) begin
+      result = value[31:0];
+    end else if (wide) begin
       if (value > 41'sh0_7FFF_FFFF) begin
         result = 32'h7FFF_FFFF;
       end else if (value < -41'sh0_8000_0000) begin
@@ -359,7 +374,8 @@ module jd_lane #(
     end
   end
 
-  // rd_data holds its value until the next read completes.
+  // rd_data holds its value until the next read completes. An exact read
+  // leaves the low 32 bits unsaturated and gives bits 37 to 32 on rd_ext.
   logic read_clk;
 
   jd_clock_gate u_read_gate (
@@ -370,7 +386,20 @@ module jd_lane #(
   );
 
   always_ff @(posedge read_clk) begin
-    rd_data <= {saturate(shift_i_4, rd_wide_4), saturate(shift_q_4, rd_wide_4)};
+    rd_data <= {saturate(shift_i_4, rd_wide_4, rd_exact_4), saturate(shift_q_4, rd_wide_4, rd_exact_4)};
+    rd_ext  <= {shift_i_4[37:32], shift_q_4[37:32]};
   end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // verilator lint_off SYNCASYNCNET
+  exact_read_in_range : assert property (@(posedge clk) disable iff (!rst_n)
+    (rd_valid_4 && rd_exact_4) |->
+      (shift_i_4 >= -41'sh20_0000_0000 && shift_i_4 < 41'sh20_0000_0000 &&
+       shift_q_4 >= -41'sh20_0000_0000 && shift_q_4 < 41'sh20_0000_0000))
+    else $error("lane: exact read out of 38 bits");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

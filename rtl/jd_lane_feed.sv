@@ -61,6 +61,7 @@ module jd_lane_feed #(
   input  logic [1:0]             pivot_lane_rd_acc,
   input  logic [4:0]             pivot_lane_rd_shift,
   input  logic                   pivot_lane_rd_wide,
+  input  logic                   pivot_lane_rd_exact,
   input  logic                   pivot_resp_p0_en,
   input  logic                   pivot_resp_p0_we,
   input  logic [8:0]             pivot_resp_p0_addr,
@@ -145,6 +146,7 @@ module jd_lane_feed #(
   output logic [1:0]             lane_rd_acc,
   output logic [4:0]             lane_rd_shift,
   output logic                   lane_rd_wide,
+  output logic                   lane_rd_exact,
 
   // Shared memories
   output logic                   resp_p0_en,
@@ -173,7 +175,7 @@ module jd_lane_feed #(
   output logic [8:0]             corr_p1_addr
 );
 
-  localparam int LANE_BITS   = 16 + 2 * LANES * 32;
+  localparam int LANE_BITS   = 17 + 2 * LANES * 32;
   localparam int MEMORY_BITS = 53;
 
   // ==========================================================================
@@ -188,17 +190,19 @@ module jd_lane_feed #(
   assign front_lane = {front_lane_op_valid, front_lane_op_a, front_lane_op_b,
                        front_lane_op_conj_a, front_lane_op_conj_b, front_lane_op_neg,
                        front_lane_op_clear, front_lane_op_acc, front_lane_rd_valid,
-                       front_lane_rd_acc, front_lane_rd_shift, front_lane_rd_wide};
+                       front_lane_rd_acc, front_lane_rd_shift, front_lane_rd_wide, 1'b0};
 
   assign pivot_lane = {pivot_lane_op_valid, pivot_lane_op_a, pivot_lane_op_b,
                        pivot_lane_op_conj_a, pivot_lane_op_conj_b, pivot_lane_op_neg,
                        pivot_lane_op_clear, pivot_lane_op_acc, pivot_lane_rd_valid,
-                       pivot_lane_rd_acc, pivot_lane_rd_shift, pivot_lane_rd_wide};
+                       pivot_lane_rd_acc, pivot_lane_rd_shift, pivot_lane_rd_wide,
+                       pivot_lane_rd_exact};
 
   assign selector_lane = {selector_lane_op_valid, selector_lane_op_a, selector_lane_op_b,
                           selector_lane_op_conj_a, selector_lane_op_conj_b, selector_lane_op_neg,
                           selector_lane_op_clear, selector_lane_op_acc, selector_lane_rd_valid,
-                          selector_lane_rd_acc, selector_lane_rd_shift, selector_lane_rd_wide};
+                          selector_lane_rd_acc, selector_lane_rd_shift, selector_lane_rd_wide,
+                          1'b0};
 
   // With no owner, every command and request is zero.
   assign lane = ({LANE_BITS{own_front}} & front_lane)
@@ -207,7 +211,7 @@ module jd_lane_feed #(
 
   assign {lane_op_valid, lane_op_a, lane_op_b, lane_op_conj_a, lane_op_conj_b, lane_op_neg,
           lane_op_clear, lane_op_acc, lane_rd_valid, lane_rd_acc, lane_rd_shift,
-          lane_rd_wide} = lane;
+          lane_rd_wide, lane_rd_exact} = lane;
 
   // ==========================================================================
   // Shared memory requests

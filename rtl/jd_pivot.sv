@@ -39,7 +39,9 @@ module jd_pivot #(
   output logic [1:0]             lane_rd_acc,
   output logic [4:0]             lane_rd_shift,
   output logic                   lane_rd_wide,
+  output logic                   lane_rd_exact,
   input  logic [LANES-1:0][63:0] lane_rd_data,
+  input  logic [LANES-1:0][11:0] lane_rd_ext,
   input  logic [39:0]            lane_rd_raw,
 
   // Shared memories, through the lane feed
@@ -140,13 +142,11 @@ module jd_pivot #(
   endfunction
 
   // sat16(base + rnd(value, 14)), the coarse step of the scaled store
-  function automatic logic [15:0] coarse(input logic signed [33:0] value,
+  function automatic logic [15:0] coarse(input logic signed [38:0] value,
                                          input logic signed [16:0] base);
-    return saturate16(((value + 34'sd8192) >>> 14) + 34'(base));
-  endfunction
-
-  function automatic logic rail(input logic [31:0] value);
-    return (value == 32'h7FFF_FFFF) || (value == 32'h8000_0000);
+    logic signed [38:0] rounded;
+    rounded = (value + 39'sd8192) >>> 14;
+    return saturate16(34'(rounded) + 34'(base));
   endfunction
 
   // ==========================================================================
@@ -1165,32 +1165,20 @@ module jd_pivot #(
   // Substitution: fast path state
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    SLOW_IDLE  = 2'd0,
-    SLOW_DRAIN = 2'd1,
-    SLOW_OP    = 2'd2,
-    SLOW_READ  = 2'd3
-  } slow_t;
-
   logic [2:0] fp_phase_q;
   logic       fp_run_q;
   logic [8:0] fp_lin_q;
   chain_t     fp_at_q;
   chain_t     fp_ahead_q [3];
-  logic       fp_final_q;
   logic       fp_no_term_q;
   logic [8:0] produced_q;
   logic [2:0] prologue_q;
-  slow_t      slow_q;
-  logic [2:0] slow_count_q;
   logic       fp_start;
-  logic       fp_abort;
   logic       fp_produce;
   logic       pass_end;
 
   logic [1:0] fp_slot;
   logic [1:0] fp_slot_q;
-  logic [1:0] fp_lane;
   logic [3:0] fp_position;
   logic [4:0] fp_symbol;
   chain_t     fp_next_at;
@@ -1198,7 +1186,6 @@ module jd_pivot #(
   logic       fp_next_exists;
 
   assign fp_slot          = fp_slot_q;
-  assign fp_lane          = fp_at_q.index[1:0];
   assign fp_position      = position_of(sb_forward_q, fp_at_q.index, last_position);
   assign fp_symbol        = symbol_of(sb_forward_q, fp_at_q.symbol);
   assign fp_next_at       = fp_ahead_q[0];
@@ -1214,9 +1201,7 @@ module jd_pivot #(
 
   part_t       pt_state_q [2];
   logic [2:0]  pt_count_q [2];
-  logic [63:0] pt_data_q  [2];
-  logic        pt_rail_q  [2];
-  logic        pt_final_q [2];
+  logic [75:0] pt_data_q  [2];
 
   logic        fp_part_usable;
   logic        fp_index;
@@ -1226,7 +1211,7 @@ module jd_pivot #(
                           (pt_state_q[fp_index] == PART_PENDING && pt_count_q[fp_index] == 3'd0);
 
   assign fp_start = sb_active && fp_run_q && (fp_phase_q == 3'd0) && (prologue_q == 3'd0) &&
-                    (slow_q == SLOW_IDLE) && (fp_lin_q < chain_length_q) && fp_part_usable;
+                    (fp_lin_q < chain_length_q) && fp_part_usable;
 
   // ==========================================================================
   // Substitution: reads of the partial sums
@@ -1244,7 +1229,7 @@ module jd_pivot #(
                                                    : ((order + 5'(pr_at_q.index)) < 5'd2);
   assign pr_slot        = slot_of(pr_at_q, groups_per_symbol);
 
-  assign pr_go   = sb_active && (prologue_q == 3'd0) && (slow_q == SLOW_IDLE) &&
+  assign pr_go   = sb_active && (prologue_q == 3'd0) &&
                    (pr_lin_q < chain_length_q) && (pt_state_q[pr_lin_q[0]] == PART_EMPTY) &&
                    (pr_empty_range ||
                     (sl_valid_q[pr_slot] && sl_done_q[pr_slot] && sl_wait_q[pr_slot] == 3'd0 &&
@@ -1255,12 +1240,11 @@ module jd_pivot #(
   // Substitution: op selection
   // ==========================================================================
 
-  typedef enum logic [2:0] {
-    OP_FACTOR  = 3'd0,
-    OP_NORMAL  = 3'd1,
-    OP_URGENT1 = 3'd2,
-    OP_URGENT2 = 3'd3,
-    OP_SLOW    = 3'd4
+  typedef enum logic [1:0] {
+    OP_FACTOR  = 2'd0,
+    OP_NORMAL  = 2'd1,
+    OP_URGENT1 = 2'd2,
+    OP_URGENT2 = 2'd3
   } op_kind_t;
 
   typedef struct packed {
@@ -1305,7 +1289,7 @@ module jd_pivot #(
 
   assign ug1_go = sb_active && (fp_phase_q == 3'd1) && (fp_lin_q + 9'd2 < chain_length_q) &&
                   (ug1_at.symbol - fp_at_q.symbol <= 6'd1);
-  assign ug2_go = sb_active && (fp_phase_q == 3'd2) && !fp_abort &&
+  assign ug2_go = sb_active && (fp_phase_q == 3'd2) &&
                   (fp_lin_q + 9'd3 < chain_length_q) && (ug2_at.index[1:0] == 2'd0) &&
                   (ug2_at.symbol - fp_at_q.symbol <= 6'd1);
 
@@ -1317,7 +1301,7 @@ module jd_pivot #(
   logic [1:0] ns_slot;
 
   // Urgent ops take the selection slots of phases 1 and 2 when they have lanes.
-  assign ns_blocked = ug1_go || ug2_go || (slow_q != SLOW_IDLE);
+  assign ns_blocked = ug1_go || ug2_go;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -1334,14 +1318,6 @@ module jd_pivot #(
     ns_go = ns_go && sb_active && !ns_blocked;
   end
 
-  // Slow op: the term of the unknown before, on the lane of this unknown
-  chain_t     fp_prev_at;
-  logic       slow_go;
-
-  assign fp_prev_at = (fp_at_q.index == 4'd0) ? chain_t'({fp_at_q.symbol - 6'd1, last_position})
-                                              : chain_t'({fp_at_q.symbol, fp_at_q.index - 4'd1});
-  assign slow_go    = sb_active && (slow_q == SLOW_OP);
-
   // One op selection a cycle, with its op_a reads on port 1 of the banks
   chain_t     sel_target;
   chain_t     sel_source;
@@ -1357,14 +1333,7 @@ module jd_pivot #(
     sel_source = fp_at_q;
     sel_mask   = 4'd0;
     sel_slot   = 2'd0;
-    if (slow_go) begin
-      sel_go     = 1'b1;
-      sel_kind   = OP_SLOW;
-      sel_target = chain_t'({fp_at_q.symbol, fp_at_q.index & 4'hC});
-      sel_source = fp_prev_at;
-      sel_mask   = 4'(1) << fp_lane;
-      sel_slot   = fp_slot;
-    end else if (ug1_go) begin
+    if (ug1_go) begin
       sel_go     = 1'b1;
       sel_kind   = OP_URGENT1;
       sel_target = chain_t'({ug1_at.symbol, ug1_at.index & 4'hC});
@@ -1441,10 +1410,6 @@ module jd_pivot #(
   // ==========================================================================
 
   op_entry_t op_stage_q [4];
-  logic      op_pending;
-
-  assign op_pending = op_stage_q[0].valid || op_stage_q[1].valid ||
-                      op_stage_q[2].valid || op_stage_q[3].valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1455,17 +1420,6 @@ module jd_pivot #(
       op_stage_q[0] <= op_new;
       for (int k = 1; k < 4; k++) begin
         op_stage_q[k] <= op_stage_q[k-1];
-      end
-      // An abandoned unknown takes its urgent ops back.
-      if (fp_abort) begin
-        for (int k = 0; k < 3; k++) begin
-          if (op_stage_q[k].kind == OP_URGENT1 || op_stage_q[k].kind == OP_URGENT2) begin
-            op_stage_q[k+1].valid <= 1'b0;
-          end
-        end
-        if (op_new.kind == OP_URGENT1 || op_new.kind == OP_URGENT2) begin
-          op_stage_q[0].valid <= 1'b0;
-        end
       end
     end
   end
@@ -1536,14 +1490,16 @@ module jd_pivot #(
   assign lane_op_clear  = op_clear_q;
   assign lane_op_acc    = op_acc_q;
 
-  // Reads: every read takes the full sum, saturated to 32 bits
+  // Reads: a factorization read takes the full sum saturated to 32 bits, and
+  // a partial sum of the substitution is read exact.
   logic       rd_valid_q;
   logic [1:0] rd_acc_q;
+  logic       rd_exact_q;
   logic       rd_go;
   logic [1:0] rd_acc;
-  logic       slow_read;
+  logic       rd_partial;
 
-  assign slow_read = sb_active && (slow_q == SLOW_READ) && (slow_count_q == 3'd0);
+  assign rd_partial = pr_read && !(rq_pop && !rq_top.zero);
 
   always_comb begin
     rd_go  = 1'b0;
@@ -1551,9 +1507,6 @@ module jd_pivot #(
     if (rq_pop && !rq_top.zero) begin
       rd_go  = 1'b1;
       rd_acc = rq_top.acc;
-    end else if (slow_read) begin
-      rd_go  = 1'b1;
-      rd_acc = fp_slot;
     end else if (pr_read) begin
       rd_go  = 1'b1;
       rd_acc = pr_slot;
@@ -1564,10 +1517,12 @@ module jd_pivot #(
     if (!rst_n) begin
       rd_valid_q <= 1'b0;
       rd_acc_q   <= 2'd0;
+      rd_exact_q <= 1'b0;
     end else begin
       rd_valid_q <= rd_go;
       if (rd_go) begin
-        rd_acc_q <= rd_acc;
+        rd_acc_q   <= rd_acc;
+        rd_exact_q <= rd_partial;
       end
     end
   end
@@ -1576,6 +1531,7 @@ module jd_pivot #(
   assign lane_rd_acc   = rd_acc_q;
   assign lane_rd_shift = 5'd0;
   assign lane_rd_wide  = 1'b1;
+  assign lane_rd_exact = rd_exact_q;
 
   // Arrival of substitution reads, seven cycles after the decision
   logic [6:0] rt_valid_q;
@@ -1591,7 +1547,7 @@ module jd_pivot #(
       for (int k = 0; k < 6; k++) begin
         rt_valid_q[k] <= rt_valid_q[k+1];
       end
-      rt_valid_q[6] <= (slow_read || pr_read) && !(rq_pop && !rq_top.zero);
+      rt_valid_q[6] <= rd_partial;
     end
   end
 
@@ -1600,8 +1556,8 @@ module jd_pivot #(
       rt_index_q[k] <= rt_index_q[k+1];
       rt_lane_q[k]  <= rt_lane_q[k+1];
     end
-    rt_index_q[6] <= slow_read ? fp_index : pr_lin_q[0];
-    rt_lane_q[6]  <= slow_read ? fp_lane : pr_at_q.index[1:0];
+    rt_index_q[6] <= pr_lin_q[0];
+    rt_lane_q[6]  <= pr_at_q.index[1:0];
   end
 
   // ==========================================================================
@@ -1621,7 +1577,7 @@ module jd_pivot #(
 
   assign pf_first    = sb_active && (prologue_q == 3'd6);
   assign pf_term_go  = sb_active && (fp_phase_q == 3'd1) && fp_next_exists;
-  assign pf_rho_go   = (sb_active && (fp_phase_q == 3'd2) && fp_next_exists && !fp_abort) ||
+  assign pf_rho_go   = (sb_active && (fp_phase_q == 3'd2) && fp_next_exists) ||
                        pf_first;
   assign pf_at       = pf_first ? chain_t'(10'd0) : fp_next_at;
   assign pf_position = position_of(sb_forward_q, pf_at.index, last_position);
@@ -1698,7 +1654,7 @@ module jd_pivot #(
         init_next_q <= resp_p0_rdata;
       end
     end
-    if (fp_start && !fp_final_q) begin
+    if (fp_start) begin
       init_q <= init_next_q;
     end
   end
@@ -1712,28 +1668,21 @@ module jd_pivot #(
   // start in the cycle after F5, so an unknown takes six cycles.
 
   // The first factor is the coefficient, conjugated in backward substitution.
-  // The first unknown of a pass and a restarted one have no such term. That
-  // case is kept in a register, because its select fans out over the
-  // multiplier.
+  // The first unknown of a pass has no such term. That case is kept in a
+  // register, because its select fans out over the multiplier.
   assign product_valid = fp_start;
   assign product_a     = fp_no_term_q ? 32'd0 : term_q;
   assign product_b     = scale_out_value;
 
-  logic [63:0]        f2_part;
-  logic               f2_rail;
-  logic signed [33:0] f2_sum_real;
-  logic signed [33:0] f2_sum_imag;
+  // The lane sum of an unknown holds at most 31 products of 2^31, so its
+  // exact 38-bit read loses nothing before the last term is taken off.
+  logic [75:0]        f2_part;
+  logic signed [38:0] f2_sum_real;
+  logic signed [38:0] f2_sum_imag;
 
-  // A lane sum read at a 32-bit rail may have been clipped, so the unknown is
-  // abandoned: its last term goes to the lane as well, the full sum is read
-  // again, and the unknown restarts with that sum and no fast-path term.
-  // The rail test is made as the sum arrives, since the abandon stops the
-  // urgent op that is chosen in the same cycle.
   assign f2_part     = pt_data_q[fp_index];
-  assign f2_rail     = pt_rail_q[fp_index] && !pt_final_q[fp_index];
-  assign f2_sum_real = 34'($signed(f2_part[63:32])) - product_real;
-  assign f2_sum_imag = 34'($signed(f2_part[31:0])) - product_imag;
-  assign fp_abort    = sb_active && (fp_phase_q == 3'd2) && f2_rail;
+  assign f2_sum_real = 39'($signed(f2_part[75:38])) - 39'(product_real);
+  assign f2_sum_imag = 39'($signed(f2_part[37:0])) - 39'(product_imag);
 
   logic        f3_valid_q;
   logic [31:0] f3_value_q;
@@ -1742,7 +1691,7 @@ module jd_pivot #(
     if (!rst_n) begin
       f3_valid_q <= 1'b0;
     end else begin
-      f3_valid_q <= sb_active && (fp_phase_q == 3'd2) && !f2_rail;
+      f3_valid_q <= sb_active && (fp_phase_q == 3'd2);
     end
   end
 
@@ -1789,18 +1738,13 @@ module jd_pivot #(
     if (!rst_n) begin
       fp_phase_q   <= 3'd0;
       fp_run_q     <= 1'b0;
-      fp_final_q   <= 1'b0;
       fp_no_term_q <= 1'b1;
-      slow_q       <= SLOW_IDLE;
-      slow_count_q <= 3'd0;
       prologue_q   <= 3'd0;
       sb_forward_q <= 1'b1;
     end else if (pass_setup) begin
       fp_phase_q   <= 3'd0;
       fp_run_q     <= 1'b1;
-      fp_final_q   <= 1'b0;
       fp_no_term_q <= 1'b1;
-      slow_q       <= SLOW_IDLE;
       prologue_q   <= 3'd6;
       sb_forward_q <= !(sb_active && sb_forward_q);
     end else if (sb_active) begin
@@ -1809,34 +1753,13 @@ module jd_pivot #(
       end
       if (fp_start) begin
         fp_phase_q   <= 3'd1;
-        fp_final_q   <= 1'b0;
         fp_no_term_q <= (fp_lin_q == 9'd0);
-      end else if (fp_abort) begin
-        fp_phase_q   <= 3'd0;
-        fp_final_q   <= 1'b1;
-        fp_no_term_q <= 1'b1;
-        slow_q       <= SLOW_DRAIN;
       end else if (fp_phase_q == 3'd5) begin
         fp_phase_q   <= 3'd0;
-        fp_no_term_q <= fp_final_q;
+        fp_no_term_q <= 1'b0;
       end else if (fp_phase_q != 3'd0) begin
         fp_phase_q <= fp_phase_q + 3'd1;
       end
-      case (slow_q)
-        SLOW_DRAIN: if (!op_pending) slow_q <= SLOW_OP;
-        SLOW_OP: begin
-          slow_q       <= SLOW_READ;
-          slow_count_q <= 3'd4;
-        end
-        SLOW_READ: begin
-          if (slow_count_q == 3'd0) begin
-            slow_q <= SLOW_IDLE;
-          end else begin
-            slow_count_q <= slow_count_q - 3'd1;
-          end
-        end
-        default: ;
-      endcase
     end else begin
       fp_run_q     <= 1'b0;
       sb_forward_q <= 1'b1;
@@ -1915,7 +1838,7 @@ module jd_pivot #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      sl_issue[s] = ns_go && !fz_select && !slow_go && !ug1_go && !ug2_go && ns_slot == 2'(s);
+      sl_issue[s] = ns_go && !fz_select && !ug1_go && !ug2_go && ns_slot == 2'(s);
       if (allocate && al_slot_q == 2'(s)) begin
         sl_source_next[s] = al_low;
       end else if (sl_issue[s]) begin
@@ -1957,38 +1880,30 @@ module jd_pivot #(
   end
 
   // Partial sums
-  logic [63:0] rt_data;
+  logic [75:0] rt_data;
 
-  assign rt_data = lane_rd_data[rt_lane_q[0]];
+  assign rt_data = {lane_rd_ext[rt_lane_q[0]][11:6], lane_rd_data[rt_lane_q[0]][63:32],
+                    lane_rd_ext[rt_lane_q[0]][5:0], lane_rd_data[rt_lane_q[0]][31:0]};
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (pass_setup || !sb_active) begin
         pt_state_q[k] <= PART_EMPTY;
-      end else if (fp_abort && fp_index == 1'(k)) begin
-        pt_state_q[k] <= PART_EMPTY;
-      end else if (slow_read && fp_index == 1'(k)) begin
-        pt_state_q[k] <= PART_PENDING;
-        pt_count_q[k] <= 3'd5;
-        pt_final_q[k] <= 1'b1;
       end else if (pr_go && pr_lin_q[0] == 1'(k)) begin
         pt_state_q[k] <= pr_empty_range ? PART_READY : PART_PENDING;
         pt_count_q[k] <= 3'd5;
-        pt_final_q[k] <= 1'b0;
         if (pr_empty_range) begin
-          pt_data_q[k] <= 64'd0;
-          pt_rail_q[k] <= 1'b0;
+          pt_data_q[k] <= 76'd0;
         end
       end else begin
         if (rt_valid_q[0] && rt_index_q[0] == 1'(k)) begin
           pt_state_q[k] <= PART_READY;
           pt_data_q[k]  <= rt_data;
-          pt_rail_q[k]  <= rail(rt_data[63:32]) || rail(rt_data[31:0]);
         end
         if (pt_count_q[k] != 3'd0) begin
           pt_count_q[k] <= pt_count_q[k] - 3'd1;
         end
-        if (fp_phase_q == 3'd2 && !f2_rail && fp_index == 1'(k)) begin
+        if (fp_phase_q == 3'd2 && fp_index == 1'(k)) begin
           pt_state_q[k] <= PART_EMPTY;
         end
       end
@@ -2308,11 +2223,7 @@ module jd_pivot #(
     solve_q == (state_q == SOLVE));
 
   fast_path_no_term : assert property (@(posedge clk) disable iff (!rst_n)
-    sb_active |-> fp_no_term_q == (fp_lin_q == 9'd0 || fp_final_q));
-
-  fast_path_rail : assert property (@(posedge clk) disable iff (!rst_n)
-    (sb_active && fp_phase_q == 3'd2) |->
-      pt_rail_q[fp_index] == (rail(f2_part[63:32]) || rail(f2_part[31:0])));
+    sb_active |-> fp_no_term_q == (fp_lin_q == 9'd0));
 
   fast_path_ahead : assert property (@(posedge clk) disable iff (!rst_n)
     sb_active |-> fp_ahead_q[0] == advance(fp_at_q, 2'd1, order) &&

@@ -11,7 +11,6 @@ module jd_pivot_trace (
   input logic       factor_done,
   input logic       pass_end,
   input logic       forward,
-  input logic       restart,
   input logic       done
 );
 
@@ -34,7 +33,6 @@ module jd_pivot_trace (
       if (state == FACTOR && factor_done)         $display("PIVOT %0d factored", cycle);
       if (state == SOLVE && pass_end && forward)  $display("PIVOT %0d pass forward", cycle);
       if (state == SOLVE && pass_end && !forward) $display("PIVOT %0d pass backward", cycle);
-      if (restart)                                $display("PIVOT %0d restart", cycle);
       if (done)                                   $display("PIVOT %0d done", cycle);
     end
     state_prior <= state;
@@ -52,6 +50,5 @@ bind jd_engine jd_pivot_trace pivot_trace (
   .factor_done (u_pivot.factor_done),
   .pass_end    (u_pivot.pass_end),
   .forward     (u_pivot.sb_forward_q),
-  .restart     (u_pivot.fp_abort),
   .done        (u_pivot.done)
 );
