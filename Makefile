@@ -20,7 +20,7 @@ FLOW_HOME ?= /opt/orfs/flow
         check-handoff-fails check-trunks-fails handoff-compare cycle-tables check-cycle-tables \
         check-cycle-tables-fails check-parity-fails check-trunk-wiring check-trunk-wiring-fails \
         clock-budget clock-budget-fails clock-report-fails check-spares check-spares-fails spare-kinds \
-        spare-kinds-fails FORCE
+        spare-kinds-fails check-reset-crossing check-reset-crossing-fails FORCE
 
 # ----------------------------------------------------------------------------
 # Sources and views
@@ -131,6 +131,51 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL"; exit 1; }
 	$(synthesize)
 	@grep -h "^cells\|^area\|^worst" $(REPORTS)/synth_results.txt
+
+# ----------------------------------------------------------------------------
+# Reset crossings
+# ----------------------------------------------------------------------------
+
+# No reset may reach, through logic, a data pin of a register or SRAM that it
+# does not clear or set, on the synthesized netlist in the functional mode.
+check-reset-crossing: $(BUILD)/1_synth.v flow/check_reset_crossing.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	@CROSSING_NETLIST=$(BUILD)/1_synth.v CROSSING_REPORT=$(REPORTS)/check_reset_crossing.txt \
+	  $(RUN_LAYOUT) flow/check_reset_crossing.tcl > $(LOGS)/check_reset_crossing.log 2>&1 || \
+	  { cat $(REPORTS)/check_reset_crossing.txt; tail -n 5 $(LOGS)/check_reset_crossing.log; exit 1; }
+	@cat $(REPORTS)/check_reset_crossing.txt
+
+# The same check on a copy with the core reset gated into the D pin of a
+# register that the register port's reset clears must fail, naming that
+# register and that reset, with every other finding as on the netlist itself.
+CROSSING_SPOILED := $(BUILD)/reset_crossing_spoiled
+
+check-reset-crossing-fails: $(BUILD)/1_synth.v flow/check_reset_crossing.tcl flow/spoil_reset_crossing.tcl
+	@rm -rf $(CROSSING_SPOILED)
+	@mkdir -p $(CROSSING_SPOILED)
+	@CROSSING_NETLIST=$(BUILD)/1_synth.v CROSSING_REPORT=$(CROSSING_SPOILED)/unspoiled.txt \
+	  $(RUN_LAYOUT) flow/check_reset_crossing.tcl > $(CROSSING_SPOILED)/unspoiled.log 2>&1; \
+	  grep -q "^reset crossing: \(PASS\|FAIL\)," $(CROSSING_SPOILED)/unspoiled.txt || \
+	  { tail -n 5 $(CROSSING_SPOILED)/unspoiled.log; echo "the reset crossing check does not run on the netlist"; exit 1; }
+	@tail -n 1 $(CROSSING_SPOILED)/unspoiled.txt
+	@CROSSING_NETLIST=$(BUILD)/1_synth.v CROSSING_SPOILED=$(CROSSING_SPOILED)/1_synth.v \
+	  CROSSING_EXPECTED=$(CROSSING_SPOILED)/expected.txt $(RUN_LAYOUT) flow/spoil_reset_crossing.tcl \
+	  > $(CROSSING_SPOILED)/spoil.log 2>&1 || { tail -n 5 $(CROSSING_SPOILED)/spoil.log; exit 1; }
+	@grep "^spoil reset crossing:" $(CROSSING_SPOILED)/spoil.log
+	@if CROSSING_NETLIST=$(CROSSING_SPOILED)/1_synth.v CROSSING_REPORT=$(CROSSING_SPOILED)/spoiled.txt \
+	     $(RUN_LAYOUT) flow/check_reset_crossing.tcl > $(CROSSING_SPOILED)/spoiled.log 2>&1; then \
+	  echo "the reset crossing check passed the spoiled netlist"; exit 1; \
+	fi
+	@grep -q "^reset crossing: FAIL," $(CROSSING_SPOILED)/spoiled.txt || \
+	  { tail -n 5 $(CROSSING_SPOILED)/spoiled.log; echo "the reset crossing check does not run on the spoiled netlist"; exit 1; }
+	@grep -F -f $(CROSSING_SPOILED)/expected.txt $(CROSSING_SPOILED)/spoiled.txt || \
+	  { echo "the reset crossing check did not name the spoiled register: $$(cat $(CROSSING_SPOILED)/expected.txt)"; exit 1; }
+	@grep "^FAIL " $(CROSSING_SPOILED)/unspoiled.txt > $(CROSSING_SPOILED)/unspoiled_findings.txt; \
+	  grep "^FAIL " $(CROSSING_SPOILED)/spoiled.txt | grep -v -F -f $(CROSSING_SPOILED)/expected.txt \
+	    > $(CROSSING_SPOILED)/other_findings.txt; \
+	  diff $(CROSSING_SPOILED)/unspoiled_findings.txt $(CROSSING_SPOILED)/other_findings.txt || \
+	    { echo "the reset crossing check changed findings beyond the spoiled register"; exit 1; }
+	@echo "check-reset-crossing fails the spoiled netlist, as it must"
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan flops and power grid
@@ -1029,8 +1074,8 @@ handoff-compare: $(HANDOFF_COMPARE)
 # The sign-off command on the routed GDS, both modes and every corner, then
 # the project's own scripts. Every step runs, and the last line counts the
 # steps that failed. Open items stand in signoff/pending.
-OWN_CHECKS := check-grade check-cycle-tables check-floorplan check-spares check-spares-fails scan-shift \
-              reset-sim clock-report clock-report-fails check-sram-pins check-trunks check-trunks-fails \
+OWN_CHECKS := check-grade check-cycle-tables check-reset-crossing check-reset-crossing-fails check-floorplan \
+              check-spares check-spares-fails scan-shift reset-sim clock-report clock-report-fails check-sram-pins check-trunks check-trunks-fails \
               check-trunk-wiring check-trunk-wiring-fails check-parity-fails handoff check-handoff \
               handoff-compare
 
@@ -1060,16 +1105,17 @@ signoff: $(BUILD)/6_final.gds
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs, and the last line counts them. The steps after the
-# placement need it: once it has failed they fail unrun.
-CI_STEPS := bench check-grade place check-floorplan check-floorplan-fails equiv early
+# Every step runs, and the last line counts them. The steps that are not
+# in CI_UNPLACED need the placement: once it has failed they fail unrun.
+CI_STEPS := bench check-grade check-reset-crossing check-reset-crossing-fails place check-floorplan \
+            check-floorplan-fails equiv early
+CI_UNPLACED := bench check-grade check-reset-crossing check-reset-crossing-fails place
 
 ci:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if [ $$step != bench ] && [ $$step != check-grade ] && [ $$step != place ] && \
-	     [ $$placed = no ]; then \
+	  if ! echo " $(CI_UNPLACED) " | grep -q " $$step " && [ $$placed = no ]; then \
 	    result="FAILED (not run: no placement)"; failed=$$((failed + 1)); \
 	  elif $(MAKE) --no-print-directory $$step; then \
 	    result=passed; passed=$$((passed + 1)); \
