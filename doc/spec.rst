@@ -2391,6 +2391,13 @@ and of each reset alone                        resets, then ``rst_n`` alone and 
                                                fail on a ``slot_busy`` flop without its set and on
                                                copies with either reset reaching the other domain's
                                                synchronizer
+Resets reaching data pins of registers that    ``flow/check_reset_crossing.tcl``, in CI and in
+they do not clear                              ``make signoff``, on the synthesized netlist; fails on
+                                               release 1.4's RTL, where ``core_rst_reg_n`` reaches 36
+                                               registers of the register port (run reset-crossing-1),
+                                               and passes on that RTL without it (reset-crossing-2);
+                                               seen to fail on copies with the core reset gated into
+                                               a register port flop (``make check-reset-crossing-fails``)
 Clock insertion delay and skew, SRAM pins,     ``flow/report_clock.tcl`` in ``make signoff``, on
 and clock transitions                          sign-off's parasitics since run clock-1, where it fails
                                                on the layout of route-28 (0.422 ns at a trunk pin at
