@@ -10,6 +10,9 @@
 # clock gate enable and an SRAM input included, whose register has no set or
 # clear pin reached by the same reset is a finding, and any finding fails the
 # run. A netlist that cannot be judged fails it too, with a verdict of NOT RUN.
+# A register listed below as the sampling point of a reset is no finding, as
+# long as it is the only register whose data that reset reaches. A listed
+# point that the reset does not reach fails the run.
 #
 # Limits. The trace is structural: a path that other inputs hold off in every
 # functional state is still a finding, and a path that only the test mode
@@ -67,6 +70,17 @@ if {[llength $flops] == 0} {
 
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Sampling points
+# ----------------------------------------------------------------------------
+
+# Register, reset (the synchronizer's output net), reason
+set sampling_points {
+  {u_reg_port.reg_ack_q* u_rst_core_reg.sync2_q
+   "no acknowledge may rise while rst_n is asserted, so the register port's acknowledge samples the core reset on reg_clk at once; the rest of the handshake follows reg_ack_q one edge later, and either resolution of it is an outcome of the interface, section 10"}
+}
+set sampled [dict create]
 
 # ----------------------------------------------------------------------------
 # Kinds of pins
@@ -300,6 +314,17 @@ foreach cell [lsort -dictionary [dict keys $data_pins]] {
       dict lappend foreign $reset $pin_name
     }
   }
+  foreach point $sampling_points {
+    lassign $point pattern point_reset reason
+    if {[dict exists $foreign $point_reset] && [string match $pattern $cell]} {
+      dict lappend sampled $point_reset $cell
+      set line "SAMPLED $cell: [join [lsort -dictionary -unique [dict get $foreign $point_reset]] { }]\
+                from $point_reset ($reason)"
+      puts $report $line
+      puts $line
+      dict unset foreign $point_reset
+    }
+  }
   if {[dict size $foreign] == 0} {
     incr held
     continue
@@ -320,6 +345,23 @@ foreach cell [lsort -dictionary [dict keys $data_pins]] {
   incr findings
 }
 
+# Each sampling point must be reached, and alone.
+foreach point $sampling_points {
+  lassign $point pattern point_reset reason
+  if {![dict exists $sampled $point_reset]} {
+    set line "FAIL sampling point $pattern of $point_reset: the reset reaches no data pin of it"
+    puts $report $line
+    puts $line
+    incr findings
+  } elseif {[llength [dict get $sampled $point_reset]] != 1} {
+    set line "FAIL sampling point $pattern of $point_reset: [llength [dict get $sampled $point_reset]]\
+              registers match, one is allowed"
+    puts $report $line
+    puts $line
+    incr findings
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -329,8 +371,9 @@ if {$findings > 0} {
   set line "reset crossing: FAIL, $findings registers or SRAMs with a data pin reached by a reset\
             that does not clear them ($scope)"
 } else {
-  set line "reset crossing: PASS, no data pin reached by a reset that does not clear its register\
-            ($scope; $held registers with a data pin reached by their own reset)"
+  set line "reset crossing: PASS, a reset reaches data pins only of registers that it clears\
+            and of [dict size $sampled] listed sampling point ($scope; $held registers with a data pin\
+            reached by their own reset)"
 }
 puts $report $line
 close $report

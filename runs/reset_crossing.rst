@@ -3,7 +3,7 @@
    reset_crossing.rst: resets reaching the data of other registers
    ===========================================================================
 
-Reset crossings on the synthesized netlist (reset-crossing-1 to -3)
+Reset crossings on the synthesized netlist (reset-crossing-1 to -5)
 ===================================================================
 
 ``flow/check_reset_crossing.tcl`` traces each reset port and the output of
@@ -60,8 +60,36 @@ and no simulation of it was run here. The check passed on its netlist.
    reset crossing: PASS, no data pin reached by a reset that does not clear its register
    (4 resets, 14751 registers, 10 SRAMs; 0 registers with a data pin reached by their own reset)
 
-Run ``reset-crossing-3`` is ``make check-reset-crossing-fails`` on both
-netlists. The copy gates the core reset, as it reaches the core's registers
+That copy was not built. With ``finish`` taking the acknowledge synchronizer
+alone, bench run reset_regport failed at the port monitor, ``port check:
+reg_ack rose while rst_n was asserted``: the synchronizer is still high for up
+to three ``reg_clk`` edges after the core's acknowledge falls with ``rst_n``,
+and the interface lets no acknowledge rise while ``rst_n`` is asserted. A plain
+two-flop synchronizer of ``rst_n`` on ``reg_clk`` has the same delay. Some
+register must therefore sample the core reset at the edge itself. The RTL as
+built (commit 61c9f85) lets one register alone do so, ``reg_ack_q``, which the
+core reset reaches as the first stage of a synchronizer is reached. The read
+data loads on the synchronized acknowledge alone, and the state and the
+request to the core follow ``reg_ack_q`` one edge later, so no two registers
+can resolve the same edge apart. The check lists ``reg_ack_q`` as the sampling
+point of ``u_rst_core_reg.sync2_q``, with that reason, and fails if the reset
+reaches any other data pin, or if the listed register is not reached.
+
+Run ``reset-crossing-4`` is the check on the netlist of that RTL, and
+``reset-crossing-5`` the same check on release 1.4's netlist.
+
+.. code-block:: text
+
+   reset u_rst_core_reg.sync2_q (synchronizer of rst_n on reg_clk): 1 pins reached, 0 set or clear, 1 data, ...
+   SAMPLED u_reg_port.reg_ack_q$_DFFE_PP0P_: D from u_rst_core_reg.sync2_q (no acknowledge may rise while ...)
+   reset crossing: PASS, a reset reaches data pins only of registers that it clears and of 1 listed
+   sampling point (5 resets, 14832 registers, 10 SRAMs; 1 registers with a data pin reached by their own reset)
+
+On release 1.4's netlist the check still fails, on the other 35 registers
+(``state_q``, ``req_to_core_q`` and the 32 ``rdata_q``).
+
+Run ``reset-crossing-3`` is ``make check-reset-crossing-fails`` on the
+netlists of runs 1 and 2. The copy gates the core reset, as it reaches the core's registers
 behind the synchronizer's test bypass, into the ``D`` pin of
 ``u_reg_port.pending_q``, which the register port's reset clears. On both
 the check failed with that register as its one new finding and every other
@@ -82,7 +110,12 @@ reset-crossing-1  release 1.4                             5       14,753     36 
 reset-crossing-2  without the core reset in ``finish``    4       14,751     0         PASS     1.3 s
 reset-crossing-3  release 1.4, spoiled copy               5       14,753     37        FAIL     3.4 s
 reset-crossing-3  without the core reset, spoiled copy    4       14,751     1         FAIL     3.3 s
+reset-crossing-4  as built, ``reg_ack_q`` sampling point  5       14,832     0         PASS     1.4 s
+reset-crossing-5  release 1.4, with the sampling point    5       14,753     35        FAIL     1.7 s
 ================  ======================================  ======  =========  ========  =======  =====
+
+``make check-reset-crossing-fails`` on the netlist of run 4 failed the
+spoiled copy on ``u_reg_port.pending_q`` alone, as in run 3.
 
 Probes
 ------
