@@ -122,6 +122,11 @@ load_ff = 10
 figure = "bench_slot_cycles"       # strobe to last symbol, fully loaded slot
 max    = 125000
 
+# Every run that prints a slot's length, restarts at the 32-bit rail included
+[[goal]]
+figure = "bench_max_slot_cycles"
+max    = 125000
+
 # ---------------------------------------------------------------------------
 # Power at the workload, from release 1.4
 # ---------------------------------------------------------------------------
