@@ -47,7 +47,7 @@ INPUTS = {
     "rtl/jd_selector.sv":                      "b82102051c5bc5d7",
     "rtl/jd_engine.sv":                        "7b8ce4b1cff9547c",
     "tb/jd_port_monitor.sv":                   "3085be0368459e73",
-    "tb/jd_engine_tb.sv":                      "3ad5d65487d664b3",
+    "tb/jd_engine_tb.sv":                      "4ecc81f5db359796",
     "tb/jd_pivot_trace.sv":                    "9c002de19664115b",
     "model/gen_cycle_tables.py":               "544b1140b182c6fc",
     "model/gen_cases.py":                      "3bf39eaf48f461fa",

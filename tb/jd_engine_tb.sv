@@ -526,6 +526,12 @@ module jd_engine_tb;
   bit           tag_fault [0:SLOT_SAMPLES-1];
   bit           sample_taken    = 1'b0;
 
+  // fixed rhythm: offers only in cycles strobe + 1 + sample_phase + k sample_period
+  int           sample_period   = 0;
+  int           sample_phase    = 0;
+  longint       replay_start_cycle = 0;
+  longint       last_offer_cycle   = -1;
+
   function automatic logic [31:0] offered_word();
     logic [31:0] word;
     word = sample_words[sample_next][31:0];
@@ -550,12 +556,26 @@ module jd_engine_tb;
       replay_armed = 1'b0;
       source_mode  = SOURCE_REPLAY;
       sample_next  = 0;
+      replay_start_cycle = cycle;
+      last_offer_cycle   = -1;
     end
 
     // A sample not yet taken is normally held, but the source may withdraw
-    // it, so it is dropped now and then when gaps are enabled.
-    if (!(smp_valid && !sample_taken && source_mode != SOURCE_IDLE &&
-          !(sample_gap_pct > 0 && random_below(STREAM_SAMPLES, 100) < 10))) begin
+    // it, so it is dropped now and then when gaps are enabled. A fixed
+    // rhythm withdraws it until its next offer.
+    if (sample_period > 0) begin
+      smp_valid = source_mode == SOURCE_REPLAY &&
+                  (cycle - replay_start_cycle) % sample_period == sample_phase;
+      if (smp_valid) begin
+        logic [31:0] word;
+        word = offered_word();
+        {smp_ant, smp_q, smp_i} = word[26:0];
+        if (sample_next == SLOT_SAMPLES - 1 && last_offer_cycle < 0) last_offer_cycle = cycle;
+      end else begin
+        {smp_ant, smp_q, smp_i} = 27'(next_random(STREAM_JUNK));
+      end
+    end else if (!(smp_valid && !sample_taken && source_mode != SOURCE_IDLE &&
+                   !(sample_gap_pct > 0 && random_below(STREAM_SAMPLES, 100) < 10))) begin
       logic offer;
       if (sample_burst > 0) begin
         sample_burst--;
@@ -589,6 +609,7 @@ module jd_engine_tb;
   int     mismatch_count    = 0;
   longint last_symbol_cycle = 0;
   int     slot_samples      = 0;
+  longint last_sample_cycle = 0;
   int     discard_count     = 0;
   longint last_discard_cycle = -1000;
   bit     slot_open         = 1'b0;
@@ -644,6 +665,7 @@ module jd_engine_tb;
     if (sample_taken) begin
       if (slot_busy === 1'b1) begin
         slot_samples++;
+        if (slot_samples == SLOT_SAMPLES) last_sample_cycle = cycle;
       end else begin
         discard_count++;
         last_discard_cycle = cycle;
@@ -681,6 +703,7 @@ module jd_engine_tb;
     symbol_count      = 0;
     mismatch_count    = 0;
     slot_samples      = 0;
+    last_sample_cycle = 0;
     held_cycles       = 0;
     starved_cycles    = 0;
     last_symbol_cycle = 0;
@@ -751,7 +774,10 @@ module jd_engine_tb;
     bit ended;
     wait_slot_end(ended);
     slot_cycles = last_symbol_cycle - strobe_cycle;
-    if (!ended) return;
+    if (ended) check_ended_slot(slot_cycles);
+  endtask
+
+  task automatic check_ended_slot(input longint slot_cycles);
     if (symbol_count != expected_count) begin
       fail($sformatf("slot sent %0d symbols, expected %0d", symbol_count, expected_count));
     end
@@ -1014,6 +1040,114 @@ module jd_engine_tb;
     reg_expect(ADDR_FLAGS, 32'h0, "FLAGS before the slot");
     start_slot();
     finish_slot(slot_cycles);
+    check_slot_registers(slot_cycles, expected_flags);
+  endtask
+
+  // ==========================================================================
+  // Run: stalls, sample rhythms
+  // ==========================================================================
+
+  // The window holds eight banks of 16 samples, so the last sample of a slot
+  // waits at most for about one antenna's processing, under 6,000 cycles.
+  localparam int LAST_SAMPLE_WAIT = 8192;
+
+  // A slot without codes ends with slot_busy low from this many cycles after
+  // its last sample, whatever the rhythm of the source.
+  localparam int EMPTY_SLOT_TAIL = 8;
+
+  // every second cycle in both phases, and every fourth
+  int rhythm_periods [3] = '{2, 2, 4};
+  int rhythm_phases  [3] = '{0, 1, 0};
+
+  // Waits for the end of a slot whose source offers in a fixed rhythm, and
+  // fails at once on a last sample that is never taken or a slot that does
+  // not end.
+  task automatic wait_rhythm_slot_end(input string where, output bit ended);
+    longint deadline;
+    int     ready_cycles;
+
+    // the limit of a full-rate slot plus the time the source alone needs
+    deadline     = strobe_cycle + SLOT_LIMIT + longint'(sample_period) * SLOT_SAMPLES;
+    ready_cycles = 0;
+    ended        = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (slot_busy === 1'b0) begin
+        ended = 1'b1;
+        busy_fall_cycle = cycle;
+        break;
+      end
+      if (slot_samples < SLOT_SAMPLES && last_offer_cycle >= 0) begin
+        if (smp_ready === 1'b1) ready_cycles++;
+        if (cycle - last_offer_cycle >= LAST_SAMPLE_WAIT) begin
+          fail({$sformatf("%s: last sample offered from cycle %0d (%0d after the strobe) and not taken in %0d cycles, ",
+                          where, last_offer_cycle, last_offer_cycle - strobe_cycle, LAST_SAMPLE_WAIT),
+                $sformatf("%0d samples taken, smp_ready high in %0d of them, none with an offer",
+                          slot_samples, ready_cycles)});
+          break;
+        end
+      end
+      if (cycle >= deadline) begin
+        fail($sformatf("%s: slot still busy %0d cycles after its strobe, %0d samples taken, %0d of %0d symbols",
+                       where, cycle - strobe_cycle, slot_samples, symbol_count, expected_count));
+        break;
+      end
+    end
+    slot_open = 1'b0;
+  endtask
+
+  // One slot of case few, or one without codes, with samples offered in
+  // cycles strobe + 1 + phase + k period and symbols taken in every cycle.
+  // A slot that hangs is ended by rst_n so that the next one can run.
+  task automatic run_rhythm_slot(input bit codes, input int period, input int phase);
+    longint slot_cycles;
+    bit     ended;
+    string  where;
+    where = $sformatf("%s, a sample every %0d cycles at phase %0d",
+                      codes ? string'("case few") : string'("slot without codes"), period, phase);
+
+    if (codes) begin
+      prepare_case("few");
+    end else begin
+      config_write(ADDR_CODE_EN, 32'h0);
+      expected_count = 0;
+      expected_flags = 32'h0;
+    end
+    reg_write(ADDR_FLAGS, FLAG_ALL);
+    wait_drained();
+    sample_period = period;
+    sample_phase  = phase;
+    start_slot();
+    wait_rhythm_slot_end(where, ended);
+
+    if (!ended) begin
+      core_reset_pulse();
+      wait_clk(4);
+      wait_drained();
+      sample_period = 0;
+      return;
+    end
+    sample_period = 0;
+    if (replay_start_cycle != strobe_cycle + 1) begin
+      fail($sformatf("bench: %s: replay started %0d cycles after the strobe", where,
+                     replay_start_cycle - strobe_cycle));
+    end
+
+    if (codes) begin
+      slot_cycles = last_symbol_cycle - strobe_cycle;
+      check_ended_slot(slot_cycles);
+    end else begin
+      slot_cycles = busy_fall_cycle - 1 - strobe_cycle;
+      if (slot_samples != SLOT_SAMPLES) fail($sformatf("%s: slot took %0d samples", where, slot_samples));
+      if (symbol_count != 0) fail($sformatf("%s: slot sent %0d symbols", where, symbol_count));
+      if (busy_fall_cycle != last_sample_cycle + EMPTY_SLOT_TAIL) begin
+        fail($sformatf("%s: slot_busy fell %0d cycles after the last sample, expected %0d",
+                       where, busy_fall_cycle - last_sample_cycle, EMPTY_SLOT_TAIL));
+      end
+    end
+    note($sformatf("%s: last sample taken %0d cycles after its first offer and %0d after the strobe, %s",
+                   where, last_sample_cycle - last_offer_cycle, last_sample_cycle - strobe_cycle,
+                   $sformatf("slot_busy low %0d cycles after it", busy_fall_cycle - last_sample_cycle)));
     check_slot_registers(slot_cycles, expected_flags);
   endtask
 
@@ -2110,6 +2244,10 @@ module jd_engine_tb;
         watchdog_limit = 8.0e6;
         power_on_reset(1'b0);
         run_case(name, 40, 50, 1'b0);
+        foreach (rhythm_periods[i]) begin
+          run_rhythm_slot(1'b1, rhythm_periods[i], rhythm_phases[i]);
+          run_rhythm_slot(1'b0, rhythm_periods[i], rhythm_phases[i]);
+        end
       end
       "case": begin
         string name;
