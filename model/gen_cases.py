@@ -102,6 +102,20 @@ CASES = {
         "zero_forcing": True,
         "gain": 0.5,
     },
+    # The workload's codes and users with zero forcing and user 2 received
+    # 40 dB below the others. The blocks and y16 stay in range, while z' and
+    # d' reach their rails and the lane sums of the substitution the 32-bit
+    # rail, so the fully loaded slot also carries restarts.
+    "rail16": {
+        "seed": 17,
+        "codes": list(range(16)),
+        "users": [k // 2 for k in range(16)],
+        "power_db": [0.0, -1.0, -40.0, -3.0, -4.0, -5.0, -6.0, -7.0],
+        "snr_db": 6.0,
+        "c": 4,
+        "s_y": 4,
+        "zero_forcing": True,
+    },
 }
 
 # Slots of 1 to 16 active codes for the cycle tables. Each holds the codes of

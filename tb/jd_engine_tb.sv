@@ -2221,6 +2221,7 @@ module jd_engine_tb;
         watchdog_limit = 4.0e6;
         power_on_reset(1'b0);
         run_case(test_name, 0, 0, 1'b0);
+        if (test_name == "zf") run_case("rail16", 0, 0, 1'b1);
       end
       "clip": begin
         watchdog_limit = 4.0e6;
