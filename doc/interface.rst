@@ -92,7 +92,8 @@ accepted.
 * While ``slot_busy`` is low outside reset, ``smp_ready`` is high and every offered
   sample is taken and discarded. It rises in the same cycle in which ``slot_busy``
   falls.
-* During a slot ``smp_ready`` may be low in any cycle.
+* During a slot ``smp_ready`` may be low in any cycle, but a source that keeps
+  offering samples, in any pattern of ``smp_valid``, is always served.
 * After the slot's 5,872nd sample and until the slot ends, ``smp_ready`` is low.
 * While ``rst_n`` is asserted, and until ``slot_busy`` falls after it, ``smp_ready``
   is low.
@@ -122,7 +123,7 @@ then be written again. Estimates of users that no active code uses are never rea
 
 A strobe is a one-cycle pulse on ``slot_strobe``. A strobe in cycle c is accepted
 if ``slot_busy`` is low in cycle c and no sample was discarded in cycles c-16 to c.
-``slot_busy`` is then high from cycle c+1. The configuration registers are frozen
+``rst_n`` clears the discard window. ``slot_busy`` is then high from cycle c+1. The configuration registers are frozen
 for the slot from that edge on, and a register write performed at the accepting
 edge itself is part of the slot's configuration.
 
@@ -134,9 +135,9 @@ so the second and later cycles of an accepted strobe set STROBE_BUSY.
 
 ``slot_busy`` stays high until the transfer of the slot's last symbol, in cycle c1,
 and is low from cycle c1+1. It falls just after edge c1, at which that symbol is
-transferred. A slot with no active code (CODE_EN = 0) sends no symbol, and
-``slot_busy`` falls a few cycles after its 5,872nd sample has been taken, at the
-edge that ends cycle c1. The slot length c1 - c0 of a slot accepted in cycle c0,
+transferred. A slot with no active code (CODE_EN = 0) sends no symbol and ends in
+cycle c1 = s + 7, where s is the cycle of its 5,872nd transfer, for any rhythm of
+the source, so ``slot_busy`` is low from cycle s + 8. The slot length c1 - c0 of a slot accepted in cycle c0,
 which is the number of cycles in which ``slot_busy`` is high for it, is written to
 CYCLES. A read performed in cycle c1+2 or later returns it.
 
@@ -200,16 +201,26 @@ cycle.
 The ``reg_clk`` side of the port is the state machine below. It leaves a state at
 the first edge at which the condition holds.
 
-=======  ===========  ===============  ===========================================================  =====
+=======  ===========  ===============  ===========================================================  ===========
 State    ``reg_ack``  Request to core  Leaves when                                                  Next
-=======  ===========  ===============  ===========================================================  =====
+=======  ===========  ===============  ===========================================================  ===========
 IDLE     0            0                A rising edge of ``reg_req`` (now or remembered) and the     REQ
                                        acknowledge synchronizer is low. The request is loaded.
-REQ      0            1                The acknowledge synchronizer is high and the core is out     ACK
-                                       of reset. The read data is loaded.
+REQ      0            1                The acknowledge synchronizer is high and the core is out     REQ with
+                                       of reset. ``reg_ack`` rises and the read data is loaded.     ``reg_ack``
+REQ      1            1                At the next edge. ``reg_ack`` falls if ``reg_req`` is low.   ACK, or DONE
+                                                                                                    if
+                                                                                                    ``reg_req``
+                                                                                                    is low
 ACK      1            0                ``reg_req`` is low.                                          DONE
 DONE     0            0                The acknowledge synchronizer is low.                         IDLE
-=======  ===========  ===============  ===========================================================  =====
+=======  ===========  ===============  ===========================================================  ===========
+
+The core's reset state reaches the machine through the flop that drives
+``reg_ack`` alone, and every other flop of the machine follows that flop one edge
+later. A fall of ``rst_n`` close to an edge therefore either lets ``reg_ack`` rise at
+that edge, so that the handshake closes normally, or holds it low, so that the
+request waits and is performed after the core leaves reset (section 10).
 
 ``reg_rst_n`` returns the machine to IDLE and clears ``reg_ack`` and the request to
 the core at once. The request holding registers and the read-data register have no
@@ -277,7 +288,8 @@ USER[k]      [2:0]        user       User whose channel estimates code k uses
 STATUS.field is 0 from the cycle after a strobe is accepted and becomes 1 when the
 first data field's last symbol has been sent (with CODE_EN = 0, when the first
 field's front end has finished). STATUS.stage becomes 0 when a field's back end
-starts and counts up as each later stage starts. It keeps its value through the
+starts and counts up as each later stage starts. A skipped stage leaves it
+unchanged. It keeps its value through the
 front end of the next field, so it gives the stage only while the back end runs.
 Outside a slot both hold the values last reached (0 after ``rst_n``). CYCLES is 0
 after ``rst_n``, and a slot abandoned by ``rst_n`` never updates it.
@@ -504,8 +516,8 @@ outcomes are correct and the flag shows which one happened.
    * - Write of C below 4 or above 8, or of S_Z above 16
      - Stored as 4, 8 or 16
    * - Slot with CODE_EN = 0
-     - Takes its 5,872 samples, sends no symbol, and ends shortly after the last
-       sample
+     - Takes its 5,872 samples, sends no symbol, and ends in cycle s + 7, s being
+       the cycle of the last sample's transfer (section 5)
 
 11 Test mode
 ============

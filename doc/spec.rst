@@ -119,8 +119,8 @@ the following steps.
    held.
 
 The engine is then idle and lowers ``slot_busy``. A slot with no active code
-(CODE_EN = 0) still consumes its samples, sends no symbol, and ends when the last
-sample is taken.
+(CODE_EN = 0) still consumes its samples, sends no symbol, and ends seven cycles
+after the cycle of its last sample's transfer (interface, section 5).
 
 2.2 Output order
 ----------------
@@ -390,8 +390,9 @@ cycle model in ``model/`` (``jd_cycles.py``) counts it, and as measured on the
 RTL. The front-end phases were measured on a bench of the front end with the back
 end stubbed, and the back-end phases on a bench of the pivot unit and the selector
 with the lanes, the lane feed and SRAM models. Neither unit bench is kept in the
-repository. The bench run workload measures the whole slot and prints
-``FIGURE slot_cycles``, and only that figure counts against the limit.
+repository. The bench runs workload and zf measure a whole fully loaded slot and
+print ``FIGURE slot_cycles``, and both figures count against the limit. The slot of
+run zf has lane sums at the 32-bit rail (case rail16).
 
 ==============================================  =======  ===========  ========
 Phase                                           Plan     Cycle model  Measured
@@ -431,13 +432,11 @@ c8         Case c8                                 16     8    103,880  103,880
 few        Case few, in code groups 0 to 2         3      4    50,816   50,816
 few        Case few, moved to codes 8, 13 and 14   3      4    32,576   32,576
 zf         Case zf                                 8      4    80,172   80,172
+zf         Case rail16, sums at the 32-bit rail    16     4    116,546  116,546
 clip       Case clip                               4      4    70,418   70,418
-clip       Case rail                               8      4    92,593   80,170
+clip       Case rail                               8      4    80,170   80,170
+clip       Case rail_return                        4      4    52,162   52,162
 =========  ======================================  =====  ===  =======  ===========
-
-The cycle model leaves out the restarts of the substitution, which only the cases
-rail and rail_return have, in stage 0 of both data fields (section 4.2). Case
-rail_return, the third slot of run clip, took 57,097 cycles on the bench.
 
 4.2 Measured counts
 -------------------
@@ -516,13 +515,11 @@ K'  Factorization  Substitution pass
 16  5,885          2,119
 ==  =============  =================
 
-The back-end counts depend on the data through E and through restarts alone. An
-unknown whose partial lane sum is read at the 32-bit rail restarts, and its full
-sum is read again. In the slot of case rail 685 unknowns restart and add 12,423
-cycles, 18.1 a restart on average. The cycle model does not count restarts,
-because the reference model forms each unknown's full sum and not the partial
-sum that the lanes read, and because the cost of a restart varies. The limit is
-therefore shown only for slots without restarts. Substitution at 12 codes and
+The back-end counts depend on the data through E alone. The fast path of the
+substitution takes an unknown's partial lane sum, read exact to 38 bits, and
+subtracts the last term itself. The sum holds at most 31 products of up to 2^31,
+so the read loses nothing, and sums that reach the 32-bit rail cost no cycle.
+Every slot therefore takes the counts of this section. Substitution at 12 codes and
 fewer is bound by its recurrence of six cycles an unknown, not by the lanes, and
 the factor's storage form keeps the reciprocal multiply off that recurrence. The
 response SRAM holds one antenna with 16 words to spare, so response generation
@@ -606,7 +603,8 @@ A lane takes a command per cycle with two complex 16-bit operands, optional
 conjugation of either, subtraction, clearing and the choice of one of four
 accumulators. A read returns an accumulator rounded by a given shift and saturated
 to 16 or 32 bits per component, 6 cycles after the read is issued, and holds it
-until the next read completes. A read sees every command issued in an earlier
+until the next read completes. The pivot unit reads the partial sums of the
+substitution exact instead, as 38 bits per component. A read sees every command issued in an earlier
 cycle, but not one issued in its own cycle. Lane 0 also gives the pivot unit the
 exact real part of the accumulator, 3 cycles after the read (section 10.4). Every
 accumulation starts with a clearing command, because the accumulators have no reset
@@ -789,9 +787,11 @@ are active low, assert asynchronously and release through ``jd_reset_sync``, a p
 of flops that release on the second rising edge of their clock. The core uses
 ``rst_core_n`` (``rst_n`` on ``clk``) and the register port uses ``rst_reg_n``
 (``reg_rst_n`` on ``reg_clk``). The register port also carries a copy of the core
-reset, ``core_rst_reg_n`` (``rst_n`` on ``reg_clk``), which only keeps a request from
-being acknowledged while the core is in reset. In test mode each synchronizer passes
-its reset port straight through.
+reset, ``core_rst_reg_n`` (``rst_n`` on ``reg_clk``), which keeps a request from
+being acknowledged while the core is in reset. It asserts at any time, so one flop
+alone samples it, the one that drives ``reg_ack``, and the rest of the handshake
+follows that flop one edge later. In test mode each synchronizer passes its reset
+port straight through.
 
 The effect of each reset is summarized in the table below. The interface gives the
 value of every port during reset and what each port accepts.
@@ -2392,12 +2392,13 @@ and of each reset alone                        resets, then ``rst_n`` alone and 
                                                copies with either reset reaching the other domain's
                                                synchronizer
 Resets reaching data pins of registers that    ``flow/check_reset_crossing.tcl``, in CI and in
-they do not clear                              ``make signoff``, on the synthesized netlist; fails on
-                                               release 1.4's RTL, where ``core_rst_reg_n`` reaches 36
-                                               registers of the register port (run reset-crossing-1),
-                                               and passes on that RTL without it (reset-crossing-2);
-                                               seen to fail on copies with the core reset gated into
-                                               a register port flop (``make check-reset-crossing-fails``)
+they do not clear                              ``make signoff``, on the synthesized netlist, with
+                                               ``reg_ack_q`` the one listed sampling point of
+                                               ``core_rst_reg_n`` (section 7.2); fails on release
+                                               1.4's RTL, where ``core_rst_reg_n`` reaches 35 more
+                                               registers of the register port (run reset-crossing-5),
+                                               and on copies with the core reset gated into a register
+                                               port flop (``make check-reset-crossing-fails``)
 Clock insertion delay and skew, SRAM pins,     ``flow/report_clock.tcl`` in ``make signoff``, on
 and clock transitions                          sign-off's parasitics since run clock-1, where it fails
                                                on the layout of route-28 (0.422 ns at a trunk pin at
