@@ -727,3 +727,57 @@ one more fault, PR-6, and measured PR-5's failing case not to arise.
        for the arrival at the SRAM pin (specification, section 9.5.8).
      - Run power-2 (flow's figure 2.358 to 3.125 ns), run power-3 (clock report,
        SRAM pins 2.795 to 2.972 ns) and run signoff-16 (SRAM pins 2.793 to 2.947 ns at ss).
+
+7 Faults of release 1.4's RTL
+=============================
+
+The three faults below were found in release 1.4's RTL by cases worked at its ports
+and in its crossing structure, after its sign-off. They were not found by a review
+of the plan, and the fixes were not put through a separate review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - RF-1
+     - With ``sym_ready`` high and samples offered in every second or fourth cycle at
+       a fixed phase, ``smp_ready`` toggled against the offers once 5,871 samples had
+       arrived, because the room for the last sample counted a high ``smp_ready`` as a
+       transfer. The 5,872nd sample was never taken and the slot never ended.
+     - High
+     - The room is counted with and without a transfer at the pin, and ``smp_valid``
+       selects between the two (interface, section 3).
+     - Run stalls: six slots at fixed rhythms, for case few and with CODE_EN = 0, each
+       failed on release 1.4's RTL with its last sample refused (testbench notes,
+       section 5) and passes on the RTL as built.
+   * - RF-2
+     - The core reset on ``reg_clk`` entered the register port's finish term, which
+       steered the state, the acknowledge, the request and the read-data load, none
+       of which ``rst_n`` resets. A fall of ``rst_n`` at the finishing edge could
+       resolve them apart, and most split outcomes left the port without an
+       acknowledge until ``reg_rst_n``.
+     - High
+     - The acknowledge register alone samples the core reset, and the rest of the
+       handshake follows it one edge later (specification, section 7.2). The interface
+       lets no acknowledge rise while ``rst_n`` is asserted, and bench run
+       reset_regport failed at the port monitor on a copy whose finish took the
+       acknowledge synchronizer alone. A synchronized copy of the reset lags by the
+       same two edges, so it was not tried.
+     - The reset crossing check: 35 registers on release 1.4's netlist, one listed
+       sampling point on the netlist as built (runs reset-crossing-4 and -5).
+   * - RF-3
+     - A fully loaded slot with one user 40 dB down and SIGMA2 = 0 took 142,651 cycles
+       against the limit of 125,000: 1,379 unknowns read their partial lane sum at the
+       32-bit rail and were computed again at about 19 cycles each. The limit had been
+       shown only for slots without such restarts.
+     - High
+     - The pivot unit reads the partial sums of the substitution exact to 38 bits and
+       no unknown restarts (specification, section 4.2).
+     - Run zf, slot of case rail16: 142,651 cycles on release 1.4's RTL, 116,546 on
+       the RTL as built, equal to the cycle model. Sign-off's goal
+       ``bench_max_slot_cycles``.
