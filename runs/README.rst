@@ -123,6 +123,16 @@ handoff-3    68,128  reports    --                --        --        --        
 signoff-15   68,128  sign-off   --                --        --        --        --   --          signoff.rst
 signoff-16   68,128  sign-off   +0.751            0.000     +0.064    --        0    --          signoff.rst
 release-16   68,128  release    +0.751            0.000     +0.064    --        0    --          signoff.rst
+reset-cr-1   68,128  check      --                --        --        --        --   --          reset_crossing.rst
+reset-cr-2   --      check      --                --        --        --        --   --          reset_crossing.rst
+reset-cr-3   --      check      --                --        --        --        --   --          reset_crossing.rst
+bench-1      --      bench      --                --        --        --        --   --          port_faults.rst
+bench-2      --      bench      --                --        --        --        --   --          port_faults.rst
+place-16     69,238  placement  -0.083 / 6.336   -0.083    0.310     0.0985    --   3,891,517   port_faults.rst
+reset-cr-4   69,238  check      --                --        --        --        --   --          reset_crossing.rst
+reset-cr-5   68,128  check      --                --        --        --        --   --          reset_crossing.rst
+bench-3      --      bench      --                --        --        --        --   --          port_faults.rst
+route-68     69,238  routing    +0.480            0.000     +0.081    --        0    --          port_faults.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of
@@ -149,6 +159,12 @@ differ from the clock tree on. The figures of ``signoff-3`` other than its
 verdict were not kept. The cell counts of ``route-23`` to ``signoff-3`` are
 synthesis's own, and that of ``signoff-4`` is the sign-off's count of the
 same netlist.
+
+Runs ``reset-cr-1`` to ``reset-cr-5`` are the runs ``reset-crossing-1`` to
+``reset-crossing-5`` of the reset crossing check, on synthesized netlists;
+``reset-cr-2`` and ``reset-cr-3`` checked a copy of the RTL that was not built.
+Runs ``bench-1`` to ``bench-3`` are the sign-off's bench check alone on the sources
+of the day. Run ``route-68`` is the main build of the RTL of commit fd6a039.
 
 Runs ``route-64``, ``route-65`` and ``route-67`` were stopped in the
 detailed route once their trunk repair was seen not to converge; ``route-66``
