@@ -52,7 +52,9 @@ The findings of the first review (DR) and of the second (SR) are listed below.
        (50,816). The cycle model's sweep over C = 4 to 8 and 1 to 16 codes
        (``python3 model/jd_cycles.py``), whose maximum is 116,546 at 16 codes
        and C = 4. The model follows the RTL's schedule and matches every bench
-       slot without restarts (``--check``, specification, section 4.2).
+       slot (``--check``, specification, section 4.2). Run zf's slot of case
+       rail16, fully loaded with sums at the 32-bit rail, takes 116,546 cycles
+       as well (finding RF-3).
    * - DR-2
      - Factor interleaved by row. Backward substitution reads a column, so all
        four lanes hit one two-port bank. The 16-code off-diagonal products take
