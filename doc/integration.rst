@@ -329,6 +329,30 @@ release 1.3 gives the inputs on ``clk`` that much less hold margin at the
 block's port registers, and the outputs on ``clk`` that much less of the chip's
 setup share.
 
+Release 1.5 builds the tree again on its own netlist, by the same rules. The
+table below gives its mean arrivals (run signoff-17, commit fd6a039) beside
+release 1.4's, and the difference is release 1.5 less release 1.4. The last
+column gives the functional model's clock tree paths as above.
+
+===========  ============  ===========  ===========  ==========  =================
+Clock        Corner        Release 1.4  Release 1.5  Difference  Release 1.5 model
+                           (ns)         (ns)         (ns)        min / max (ns)
+===========  ============  ===========  ===========  ==========  =================
+``clk``      ss_100C_1v60  2.839        2.847        +0.008      1.987 / 2.936
+``clk``      tt_025C_1v80  1.606        1.614        +0.008      1.118 / 1.673
+``clk``      ff_n40C_1v95  1.110        1.116        +0.006      0.769 / 1.151
+``reg_clk``  ss_100C_1v60  0.723        0.721        -0.002      0.543 / 0.644
+``reg_clk``  tt_025C_1v80  0.410        0.409        -0.001      0.312 / 0.371
+``reg_clk``  ff_n40C_1v95  0.282        0.282        +0.000      0.216 / 0.258
+===========  ============  ===========  ===========  ==========  =================
+
+The clock report gives 2.517 to 3.063 ns and a skew of 0.547 ns for ``clk`` at
+ss, SRAM pins and spare flops included (run signoff-17), and the sign-off's
+spread of the port registers about the mean is 0.245 ns against 0.275 ns. The
+mean arrivals move by 8 ps at most, so a chip tree balanced to release 1.4 keeps
+its port timing within that amount, which the chip must still check against the
+views of release 1.5.
+
 4 Port budgets
 ==============
 
@@ -654,6 +678,9 @@ Release  ID          Layout                                           Rebuilt   
 1.4      0x4A440101  a new base with release 1.3's function, its      ``a56b6a9``  signoff-16, release-16
                      SRAM ports and enable groups behind clock gates
                      (specification, sections 6.1, 7.3, 9.5.8, 9.9)
+1.5      0x4A440101  release 1.4's design with three faults at its    ``fd6a039``  signoff-17, release-17
+                     ports mended in the RTL and a new layout
+                     (design review, section 7)
 =======  ==========  ===============================================  ===========  =================================
 
 The GDS checksums of the releases are given in the table below. Each was taken
@@ -663,8 +690,9 @@ threads, signoff-10 with 8, and signoff-12, whose clone built release 1.2
 again with release 1.2's checksum and release 1.3 on it, with 8. The run
 eco-5 on another folder gave release 1.3's checksum too. Release 1.4's is that
 of run signoff-16's clean clone, with 8 threads; the main build of commit
-562f778 (run route-66) wrote the same DEF. Releases 1.0 and 1.0.1 have the
-same layers.
+562f778 (run route-66) wrote the same DEF. Release 1.5's is that of run
+signoff-17's clean clone, with 8 threads, and the main build of the same RTL (run
+route-68) wrote the same DEF and GDS. Releases 1.0 and 1.0.1 have the same layers.
 
 =======  ================================================================
 Release  SHA-256 of ``jd_engine.gds``
@@ -675,6 +703,7 @@ Release  SHA-256 of ``jd_engine.gds``
 1.2      ``63b07d8168f261953b70a4d06f6989c2f0c81d2259bb42f71e1cdbe4518ed12b``
 1.3      ``268fc90510cdb0b02edcf1fe52a4bf79dd41da618fd79319d741ddf5f4df0508``
 1.4      ``19dc2aaabfcb503969fdda5b538b0b48249ae96a4ebfedd487c0120550d97037``
+1.5      ``c6f6da2d50e7996e2b86ceab160ff5b5ab3d3bfae23ba22edc23f44d87d72732``
 =======  ================================================================
 
 Commit ``6703b91`` has the flow of commit ``1473cfb``, on which signoff-6 built
@@ -744,3 +773,14 @@ comparison against the block timed flat with at least 3.0 ps to spare, at
 release 1.4 in place of release 1.3 must check the balance of its tree and its
 port timing against the views of release 1.4, and must not reuse those of release
 1.3: the mean arrivals move by up to 83 ps (section 3).
+
+Release 1.5 keeps release 1.4's function, register map and ID, with three faults
+at its ports mended in the RTL (design review, section 7): the sample intake serves
+a source of any rhythm, the register port cannot be left without an acknowledge by
+``rst_n``, and a slot whose lane sums reach the 32-bit rail takes the counts of the
+specification, section 4.2, rather than up to about 26,000 cycles more. Its pins,
+outline, supply pins and keep-outs are those of release 1.2; its placement, clock
+tree, routing, scan chains (14,956 scan flops, 234 of them spare) and views are its
+own, written and read back by ``make handoff`` (52 of 52 in signoff-17). A chip
+that takes release 1.5 in place of release 1.4 must use the views of release 1.5:
+the mean arrivals move by at most 8 ps (section 3).

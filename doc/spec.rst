@@ -2164,7 +2164,10 @@ deselected edges, since the ports hold a request in 12.9% of cycles on average. 
 register gates (section 7.3) put 2,437 enable flops behind gates of their groups,
 whose enables are set in 18 to 23% of the cycles of the lanes' accumulators and
 after each read or request of the SRAM wrappers. The unit gates' enables follow
-their units' work and were not changed (run power-3).
+their units' work and were not changed (run power-3). Release 1.5 (signoff-17)
+draws 123.294 mW: 5.827 mW in the SRAM model, 5.895 mW in the enable flops,
+17.554 mW in the other flops, 17.178 mW in the clock tree cells, 8.478 mW in the
+clock gates and 18.362 mW in the other logic, beside the fixed 50 mW.
 
 10 Timing plan
 ==============

@@ -133,6 +133,7 @@ reset-cr-4   69,238  check      --                --        --        --        
 reset-cr-5   68,128  check      --                --        --        --        --   --          reset_crossing.rst
 bench-3      --      bench      --                --        --        --        --   --          port_faults.rst
 route-68     69,238  routing    +0.480            0.000     +0.081    --        0    --          port_faults.rst
+signoff-17   69,228  sign-off   +0.496            0.000     +0.055    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -726,3 +726,71 @@ signoff-16 wrote it:
 
 The DRC check noted again that metal density was not checked. The pending list
 was empty for both runs.
+
+22 signoff-17 (commit fd6a039, release 1.5)
+-------------------------------------------
+
+A clean clone of commit fd6a039 ran ``make signoff`` with the three faults of
+release 1.4 mended in the RTL (``port_faults.rst``): the stages to the GDS in 36
+minutes on 8 threads, the sign-off command in 88 minutes and the own scripts in
+34, the hand-off comparison 16 of them beside the release run. The DRC deck took 87 of the sign-off command's minutes, against 46
+in signoff-16, and the gate simulation 27, with the bench's runs at 55 s together
+against 43 s. The layout is that of route-68, DEF for DEF and GDS for GDS. Every
+check passed and every own script passed:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 112 s
+   PASS  mutants      2 of 2 items passed, 616 s
+   PASS  gatesim      24 of 24 items passed, 1604 s
+   PASS  drc          3 of 3 items passed, 5242 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_slot_cycles=1.1655e+05 synth_cells=69228 ... power_mw=123.29 period_ns=12.8 setup_slack_ns=0.49633 hold_slack_ns=0.054605
+   SIGNOFF PASS jd_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff: check-reset-crossing passed in 2 s
+   signoff: clock-report passed in 281 s
+   signoff: handoff-compare passed in 973 s
+   signoff: 0 failed
+
+The lock check had nothing to compare in this clone's folder; ``signoff lock``
+in the working tree of the same commit gave LOCK PASS, and the release run below
+compared it. The bench's largest slot is 116,546 cycles, in both runs that print
+one (``bench_max_slot_cycles``, the second throughput goal). The clock-pin slew
+at tt is 137.32 ps at ``g_lane[3].u_lane.g_acc[0].acc_q_q[20]`` (0 of 14,966
+pins over 150 ps). The clock report's earliest pins are spare flops of the band's
+first row (2.517 ns at ss) and its latest an SRAM pin (3.063 ns); the trunk
+report passes 237 of 237 nets, six of them over their load budget, a sizing
+target. The hand-off views read back 52 of 52, and every model passes its comparison
+against the block timed flat; the least margin is 4.4 ps, at the clock to output
+of ``scan_out[8]`` against ``reg_clk`` at ss, and the shift model's setup of
+``rst_n`` against ``reg_clk`` is 7.0 ps inside its 10 ps margin (3.0 ps in
+signoff-16). The table sets the run beside signoff-16;
+power and the SRAM figures rest on the typical-only SRAM model.
+
+=================================================  ==================  ==================
+Figure                                             signoff-17          signoff-16
+=================================================  ==================  ==================
+Power at the workload (goal 130 mW)                123.3 mW            123.7 mW
+Largest bench slot (limit 125,000 cycles)          116,546             116,546
+Setup slack, func, ss / tt / ff (ns)               +0.496 / +2.182 /   +0.751 / +2.327 /
+                                                   +2.911              +2.940
+Hold slack, func, ss / tt / ff (ns)                +0.200 / +0.093 /   +0.231 / +0.108 /
+                                                   +0.055              +0.064
+Mean clock arrival of ``clk``, ss / tt / ff (ns)   2.847 / 1.614 /     2.839 / 1.606 /
+                                                   1.116               1.110
+Clock insertion and skew at ss, own report         2.517 to 3.063 ns,  2.486 to 2.947 ns,
+                                                   0.547 ns            0.461 ns
+Clock skew, sign-off's figure                      0.477 ns            0.433 ns
+Clock-pin slew at tt (limit 150 ps)                137 ps              136 ps
+Port register spread about the mean                0.245 ns            0.275 ns
+Static IR drop, worst rail                         0.44% (7.9 mV)      0.43% (7.8 mV)
+Cell area, placed cells                            1,032,956 um2,      1,022,952 um2,
+                                                   89,362              87,868
+Utilization of the fixed core                      49.3%               47.2%
+Wire length                                        5,200,750 um        5,203,833 um
+Mutants caught, all / control                      93.3% / 85.0%       96.7% / 85.0%
+Trunk nets passing the trunk report                237 of 237          246 of 246
+Hand-off read-back, comparison against flat        52 of 52, pass      52 of 52, pass
+DRC and LVS                                        clean               clean
+=================================================  ==================  ==================
+
