@@ -374,7 +374,9 @@ The limit is 125,000 ``clk`` cycles from the accepted strobe to the last accepte
 symbol, for the slowest slot, with samples offered and symbols taken in every cycle.
 Three slots then take 4.8 ms, which fits three uplink slots in each 5 ms subframe.
 The slowest slot is the fully loaded one (16 codes, 8 users, 8 antennas, C = 4), in
-which the systems have 16, 12 and 8 codes. The front-end counts grow with the active
+which the systems have 16, 12 and 8 codes. A slot's count depends on its data only
+through the order of the picks (section 4.2), so the limit holds for every slot,
+one whose lane sums reach the 32-bit rail included (bench run zf, case rail16). The front-end counts grow with the active
 codes and code groups, and the back-end counts with the codes of each stage's
 system. A larger C lengthens the cancellation of a stage, but the later systems
 shrink by more. The cycle model's sweep over C = 4 to 8 and 1 to 16 active codes,

@@ -65,7 +65,8 @@ alone, bench run reset_regport failed at the port monitor, ``port check:
 reg_ack rose while rst_n was asserted``: the synchronizer is still high for up
 to three ``reg_clk`` edges after the core's acknowledge falls with ``rst_n``,
 and the interface lets no acknowledge rise while ``rst_n`` is asserted. A plain
-two-flop synchronizer of ``rst_n`` on ``reg_clk`` has the same delay. Some
+two-flop synchronizer of ``rst_n`` on ``reg_clk`` would lag by the same edges,
+so it was not tried. Some
 register must therefore sample the core reset at the edge itself. The RTL as
 built (commit 61c9f85) lets one register alone do so, ``reg_ack_q``, which the
 core reset reaches as the first stage of a synchronizer is reached. The read
