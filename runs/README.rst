@@ -134,6 +134,7 @@ reset-cr-5   68,128  check      --                --        --        --        
 bench-3      --      bench      --                --        --        --        --   --          port_faults.rst
 route-68     69,238  routing    +0.480            0.000     +0.081    --        0    --          port_faults.rst
 signoff-17   69,228  sign-off   +0.496            0.000     +0.055    --        0    --          signoff.rst
+release-17   69,228  release    +0.496            0.000     +0.055    --        0    --          signoff.rst
 ===========  ======  =========  ===============  ========  ========  ========  ===  ==========  ==================
 
 A dash stands for a figure that the run did not keep, or for a DRC count of

@@ -794,3 +794,22 @@ Hand-off read-back, comparison against flat        52 of 52, pass      52 of 52,
 DRC and LVS                                        clean               clean
 =================================================  ==================  ==================
 
+23 release-17 (commit fd6a039, layout of run signoff-17)
+--------------------------------------------------------
+
+Release 1.5: after signoff-17, ``signoff run signoff/jd_engine.toml --release
+--out build/signoff_release`` ran in the same clone, at commit fd6a039, on the
+same layout, with the locked limits reachable beside the clone. It took 81
+minutes and gave SIGNOFF PASS under the release bars, with the run's figures
+within the record's bounds of ``runs/signoff.csv`` as signoff-17 wrote it:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_slot_cycles=1.1655e+05 synth_cells=69228 ... power_mw=123.29 period_ns=12.8 setup_slack_ns=0.49633 hold_slack_ns=0.054605
+   SIGNOFF PASS jd_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The pending list was empty for both runs.
+
